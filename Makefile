@@ -1,0 +1,9 @@
+include mk/common.mk
+-include mk/model.mk
+-include mk/synth.mk
+-include mk/pnr.mk
+-include mk/check.mk
+include mk/ci.mk
+
+.PHONY: all
+all: place

@@ -1,0 +1,44 @@
+// Wrapper of one 256x128 SRAM macro with its BIST input multiplexer and read check.
+module esu_sram_256x128 (
+  input  logic           clk,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata,
+  input  logic           bist_mode,
+  input  logic           bist_ce,
+  input  logic           bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic           bist_wdata_bit,
+  input  logic           bist_expect_bit,
+  input  logic           bist_check,
+  output logic           bist_error
+);
+
+  logic           macro_ce;
+  logic           macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wdata;
+
+  // BIST MULTIPLEXER
+  assign macro_ce = bist_mode ? bist_ce : ce;
+  assign macro_we = bist_mode ? bist_we : we;
+  assign macro_addr = bist_mode ? bist_addr : addr;
+  assign macro_wdata = bist_mode ? {128{bist_wdata_bit}} : wdata;
+
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(macro_ce),
+    .we_in(macro_we),
+    .addr_in(macro_addr),
+    .wd_in(macro_wdata),
+    .rd_out(rdata)
+  );
+
+  // READ CHECK
+  always_ff @(posedge clk) begin
+    bist_error <= bist_check && (rdata != {128{bist_expect_bit}});
+  end
+
+endmodule

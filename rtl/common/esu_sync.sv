@@ -1,0 +1,23 @@
+// Two-flop synchronizer for signals entering a clock domain.
+module esu_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      q <= '0;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+// Behavioural model of the 256x128 SRAM macro: plain writes, registered reads, optional stuck bit.
+module fakeram_256x128 (
+  input  logic              clk,
+  input  logic              ce_in,
+  input  logic              we_in,
+  input  logic [7:0]        addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+  logic [127:0] stuck_mask;
+
+  // STUCK BIT SELECTION
+  // +sram_stuck=SUFFIX holds bit 0 of every word at 1 in the instance whose path ends in SUFFIX.
+  initial begin
+    string suffix;
+    string path;
+    stuck_mask = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_stuck=%s", suffix)) begin
+      if (path.len() >= suffix.len() && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
+        stuck_mask[0] = 1'b1;
+        $display("SRAM %s: bit 0 stuck at 1", path);
+      end
+    end
+  end
+
+  // ACCESS
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in] | stuck_mask;
+    end
+  end
+
+endmodule

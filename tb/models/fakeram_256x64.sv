@@ -13,11 +13,12 @@ module fakeram_256x64 (
 
   // STUCK BIT SELECTION
   // +sram_stuck=SUFFIX holds bit 0 of every word at 1 in the instance whose path ends in SUFFIX.
-  initial begin
+  initial begin : stuck_select
     string suffix;
     string path;
     stuck_mask = '0;
     path = $sformatf("%m");
+    path = path.substr(0, path.len() - 14);
     if ($value$plusargs("sram_stuck=%s", suffix)) begin
       if (path.len() >= suffix.len() && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
         stuck_mask[0] = 1'b1;

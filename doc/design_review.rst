@@ -1,0 +1,187 @@
+Design review
+=============
+
+Each row is a fault found in the plan by working a concrete case through it, the fix now in the
+Specification and the check that covers it. Testbench runs are named by their plusarg. A run marked
+planned does not pass yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An append, a redirected read and the drain meet in one slice about one cycle in 16. The two bank
+       groups serve the first two, the drain gets nothing, and the port cannot make the beat up later. The
+       eviction rate settles near 940 beats per 1,000 cycles.
+     - serious
+     - The drain interleaves the pages of the current and the next sealed stripe, taking a beat from any
+       slice with a free group, and each slice keeps a 4-beat drain FIFO. ``dr_beat`` carries the offset so
+       the flash side places beats.
+     - ``+test=workload`` (planned), ``+test=collisions`` with append, read and drain on one slice (planned)
+   * - R2
+     - A run of line reads to one slice holds the pending map's only port, so a page evicted into that
+       slice cannot be checked and ``ev_ready`` falls for about 50 cycles. Giving the eviction priority
+       makes the lookup take 9 cycles.
+     - serious
+     - Evictions and write-throughs are checked against the slot table in flops. Lookups own the map. Map
+       writes wait in the in-flight table, which every lookup compares, and a starved write gets one cycle.
+     - ``+test=collisions`` with back-to-back reads during an eviction (planned), ``+test=lookup_latency``
+       (planned)
+   * - R3
+     - Three victims of one DRAM-cache set share their low page bits and land in one map set. The third
+       finds both ways full and is either staged unseen by lookups, which then read stale flash, or held
+       until a program completes.
+     - serious
+     - The set is an XOR hash of low and middle page bits. A page whose set is full is staged with an
+       overflow flag and lookups compare the flagged slots.
+     - both protocol models (full set), ``+test=ordering`` stages three pages of one set and reads each
+       (planned)
+   * - R4
+     - A lookup of a page whose eviction is still arriving hits, reads line 40 at once and returns the
+       slot's previous page. The same happens for a beat in a reorder buffer or a write-through in the merge
+       pipe.
+     - serious
+     - Written beats are counted per slot and bank group. A read of a filling slot waits until the current
+       fill has written its beat, and a later merge to a line in the pipe is forwarded.
+     - ``+test=ordering`` reads ahead of the fill and right after a write-through (planned), pipeline model
+   * - R5
+     - Write-throughs at one per cycle to a page of the oldest full stripe keep the merge pipe busy. The
+       seal waits for the pipe, the page stays open and the drain port idles as long as they last.
+     - serious
+     - A seal first closes the slot to merges, then waits only for the merges already in the pipe.
+     - ``+test=collisions`` (planned): the drain starts within the pipe depth and later write-throughs are
+       not absorbed
+   * - R6
+     - A slot is held until its stripe programs. With 32 slots at the full rate, completion slower than
+       about 1,500 cycles stops the stream.
+     - minor
+     - The limit is derived and stated as 1,400 cycles from ``dr_last`` to ``dr_done_valid``. The workload's
+       flash model completes in 512.
+     - ``+test=workload`` (planned), ``+test=drain_faults`` with slow completion shows ``ev_ready`` falling
+       and no data lost (planned)
+   * - R7
+     - A core reset alone clears the free-page FIFO's read pointer but not its write pointer, so two stripes
+       reuse programmed flash pages. An AHB reset alone gives the core 14 entries in an 8-entry FIFO. A
+       handshake cut by a reset never ends, and the map and directory keep valid entries after a core reset.
+     - serious
+     - Each reset is carried into the other domain and clears both halves of every crossing. A cut core-side
+       access ends with ERROR. The map is swept after a core reset with the ready outputs low, and the
+       partners are reset by ``rst_n``.
+     - ``+test=reset`` (planned): each reset alone in mid-traffic with the FIFO part full and in each
+       cycle of a handshake, both together, at minimum length from a random start, and an access in the
+       first cycle after each
+   * - R8
+     - ``rst_n`` falls just after an edge. The registered ready outputs still read 1 at the next edge, so
+       the controller counts a beat or lookup as taken while the input registers are being cleared.
+     - serious
+     - Each ready output is ANDed after its flop with the raw reset, and the gate is counted in the output
+       budget.
+     - ``+test=reset`` asserts each reset just after an edge with valid high (planned), four-state run after
+       reset
+   * - R9
+     - An overwrite of a staged page starts. Its stripe fills, the seal finds the merge pipe empty and is
+       granted, and the drain sends a mix of the new and old copies with a matching CRC.
+     - serious
+     - The overwrite marks the slot filling when it is decided, and the seal waits for all 64 beats again.
+       If the seal came first, the eviction takes a new slot and the old copy is superseded.
+     - pipeline model, ``+test=collisions`` completes a stripe while one of its pages is rewritten and checks
+       data and CRC (planned)
+   * - R10
+     - A ring of 128 stripe IDs wraps every 30 us at the full rate with no interlock, so records are
+       overwritten before firmware reads them, and a retried stripe's flash page is recorded nowhere.
+     - serious
+     - A ring of 64 IDs, eight-word records with the flash page and status of the latest attempt, a
+       release count written by firmware, and an allocator that stalls on an unreleased ID.
+     - ``+test=drain_faults`` (planned): releases withheld, then a program failure and its retried record
+   * - R11
+     - BIST started while pages are staged turns the SRAM inputs over mid-traffic: reads return March data,
+       ingress is dropped with ready high, and the map ends empty while slots stay staged. The select path
+       is timed in no mode.
+     - serious
+     - BIST starts only from an idle core, holds the ports off and needs a core reset after. The select
+       changes 4 cycles before the first and after the last BIST access, which the testbench asserts.
+     - ``+test=bist`` with a refused start while busy (planned), ``+test=bist_stuck`` (planned), the gap
+       assertion in every run
+   * - R12
+     - Stripes closed part-full by the idle timer can hold one page each, so 32 can be resident. A queue
+       sized for 8 overflows.
+     - minor
+     - Every stripe queue is sized for 32.
+     - ``+test=partial`` leaves more than 8 partial stripes resident with sparse evictions and slow
+       completion (planned)
+   * - R13
+     - The west arm is 225 um wide and a slice 220, leaving 5 um between T0 and the notch, through which
+       the eviction stream's 631 wires and their port flops cannot pass.
+     - serious
+     - A 25 um top-level column beside the notch's west edge, with S re-derived as about 495 um.
+     - CI floorplan check of the column and pin edges, top placement and global route with no overflow there
+       (planned)
+   * - R14
+     - At its busiest cut a 50 um spine must carry about 2,440 wires on about 1,820 M4 and M6 tracks
+       (134%).
+     - serious
+     - A spine of about 90 um, and the drain output stage at its west end so drain data crosses it once
+       (about 1,840 wires at 56%).
+     - top global route with no spine overflow, congestion map kept with the run records (planned)
+   * - R15
+     - Drain port registers in the hub leave 379 ps for 450 um of repeated wire, which needs 340 to 475 ps.
+     - minor
+     - The drain port registers sit at the spine's west end.
+     - port budgets at the slow corner in the top's sign-off (planned)
+   * - R16
+     - The floorplan sums close with no margin, and the planned registers suggest 56 to 60% slice
+       utilization at 217 x 132 um.
+     - minor
+     - The outline is re-derived from the measured slice at RTL freeze.
+     - utilization script at freeze (planned)
+   * - R17
+     - The SRAM load is about 236 mW. With about 350 mW over the L, the top's 1.8% share needs M8 and M9
+       densely filled, and one point per bump reads about twice the drop of points under its pad.
+     - minor
+     - A dense M8 and M9 grid (about 80% for both rails), with sign-off points under each pad.
+     - ``ir`` at both levels and the project's own report at 1.25 times peak (planned)
+   * - R18
+     - All slots of the slice chosen by a page's address are programming while other slices have room.
+       The page's beat 0 is accepted but waits for a slot, unseen by lookups, which miss or hit an older
+       sealed copy.
+     - serious
+     - Between pages ``ev_ready`` is high only while a free slot can be reserved for the next page, and a
+       page may use a slot in any slice.
+     - ``+test=ordering`` fills one slice with programming stripes, then evicts and looks up (planned)
+   * - R19
+     - A read of line 40 of a page being filled into a reused slot waits only for beats accepted before
+       it and returns the old page's line. An overwrite waiting for reads on its slot and a read of its
+       line 0 can also wait for each other forever.
+     - serious
+     - A read of a filling slot waits for the current fill to write its beat. An overwrite waits only for
+       reads accepted before its beat 0.
+     - ``+test=ordering`` (planned), pipeline model
+   * - R20
+     - With the slice chosen by address and random pages, about 1% of arrivals find their slice full while
+       half the slots are free, and each stops the stream until a stripe is released. The rate falls below
+       1000.
+     - serious
+     - A new page goes to the slice with the most free slots. Lookups and checks go to all slices, the map
+       tag keeps the two slice bits, and a starved map write gets a cycle.
+     - ``+test=workload`` (planned)
+   * - R21
+     - The first AHB write after ``hresetn`` rises is taken by the bus, whose ``hready`` comes from another
+       slave, while the unit is still in reset. It completes OKAY and is lost. A testbench that ties
+       ``hready`` to ``hreadyout`` cannot see this.
+     - serious
+     - The address-phase register is not reset, and a transfer seen during or just after the reset is held
+       with ``hreadyout`` low until the slave serves it.
+     - ``+test=reset`` and ``+test=ahb`` with ``hready`` driven apart from ``hreadyout`` (planned)
+   * - R22
+     - A core reset reaches the running AHB domain through plain logic. Near an ``hclk`` edge, ``hreadyout``
+       and ``hresp`` can take different views of it, so a read can end OKAY with false data or hang.
+     - serious
+     - A core reset is caught in an asynchronously cleared flop and passed through two more ``hclk`` flops.
+       Acknowledges get one extra flop so the reset is seen first.
+     - ``+test=reset`` with a core reset in each cycle of a core-side access (planned), the clock-domain
+       crossing check in sign-off

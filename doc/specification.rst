@@ -1,0 +1,635 @@
+Specification
+=============
+
+The eviction staging unit (ESU) sits between the DRAM cache of a flash-backed CXL memory expander and its
+flash controller. The DRAM cache evicts dirty 4 KB pages into the ESU, which stages them in SRAM, groups
+every four pages into a 16 KB stripe and drains full stripes to the flash controller. Until the flash
+controller reports a stripe's program complete, lookups and reads of its pages are answered from the
+staged copy. Host writes to a staged page (write-throughs) are merged into it while it is still open.
+
+The block is built in ASAP7 at 1.1 GHz (909 ps, SS, 0.63 V, 100 C) as two levels: the top ``esu`` and the
+partition ``esu_slice``, which is hardened once and placed four times (``u_slice0`` to ``u_slice3``). We
+plan 24,000 cells per slice and 16,000 at the top, 112,000 in all, with 38 SRAM macros. Everything seen at
+the ports and registers is specified in the Interface document.
+
+Names
+-----
+
+The locked limits use these names, so the RTL, SDC and sign-off configurations keep them exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - name
+   * - levels (sign-off configurations, design files, top modules)
+     - ``esu``, ``esu_slice``
+   * - core clock and reset
+     - ``clk``, ``rst_n`` (active low)
+   * - AHB clock and reset
+     - ``hclk``, ``hresetn`` (active low)
+   * - modes (both levels)
+     - ``func``, ``shift``, ``bist``
+   * - port prefixes
+     - ``ev_`` eviction stream, ``lk_`` lookup and read, ``dr_`` drain, ``h`` AHB-Lite and ``irq``,
+       ``scan_`` and ``test_mode`` test
+   * - sizing parameter
+     - ``ALLOC_ENTRIES`` in ``esu_slice``, 12 planned, 8 to 16 allowed
+   * - shared constants
+     - package ``esu_pkg``
+   * - SRAM, clock gate and synchronizer wrappers
+     - ``esu_sram_256x128``, ``esu_sram_256x64``, ``esu_clock_gate``, ``esu_sync``, ``esu_reset_sync``
+   * - BIST
+     - ``esu_bist_march`` engines, ``esu_mbist`` controller
+   * - AHB slave and registers
+     - ``esu_regs``
+
+Addresses and sizes
+-------------------
+
+- The device address is 40 bits, so a page number is 28 bits (``page[27:0]``) and a page is 64 beats of
+  64 bytes.
+- Each slice holds 8 page slots (32 KB), so the unit holds at most 32 pages. A new page may go to any
+  slice (see Ordering rules).
+- The pending-map set is ``page[9:2] ^ page[17:10]``. The XOR spreads the victims of one DRAM-cache set,
+  which share their low page bits, over the sets. The map tag is ``{page[27:10], page[1:0]}`` (20 bits), so
+  the page number is recovered from set and tag.
+- A stripe is four pages from any slices, in the order in which their last beats arrive. A stripe closed
+  part-full holds fewer, so up to 32 stripes can be resident and every stripe queue is sized for 32.
+- Stripe IDs are 6 bits, a ring of 64. An ID is reused only after firmware has released it.
+
+Top level
+---------
+
+- **Port registers.** Every input and output of the four functional interfaces is registered at the port,
+  so each I/O budget sees one flop and one buffer. The ready outputs are ANDed after their flop with the
+  domain's raw reset.
+- **Slot check and placement.** Beat 0 of a page and every write-through are broadcast from the port
+  register to the four slices (``chk_*``). The answers come back two cycles later, and the hub decides,
+  one at a time in acceptance order: new slot, overwrite, supersede, absorb or not. A 32-bit free-slot mask
+  at the top picks the slot of a new page.
+- **Ordered command queue.** Every event that changes a slice's state or reads its data goes to that
+  slice through one ordered stream, in acceptance order. The queue is indexed by acceptance cycle and
+  presents each event at least 7 cycles after its acceptance edge. Its head stalls while the target slice
+  has no write credit or raises ``hold``, and ``ev_ready`` and ``lk_ready`` fall before it can overflow.
+- **Lookup.** Lookups go straight from the port register to the four slices (``lku_*``). The hub combines
+  the four answers and corrects them for events accepted earlier but not yet delivered: the last page start
+  (page starts are at least 64 cycles apart, so there is at most one) and slots whose release or supersede
+  is still in the queue. Hits become read commands in the queue.
+- **Read return.** A global order FIFO of (slice, length) starts the slice at its head (``rd_go``) when
+  that slice reports its oldest read ready. The four slices' read data are ORed on one 512-bit bus (a slice
+  drives zeros when idle), registered where the branches join and again at the port.
+- **Stripe allocator.** Appends completed pages to the open stripe, takes stripe IDs, closes stripes when
+  full, on CTRL.FLUSH or after the idle time, and pads the positions of a partial stripe as empty.
+- **Drain engine.** Keeps the two oldest closed stripes sealed ahead of need. It asks for the seals of all
+  pages of a stripe together, before any beat of it leaves. It takes a flash page from the free-page FIFO,
+  starts drain jobs in the slices, pops the slices' drain FIFOs at one beat per cycle under credit and
+  interleaves pages (see Bank schedule and throughput). Its output stage and the drain port registers are
+  a module of their own, placed at the spine's west end.
+- **Stripe directory.** Two 256x64 SRAMs hold 64 records of eight 64-bit words, indexed by stripe ID
+  (``u_dir0`` words 0 to 3, ``u_dir1`` words 4 to 7, row = 4·ID + word mod 4).
+- **AHB slave and registers** (``esu_regs``) on ``hclk``. Core-side registers are reached through request
+  and acknowledge synchronizers. The free-page FIFO is an asynchronous FIFO of 8 entries with Gray
+  pointers.
+- **MBIST controller** (``esu_mbist``) on ``clk``: starts the slices' engines and the top's own on the
+  directory, and collects done and fail per macro.
+
+Slice
+-----
+
+All slice inputs are registered on entry and all outputs come from flops, so the spine is flop to flop.
+
+- **Slot table.** Eight entries in flops: page number, state (free, filling, staged, closed, sealed,
+  releasing), superseded and overflow flags, beats written per bank group, reads in flight and the count of
+  reads an overwrite waits for. A check compares the page against all eight in one cycle.
+- **Pending map.** One 256x64 SRAM, one set per row, two 32-bit ways (valid, 20-bit tag, 3-bit slot, the
+  rest zero). It holds the newest copy of each staged page and serves lookups, which have its port in every
+  cycle they need it. A page whose set already has two valid ways is staged with the overflow flag, and
+  lookups also compare every slot with that flag. After a core reset the map is swept (256 cycles) while
+  ``init_done`` is low, so no stale way is ever seen.
+- **In-flight allocation table.** ``ALLOC_ENTRIES`` entries, each a map insertion or removal not yet
+  written. Every map update is a read and a write of the row, since the macro has no bit mask. Updates wait
+  for free map cycles, and every lookup compares all valid entries in the same cycle as its map result.
+  ``hold`` rises when 4 or fewer entries are free, which covers the commands already on their way. When an
+  entry has waited 16 cycles the slice raises ``map_starved``, and the top takes no lookup in the next
+  cycle.
+- **Stripe buffer.** Eight 256x128 SRAMs in two groups of four (512 bits each). Beat b of slot s is in group
+  b[0], row 32·s + b[5:1], so a sequential stream alternates groups. Each group takes one access per cycle.
+  Each group has a reorder buffer of 4 beats for appends and returns one write credit per freed entry.
+- **Byte-merge path.** Read the line, merge the masked bytes, write it back. A later merge to the same
+  line while the first is in the pipe is forwarded, never read stale.
+- **Read port** with a read queue of 16 entries, and a **drain read port** feeding a drain FIFO of 4 beats
+  through a pipelined CRC-32 per slot, which runs over the data as it is drained, so absorbed writes are
+  covered.
+- **BIST engine** (March C-) for the slice's nine SRAMs.
+
+Ordering rules
+--------------
+
+These rules are the block's main job. The outcomes they give at the ports are listed in the Interface
+document, section Where requests meet.
+
+#. A new page goes to the slice with the most free slots (ties to the lowest slice), to its lowest free
+   slot. Placement by address would let one slice fill while others are half empty, and the stream would
+   stop.
+#. Between pages (after beat 63, after a write-through and after reset) ``ev_ready`` is high only while at
+   least one slot is free and not reserved. Beat 0 of a page is therefore never accepted without a slot, so
+   an accepted page is always visible to lookups.
+#. A slot is freed only by its stripe's program success, and only after the reads accepted on it have
+   finished.
+#. A page that is not staged gets a new slot. A page whose newest copy is open (filling or staged, and not
+   closed for seal) is overwritten in place and keeps its stripe position. The slot is marked filling at
+   the decision, so its seal waits until all 64 beats are written again. A page whose newest copy is closed
+   for seal or later gets a new slot, and the old copy is marked superseded. The superseded copy stays until
+   its program completes, is drained with its stripe and is never found by lookups.
+#. A write-through is absorbed if, and only if, at its acceptance edge the newest copy of its page is open.
+   A page whose last beat is accepted but not yet written counts as staged, and the merge waits for that
+   beat to be written.
+#. A seal first closes the slot to merges, then waits for the merges already in the pipe and for the
+   latest fill to be fully written. The wait is bounded, and the drained data and CRC include every absorbed
+   write.
+#. Every state change and read reaches a slice through its ordered command stream, in acceptance order.
+   Events at one edge are ordered control (seal, supersede, release), then the eviction stream, then the
+   lookup. An event is presented at least 7 cycles after its acceptance edge, and a slice's lookup answer
+   reflects every command presented up to the lookup's own cycle at the slice, so a lookup never sees an
+   event accepted after it. The hub corrects the answers for the events accepted before it and not yet
+   delivered.
+#. A read of a filling slot waits until the current fill has written its beat, whether or not that beat
+   was accepted before the lookup. Each group is written in beat order, so a per-group count of written
+   beats decides this.
+#. An overwrite waits only for the reads on its slot that were accepted before its beat 0. A read accepted
+   later waits on the new fill (rule 8), so the two never wait for each other.
+#. A merge waits for the reads of its slot that were accepted before it, so those reads return the line
+   as it stood at their lookup.
+#. Data beats of one read return in order and back to back, and reads complete in acceptance order.
+#. A core reset discards every staged page. The DRAM-cache and flash controllers are reset by the same
+   ``rst_n``, so no completion or credit from before the reset arrives after it.
+
+Pipelines and latency
+---------------------
+
+A lookup is answered exactly 7 cycles after its acceptance edge c. The customer's limit is 8, so one stage
+is spare. It is held for an extra spine register on the way to T1 if that route needs one, and using it
+changes the interface to 8.
+
+.. list-table:: Lookup pipeline
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - cycle
+     - stage
+     - work
+   * - c
+     - port register
+     - ``lk_*`` captured at the acceptance edge
+   * - c+1
+     - spine to slice
+     - broadcast to the four slice input registers
+   * - c+2
+     - map address
+     - set hash, SRAM address and enable registered into the macro
+   * - c+3
+     - SRAM read
+     - clock to output about 218 ps, read data registered
+   * - c+4
+     - compare
+     - both ways' tags, overflow slots and in-flight entries, slice output flop
+   * - c+5
+     - slice to hub
+     - four answers across the spine into the hub register
+   * - c+6
+     - combine
+     - OR of the answers, correction for undelivered events, output port register
+   * - c+7
+     - port
+     - ``lk_rsp_valid`` presented (flop, reset gate, buffer)
+
+The longest spine hop is from the hub to T1, about 420 um of repeated wire. Taking about 0.8 to 1.05 ps/um
+for repeated M6 and M7 wire, it needs 340 to 440 ps of the 909 ps period.
+
+Other paths:
+
+- **Slot check.** Beat 0 or a write-through accepted at edge c is checked in the slices in cycle c+1, the
+  answers are in the hub in c+3 and the decision is made in c+4, unless an earlier decision is still
+  pending. A write-through response leaves within 16 cycles, which leaves room for decisions queued behind
+  a page start.
+- **Writes.** A page beat or merge reaches its slice at least 7 cycles after acceptance and waits in the
+  group's reorder buffer for a bank cycle.
+- **Reads.** A read command reaches the slice at least 7 cycles after acceptance. The slice reports it
+  ready, the hub sends ``rd_go`` and the beats leave the slice 4 cycles after the go, then pass the join
+  register and the port register. Uncontended, the first beat is at the port about 17 cycles after
+  acceptance. The Interface document bounds it at 32.
+- **Drain.** A pop in cycle x presents the beat at the slice pin in x+1. The beat passes the join register,
+  the drain output stage at the spine's west end and the port register, and is presented at the port about
+  four cycles after the pop. A returned credit is counted in the cycle after the port register takes it.
+  The credit loop is therefore about 6 cycles plus the flash controller's own return time, and 16 credits
+  keep one beat per cycle while that return takes 10 cycles or less.
+
+Bank schedule and throughput
+----------------------------
+
+The sustained rate is one eviction-stream beat accepted per cycle while one redirected read beat returns
+per cycle, with the drain and absorbs running. In each slice the two bank groups give two 512-bit accesses
+per cycle, and each group is claimed in this order:
+
+#. a read beat (redirected read or refill),
+#. an append from the group's reorder buffer (4 beats),
+#. a merge's read, and later its write,
+#. a drain beat into the slice's drain FIFO.
+
+Demand over the whole unit is at most four accesses per cycle (one append, one read, one drain beat, and a
+merge's second access in place of an append) against eight available. The difficulty is locality:
+
+- The stream carries one page at a time, and read beats return from one request at a time. So in any
+  cycle at most one slice appends and at most one slice streams a read, and at least two slices have both
+  groups free.
+- An append and a read both alternate groups. In one slice they take both groups. If they fall in phase,
+  the append waits one cycle in the reorder buffer and the two then run in anti-phase with one beat
+  buffered per group.
+- The drain needs one beat per cycle in steady state, because its port moves at most one beat per cycle,
+  which is the append rate. A single page in a busy slice cannot give that. So the drain interleaves the
+  pages of the current stripe and the next sealed one, up to eight pages, taking each cycle a beat from a
+  page whose slice has a free group. Placement by most free slots spreads a stripe's pages over the
+  slices. Each slice also fills its 4-beat drain FIFO whenever a group is free, so 16 beats in all are
+  ready ahead of a short blockage.
+- The drain stalls only when every page it can draw from lies in the one slice that is both appending and
+  reading, and its FIFO is empty.
+- Two margins absorb such stalls. Write-throughs share the stream, so page beats arrive at less than one
+  per cycle whenever absorbs run. And at the workload's completion time only about 18 of the 32 slots are
+  in use (next section), so about 14 pages (900 beats) of drain lag fit before ``ev_ready`` falls.
+
+The read return has no such slack, because a cycle without a read beat is never made up. Streams from
+different slices follow each other back to back through the order FIFO, since a slice's beats leave 4
+cycles after its go. Two streams in a row from one slice follow back to back only if the slice takes the
+go for the second while the first is still running. So the hub may give a slice its next go once its
+running stream has 4 or fewer beats left, and single-line reads from one slice can then leave one per
+cycle. Without this, two refills in a row from one slice would leave a gap of 4 cycles, about 1.5% of the
+read rate with random placement.
+
+The workload run measures at least 20,000 cycles after warm-up with random page numbers, and prints
+``FIGURE evict_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle`` (both must reach 1000), the drain
+rate and the table occupancies. Its flash model returns a credit per cycle and completes a program 512
+cycles after a stripe's last beat.
+
+Slot lifetime and completion time
+---------------------------------
+
+A slot is held from the reservation before its beat 0 until its stripe's release. At the full rate a page
+arrives every 64 cycles and a stripe fills in 256. For page j (0 to 3) of a stripe that starts filling at
+t = 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - cycle
+   * - slot reserved, beat 0 accepted
+     - 64·j
+   * - stripe closes (fourth page's last beat)
+     - 256
+   * - stripe drains (the previous one drained while this one filled)
+     - 256 to 512
+   * - last beat sent (``dr_last``)
+     - about 512
+   * - program completion
+     - 512 + T
+   * - slot free again in the top's mask (port register, ordered queue, slice, free notice)
+     - about 532 + T
+
+Page j therefore holds its slot for 532 + T − 64·j cycles, and just before a release the slots in use are
+the pages started in the last 532 + T cycles plus one reserved:
+
+    slots in use = (532 + T) / 64 + 1 ≤ 32, so T ≤ 1,452 cycles.
+
+We state the limit as **T = 1,400 core cycles (1.27 us)** from ``dr_last`` to ``dr_done_valid``. Within it
+the 32 slots hold the full rate. With slower completion ``ev_ready`` falls between pages, the rate drops
+and no data is lost. At the workload's T = 512 about 18 slots are in use at the peak and 15 on average.
+``ALLOC_ENTRIES`` does not enter this, since the table holds map updates, not pages.
+
+Stripe IDs and the free-page FIFO
+---------------------------------
+
+- An ID is taken when a stripe opens and is needed again 64 stripes later, 64 × 256 = 16,384 cycles at
+  the full rate. Firmware therefore has about 16,384 − 512 − T cycles from a completion to release the ID
+  before the allocator stalls (14,900 cycles, 13.5 us, at T = 512).
+- Each stripe takes one flash page, one per 256 cycles (233 ns) at the full rate. The 8-entry FIFO covers
+  about 1.9 us of firmware latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 14 30
+
+   * - group
+     - macro
+     - count
+     - size (um)
+     - instances
+   * - stripe buffer
+     - fakeram_256x128
+     - 8 per slice, 32
+     - 16.72 x 84.0
+     - ``u_slice<s>.u_bank0`` to ``u_bank7``
+   * - pending map
+     - fakeram_256x64
+     - 1 per slice, 4
+     - 16.72 x 42.0
+     - ``u_slice<s>.u_map``
+   * - stripe directory
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - ``u_dir0``, ``u_dir1``
+
+Every SRAM sits behind its wrapper, which also holds the BIST input multiplexer, and the macro inside is
+``u_macro``. Read data appears in the cycle after the enable and is registered before further logic. The
+kit's behavioural model ORs writes, so the project supplies its own model. The Liberty view is typical
+only, so sign-off derates it by 10%, and every figure that rests on it is an estimate.
+
+Floorplan
+---------
+
+The die is a square of side S less its north-east quarter (the notch), which holds the DRAM-cache
+controller's tag arrays. All figures below are first estimates. RTL freeze re-derives the slice from its
+measured area at 54% utilization and S from the slice, and S grows if the slices do.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is counted as standard cells and macros over the slice area, as the floorplan tool reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - area (um2)
+   * - 8 x fakeram_256x128 (16.72 x 84.0)
+     - 11,236
+   * - 1 x fakeram_256x64 (16.72 x 42.0)
+     - 702
+   * - standard cells at 54% of 217 x 132 = 28,644
+     - 3,530
+   * - slice, 217 x 132 um
+     - 28,644
+
+- The nine macros stand in one row along a long edge, 150.5 um wide and 84 um deep. The logic and all
+  pins are along the other long edge, a band of about 48 um, with 66 um beside the macro row.
+- The cell budget of 3,530 um2 is an average of 0.147 um2 over 24,000 cells. A scan flop (``SDFHx1``) is
+  0.365 um2 and a NAND2 0.058 um2, so the budget holds only while flops stay under about a fifth of the
+  cells. The registers planned suggest 56 to 60% at this size, which is why the outline waits for the
+  measured slice.
+- The slice has about 1,820 pins (711 inputs, 1,110 outputs). Along 217 um at two-track spacing, M3
+  (36 nm pitch) and M5 (48 nm) give 3,014 and 2,260 slots, so the pins use 35% of them.
+
+Die outline
+~~~~~~~~~~~
+
+- West arm: T0 and T1 are 217 um wide, the eviction column 25 um, and about 5 um go to the edge and
+  keep-outs, so S/2 ≥ 247 um.
+- Height: B row 132, spine 90, T0 132, channel 10, T1 132, 496 um in all. At S = 495 um the spine gets
+  the remaining 89 um, so the sums close with no margin.
+- South half: B0, a 10 um channel and B1 take 444 um, leaving 51 um east of B1 for top logic.
+- Area: 0.75 × 495² = 183,800 um2, of which the slices take 114,600 (62%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - placement
+   * - B0, B1
+     - Side by side along the south edge, pins facing north onto the spine.
+   * - T0, T1
+     - Stacked in the west arm, mirrored so their pins face south. T1 reaches the spine on M7 over T0,
+       about 1,800 of T0's 3,390 M7 tracks.
+   * - channels
+     - 10 um between slices (12 um at most).
+   * - spine
+     - About 90 um, east to west across the die between the B row and T0, with the bus pipeline flops.
+   * - hub
+     - Top logic, directory SRAMs and the eviction and lookup port registers, in the spine's east half and
+       under the notch's south edge, next to the inner corner.
+   * - drain output stage
+     - The drain engine's output stage and the drain port registers at the spine's west end, so drain data
+       crosses the spine once and the 500 ps output budget holds.
+   * - eviction column
+     - 25 um wide, between T0/T1 and the notch's west edge, carrying the eviction stream down to the hub.
+
+The spine's busiest cut is just west of the hub. It carries the ordered write bus to the slices (about
+620 wires), the read return OR bus (514), B1's drain data (552), lookups and checks (58) and control, about
+1,840 wires. M4 (48 nm) and M6 (64 nm) give 1,875 and 1,406 horizontal tracks in 90 um, so the cut is at
+about 56%. At 50 um the same wires needed 134% of the tracks.
+
+The column carries the eviction stream's 631 wires north to south. In 25 um, M3, M5 and M7 give 694, 520
+and 390 vertical tracks, so it is at about 40% with room for buffers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - interface
+     - edge
+     - pins
+     - slots used (two-track)
+   * - lookup (``lk_*``)
+     - notch's south edge, within 80 um of the inner corner, M5 and M7
+     - 577
+     - 40% of 1,458
+   * - eviction (``ev_*``)
+     - notch's west edge, within 80 um of the inner corner, M4 and M6
+     - 631
+     - 43% of 1,458
+   * - drain (``dr_*``)
+     - west outer edge at the spine's height, M4 and M6
+     - 602
+     - 37% of 1,640
+   * - AHB (``h*``, ``irq``, ``hclk``, ``hresetn``)
+     - south outer edge, in the channel between B0 and B1, M5 and M7
+     - 93
+     - 51% of 182
+   * - ``clk``, ``rst_n``, scan and test
+     - east outer edge of the south half, at the spine's height, M4 and M6
+     - 86
+     - 5% of 1,640
+
+Layers
+~~~~~~
+
+Slices route to M6. The top routes signals to M7, over the slices as well. M8 and M9 carry power only.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - clock
+     - ``func``, ``bist``
+     - ``shift``
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 8 ps
+
+- ``clk`` and ``hclk`` are asynchronous. They meet only in the request and acknowledge synchronizers
+  (``esu_sync``, two flops), the free-page FIFO's Gray pointers, the reset synchronizers and the catch
+  flop that carries a core reset into the ``hclk`` domain. The Gray pointer bits are held to one
+  destination period of skew, so that a pointer is never sampled across two steps.
+- The top's ``clk`` tree starts at the ``clk`` pin next to the hub and drives the hub, the spine flops and
+  the four slice clock pins. Each slice has its own tree, and the top tree is balanced to the slices'
+  insertion delay, so spine paths are flop to flop with little skew. Port budgets count from the mean
+  clock arrival at the port registers.
+- Clock gates are ``ICGx1`` behind ``esu_clock_gate``, with the test enable tied to ``scan_en``.
+- Timing uses 5% OCV at every corner.
+- ``bist_mode`` selects the SRAM inputs. It is constant by case analysis, 0 in ``func`` and 1 in ``bist``,
+  because ``esu_mbist`` changes it 4 cycles before the first BIST access and 4 cycles after the last. The
+  testbench asserts that gap in every run.
+- In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz).
+
+Power grid
+----------
+
+The IR limit is 3% per rail at 1.25 times peak power, at both levels together. Static drop is linear in
+current, so this is 2.4% at peak, and we share it between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - share
+     - % of 0.63 V
+     - at peak
+     - at 1.25 x peak
+   * - inside a slice (M6 pins to cells)
+     - 0.6%
+     - 3.8 mV
+     - 4.7 mV
+   * - top (bumps to slice pins and top cells)
+     - 1.8%
+     - 11.3 mV
+     - 14.2 mV
+   * - total
+     - 2.4%
+     - 15.1 mV
+     - 18.9 mV
+
+Load. Peak is the workload run: append, absorb, redirected reads and drain at full rate on all four
+slices with random data. The SRAMs count 3.5 mW per 256x128 and 2.0 mW per 256x64 on top of their Liberty
+clock energy (about 3 mW each at 1.1 GHz), about 238 mW for the 38 macros. The SRAM load is therefore
+over-estimated, which we keep as margin. With the logic, we expect about 350 mW over the L, 0.56 A per
+rail.
+
+Bumps. The package has a 50 um bump array, VDD and VSS alternating in a checkerboard, so each rail has one
+bump per 5,000 um2 and its bumps are 71 um apart. Only the bumps over the L feed us, about 35 per rail, so
+each VDD bump carries about 16 to 17 mA. Sign-off is given each bump as points on the M9 straps under its
+pad.
+
+Grid density. The mesh drop from one bump to the edge of the area it feeds, with the load spread evenly,
+is about
+
+    ΔV ≈ I·ρ / (2π) · (ln(R/a) − 1/2)
+
+with R ≈ 40 um (the radius of 5,000 um2), a ≈ 10 um (the pad) and ρ the rail's effective sheet
+resistance, ρ = R□ / f. The kit's extraction rules give R□ ≈ 0.34 Ω/sq for M8 and 0.36 Ω/sq for M9, and f
+is the share of each layer given to the rail. For 17 mA this is ΔV ≈ 2.5 mV per Ω of ρ.
+
+- The slices draw more than the average (the SRAM rows), and along the notch's two inner edges the area is
+  fed from one side only, since the bumps over the notch are not ours. Together this is about twice the
+  even case.
+- The via stacks from M9 down through M7 to the slices' M6 pins and the top cells' M5 and M6 straps take
+  the rest of the share. We give the mesh about 40% of the top's 11.3 mV, 4.5 mV.
+- So ρ ≤ 4.5 / (2 × 2.5) = 0.9 Ω, and f ≥ 0.35 / 0.9 ≈ 0.39 for each rail. M8 and M9 are therefore
+  filled to about 80% for both rails together. They carry no signals, so the fill costs no signal tracks.
+- The cost is in M7, where the via stacks land. Their pitch is chosen with the spine's M7 use in mind, and
+  they are placed off the bus turns.
+- Points under each pad, rather than one point per bump, are needed for a true figure. One point per bump
+  reads about twice the drop.
+
+The slice grid has M1 and M2 followpins, M5 straps over the logic and over the SRAMs (which have M4 supply
+stripes), and M6 straps that are its block pins. The top grid is M9 (vertical) and M8 (horizontal), stacked
+down through M7 to the slices' M6 pins and to the top cells' own M5 and M6 straps. The grid is sized once
+from these estimates with margin, checked by the first IR run at peak and then kept. Routing and timing
+close under it.
+
+Test
+----
+
+- Full scan with clock gating. Scan flops are ``SDFHx1`` (no asynchronous reset), so reset is synchronous
+  everywhere except in the two reset synchronizers, which pass the raw reset through in ``test_mode``.
+- Chains are stitched by location and balanced to within 5% across both levels for each clock. Each slice
+  brings out its own chains and the top exposes all of them.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - top index
+     - clock
+     - chain
+   * - 8s + k
+     - ``clk``
+     - chain k (0 to 7) of slice s (0 to 3)
+   * - 32 to 39
+     - ``clk``
+     - top ``clk`` chains
+   * - 40
+     - ``hclk``
+     - the AHB domain's own chain
+
+That is 32 slice chains, 8 top ``clk`` chains and 1 ``hclk`` chain, 41 in all.
+
+- Memory BIST is in RTL (March C-, 10 accesses per address, all 38 macros in parallel at speed on ``clk``),
+  started over AHB, and passes in simulation on the final netlist. A run with a stuck SRAM bit, set by a
+  plusarg in the project's SRAM model, must report a fail. The sequence and the macro index are in the
+  Interface document, section Memory BIST.
+- BIST is accepted only from an idle core, holds the functional ports off and leaves the core needing a
+  reset, because March C- overwrites every SRAM.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through ``esu_reset_sync`` (two
+flops). Each is also carried into the other domain, and both halves of every crossing are cleared by
+either reset. The ``hclk`` side catches a core reset in an asynchronously cleared flop and passes it
+through two more ``hclk`` flops before any logic uses it. An acknowledge from the core gets one extra flop,
+so the reset is always seen first. The AHB address-phase register is not reset, so a transfer seen during
+or just after ``hresetn`` is recorded and served.
+
+Minimum length. A reset must be seen by every domain it clears before it is released, so that no half of
+a crossing restarts while the other half is still in reset:
+
+- A core reset reaches the ``hclk`` logic after at most three ``hclk`` edges (7.5 ns), and the slave needs
+  one more cycle to end a cut access with ERROR. That is 4 ``hclk`` cycles, 10 ns.
+- ``hresetn`` reaches the ``clk`` logic after at most three ``clk`` edges (2.7 ns), and the two-flop
+  pointer synchronizers are cleared two edges later.
+- Every flop has a synchronous reset, so each clock must give at least one edge while its reset is held.
+
+So each reset must stay low for at least 10 ns (4 ``hclk`` cycles, 11 ``clk`` cycles), with both clocks
+running. What each reset does at the ports is in the Interface document, section Resets.
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules at the smallest size at which requests collide, including a
+full map set, an overwrite racing a seal and a read of a beat not yet written:
+
+- the message model (evict, write-through, lookup and read, seal, drain, program done, release), in which
+  a message that a state does not expect is an error,
+- the slice pipeline model, cycle by cycle, with the map, the in-flight table, the slot table, the merge
+  pipe and only the stalls and bypasses given above.
+
+Both check ownership, data, order and deadlock. Each counterexample becomes a testbench case.

@@ -31,3 +31,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# SLICE PORT BUDGETS
+# Every slice input and output is registered at both ends of the spine; a hub flop and about
+# 500 um of repeated spine wire to the far slice leave 600 ps of the 909 ps period outside.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

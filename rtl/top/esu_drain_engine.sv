@@ -1,0 +1,535 @@
+// Drain engine: seals closed stripes ahead of need, starts drain jobs and pops slice beats under credit.
+module esu_drain_engine
+  import esu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // STRIPES AND SLOTS
+  input  logic [6:0]                    closed_count,
+  input  logic [31:0]                   member_mask,
+  input  logic [31:0][STRIPE_ID_BITS-1:0] slot_stripe,
+  input  logic [31:0][1:0]              slot_pos,
+  input  logic [31:0]                   sealed_mask,
+  input  logic [31:0]                   closed_mask,
+
+  // FREE-PAGE FIFO AND FIRMWARE CONTROLS
+  input  logic                          fifo_valid,
+  input  logic [31:0]                   fifo_page,
+  output logic                          fifo_pop,
+  output logic                          fifo_empty_stall,
+  input  logic                          retry_pulse,
+  output logic                          fail_valid,
+  output logic [STRIPE_ID_BITS-1:0]     fail_stripe,
+  input  logic                          bist_hold,
+
+  // CONTROLS THROUGH THE COMMAND QUEUE
+  output logic                          seal_req,
+  output logic [4:0]                    seal_slot,
+  input  logic                          seal_ack,
+  output logic                          release_req,
+  output logic [4:0]                    release_slot,
+  input  logic                          release_ack,
+
+  // SLICE DRAIN PORTS
+  output logic [SLICES-1:0]             drn_start,
+  output logic [2:0]                    drn_slot,
+  input  logic [SLICES-1:0][2:0]        drn_count,
+  output logic [SLICES-1:0]             drn_pop,
+
+  // DRAIN OUTPUT STAGE
+  output logic                          meta_valid,
+  output logic [STRIPE_ID_BITS-1:0]     meta_stripe,
+  output logic [1:0]                    meta_pos,
+  output logic [31:0]                   meta_flash_page,
+  output logic                          meta_stripe_last,
+  input  logic                          credit_return,
+  input  logic                          done_valid,
+  input  logic [STRIPE_ID_BITS-1:0]     done_stripe,
+  input  logic                          done_fail,
+  input  logic                          crc_valid,
+  input  logic [1:0]                    crc_pos,
+  input  logic [31:0]                   crc_value,
+  input  logic                          crc_stripe_last,
+
+  // DIRECTORY
+  output logic                          write_req,
+  output logic [8:0]                    write_addr,
+  output logic [63:0]                   write_data,
+  input  logic                          write_ack,
+  output logic                          sent_req,
+  output logic [STRIPE_ID_BITS-1:0]     sent_stripe,
+  output logic [31:0]                   sent_flash_page,
+  input  logic                          sent_ack,
+  output logic                          result_req,
+  output logic [STRIPE_ID_BITS-1:0]     result_stripe,
+  output logic                          result_fail,
+  input  logic                          result_ack,
+
+  output logic                          idle
+);
+
+  function automatic logic [4:0] lowest_slot(input logic [31:0] mask);
+    lowest_slot = '0;
+    for (int k = 31; k >= 0; k--) begin
+      if (mask[k]) begin
+        lowest_slot = k[4:0];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] stripe_members(input logic [31:0] member,
+                                                 input logic [31:0][STRIPE_ID_BITS-1:0] stripe,
+                                                 input logic [STRIPE_ID_BITS-1:0] id);
+    for (int k = 0; k < 32; k++) begin
+      stripe_members[k] = member[k] && stripe[k] == id;
+    end
+  endfunction
+
+  // SEAL AHEAD
+  // The stripe being started and the one after it are sealed, so the next seal overlaps the drain.
+  logic [6:0]  seal_pointer;
+  logic [6:0]  send_pointer;
+  logic        seal_busy;
+  logic [31:0] seal_mask;
+  logic [6:0]  seal_lead;
+
+  assign seal_lead = seal_pointer - send_pointer;
+  assign seal_req = seal_busy && seal_mask != '0;
+  assign seal_slot = lowest_slot(seal_mask);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seal_pointer <= '0;
+      seal_busy <= 1'b0;
+      seal_mask <= '0;
+    end else if (!seal_busy) begin
+      if (seal_pointer != closed_count && seal_lead < 7'd2) begin
+        seal_busy <= 1'b1;
+        seal_mask <= stripe_members(member_mask, slot_stripe, seal_pointer[5:0]) & ~closed_mask;
+      end
+    end else if (seal_mask == '0) begin
+      seal_busy <= 1'b0;
+      seal_pointer <= seal_pointer + 7'd1;
+    end else if (seal_ack) begin
+      seal_mask[seal_slot] <= 1'b0;
+    end
+  end
+
+  // RETRY SET
+  // Slots of a failed stripe wait for the firmware's retry. A retried stripe is sent before new ones.
+  logic [31:0] retry_wait;
+  logic [31:0] retry_ready;
+  logic        retry_present;
+  logic [5:0]  retry_id;
+
+  assign retry_present = |retry_ready;
+  assign retry_id = slot_stripe[lowest_slot(retry_ready)];
+
+  // SEND FIFO
+  logic [1:0]                send_count;
+  logic                      send_write;
+  logic                      send_read;
+  logic [STRIPE_ID_BITS-1:0] send_id [2];
+  logic [31:0]               send_flash [2];
+  logic [8:0]                send_left [2];
+
+  // JOB START
+  logic [STRIPE_ID_BITS-1:0] candidate_id;
+  logic                      candidate_retry;
+  logic [31:0]               candidate_members;
+  logic                      candidate_new;
+  logic                      candidate_ready;
+  logic                      start_busy;
+  logic [31:0]               start_mask;
+  logic                      start_now;
+  logic                      stall_seen;
+  logic [4:0]                job_slot;
+  logic [2:0]                member_total;
+
+  // The next stripe to start and its slots are found over two cycles ahead of the start. A start
+  // keeps start_busy high long enough for the choice to catch up.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_id <= '0;
+      candidate_retry <= 1'b0;
+      candidate_members <= '0;
+    end else begin
+      candidate_id <= retry_present ? retry_id : send_pointer[5:0];
+      candidate_retry <= retry_present;
+      candidate_members <= stripe_members(member_mask, slot_stripe, retry_present ? retry_id : send_pointer[5:0]);
+    end
+  end
+  assign candidate_new = !candidate_retry && send_pointer != seal_pointer;
+  assign candidate_ready = !start_busy && send_count != 2'd2 && !bist_hold
+                           && (candidate_retry || candidate_new)
+                           && (candidate_members & ~sealed_mask) == '0 && candidate_members != '0;
+  assign start_now = candidate_ready && fifo_valid;
+  assign fifo_pop = start_now;
+  assign job_slot = lowest_slot(start_mask);
+
+  always_comb begin
+    member_total = '0;
+    for (int k = 0; k < 32; k++) begin
+      member_total = member_total + {2'b0, candidate_members[k]};
+    end
+  end
+
+  // PER-SLICE JOB FIFOS
+  logic [SLICES-1:0][2:0]      job_write;
+  logic [SLICES-1:0][2:0]      job_read;
+  logic [1:0]                  job_pos [SLICES][8];
+  logic [SLICES-1:0][5:0]      job_beat;
+  logic [SLICES-1:0][1:0]      job_head_pos;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      job_head_pos[s] = job_pos[s][job_read[s]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_busy <= 1'b0;
+      start_mask <= '0;
+      send_pointer <= '0;
+      stall_seen <= 1'b0;
+      fifo_empty_stall <= 1'b0;
+      drn_start <= '0;
+      drn_slot <= '0;
+      job_write <= '0;
+    end else begin
+      drn_start <= '0;
+      fifo_empty_stall <= candidate_ready && !fifo_valid && !stall_seen;
+      if (candidate_ready && !fifo_valid) begin
+        stall_seen <= 1'b1;
+      end
+      if (start_now) begin
+        stall_seen <= 1'b0;
+        start_busy <= 1'b1;
+        start_mask <= candidate_members;
+        if (!candidate_retry) begin
+          send_pointer <= send_pointer + 7'd1;
+        end
+      end else if (start_busy) begin
+        if (start_mask == '0) begin
+          start_busy <= 1'b0;
+        end else begin
+          start_mask[job_slot] <= 1'b0;
+          drn_start[job_slot[4:3]] <= 1'b1;
+          drn_slot <= job_slot[2:0];
+          job_write[job_slot[4:3]] <= job_write[job_slot[4:3]] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_busy && start_mask != '0) begin
+      job_pos[job_slot[4:3]][job_write[job_slot[4:3]]] <= slot_pos[job_slot];
+    end
+  end
+
+  // BEAT POP
+  logic [SLICES-1:0][2:0] count_q;
+  logic [SLICES-1:0]      pop_delay1;
+  logic [SLICES-1:0]      pop_delay2;
+  logic [SLICES-1:0]      eligible;
+  logic [4:0]             credits;
+  logic                   credit_ok;
+  logic [4:0]             credits_kept;
+  logic [4:0]             credits_used;
+  logic [1:0]             last_slice;
+  logic                   pop_any;
+  logic [1:0]             pop_slice;
+  logic [SLICES-1:0][3:0] head_jobs;
+  logic [SLICES-1:0][3:0] next_jobs;
+  logic [SLICES-1:0]      job_issue;
+  logic [SLICES-1:0]      job_finish;
+  logic                   send_head;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      eligible[s] = head_jobs[s] != '0
+                    && (count_q[s] - {2'b0, pop_delay1[s]} - {2'b0, pop_delay2[s]}) != '0
+                    && credit_ok && !bist_hold;
+    end
+    pop_any = 1'b0;
+    pop_slice = '0;
+    for (int step = 1; step <= SLICES; step++) begin
+      if (!pop_any && eligible[2'(last_slice + step[1:0])]) begin
+        pop_any = 1'b1;
+        pop_slice = 2'(last_slice + step[1:0]);
+      end
+    end
+  end
+
+  assign send_read = pop_any && send_left[send_head] == 9'd1;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      job_issue[s] = start_busy && start_mask != '0 && job_slot[4:3] == s[1:0];
+      job_finish[s] = pop_any && pop_slice == s[1:0] && job_beat[s] == 6'd63;
+    end
+  end
+  assign credits_kept = credits + 5'(credit_return);
+  assign credits_used = credits_kept - 5'd1;
+  assign send_write = start_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      pop_delay1 <= '0;
+      pop_delay2 <= '0;
+      credits <= 5'(DRAIN_CREDITS);
+      credit_ok <= 1'b1;
+      last_slice <= '0;
+      drn_pop <= '0;
+      job_read <= '0;
+      job_beat <= '0;
+      send_count <= '0;
+      send_head <= 1'b0;
+      head_jobs <= '0;
+      next_jobs <= '0;
+      meta_valid <= 1'b0;
+    end else begin
+      count_q <= drn_count;
+      for (int s = 0; s < SLICES; s++) begin
+        pop_delay1[s] <= pop_any && pop_slice == s[1:0];
+        drn_pop[s] <= pop_any && pop_slice == s[1:0];
+      end
+      pop_delay2 <= pop_delay1;
+      // Whether a credit is left next cycle is settled from both outcomes before the pop is known
+      credits <= pop_any ? credits_used : credits_kept;
+      credit_ok <= pop_any ? credits_used != '0 : credits_kept != '0;
+      meta_valid <= pop_any;
+      if (pop_any) begin
+        last_slice <= pop_slice;
+        job_beat[pop_slice] <= job_beat[pop_slice] + 6'd1;
+        if (job_beat[pop_slice] == 6'd63) begin
+          job_read[pop_slice] <= job_read[pop_slice] + 3'd1;
+        end
+      end
+      send_count <= send_count + 2'(send_write) - 2'(send_read);
+      if (send_read) begin
+        send_head <= !send_head;
+      end
+
+      // Jobs of the stripe at the send head are the only ones popped. A job being started belongs to
+      // the head when it is the only stripe in the send FIFO.
+      for (int s = 0; s < SLICES; s++) begin
+        if (send_read) begin
+          head_jobs[s] <= next_jobs[s] + 4'(job_issue[s] && send_count == 2'd2);
+          next_jobs[s] <= '0;
+        end else begin
+          head_jobs[s] <= head_jobs[s] + 4'(job_issue[s] && send_count == 2'd1) - 4'(job_finish[s]);
+          next_jobs[s] <= next_jobs[s] + 4'(job_issue[s] && send_count == 2'd2);
+        end
+      end
+    end
+  end
+
+  // Send entries are written at the tail slot, which is the head when empty
+  logic send_tail;
+  assign send_tail = (send_count == '0) ? send_head : (send_count == 2'd1 ? !send_head : send_head);
+
+  always_ff @(posedge clk) begin
+    if (send_write) begin
+      send_id[send_tail] <= candidate_id;
+      send_flash[send_tail] <= fifo_page;
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (send_write && send_tail == e[0]) begin
+        send_left[e] <= {member_total, 6'd0};
+      end else if (pop_any && send_head == e[0]) begin
+        send_left[e] <= send_left[e] - 9'd1;
+      end
+    end
+  end
+
+  logic meta_clk;
+
+  esu_clock_gate u_meta_gate (
+    .clk(clk),
+    .enable(pop_any),
+    .test_enable(scan_en),
+    .gated_clk(meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    meta_stripe <= send_id[send_head];
+    meta_pos <= job_head_pos[pop_slice];
+    meta_flash_page <= send_flash[send_head];
+    meta_stripe_last <= send_left[send_head] == 9'd1;
+  end
+
+  // CRC COLLECTION
+  typedef enum logic [1:0] {
+    COLLECT_IDLE,
+    COLLECT_LOW,
+    COLLECT_HIGH,
+    COLLECT_STATUS
+  } collect_state_t;
+
+  collect_state_t            collect_state;
+  logic [3:0][31:0]          crc_store;
+  logic [3:0]                crc_present;
+  logic [STRIPE_ID_BITS-1:0] sent_id;
+  logic [31:0]               sent_flash;
+
+  always_ff @(posedge clk) begin
+    if (send_read) begin
+      sent_id <= send_id[send_head];
+      sent_flash <= send_flash[send_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collect_state <= COLLECT_IDLE;
+      crc_present <= '0;
+    end else begin
+      if (crc_valid) begin
+        crc_present[crc_pos] <= 1'b1;
+      end
+      case (collect_state)
+        COLLECT_IDLE: begin
+          if (crc_valid && crc_stripe_last) begin
+            collect_state <= COLLECT_LOW;
+          end
+        end
+        COLLECT_LOW: begin
+          if (write_ack) begin
+            collect_state <= COLLECT_HIGH;
+          end
+        end
+        COLLECT_HIGH: begin
+          if (write_ack) begin
+            collect_state <= COLLECT_STATUS;
+            crc_present <= '0;
+          end
+        end
+        default: begin
+          if (sent_ack) begin
+            collect_state <= COLLECT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign write_req = collect_state == COLLECT_LOW || collect_state == COLLECT_HIGH;
+  assign write_addr = {sent_id, collect_state == COLLECT_LOW ? 3'd4 : 3'd5};
+  // Empty positions of a partial stripe record a zero CRC
+  for (genvar p = 0; p < 4; p++) begin : g_crc
+    logic crc_clk;
+
+    esu_clock_gate u_crc_gate (
+      .clk(clk),
+      .enable(crc_valid && crc_pos == p[1:0]),
+      .test_enable(scan_en),
+      .gated_clk(crc_clk)
+    );
+
+    logic [31:0] crc_word;
+
+    always_ff @(posedge crc_clk) begin
+      crc_word <= crc_value;
+    end
+
+    assign crc_store[p] = crc_present[p] ? crc_word : '0;
+  end
+
+  assign write_data = collect_state == COLLECT_LOW ? {crc_store[1], crc_store[0]} : {crc_store[3], crc_store[2]};
+
+  // PROGRAM COMPLETIONS
+  // A completion marks every slot of its stripe. Slots are then handled one at a time: the
+  // stripe's status word is rewritten for each (the same value), and a good slot is released.
+  typedef enum logic [1:0] {
+    DONE_IDLE,
+    DONE_STATUS,
+    DONE_RELEASE
+  } done_state_t;
+
+  done_state_t               done_state;
+  logic [31:0]               done_good;
+  logic [31:0]               done_bad;
+  logic [31:0]               done_members;
+  logic                      done_take;
+  logic [31:0]               done_clear;
+  logic [4:0]                done_slot;
+  logic                      done_slot_fail;
+  logic [4:0]                active_slot;
+  logic                      active_fail;
+
+  assign done_members = stripe_members(member_mask, slot_stripe, done_stripe);
+  assign done_slot = lowest_slot(done_good | done_bad);
+  assign done_slot_fail = done_bad[done_slot];
+  assign done_take = done_state == DONE_IDLE && (done_good | done_bad) != '0 && collect_state == COLLECT_IDLE;
+  assign done_clear = done_take ? (32'd1 << done_slot) : '0;
+
+  assign release_req = done_state == DONE_RELEASE;
+  assign release_slot = active_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_good <= '0;
+      done_bad <= '0;
+      done_state <= DONE_IDLE;
+      active_slot <= '0;
+      active_fail <= 1'b0;
+      fail_valid <= 1'b0;
+      fail_stripe <= '0;
+    end else begin
+      fail_valid <= done_valid && done_fail;
+      fail_stripe <= done_stripe;
+      done_good <= (done_good & ~done_clear) | ((done_valid && !done_fail) ? done_members : '0);
+      done_bad <= (done_bad & ~done_clear) | ((done_valid && done_fail) ? done_members : '0);
+      case (done_state)
+        DONE_IDLE: begin
+          if (done_take) begin
+            active_slot <= done_slot;
+            active_fail <= done_slot_fail;
+            done_state <= DONE_STATUS;
+          end
+        end
+        DONE_STATUS: begin
+          if (result_ack) begin
+            done_state <= active_fail ? DONE_IDLE : DONE_RELEASE;
+          end
+        end
+        default: begin
+          if (release_ack) begin
+            done_state <= DONE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // RETRY UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_wait <= '0;
+      retry_ready <= '0;
+    end else begin
+      retry_ready <= (retry_ready & ~((start_now && candidate_retry) ? candidate_members : '0))
+                     | (retry_pulse ? retry_wait : '0);
+      retry_wait <= (retry_pulse ? '0 : retry_wait) | ((done_take && done_slot_fail) ? done_clear : '0);
+    end
+  end
+
+  // STATUS UPDATES
+  assign sent_req = collect_state == COLLECT_STATUS;
+  assign sent_stripe = sent_id;
+  assign sent_flash_page = sent_flash;
+  assign result_req = done_state == DONE_STATUS;
+  assign result_stripe = slot_stripe[active_slot];
+  assign result_fail = active_fail;
+
+  assign idle = !seal_busy && !start_busy && send_count == '0 && done_state == DONE_IDLE
+                && (done_good | done_bad) == '0 && collect_state == COLLECT_IDLE
+                && seal_pointer == closed_count && send_pointer == seal_pointer;
+
+endmodule

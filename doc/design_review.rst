@@ -2,8 +2,10 @@ Design review
 =============
 
 Each row is a fault found in the plan by working a concrete case through it, the fix now in the
-Specification and the check that covers it. Testbench runs are named by their plusarg. A run marked
-planned does not pass yet.
+Specification and the check that covers it. Rows R23 to R26 are faults in the decided design that the
+protocol models found, and directed tests 1 to 7 are the tests made from their counterexamples, as listed
+in the Protocol models document. Testbench runs are named by their plusarg. A check marked planned has
+no passing run yet. The two models pass at the sizes given in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,8 @@ planned does not pass yet.
      - serious
      - Written beats are counted per slot and bank group. A read of a filling slot waits until the current
        fill has written its beat, and a later merge to a line in the pipe is forwarded.
-     - ``+test=ordering`` reads ahead of the fill and right after a write-through (planned), pipeline model
+     - ``+test=ordering`` reads ahead of the fill and right after a write-through (planned), directed
+       tests 4 and 5 (planned), pipeline model
    * - R5
      - Write-throughs at one per cycle to a page of the oldest full stripe keep the merge pipe busy. The
        seal waits for the pipe, the page stays open and the drain port idles as long as they last.
@@ -82,7 +85,7 @@ planned does not pass yet.
      - Each ready output is ANDed after its flop with the raw reset, and the gate is counted in the output
        budget.
      - ``+test=reset`` asserts each reset just after an edge with valid high (planned), four-state run after
-       reset
+       reset (planned)
    * - R9
      - An overwrite of a staged page starts. Its stripe fills, the seal finds the merge pipe empty and is
        granted, and the drain sends a mix of the new and old copies with a matching CRC.
@@ -106,7 +109,7 @@ planned does not pass yet.
      - BIST starts only from an idle core, holds the ports off and needs a core reset after. The select
        changes 4 cycles before the first and after the last BIST access, which the testbench asserts.
      - ``+test=bist`` with a refused start while busy (planned), ``+test=bist_stuck`` (planned), the gap
-       assertion in every run
+       assertion in every run (planned)
    * - R12
      - Stripes closed part-full by the idle timer can hold one page each, so 32 can be resident. A queue
        sized for 8 overflows.
@@ -119,8 +122,8 @@ planned does not pass yet.
        the eviction stream's 631 wires and their port flops cannot pass.
      - serious
      - A 25 um top-level column beside the notch's west edge, with S re-derived as about 495 um.
-     - CI floorplan check of the column and pin edges, top placement and global route with no overflow there
-       (planned)
+     - CI floorplan check of the column and pin edges (planned), top placement and global route with no
+       overflow there (planned)
    * - R14
      - At its busiest cut a 50 um spine must carry about 2,440 wires on about 1,820 M4 and M6 tracks
        (134%).
@@ -152,7 +155,7 @@ planned does not pass yet.
      - serious
      - Between pages ``ev_ready`` is high only while a free slot can be reserved for the next page, and a
        page may use a slot in any slice.
-     - ``+test=ordering`` fills one slice with programming stripes, then evicts and looks up (planned)
+     - ``+test=ordering`` fills every slot with programming stripes, then evicts and looks up (planned)
    * - R19
      - A read of line 40 of a page being filled into a reused slot waits only for beats accepted before
        it and returns the old page's line. An overwrite waiting for reads on its slot and a read of its
@@ -160,7 +163,7 @@ planned does not pass yet.
      - serious
      - A read of a filling slot waits for the current fill to write its beat. An overwrite waits only for
        reads accepted before its beat 0.
-     - ``+test=ordering`` (planned), pipeline model
+     - ``+test=ordering`` (planned), directed tests 3 and 7 (planned), pipeline model
    * - R20
      - With the slice chosen by address and random pages, about 1% of arrivals find their slice full while
        half the slots are free, and each stops the stream until a stripe is released. The rate falls below
@@ -175,8 +178,11 @@ planned does not pass yet.
        ``hready`` to ``hreadyout`` cannot see this.
      - serious
      - The address-phase register is not reset, and a transfer seen during or just after the reset is held
-       with ``hreadyout`` low until the slave serves it.
-     - ``+test=reset`` and ``+test=ahb`` with ``hready`` driven apart from ``hreadyout`` (planned)
+       with ``hreadyout`` low until the slave serves it. A data phase that sees ``hready`` low on four edges
+       while the slave is in reset is dropped, so a bus with ``hready`` tied to ``hreadyout`` does not hang
+       on a stale record.
+     - ``+test=reset`` and ``+test=ahb`` with ``hready`` driven apart from ``hreadyout`` (planned),
+       ``+test=ahb`` through an AHB reset with ``hready`` tied to ``hreadyout`` (planned)
    * - R22
      - A core reset reaches the running AHB domain through plain logic. Near an ``hclk`` edge, ``hreadyout``
        and ``hresp`` can take different views of it, so a read can end OKAY with false data or hang.
@@ -184,4 +190,36 @@ planned does not pass yet.
      - A core reset is caught in an asynchronously cleared flop and passed through two more ``hclk`` flops.
        Acknowledges get one extra flop so the reset is seen first.
      - ``+test=reset`` with a core reset in each cycle of a core-side access (planned), the clock-domain
-       crossing check in sign-off
+       crossing check in sign-off (planned)
+   * - R23
+     - A lookup of a staged page hits, and its read waits behind a refill from another slice. A
+       write-through to the same line is absorbed in the next cycle and its merge writes the line before
+       the read takes it, so the read returns bytes accepted after its lookup. Found by the message model.
+     - serious
+     - A merge writes its beat only after every read of that beat accepted before the write-through has
+       taken its data.
+     - message model, directed test 1 (planned)
+   * - R24
+     - A write-through to a staged page is absorbed, and the page is evicted again while the merge is still
+       in the pipe. The overwrite is written first and the merge lands on it, so the new copy holds old
+       bytes and the drained CRC covers them. Found by the message model.
+     - serious
+     - An overwrite writes a beat only after the older merges of its slot, later merges wait for its beat,
+       and no merge is forwarded across an overwrite.
+     - message model, directed tests 2 and 6 (planned)
+   * - R25
+     - A read of a filling page is accepted before its beat is written, and the page is overwritten before
+       the read gets its go. The read waits for the current fill, which is now the overwrite, and the
+       overwrite waits for the older read, so neither moves. Found by the pipeline model.
+     - serious
+     - A read waits only for the fill under way when it was accepted, decided per beat from the written
+       counts, so a later overwrite never holds it.
+     - pipeline model, directed tests 3 and 7 (planned)
+   * - R26
+     - A map entry is written between a lookup's map read and its in-flight compare, and leaves the table at
+       its write. Neither sees it, so the lookup misses and the cache reads stale data from flash. Found by
+       the pipeline model.
+     - serious
+     - An entry stays in the in-flight table for 2 cycles after its map write, and map updates are made one
+       at a time.
+     - pipeline model, directed test 4 (planned)

@@ -33,8 +33,9 @@ Clocks and resets
 
 - Both clocks must run while either reset is low, because every flop has a synchronous reset. The 10 ns
   minimum assumes the nominal clock rates.
-- The resets are released inside through two-flop synchronizers, so their release needs no timing at the
-  chip level. Either reset may be asserted alone, in any order, and in the middle of traffic.
+- The resets are released inside through four two-flop synchronizers, one for each reset in each clock
+  domain, so their release needs no timing at the chip level. Either reset may be asserted alone, in any
+  order, and in the middle of traffic.
 - ``rst_n`` and ``hresetn`` also reach ``ev_ready``, ``lk_ready`` and ``hreadyout`` through one AND gate,
   so that no transfer is accepted at an edge at which the reset is low. The chip's reset tree should deliver
   the assertion early enough in the cycle for that path to meet the partner's setup time.
@@ -157,6 +158,9 @@ Flash controller
   beats for its empty positions, and ``dr_last`` marks the end of the stripe.
 - **Results.** One ``dr_done_valid`` per attempt, after its ``dr_last``, in any order across stripes. A
   failed stripe is sent again, to a new flash page, only after firmware writes CTRL.RETRY.
+- **Translation.** A successful ``dr_done_valid`` releases the stripe's slots at once, and a lookup a few
+  cycles later misses and sends the DRAM cache to flash. The flash controller must therefore have its
+  translation for the stripe's pages in force before it reports success.
 
 DRAM-cache controller
 ---------------------
@@ -166,6 +170,18 @@ DRAM-cache controller
   a read of a page being filled waits for its beats.
 - A write-through answered as not absorbed has not reached the staged copy, so the controller keeps the
   newer data itself.
+- Read data can pause between requests. Two hits in a row on pages held in one slice leave a gap of at
+  least 4 cycles, so the refill path must not count on one beat per cycle across requests.
+
+AHB fabric
+----------
+
+- Every transfer has at least one wait state, and a core-side register takes about 2 ``hclk`` plus 3 to 8
+  ``clk`` plus 3 ``hclk`` cycles.
+- Masters must drive IDLE while ``hresetn`` is low, as AHB-Lite requires. A data phase that the reset
+  holds for four ``hclk`` edges with ``hready`` low is dropped with no effect, so a transfer started during
+  the reset can be lost. The first transfer after the release is always served.
+- ``hreadyout`` stays low for one ``hclk`` cycle after the release, even with nothing pending.
 
 Firmware
 --------

@@ -128,7 +128,12 @@ Eviction transfers
 - from an accepted BIST start until the next core reset,
 - while the ordered command queue is near full (this can happen in the middle of a page),
 - between evictions (after beat 63, after a write-through and after reset) while no page slot is free and
-  unreserved. Beat 0 of an eviction is therefore never accepted without a slot for it.
+  unreserved. Beat 0 of an eviction is therefore never accepted without a slot for it. This holds also when
+  the next transfer is a write-through or an overwrite, which need no new slot.
+- between evictions until the previous beat 0 has been delivered to its slice, about 13 cycles after it
+  was accepted. An eviction takes at least 64 cycles, so this is seen only while the ordered command queue
+  stalls.
+- between evictions while a completed page waits for a stripe ID (see Stripes and the directory).
 
 Outcome of an eviction
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +257,8 @@ Transfers and latency
 - A lookup sees every page beat and write-through accepted at an earlier edge or at the same edge, and
   nothing accepted at a later edge, with one exception. A lookup that hits a page whose eviction is still
   arriving returns the remaining beats of that eviction as they are written. If the eviction stream pauses,
-  that read waits, and so do the reads accepted after it.
+  that read waits, and so do the reads accepted after it. The beats returned are those of the eviction
+  under way at the lookup, even when the page is evicted again before the read leaves.
 - A hit is always on the newest copy.
 
 ``lk_ready`` comes from a flop and is ANDed after it with the raw ``rst_n``. It is low:
@@ -375,7 +381,8 @@ Stripes and the directory
 - Stripe IDs are taken in the order 0, 1, ... 63, 0, ... when a stripe opens (its first page joins).
   ALLOC_COUNT counts IDs taken and RELEASE counts IDs released by firmware, both mod 128. A new ID is taken
   only while ALLOC_COUNT − RELEASE (mod 128) is less than 64. Otherwise the allocator stalls with
-  STATUS.ID_STALL set, completed pages wait to join, slots fill and ``ev_ready`` falls between evictions.
+  STATUS.ID_STALL set, completed pages wait to join, and ``ev_ready`` is low between evictions while a
+  page waits for an ID, so the stream stops before the slots fill.
 - Firmware releases IDs in ID order, each only after its stripe's status is programmed and its record has
   been read. The unit does not check this.
 
@@ -486,18 +493,31 @@ AHB-Lite slave
 AHB transfers
 ~~~~~~~~~~~~~
 
-- Registers on the hclk side are served with no wait state, and so is a FREE_PAGE write, which goes
-  straight into the FIFO. The other core-side registers are served through a request and acknowledge
-  crossing into the core, and the data phase is held with ``hreadyout`` low until the core has answered,
-  at most 16 ``hclk`` cycles while the core is running.
+- The address phase is registered before it is decoded, so every transfer has at least one wait state
+  (``hreadyout`` low in the first cycle of its data phase). Registers on the hclk side, and a FREE_PAGE
+  write, which goes straight into the FIFO, end after that one wait state. The other core-side registers
+  are served through a request and acknowledge crossing into the core, which takes about 2 ``hclk`` plus 3
+  to 8 ``clk`` plus 3 ``hclk`` cycles. The data phase is held with ``hreadyout`` low until the core has
+  answered, at most 16 ``hclk`` cycles while the core is running.
 - These get ERROR and have no effect: a transfer with ``hsize`` other than 2 or with ``haddr[1:0]`` not 0, a
-  FREE_PAGE write while the FIFO is full, an access to a core register while STATUS.CORE_RESET is 1 or whose
-  crossing a core reset cut off, and a DIR read while BIST runs.
+  FREE_PAGE write while the FIFO is full, an access to a core-side register while the AHB side sees the
+  core in reset or whose crossing a core reset cut off, and a DIR read while BIST runs.
+- The AHB side sees a core reset from the second or third ``hclk`` edge after ``rst_n`` falls until the
+  fourth or fifth ``hclk`` edge after it rises. A core-side access whose address phase falls near either
+  end may get ERROR or be served. Core-side accesses during the map sweep that follows are served
+  normally, although STATUS.CORE_RESET still reads 1.
 - Unmapped addresses read 0 and ignore writes, with OKAY. Write-only registers read 0, and writes to
   read-only registers are ignored, with OKAY.
 - The address-phase register is not reset. A transfer taken while ``hresetn`` is low, or before the
   reset's release has reached the slave, is recorded and its data phase is held with ``hreadyout`` low
-  until the slave can serve it. The first transfer after a reset is therefore served, not lost.
+  until the slave can serve it. The first transfer after the release of ``hresetn`` is therefore served,
+  not lost.
+- While the slave is in reset, a recorded data phase that sees ``hready`` low on four edges in a row is
+  dropped with no effect. This clears a data phase left open by the reset, so a bus whose ``hready`` is
+  this slave's own ``hreadyout`` does not hang. Masters drive IDLE while ``hresetn`` is low, so the rule
+  drops no transfer on such a bus. On a bus where ``hready`` comes from another slave, a transfer taken
+  while ``hresetn`` is low is dropped if the reset holds its data phase for four edges, and ends OKAY with
+  no effect when the slave leaves reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -643,12 +663,23 @@ stream, then the lookup. Every outcome below follows from that order and the rul
    * - write-through and lookup of the same line, same edge
      - The lookup sees the write-through if it was absorbed.
    * - lookup accepted before a write-through to a line it reads
-     - The read returns the line without the write-through, even if the data leaves after it.
+     - The read returns the line without the write-through, even if the write-through is absorbed while the
+       read still waits behind other requests. A lookup accepted after the write-through sees it.
+   * - two write-throughs to one line, then a lookup of that line
+     - The read returns the line with both applied, in acceptance order.
+   * - write-through absorbed, then an eviction that overwrites its page
+     - The new copy holds none of the write-through's bytes, even if its merge was still in progress when
+       the overwrite was accepted. The lookups that follow, the drained data and the CRC show the new copy
+       with only the write-throughs accepted after its beat 63.
    * - write-through and seal of its page
      - Absorbed only if accepted before the copy is sealed. An absorbed write is in the drained data and CRC.
        Free for a closed stripe that has not yet sent a beat.
    * - lookup of a page being evicted
-     - Hit on the new copy from the edge of beat 0. Each beat is returned once it is written.
+     - Hit on the new copy at the edge of beat 0 and in every cycle after it. Each beat is returned once it
+       is written.
+   * - lookup of a page being evicted, then a new eviction of the page before the read has left
+     - The read returns the beats of the eviction under way at the lookup, and the new eviction then
+       overwrites the page. The two never wait for each other.
    * - lookup accepted before beat 0 of an overwrite
      - Hit on the old copy, whose data is returned whole. The overwrite's writes wait for that read.
    * - read against release (completion of its stripe)
@@ -663,7 +694,15 @@ stream, then the lookup. Every outcome below follows from that order and the rul
      - Nothing changes at the ports. The page is staged with the overflow flag and found with the same
        answer and latency.
    * - every slot full or reserved
-     - ``ev_ready`` stays low between evictions until a slot frees. Nothing is lost.
+     - ``ev_ready`` stays low between evictions until a slot frees, whether the next transfer is a page or
+       a write-through. Nothing is lost.
+   * - beat 0 of an eviction while the previous beat 0 is not yet delivered to its slice
+     - ``ev_ready`` stays low between evictions until it is delivered. Seen only while the ordered command
+       queue stalls.
+   * - two hits in a row on pages held in one slice
+     - At least 4 idle cycles lie between the first request's last beat and the second's first beat. Hits
+       on pages in different slices can follow each other with no gap. Placement is not visible at the
+       ports, so the testbench accepts either spacing.
    * - in-flight allocation table full
      - Map updates to that slice are held, the ordered command queue stops, and ``ev_ready`` and
        ``lk_ready`` fall before it can overflow. The lookup latency is unchanged.
@@ -681,8 +720,8 @@ stream, then the lookup. Every outcome below follows from that order and the rul
    * - free-page FIFO full
      - A FREE_PAGE write gets ERROR and is not stored.
    * - stripe IDs not released
-     - The allocator stalls (STATUS.ID_STALL). Lookups, drain and completions go on, and ``ev_ready`` falls
-       once the slots fill.
+     - The allocator stalls (STATUS.ID_STALL). Lookups, drain and completions go on, and ``ev_ready`` is
+       low between evictions while a completed page waits for an ID.
    * - program failure
      - See Completion, failure and retry.
    * - partial stripe (idle time or flush)
@@ -690,7 +729,7 @@ stream, then the lookup. Every outcome below follows from that order and the rul
    * - BIST start while the core is busy, or while BIST runs
      - Refused: BIST_STATUS.REFUSED is set and nothing else changes.
    * - core-side AHB access during a core reset
-     - ERROR (see Resets).
+     - ERROR (see AHB transfers for the window). An access during the map sweep after it is served.
 
 Resets
 ------
@@ -736,8 +775,9 @@ AHB reset alone (``hresetn``)
   one waits for the FIFO to be refilled.
 - A BIST run continues, and BUSY still shows it. Its result is posted when it ends, unless the reset cut
   that transfer, in which case DONE stays 0.
-- A transfer seen in the first cycle after the reset, or while it is low, is recorded and served (see AHB
-  transfers).
+- ``hreadyout`` stays low for one cycle after the slave leaves reset, even with no transfer pending.
+- A transfer seen in the first cycle after the reset is recorded and served. One seen while the reset is
+  low is served or dropped as given in AHB transfers.
 
 Both resets
 ~~~~~~~~~~~

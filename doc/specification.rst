@@ -75,11 +75,14 @@ Top level
   has no write credit or raises ``hold``, and ``ev_ready`` and ``lk_ready`` fall before it can overflow.
 - **Lookup.** Lookups go straight from the port register to the four slices (``lku_*``). The hub combines
   the four answers and corrects them for events accepted earlier but not yet delivered: the last page start
-  (page starts are at least 64 cycles apart, so there is at most one) and slots whose release or supersede
-  is still in the queue. Hits become read commands in the queue.
+  and slots whose release or supersede is still in the queue. The correction covers one page start only,
+  so a page start is not accepted until the previous one has been delivered (Ordering rules). Hits become
+  read commands in the queue.
 - **Read return.** A global order FIFO of (slice, length) starts the slice at its head (``rd_go``) when
-  that slice reports its oldest read ready. The four slices' read data are ORed on one 512-bit bus (a slice
-  drives zeros when idle), registered where the branches join and again at the port.
+  that slice reports its oldest read ready. After a go in cycle c for a request of length n, a go to
+  another slice can follow in c+n, so its beats follow with no gap. The next go to the same slice waits
+  until the previous stream has left the slice, in c+n+4. The four slices' read data are ORed on one
+  512-bit bus (a slice drives zeros when idle), registered where the branches join and again at the port.
 - **Stripe allocator.** Appends completed pages to the open stripe, takes stripe IDs, closes stripes when
   full, on CTRL.FLUSH or after the idle time, and pads the positions of a partial stripe as empty.
 - **Drain engine.** Keeps the two oldest closed stripes sealed ahead of need. It asks for the seals of all
@@ -89,9 +92,10 @@ Top level
   a module of their own, placed at the spine's west end.
 - **Stripe directory.** Two 256x64 SRAMs hold 64 records of eight 64-bit words, indexed by stripe ID
   (``u_dir0`` words 0 to 3, ``u_dir1`` words 4 to 7, row = 4·ID + word mod 4).
-- **AHB slave and registers** (``esu_regs``) on ``hclk``. Core-side registers are reached through request
-  and acknowledge synchronizers. The free-page FIFO is an asynchronous FIFO of 8 entries with Gray
-  pointers.
+- **AHB slave and registers** (``esu_regs``) on ``hclk``. The address phase is registered before it is
+  decoded, so every transfer has at least one wait state. Core-side registers are reached through request
+  and acknowledge synchronizers, which take about 2 ``hclk`` plus 3 to 8 ``clk`` plus 3 ``hclk`` cycles.
+  The free-page FIFO is an asynchronous FIFO of 8 entries with Gray pointers.
 - **MBIST controller** (``esu_mbist``) on ``clk``: starts the slices' engines and the top's own on the
   directory, and collects done and fail per macro.
 
@@ -110,7 +114,10 @@ All slice inputs are registered on entry and all outputs come from flops, so the
   ``init_done`` is low, so no stale way is ever seen.
 - **In-flight allocation table.** ``ALLOC_ENTRIES`` entries, each a map insertion or removal not yet
   written. Every map update is a read and a write of the row, since the macro has no bit mask. Updates wait
-  for free map cycles, and every lookup compares all valid entries in the same cycle as its map result.
+  for free map cycles and are made one at a time, so an entry reads the row only after the previous entry
+  has written it. Every lookup compares all valid entries in the same cycle as its map result, and an
+  entry stays valid for 2 cycles after its map write, because a lookup reads the map two cycles before it
+  compares the table.
   ``hold`` rises when 4 or fewer entries are free, which covers the commands already on their way. When an
   entry has waited 16 cycles the slice raises ``map_starved``, and the top takes no lookup in the next
   cycle.
@@ -118,7 +125,8 @@ All slice inputs are registered on entry and all outputs come from flops, so the
   b[0], row 32·s + b[5:1], so a sequential stream alternates groups. Each group takes one access per cycle.
   Each group has a reorder buffer of 4 beats for appends and returns one write credit per freed entry.
 - **Byte-merge path.** Read the line, merge the masked bytes, write it back. A later merge to the same
-  line while the first is in the pipe is forwarded, never read stale.
+  line while the first is in the pipe is forwarded, never read stale, unless an overwrite came between
+  the two (Ordering rules).
 - **Read port** with a read queue of 16 entries, and a **drain read port** feeding a drain FIFO of 4 beats
   through a pipelined CRC-32 per slot, which runs over the data as it is drained, so absorbed writes are
   covered.
@@ -135,7 +143,11 @@ document, section Where requests meet.
    stop.
 #. Between pages (after beat 63, after a write-through and after reset) ``ev_ready`` is high only while at
    least one slot is free and not reserved. Beat 0 of a page is therefore never accepted without a slot, so
-   an accepted page is always visible to lookups.
+   an accepted page is always visible to lookups. The rule holds before a write-through or an overwrite as
+   well, although neither takes a new slot. Between pages ``ev_ready`` also stays low until the previous
+   page start has reached its slice and left the lookup correction, about 13 cycles after its beat 0, so
+   at most one page start is ever undelivered. A page takes at least 64 cycles, so this costs nothing
+   unless the command queue stalls.
 #. A slot is freed only by its stripe's program success, and only after the reads accepted on it have
    finished.
 #. A page that is not staged gets a new slot. A page whose newest copy is open (filling or staged, and not
@@ -154,14 +166,25 @@ document, section Where requests meet.
    lookup. An event is presented at least 7 cycles after its acceptance edge, and a slice's lookup answer
    reflects every command presented up to the lookup's own cycle at the slice, so a lookup never sees an
    event accepted after it. The hub corrects the answers for the events accepted before it and not yet
-   delivered.
-#. A read of a filling slot waits until the current fill has written its beat, whether or not that beat
-   was accepted before the lookup. Each group is written in beat order, so a per-group count of written
-   beats decides this.
-#. An overwrite waits only for the reads on its slot that were accepted before its beat 0. A read accepted
-   later waits on the new fill (rule 8), so the two never wait for each other.
-#. A merge waits for the reads of its slot that were accepted before it, so those reads return the line
-   as it stood at their lookup.
+   delivered. The one exception is a read of a page being filled, which returns the beats of that fill
+   as they are written (rule 8).
+#. A read of a filling slot waits for the fill that was under way when the read was accepted, and only
+   until that fill has written the read's beat, whether or not that beat was accepted before the lookup.
+   Each group is written in beat order, so the wait is decided per beat at acceptance from the per-group
+   count of written beats. A read accepted in the cycle in which its beat is written does not wait, and a
+   later overwrite of the slot never holds a read.
+#. An overwrite writes a beat only after every merge to its slot accepted before the overwrite has been
+   written and every read of the slot accepted before its beat 0 has taken its data. A read accepted later
+   waits on the new fill (rule 8), so the two never wait for each other. A merge accepted after the
+   overwrite waits for the overwrite's beat, so a merge never lands on a later overwrite.
+#. A merge writes its beat only after every read of that beat accepted before the write-through has taken
+   its data, so a read never returns a write-through accepted after its lookup.
+#. A read waits for every merge of its beat accepted before it. The slice keeps a count of them, not a
+   flag, because the first of two merges to finish would otherwise release the read early.
+#. A merge is forwarded from the write stage of the merge pipe only when no overwrite of the slot came
+   between the two write-throughs.
+#. A lookup finds a page whose map update is in flight in every cycle, also while the update is being
+   written (see In-flight allocation table).
 #. Data beats of one read return in order and back to back, and reads complete in acceptance order.
 #. A core reset discards every staged page. The DRAM-cache and flash controllers are reset by the same
    ``rst_n``, so no completion or credit from before the reset arrives after it.
@@ -261,11 +284,13 @@ merge's second access in place of an append) against eight available. The diffic
 
 The read return has no such slack, because a cycle without a read beat is never made up. Streams from
 different slices follow each other back to back through the order FIFO, since a slice's beats leave 4
-cycles after its go. Two streams in a row from one slice follow back to back only if the slice takes the
-go for the second while the first is still running. So the hub may give a slice its next go once its
-running stream has 4 or fewer beats left, and single-line reads from one slice can then leave one per
-cycle. Without this, two refills in a row from one slice would leave a gap of 4 cycles, about 1.5% of the
-read rate with random placement.
+cycles after its go. The next go to the same slice waits until that slice's previous stream has left it,
+so two requests in a row from one slice leave a gap of 4 cycles at the port. With pages spread over the four
+slices, about one request in four follows one from the same slice. For refills this costs about 1.5% of
+the read rate (4 cycles in 256), but for single-line reads alone it halves the rate. The workload run shows
+whether ``read_beats_per_kcycle`` still reaches 1000 with its mix of refills and line reads. If it does
+not, the slice must take its next go while its stream is still running, so that the beats follow with no
+gap.
 
 The workload run measures at least 20,000 cycles after warm-up with random page numbers, and prints
 ``FIGURE evict_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle`` (both must reach 1000), the drain
@@ -314,6 +339,8 @@ Stripe IDs and the free-page FIFO
 - An ID is taken when a stripe opens and is needed again 64 stripes later, 64 × 256 = 16,384 cycles at
   the full rate. Firmware therefore has about 16,384 − 512 − T cycles from a completion to release the ID
   before the allocator stalls (14,900 cycles, 13.5 us, at T = 512).
+- While the allocator stalls, completed pages wait to join in a FIFO of 4 entries, and ``ev_ready`` stays
+  low between pages while a page waits for an ID. The stream therefore stops before the slots fill.
 - Each stripe takes one flash page, one per 256 cycles (233 ns) at the full rate. The 8-entry FIFO covers
   about 1.9 us of firmware latency.
 
@@ -486,9 +513,9 @@ Clocking
      - 75 ps, 8 ps
 
 - ``clk`` and ``hclk`` are asynchronous. They meet only in the request and acknowledge synchronizers
-  (``esu_sync``, two flops), the free-page FIFO's Gray pointers, the reset synchronizers and the catch
-  flop that carries a core reset into the ``hclk`` domain. The Gray pointer bits are held to one
-  destination period of skew, so that a pointer is never sampled across two steps.
+  (``esu_sync``, two flops), the free-page FIFO's Gray pointers and the two reset synchronizers that carry
+  each reset into the other domain (see Resets). The Gray pointer bits are held to one destination period
+  of skew, so that a pointer is never sampled across two steps.
 - The top's ``clk`` tree starts at the ``clk`` pin next to the hub and drives the hub, the spine flops and
   the four slice clock pins. Each slice has its own tree, and the top tree is balanced to the slices'
   insertion delay, so spine paths are flop to flop with little skew. Port budgets count from the mean
@@ -569,7 +596,8 @@ Test
 ----
 
 - Full scan with clock gating. Scan flops are ``SDFHx1`` (no asynchronous reset), so reset is synchronous
-  everywhere except in the two reset synchronizers, which pass the raw reset through in ``test_mode``.
+  everywhere except in the four reset synchronizers (see Resets), which pass the raw reset through in
+  ``test_mode``.
 - Chains are stitched by location and balanced to within 5% across both levels for each clock. Each slice
   brings out its own chains and the top exposes all of them.
 
@@ -604,10 +632,39 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through ``esu_reset_sync`` (two
 flops). Each is also carried into the other domain, and both halves of every crossing are cleared by
-either reset. The ``hclk`` side catches a core reset in an asynchronously cleared flop and passes it
-through two more ``hclk`` flops before any logic uses it. An acknowledge from the core gets one extra flop,
-so the reset is always seen first. The AHB address-phase register is not reset, so a transfer seen during
-or just after ``hresetn`` is recorded and served.
+either reset. Four reset synchronizers do this, all of them ``esu_reset_sync``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - instance
+     - clock
+     - input
+     - use
+   * - ``u_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - the core's own reset
+   * - ``u_hreset_sync``
+     - ``hclk``
+     - ``hresetn``
+     - the AHB side's own reset
+   * - ``u_regs.u_core_reset_catch``
+     - ``hclk``
+     - ``rst_n``
+     - core reset seen by the AHB side, through two more ``esu_sync`` flops
+   * - ``u_regs.u_ahb_reset_catch``
+     - ``clk``
+     - ``hresetn``
+     - AHB reset seen by the core's halves of the crossings, through two more ``esu_sync`` flops
+
+A catch synchronizer clears its output as soon as the other domain's reset asserts, and no logic uses it
+before the two ``esu_sync`` flops, so a reset that lands near an edge never reaches two flops of the
+receiving domain as different values. An acknowledge from the core gets one extra flop, so the reset is
+always seen first. The AHB address-phase register is not reset, so a transfer seen during or just after
+``hresetn`` is recorded and served, within the limits given in the Interface document, section AHB
+transfers.
 
 Minimum length. A reset must be seen by every domain it clears before it is released, so that no half of
 a crossing restarts while the other half is still in reset:
@@ -624,12 +681,76 @@ running. What each reset does at the ports is in the Interface document, section
 Protocol models
 ---------------
 
-Two Murphi models check the ordering rules at the smallest size at which requests collide, including a
-full map set, an overwrite racing a seal and a read of a beat not yet written:
+Two Murphi models check the ordering rules, each at the smallest size at which requests collide. They were
+written and run before the slice RTL. ``make model`` runs them with Rumur outside CI, and both finish without an error in
+under two and a half minutes on two threads. How they are built and run, what each leaves out and their
+counterexample traces are in the Protocol models document.
 
-- the message model (evict, write-through, lookup and read, seal, drain, program done, release), in which
-  a message that a state does not expect is an error,
-- the slice pipeline model, cycle by cycle, with the map, the in-flight table, the slot table, the merge
-  pipe and only the stalls and bypasses given above.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-Both check ownership, data, order and deadlock. Each counterexample becomes a testbench case.
+   * - model
+     - what it follows and checks
+     - size
+   * - message model
+     - Every event that changes a page's state, through the hub, the ordered command stream (delivered at
+       any later time) and the slices. A message that a state does not expect is an error. Checks
+       ownership (one newest copy, never two open slots for one page), data (a read returns the newest
+       data accepted at or before its lookup, and a drained page holds every absorbed write), order of
+       reads, and the absence of a circular wait.
+     - 2 pages, 2 slices of 2 slots, one map way per slice, stripes of 2 positions, 1 stripe ID, 2 data
+       versions per page, a command queue of 3, 2 lookups outstanding. 2,539,185 states.
+   * - pipeline model
+     - One slice cycle by cycle, with the pending map, the in-flight table, the slot table, the write
+       buffers, the merge pipe and the read queue, and only the stalls and bypasses stated here. Checks
+       that a lookup names the newest copy, that a read returns the newest data for its beat, that a
+       sealed page holds every accepted write, that every command fits its slot's state, and the absence
+       of a circular wait.
+     - 2 slots, 2 pages in one map set of one way (so one overflows), pages of 2 beats, an in-flight table
+       of 2, a read queue of 2, a two-stage merge pipe, 3 data versions per beat. 1,044,819 states.
+
+Neither model has resets, BIST, drain credits or the free-page FIFO, and the pipeline model takes no
+lookups back to back and at most one command per cycle. Both check progress as the absence of a circular
+wait rather than as liveness. The testbench covers what the models leave out.
+
+The models found four gaps in the design as decided, and settled seven more points that it left open. Each
+is now a rule of the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - finding
+     - rule
+   * - A write-through absorbed after a lookup was written before that lookup's read took its beat, so the
+       read returned bytes accepted after it.
+     - A merge waits for the older reads of its beat (Ordering rules, rule 10).
+   * - A merge still in the pipe when its page was overwritten landed on the new copy, and the drained CRC
+       covered the mix.
+     - An overwrite waits for the older merges of its slot, and later merges wait for its beat (rule 9).
+   * - A read of a filling slot and a later overwrite of that slot waited for each other.
+     - A read waits only for the fill under way at its acceptance (rule 8).
+   * - An in-flight entry that wrote the map between a lookup's map read and its table compare was seen by
+       neither, and the lookup missed.
+     - An entry stays in the table for 2 cycles after its map write (rule 13, In-flight allocation table).
+   * - With one pending flag per read, the first of two merges released the read.
+     - A read counts the older merges of its beat (rule 11).
+   * - A merge took its data from an older merge still in the write stage across an overwrite.
+     - No forwarding across an overwrite (rule 12).
+   * - A wait computed from the slot state alone held a read behind a later overwrite.
+     - The wait is decided per beat from the written counts (rule 8).
+   * - Two map updates of one row in flight together can lose one of them.
+     - Map updates are made one at a time (In-flight allocation table).
+   * - Whether the reservation holds before a write-through or an overwrite, which take no new slot, was
+       left open.
+     - It holds before every transfer between pages, since ``ev_ready`` cannot depend on the transfer
+       offered (rule 2).
+   * - The lookup correction covers one undelivered page start, and a stalled command queue could hold two.
+     - A page start waits for the previous one to be delivered (rule 2).
+   * - A lookup after a successful completion misses and reads flash at once.
+     - The flash controller's translation for the stripe must be in force when ``dr_done_valid`` reports
+       success (Integration notes, Flash controller).
+
+Each counterexample is also a directed test at the ports. The seven tests are listed in the Protocol
+models document and appear in the Design review table with the rows they cover.

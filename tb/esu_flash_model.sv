@@ -1,0 +1,97 @@
+module esu_flash_model (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  longint      edge_count,
+  input  logic        dr_valid,
+  input  logic [5:0]  dr_stripe,
+  input  logic        dr_last,
+  output logic        dr_credit,
+  output logic        dr_done_valid,
+  output logic [5:0]  dr_done_stripe,
+  output logic        dr_done_fail,
+  input  logic [63:0] fail_request,
+  output logic        fail_taken_valid,
+  output logic [5:0]  fail_taken_stripe
+);
+  import esu_ref_pkg::*;
+
+  // SETTINGS
+  int      completion_delay = 512;   // cycles from a stripe's last beat to its completion
+  bit      credit_hold = 1'b0;       // withhold credits
+
+  // STATE
+  int      available = DRAIN_CREDITS;
+  int      owed = 0;
+  longint  due [$];
+  int      due_stripe [$];
+  longint  beats = 0;
+  longint  completions = 0;
+  longint  failures = 0;
+  int      stripe;
+
+  initial begin
+    dr_credit = 1'b0;
+    dr_done_valid = 1'b0;
+    dr_done_stripe = '0;
+    dr_done_fail = 1'b0;
+    fail_taken_valid = 1'b0;
+    fail_taken_stripe = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      available = DRAIN_CREDITS;
+      owed = 0;
+      due.delete();
+      due_stripe.delete();
+      dr_credit <= 1'b0;
+      dr_done_valid <= 1'b0;
+      fail_taken_valid <= 1'b0;
+    end else begin
+      // a beat may use only credits returned at earlier edges
+      if (dr_valid) begin
+        beats++;
+        if (available == 0) begin
+          check_fail("drain beat sent without a credit");
+        end else begin
+          available--;
+        end
+        owed++;
+        if (dr_last) begin
+          due.push_back(edge_count + completion_delay);
+          due_stripe.push_back(dr_stripe);
+        end
+      end
+      if (dr_credit) begin
+        available++;
+      end
+
+      // one credit per cycle for every beat taken
+      if (owed > 0 && !credit_hold) begin
+        dr_credit <= 1'b1;
+        owed--;
+      end else begin
+        dr_credit <= 1'b0;
+      end
+
+      // completions in order, one per cycle
+      if (due.size() > 0 && due[0] <= edge_count) begin
+        stripe = due_stripe[0];
+        void'(due.pop_front());
+        void'(due_stripe.pop_front());
+        completions++;
+        dr_done_valid <= 1'b1;
+        dr_done_stripe <= stripe;
+        dr_done_fail <= fail_request[stripe];
+        fail_taken_valid <= fail_request[stripe];
+        fail_taken_stripe <= stripe;
+        if (fail_request[stripe]) failures++;
+      end else begin
+        dr_done_valid <= 1'b0;
+        dr_done_fail <= 1'b0;
+        fail_taken_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

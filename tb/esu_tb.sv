@@ -1,0 +1,1615 @@
+`timescale 1ns/1ps
+
+module esu_tb;
+  import esu_ref_pkg::*;
+  import esu_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_IDLE_TIME = 16'h00C;
+  localparam logic [15:0] REG_FREE_PAGE = 16'h010;
+  localparam logic [15:0] REG_FREE_LEVEL = 16'h014;
+  localparam logic [15:0] REG_RELEASE = 16'h018;
+  localparam logic [15:0] REG_ALLOC_COUNT = 16'h01C;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h020;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h024;
+  localparam logic [15:0] REG_FAIL_STRIPE = 16'h028;
+  localparam logic [15:0] REG_BIST_CTRL = 16'h02C;
+  localparam logic [15:0] REG_BIST_STATUS = 16'h030;
+  localparam logic [15:0] REG_BIST_FAIL0 = 16'h034;
+  localparam logic [15:0] REG_BIST_FAIL1 = 16'h038;
+  localparam logic [15:0] REG_DIR = 16'h1000;
+  localparam logic [31:0] ID_VALUE = 32'h45535501;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int CUT = 2;
+
+  // CLOCKS
+  // The core period comes from +period_ns; hclk runs at 2.5 ns with an offset, so edges drift.
+  logic   clk = 1'b0;
+  logic   hclk = 1'b0;
+  real    period_ns = 0.909;
+  int     clk_high_ps = 454;
+  int     clk_low_ps = 455;
+  longint edge_count = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 1ps) clk = 1'b1;
+      #(clk_high_ps * 1ps) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37ns;
+    forever begin
+      #1.25ns hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  // First clk edge with rst_n high after each core reset
+  logic   rst_n_seen = 1'b0;
+  longint release_edge = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !rst_n_seen) release_edge <= edge_count;
+    rst_n_seen <= rst_n;
+  end
+
+  // RESETS AND TEST PINS
+  logic        rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [40:0] scan_in = '0;
+  logic [40:0] scan_out;
+
+  // PORTS
+  logic         ev_valid;
+  logic [511:0] ev_data;
+  logic [63:0]  ev_mask;
+  logic [27:0]  ev_page;
+  logic [5:0]   ev_beat;
+  logic         ev_wt;
+  logic [7:0]   ev_id;
+  logic         ev_ready;
+  logic         ev_rsp_valid;
+  logic         ev_rsp_absorbed;
+  logic [7:0]   ev_rsp_id;
+  logic         lk_valid;
+  logic [27:0]  lk_page;
+  logic [5:0]   lk_line;
+  logic         lk_refill;
+  logic [7:0]   lk_id;
+  logic         lk_ready;
+  logic         lk_rsp_valid;
+  logic         lk_rsp_hit;
+  logic [7:0]   lk_rsp_id;
+  logic         lk_rd_valid;
+  logic [511:0] lk_rd_data;
+  logic [7:0]   lk_rd_id;
+  logic         lk_rd_last;
+  logic         dr_valid;
+  logic [511:0] dr_data;
+  logic [5:0]   dr_stripe;
+  logic [7:0]   dr_beat;
+  logic [31:0]  dr_flash_page;
+  logic [31:0]  dr_crc;
+  logic         dr_crc_valid;
+  logic         dr_last;
+  logic         dr_credit;
+  logic         dr_done_valid;
+  logic [5:0]   dr_done_stripe;
+  logic         dr_done_fail;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         irq;
+  logic [63:0]  fail_request;
+  logic         fail_taken_valid;
+  logic [5:0]   fail_taken_stripe;
+
+  // DESIGN
+  esu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ev_valid(ev_valid),
+    .ev_data(ev_data),
+    .ev_mask(ev_mask),
+    .ev_page(ev_page),
+    .ev_beat(ev_beat),
+    .ev_wt(ev_wt),
+    .ev_id(ev_id),
+    .ev_ready(ev_ready),
+    .ev_rsp_valid(ev_rsp_valid),
+    .ev_rsp_absorbed(ev_rsp_absorbed),
+    .ev_rsp_id(ev_rsp_id),
+    .lk_valid(lk_valid),
+    .lk_page(lk_page),
+    .lk_line(lk_line),
+    .lk_refill(lk_refill),
+    .lk_id(lk_id),
+    .lk_ready(lk_ready),
+    .lk_rsp_valid(lk_rsp_valid),
+    .lk_rsp_hit(lk_rsp_hit),
+    .lk_rsp_id(lk_rsp_id),
+    .lk_rd_valid(lk_rd_valid),
+    .lk_rd_data(lk_rd_data),
+    .lk_rd_id(lk_rd_id),
+    .lk_rd_last(lk_rd_last),
+    .dr_valid(dr_valid),
+    .dr_data(dr_data),
+    .dr_stripe(dr_stripe),
+    .dr_beat(dr_beat),
+    .dr_flash_page(dr_flash_page),
+    .dr_crc(dr_crc),
+    .dr_crc_valid(dr_crc_valid),
+    .dr_last(dr_last),
+    .dr_credit(dr_credit),
+    .dr_done_valid(dr_done_valid),
+    .dr_done_stripe(dr_done_stripe),
+    .dr_done_fail(dr_done_fail),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq)
+  );
+
+  // TESTBENCH UNITS
+  esu_ev_driver u_ev (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_count(edge_count),
+    .ev_ready(ev_ready),
+    .ev_valid(ev_valid),
+    .ev_data(ev_data),
+    .ev_mask(ev_mask),
+    .ev_page(ev_page),
+    .ev_beat(ev_beat),
+    .ev_wt(ev_wt),
+    .ev_id(ev_id)
+  );
+
+  esu_lk_driver u_lk (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_count(edge_count),
+    .lk_ready(lk_ready),
+    .lk_valid(lk_valid),
+    .lk_page(lk_page),
+    .lk_line(lk_line),
+    .lk_refill(lk_refill),
+    .lk_id(lk_id)
+  );
+
+  esu_flash_model u_flash (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_count(edge_count),
+    .dr_valid(dr_valid),
+    .dr_stripe(dr_stripe),
+    .dr_last(dr_last),
+    .dr_credit(dr_credit),
+    .dr_done_valid(dr_done_valid),
+    .dr_done_stripe(dr_done_stripe),
+    .dr_done_fail(dr_done_fail),
+    .fail_request(fail_request),
+    .fail_taken_valid(fail_taken_valid),
+    .fail_taken_stripe(fail_taken_stripe)
+  );
+
+  esu_fail_injector u_fail (
+    .clk(clk),
+    .rst_n(rst_n),
+    .taken_valid(fail_taken_valid),
+    .taken_stripe(fail_taken_stripe),
+    .fail_request(fail_request)
+  );
+
+  esu_ahb_master u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  esu_scoreboard u_sb (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_count(edge_count),
+    .ev_valid(ev_valid),
+    .ev_ready(ev_ready),
+    .ev_data(ev_data),
+    .ev_mask(ev_mask),
+    .ev_page(ev_page),
+    .ev_beat(ev_beat),
+    .ev_wt(ev_wt),
+    .ev_id(ev_id),
+    .ev_rsp_valid(ev_rsp_valid),
+    .ev_rsp_absorbed(ev_rsp_absorbed),
+    .ev_rsp_id(ev_rsp_id),
+    .lk_valid(lk_valid),
+    .lk_ready(lk_ready),
+    .lk_page(lk_page),
+    .lk_line(lk_line),
+    .lk_refill(lk_refill),
+    .lk_id(lk_id),
+    .lk_rsp_valid(lk_rsp_valid),
+    .lk_rsp_hit(lk_rsp_hit),
+    .lk_rsp_id(lk_rsp_id),
+    .lk_rd_valid(lk_rd_valid),
+    .lk_rd_data(lk_rd_data),
+    .lk_rd_id(lk_rd_id),
+    .lk_rd_last(lk_rd_last),
+    .dr_valid(dr_valid),
+    .dr_data(dr_data),
+    .dr_stripe(dr_stripe),
+    .dr_beat(dr_beat),
+    .dr_flash_page(dr_flash_page),
+    .dr_crc(dr_crc),
+    .dr_crc_valid(dr_crc_valid),
+    .dr_last(dr_last),
+    .dr_done_valid(dr_done_valid),
+    .dr_done_stripe(dr_done_stripe),
+    .dr_done_fail(dr_done_fail)
+  );
+
+  esu_port_checker u_ports (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ev_ready(ev_ready),
+    .ev_rsp_valid(ev_rsp_valid),
+    .ev_rsp_absorbed(ev_rsp_absorbed),
+    .ev_rsp_id(ev_rsp_id),
+    .lk_ready(lk_ready),
+    .lk_rsp_valid(lk_rsp_valid),
+    .lk_rsp_hit(lk_rsp_hit),
+    .lk_rsp_id(lk_rsp_id),
+    .lk_rd_valid(lk_rd_valid),
+    .lk_rd_id(lk_rd_id),
+    .lk_rd_last(lk_rd_last),
+    .dr_valid(dr_valid),
+    .dr_stripe(dr_stripe),
+    .dr_beat(dr_beat),
+    .dr_crc_valid(dr_crc_valid),
+    .dr_last(dr_last),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq)
+  );
+
+  // RUN CONTROL
+  string  test_name = "workload";
+  int     seed = 1;
+  longint watchdog_cycles = 40000;
+  int     error_limit = 20;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20;
+    if ($value$plusargs("trace_page=%h", traced_page)) tracing = 1'b1;
+    set_seed(seed);
+    model = new();
+    $display("esu_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "lookup_latency": watchdog_cycles = 8000;
+      "ordering": watchdog_cycles = 20000;
+      "collisions": watchdog_cycles = 30000;
+      "reset": watchdog_cycles = 30000;
+      "drain_faults": watchdog_cycles = 40000;
+      "partial": watchdog_cycles = 25000;
+      "ahb": watchdog_cycles = 15000;
+      "bist": watchdog_cycles = 20000;
+      "bist_stuck": watchdog_cycles = 10000;
+      default: watchdog_cycles = 1000;
+    endcase
+    fork
+      firmware();
+    join_none
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "lookup_latency": test_lookup_latency();
+      "ordering": test_ordering();
+      "collisions": test_collisions();
+      "reset": test_reset();
+      "drain_faults": test_drain_faults();
+      "partial": test_partial();
+      "ahb": test_ahb();
+      "bist": test_bist();
+      "bist_stuck": test_bist_stuck();
+      default: check_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (edge_count > watchdog_cycles) begin
+      check_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      stop_run();
+    end
+    if (errors >= error_limit) begin
+      stop_run();
+    end
+  end
+
+  function automatic void stop_run();
+    $display("BENCH FAIL: %0d checks failed", errors);
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    wait_quiet(4000);
+    repeat (20) @(posedge clk);
+    $display("esu_tb: %0d cycles, %0d eviction-stream beats, %0d lookups (%0d hits), %0d read beats, %0d drain beats",
+             edge_count, model.evict_beats, model.lookups_done, model.hits, model.read_beats, model.drain_beats);
+    $display("esu_tb: write-throughs %0d absorbed, %0d refused; %0d overwrites, %0d supersedes, %0d undecided overwrites",
+             model.absorbed_count, model.refused_count, model.overwrites, model.supersedes, model.undecided_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", errors);
+    end
+    $finish;
+  endtask
+
+  // COMMON STEPS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Ready must rise 258 to 270 cycles after the first clk edge with rst_n high
+  task automatic wait_ready(int limit = 3000);
+    int waited = 0;
+    longint delay;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(rst_n && ev_ready && lk_ready) && waited < limit);
+    if (waited >= limit) begin
+      check_fail("ev_ready and lk_ready did not rise after reset");
+    end else begin
+      delay = edge_count - release_edge;
+      if (delay < 257 || delay > 271) begin
+        check_fail($sformatf("ev_ready and lk_ready rose %0d cycles after the core reset ended", delay));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    while (!(u_ev.idle() && u_lk.idle() && model.quiet()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      check_fail($sformatf("traffic not finished after %0d cycles (%0d lookups, %0d reads, %0d write-throughs, %0d checks waiting)",
+                           limit, model.lookups.size(), model.reads.size(), model.writes.size(), model.deferred.size()));
+    end
+  endtask
+
+  task automatic wait_item(esu_ev_item item, int limit = 4000);
+    int waited = 0;
+    while (!item.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!item.done) check_fail($sformatf("eviction-stream item for page %0h not accepted after %0d cycles", item.page, limit));
+  endtask
+
+  task automatic wait_lookup(esu_lk_item item, int limit = 4000);
+    int waited = 0;
+    while (!item.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!item.done) check_fail($sformatf("lookup of page %0h not accepted after %0d cycles", item.page, limit));
+  endtask
+
+  // Waits until every stripe has programmed, after a flush of the open one
+  task automatic drain_everything(int limit = 8000);
+    int waited = 0;
+    wait_quiet(4000);
+    flush();
+    while (!model.all_programmed() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      check_fail($sformatf("%0d stripes still resident after %0d cycles", model.live.size(), limit));
+    end
+    wait_quiet(1000);
+  endtask
+
+  function automatic bit [27:0] random_page();
+    return random32();
+  endfunction
+
+  task automatic evict_pages(int count, output bit [27:0] pages [$]);
+    esu_ev_item item;
+    for (int i = 0; i < count; i++) begin
+      item = u_ev.page_item(random_page());
+      pages.push_back(item.page);
+    end
+    wait_item(item);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, bit must_pass = 1'b1, output int outcome);
+    u_ahb.write(address, data, outcome);
+    if (must_pass && outcome != OKAY) begin
+      check_fail($sformatf("AHB write %08h to %04h: outcome %0d, expected OKAY", data, address, outcome));
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data, input bit must_pass = 1'b1);
+    int outcome;
+    u_ahb.read(address, data, outcome);
+    if (must_pass && outcome != OKAY) begin
+      check_fail($sformatf("AHB read of %04h: outcome %0d, expected OKAY", address, outcome));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      check_fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic wr(logic [15:0] address, logic [31:0] data);
+    int outcome;
+    reg_write(address, data, 1'b1, outcome);
+  endtask
+
+  task automatic flush();
+    model.flush();
+    wr(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic set_idle_time(int value);
+    wr(REG_IDLE_TIME, value);
+    model.idle_time = value;
+  endtask
+
+  task automatic read_record_word(int id, int word, output logic [63:0] value, output bit ok);
+    logic [31:0] low;
+    logic [31:0] high;
+    int outcome_low;
+    int outcome_high;
+    u_ahb.read(REG_DIR | (id << 6) | (word << 3), low, outcome_low);
+    u_ahb.read(REG_DIR | (id << 6) | (word << 3) | 4, high, outcome_high);
+    value = {high, low};
+    ok = (outcome_low == OKAY) && (outcome_high == OKAY);
+  endtask
+
+  task automatic check_record(int id, int words = 8'hFF);
+    logic [63:0] value;
+    bit ok;
+    for (int word = 0; word < 8; word++) begin
+      if (words[word]) begin
+        read_record_word(id, word, value, ok);
+        if (!ok) begin
+          check_fail($sformatf("directory read of stripe %0d word %0d refused", id, word));
+        end else begin
+          model.check_record_word(id, word, value);
+        end
+      end
+    end
+  endtask
+
+  // FIRMWARE
+  // Keeps the free-page FIFO filled and releases programmed stripes in order, checking their records first.
+  bit          fw_fifo_on = 1'b0;
+  bit          fw_release_on = 1'b0;
+  int          fw_record_words = 8'h41;
+  int          fw_released = 0;
+  logic [31:0] fw_release_value = '0;
+  int          fw_period = 24;
+  bit [31:0]   fw_next_flash = 32'h0;
+  bit          fw_busy = 1'b0;
+
+  task automatic firmware();
+    fw_next_flash = {4'h5, random32()};
+    forever begin
+      repeat (fw_period) @(posedge hclk);
+      if (hresetn && rst_n && (fw_fifo_on || fw_release_on)) begin
+        fw_busy = 1'b1;
+        if (fw_fifo_on) fw_fill_fifo();
+        if (fw_release_on) fw_release();
+        fw_busy = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic fw_fill_fifo();
+    logic [31:0] level;
+    int outcome;
+    u_ahb.read(REG_FREE_LEVEL, level, outcome);
+    if (outcome != OKAY) return;
+    if (level > 8) check_fail($sformatf("FREE_LEVEL reads %0d", level));
+    for (int i = level; i < 8; i++) begin
+      add_flash_page(outcome);
+      if (outcome != OKAY) break;
+    end
+  endtask
+
+  function automatic bit [31:0] take_flash_page();
+    fw_next_flash++;
+    model.flash_written[fw_next_flash] = 1'b1;
+    return fw_next_flash;
+  endfunction
+
+  task automatic add_flash_page(output int outcome);
+    bit [31:0] page = take_flash_page();
+    u_ahb.write(REG_FREE_PAGE, page, outcome);
+    if (outcome == ERROR) begin
+      model.flash_written.delete(page);
+    end
+  endtask
+
+  task automatic fw_release();
+    int outcome;
+    int start = fw_released;
+    while (model.programmed_seq.exists(fw_released) && fw_release_on) begin
+      int id = fw_released % STRIPE_IDS;
+      if (model.by_id[id] != null && fw_record_words != 0) begin
+        if (model.by_id[id].seq == fw_released) check_record(id, fw_record_words);
+      end
+      fw_released++;
+    end
+    if (fw_released != start) begin
+      u_ahb.write(REG_RELEASE, fw_released % 128, outcome);
+      if (outcome == OKAY) fw_release_value = fw_released % 128;
+    end
+  endtask
+
+  task automatic firmware_core_reset();
+    fw_released = 0;
+    fw_release_value = '0;
+  endtask
+
+  // Stops the firmware between accesses
+  task automatic firmware_pause();
+    fw_fifo_on = 1'b0;
+    fw_release_on = 1'b0;
+    while (fw_busy) @(posedge hclk);
+  endtask
+
+  task automatic firmware_start(int record_words = 8'h41);
+    fw_record_words = record_words;
+    fw_fifo_on = 1'b1;
+    fw_release_on = 1'b1;
+  endtask
+
+  // RESETS
+  // Reset pins never change in the time step of a clock edge, so the result does not hang on event order.
+  function automatic bit clock_edge_now();
+    longint t = longint'($realtime * 1000.0);
+    longint period = clk_high_ps + clk_low_ps;
+    return (t % period == clk_low_ps) || (t % period == 0) || (t >= 370 && (t - 370) % 1250 == 0);
+  endfunction
+
+  task automatic off_edge();
+    while (clock_edge_now()) #1ps;
+  endtask
+
+  task automatic power_on_reset();
+    off_edge();
+    rst_n = 1'b0;
+    off_edge();
+    hresetn = 1'b0;
+    #30ns;
+    #((1 + random_below(2499)) * 1ps);
+    off_edge();
+    hresetn = 1'b1;
+    #((1 + random_below(2499)) * 1ps);
+    off_edge();
+    rst_n = 1'b1;
+    wait_ready();
+    firmware_core_reset();
+    set_idle_time(0);
+  endtask
+
+  task automatic core_reset(real length_ns);
+    off_edge();
+    rst_n = 1'b0;
+    firmware_core_reset();
+    #(length_ns * 1ns);
+    off_edge();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ahb_reset(real length_ns);
+    off_edge();
+    hresetn = 1'b0;
+    #(length_ns * 1ns);
+    off_edge();
+    hresetn = 1'b1;
+  endtask
+
+  // WORKLOAD
+  // Full-rate eviction stream with write-throughs between pages, refills one beat per cycle and the drain.
+  task automatic test_workload();
+    longint evict_rate;
+    longint read_rate;
+    longint drain_rate;
+    firmware_start(8'h41);
+    u_ev.writes_max = 2;
+    u_ev.write_staged_pct = 60;
+    u_ev.random_on = 1'b1;
+    u_lk.refill_pct = 100;
+    u_lk.line_pct = 0;
+    u_lk.random_on = 1'b1;
+    cycles(3000);
+
+    u_sb.measuring = 1'b1;
+    cycles(20000);
+    u_sb.measuring = 1'b0;
+    evict_rate = u_sb.window_evict * 1000 / u_sb.window_cycles;
+    read_rate = u_sb.window_read * 1000 / u_sb.window_cycles;
+    drain_rate = u_sb.window_drain * 1000 / u_sb.window_cycles;
+    $display("esu_tb: window of %0d cycles: %0d eviction-stream beats, %0d read beats, %0d drain beats",
+             u_sb.window_cycles, u_sb.window_evict, u_sb.window_read, u_sb.window_drain);
+    $display("FIGURE evict_beats_per_kcycle %0d", evict_rate);
+    $display("FIGURE read_beats_per_kcycle %0d", read_rate);
+    $display("FIGURE drain_beats_per_kcycle %0d", drain_rate);
+    $display("FIGURE max_lookups_outstanding %0d", u_sb.window_max_lookups);
+    $display("FIGURE max_staged_pages %0d", u_sb.window_max_resident);
+    $display("FIGURE max_resident_stripes %0d", u_sb.window_max_stripes);
+    $display("FIGURE max_write_throughs_outstanding %0d", u_sb.window_max_writes);
+
+    u_ev.random_on = 1'b0;
+    u_lk.random_on = 1'b0;
+    drain_everything(12000);
+  endtask
+
+  // LOOKUP LATENCY
+  // Lookups one at a time, with no other traffic: hits, misses, line reads and refills.
+  task automatic test_lookup_latency();
+    bit [27:0] pages [$];
+    esu_lk_item item;
+    firmware_start(8'h41);
+    evict_pages(3, pages);
+    cycles(40);
+    for (int i = 0; i < 24; i++) begin
+      int kind = i % 4;
+      bit [27:0] page = (kind == 3) ? random_page() : pages[i % 3];
+      item = u_lk.lookup_item(page, random32(), kind == 1, edge_count + 2);
+      wait_lookup(item);
+      cycles((kind == 1) ? 90 : 30);
+    end
+    wait_quiet(500);
+    $display("FIGURE lookup_cycles %0d", model.max_latency);
+    drain_everything();
+  endtask
+
+  // ORDERING
+  task automatic note_order(string what, longint got, longint expected);
+    if (got != expected) begin
+      $display("esu_tb: note: %s accepted at edge %0d, intended %0d", what, got, expected);
+    end
+  endtask
+
+  task automatic test_ordering();
+    bit [27:0] a;
+    bit [27:0] pages [$];
+    bit [27:0] pool [$];
+    esu_ev_item page_beat0;
+    esu_ev_item write;
+    esu_lk_item earlier;
+    esu_lk_item same;
+    esu_lk_item after;
+    longint t;
+    firmware_start(8'hFF);
+
+    // lookups one edge before, at and after beat 0 of a page
+    a = random_page();
+    wait_quiet(100);
+    t = edge_count + 20;
+    earlier = u_lk.lookup_item(a, 3, 1'b0, t - 1);
+    page_beat0 = u_ev.page_item(a, t);
+    same = u_lk.lookup_item(a, 3, 1'b0, t);
+    after = u_lk.lookup_item(a, 0, 1'b1, t + 1);
+    wait_item(page_beat0);
+    wait_quiet(600);
+    note_order("lookup before beat 0", earlier.accept_edge, page_beat0.first_edge - 1);
+    note_order("lookup with beat 0", same.accept_edge, page_beat0.first_edge);
+
+    // lookups one edge before, at and after a write-through
+    t = edge_count + 20;
+    earlier = u_lk.lookup_item(a, 9, 1'b0, t - 1);
+    write = u_ev.write_item(a, 9, {random32(), random32()}, t);
+    same = u_lk.lookup_item(a, 9, 1'b0, t);
+    after = u_lk.lookup_item(a, 9, 1'b0, t + 1);
+    void'(u_lk.lookup_item(a, 0, 1'b1, t + 2));
+    wait_quiet(600);
+    note_order("lookup with write-through", same.accept_edge, write.first_edge);
+
+    // a refill in flight is not changed by later write-throughs
+    t = edge_count + 20;
+    void'(u_lk.lookup_item(a, 0, 1'b1, t));
+    void'(u_ev.write_item(a, 60, '1, t + 1));
+    void'(u_ev.write_item(a, 61, 64'h00FF_00FF_00FF_00FF, t + 2));
+    void'(u_ev.write_item(a, 0, '1, t + 3));
+    void'(u_lk.lookup_item(a, 0, 1'b1, t + 4));
+    wait_quiet(600);
+
+    // responses in acceptance order: write-throughs to staged and unstaged pages back to back
+    evict_pages(3, pages);
+    for (int i = 0; i < 16; i++) begin
+      write = u_ev.write_item((i % 3 == 2) ? random_page() : pages[i % 3], random32(), {random32(), random32()});
+    end
+    wait_item(write);
+    wait_quiet(600);
+
+    // reads of several pages, lines and refills mixed, all in acceptance order
+    for (int i = 0; i < 24; i++) begin
+      void'(u_lk.lookup_item((i % 5 == 4) ? random_page() : pages[i % 3], random32(), (i % 3) == 0));
+    end
+    wait_quiet(3000);
+
+    // random traffic over a small pool of pages: overwrites, supersedes and reads of filling pages
+    for (int i = 0; i < 24; i++) pool.push_back(random_page());
+    u_ev.pool = pool;
+    u_ev.pool_pct = 70;
+    u_ev.page_gap_max = 8;
+    u_lk.pool = pool;
+    u_lk.filling_pct = 15;
+    u_lk.refill_pct = 40;
+    u_lk.line_pct = 35;
+    u_lk.idle_pct = 20;
+    u_ev.random_on = 1'b1;
+    u_lk.random_on = 1'b1;
+    cycles(5000);
+    u_ev.random_on = 1'b0;
+    u_lk.random_on = 1'b0;
+    drain_everything(10000);
+  endtask
+
+  // COLLISIONS
+  task automatic wait_fill_beats(int beats, int limit = 2000);
+    int waited = 0;
+    while (!(model.fill != null && model.fill_next >= beats) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) check_fail($sformatf("eviction did not reach beat %0d", beats));
+  endtask
+
+  task automatic wait_decided(int limit = 4000);
+    int waited = 0;
+    while (model.join_waiting != null && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) check_fail("overwrite racing a seal still undecided: its stripe was never drained");
+  endtask
+
+  task automatic test_collisions();
+    bit [27:0] pages [$];
+    bit [27:0] more [$];
+    bit [27:0] target;
+    bit [27:0] base;
+    bit [27:0] other;
+    esu_ev_item item;
+    esu_ev_item overwrite;
+    esu_lk_item lookup;
+    esu_stripe stripe;
+    longint t;
+    longint stall_before;
+    longint beats_before;
+    int refused_before;
+    firmware_start(8'hFF);
+
+    // eviction of a staged page of the open stripe: in place, position kept
+    evict_pages(2, pages);
+    void'(u_ev.page_item(pages[0]));
+    evict_pages(2, more);
+    wait_quiet(600);
+    if (model.overwrites == 0) check_fail("testbench: the in-place overwrite was not exercised");
+
+    // reads ahead of the write pointer of a page being evicted
+    target = random_page();
+    item = u_ev.page_item(target);
+    item.pause_beat = 11;
+    item.pause_cycles = 60;
+    wait_fill_beats(11);
+    void'(u_lk.lookup_item(target, 40, 1'b0));
+    void'(u_lk.lookup_item(target, 5, 1'b0));
+    void'(u_lk.lookup_item(target, 0, 1'b1));
+    void'(u_lk.lookup_item(target, 63, 1'b0));
+    wait_item(item);
+    wait_quiet(800);
+
+    // a read in the cycle after a write-through to its line
+    t = edge_count + 20;
+    void'(u_ev.write_item(target, 7, {random32(), random32()}, t));
+    void'(u_lk.lookup_item(target, 7, 1'b0, t + 1));
+    void'(u_ev.write_item(target, 7, {random32(), random32()}, t + 2));
+    void'(u_lk.lookup_item(target, 7, 1'b0, t + 3));
+    void'(u_lk.lookup_item(target, 0, 1'b1, t + 4));
+    wait_quiet(600);
+
+    // overwrite while a refill is in flight, lookups before, with and after its beat 0
+    other = random_page();
+    item = u_ev.page_item(other);
+    wait_item(item);
+    wait_quiet(300);
+    t = edge_count + 20;
+    void'(u_lk.lookup_item(other, 0, 1'b1, t - 2));
+    void'(u_lk.lookup_item(other, 33, 1'b0, t - 1));
+    overwrite = u_ev.page_item(other, t);
+    void'(u_lk.lookup_item(other, 33, 1'b0, t));
+    void'(u_lk.lookup_item(other, 0, 1'b1, t + 1));
+    void'(u_lk.lookup_item(other, 2, 1'b0, t + 2));
+    wait_item(overwrite);
+    wait_quiet(800);
+
+    // three pages of one map set, and three of one DRAM-cache set in different map sets
+    base = random_page();
+    pages.delete();
+    for (int i = 0; i < 3; i++) begin
+      pages.push_back({base[27:18] + 10'(i), base[17:0]});
+      pages.push_back({base[27:18], base[17:10] + 8'(i + 1), base[9:0]});
+    end
+    foreach (pages[i]) item = u_ev.page_item(pages[i]);
+    wait_item(item);
+    foreach (pages[i]) begin
+      void'(u_lk.lookup_item(pages[i], random32(), 1'b0));
+      void'(u_lk.lookup_item(pages[i], 0, 1'b1));
+    end
+    void'(u_ev.write_item(pages[4], 12, '1));
+    void'(u_lk.lookup_item(pages[4], 12, 1'b0));
+    void'(u_lk.lookup_item({base[27:18] + 10'd3, base[17:0]}, 0, 1'b0));
+    wait_quiet(3000);
+
+    // back-to-back line reads during an eviction: no eviction stall
+    target = pages[0];
+    stall_before = u_sb.evict_stall_cycles;
+    t = edge_count + 20;
+    item = u_ev.page_item(random_page(), t);
+    for (int i = 0; i < 64; i++) begin
+      void'(u_lk.lookup_item(target, i, 1'b0, t + i));
+    end
+    wait_item(item);
+    if (u_sb.evict_stall_cycles != stall_before) begin
+      check_fail($sformatf("eviction stalled %0d cycles during back-to-back line reads", u_sb.evict_stall_cycles - stall_before));
+    end
+    wait_quiet(2000);
+    drain_everything();
+
+    // eviction of a sealed page: new slot, old copy superseded and still drained
+    u_flash.credit_hold = 1'b1;
+    beats_before = u_flash.beats;
+    pages.delete();
+    evict_pages(4, pages);
+    t = 0;
+    while (u_flash.beats < beats_before + DRAIN_CREDITS && t < 2000) begin
+      @(posedge clk);
+      t++;
+    end
+    target = '0;
+    foreach (pages[i]) begin
+      if (model.newest.exists(pages[i])) begin
+        if (model.newest[pages[i]].closed_seq != NO_SEQ) target = pages[i];
+      end
+    end
+    if (target == '0) begin
+      check_fail("no page of the stalled stripe was drained");
+    end else begin
+      lookup = u_lk.lookup_item(target, 3, 1'b0);
+      item = u_ev.page_item(target);
+      void'(u_lk.lookup_item(target, 0, 1'b1));
+      wait_item(item);
+      void'(u_ev.write_item(target, 3, '1));
+      void'(u_lk.lookup_item(target, 3, 1'b0));
+      wait_quiet(600);
+      if (model.supersedes == 0) check_fail("testbench: the supersede was not exercised");
+    end
+    u_flash.credit_hold = 1'b0;
+    evict_pages(3, more);
+    drain_everything();
+
+    // write-throughs at full rate to a page whose stripe is about to be sealed
+    pages.delete();
+    evict_pages(4, pages);
+    stripe = model.live[model.live.size() - 1];
+    refused_before = model.refused_count;
+    for (int i = 0; i < 200; i++) begin
+      item = u_ev.write_item(pages[1], random32(), {random32(), random32()});
+    end
+    wait_item(item);
+    if (stripe.attempts == 0) begin
+      check_fail("the seal waited for write-throughs: no drain while they kept arriving");
+    end
+    wait_quiet(600);
+    if (model.refused_count == refused_before) begin
+      check_fail("no write-through refused after its stripe was sealed");
+    end
+    drain_everything();
+
+    // eviction racing the seal of its stripe: either in place or superseded, never mixed
+    pages.delete();
+    for (int i = 0; i < 4; i++) pages.push_back(random_page());
+    foreach (pages[i]) void'(u_ev.page_item(pages[i]));
+    overwrite = u_ev.page_item(pages[0]);
+    wait_item(overwrite);
+    wait_decided();
+    evict_pages(3, more);
+    drain_everything();
+  endtask
+
+  // RESETS
+  task automatic traffic(bit on);
+    u_ev.random_on = on;
+    u_lk.random_on = on;
+  endtask
+
+  task automatic stop_traffic();
+    traffic(1'b0);
+    wait_quiet(3000);
+  endtask
+
+  task automatic staged_pages(output bit [27:0] pages [$]);
+    foreach (model.newest[page]) begin
+      if (pages.size() < 16) pages.push_back(page);
+    end
+  endtask
+
+  // After a core reset the sweep may still be running: poll until core-side registers answer
+  task automatic wait_core_registers();
+    logic [31:0] data;
+    int outcome;
+    for (int i = 0; i < 200; i++) begin
+      u_ahb.read(REG_STATUS, data, outcome);
+      if (outcome == OKAY && data[0] == 1'b0) return;
+    end
+    check_fail("STATUS.CORE_RESET did not clear after a core reset");
+  endtask
+
+  task automatic check_flushed_flag(string what);
+    reg_expect(REG_STATUS, 32'h4, 32'h4, {"FIFO_FLUSHED after ", what});
+    wr(REG_STATUS, 32'h4);
+    reg_expect(REG_STATUS, 32'h4, 32'h0, "FIFO_FLUSHED cleared by writing 1");
+  endtask
+
+  task automatic test_reset();
+    bit [27:0] earlier [$];
+    logic [31:0] data;
+    logic [31:0] released;
+    int outcome;
+    esu_ev_item item;
+    firmware_start(8'h41);
+    wr(REG_IRQ_ENABLE, 32'h3);
+
+    // core reset alone in mid-traffic, valid held through it, then no stale hit
+    traffic(1'b1);
+    cycles(1500);
+    staged_pages(earlier);
+    @(posedge clk);
+    #((1 + random_below(899)) * 1ps);
+    core_reset(10.0 + random_below(20));
+    wait_ready();
+    traffic(1'b0);
+    wait_quiet(3000);
+    foreach (earlier[i]) void'(u_lk.lookup_item(earlier[i], random32(), 1'b0));
+    wait_quiet(600);
+    wait_core_registers();
+    check_flushed_flag("a core reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h3, "IRQ_ENABLE kept through a core reset");
+    reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'h0, "IDLE_TIME cleared by a core reset");
+    reg_expect(REG_FAIL_STRIPE, 32'h100, 32'h0, "FAIL_STRIPE.valid after a core reset");
+
+    // AHB reset alone in mid-traffic: staged pages stay, hclk registers clear, core registers stay
+    traffic(1'b1);
+    cycles(1000);
+    @(posedge hclk);
+    #((1 + random_below(2399)) * 1ps);
+    ahb_reset(10.0 + random_below(10));
+    cycles(600);
+    firmware_pause();
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h0, "IRQ_ENABLE cleared by hresetn");
+    check_flushed_flag("hresetn");
+    reg_expect(REG_RELEASE, 32'h7F, fw_release_value, "RELEASE kept through hresetn");
+    firmware_start(8'h41);
+    stop_traffic();
+    drain_everything();
+
+    // both resets together at minimum length from a random start
+    traffic(1'b1);
+    cycles(500 + random_below(300));
+    #((1 + random_below(2499)) * 1ps);
+    fork
+      core_reset(10.0);
+      begin
+        #((1 + random_below(2999)) * 1ps);
+        ahb_reset(10.0);
+      end
+    join
+    wait_ready();
+    cycles(600);
+    stop_traffic();
+    wait_core_registers();
+    drain_everything();
+
+    // each reset alone at minimum length
+    traffic(1'b1);
+    cycles(300);
+    #((1 + random_below(899)) * 1ps);
+    core_reset(10.0);
+    wait_ready();
+    cycles(300);
+    #((1 + random_below(2499)) * 1ps);
+    ahb_reset(10.0);
+    cycles(400);
+    stop_traffic();
+    wait_core_registers();
+    drain_everything();
+
+    // core reset in each cycle of a core-side register read, and of a directory read
+    firmware_pause();
+    for (int k = 0; k < 14; k++) begin
+      wr(REG_IDLE_TIME, 32'hF000 + k);
+      model.idle_time = 0;
+      fork
+        u_ahb.read((k < 10) ? REG_IDLE_TIME : (REG_DIR | 16'h8), data, outcome);
+        begin
+          @(posedge hclk);
+          #(k * 1.6ns);
+          core_reset(10.0);
+        end
+      join
+      if (outcome == CUT) check_fail("core-side read cut although hresetn stayed high");
+      if (k < 10 && outcome == OKAY && data != 32'hF000 + k) begin
+        check_fail($sformatf("IDLE_TIME read across a core reset returned %08h with OKAY", data));
+      end
+      wait_ready();
+      wait_core_registers();
+      reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'h0, "IDLE_TIME after a core reset");
+    end
+
+    // AHB reset in each cycle of a core-side write, then the core side still answers
+    for (int k = 0; k < 10; k++) begin
+      fork
+        begin
+          u_ahb.write(REG_IDLE_TIME, 32'h100 + k, outcome);
+        end
+        begin
+          @(posedge hclk);
+          #(k * 1.25ns + 0.1ns);
+          ahb_reset(10.0);
+        end
+      join
+      @(posedge hclk);
+      reg_read(REG_IDLE_TIME, data);
+      if (data[15:0] != 16'h100 + k && data[15:0] != 16'h0) begin
+        check_fail($sformatf("IDLE_TIME reads %04h after a write cut by hresetn", data[15:0]));
+      end
+      wr(REG_IDLE_TIME, 32'h0);
+      reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'h0, "IDLE_TIME written after hresetn");
+    end
+
+    // resets asserted just after an edge with valid high
+    firmware_pause();
+    item = u_ev.page_item(random_page());
+    void'(u_lk.lookup_item(random_page(), 0, 1'b0));
+    void'(u_lk.lookup_item(random_page(), 0, 1'b0));
+    do @(posedge clk); while (!(ev_valid && ev_ready && lk_valid));
+    #0.05ns;
+    off_edge();
+    rst_n = 1'b0;
+    firmware_core_reset();
+    #12ns;
+
+    // first AHB write after hresetn, with hready from another slave high
+    fork
+      begin
+        do @(posedge hclk); while (!(hsel && htrans[1] && hready));
+        #0.05ns;
+        off_edge();
+        hresetn = 1'b0;
+        #10ns;
+        off_edge();
+        hresetn = 1'b1;
+      end
+      u_ahb.read(REG_ID, data, outcome);
+    join
+    u_ahb.transfer(1'b1, REG_IRQ_ENABLE, 32'h5, 3'd2, data, outcome, 1'b1);
+    if (outcome != OKAY) check_fail($sformatf("AHB write in the first cycle after hresetn: outcome %0d", outcome));
+
+    // core valid inputs held high as rst_n rises; a core-side write in the same cycle
+    off_edge();
+    rst_n = 1'b1;
+    u_ahb.write(REG_IDLE_TIME, 32'h0, outcome);
+    wait_ready();
+    wait_item(item);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h5, "AHB write in the first cycle after hresetn");
+    wait_core_registers();
+    reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'h0, "IDLE_TIME");
+
+    // first FIFO write after hresetn is kept
+    @(posedge hclk);
+    #0.05ns;
+    off_edge();
+    hresetn = 1'b0;
+    #10ns;
+    off_edge();
+    hresetn = 1'b1;
+    u_ahb.transfer(1'b1, REG_FREE_PAGE, take_flash_page(), 3'd2, data, outcome, 1'b1);
+    if (outcome != OKAY) check_fail($sformatf("FIFO write in the first cycle after hresetn: outcome %0d", outcome));
+    cycles(20);
+    reg_expect(REG_FREE_LEVEL, 32'hF, 32'h1, "FREE_LEVEL after a FIFO write in the first cycle after hresetn");
+    firmware_start(8'h41);
+    drain_everything();
+  endtask
+
+  // DRAIN FAULTS
+  task automatic wait_irq(string what, int limit);
+    int waited = 0;
+    while (!irq && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!irq) check_fail($sformatf("irq not raised %s within %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_programmed(esu_stripe stripe, int limit);
+    int waited = 0;
+    if (stripe == null) begin
+      check_fail("testbench: no stripe to wait for");
+      return;
+    end
+    while (!stripe.programmed && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!stripe.programmed) check_fail($sformatf("stripe %0d not programmed within %0d cycles", stripe.id, limit));
+  endtask
+
+  task automatic one_page_stripe();
+    esu_ev_item item = u_ev.page_item(random_page());
+    wait_item(item);
+    flush();
+  endtask
+
+  task automatic test_drain_faults();
+    bit [27:0] pages [$];
+    bit [27:0] more [$];
+    logic [31:0] data;
+    logic [31:0] alloc;
+    logic [63:0] value;
+    bit ok;
+    esu_stripe failed;
+    esu_stripe oldest;
+    esu_ev_item item;
+    longint stall_before;
+    longint beats_before;
+    int free_ids;
+    int first_seq;
+    firmware_start(8'hFF);
+    wr(REG_IRQ_ENABLE, 32'h1);
+
+    // program failure: stripe stays resident, firmware retries to a new flash page
+    u_fail.arm(1);
+    evict_pages(12, pages);
+    failed = model.by_id[1];
+    wait_irq("on a program failure", 4000);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.PROGRAM_FAIL");
+    reg_expect(REG_FAIL_STRIPE, 32'h13F, 32'h101, "FAIL_STRIPE");
+    check_record(1, 8'hFF);
+    void'(u_lk.lookup_item(pages[4], 17, 1'b0));
+    void'(u_lk.lookup_item(pages[5], 0, 1'b1));
+    void'(u_ev.write_item(pages[5], 2, '1));
+    item = u_ev.page_item(pages[6]);
+    wait_item(item);
+    void'(u_lk.lookup_item(pages[6], 0, 1'b1));
+    wait_quiet(600);
+    wr(REG_IRQ_STATUS, 32'h1);
+    cycles(10);
+    if (irq) check_fail("irq still high after IRQ_STATUS.PROGRAM_FAIL was cleared");
+    wr(REG_CTRL, 32'h2);
+    wait_programmed(failed, 3000);
+    check_record(1, 8'hFF);
+    evict_pages(3, more);
+    drain_everything();
+
+    // free-page FIFO empty: the drain waits and raises FIFO_EMPTY_STALL
+    firmware_pause();
+    wr(REG_IRQ_ENABLE, 32'h4);
+    reg_read(REG_FREE_LEVEL, data);
+    for (int i = 0; i <= data[3:0]; i++) one_page_stripe();
+    wait_irq("on an empty free-page FIFO", 3000);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS.FIFO_EMPTY_STALL");
+    wr(REG_IRQ_STATUS, 32'h4);
+    firmware_start(8'hFF);
+    drain_everything();
+
+    // slow program completion: ev_ready falls, nothing is lost
+    u_flash.completion_delay = 2500;
+    stall_before = u_sb.evict_stall_cycles;
+    u_ev.writes_max = 1;
+    traffic(1'b1);
+    cycles(5000);
+    traffic(1'b0);
+    if (u_sb.evict_stall_cycles - stall_before < 100) begin
+      check_fail($sformatf("ev_ready fell for only %0d cycles with slow program completion", u_sb.evict_stall_cycles - stall_before));
+    end
+    u_flash.completion_delay = 512;
+    drain_everything(16000);
+
+    // firmware withholds releases: the allocator stalls and no record is overwritten
+    wait_quiet(100);
+    fw_release_on = 1'b0;
+    while (fw_busy) @(posedge hclk);
+    reg_read(REG_ALLOC_COUNT, alloc);
+    free_ids = 64 - ((alloc - fw_release_value) & 32'h7F);
+    set_idle_time(4);
+    first_seq = model.stripe_count;
+    for (int i = 0; i < free_ids; i++) begin
+      item = u_ev.page_item(random_page());
+      wait_item(item);
+      cycles(20);
+    end
+    oldest = model.by_id[first_seq % STRIPE_IDS];
+    wait_programmed(oldest, 3000);
+    cycles(600);
+    beats_before = u_flash.beats;
+    item = u_ev.page_item(random_page());
+    wait_item(item);
+    cycles(600);
+    if (u_flash.beats != beats_before) check_fail("a stripe was sent while every stripe ID was unreleased");
+    reg_expect(REG_STATUS, 32'h10, 32'h10, "STATUS.ID_STALL");
+    reg_expect(REG_ALLOC_COUNT, 32'h7F, (fw_release_value + 64) & 32'h7F, "ALLOC_COUNT while stalled");
+    if (oldest != null) begin
+      read_record_word(oldest.id, 0, value, ok);
+      if (!ok || value[27:0] != oldest.copies[0].page || !value[28]) begin
+        check_fail($sformatf("directory record %0d overwritten while its ID was unreleased: word 0 is %016h", oldest.id, value));
+      end
+      read_record_word(oldest.id, 6, value, ok);
+      if (!ok || value[31:0] != oldest.flash_page || value[33:32] != 2'd2) begin
+        check_fail($sformatf("directory record %0d overwritten while its ID was unreleased: word 6 is %016h", oldest.id, value));
+      end
+    end
+    fw_record_words = 0;
+    fw_release_on = 1'b1;
+    drain_everything(8000);
+    set_idle_time(0);
+    fw_record_words = 8'hFF;
+  endtask
+
+  // PARTIAL STRIPES
+  task automatic test_partial();
+    bit [27:0] pages [$];
+    esu_ev_item item;
+    longint beats_before;
+    longint at;
+    firmware_start(8'hFF);
+
+    // the idle timer closes stripes of one and two pages
+    set_idle_time(60);
+    evict_pages(1, pages);
+    cycles(150);
+    void'(u_ev.write_item(pages[0], 4, '1));
+    evict_pages(2, pages);
+    cycles(150);
+    drain_everything();
+
+    // flush closes a stripe of three pages, and does nothing with no page open
+    set_idle_time(0);
+    evict_pages(3, pages);
+    flush();
+    drain_everything();
+    beats_before = u_flash.beats;
+    flush();
+    cycles(200);
+    if (u_flash.beats != beats_before) check_fail("a flush with no page open sent a stripe");
+
+    // more than eight partial stripes resident at once
+    u_flash.completion_delay = 3000;
+    set_idle_time(6);
+    pages.delete();
+    for (int i = 0; i < 12; i++) begin
+      item = u_ev.page_item(random_page());
+      pages.push_back(item.page);
+      wait_item(item);
+      cycles(20);
+    end
+    foreach (pages[i]) void'(u_lk.lookup_item(pages[i], random32(), i % 2));
+    wait_quiet(2000);
+    u_flash.completion_delay = 512;
+    if (model.max_live_stripes <= 8) check_fail($sformatf("only %0d partial stripes were resident at once", model.max_live_stripes));
+    $display("esu_tb: %0d stripes resident at once", model.max_live_stripes);
+    drain_everything(12000);
+
+    // sparse evictions: gaps either well inside or well past the idle time
+    set_idle_time(40);
+    for (int i = 0; i < 16; i++) begin
+      at = edge_count + ((random_below(2) == 0) ? random_below(8) : 80 + random_below(60));
+      item = u_ev.page_item(random_page(), at);
+      wait_item(item);
+      if (random_below(2) == 0) void'(u_ev.write_item(item.page, random32(), {random32(), random32()}));
+      void'(u_lk.lookup_item(item.page, 0, 1'b1));
+    end
+    wait_quiet(1000);
+    cycles(100);
+    set_idle_time(0);
+    drain_everything();
+  endtask
+
+  // AHB-LITE
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    int outcome;
+    u_ahb.transfer(write, address, 32'hFFFF_FFFF, size, data, outcome);
+    if (outcome != ERROR) check_fail($sformatf("%s: outcome %0d, expected ERROR", what, outcome));
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [15:0] unmapped [$] = '{16'h03C, 16'h040, 16'h0FC, 16'h100, 16'h800, 16'h0FFC, 16'h2000, 16'hFFFC};
+    logic [15:0] hclk_side [$] = '{REG_ID, REG_STATUS, REG_FREE_LEVEL, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_FAIL_STRIPE, REG_BIST_STATUS};
+    logic [15:0] core_side [$] = '{REG_CTRL, REG_IDLE_TIME, REG_RELEASE, REG_ALLOC_COUNT, REG_DIR};
+    int outcome;
+    bit [27:0] pages [$];
+
+    // identification, read-only and write-only registers
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    wr(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reads 0");
+    reg_expect(REG_BIST_CTRL, 32'hFFFF_FFFF, 32'h0, "BIST_CTRL reads 0");
+    reg_expect(REG_STATUS, 32'h1B, 32'h02, "STATUS when idle");
+    reg_expect(REG_FREE_LEVEL, 32'hF, 32'h0, "FREE_LEVEL after reset");
+    reg_expect(REG_ALLOC_COUNT, 32'h7F, 32'h0, "ALLOC_COUNT after reset");
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after reset");
+    reg_expect(REG_FAIL_STRIPE, 32'h100, 32'h0, "FAIL_STRIPE after reset");
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h0, "BIST_STATUS after reset");
+    reg_expect(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0 after reset");
+    reg_expect(REG_BIST_FAIL1, 32'h3F, 32'h0, "BIST_FAIL1 after reset");
+    wr(REG_FREE_LEVEL, 32'h5);
+    reg_expect(REG_FREE_LEVEL, 32'hF, 32'h0, "FREE_LEVEL after a write");
+
+    // wait states: none on the hclk side, at most 16 through the core crossing
+    foreach (hclk_side[i]) begin
+      reg_read(hclk_side[i], data);
+      if (u_ahb.last_waits != 0) check_fail($sformatf("read of %04h took %0d wait states", hclk_side[i], u_ahb.last_waits));
+    end
+    foreach (core_side[i]) begin
+      reg_read(core_side[i], data);
+      if (u_ahb.last_waits > 16) check_fail($sformatf("read of %04h took %0d wait states", core_side[i], u_ahb.last_waits));
+    end
+
+    // read-write registers
+    wr(REG_IDLE_TIME, 32'hFFFF_ABCD);
+    reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'hABCD, "IDLE_TIME");
+    wr(REG_IDLE_TIME, 32'h0);
+    reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'h0, "IDLE_TIME");
+    wr(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE");
+    wr(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h0, "IRQ_ENABLE");
+    wr(REG_RELEASE, 32'h3F);
+    reg_expect(REG_RELEASE, 32'h7F, 32'h3F, "RELEASE");
+    wr(REG_RELEASE, 32'h0);
+    reg_expect(REG_RELEASE, 32'h7F, 32'h0, "RELEASE");
+    check_flushed_flag("power-on reset");
+
+    // unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) begin
+      wr(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, $sformatf("unmapped %04h", unmapped[i]));
+    end
+
+    // ERROR for anything but aligned word accesses
+    expect_error(1'b0, REG_ID, 3'd0, "byte read");
+    expect_error(1'b1, REG_IRQ_ENABLE, 3'd1, "halfword write");
+    expect_error(1'b0, REG_IDLE_TIME, 3'd3, "doubleword read");
+    expect_error(1'b0, 16'h0002, 3'd2, "unaligned read");
+    expect_error(1'b1, 16'h0025, 3'd2, "unaligned write");
+    expect_error(1'b1, 16'h1001, 3'd2, "unaligned directory read");
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h0, "IRQ_ENABLE after refused writes");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after ERROR responses");
+
+    // wait states from another slave while the address phase waits
+    u_ahb.other_busy_pct = 50;
+    for (int i = 0; i < 8; i++) begin
+      wr(REG_IRQ_ENABLE, i);
+      reg_expect(REG_IRQ_ENABLE, 32'h7, i, "IRQ_ENABLE with wait states");
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID with wait states");
+    end
+    u_ahb.other_busy_pct = 0;
+
+    // irq from FIFO_EMPTY_STALL with the FIFO empty
+    wr(REG_IRQ_ENABLE, 32'h4);
+    evict_pages(4, pages);
+    wait_irq("on an empty free-page FIFO", 2000);
+    wr(REG_IRQ_ENABLE, 32'h0);
+    cycles(10);
+    if (irq) check_fail("irq high with IRQ_ENABLE clear");
+    wr(REG_IRQ_STATUS, 32'h4);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS cleared");
+
+    // FIFO full: eight entries, then ERROR
+    for (int i = 0; i < 8; i++) begin
+      wr(REG_FREE_PAGE, take_flash_page());
+    end
+    cycles(40);
+    reg_read(REG_FREE_LEVEL, data);
+    if (data[3:0] != 8 && data[3:0] != 7) check_fail($sformatf("FREE_LEVEL reads %0d after eight writes", data[3:0]));
+    if (data[3:0] == 7) wr(REG_FREE_PAGE, take_flash_page());
+    add_flash_page(outcome);
+    if (outcome != ERROR) check_fail($sformatf("write to a full free-page FIFO: outcome %0d, expected ERROR", outcome));
+
+    // directory window, read by the firmware before each release
+    firmware_start(8'hFF);
+    evict_pages(4, pages);
+    drain_everything();
+    cycles(200);
+    check_record(0, 8'hFF);
+    check_record(1, 8'hFF);
+    reg_expect(REG_STATUS, 32'h1B, 32'h02, "STATUS idle after the drain");
+  endtask
+
+  // MEMORY BIST
+  bit bist_hold_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (bist_hold_check && rst_n && (ev_ready || lk_ready || dr_valid || lk_rsp_valid || lk_rd_valid || ev_rsp_valid)) begin
+      check_fail("a functional port is active while BIST holds the core");
+    end
+  end
+
+  task automatic run_bist(output logic [31:0] status);
+    logic [31:0] data;
+    bit busy_seen = 1'b0;
+    firmware_pause();
+    wr(REG_BIST_CTRL, 32'h1);
+    cycles(2);
+    bist_hold_check = 1'b1;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(REG_BIST_STATUS, status);
+      if (status[0]) busy_seen = 1'b1;
+      if (status[1]) break;
+      cycles(20);
+    end
+    if (!status[1]) check_fail("BIST did not finish");
+    if (!busy_seen) check_fail("BIST_STATUS.BUSY never seen while BIST ran");
+    reg_read(REG_STATUS, data);
+    if (data[3]) check_fail("STATUS.BIST_BUSY still set after BIST finished");
+  endtask
+
+  task automatic end_bist();
+    logic [31:0] status;
+    cycles(50);
+    reg_read(REG_BIST_STATUS, status);
+    bist_hold_check = 1'b0;
+    core_reset(10.0);
+    wait_ready();
+    wait_core_registers();
+    reg_expect(REG_BIST_STATUS, 32'hF, status, "BIST results kept through the core reset");
+    set_idle_time(0);
+  endtask
+
+  task automatic test_bist();
+    bit [27:0] pages [$];
+    logic [31:0] status;
+    firmware_start(8'hFF);
+    wr(REG_IRQ_ENABLE, 32'h2);
+
+    // refused while pages are staged, and traffic goes on
+    evict_pages(2, pages);
+    wr(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'h9, 32'h8, "BIST refused while pages are staged");
+    foreach (pages[i]) void'(u_lk.lookup_item(pages[i], 0, 1'b1));
+    wait_quiet(600);
+    drain_everything();
+    cycles(100);
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.CORE_IDLE");
+
+    // accepted from idle: ports held off until the next core reset, a lookup offered meanwhile waits
+    run_bist(status);
+    void'(u_lk.lookup_item(random_page(), 0, 1'b0));
+    if (status[3:2] != 2'b01) check_fail($sformatf("BIST_STATUS %08h, expected PASS", status));
+    reg_expect(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0");
+    reg_expect(REG_BIST_FAIL1, 32'h3F, 32'h0, "BIST_FAIL1");
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.BIST_DONE");
+    if (!irq) check_fail("irq low with BIST_DONE enabled");
+    wr(REG_IRQ_STATUS, 32'h2);
+    end_bist();
+
+    // functional again after the reset
+    firmware_start(8'h41);
+    traffic(1'b1);
+    cycles(1500);
+    stop_traffic();
+    drain_everything();
+  endtask
+
+  // Macro index of the instance named by +sram_stuck
+  function automatic int macro_index(string path);
+    int slice = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_slice") slice = path.getc(i + 7) - "0";
+    end
+    for (int i = 0; i + 5 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_bank" && i + 6 < path.len()) return 9 * slice + (path.getc(i + 6) - "0");
+      if (path.substr(i, i + 4) == "u_map") return 9 * slice + 8;
+      if (path.substr(i, i + 5) == "u_dir0") return 36;
+      if (path.substr(i, i + 5) == "u_dir1") return 37;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_bist_stuck();
+    string suffix;
+    int index;
+    logic [31:0] status;
+    logic [63:0] fails;
+    if (!$value$plusargs("sram_stuck=%s", suffix)) begin
+      check_fail("the bist_stuck run needs +sram_stuck=PATH");
+      return;
+    end
+    index = macro_index(suffix);
+    if (index < 0) begin
+      check_fail($sformatf("no macro index for %s", suffix));
+      return;
+    end
+    run_bist(status);
+    if (status[3:2] != 2'b00) check_fail($sformatf("BIST_STATUS %08h, expected a fail", status));
+    reg_read(REG_BIST_FAIL0, fails[31:0]);
+    reg_read(REG_BIST_FAIL1, fails[63:32]);
+    if ((fails & 64'h3F_FFFF_FFFF) != (64'd1 << index)) begin
+      check_fail($sformatf("BIST fails %010h, expected macro %0d only", fails & 64'h3F_FFFF_FFFF, index));
+    end
+    $display("esu_tb: BIST reported macro %0d (%s) failing", index, suffix);
+    end_bist();
+  endtask
+
+endmodule

@@ -700,9 +700,9 @@ stream, then the lookup. Every outcome below follows from that order and the rul
      - ``ev_ready`` stays low between evictions until it is delivered. Seen only while the ordered command
        queue stalls.
    * - two hits in a row on pages held in one slice
-     - At least 4 idle cycles lie between the first request's last beat and the second's first beat. Hits
-       on pages in different slices can follow each other with no gap. Placement is not visible at the
-       ports, so the testbench accepts either spacing.
+     - After a refill the second request can follow with no gap. After a single-line read at least 3 idle
+       cycles lie between the two beats. Placement is not visible at the ports, so the testbench accepts
+       either spacing.
    * - in-flight allocation table full
      - Map updates to that slice are held, the ordered command queue stops, and ``ev_ready`` and
        ``lk_ready`` fall before it can overflow. The lookup latency is unchanged.

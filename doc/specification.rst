@@ -79,10 +79,13 @@ Top level
   so a page start is not accepted until the previous one has been delivered (Ordering rules). Hits become
   read commands in the queue.
 - **Read return.** A global order FIFO of (slice, length) starts the slice at its head (``rd_go``) when
-  that slice reports its oldest read ready. After a go in cycle c for a request of length n, a go to
-  another slice can follow in c+n, so its beats follow with no gap. The next go to the same slice waits
-  until the previous stream has left the slice, in c+n+4. The four slices' read data are ORed on one
-  512-bit bus (a slice drives zeros when idle), registered where the branches join and again at the port.
+  that slice reports its oldest read not yet started as ready. After a go in cycle c for a request of
+  length n, the next go can follow in c+n, so its beats follow with no gap. This holds for the same slice
+  too, which takes the go in the last cycle of its running stream. The slice's ready flag presented in c
+  and c+1 may still describe the read that got the go, and the hub registers it, so the hub ignores it for
+  3 cycles and the next go to that slice comes no earlier than c+4. The four slices' read data are ORed on
+  one 512-bit bus (a slice drives zeros when idle), registered where the branches join and again at the
+  port.
 - **Stripe allocator.** Appends completed pages to the open stripe, takes stripe IDs, closes stripes when
   full, on CTRL.FLUSH or after the idle time, and pads the positions of a partial stripe as empty.
 - **Drain engine.** Keeps the two oldest closed stripes sealed ahead of need. It asks for the seals of all
@@ -282,15 +285,12 @@ merge's second access in place of an append) against eight available. The diffic
   per cycle whenever absorbs run. And at the workload's completion time only about 18 of the 32 slots are
   in use (next section), so about 14 pages (900 beats) of drain lag fit before ``ev_ready`` falls.
 
-The read return has no such slack, because a cycle without a read beat is never made up. Streams from
-different slices follow each other back to back through the order FIFO, since a slice's beats leave 4
-cycles after its go. The next go to the same slice waits until that slice's previous stream has left it,
-so two requests in a row from one slice leave a gap of 4 cycles at the port. With pages spread over the four
-slices, about one request in four follows one from the same slice. For refills this costs about 1.5% of
-the read rate (4 cycles in 256), but for single-line reads alone it halves the rate. The workload run shows
-whether ``read_beats_per_kcycle`` still reaches 1000 with its mix of refills and line reads. If it does
-not, the slice must take its next go while its stream is still running, so that the beats follow with no
-gap.
+The read return has no such slack, because a cycle without a read beat is never made up. Requests follow
+each other back to back through the order FIFO, since every slice's beats leave 4 cycles after its go and a
+slice takes its next go while its stream is still running. Only a request behind a single-line read from
+the same slice waits, and leaves a gap of 3 cycles at the port, because the ready flag lags the go. Refills
+therefore return with no gap wherever their pages are placed, and a run of single-line reads from one slice
+returns one beat per 4 cycles.
 
 The workload run measures at least 20,000 cycles after warm-up with random page numbers, and prints
 ``FIGURE evict_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle`` (both must reach 1000), the drain

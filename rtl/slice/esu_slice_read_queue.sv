@@ -85,25 +85,38 @@ module esu_slice_read_queue
 
   // HEAD READINESS
   // A read of a filling slot waits for its beats of the fill that was current when it was queued.
+  // In the cycle of a go the entry behind the head is judged, so the flag describes the next read
+  // from the second cycle after the go at the pin. Readiness never falls before the read's go,
+  // because later overwrites and merges of the slot wait for it.
   logic                  head_valid;
+  logic                  head_refill;
   logic [SLOT_BITS-1:0]  head_slot;
   logic [BEAT_BITS-1:0]  head_line;
-  logic                  head_refill;
-  logic                  head_written;
-  logic                  stream_active;
+  index_t                candidate [2];
+  logic [1:0]            candidate_ready;
 
   assign head_valid = entry_valid[head];
+  assign head_refill = entry_refill[head];
   assign head_slot = entry_slot[head];
   assign head_line = entry_line[head];
-  assign head_refill = entry_refill[head];
+  assign candidate[0] = head;
+  assign candidate[1] = head + index_t'(1);
 
   always_comb begin
-    head_written = (written_gen[head_slot] == entry_gen[head]);
-    if (head_refill) begin
-      head_written = head_written && fill_complete[head_slot];
-    end else begin
-      head_written = head_written && ((head_line[0] ? written_odd[head_slot] : written_even[head_slot])
-                                      > {1'b0, head_line[5:1]});
+    for (int k = 0; k < 2; k++) begin
+      logic [SLOT_BITS-1:0] slot;
+      logic [BEAT_BITS-1:0] line;
+      logic                 written;
+      slot = entry_slot[candidate[k]];
+      line = entry_line[candidate[k]];
+      written = (written_gen[slot] == entry_gen[candidate[k]]);
+      if (entry_refill[candidate[k]]) begin
+        written = written && fill_complete[slot];
+      end else begin
+        written = written && ((line[0] ? written_odd[slot] : written_even[slot]) > {1'b0, line[5:1]});
+      end
+      candidate_ready[k] = entry_valid[candidate[k]] && written
+                           && (merges_retired[slot] == entry_merge_mark[candidate[k]]);
     end
   end
 
@@ -111,16 +124,19 @@ module esu_slice_read_queue
     if (!rst_n) begin
       head_ready <= 1'b0;
     end else begin
-      head_ready <= head_valid && head_written && (merges_retired[head_slot] == entry_merge_mark[head]) && !go && !stream_active;
+      head_ready <= go ? candidate_ready[1] : candidate_ready[0];
     end
   end
 
   // STREAM
+  logic                  stream_active;
   logic                  stream_refill;
   logic [SLOT_BITS-1:0]  stream_slot;
   logic [BEAT_BITS-1:0]  stream_beat;
   logic                  stream_last;
 
+  // A go arrives while idle or in the last cycle of the running stream, so the next stream
+  // starts without a gap.
   assign start = go && head_valid;
   assign stream_last = !stream_refill || (stream_beat == 6'd63);
 

@@ -184,10 +184,11 @@ module esu_lookup
   end
 
   // GO GRANT
-  // Beats of the next request follow the previous ones back to back, and one slice gets
-  // its next go only after its stream has ended.
+  // Beats of the next request follow the previous ones back to back, also from one slice, whose
+  // next go comes in the last cycle of its running stream. A slice's ready flag is ignored for
+  // 3 cycles after its go because it may still describe the read that got the go.
   logic [5:0]              bus_wait;
-  logic [SLICES-1:0][6:0]  slice_wait;
+  logic [SLICES-1:0][1:0]  slice_wait;
   logic                    head_present;
   logic [1:0]              head_slice;
   logic                    head_refill;
@@ -219,9 +220,9 @@ module esu_lookup
       end
       for (int s = 0; s < SLICES; s++) begin
         if (go && head_slice == s[1:0]) begin
-          slice_wait[s] <= head_refill ? 7'd67 : 7'd4;
+          slice_wait[s] <= 2'd3;
         end else if (slice_wait[s] != '0) begin
-          slice_wait[s] <= slice_wait[s] - 7'd1;
+          slice_wait[s] <= slice_wait[s] - 2'd1;
         end
         rd_go[s] <= go && head_slice == s[1:0];
       end

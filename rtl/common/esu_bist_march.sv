@@ -36,8 +36,9 @@ module esu_bist_march #(
 
   logic       read_issued;
   logic       read_expect;
+  logic       check_delayed;
   logic       error_valid;
-  logic [2:0] finish_pipe;
+  logic [3:0] finish_pipe;
 
   // OPERATION DECODE
   assign paired = (element != 3'd0) && (element != LAST_ELEMENT);
@@ -95,14 +96,15 @@ module esu_bist_march #(
   end
 
   // READ CHECK PIPELINE
-  // Read data is valid the cycle after the macro enable, and the wrapper flags a
-  // mismatch one cycle later again, so errors are taken three cycles after issue.
+  // Read data is valid the cycle after the macro enable, and the wrapper takes two more
+  // cycles to flag a mismatch, so errors are taken four cycles after issue.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       read_issued <= 1'b0;
       read_expect <= 1'b0;
       ram_check <= 1'b0;
       ram_expect_bit <= 1'b0;
+      check_delayed <= 1'b0;
       error_valid <= 1'b0;
       finish_pipe <= '0;
     end else begin
@@ -110,8 +112,9 @@ module esu_bist_march #(
       read_expect <= op_expect;
       ram_check <= read_issued;
       ram_expect_bit <= read_expect;
-      error_valid <= ram_check;
-      finish_pipe <= {finish_pipe[1:0], finish};
+      check_delayed <= ram_check;
+      error_valid <= check_delayed;
+      finish_pipe <= {finish_pipe[2:0], finish};
     end
   end
 
@@ -122,7 +125,7 @@ module esu_bist_march #(
       fail <= '0;
     end else begin
       fail <= fail | (ram_error & {RAMS{error_valid}});
-      if (finish_pipe[2]) begin
+      if (finish_pipe[3]) begin
         done <= 1'b1;
       end
     end

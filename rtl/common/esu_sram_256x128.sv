@@ -37,8 +37,17 @@ module esu_sram_256x128 (
   );
 
   // READ CHECK
+  // The compare is split over two cycles, one byte a flag, because the macro output arrives
+  // late in the cycle and a 128-bit compare after it does not fit.
+  logic [15:0] byte_mismatch;
+  logic       check_delayed;
+
   always_ff @(posedge clk) begin
-    bist_error <= bist_check && (rdata != {128{bist_expect_bit}});
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      byte_mismatch[byte_index] <= rdata[8*byte_index +: 8] != {8{bist_expect_bit}};
+    end
+    check_delayed <= bist_check;
+    bist_error <= check_delayed && (|byte_mismatch);
   end
 
 endmodule

@@ -44,7 +44,9 @@ module esu_ahb_master (
     hwdata = '0;
   end
 
-  always @(posedge hclk) begin
+  // Inputs change on the falling edge only. A change made in the time step of a rising edge can reach
+  // the slave's flops before they sample, under the simulator's event order.
+  always @(negedge hclk) begin
     if (other_busy_pct > 0) begin
       other_ready <= (random_below(100) >= other_busy_pct);
     end else begin
@@ -52,67 +54,81 @@ module esu_ahb_master (
     end
   end
 
+  // BUS AT THE LAST RISING EDGE
+  // Sampled by a static block, which sees the values the slave saw. Tasks act on them at the next
+  // falling edge.
+  bit          hresetn_at_edge = 1'b0;
+  bit          hready_at_edge = 1'b0;
+  bit          hreadyout_at_edge = 1'b0;
+  bit          hresp_at_edge = 1'b0;
+  logic [31:0] hrdata_at_edge = '0;
+
+  always @(posedge hclk) begin
+    hresetn_at_edge <= hresetn;
+    hready_at_edge <= hready;
+    hreadyout_at_edge <= hreadyout;
+    hresp_at_edge <= hresp;
+    hrdata_at_edge <= hrdata;
+  end
+
+  task automatic next_cycle();
+    @(posedge hclk);
+    @(negedge hclk);
+  endtask
+
   // ONE TRANSFER
-  // Returns OKAY, ERROR or CUT. With first_cycle set, the address phase is presented at once,
-  // without waiting for an edge, so it is sampled at the next one.
+  // Returns OKAY, ERROR or CUT. The address phase is driven on a falling edge, or at once with
+  // first_cycle set, so it is sampled at the next rising edge.
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata, input logic [2:0] size,
                           output logic [31:0] rdata, output int outcome, input bit first_cycle = 1'b0);
     bit   error_first;
     int   waited;
-    while (busy) @(posedge hclk);
+    while (busy) @(negedge hclk);
     busy = 1'b1;
     outcome = CUT;
     rdata = '0;
     if (!first_cycle) begin
-      @(posedge hclk);
-    end
-    if (!hresetn && !first_cycle) begin
-      busy = 1'b0;
-      return;
-    end
-
-    // address phase, held until hready
-    hsel <= 1'b1;
-    haddr <= address;
-    htrans <= NONSEQ;
-    hwrite <= write;
-    hsize <= size;
-    if (first_cycle) begin
-      hsel = 1'b1;
-      haddr = address;
-      htrans = NONSEQ;
-      hwrite = write;
-      hsize = size;
-    end
-    do begin
-      @(posedge hclk);
-      if (!hresetn && !first_cycle) begin
-        hsel <= 1'b0;
-        htrans <= IDLE;
+      @(negedge hclk);
+      if (!hresetn) begin
         busy = 1'b0;
         return;
       end
-    end while (!hready);
-    first_cycle = 1'b0;
+    end
+
+    // address phase, held until hready
+    hsel = 1'b1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = write;
+    hsize = size;
+    do begin
+      next_cycle();
+      if (!hresetn_at_edge && !first_cycle) begin
+        hsel = 1'b0;
+        htrans = IDLE;
+        busy = 1'b0;
+        return;
+      end
+    end while (!hready_at_edge);
 
     // data phase
     data_phase = 1'b1;
-    hsel <= 1'b0;
-    htrans <= IDLE;
-    hwdata <= write ? wdata : 32'h0;
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwdata = write ? wdata : 32'h0;
     error_first = 1'b0;
     waited = 0;
     forever begin
-      @(posedge hclk);
-      if (!hresetn) begin
+      next_cycle();
+      if (!hresetn_at_edge) begin
         data_phase = 1'b0;
         busy = 1'b0;
         return;
       end
-      if (hreadyout) begin
+      if (hreadyout_at_edge) begin
         break;
       end
-      if (hresp) begin
+      if (hresp_at_edge) begin
         error_first = 1'b1;
       end
       waited++;
@@ -124,10 +140,10 @@ module esu_ahb_master (
       end
     end
     data_phase = 1'b0;
-    rdata = hrdata;
+    rdata = hrdata_at_edge;
     last_waits = waited;
     transfers++;
-    if (hresp) begin
+    if (hresp_at_edge) begin
       errors_seen++;
       outcome = ERROR;
       if (!error_first) begin

@@ -21,6 +21,15 @@ module esu_ev_driver (
   bit          bound = 1'b0;
   bit [511:0]  beat_data = '0;
 
+  // values for the next cycle, put on the pins at the falling edge
+  logic        drive_valid = 1'b0;
+  logic [511:0] drive_data = '0;
+  logic [63:0] drive_mask = '0;
+  logic [27:0] drive_page = '0;
+  logic [5:0]  drive_beat = '0;
+  logic        drive_wt = 1'b0;
+  logic [7:0]  drive_id = '0;
+
   // RANDOM TRAFFIC SETTINGS
   bit          random_on = 1'b0;
   int          writes_max = 2;          // write-throughs between two pages, 0 to this
@@ -126,6 +135,19 @@ module esu_ev_driver (
   endfunction
 
   // DRIVE
+  // Acceptance is read at the rising edge and the next beat is chosen there. The pins change at the
+  // falling edge, because a change in the time step of the rising edge can reach the port flops, which
+  // sit behind a clock gate, before they sample.
+  always @(negedge clk) begin
+    ev_valid <= drive_valid;
+    ev_data <= drive_data;
+    ev_mask <= drive_mask;
+    ev_page <= drive_page;
+    ev_beat <= drive_beat;
+    ev_wt <= drive_wt;
+    ev_id <= drive_id;
+  end
+
   always @(posedge clk) begin
     if (ev_valid && ev_ready) begin
       if (current.first_edge < 0) current.first_edge = edge_count;
@@ -165,29 +187,29 @@ module esu_ev_driver (
     end
 
     if (current == null) begin
-      ev_valid <= 1'b0;
+      drive_valid = 1'b0;
     end else if (current.at_edge > edge_count + 1 || paused > 0) begin
       if (paused > 0) paused--;
-      ev_valid <= 1'b0;
+      drive_valid = 1'b0;
     end else begin
       if (!bound) begin
         bind_page(current);
         bound = 1'b1;
       end
-      ev_valid <= 1'b1;
-      ev_page <= current.page;
+      drive_valid = 1'b1;
+      drive_page = current.page;
       if (current.kind == EV_WRITE) begin
-        ev_wt <= 1'b1;
-        ev_beat <= current.line;
-        ev_data <= current.data;
-        ev_mask <= current.mask;
-        ev_id <= current.id;
+        drive_wt = 1'b1;
+        drive_beat = current.line;
+        drive_data = current.data;
+        drive_mask = current.mask;
+        drive_id = current.id;
       end else begin
-        ev_wt <= 1'b0;
-        ev_beat <= beat[5:0];
-        ev_data <= beat_data;
-        ev_mask <= {random32(), random32()};
-        ev_id <= random32();
+        drive_wt = 1'b0;
+        drive_beat = beat[5:0];
+        drive_data = beat_data;
+        drive_mask = {random32(), random32()};
+        drive_id = random32();
       end
     end
   end

@@ -29,6 +29,12 @@ module esu_flash_model (
   longint  failures = 0;
   int      stripe;
 
+  // values for the next cycle, put on the pins at the falling edge
+  logic    drive_credit = 1'b0;
+  logic    drive_done_valid = 1'b0;
+  logic [5:0] drive_done_stripe = '0;
+  logic    drive_done_fail = 1'b0;
+
   initial begin
     dr_credit = 1'b0;
     dr_done_valid = 1'b0;
@@ -38,14 +44,22 @@ module esu_flash_model (
     fail_taken_stripe = '0;
   end
 
+  // The pins change at the falling edge, away from the design's sampling edge
+  always @(negedge clk) begin
+    dr_credit <= drive_credit;
+    dr_done_valid <= drive_done_valid;
+    dr_done_stripe <= drive_done_stripe;
+    dr_done_fail <= drive_done_fail;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       available = DRAIN_CREDITS;
       owed = 0;
       due.delete();
       due_stripe.delete();
-      dr_credit <= 1'b0;
-      dr_done_valid <= 1'b0;
+      drive_credit = 1'b0;
+      drive_done_valid = 1'b0;
       fail_taken_valid <= 1'b0;
     end else begin
       // a beat may use only credits returned at earlier edges
@@ -68,10 +82,10 @@ module esu_flash_model (
 
       // one credit per cycle for every beat taken
       if (owed > 0 && !credit_hold) begin
-        dr_credit <= 1'b1;
+        drive_credit = 1'b1;
         owed--;
       end else begin
-        dr_credit <= 1'b0;
+        drive_credit = 1'b0;
       end
 
       // completions in order, one per cycle
@@ -80,15 +94,15 @@ module esu_flash_model (
         void'(due.pop_front());
         void'(due_stripe.pop_front());
         completions++;
-        dr_done_valid <= 1'b1;
-        dr_done_stripe <= stripe;
-        dr_done_fail <= fail_request[stripe];
+        drive_done_valid = 1'b1;
+        drive_done_stripe = stripe;
+        drive_done_fail = fail_request[stripe];
         fail_taken_valid <= fail_request[stripe];
         fail_taken_stripe <= stripe;
         if (fail_request[stripe]) failures++;
       end else begin
-        dr_done_valid <= 1'b0;
-        dr_done_fail <= 1'b0;
+        drive_done_valid = 1'b0;
+        drive_done_fail = 1'b0;
         fail_taken_valid <= 1'b0;
       end
     end

@@ -16,6 +16,13 @@ module esu_lk_driver (
   esu_lk_item current = null;
   bit         bound = 1'b0;
 
+  // values for the next cycle, put on the pins at the falling edge
+  logic       drive_valid = 1'b0;
+  logic [27:0] drive_page = '0;
+  logic [5:0] drive_line = '0;
+  logic       drive_refill = 1'b0;
+  logic [7:0] drive_id = '0;
+
   // RANDOM TRAFFIC SETTINGS
   bit         random_on = 1'b0;
   int         refill_pct = 85;      // refills of staged pages
@@ -71,6 +78,15 @@ module esu_lk_driver (
   endfunction
 
   // DRIVE
+  // Chosen at the rising edge, put on the pins at the falling edge, as in the eviction driver
+  always @(negedge clk) begin
+    lk_valid <= drive_valid;
+    lk_page <= drive_page;
+    lk_line <= drive_line;
+    lk_refill <= drive_refill;
+    lk_id <= drive_id;
+  end
+
   always @(posedge clk) begin
     if (lk_valid && lk_ready) begin
       current.accept_edge = edge_count;
@@ -92,19 +108,19 @@ module esu_lk_driver (
     end
 
     if (current == null) begin
-      lk_valid <= 1'b0;
+      drive_valid = 1'b0;
     end else if (current.at_edge > edge_count + 1) begin
-      lk_valid <= 1'b0;
+      drive_valid = 1'b0;
     end else begin
       if (!bound) begin
         bind_page(current);
         bound = 1'b1;
       end
-      lk_valid <= 1'b1;
-      lk_page <= current.page;
-      lk_line <= current.line;
-      lk_refill <= current.refill;
-      lk_id <= current.id;
+      drive_valid = 1'b1;
+      drive_page = current.page;
+      drive_line = current.line;
+      drive_refill = current.refill;
+      drive_id = current.id;
     end
   end
 

@@ -338,7 +338,7 @@ module esu_tb;
       "workload": watchdog_cycles = 60000;
       "lookup_latency": watchdog_cycles = 8000;
       "ordering": watchdog_cycles = 20000;
-      "collisions": watchdog_cycles = 30000;
+      "collisions": watchdog_cycles = 50000;
       "reset": watchdog_cycles = 30000;
       "drain_faults": watchdog_cycles = 40000;
       "partial": watchdog_cycles = 25000;
@@ -385,7 +385,7 @@ module esu_tb;
 
   task automatic finish_run();
     wait_quiet(4000);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     $display("esu_tb: %0d cycles, %0d eviction-stream beats, %0d lookups (%0d hits), %0d read beats, %0d drain beats",
              edge_count, model.evict_beats, model.lookups_done, model.hits, model.read_beats, model.drain_beats);
     $display("esu_tb: write-throughs %0d absorbed, %0d refused; %0d overwrites, %0d supersedes, %0d undecided overwrites",
@@ -399,8 +399,10 @@ module esu_tb;
   endtask
 
   // COMMON STEPS
+  // Tasks wait on the falling edge. Outputs read there are stable and are what the design presents at
+  // the next rising edge, and the model has taken the last rising edge into account.
   task automatic cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   // Ready must rise 258 to 270 cycles after the first clk edge with rst_n high
@@ -408,7 +410,7 @@ module esu_tb;
     int waited = 0;
     longint delay;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end while (!(rst_n && ev_ready && lk_ready) && waited < limit);
     if (waited >= limit) begin
@@ -424,7 +426,7 @@ module esu_tb;
   task automatic wait_quiet(int limit);
     int waited = 0;
     while (!(u_ev.idle() && u_lk.idle() && model.quiet()) && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit) begin
@@ -436,7 +438,7 @@ module esu_tb;
   task automatic wait_item(esu_ev_item item, int limit = 4000);
     int waited = 0;
     while (!item.done && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!item.done) check_fail($sformatf("eviction-stream item for page %0h not accepted after %0d cycles", item.page, limit));
@@ -445,7 +447,7 @@ module esu_tb;
   task automatic wait_lookup(esu_lk_item item, int limit = 4000);
     int waited = 0;
     while (!item.done && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!item.done) check_fail($sformatf("lookup of page %0h not accepted after %0d cycles", item.page, limit));
@@ -457,7 +459,7 @@ module esu_tb;
     wait_quiet(4000);
     flush();
     while (!model.all_programmed() && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit) begin
@@ -529,6 +531,16 @@ module esu_tb;
     ok = (outcome_low == OKAY) && (outcome_high == OKAY);
   endtask
 
+  // Firmware reads a record once its status word shows the result
+  task automatic wait_record_status(int id, int status, int limit = 16);
+    logic [63:0] value;
+    bit ok;
+    for (int i = 0; i < limit; i++) begin
+      read_record_word(id, 6, value, ok);
+      if (ok && value[33:32] == status) return;
+    end
+  endtask
+
   task automatic check_record(int id, int words = 8'hFF);
     logic [63:0] value;
     bit ok;
@@ -558,7 +570,7 @@ module esu_tb;
   task automatic firmware();
     fw_next_flash = {4'h5, random32()};
     forever begin
-      repeat (fw_period) @(posedge hclk);
+      repeat (fw_period) @(negedge hclk);
       if (hresetn && rst_n && (fw_fifo_on || fw_release_on)) begin
         fw_busy = 1'b1;
         if (fw_fifo_on) fw_fill_fifo();
@@ -594,13 +606,30 @@ module esu_tb;
     end
   endtask
 
+  // A record is checked once its status word reads programmed. Until then the release waits for the
+  // next period, so the FIFO keeps being served.
+  int          fw_status_polls = 0;
+
   task automatic fw_release();
     int outcome;
     int start = fw_released;
+    logic [63:0] value;
+    bit ok;
     while (model.programmed_seq.exists(fw_released) && fw_release_on) begin
       int id = fw_released % STRIPE_IDS;
       if (model.by_id[id] != null && fw_record_words != 0) begin
-        if (model.by_id[id].seq == fw_released) check_record(id, fw_record_words);
+        if (model.by_id[id].seq == fw_released) begin
+          read_record_word(id, 6, value, ok);
+          if (!ok || value[33:32] != STATUS_PROGRAMMED) begin
+            fw_status_polls++;
+            if (fw_status_polls == 40) begin
+              check_fail($sformatf("directory %0d word 6 is %016h, still not programmed 40 firmware periods after the completion", id, value));
+            end
+            break;
+          end
+          fw_status_polls = 0;
+          check_record(id, fw_record_words);
+        end
       end
       fw_released++;
     end
@@ -612,6 +641,7 @@ module esu_tb;
 
   task automatic firmware_core_reset();
     fw_released = 0;
+    fw_status_polls = 0;
     fw_release_value = '0;
   endtask
 
@@ -817,7 +847,7 @@ module esu_tb;
   task automatic wait_fill_beats(int beats, int limit = 2000);
     int waited = 0;
     while (!(model.fill != null && model.fill_next >= beats) && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit) check_fail($sformatf("eviction did not reach beat %0d", beats));
@@ -826,7 +856,7 @@ module esu_tb;
   task automatic wait_decided(int limit = 4000);
     int waited = 0;
     while (model.join_waiting != null && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit) check_fail("overwrite racing a seal still undecided: its stripe was never drained");
@@ -932,7 +962,7 @@ module esu_tb;
     evict_pages(4, pages);
     t = 0;
     while (u_flash.beats < beats_before + DRAIN_CREDITS && t < 2000) begin
-      @(posedge clk);
+      @(negedge clk);
       t++;
     end
     target = '0;
@@ -983,6 +1013,134 @@ module esu_tb;
     wait_item(overwrite);
     wait_decided();
     evict_pages(3, more);
+    drain_everything();
+
+    test_model_findings();
+  endtask
+
+  // PROTOCOL MODEL FINDINGS
+  // Directed cases from the counterexamples of the protocol models, numbered as the findings.
+  // The model judges data, answers and CRCs; these steps set up the timing.
+  task automatic check_timing(string what, longint got, longint expected);
+    if (got != expected) begin
+      check_fail($sformatf("testbench: %s accepted at edge %0d, intended %0d, so the case was not exercised", what, got, expected));
+    end
+  endtask
+
+  // A page in another slice whose refill keeps the read return busy
+  task automatic busy_refill(bit [27:0] other, longint at_edge);
+    void'(u_lk.lookup_item(other, 0, 1'b1, at_edge));
+  endtask
+
+  task automatic test_model_findings();
+    bit [27:0] page;
+    bit [27:0] other;
+    bit [5:0] line;
+    esu_ev_item item;
+    esu_ev_item write;
+    esu_ev_item second;
+    esu_lk_item lookup;
+    esu_lk_item next;
+    longint t;
+    int absorbed_before;
+
+    // 1: write-through in the cycle after a lookup whose read waits behind a refill
+    drain_everything();
+    other = random_page();
+    page = random_page();
+    line = random32();
+    item = u_ev.page_item(other);
+    item = u_ev.page_item(page);
+    wait_item(item);
+    wait_quiet(300);
+    t = edge_count + 20;
+    busy_refill(other, t);
+    lookup = u_lk.lookup_item(page, line, 1'b0, t + 1);
+    write = u_ev.write_item(page, line, {random32(), random32()}, t + 2);
+    next = u_lk.lookup_item(page, line, 1'b0, t + 3);
+    absorbed_before = model.absorbed_count;
+    wait_quiet(600);
+    check_timing("finding 1 write-through", write.first_edge, lookup.accept_edge + 1);
+    if (model.absorbed_count != absorbed_before + 1) check_fail("finding 1: the write-through was not absorbed");
+
+    // 2: write-through still merging when its page is overwritten, then drained
+    page = random_page();
+    item = u_ev.page_item(page);
+    write = u_ev.write_item(page, 0, {random32(), random32()});
+    second = u_ev.page_item(page);
+    wait_item(second);
+    check_timing("finding 2 overwrite", second.first_edge, write.first_edge + 1);
+    void'(u_lk.lookup_item(page, 0, 1'b0));
+    wait_quiet(600);
+    drain_everything();
+
+    // 3: read of a filling page waiting behind a refill, then the page is overwritten
+    other = random_page();
+    item = u_ev.page_item(other);
+    wait_item(item);
+    wait_quiet(300);
+    page = random_page();
+    t = edge_count + 20;
+    busy_refill(other, t - 1);
+    item = u_ev.page_item(page, t);
+    lookup = u_lk.lookup_item(page, 0, 1'b0, t + 1);
+    second = u_ev.page_item(page);
+    wait_item(second, 2000);
+    wait_quiet(600);
+    check_timing("finding 3 lookup", lookup.accept_edge, item.first_edge + 1);
+    drain_everything();
+
+    // 4: lookup in each of the 12 cycles after beat 0, one eviction each into an idle unit
+    for (int k = 1; k <= 12; k++) begin
+      page = random_page();
+      t = edge_count + 20;
+      item = u_ev.page_item(page, t);
+      lookup = u_lk.lookup_item(page, random32(), 1'b0, t + k);
+      wait_item(item);
+      wait_quiet(600);
+      check_timing($sformatf("finding 4 lookup %0d", k), lookup.accept_edge, item.first_edge + k);
+      drain_everything();
+    end
+
+    // 5: two write-throughs to one line back to back, then a lookup of it
+    page = random_page();
+    line = random32();
+    item = u_ev.page_item(page);
+    wait_item(item);
+    wait_quiet(300);
+    t = edge_count + 20;
+    write = u_ev.write_item(page, line, {random32(), random32()}, t);
+    second = u_ev.write_item(page, line, {random32(), random32()}, t + 1);
+    lookup = u_lk.lookup_item(page, line, 1'b0, t + 2);
+    absorbed_before = model.absorbed_count;
+    wait_quiet(600);
+    check_timing("finding 5 second write-through", second.first_edge, write.first_edge + 1);
+    check_timing("finding 5 lookup", lookup.accept_edge, second.first_edge + 1);
+    if (model.absorbed_count != absorbed_before + 2) check_fail("finding 5: the two write-throughs were not both absorbed");
+
+    // 6: write-through, overwrite at once, and a write-through after its last beat
+    write = u_ev.write_item(page, 0, {random32(), random32()});
+    item = u_ev.page_item(page);
+    second = u_ev.write_item(page, 0, {random32(), random32()});
+    lookup = u_lk.lookup_item(page, 0, 1'b0);
+    wait_item(second);
+    wait_quiet(600);
+    check_timing("finding 6 overwrite", item.first_edge, write.first_edge + 1);
+    check_timing("finding 6 last write-through", second.first_edge, item.last_edge + 1);
+    drain_everything();
+
+    // 7: lookups with beat 0 and in the cycle after, then an overwrite right after the last beat
+    page = random_page();
+    t = edge_count + 20;
+    item = u_ev.page_item(page, t);
+    lookup = u_lk.lookup_item(page, 0, 1'b0, t);
+    next = u_lk.lookup_item(page, 0, 1'b0, t + 1);
+    second = u_ev.page_item(page);
+    wait_item(second, 2000);
+    wait_quiet(600);
+    check_timing("finding 7 first lookup", lookup.accept_edge, item.first_edge);
+    check_timing("finding 7 second lookup", next.accept_edge, item.first_edge + 1);
+    check_timing("finding 7 overwrite", second.first_edge, item.last_edge + 1);
     drain_everything();
   endtask
 
@@ -1141,7 +1299,8 @@ module esu_tb;
     item = u_ev.page_item(random_page());
     void'(u_lk.lookup_item(random_page(), 0, 1'b0));
     void'(u_lk.lookup_item(random_page(), 0, 1'b0));
-    do @(posedge clk); while (!(ev_valid && ev_ready && lk_valid));
+    do @(negedge clk); while (!(ev_valid && ev_ready && lk_valid));
+    @(posedge clk);
     #0.05ns;
     off_edge();
     rst_n = 1'b0;
@@ -1194,7 +1353,7 @@ module esu_tb;
   task automatic wait_irq(string what, int limit);
     int waited = 0;
     while (!irq && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!irq) check_fail($sformatf("irq not raised %s within %0d cycles", what, limit));
@@ -1207,7 +1366,7 @@ module esu_tb;
       return;
     end
     while (!stripe.programmed && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!stripe.programmed) check_fail($sformatf("stripe %0d not programmed within %0d cycles", stripe.id, limit));
@@ -1243,6 +1402,7 @@ module esu_tb;
     wait_irq("on a program failure", 4000);
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.PROGRAM_FAIL");
     reg_expect(REG_FAIL_STRIPE, 32'h13F, 32'h101, "FAIL_STRIPE");
+    wait_record_status(1, STATUS_FAILED);
     check_record(1, 8'hFF);
     void'(u_lk.lookup_item(pages[4], 17, 1'b0));
     void'(u_lk.lookup_item(pages[5], 0, 1'b1));
@@ -1256,6 +1416,7 @@ module esu_tb;
     if (irq) check_fail("irq still high after IRQ_STATUS.PROGRAM_FAIL was cleared");
     wr(REG_CTRL, 32'h2);
     wait_programmed(failed, 3000);
+    wait_record_status(1, STATUS_PROGRAMMED);
     check_record(1, 8'hFF);
     evict_pages(3, more);
     drain_everything();
@@ -1299,6 +1460,7 @@ module esu_tb;
     end
     oldest = model.by_id[first_seq % STRIPE_IDS];
     wait_programmed(oldest, 3000);
+    wait_programmed(model.by_id[(model.stripe_count - 1) % STRIPE_IDS], 12000);
     cycles(600);
     beats_before = u_flash.beats;
     item = u_ev.page_item(random_page());
@@ -1416,15 +1578,19 @@ module esu_tb;
     wr(REG_FREE_LEVEL, 32'h5);
     reg_expect(REG_FREE_LEVEL, 32'hF, 32'h0, "FREE_LEVEL after a write");
 
-    // wait states: none on the hclk side, at most 16 through the core crossing
+    // wait states: exactly one on the hclk side for the registered address, 1 to 16 through the core crossing
     foreach (hclk_side[i]) begin
       reg_read(hclk_side[i], data);
-      if (u_ahb.last_waits != 0) check_fail($sformatf("read of %04h took %0d wait states", hclk_side[i], u_ahb.last_waits));
+      if (u_ahb.last_waits != 1) check_fail($sformatf("read of %04h took %0d wait states, expected 1", hclk_side[i], u_ahb.last_waits));
     end
     foreach (core_side[i]) begin
       reg_read(core_side[i], data);
-      if (u_ahb.last_waits > 16) check_fail($sformatf("read of %04h took %0d wait states", core_side[i], u_ahb.last_waits));
+      if (u_ahb.last_waits < 1 || u_ahb.last_waits > 16) check_fail($sformatf("read of %04h took %0d wait states", core_side[i], u_ahb.last_waits));
     end
+    wr(REG_IRQ_ENABLE, 32'h0);
+    if (u_ahb.last_waits != 1) check_fail($sformatf("write of IRQ_ENABLE took %0d wait states, expected 1", u_ahb.last_waits));
+    wr(REG_IDLE_TIME, 32'h0);
+    if (u_ahb.last_waits < 1 || u_ahb.last_waits > 16) check_fail($sformatf("write of IDLE_TIME took %0d wait states", u_ahb.last_waits));
 
     // read-write registers
     wr(REG_IDLE_TIME, 32'hFFFF_ABCD);

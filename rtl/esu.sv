@@ -274,6 +274,7 @@ module esu
   logic [31:0][STRIPE_ID_BITS-1:0] slot_stripe;
   logic [31:0][1:0]            slot_pos;
   logic [31:0]                 dead_lookup;
+  logic [31:0]                 completed_mask;
   logic                        start_apply;
   logic [PAGE_BITS-1:0]        start_page;
   logic [4:0]                  start_slot;
@@ -337,6 +338,7 @@ module esu
     .member_mask(member_mask),
     .slot_stripe(slot_stripe),
     .slot_pos(slot_pos),
+    .completed_mask(completed_mask),
     .dead_lookup(dead_lookup),
     .start_apply(start_apply),
     .start_page(start_page),
@@ -565,6 +567,7 @@ module esu
     .release_req(release_req),
     .release_slot(release_slot),
     .release_ack(release_ack),
+    .completed_mask(completed_mask),
     .drn_start(drn_start),
     .drn_slot(drn_slot),
     .drn_count(drn_count),

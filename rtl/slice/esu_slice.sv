@@ -113,9 +113,17 @@ module esu_slice
   logic                  bist_mode_r;
   logic                  bist_start_r;
   logic                  wr_data_clk;
+  logic                  slice_rst_n;
+
+  // RESET INPUT REGISTER
+  // The reset is registered on entry like every other input, so its fan-out tree has a cycle.
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       chk_valid_r <= 1'b0;
       lku_valid_r <= 1'b0;
       ctl_valid_r <= 1'b0;
@@ -196,7 +204,7 @@ module esu_slice
 
   esu_slice_slot_table u_slots (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .ctl_valid(ctl_valid_r),
     .ctl_op(ctl_op_r),
     .ctl_slot(ctl_slot_r),
@@ -254,7 +262,7 @@ module esu_slice
     .ALLOC_ENTRIES(ALLOC_ENTRIES)
   ) u_pending (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .lku_valid(lku_valid_r),
     .lku_page(lku_page_r),
     .lku_hit(lku_hit),
@@ -311,7 +319,7 @@ module esu_slice
 
   esu_slice_read_queue u_reads (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .push(rd_valid_r),
     .push_slot(rd_slot_r),
@@ -349,7 +357,7 @@ module esu_slice
   for (genvar g = 0; g < 2; g++) begin : g_group
     esu_slice_write_group u_writes (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(slice_rst_n),
       .scan_en(scan_en),
       .push(wr_valid_r && wr_beat_r[0] == 1'(g)),
       .push_op(wr_op_r),
@@ -393,7 +401,7 @@ module esu_slice
 
   esu_slice_drain u_drain (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .start(drn_start_r),
     .start_slot(drn_slot_r),
@@ -446,7 +454,7 @@ module esu_slice
     .RAMS(RAMS)
   ) u_bist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .start(bist_start_r),
     .ram_ce(bist_ce),
     .ram_we(bist_we),
@@ -460,7 +468,7 @@ module esu_slice
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= '0;
     end else begin

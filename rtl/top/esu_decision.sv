@@ -80,6 +80,7 @@ module esu_decision
   output logic [31:0][1:0]             slot_pos,
 
   // LOOKUP OVERRIDES
+  input  logic [31:0]                  completed_mask,
   output logic [31:0]                  dead_lookup,
   output logic                         start_apply,
   output logic [PAGE_BITS-1:0]         start_page,
@@ -502,7 +503,7 @@ module esu_decision
   // A lookup accepted at edge L is merged in cycle L+6 and has seen every command presented up to L+1.
   // Releases need no age check because a lookup racing a release may miss.
   always_comb begin
-    dead_lookup = releasing_q;
+    dead_lookup = releasing_q | completed_mask;
     if (kill_alive && kill_accept_age >= 3'd6 && !(kill_delivered && kill_deliver_age >= 3'd5)) begin
       dead_lookup[kill_slot] = 1'b1;
     end

@@ -31,6 +31,7 @@ module esu_drain_engine
   output logic                          release_req,
   output logic [4:0]                    release_slot,
   input  logic                          release_ack,
+  output logic [31:0]                   completed_mask,
 
   // SLICE DRAIN PORTS
   output logic [SLICES-1:0]             drn_start,
@@ -507,6 +508,28 @@ module esu_drain_engine
       endcase
     end
   end
+
+  // COMPLETED SLOTS SEEN BY LOOKUPS
+  // Slots of a programmed stripe are hidden from every lookup accepted at or after the completion
+  // edge. Their releases are granted one at a time, and each takes over in the decision unit when
+  // granted. Three stages bring the mask to the merge cycle of a lookup accepted at that edge.
+  logic [31:0]      completed_pending;
+  logic [2:0][31:0] completed_delay;
+  logic [31:0]      completed_granted;
+
+  assign completed_granted = release_ack ? (32'd1 << active_slot) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completed_pending <= '0;
+      completed_delay <= '0;
+    end else begin
+      completed_pending <= (completed_pending & ~completed_granted) | ((done_valid && !done_fail) ? done_members : '0);
+      completed_delay <= {completed_delay[1:0], completed_pending};
+    end
+  end
+
+  assign completed_mask = completed_delay[2];
 
   // RETRY UPDATES
   always_ff @(posedge clk) begin

@@ -172,9 +172,11 @@ module esu_regs (
     .rst_n_out(core_reset_caught_n)
   );
 
+  // Not cleared by the AHB reset, which would show a running core as in reset for two cycles
+  // after an AHB reset alone and turn core-side accesses into ERROR.
   esu_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk(hclk),
-    .rst_n(hrst_n),
+    .rst_n(1'b1),
     .d(core_reset_caught_n),
     .q(core_running)
   );

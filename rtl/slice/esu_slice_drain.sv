@@ -152,29 +152,28 @@ module esu_slice_drain
   end
 
   // OUTPUT FIFO
-  // A read reserves its entry at issue and counts as waiting once it is written. The last beat
-  // can be popped in the cycle its CRC fold is made, so the CRC output takes the fold result then.
+  // A read reserves its entry at issue. The count sent to the top includes beats still in the read
+  // pipeline, because a beat issued by cycle c is in the FIFO by the time a pop that the top bases on
+  // the count presented in c+1 arrives (c+3). The last beat can be popped in the cycle its CRC fold is
+  // made, so the CRC output takes the fold result then.
   logic [FIFO_DEPTH-1:0][DATA_BITS-1:0]  fifo_data;
   logic [FIFO_DEPTH-1:0][SLOT_BITS-1:0]  fifo_slot;
   logic [FIFO_DEPTH-1:0][BEAT_BITS-1:0]  fifo_beat;
   logic [1:0]                            fifo_write;
   logic [1:0]                            fifo_read;
-  logic [2:0]                            visible;
-  logic [2:0]                            visible_next;
+  logic [2:0]                            reserved_next;
 
-  assign visible_next = visible + 3'(stage2_valid) - 3'(pop);
+  assign reserved_next = reserved + 3'(issue) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
-      visible <= '0;
       drn_count <= '0;
       fifo_write <= '0;
       fifo_read <= '0;
     end else begin
-      reserved <= reserved + 3'(issue) - 3'(pop);
-      visible <= visible_next;
-      drn_count <= visible_next;
+      reserved <= reserved_next;
+      drn_count <= reserved_next;
       if (stage2_valid) begin
         fifo_write <= fifo_write + 2'd1;
       end

@@ -129,9 +129,13 @@ module esu_drain_engine
   assign retry_id = slot_stripe[lowest_slot(retry_ready)];
 
   // SEND FIFO
+  // Two stripes are in flight: the head, whose beats go first, and the next one, whose beats fill the
+  // cycles in which no slice holds a head beat.
   logic [1:0]                send_count;
   logic                      send_write;
   logic                      send_read;
+  logic                      send_head;
+  logic                      send_tail;
   logic [STRIPE_ID_BITS-1:0] send_id [2];
   logic [31:0]               send_flash [2];
   logic [8:0]                send_left [2];
@@ -144,6 +148,7 @@ module esu_drain_engine
   logic                      candidate_ready;
   logic                      start_busy;
   logic [31:0]               start_mask;
+  logic                      start_entry;
   logic                      start_now;
   logic                      stall_seen;
   logic [4:0]                job_slot;
@@ -178,15 +183,20 @@ module esu_drain_engine
   end
 
   // PER-SLICE JOB FIFOS
+  // A slice drains its jobs in the order they were started, so the job at the read pointer is the
+  // one whose beats the slice is sending.
   logic [SLICES-1:0][2:0]      job_write;
   logic [SLICES-1:0][2:0]      job_read;
   logic [1:0]                  job_pos [SLICES][8];
+  logic                        job_entry [SLICES][8];
   logic [SLICES-1:0][5:0]      job_beat;
   logic [SLICES-1:0][1:0]      job_head_pos;
+  logic [SLICES-1:0]           job_head_entry;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       job_head_pos[s] = job_pos[s][job_read[s]];
+      job_head_entry[s] = job_entry[s][job_read[s]];
     end
   end
 
@@ -194,6 +204,7 @@ module esu_drain_engine
     if (!rst_n) begin
       start_busy <= 1'b0;
       start_mask <= '0;
+      start_entry <= 1'b0;
       send_pointer <= '0;
       stall_seen <= 1'b0;
       fifo_empty_stall <= 1'b0;
@@ -210,6 +221,7 @@ module esu_drain_engine
         stall_seen <= 1'b0;
         start_busy <= 1'b1;
         start_mask <= candidate_members;
+        start_entry <= send_tail;
         if (!candidate_retry) begin
           send_pointer <= send_pointer + 7'd1;
         end
@@ -229,14 +241,20 @@ module esu_drain_engine
   always_ff @(posedge clk) begin
     if (start_busy && start_mask != '0) begin
       job_pos[job_slot[4:3]][job_write[job_slot[4:3]]] <= slot_pos[job_slot];
+      job_entry[job_slot[4:3]][job_write[job_slot[4:3]]] <= start_entry;
     end
   end
 
   // BEAT POP
+  // Each cycle one beat is taken from a slice with a beat ready, beats of the head stripe first. The
+  // last beat of the next stripe waits until the head has gone, so dr_last keeps the stripe order.
   logic [SLICES-1:0][2:0] count_q;
   logic [SLICES-1:0]      pop_delay1;
   logic [SLICES-1:0]      pop_delay2;
+  logic [SLICES-1:0]      beat_ready;
   logic [SLICES-1:0]      eligible;
+  logic [SLICES-1:0]      preferred;
+  logic [1:0]             send_final;
   logic [4:0]             credits;
   logic                   credit_ok;
   logic [4:0]             credits_kept;
@@ -244,20 +262,27 @@ module esu_drain_engine
   logic [1:0]             last_slice;
   logic                   pop_any;
   logic [1:0]             pop_slice;
-  logic [SLICES-1:0][3:0] head_jobs;
-  logic [SLICES-1:0][3:0] next_jobs;
-  logic [SLICES-1:0]      job_issue;
-  logic [SLICES-1:0]      job_finish;
-  logic                   send_head;
+  logic                   pop_entry;
 
   always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      send_final[e] = send_left[e] == 9'd1;
+    end
     for (int s = 0; s < SLICES; s++) begin
-      eligible[s] = head_jobs[s] != '0
-                    && (count_q[s] - {2'b0, pop_delay1[s]} - {2'b0, pop_delay2[s]}) != '0
-                    && credit_ok && !bist_hold;
+      beat_ready[s] = job_write[s] != job_read[s]
+                      && (count_q[s] - {2'b0, pop_delay1[s]} - {2'b0, pop_delay2[s]}) != '0;
+      eligible[s] = beat_ready[s] && credit_ok && !bist_hold
+                    && (job_head_entry[s] == send_head || !send_final[job_head_entry[s]]);
+      preferred[s] = eligible[s] && job_head_entry[s] == send_head;
     end
     pop_any = 1'b0;
     pop_slice = '0;
+    for (int step = 1; step <= SLICES; step++) begin
+      if (!pop_any && preferred[2'(last_slice + step[1:0])]) begin
+        pop_any = 1'b1;
+        pop_slice = 2'(last_slice + step[1:0]);
+      end
+    end
     for (int step = 1; step <= SLICES; step++) begin
       if (!pop_any && eligible[2'(last_slice + step[1:0])]) begin
         pop_any = 1'b1;
@@ -266,14 +291,8 @@ module esu_drain_engine
     end
   end
 
-  assign send_read = pop_any && send_left[send_head] == 9'd1;
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      job_issue[s] = start_busy && start_mask != '0 && job_slot[4:3] == s[1:0];
-      job_finish[s] = pop_any && pop_slice == s[1:0] && job_beat[s] == 6'd63;
-    end
-  end
+  assign pop_entry = job_head_entry[pop_slice];
+  assign send_read = pop_any && pop_entry == send_head && send_final[send_head];
   assign credits_kept = credits + 5'(credit_return);
   assign credits_used = credits_kept - 5'd1;
   assign send_write = start_now;
@@ -291,8 +310,6 @@ module esu_drain_engine
       job_beat <= '0;
       send_count <= '0;
       send_head <= 1'b0;
-      head_jobs <= '0;
-      next_jobs <= '0;
       meta_valid <= 1'b0;
     end else begin
       count_q <= drn_count;
@@ -316,24 +333,11 @@ module esu_drain_engine
       if (send_read) begin
         send_head <= !send_head;
       end
-
-      // Jobs of the stripe at the send head are the only ones popped. A job being started belongs to
-      // the head when it is the only stripe in the send FIFO.
-      for (int s = 0; s < SLICES; s++) begin
-        if (send_read) begin
-          head_jobs[s] <= next_jobs[s] + 4'(job_issue[s] && send_count == 2'd2);
-          next_jobs[s] <= '0;
-        end else begin
-          head_jobs[s] <= head_jobs[s] + 4'(job_issue[s] && send_count == 2'd1) - 4'(job_finish[s]);
-          next_jobs[s] <= next_jobs[s] + 4'(job_issue[s] && send_count == 2'd2);
-        end
-      end
     end
   end
 
   // Send entries are written at the tail slot, which is the head when empty
-  logic send_tail;
-  assign send_tail = (send_count == '0) ? send_head : (send_count == 2'd1 ? !send_head : send_head);
+  assign send_tail = (send_count == '0) ? send_head : !send_head;
 
   always_ff @(posedge clk) begin
     if (send_write) begin
@@ -343,7 +347,7 @@ module esu_drain_engine
     for (int e = 0; e < 2; e++) begin
       if (send_write && send_tail == e[0]) begin
         send_left[e] <= {member_total, 6'd0};
-      end else if (pop_any && send_head == e[0]) begin
+      end else if (pop_any && pop_entry == e[0]) begin
         send_left[e] <= send_left[e] - 9'd1;
       end
     end
@@ -359,13 +363,44 @@ module esu_drain_engine
   );
 
   always_ff @(posedge meta_clk) begin
-    meta_stripe <= send_id[send_head];
+    meta_stripe <= send_id[pop_entry];
     meta_pos <= job_head_pos[pop_slice];
-    meta_flash_page <= send_flash[send_head];
-    meta_stripe_last <= send_left[send_head] == 9'd1;
+    meta_flash_page <= send_flash[pop_entry];
+    meta_stripe_last <= send_final[pop_entry];
+  end
+
+  // CRC ENTRY ORDER
+  // CRCs come back in the order their last beats were popped, so a small FIFO of send entries tells
+  // which stripe each one belongs to.
+  logic [7:0] crc_entry_fifo;
+  logic [2:0] crc_entry_write;
+  logic [2:0] crc_entry_read;
+  logic       crc_entry;
+
+  assign crc_entry = crc_entry_fifo[crc_entry_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_entry_write <= '0;
+      crc_entry_read <= '0;
+    end else begin
+      if (pop_any && job_beat[pop_slice] == 6'd63) begin
+        crc_entry_write <= crc_entry_write + 3'd1;
+      end
+      if (crc_valid) begin
+        crc_entry_read <= crc_entry_read + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_any && job_beat[pop_slice] == 6'd63) begin
+      crc_entry_fifo[crc_entry_write] <= pop_entry;
+    end
   end
 
   // CRC COLLECTION
+  // Stripes finish in send order, which alternates between the two entries.
   typedef enum logic [1:0] {
     COLLECT_IDLE,
     COLLECT_LOW,
@@ -374,29 +409,45 @@ module esu_drain_engine
   } collect_state_t;
 
   collect_state_t            collect_state;
-  logic [3:0][31:0]          crc_store;
-  logic [3:0]                crc_present;
-  logic [STRIPE_ID_BITS-1:0] sent_id;
-  logic [31:0]               sent_flash;
+  logic                      collect_entry;
+  logic [1:0]                collect_pending;
+  logic [1:0][3:0][31:0]     crc_store;
+  logic [1:0][3:0]           crc_present;
+  logic [STRIPE_ID_BITS-1:0] sent_id [2];
+  logic [31:0]               sent_flash [2];
+  logic                      collect_done;
 
   always_ff @(posedge clk) begin
     if (send_read) begin
-      sent_id <= send_id[send_head];
-      sent_flash <= send_flash[send_head];
+      sent_id[send_head] <= send_id[send_head];
+      sent_flash[send_head] <= send_flash[send_head];
     end
   end
+
+  assign collect_done = collect_state == COLLECT_STATUS && sent_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collect_state <= COLLECT_IDLE;
+      collect_entry <= 1'b0;
+      collect_pending <= '0;
       crc_present <= '0;
     end else begin
-      if (crc_valid) begin
-        crc_present[crc_pos] <= 1'b1;
+      for (int e = 0; e < 2; e++) begin
+        if (collect_done && collect_entry == e[0]) begin
+          collect_pending[e] <= 1'b0;
+          crc_present[e] <= '0;
+        end
+        if (crc_valid && crc_entry == e[0]) begin
+          crc_present[e][crc_pos] <= 1'b1;
+          if (crc_stripe_last) begin
+            collect_pending[e] <= 1'b1;
+          end
+        end
       end
       case (collect_state)
         COLLECT_IDLE: begin
-          if (crc_valid && crc_stripe_last) begin
+          if (collect_pending[collect_entry]) begin
             collect_state <= COLLECT_LOW;
           end
         end
@@ -408,12 +459,12 @@ module esu_drain_engine
         COLLECT_HIGH: begin
           if (write_ack) begin
             collect_state <= COLLECT_STATUS;
-            crc_present <= '0;
           end
         end
         default: begin
           if (sent_ack) begin
             collect_state <= COLLECT_IDLE;
+            collect_entry <= !collect_entry;
           end
         end
       endcase
@@ -421,28 +472,31 @@ module esu_drain_engine
   end
 
   assign write_req = collect_state == COLLECT_LOW || collect_state == COLLECT_HIGH;
-  assign write_addr = {sent_id, collect_state == COLLECT_LOW ? 3'd4 : 3'd5};
+  assign write_addr = {sent_id[collect_entry], collect_state == COLLECT_LOW ? 3'd4 : 3'd5};
   // Empty positions of a partial stripe record a zero CRC
-  for (genvar p = 0; p < 4; p++) begin : g_crc
-    logic crc_clk;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    for (genvar p = 0; p < 4; p++) begin : g_crc
+      logic crc_clk;
 
-    esu_clock_gate u_crc_gate (
-      .clk(clk),
-      .enable(crc_valid && crc_pos == p[1:0]),
-      .test_enable(scan_en),
-      .gated_clk(crc_clk)
-    );
+      esu_clock_gate u_crc_gate (
+        .clk(clk),
+        .enable(crc_valid && crc_entry == e[0] && crc_pos == p[1:0]),
+        .test_enable(scan_en),
+        .gated_clk(crc_clk)
+      );
 
-    logic [31:0] crc_word;
+      logic [31:0] crc_word;
 
-    always_ff @(posedge crc_clk) begin
-      crc_word <= crc_value;
+      always_ff @(posedge crc_clk) begin
+        crc_word <= crc_value;
+      end
+
+      assign crc_store[e][p] = crc_present[e][p] ? crc_word : '0;
     end
-
-    assign crc_store[p] = crc_present[p] ? crc_word : '0;
   end
 
-  assign write_data = collect_state == COLLECT_LOW ? {crc_store[1], crc_store[0]} : {crc_store[3], crc_store[2]};
+  assign write_data = collect_state == COLLECT_LOW ? {crc_store[collect_entry][1], crc_store[collect_entry][0]}
+                                                   : {crc_store[collect_entry][3], crc_store[collect_entry][2]};
 
   // PROGRAM COMPLETIONS
   // A completion marks every slot of its stripe. Slots are then handled one at a time: the
@@ -467,7 +521,8 @@ module esu_drain_engine
   assign done_members = stripe_members(member_mask, slot_stripe, done_stripe);
   assign done_slot = lowest_slot(done_good | done_bad);
   assign done_slot_fail = done_bad[done_slot];
-  assign done_take = done_state == DONE_IDLE && (done_good | done_bad) != '0 && collect_state == COLLECT_IDLE;
+  assign done_take = done_state == DONE_IDLE && (done_good | done_bad) != '0 && collect_state == COLLECT_IDLE
+                     && collect_pending == '0;
   assign done_clear = done_take ? (32'd1 << done_slot) : '0;
 
   assign release_req = done_state == DONE_RELEASE;
@@ -545,14 +600,14 @@ module esu_drain_engine
 
   // STATUS UPDATES
   assign sent_req = collect_state == COLLECT_STATUS;
-  assign sent_stripe = sent_id;
-  assign sent_flash_page = sent_flash;
+  assign sent_stripe = sent_id[collect_entry];
+  assign sent_flash_page = sent_flash[collect_entry];
   assign result_req = done_state == DONE_STATUS;
   assign result_stripe = slot_stripe[active_slot];
   assign result_fail = active_fail;
 
   assign idle = !seal_busy && !start_busy && send_count == '0 && done_state == DONE_IDLE
-                && (done_good | done_bad) == '0 && collect_state == COLLECT_IDLE
+                && (done_good | done_bad) == '0 && collect_state == COLLECT_IDLE && collect_pending == '0
                 && seal_pointer == closed_count && send_pointer == seal_pointer;
 
 endmodule

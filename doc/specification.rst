@@ -35,7 +35,7 @@ The locked limits use these names, so the RTL, SDC and sign-off configurations k
      - ``ev_`` eviction stream, ``lk_`` lookup and read, ``dr_`` drain, ``h`` AHB-Lite and ``irq``,
        ``scan_`` and ``test_mode`` test
    * - sizing parameter
-     - ``ALLOC_ENTRIES`` in ``esu_slice``, 12 planned, 8 to 16 allowed
+     - ``ALLOC_ENTRIES`` in ``esu_slice``, 8 to 16 allowed, set to 8 (see Measured size)
    * - shared constants
      - package ``esu_pkg``
    * - SRAM, clock gate and synchronizer wrappers
@@ -297,6 +297,41 @@ The workload run measures at least 20,000 cycles after warm-up with random page 
 rate and the table occupancies. Its flash model returns a credit per cycle and completes a program 512
 cycles after a stripe's last beat.
 
+The drain engine pops beats of the head stripe first and fills the other cycles with beats of the next
+stripe, whose jobs are already started. The next stripe's last beat waits until the head has gone, so
+``dr_last`` keeps the stripe order. A slice reports the beats it has read from the banks, not only those in
+its FIFO, because each of them reaches the FIFO before a pop based on the count can arrive. This shortens
+the slice's pop loop to 4 cycles, so its 4 entries sustain one beat per cycle. The first workload runs
+popped only the head stripe and counted only beats already in the FIFO. They lost about 2,200 drain
+cycles in 20,000, over 90% of them with the head's last pages in one slice and the next stripe's beats
+waiting in another. The slots then filled, and the workload run (seed 1) measured 909 eviction beats and
+889 drain beats per 1,000 cycles. With both changes the workload run measures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - seed
+     - ``evict_beats_per_kcycle``
+     - ``read_beats_per_kcycle``
+     - drain beats per 1,000 cycles
+   * - 1
+     - 1000 (909 before)
+     - 1000
+     - 981 (889 before)
+   * - 2
+     - 961 (941 before)
+     - 1000
+     - 942 (889 before)
+   * - 3
+     - 1000 (925 before)
+     - 1000
+     - 985 (884 before)
+
+At most 20 pages are staged in these runs, against 31 before. The loss in seed 2 is a single stall of 753
+cycles: a write-through waits in slice 0's write buffer for two earlier refills of its slot, the page
+beats behind it in the same group wait with it, and ``ev_ready`` falls when the write credits run out.
+
 Slot lifetime and completion time
 ---------------------------------
 
@@ -412,6 +447,23 @@ Utilization is counted as standard cells and macros over the slice area, as the 
   measured slice.
 - The slice has about 1,820 pins (711 inputs, 1,110 outputs). Along 217 um at two-track spacing, M3
   (36 nm pitch) and M5 (48 nm) give 3,014 and 2,260 slots, so the pins use 35% of them.
+
+Measured size
+~~~~~~~~~~~~~
+
+The first syntheses (the record "First cell counts" in runs/) measured the slice at 49,244 cells with
+``ALLOC_ENTRIES`` at 8, 50,477 at 12 and 51,857 at 16, and the top at 40,998 cells with the slices as
+black boxes. Each table entry costs about 330 cells, so no setting within 8 to 16 comes near the
+24,000-cell estimate; we set 8, the nearest. The slice is twice the estimate because of storage the
+architecture asks for: the reorder buffers, the drain capture and FIFO, the merge write registers and the
+read and input registers hold about 10,000 of its 12,000 flops, and the 512-bit CRC-32 is about 5,000
+cells. At the top the ordered command queue holds nine 604-bit stages of write data for its 7-cycle
+minimum age. Neither level was padded or cut. Both stay within 1.5 times the cell counts of the locked
+limits (48,000 for the slice and 32,000 for the top) once buffers and ties are left out.
+
+The slice's first floorplan from this netlist (run record "Slice placement" in runs/) is 217.7 x 144.2 um,
+taller than the 132 um of the estimate, at 55% utilization of the free area. The outline of the die is
+re-derived from the slice at RTL freeze.
 
 Die outline
 ~~~~~~~~~~~

@@ -541,13 +541,24 @@ module esu_tb;
     end
   endtask
 
+  // Core resets seen, so that a record read cut by one is not counted as a fault: the interface
+  // answers ERROR to a core-side access while the core is in reset.
+  int core_resets = 0;
+
+  always @(negedge rst_n) begin
+    core_resets++;
+  end
+
   task automatic check_record(int id, int words = 8'hFF);
     logic [63:0] value;
     bit ok;
+    int resets_before = core_resets;
     for (int word = 0; word < 8; word++) begin
       if (words[word]) begin
         read_record_word(id, word, value, ok);
-        if (!ok) begin
+        if (!ok && (core_resets != resets_before || !rst_n)) begin
+          return;
+        end else if (!ok) begin
           check_fail($sformatf("directory read of stripe %0d word %0d refused", id, word));
         end else begin
           model.check_record_word(id, word, value);
@@ -1015,7 +1026,42 @@ module esu_tb;
     evict_pages(3, more);
     drain_everything();
 
+    // two write-throughs back to back to lines of one bank group, while a refill holds the slice
+    for (int group = 0; group < 2; group++) begin
+      merge_pair_behind_refill(group, 1'b1);
+      merge_pair_behind_refill(group, 1'b0);
+    end
+
     test_model_findings();
+  endtask
+
+  // In an idle unit four pages take the four slices in turn, so the fifth shares a slice with the first
+  task automatic merge_pair_behind_refill(int group, bit with_refill);
+    bit [27:0] pages [$];
+    bit [5:0] first_line;
+    bit [5:0] second_line;
+    esu_ev_item write;
+    esu_ev_item second;
+    longint t;
+    int absorbed_before;
+    drain_everything();
+    evict_pages(5, pages);
+    wait_quiet(300);
+    first_line = 6'(2 * random_below(32) + group);
+    second_line = first_line + 6'(2 * (random_below(31) + 1));
+    t = edge_count + 20;
+    if (with_refill) busy_refill(pages[0], t);
+    write = u_ev.write_item(pages[4], first_line, {random32(), random32()}, t + 2);
+    second = u_ev.write_item(pages[4], second_line, {random32(), random32()}, t + 3);
+    void'(u_lk.lookup_item(pages[4], first_line, 1'b0, t + 4));
+    void'(u_lk.lookup_item(pages[4], second_line, 1'b0, t + 5));
+    absorbed_before = model.absorbed_count;
+    wait_quiet(600);
+    check_timing("second write-through of a group pair", second.first_edge, write.first_edge + 1);
+    if (model.absorbed_count != absorbed_before + 2) check_fail("write-throughs to one bank group were not both absorbed");
+    void'(u_lk.lookup_item(pages[4], 0, 1'b1));
+    wait_quiet(600);
+    drain_everything();
   endtask
 
   // PROTOCOL MODEL FINDINGS
@@ -1372,6 +1418,42 @@ module esu_tb;
     if (!stripe.programmed) check_fail($sformatf("stripe %0d not programmed within %0d cycles", stripe.id, limit));
   endtask
 
+  // BACKGROUND REGISTER READS
+  // Reads one register over and over, leaving the bus to the firmware, which keeps the free-page FIFO
+  // filled. STATUS is read only where every page gets a free ID, so ID_STALL must never read 1.
+  bit watch_on = 1'b0;
+  bit watch_busy = 1'b0;
+  int watch_reads = 0;
+
+  task automatic watch_register(logic [15:0] address);
+    logic [31:0] data;
+    int outcome;
+    watch_busy = 1'b1;
+    watch_reads = 0;
+    while (watch_on) begin
+      while (fw_busy) @(negedge hclk);
+      u_ahb.read(address, data, outcome);
+      watch_reads++;
+      if (address == REG_STATUS && outcome == OKAY && data[4]) begin
+        check_fail($sformatf("STATUS.ID_STALL reads 1 with %0d stripe IDs in use", model.stripe_count - fw_released));
+      end
+    end
+    watch_busy = 1'b0;
+  endtask
+
+  task automatic start_watch(logic [15:0] address);
+    watch_on = 1'b1;
+    fork
+      watch_register(address);
+    join_none
+  endtask
+
+  task automatic stop_watch(int min_reads, string what);
+    watch_on = 1'b0;
+    while (watch_busy) @(posedge hclk);
+    if (watch_reads < min_reads) check_fail($sformatf("testbench: %s read only %0d times", what, watch_reads));
+  endtask
+
   task automatic one_page_stripe();
     esu_ev_item item = u_ev.page_item(random_page());
     wait_item(item);
@@ -1453,11 +1535,13 @@ module esu_tb;
     free_ids = 64 - ((alloc - fw_release_value) & 32'h7F);
     set_idle_time(4);
     first_seq = model.stripe_count;
+    start_watch(REG_STATUS);
     for (int i = 0; i < free_ids; i++) begin
       item = u_ev.page_item(random_page());
       wait_item(item);
       cycles(20);
     end
+    stop_watch(100, "STATUS");
     oldest = model.by_id[first_seq % STRIPE_IDS];
     wait_programmed(oldest, 3000);
     wait_programmed(model.by_id[(model.stripe_count - 1) % STRIPE_IDS], 12000);

@@ -126,7 +126,8 @@ All slice inputs are registered on entry and all outputs come from flops, so the
   cycle.
 - **Stripe buffer.** Eight 256x128 SRAMs in two groups of four (512 bits each). Beat b of slot s is in group
   b[0], row 32·s + b[5:1], so a sequential stream alternates groups. Each group takes one access per cycle.
-  Each group has a reorder buffer of 4 beats for appends and returns one write credit per freed entry.
+  Each group has a reorder buffer of 4 entries for appends and merges, which writes the oldest ready entry
+  but never passes an older entry of the same slot, and returns one write credit per freed entry.
 - **Byte-merge path.** Read the line, merge the masked bytes, write it back. A later merge to the same
   line while the first is in the pipe is forwarded, never read stale, unless an overwrite came between
   the two (Ordering rules).
@@ -260,9 +261,13 @@ per cycle, with the drain and absorbs running. In each slice the two bank groups
 per cycle, and each group is claimed in this order:
 
 #. a read beat (redirected read or refill),
-#. an append from the group's reorder buffer (4 beats),
-#. a merge's read, and later its write,
+#. the write of the merge write register,
+#. the oldest ready entry of the group's reorder buffer (an append or a merge's read),
 #. a drain beat into the slice's drain FIFO.
+
+A merge waiting for older reads of its slot holds only its own buffer entry, so page beats of other slots
+pass it. Four such merges in one group still take all its credits and stop the command stream until the
+oldest read they wait for has finished, at most about 1,000 cycles with 16 refills outstanding.
 
 Demand over the whole unit is at most four accesses per cycle (one append, one read, one drain beat, and a
 merge's second access in place of an append) against eight available. The difficulty is locality:
@@ -320,17 +325,21 @@ waiting in another. The slots then filled, and the workload run (seed 1) measure
      - 1000
      - 981 (889 before)
    * - 2
-     - 961 (941 before)
+     - 994 (941 before)
      - 1000
-     - 942 (889 before)
+     - 1000 (889 before)
    * - 3
      - 1000 (925 before)
      - 1000
      - 985 (884 before)
 
-At most 20 pages are staged in these runs, against 31 before. The loss in seed 2 is a single stall of 753
-cycles: a write-through waits in slice 0's write buffer for two earlier refills of its slot, the page
-beats behind it in the same group wait with it, and ``ev_ready`` falls when the write credits run out.
+Seeds 1 and 3 stage at most 19 pages. With first-in first-out write buffers seed 2 measured 961: a
+write-through waited 753 cycles in slice 0's buffer for two earlier refills of its slot, the page beats
+behind it waited with it, and ``ev_ready`` fell when the write credits ran out. The reorder buffer lets
+those beats pass. The waiting merge still holds its slot's seal, and with it the drain of its stripe, until
+the refills have read their beats. In seed 2 this happens during warm-up, so the drain starts about 1,000
+cycles late, and since both streams then run at one beat per cycle the backlog stays. Up to 29 pages are
+staged, and the remaining loss is one stall of 115 cycles with all 32 slots in use.
 
 Slot lifetime and completion time
 ---------------------------------

@@ -16,10 +16,10 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/esu.toml --only lock,design,bench --out $(CI_OUT)/esu
+	signoff run signoff/esu.toml --only lock,design,bench,mutants --out $(CI_OUT)/esu
 
 ci-bench-slice:
-	signoff run signoff/esu_slice.toml --only lock,design,bench --out $(CI_OUT)/esu_slice
+	signoff run signoff/esu_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/esu_slice
 
 ci-flow: place-slice
 

@@ -37,17 +37,22 @@ module esu_sram_256x128 (
   );
 
   // READ CHECK
-  // The compare is split over two cycles, one byte a flag, because the macro output arrives
-  // late in the cycle and a 128-bit compare after it does not fit.
-  logic [15:0] byte_mismatch;
-  logic       check_delayed;
+  // The macro output arrives late in the cycle, so the first stage only reduces each byte to
+  // all-ones and all-zeros flags. The expected bit is applied in the second stage from a local
+  // copy, which keeps the engine's one flop from fanning out into every macro's first stage.
+  logic [15:0] byte_ones;
+  logic [15:0] byte_zeros;
+  logic        check_delayed;
+  logic        expect_delayed;
 
   always_ff @(posedge clk) begin
     for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      byte_mismatch[byte_index] <= rdata[8*byte_index +: 8] != {8{bist_expect_bit}};
+      byte_ones[byte_index] <= &rdata[8*byte_index +: 8];
+      byte_zeros[byte_index] <= ~|rdata[8*byte_index +: 8];
     end
     check_delayed <= bist_check;
-    bist_error <= check_delayed && (|byte_mismatch);
+    expect_delayed <= bist_expect_bit;
+    bist_error <= check_delayed && (expect_delayed ? !(&byte_ones) : !(&byte_zeros));
   end
 
 endmodule

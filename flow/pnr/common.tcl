@@ -1,0 +1,264 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)/$level
+source flow/pnr/settings/$level.tcl
+if { [info exists ::env(CORNER)] } {
+  set corner $::env(CORNER)
+}
+suppress_message STA 1212
+set_thread_count $::env(THREADS)
+file mkdir $build_dir/reports
+
+proc read_physical {} {
+  global platform macro_lefs block_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_lefs {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach block $block_views {
+    read_lef $::env(BUILD)/$block/views/$block.lef
+  }
+}
+
+proc read_timing {} {
+  global platform vt_flavors macro_lefs block_views corner
+  foreach vt $vt_flavors {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]] {
+      read_liberty $lib
+    }
+  }
+
+  # The SRAM views are typical only, so every corner reads the same file.
+  foreach macro $macro_lefs {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  set corner_name [dict get {SS slow TT typical FF fast} $corner]
+  foreach block $block_views {
+    read_liberty $::env(BUILD)/$block/views/${block}_${corner_name}.lib
+  }
+}
+
+proc read_constraints {} {
+  global build_dir
+  set ::clock_tree_built 0
+  tee -variable sdc_log -quiet [list read_sdc $::env(SDC)]
+  puts $sdc_log
+  set unmatched [regexp -all -line {not found|no valid objects} $sdc_log]
+  if { $unmatched > 0 } {
+    error "$unmatched constraints in $::env(SDC) match nothing"
+  }
+}
+
+proc check_endpoints {} {
+  tee -variable setup_log -quiet [list check_setup -verbose -unconstrained_endpoints \
+    -no_clock -multiple_clock -loops -generated_clocks]
+  if { [string trim $setup_log] ne "" } {
+    puts $setup_log
+    error "check_setup is not clean: unconstrained endpoints, unclocked registers or loops"
+  }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        incr open
+        if { $open <= 10 } {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if { $open > 0 } {
+    error "$open supply pins are not connected"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  set illegal 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+      puts "macro $name is not fixed ([$inst getPlacementStatus])"
+      incr illegal
+    }
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      puts "macro $name lies outside the core"
+      incr illegal
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if { [string compare [$first getName] [$second getName]] >= 0 } {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+        puts "macros [$first getName] and [$second getName] overlap"
+        incr illegal
+      }
+    }
+  }
+  if { $illegal > 0 } {
+    error "$illegal macro placement faults"
+  }
+  return [llength $macros]
+}
+
+proc set_parasitic_estimate {} {
+  global platform clock_wire_layer
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc load_stage { odb } {
+  read_db $odb
+  read_timing
+  read_constraints
+  set_parasitic_estimate
+}
+
+proc save_stage { name } {
+  global build_dir
+  write_db $build_dir/$name.odb.new
+  file rename -force $build_dir/$name.odb.new $build_dir/$name.odb
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc report_floorplan_area {} {
+  global build_dir
+  set block [ord::get_db_block]
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr { $rows + double([$box dx]) * [$box dy] }]
+  }
+  set cells 0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isCore] } {
+      continue
+    }
+    set area [expr { double([$master getWidth]) * [$master getHeight] }]
+    if { [$master getType] eq "CORE_WELLTAP" } {
+      set taps [expr { $taps + $area }]
+    } else {
+      set cells [expr { $cells + $area }]
+    }
+  }
+  set scale [expr { pow([$block getDbUnitsPerMicron], 2) }]
+  set report [open $build_dir/reports/utilization.rpt w]
+  foreach stream [list stdout $report] {
+    puts $stream [format "row area (free)      %10.1f um2" [expr { $rows / $scale }]]
+    puts $stream [format "standard cells       %10.1f um2" [expr { $cells / $scale }]]
+    puts $stream [format "taps                 %10.1f um2" [expr { $taps / $scale }]]
+    puts $stream [format "utilization          %10.3f" [expr { ($cells + $taps) / $rows }]]
+  }
+  close $report
+}
+
+proc strap_options { strap } {
+  set options {}
+  dict for {key value} $strap {
+    lappend options -$key $value
+  }
+  return $options
+}
+
+proc check_pins_clear_of_straps {} {
+  set block [ord::get_db_block]
+  set straps [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          continue
+        }
+        dict lappend straps [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set shorts 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if { ![dict exists $straps $layer] } {
+          continue
+        }
+        set space [[$box getTechLayer] getSpacing]
+        foreach strap [dict get $straps $layer] {
+          lassign $strap x0 y0 x1 y1
+          if { [$box xMin] < $x1 + $space && $x0 < [$box xMax] + $space
+               && [$box yMin] < $y1 + $space && $y0 < [$box yMax] + $space } {
+            puts "pin [$bterm getName] on $layer is too close to a supply strap"
+            incr shorts
+            break
+          }
+        }
+      }
+    }
+  }
+  if { $shorts > 0 } {
+    error "$shorts pins touch supply straps"
+  }
+}
+
+proc report_to { file commands } {
+  close [open $file w]
+  foreach command $commands {
+    tee -file $file -append -quiet $command
+  }
+}
+
+proc report_hpwl {} {
+  set block [ord::get_db_block]
+  set length 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr { $length + [$box dx] + [$box dy] }]
+  }
+  puts [format "HPWL %.1f um" [expr { double($length) / [$block getDbUnitsPerMicron] }]]
+}
+
+# The functional SDC holds the test and BIST controls constant, and repair leaves constant nets
+# alone, yet shift and BIST switch them. Their nets are repaired with the case analysis lifted.
+proc repair_design_with_held_ports {} {
+  global held_ports
+  set ports [get_ports $held_ports]
+  unset_case_analysis $ports
+  repair_design
+  set_case_analysis 0 $ports
+}

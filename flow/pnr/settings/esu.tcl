@@ -1,0 +1,59 @@
+# LIBRARIES
+set design esu
+set vt_flavors {L SL R}          ;# R only for the clock gate cell that the RTL instantiates
+set macro_lefs {fakeram_256x64}
+set block_views {esu_slice}
+set corner SS
+
+# FLOORPLAN
+set slice_sites {u_slice0 B0 u_slice1 B1 u_slice2 T0 u_slice3 T1}
+set slice_channel {10.368 10.26} ;# between B0 and B1, and between T0 and T1
+set spine_height 90.18           ;# eviction, read, drain and lookup buses, about 1,840 wires at 55% of M4 and M6
+set column_width 25.0            ;# eviction stream from the notch's west edge down to the hub, at least
+set x_grid 0.432
+set y_grid 0.54
+set core_margin {2.16 2.16}
+set macro_halo 0.54
+set directory_offset 90.0        ;# directory SRAMs east of the lookup pins under the notch's south edge
+set directory_channel 6.0        ;# pin channel shared by the two directory SRAMs
+set drain_stage_width 60.0       ;# region of the drain output stage at the spine's west end
+set port_reach 80.0              ;# lookup and eviction pins within this distance of the inner corner
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PINS
+set pin_layers {M5 M7}           ;# north and south edges
+set pin_layers_side {M4 M6}      ;# east and west edges
+set pin_track_step 2
+set pin_length 0.432
+
+# TAPS AND TIES
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set tie_separation 1.0
+
+# POWER GRID
+set followpin_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+set m7_strap {width 0.544 spacing 0.192 pitch 21.6 offset 5.4}     ;# a stack every 10.8 um, about 5% of M7
+set m8_strap {width 1.6 spacing 0.4 pitch 4.0 offset 1.0}          ;# 80% of M8 for both rails
+set m9_strap {width 1.6 spacing 0.4 pitch 4.0 offset 1.0}
+set turn_width 10.0              ;# band beside the port edges kept free of M7 straps
+set cut_pitch_m6_m7 0.078        ;# V6 spacing at sign-off
+set cut_pitch_m8_m9 0.114        ;# V8 spacing in the GDS
+set m8_resistance 8.4e-3         ;# extraction rules, since the platform gives M8 and M9 none
+set m9_resistance 8.9e-3
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 10
+set max_displacement {80 80}    ;# um: repair puts buffers on long nets over the slices, up to half a slice from a row
+set max_placed_utilization 0.40  ;# placed cells over the free area of the top, whose size the slices set
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDFL* DHL* DLL*}
+set held_ports {scan_en test_mode scan_in*}    ;# held at 0 by the functional SDC, switched in shift
+set clock_wire_layer M5
+set scan_domains {clk 32 8 hclk 40 1}   ;# the top's own chains: after the 32 of the slices, eight on clk and one on hclk
+set sync_first_stage {sync.*stage1}

@@ -1,0 +1,47 @@
+# LIBRARIES
+set design esu_slice
+set vt_flavors {L SL R}          ;# R only for the clock gate cell that the RTL instantiates
+set macro_lefs {fakeram_256x128 fakeram_256x64}
+set block_views {}
+set corner SS
+
+# FLOORPLAN
+set utilization 0.54            ;# standard cells over the free area, from the plan
+set lane_channel 10.0           ;# pin-access channel shared by the two banks of a lane
+set map_channel 6.0             ;# pin-access channel of the pending map
+set east_strip 20.0             ;# control logic beside the map, wide enough for tapped rows
+set x_grid 0.432                ;# sites (0.054) and the M3 and M5 track pair (0.144)
+set y_grid 0.54                 ;# two rows, so the rails at both edges are VSS and survive MX
+set core_margin {0.432 0.54}    ;# die edge to core, one grid step each way
+set macro_halo 0.54             ;# rows kept off the SRAM edges
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PINS
+set pin_layers {M3 M5}
+set pin_track_step 2            ;# two-track spacing on each layer
+set pin_length 0.216
+
+# TAPS AND TIES
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25             ;# checkerboard pitch, inside the kit's 30 um rule
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set tie_separation 1.0
+
+# POWER GRID
+set followpin_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+set supply_pin_layer M6
+
+# PLACEMENT
+set place_density 0.70
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDFL* DHL* DLL*}   ;# no RVT, scan-less or falling-edge flops, no latches
+set held_ports {scan_en test_mode bist_mode}   ;# held at 0 by the functional SDC, switched in shift and BIST
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set scan_domains {clk 0 8}     ;# clock, first chain, chains
+set sync_first_stage {sync.*stage1}
+set setup_margin 10             ;# ps kept for legalization
+set max_displacement {50 50}    ;# um, for legalization after repair
+set max_placed_utilization 0.62  ;# placed cells over the free area, leaving room for the clock tree and hold buffers

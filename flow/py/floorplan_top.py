@@ -1,0 +1,132 @@
+import re
+
+import odb
+from stage import Stage, cell_area, macros, snap_up, standard_cells
+
+stage = Stage("2_1_scan")
+block = stage.block
+um = stage.to_um
+dbu = stage.to_dbu
+tech = stage.db.getTech()
+
+# BLOCKS AND MACROS BY NAME
+slices = {}
+directory = []
+for inst in macros(block):
+    name = inst.getName()
+    found = re.fullmatch(r"u_slice(\d)", name)
+    if found and inst.getMaster().getName() == "esu_slice":
+        slices[int(found.group(1))] = inst
+    elif re.search(r"u_dir[01]\b", name) and inst.getMaster().getName() == "fakeram_256x64":
+        directory.append(inst)
+if sorted(slices) != [0, 1, 2, 3] or len(directory) != 2:
+    raise SystemExit(f"expected u_slice0..u_slice3 and two directory SRAMs, found {sorted(slices)} and {len(directory)}")
+directory.sort(key=lambda inst: inst.getName())
+
+slice_width = um(slices[0].getMaster().getWidth())
+slice_height = um(slices[0].getMaster().getHeight())
+channel_x, channel_y = map(float, stage.words("slice_channel"))
+spine = stage.number("spine_height")
+margin_x, margin_y = map(float, stage.words("core_margin"))
+x_grid = stage.number("x_grid")
+y_grid = stage.number("y_grid")
+
+# OUTLINE
+# The L is a square of side S less its north-east quarter. Its height is three slices, the spine and
+# the channel between T0 and T1, so S follows from the slice. The database holds the whole square,
+# and the notch is closed to placement and to routing on every layer.
+# S is a whole number of row pairs, so that the notch's edges fall on the row grid, and the spine
+# takes up what that rounding adds.
+core_height = 3 * slice_height + spine + channel_y
+side = snap_up(core_height + 2 * margin_y, 2 * y_grid)
+spine = round(side - 2 * margin_y - 3 * slice_height - channel_y, 6)
+half = side / 2
+core = (margin_x, margin_y, side - margin_x, side - margin_y)
+stage.tcl(f"initialize_floorplan -die_area {{0 0 {side} {side}}} -core_area {{{' '.join(map(str, core))}}} -site asap7sc7p5t")
+stage.tcl("source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl")
+
+# Rows keep the core margin from the notch's edges too, as they do from the outer edges.
+notch = (dbu(half), dbu(half), dbu(side), dbu(side))
+row_limit = (dbu(half - margin_x), dbu(half - margin_y))
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMax() > row_limit[1] and box.xMax() > row_limit[0]:
+        site = row.getSite()
+        name, origin, orient = row.getName(), row.getOrigin(), row.getOrient()
+        sites = (row_limit[0] - origin[0]) // site.getWidth()
+        odb.dbRow.destroy(row)
+        odb.dbRow_create(block, name, site, origin[0], origin[1], orient, "HORIZONTAL", sites, site.getWidth())
+odb.dbBlockage_create(block, *notch)
+for layer in tech.getLayers():
+    if layer.getType() == "ROUTING":
+        odb.dbObstruction_create(block, layer, *notch)
+
+# SLICES
+# B0 and B1 stand on the south edge with their pins facing north onto the spine. T0 and T1 fill the
+# west arm, mirrored so that their pins face south: T0 onto the spine, T1 onto the channel over T0's
+# SRAMs, from where its buses cross T0 on M7.
+spine_bottom = margin_y + slice_height
+spine_top = spine_bottom + spine
+sites = {
+    "B0": (margin_x, margin_y, "R0"),
+    "B1": (margin_x + slice_width + channel_x, margin_y, "R0"),
+    "T0": (margin_x, spine_top, "MX"),
+    "T1": (margin_x, spine_top + slice_height + channel_y, "MX"),
+}
+placement = dict(zip(stage.words("slice_sites")[1::2], stage.words("slice_sites")[0::2]))
+for site, (x, y, orient) in sites.items():
+    inst = block.findInst(placement[site])
+    inst.setOrient(orient)
+    inst.setLocation(dbu(x), dbu(y))
+    inst.setPlacementStatus("FIRM")
+
+# The channel between B0 and B1 carries wires only. The one between T0 and T1 keeps its rows,
+# because T1's buses leave there to cross T0 on M7 and their repeaters need a place.
+b0_east = margin_x + slice_width
+odb.dbBlockage_create(block, dbu(b0_east), dbu(margin_y), dbu(b0_east + channel_x), dbu(spine_bottom))
+
+column = half - (margin_x + slice_width)
+if column < stage.number("column_width"):
+    raise SystemExit(f"eviction column {column:.2f} um, less than {stage.setting('column_width')}")
+
+# DIRECTORY SRAMS
+# The two directory SRAMs hang from the notch's south edge, east of the lookup pins, with their pins
+# facing each other across one channel that opens south onto the hub logic.
+halo = stage.number("macro_halo")
+channel = stage.number("directory_channel")
+sram_width = um(directory[0].getMaster().getWidth())
+sram_height = um(directory[0].getMaster().getHeight())
+left = snap_up(half + stage.number("directory_offset"), x_grid)
+bottom = half - margin_y - halo - sram_height
+directory[0].setOrient("MY")
+directory[0].setLocation(dbu(left), dbu(bottom))
+directory[1].setOrient("R0")
+directory[1].setLocation(dbu(left + sram_width + channel), dbu(bottom))
+for inst in directory:
+    inst.setPlacementStatus("FIRM")
+odb.dbBlockage_create(block, dbu(left + sram_width), dbu(bottom - halo), dbu(left + sram_width + channel), dbu(bottom + sram_height))
+
+# DRAIN OUTPUT STAGE
+# The drain port registers and their output stage sit at the spine's west end, next to the drain
+# pins, so that drain data crosses the spine once.
+region = odb.dbRegion_create(block, "drain_stage")
+region.setRegionType("INCLUSIVE")
+odb.dbBox_create(region, dbu(margin_x), dbu(spine_bottom), dbu(margin_x + stage.number("drain_stage_width")), dbu(spine_top))
+members = [inst for inst in block.getInsts() if inst.getName().startswith("u_drain_port.") and inst.getMaster().isCore()]
+if not members:
+    raise SystemExit("no cells of u_drain_port for the drain output stage")
+for inst in members:
+    region.addInst(inst)
+
+cells = standard_cells(block)
+free = (3 / 4) * (side - 2 * margin_x) ** 2 - 4 * slice_width * slice_height
+stage.report("floorplan.rpt", [
+    f"slice                   {slice_width:.3f} x {slice_height:.3f} um",
+    f"side S                  {side:10.2f} um (square {side * side:.0f} um2, L {0.75 * side * side:.0f} um2)",
+    f"notch                   {half:.2f} .. {side:.2f} in x and y",
+    f"spine                   {spine_bottom:.2f} .. {spine_top:.2f} um in y",
+    f"eviction column         {column:10.2f} um",
+    f"top standard cells      {cell_area(cells) / stage.dbu ** 2:10.1f} um2 ({len(cells)} cells)",
+    f"drain output stage      {len(members)} cells",
+])
+stage.save("2_2_macros")

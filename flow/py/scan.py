@@ -1,0 +1,123 @@
+import re
+import sys
+
+import odb
+from pins import find_port
+from stage import Stage
+
+
+def scan_flops(block):
+    flops = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.findMTerm("SI") and master.findMTerm("SE") and master.findMTerm("QN"):
+            flops.append(inst)
+    return flops
+
+
+def join(iterm, net):
+    if iterm.getNet() is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+
+
+# SCAN ENABLE
+# Synthesis ties every scan pin low. The enables join scan_en before placement so that the
+# placer and repair see that net, and the scan inputs are left open until the flops are placed.
+def enable(stage):
+    block = stage.block
+    scan_en = find_port(block, "scan_en").getNet()
+    flops = scan_flops(block)
+    for inst in flops:
+        join(inst.findITerm("SE"), scan_en)
+        inst.findITerm("SI").disconnect()
+    print(f"{len(flops)} scan flops enabled from scan_en")
+    stage.save("2_1_scan")
+
+
+def clock_source(inst):
+    """The clock port behind a flop, traced back through buffers, inverters and clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
+        clock = driver.findITerm("CLK") or driver.findITerm("A")
+        net = clock.getNet() if clock else inputs[0].getNet()
+    return None
+
+
+# STITCHING BY LOCATION
+# Each clock domain's flops are cut into horizontal stripes of equal count, one per chain. Each
+# chain runs west along the upper half of its stripe and back east along the lower half, so that
+# both of its ends lie near the east edge, where the scan ports are.
+def stitch(stage):
+    block = stage.block
+    domains = stage.words("scan_domains")
+    first_stage = re.compile(stage.setting("sync_first_stage"))
+    flops = scan_flops(block)
+    by_clock = {}
+    for inst in flops:
+        by_clock.setdefault(clock_source(inst), []).append(inst)
+    unknown = set(by_clock) - set(domains[0::3])
+    if unknown:
+        raise SystemExit(f"scan flops clocked from {sorted(map(str, unknown))}, which have no chains")
+
+    lines = []
+    for clock, first, chains in zip(domains[0::3], map(int, domains[1::3]), map(int, domains[2::3])):
+        members = sorted(by_clock.get(clock, []), key=lambda inst: inst.getLocation()[1])
+        size, extra = divmod(len(members), chains)
+        start = 0
+        for chain in range(first, first + chains):
+            count = size + (1 if chain - first < extra else 0)
+            stripe = members[start:start + count]
+            start += count
+            half = len(stripe) // 2
+            upper = sorted(stripe[half:], key=lambda inst: -inst.getLocation()[0])
+            lower = sorted(stripe[:half], key=lambda inst: inst.getLocation()[0])
+            order = upper + lower
+
+            # A chain never ends on a synchronizer's first stage.
+            while first_stage.search(order[-1].getName()):
+                swap = next(index for index in range(len(order) - 2, -1, -1)
+                            if not first_stage.search(order[index].getName()))
+                order[swap], order[-1] = order[-1], order[swap]
+            connect_chain(block, chain, order)
+            lines.append(f"chain {chain} ({clock}): {len(order)} flops")
+    lines.append(f"{len(flops)} scan flops in {len(lines)} chains")
+    stage.report("scan.rpt", lines)
+    stage.save("4_2_scan")
+
+
+def connect_chain(block, chain, order):
+    scan_in = find_port(block, f"scan_in[{chain}]")
+    scan_out = find_port(block, f"scan_out[{chain}]")
+    join(order[0].findITerm("SI"), scan_in.getNet())
+    for previous, flop in zip(order, order[1:]):
+        join(flop.findITerm("SI"), previous.findITerm("QN").getNet())
+
+    # scan_out was tied low in the RTL: drop the tie and drive the port from the last flop.
+    old = scan_out.getNet()
+    scan_out.disconnect()
+    scan_out.connect(order[-1].findITerm("QN").getNet())
+    for iterm in list(old.getITerms()):
+        inst = iterm.getInst()
+        iterm.disconnect()
+        if inst.getMaster().getType() in ("CORE_TIELOW", "CORE_TIEHIGH") and \
+                all(term.getNet() is None or term.getSigType() in ("POWER", "GROUND") for term in inst.getITerms()):
+            odb.dbInst.destroy(inst)
+    if not old.getITerms() and not old.getBTerms():
+        odb.dbNet.destroy(old)
+
+
+if sys.argv[1] == "enable":
+    enable(Stage("2_1_init"))
+else:
+    stitch(Stage("4_1_global"))

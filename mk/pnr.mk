@@ -1,0 +1,161 @@
+# PHYSICAL FLOW
+# Every stage reads the database of the stage before it and writes its own, so any stage can be
+# rerun alone. A stage also reruns when the content of its scripts or settings changes.
+PNR_COMMON := flow/pnr/common.tcl flow/py/stage.py
+SLICE_DIR := $(BUILD)/esu_slice
+TOP_DIR := $(BUILD)/esu
+SLICE_NETLIST ?= $(SLICE_DIR)/synth/esu_slice.v
+SLICE_SDC ?= constraints/esu_slice_func.sdc
+TOP_NETLIST ?= $(TOP_DIR)/synth/esu.v
+TOP_SDC ?= constraints/esu_func.sdc
+
+OPENROAD := openroad -no_init -exit
+OPENROAD_PYTHON := openroad -python -exit
+
+# $(call stage,LEVEL,LOG,COMMAND): run one stage with its level's environment and log
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(if $(filter esu,$(1)),$(TOP_NETLIST),$(SLICE_NETLIST)) \
+	SDC=$(if $(filter esu,$(1)),$(TOP_SDC),$(SLICE_SDC)) \
+	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top check-floorplan check-floorplan-top pictures
+
+# SLICE
+floorplan-slice: $(SLICE_DIR)/3_pdn.odb
+place-slice: $(SLICE_DIR)/4_place.odb
+views-slice: $(SLICE_DIR)/views/esu_slice.lef
+
+$(eval $(call signature,slice-init,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/init.tcl $(SLICE_SDC)))
+$(eval $(call signature,slice-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pins.py))
+$(eval $(call signature,slice-macros,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/floorplan_slice.py))
+$(eval $(call signature,slice-pins,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/pins.py flow/py/pins_slice.py))
+$(eval $(call signature,slice-floorplan,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/floorplan.tcl))
+$(eval $(call signature,slice-pdn,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/pdn_slice.tcl))
+$(eval $(call signature,slice-global,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/place_global.tcl))
+$(eval $(call signature,slice-stitch,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/scan.py flow/py/pins.py))
+$(eval $(call signature,slice-detail,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/place_detail.tcl))
+$(eval $(call signature,slice-views,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/views.tcl $(SLICE_SDC)))
+
+$(SLICE_DIR)/2_1_init.odb: $(SLICE_NETLIST) $(BUILD)/sig/slice-init.sha
+	$(call stage,esu_slice,2_1_init,$(OPENROAD) flow/pnr/init.tcl)
+
+$(SLICE_DIR)/2_1_scan.odb: $(SLICE_DIR)/2_1_init.odb $(BUILD)/sig/slice-scan-enable.sha
+	$(call stage,esu_slice,2_1_scan,$(OPENROAD_PYTHON) flow/py/scan.py enable)
+
+$(SLICE_DIR)/2_2_macros.odb: $(SLICE_DIR)/2_1_scan.odb $(BUILD)/sig/slice-macros.sha
+	$(call stage,esu_slice,2_2_macros,$(OPENROAD_PYTHON) flow/py/floorplan_slice.py)
+
+$(SLICE_DIR)/2_3_pins.odb: $(SLICE_DIR)/2_2_macros.odb $(BUILD)/sig/slice-pins.sha
+	$(call stage,esu_slice,2_3_pins,$(OPENROAD_PYTHON) flow/py/pins_slice.py)
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_3_pins.odb $(BUILD)/sig/slice-floorplan.sha
+	$(call stage,esu_slice,2_floorplan,$(OPENROAD) flow/pnr/floorplan.tcl)
+
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/2_floorplan.odb $(BUILD)/sig/slice-pdn.sha
+	$(call stage,esu_slice,3_pdn,$(OPENROAD) flow/pnr/pdn_slice.tcl)
+
+$(SLICE_DIR)/4_1_global.odb: $(SLICE_DIR)/3_pdn.odb $(BUILD)/sig/slice-global.sha
+	$(call stage,esu_slice,4_1_global,$(OPENROAD) flow/pnr/place_global.tcl)
+
+$(SLICE_DIR)/4_2_scan.odb: $(SLICE_DIR)/4_1_global.odb $(BUILD)/sig/slice-stitch.sha
+	$(call stage,esu_slice,4_2_scan,$(OPENROAD_PYTHON) flow/py/scan.py stitch)
+
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_2_scan.odb $(BUILD)/sig/slice-detail.sha
+	$(call stage,esu_slice,4_place,$(OPENROAD) flow/pnr/place_detail.tcl)
+
+# One session for each corner, since a session with several gives every view the slow clock-to-output.
+$(SLICE_DIR)/views/esu_slice.lef: $(SLICE_DIR)/4_place.odb $(BUILD)/sig/slice-views.sha
+	$(call stage,esu_slice,views_slow,CORNER=SS $(OPENROAD) flow/pnr/views.tcl)
+	$(call stage,esu_slice,views_typical,CORNER=TT $(OPENROAD) flow/pnr/views.tcl)
+	$(call stage,esu_slice,views_fast,CORNER=FF $(OPENROAD) flow/pnr/views.tcl)
+
+# TOP
+# The top places the slice as a block, from the abstract and timing views of the placed slice.
+floorplan-top: $(TOP_DIR)/3_pdn.odb
+place-top: $(TOP_DIR)/4_place.odb
+
+TOP_VIEWS := $(SLICE_DIR)/views/esu_slice.lef
+
+$(eval $(call signature,top-init,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/init.tcl $(TOP_SDC) $(wildcard constraints/esu_*.sdc)))
+$(eval $(call signature,top-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pins.py))
+$(eval $(call signature,top-macros,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/floorplan_top.py))
+$(eval $(call signature,top-pins,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/pins.py flow/py/pins_top.py))
+$(eval $(call signature,top-floorplan,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/floorplan.tcl))
+$(eval $(call signature,top-pdn,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/pdn_top.tcl))
+$(eval $(call signature,top-global,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/place_global.tcl))
+$(eval $(call signature,top-stitch,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/scan.py flow/py/pins.py))
+$(eval $(call signature,top-detail,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/place_detail.tcl))
+
+$(TOP_DIR)/2_1_init.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(BUILD)/sig/top-init.sha
+	$(call stage,esu,2_1_init,$(OPENROAD) flow/pnr/init.tcl)
+
+$(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_init.odb $(BUILD)/sig/top-scan-enable.sha
+	$(call stage,esu,2_1_scan,$(OPENROAD_PYTHON) flow/py/scan.py enable)
+
+$(TOP_DIR)/2_2_macros.odb: $(TOP_DIR)/2_1_scan.odb $(BUILD)/sig/top-macros.sha
+	$(call stage,esu,2_2_macros,$(OPENROAD_PYTHON) flow/py/floorplan_top.py)
+
+$(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_macros.odb $(BUILD)/sig/top-pins.sha
+	$(call stage,esu,2_3_pins,$(OPENROAD_PYTHON) flow/py/pins_top.py)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_3_pins.odb $(BUILD)/sig/top-floorplan.sha
+	$(call stage,esu,2_floorplan,$(OPENROAD) flow/pnr/floorplan.tcl)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(BUILD)/sig/top-pdn.sha
+	$(call stage,esu,3_pdn,$(OPENROAD) flow/pnr/pdn_top.tcl)
+
+$(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/3_pdn.odb $(BUILD)/sig/top-global.sha
+	$(call stage,esu,4_1_global,$(OPENROAD) flow/pnr/place_global.tcl)
+
+$(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_global.odb $(BUILD)/sig/top-stitch.sha
+	$(call stage,esu,4_2_scan,$(OPENROAD_PYTHON) flow/py/scan.py stitch)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_scan.odb $(BUILD)/sig/top-detail.sha
+	$(call stage,esu,4_place,$(OPENROAD) flow/pnr/place_detail.tcl)
+
+# FLOORPLAN AND SCAN TARGETS
+# The check must also reject a copy of the slice with a turned SRAM, a pin on the wrong edge, a cell in a
+# channel and a broken chain, one fault of each kind.
+check-floorplan: $(SLICE_DIR)/4_place.odb
+	LEVEL=esu_slice BUILD=$(BUILD) $(OPENROAD_PYTHON) flow/py/check_floorplan.py $(SLICE_DIR)/4_place.odb
+	@LEVEL=esu_slice BUILD=$(BUILD) $(OPENROAD_PYTHON) flow/py/spoil_floorplan.py > $(SLICE_DIR)/logs/spoiled.log 2>&1
+	@if LEVEL=esu_slice BUILD=$(BUILD) $(OPENROAD_PYTHON) flow/py/check_floorplan.py $(SLICE_DIR)/spoiled.odb \
+	    > $(SLICE_DIR)/logs/check_spoiled.log 2>&1; then \
+	  echo "check_floorplan.py passed a spoiled slice"; exit 1; fi
+	@grep FAIL $(SLICE_DIR)/logs/check_spoiled.log
+	@for fault in "in a channel" "u_bank0.u_macro (R0)" "on the north edge" "runs from scan_in"; do \
+	  grep -q "FAIL .*$$fault" $(SLICE_DIR)/logs/check_spoiled.log || { echo "spoiled slice: missed '$$fault'"; exit 1; }; \
+	done
+	@echo "check_floorplan.py rejected the spoiled slice"
+
+check-floorplan-top: $(TOP_DIR)/4_place.odb
+	LEVEL=esu BUILD=$(BUILD) $(OPENROAD_PYTHON) flow/py/check_floorplan.py $(TOP_DIR)/4_place.odb
+
+# PICTURES
+# Placement pictures for the run records and the README, drawn by KLayout from a DEF of the stage.
+PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+# $(call picture,DATABASE,PICTURE,EXTRA_LEFS,SUPPLY_PIN_LAYER)
+define picture
+	@mkdir -p $(BUILD)/pictures
+	ODB=$(1) DEF=$(BUILD)/pictures/$(notdir $(2:.png=.def)) $(OPENROAD) flow/pnr/export_def.tcl > $(BUILD)/pictures/$(notdir $(2:.png=.log)) 2>&1
+	klayout -zz -rd def_file=$(BUILD)/pictures/$(notdir $(2:.png=.def)) -rd png_file=$(2) \
+	  -rd lef_files="$(PICTURE_LEFS) $(3)" -rd hidden="$(4)" -r flow/py/picture.py > /dev/null
+endef
+
+pictures: runs/floorplan_slice.png runs/place_slice.png runs/floorplan_top.png runs/place_top.png
+
+runs/floorplan_slice.png: $(SLICE_DIR)/3_pdn.odb flow/py/picture.py
+	$(call picture,$<,$@,,M6)
+
+runs/place_slice.png: $(SLICE_DIR)/4_place.odb flow/py/picture.py
+	$(call picture,$<,$@,,M6)
+
+runs/floorplan_top.png: $(TOP_DIR)/3_pdn.odb flow/py/picture.py
+	$(call picture,$<,$@,$(abspath $(TOP_VIEWS)),M9)
+
+runs/place_top.png: $(TOP_DIR)/4_place.odb flow/py/picture.py
+	$(call picture,$<,$@,$(abspath $(TOP_VIEWS)),M9)

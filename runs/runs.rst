@@ -1,0 +1,119 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with the SDC of the ``func`` mode, ideal clocks
+and estimated parasitics until a clock tree and routing exist. Overflow and DRC count stay empty until
+global and detailed routing are run. Each row names its record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 9 11 7 8 6 21
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area and record
+   * - S1
+     - slice, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 49,244 / 50,477 / 51,857 cells at ALLOC_ENTRIES 8 / 12 / 16; top 40,998 ("First cell counts")
+   * - S0
+     - slice, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - SLVT 15.7% / 34.5% before the Liberty order fix, 6.3% / 10.6% after ("ABC mapped without LVT inverters")
+   * - P1
+     - slice
+     - detailed placement
+     - -468
+     - -229,321
+     - not run
+     - not run
+     - not run
+     - 54.3% of the free area ("Slice floorplan and placement", run 1)
+   * - P2
+     - slice
+     - detailed placement
+     - -64
+     - -56,311
+     - not run
+     - not run
+     - not run
+     - 55.3%; port buffers and setup repair (run 2)
+   * - P3
+     - slice
+     - detailed placement
+     - -175
+     - -287
+     - not run
+     - not run
+     - not run
+     - 54.5%; reset registered on entry, BIST compare split in bytes (run 3)
+   * - P4
+     - slice
+     - detailed placement
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56.1%; BIST compare reduced to byte flags before the expected bit (run 4)
+   * - T1
+     - top
+     - detailed placement
+     - -2,936
+     - -7,325,632
+     - not run
+     - not run
+     - not run
+     - first top placement on the slice abstract ("Top floorplan and placement")
+
+Bench runs
+----------
+
+The bench is run by ``signoff run signoff/esu.toml --only bench``. The workload figures are from its
+``+test=workload +seed=1`` run, the other seeds from the same binary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 42
+
+   * - commit
+     - runs passing
+     - evict per kcycle
+     - read per kcycle
+     - note
+   * - 461e05c
+     - 1 of 10
+     - 0
+     - 977
+     - every AHB read returned 0: the bench drove the AHB inputs at the sampling edge
+   * - ba3e7a7
+     - 10 of 10
+     - 909
+     - 1000
+     - drain tails starved the port and the slots filled ("Eviction throughput")
+   * - 8ae2a75
+     - 10 of 10
+     - 1000 (seed 2: 961, seed 3: 1000)
+     - 1000
+     - the drain pops the next stripe during the head stripe's tail
+   * - 2965ce7
+     - 10 of 10
+     - 1000 (seed 2: 994, seed 3: 1000)
+     - 1000
+     - write groups reorder past a merge that waits for older reads

@@ -70,7 +70,16 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=lookup_latency +seed=2",
+      "+test=ordering +seed=3",
+      "+test=collisions +seed=4",
+      "+test=reset +seed=5",
+      "+test=drain_faults +seed=6",
+      "+test=partial +seed=7",
+      "+test=ahb +seed=8",
+      "+test=bist +seed=9",
+      "+test=bist_stuck +sram_stuck=u_slice2.u_bank5.u_macro +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

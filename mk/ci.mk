@@ -1,6 +1,7 @@
 CI_OUT := $(BUILD)/ci
 
-# Each step runs even when an earlier one failed; the summary line counts them.
+# Each step runs even when an earlier one failed, and one that runs past an hour fails; the summary
+# line counts them.
 CI_STEPS := ci-bench ci-bench-slice ci-flow ci-early-slice ci-early-top ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
@@ -9,7 +10,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "step $$step: PASS"; \
+	  if timeout 3600 $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "step $$step: PASS"; \
 	  else failed=$$((failed+1)); echo "step $$step: FAIL"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

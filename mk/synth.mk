@@ -17,16 +17,19 @@ TOP_RTL = $(wildcard rtl/*.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv)
 # The netlist is written to a new name and moved, so that a failed run leaves no netlist behind.
 # Each run has its own TMPDIR, because Yosys caches merged Liberty there under a key that ignores
 # the order of the files, and a merge made elsewhere in another order can lack the inverters.
+# The folder is made under /tmp with a short name, since ABC hangs with a long TMPDIR when TERM is
+# unset, as it is in CI.
 define run_synth
 	@mkdir -p $(dir $(2)) $(3)
-	@rm -rf $(2) $(3)/tmp
-	@mkdir -p $(3)/tmp
-	TMPDIR=$(abspath $(3)/tmp) SYNTH_TOP=$(1) SYNTH_NETLIST=$(2).new SYNTH_REPORTS=$(3) SYNTH_FILES="$(4)" \
+	@rm -rf $(2)
+	scratch=$$(mktemp -d /tmp/esu.XXXXXX); \
+	TMPDIR=$$scratch SYNTH_TOP=$(1) SYNTH_NETLIST=$(2).new SYNTH_REPORTS=$(3) SYNTH_FILES="$(4)" \
 	SYNTH_BLACKBOXES="$(5)" SYNTH_PARAMETERS="$(6)" \
 	SYNTH_VT="$(SYNTH_VT)" SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_KEEP_COST=$(SYNTH_KEEP_COST) \
 	SYNTH_GENERIC_ABC=$(SYNTH_GENERIC_ABC) SYNTH_ADDER_MAP=$(SYNTH_ADDER_MAP) \
 	SYNTH_ABC_SCRIPT="$(SYNTH_ABC_SCRIPT)" SYNTH_ABC_LOAD=$(SYNTH_ABC_LOAD) \
-	yosys -q -l $(3)/yosys.log -c flow/synth/synth.tcl
+	yosys -q -l $(3)/yosys.log -c flow/synth/synth.tcl; \
+	status=$$?; rm -rf $$scratch; exit $$status
 	@mv $(2).new $(2)
 	@python3 flow/synth/cell_counts.py $(1)=$(3)/stat.json
 endef

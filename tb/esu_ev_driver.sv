@@ -36,6 +36,9 @@ module esu_ev_driver (
   int          write_staged_pct = 60;   // share of write-throughs aimed at staged pages
   int          pool_pct = 0;            // share of pages taken from the pool
   int          page_gap_max = 0;        // idle cycles before a page, 0 to this
+  int          write_pool_pct = 0;      // share of write-throughs aimed at pool pages, staged or not
+  bit [5:0]    write_lines = 6'h3F;     // line bits a write-through may set
+  int          beat_gap_pct = 0;        // chance of idle cycles after a page beat
   bit [27:0]   pool [$];
   int          writes_left = 0;
   bit [7:0]    next_id = 8'd0;
@@ -120,7 +123,11 @@ module esu_ev_driver (
       writes_left--;
       item.kind = EV_WRITE;
       item.pick = (random_below(100) < write_staged_pct) ? PICK_STAGED : PICK_NEW;
-      item.line = random32();
+      if (write_pool_pct > 0 && pool.size() > 0 && random_below(100) < write_pool_pct) begin
+        item.pick = PICK_FIXED;
+        item.page = pool[random_below(pool.size())];
+      end
+      item.line = random32() & write_lines;
       item.mask = {random32(), random32()};
       item.data = random_beat();
       item.id = next_id;
@@ -165,6 +172,8 @@ module esu_ev_driver (
           beat = 0;
         end else if (beat == current.pause_beat) begin
           paused = current.pause_cycles;
+        end else if (beat_gap_pct > 0 && random_below(100) < beat_gap_pct) begin
+          paused = 1 + random_below(4);
         end
       end
     end

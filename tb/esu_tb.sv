@@ -337,11 +337,11 @@ module esu_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "lookup_latency": watchdog_cycles = 8000;
-      "ordering": watchdog_cycles = 20000;
+      "ordering": watchdog_cycles = 45000;
       "collisions": watchdog_cycles = 50000;
       "reset": watchdog_cycles = 30000;
       "drain_faults": watchdog_cycles = 40000;
-      "partial": watchdog_cycles = 25000;
+      "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
       "bist": watchdog_cycles = 20000;
       "bist_stuck": watchdog_cycles = 10000;
@@ -852,6 +852,55 @@ module esu_tb;
     u_ev.random_on = 1'b0;
     u_lk.random_on = 1'b0;
     drain_everything(10000);
+
+    merge_seal_traffic(16);
+  endtask
+
+  // MERGES AROUND SEALS
+  // Write-throughs crowd a few lines of the staged pages while refills hold the banks, so merges
+  // queue deep and meet in the write register. Stalled credits keep closed stripes unsealed, and
+  // seals then arrive with merges still pending. Pool pages come back as lookups and
+  // write-throughs after their release, while their old slots hold other pages.
+  task automatic merge_seal_traffic(int rounds);
+    bit [27:0] pool [$];
+    bit [5:0]  lines [3] = '{6'h09, 6'h0B, 6'h3F};
+    for (int i = 0; i < 40; i++) pool.push_back(random_page());
+    u_ev.pool = pool;
+    u_ev.pool_pct = 30;
+    u_ev.page_gap_max = 12;
+    u_ev.writes_max = 6;
+    u_ev.write_staged_pct = 85;
+    u_ev.write_pool_pct = 15;
+    u_lk.pool = pool;
+    u_lk.filling_pct = 5;
+    u_lk.refill_pct = 55;
+    u_lk.line_pct = 20;
+    u_lk.idle_pct = 10;
+    u_ev.random_on = 1'b1;
+    u_lk.random_on = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      u_ev.write_lines = lines[random_below(3)];
+      u_ev.beat_gap_pct = (random_below(2) == 0) ? 0 : 25;
+      // an overwrite of a closed page stays undecided until its seal, so none while credits are held
+      u_flash.credit_hold = (random_below(3) != 0);
+      if (u_flash.credit_hold) u_ev.pool_pct = 0;
+      cycles(200 + random_below(600));
+
+      // credits back, seals follow
+      u_flash.credit_hold = 1'b0;
+      u_ev.pool_pct = 30;
+      cycles(random_below(300));
+    end
+    u_ev.random_on = 1'b0;
+    u_lk.random_on = 1'b0;
+    drain_everything(12000);
+    u_ev.pool_pct = 0;
+    u_ev.page_gap_max = 0;
+    u_ev.write_pool_pct = 0;
+    u_ev.write_lines = 6'h3F;
+    u_ev.beat_gap_pct = 0;
+    u_lk.filling_pct = 0;
+    u_lk.idle_pct = 0;
   endtask
 
   // COLLISIONS
@@ -1627,6 +1676,8 @@ module esu_tb;
     cycles(100);
     set_idle_time(0);
     drain_everything();
+
+    merge_seal_traffic(16);
   endtask
 
   // AHB-LITE

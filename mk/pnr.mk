@@ -8,6 +8,8 @@ SLICE_NETLIST ?= $(SLICE_DIR)/synth/esu_slice.v
 SLICE_SDC ?= constraints/esu_slice_func.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth/esu.v
 TOP_SDC ?= constraints/esu_func.sdc
+SLICE_CONSTRAINTS = $(SLICE_SDC) $(wildcard constraints/esu_slice_*.sdc)
+TOP_CONSTRAINTS = $(TOP_SDC) $(filter-out constraints/esu_slice_%,$(wildcard constraints/esu_*.sdc))
 
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -python -exit
@@ -20,14 +22,17 @@ define stage
 	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top check-floorplan check-floorplan-top pictures
+.PHONY: floorplan place floorplan-slice place-slice views-slice floorplan-top place-top check-floorplan check-floorplan-top pictures
+
+floorplan: floorplan-slice floorplan-top
+place: place-slice place-top
 
 # SLICE
 floorplan-slice: $(SLICE_DIR)/3_pdn.odb
 place-slice: $(SLICE_DIR)/4_place.odb
 views-slice: $(SLICE_DIR)/views/esu_slice.lef
 
-$(eval $(call signature,slice-init,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/init.tcl $(SLICE_SDC)))
+$(eval $(call signature,slice-init,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/init.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pins.py))
 $(eval $(call signature,slice-macros,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/floorplan_slice.py))
 $(eval $(call signature,slice-pins,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/pins.py flow/py/pins_slice.py))
@@ -36,7 +41,7 @@ $(eval $(call signature,slice-pdn,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl 
 $(eval $(call signature,slice-global,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/place_global.tcl))
 $(eval $(call signature,slice-stitch,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/scan.py flow/py/pins.py))
 $(eval $(call signature,slice-detail,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/place_detail.tcl))
-$(eval $(call signature,slice-views,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/views.tcl $(SLICE_SDC)))
+$(eval $(call signature,slice-views,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/views.tcl $(SLICE_CONSTRAINTS)))
 
 $(SLICE_DIR)/2_1_init.odb: $(SLICE_NETLIST) $(BUILD)/sig/slice-init.sha
 	$(call stage,esu_slice,2_1_init,$(OPENROAD) flow/pnr/init.tcl)
@@ -78,7 +83,7 @@ place-top: $(TOP_DIR)/4_place.odb
 
 TOP_VIEWS := $(SLICE_DIR)/views/esu_slice.lef
 
-$(eval $(call signature,top-init,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/init.tcl $(TOP_SDC) $(wildcard constraints/esu_*.sdc)))
+$(eval $(call signature,top-init,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/init.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pins.py))
 $(eval $(call signature,top-macros,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/floorplan_top.py))
 $(eval $(call signature,top-pins,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/pins.py flow/py/pins_top.py))

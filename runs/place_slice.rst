@@ -18,13 +18,13 @@ tap. The width follows from that row of macros (196.5 um, plus the strip), and t
 measured standard-cell area at 54% of the free area.
 
 =============================  ===================  =====================
-figure                         plan                 this run
+figure                         plan                 run 5
 =============================  ===================  =====================
-standard cells (synthesis)     24,000               50,938 (8,351 um2)
+standard cells (synthesis)     24,000               50,750 (8,366 um2)
 core                           about 217 x 132 um   216.864 x 144.180 um
 die                                                 217.728 x 145.260 um
 logic band above the banks                          60.2 um
-utilization at floorplan       54%                  54.5% (cells and taps)
+utilization at floorplan       54%                  54.3% (cells and taps)
 =============================  ===================  =====================
 
 Pins sit on the north edge only, on M3 and M5 alternately, each at least two tracks from its
@@ -74,17 +74,29 @@ run    change                                    WNS (ps)    TNS (ps)      utili
 2      port buffers, setup repair                -64         -56,311       55.3%        478,764
 3      slice reset registered, byte compares     -175        -287          54.5%        475,096
 4      repair on legal placement, held nets      +4.8        0             56.1%        487,456
+5      same flow, netlist of 50,750 cells        -25.3       -1,109        56.3%        484,834
 =====  ========================================  ==========  ============  ===========  ===========
 
-Runs 1 and 2 were on the netlist of 49,285 cells, runs 3 and 4 on that of 50,938. Utilization counts
-cells and taps over the free row area. One slew violation is left (413 ps against 320 on
-``_10938_/B``), for the repair after the clock tree.
+Runs 1 and 2 were on the netlist of 49,285 cells, runs 3 and 4 on that of 50,938, run 5 on that of
+50,750 (12,294 flops). Utilization counts cells and taps over the free row area.
+
+In run 5 the worst paths start at ``drn_pop``, which the drain logic uses in the cycle it arrives
+instead of registering it on entry, so four gates and the CRC register's input multiplexer share the
+279 ps that the spine budget leaves::
+
+    Startpoint: drn_pop (input port clocked by clk)
+    Endpoint: u_drain/drn_crc[8]_reg
+                                    -25.30   slack (VIOLATED)
+
+This is within the placement target of about -45 ps, and registering ``drn_pop`` on entry would
+remove it. One slew violation is left (553 ps against 320 ps on ``_12846_/A``), for the repair after
+the clock tree.
 
 Checks and what was not run
 ---------------------------
 
 ``make check-floorplan`` holds the placed slice to its utilization, keep-outs, pin edge and layers,
-SRAM orientation, the eight scan chains (stitched by location after global placement, 1,519 or 1,520
+SRAM orientation, the eight scan chains (stitched by location after global placement, 1,536 or 1,537
 flops each) and its routing layers. It rejected a spoiled copy of the database (bank 0 turned away
 from its channel, ``rd_data[0]`` moved to the south edge, a cell moved into a channel and one scan
 input opened)::

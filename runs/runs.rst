@@ -66,12 +66,21 @@ global and detailed routing are run. Each row names its record in this folder.
    * - P4
      - slice
      - detailed placement
+     - +4.8
      - 0
-     - 0
      - not run
      - not run
      - not run
-     - 56.1%; BIST compare reduced to byte flags before the expected bit (run 4)
+     - 56.1%; repair on the legal placement (run 4)
+   * - P5
+     - slice
+     - detailed placement
+     - -25.3
+     - -1,109
+     - not run
+     - not run
+     - not run
+     - 56.3%; BIST expected bit applied after the byte flags, 50,750 cells (run 5)
    * - T1
      - top
      - detailed placement
@@ -80,7 +89,16 @@ global and detailed routing are run. Each row names its record in this folder.
      - not run
      - not run
      - not run
-     - first top placement on the slice abstract ("Top floorplan and placement")
+     - first top placement on the slice abstract
+   * - T2
+     - top
+     - detailed placement
+     - -1,000
+     - -589,114
+     - +25.9 ps (ideal clocks)
+     - not run
+     - not run
+     - S = 541.08 um, 12.6% of the free rows; hub logic spread along the spine ("Top floorplan and placement")
 
 Bench runs
 ----------

@@ -1,0 +1,114 @@
+Top floorplan and placement
+===========================
+
+The top is placed by ``make place-top`` with the slice as a hardened block, from the abstract and
+the slow-corner timing view that ``make views-slice`` writes from the placed slice. Timing is at SS
+with ``constraints/esu_func.sdc``, ideal clocks and estimated parasitics.
+
+Outline
+-------
+
+The L is a square of side S less its north-east quarter. The database holds the whole square, and
+the notch is closed by a placement blockage and by routing obstructions on M1 to M9, which also keep
+the grid out of it. Rows stop one core margin (2.16 um) short of the notch's edges, as they do at the
+outer edges. The height of the L is three slices, the spine and the channel between T0 and T1, so S
+follows from the slice:
+
+    S = 2 x 2.16 + 3 x 145.26 + 90.18 + 10.26 = 540.54 um, rounded up to 541.08 um
+
+S is a whole number of row pairs, so that the notch's edges fall on the row grid, and the spine
+takes the 0.54 um that the rounding adds (90.72 um). The plan's 495 um assumed a slice of 132 um.
+
+=============================  ==================  ===================
+figure                         plan                this run
+=============================  ==================  ===================
+slice (abstract)               217 x 132 um        217.728 x 145.260 um
+side S                         495 um              541.08 um
+area of the L                  183,800 um2         219,576 um2
+spine                          90 um               90.72 um
+channels B0-B1, T0-T1          10 um (12 at most)  10.37 um, 10.26 um
+eviction column                25 um               50.65 um
+=============================  ==================  ===================
+
+The column is wider than planned because the west arm is S/2 wide and the slice did not widen with
+S. B0 and B1 stand on the south edge with their pins facing north (R0), T0 and T1 in the west arm
+mirrored (MX) so that their pins face south. The directory SRAMs hang from the notch's south edge
+90 um east of the inner corner, their pins facing each other across a 6 um channel. The drain port
+and its output stage (``u_drain_port``, 689 cells) are held in an inclusive region at the spine's
+west end, beside the drain pins.
+
+The channel between B0 and B1 carries wires only (its rows are under 14 um). The channel between T0
+and T1 keeps its rows: a first placement with it blocked failed legalization on 311 repeaters that
+repair had put on T1's read buses over T0, more than 80 um from any row::
+
+    [INFO DPL-0034] Detailed placement failed on the following 311 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+Ports
+-----
+
+The lookup port (577 pins, with ``rst_n`` at the corner, since it gates ``lk_ready`` and
+``ev_ready``) runs east along the notch's south edge from the inner corner, and the eviction stream
+(631 pins) north along the notch's west edge, each within 80 um of the corner. The drain port is on
+the west outer edge at the spine's height, AHB and ``hclk`` on the south edge inside the channel
+between B0 and B1, and the clock, scan enable and scan ports on the south edge east of B1. Pins are on
+M5 and M7 along horizontal edges and on M4 and M6 along vertical ones, two tracks apart on a layer,
+and clear of the straps that end at the notch.
+
+Power grid
+----------
+
+M9 (vertical) and M8 (horizontal) straps of 1.6 um at a 4.0 um pair pitch cover the L, 80% of each
+layer for both rails. M7 straps of 0.544 um at a 21.6 um pitch carry them down to the top cells' M6
+and M5 straps and, over the slices, to the slices' M6 pins. The cut pitches are 0.078 um between M6
+and M7 and 0.114 um between M8 and M9, and M8 and M9 get the extraction rules' resistance (8.4e-3 and
+8.9e-3). While the grid is drawn, M7 is closed in a 10 um band along the notch's west and south edges
+next to the ports and in the channel between T0 and T1, so that no strap or via stack takes M7 tracks
+where the eviction, lookup and T1 buses turn. A first try that also closed the whole eviction
+column left its M6 straps with no way up (``PDN-0179 Unable to repair all channels``). Static IR drop
+was not run.
+
+Placement
+---------
+
+============================  ==============================
+figure                        this run
+============================  ==============================
+top cells at synthesis        40,998 (6,663 um2)
+buffers from repair           11,904 electrical, 150 timing
+utilization (free rows)       12.6%
+HPWL                          3,415,322 um
+WNS / TNS (SS, setup)         -1,000 ps / -589,114 ps
+worst hold (ideal clocks)     +25.9 ps
+============================  ==============================
+
+The top does not meet its clock after placement. Grouped by start and end module, the worst
+endpoints are::
+
+    u_drain_engine -> u_drain_engine       514 endpoints   -999.8 ps
+    u_lookup_port  -> lk_rd_data[289]        1 endpoint    -826.2 ps
+    u_drain_engine -> u_directory           18 endpoints   -610.1 ps
+    u_decision     -> u_lookup             186 endpoints   -604.7 ps
+    u_evict_port   -> u_command_queue      326 endpoints   -561.4 ps
+
+Every one of these paths is mostly wire. The hub's logic spreads along the spine, up the eviction
+column and into the channel over T0, because each unit talks to all four slices, and single cycles
+cross 300 um or more: 15 repeaters in the worst drain-engine path, and about 1.2 ns of repeated wire from
+``u_lookup_port.lk_rd_data[289]_reg`` to its pin. The fixes lie in the top's RTL (pipeline registers
+on the spine in front of the drain engine, the decision and the lookup combine) and in regions that
+keep the port registers at their pins, the way the drain stage is held. Both belong to the next
+round.
+
+Checks and what was not run
+---------------------------
+
+``make check-floorplan-top`` passes 74 of 75 items: the notch closed on every layer, the slice
+orientations and channels, the spine, the column, the directory SRAMs' channel, the four port edges
+and layers, the nine top chains (eight of 1,412 or 1,413 flops on ``clk``, one of 526 on ``hclk``) and
+the 32 slice chains passing through the slices, and the layers (signals to M7, supply pins on M9). It
+fails the balance of the ``clk`` chains across the levels: 1,412 at the top against 1,520 in the
+slice, 7.6% apart. With eight chains a level, fixed by the interface, the two levels' flop counts
+must come within 5% of each other for the rule to hold.
+
+No global route, clock tree or IR analysis was run on the top. The slice views come from a trial
+clock tree of the placed slice, so every figure here that crosses a slice pin is an estimate.

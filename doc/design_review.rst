@@ -4,8 +4,8 @@ Design review
 Each row is a fault found in the plan by working a concrete case through it, the fix now in the
 Specification and the check that covers it. Rows R23 to R26 are faults in the decided design that the
 protocol models found, and directed tests 1 to 7 are the tests made from their counterexamples, as listed
-in the Protocol models document. Testbench runs are named by their plusarg. A check marked planned has
-no passing run yet. The two models pass at the sizes given in the Specification.
+in the Protocol models document. Testbench runs are named by their plusarg. A check marked passes is part of a run that passes at commit
+30baefd (all ten bench runs pass there); a check marked planned has no passing run yet. The two models pass at the sizes given in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - The drain interleaves the pages of the current and the next sealed stripe, taking a beat from any
        slice with a free group, and each slice keeps a 4-beat drain FIFO. ``dr_beat`` carries the offset so
        the flash side places beats.
-     - ``+test=workload`` (planned), ``+test=collisions`` with append, read and drain on one slice (planned)
+     - ``+test=workload`` (passes), ``+test=collisions`` with append, read and drain on one slice (passes)
    * - R2
      - A run of line reads to one slice holds the pending map's only port, so a page evicted into that
        slice cannot be checked and ``ev_ready`` falls for about 50 cycles. Giving the eviction priority
@@ -32,8 +32,8 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - Evictions and write-throughs are checked against the slot table in flops. Lookups own the map. Map
        writes wait in the in-flight table, which every lookup compares, and a starved write gets one cycle.
-     - ``+test=collisions`` with back-to-back reads during an eviction (planned), ``+test=lookup_latency``
-       (planned)
+     - ``+test=collisions`` with back-to-back reads during an eviction (passes), ``+test=lookup_latency``
+       (passes)
    * - R3
      - Three victims of one DRAM-cache set share their low page bits and land in one map set. The third
        finds both ways full and is either staged unseen by lookups, which then read stale flash, or held
@@ -42,7 +42,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - The set is an XOR hash of low and middle page bits. A page whose set is full is staged with an
        overflow flag and lookups compare the flagged slots.
      - both protocol models (full set), ``+test=ordering`` stages three pages of one set and reads each
-       (planned)
+       (passes)
    * - R4
      - A lookup of a page whose eviction is still arriving hits, reads line 40 at once and returns the
        slot's previous page. The same happens for a beat in a reorder buffer or a write-through in the merge
@@ -50,14 +50,14 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - Written beats are counted per slot and bank group. A read of a filling slot waits until the current
        fill has written its beat, and a later merge to a line in the pipe is forwarded.
-     - ``+test=ordering`` reads ahead of the fill and right after a write-through (planned), directed
-       tests 4 and 5 (planned), pipeline model
+     - ``+test=ordering`` reads ahead of the fill and right after a write-through (passes), directed
+       tests 4 and 5 (passes), pipeline model
    * - R5
      - Write-throughs at one per cycle to a page of the oldest full stripe keep the merge pipe busy. The
        seal waits for the pipe, the page stays open and the drain port idles as long as they last.
      - serious
      - A seal first closes the slot to merges, then waits only for the merges already in the pipe.
-     - ``+test=collisions`` (planned): the drain starts within the pipe depth and later write-throughs are
+     - ``+test=collisions`` (passes): the drain starts within the pipe depth and later write-throughs are
        not absorbed
    * - R6
      - A slot is held until its stripe programs. With 32 slots at the full rate, completion slower than
@@ -65,8 +65,8 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - minor
      - The limit is derived and stated as 1,400 cycles from ``dr_last`` to ``dr_done_valid``. The workload's
        flash model completes in 512.
-     - ``+test=workload`` (planned), ``+test=drain_faults`` with slow completion shows ``ev_ready`` falling
-       and no data lost (planned)
+     - ``+test=workload`` (passes), ``+test=drain_faults`` with slow completion shows ``ev_ready`` falling
+       and no data lost (passes)
    * - R7
      - A core reset alone clears the free-page FIFO's read pointer but not its write pointer, so two stripes
        reuse programmed flash pages. An AHB reset alone gives the core 14 entries in an 8-entry FIFO. A
@@ -75,7 +75,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - Each reset is carried into the other domain and clears both halves of every crossing. A cut core-side
        access ends with ERROR. The map is swept after a core reset with the ready outputs low, and the
        partners are reset by ``rst_n``.
-     - ``+test=reset`` (planned): each reset alone in mid-traffic with the FIFO part full and in each
+     - ``+test=reset`` (passes): each reset alone in mid-traffic with the FIFO part full and in each
        cycle of a handshake, both together, at minimum length from a random start, and an access in the
        first cycle after each
    * - R8
@@ -84,7 +84,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - Each ready output is ANDed after its flop with the raw reset, and the gate is counted in the output
        budget.
-     - ``+test=reset`` asserts each reset just after an edge with valid high (planned), four-state run after
+     - ``+test=reset`` asserts each reset just after an edge with valid high (passes), four-state run after
        reset (planned)
    * - R9
      - An overwrite of a staged page starts. Its stripe fills, the seal finds the merge pipe empty and is
@@ -93,14 +93,14 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - The overwrite marks the slot filling when it is decided, and the seal waits for all 64 beats again.
        If the seal came first, the eviction takes a new slot and the old copy is superseded.
      - pipeline model, ``+test=collisions`` completes a stripe while one of its pages is rewritten and checks
-       data and CRC (planned)
+       data and CRC (passes)
    * - R10
      - A ring of 128 stripe IDs wraps every 30 us at the full rate with no interlock, so records are
        overwritten before firmware reads them, and a retried stripe's flash page is recorded nowhere.
      - serious
      - A ring of 64 IDs, eight-word records with the flash page and status of the latest attempt, a
        release count written by firmware, and an allocator that stalls on an unreleased ID.
-     - ``+test=drain_faults`` (planned): releases withheld, then a program failure and its retried record
+     - ``+test=drain_faults`` (passes): releases withheld, then a program failure and its retried record
    * - R11
      - BIST started while pages are staged turns the SRAM inputs over mid-traffic: reads return March data,
        ingress is dropped with ready high, and the map ends empty while slots stay staged. The select path
@@ -108,7 +108,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - BIST starts only from an idle core, holds the ports off and needs a core reset after. The select
        changes 4 cycles before the first and after the last BIST access, which the testbench asserts.
-     - ``+test=bist`` with a refused start while busy (planned), ``+test=bist_stuck`` (planned), the gap
+     - ``+test=bist`` with a refused start while busy (passes), ``+test=bist_stuck`` (passes), the gap
        assertion in every run (planned)
    * - R12
      - Stripes closed part-full by the idle timer can hold one page each, so 32 can be resident. A queue
@@ -116,13 +116,13 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - minor
      - Every stripe queue is sized for 32.
      - ``+test=partial`` leaves more than 8 partial stripes resident with sparse evictions and slow
-       completion (planned)
+       completion (passes)
    * - R13
      - The west arm is 225 um wide and a slice 220, leaving 5 um between T0 and the notch, through which
        the eviction stream's 631 wires and their port flops cannot pass.
      - serious
      - A 25 um top-level column beside the notch's west edge, with S re-derived as about 495 um.
-     - CI floorplan check of the column and pin edges (planned), top placement and global route with no
+     - CI floorplan check of the column and pin edges (passes), top placement and global route with no
        overflow there (planned)
    * - R14
      - At its busiest cut a 50 um spine must carry about 2,440 wires on about 1,820 M4 and M6 tracks
@@ -155,7 +155,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - Between pages ``ev_ready`` is high only while a free slot can be reserved for the next page, and a
        page may use a slot in any slice.
-     - ``+test=ordering`` fills every slot with programming stripes, then evicts and looks up (planned)
+     - ``+test=ordering`` fills every slot with programming stripes, then evicts and looks up (passes)
    * - R19
      - A read of line 40 of a page being filled into a reused slot waits only for beats accepted before
        it and returns the old page's line. An overwrite waiting for reads on its slot and a read of its
@@ -163,7 +163,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - A read of a filling slot waits for the current fill to write its beat. An overwrite waits only for
        reads accepted before its beat 0.
-     - ``+test=ordering`` (planned), directed tests 3 and 7 (planned), pipeline model
+     - ``+test=ordering`` (passes), directed tests 3 and 7 (passes), pipeline model
    * - R20
      - With the slice chosen by address and random pages, about 1% of arrivals find their slice full while
        half the slots are free, and each stops the stream until a stripe is released. The rate falls below
@@ -171,7 +171,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - A new page goes to the slice with the most free slots. Lookups and checks go to all slices, the map
        tag keeps the two slice bits, and a starved map write gets a cycle.
-     - ``+test=workload`` (planned)
+     - ``+test=workload`` (passes)
    * - R21
      - The first AHB write after ``hresetn`` rises is taken by the bus, whose ``hready`` comes from another
        slave, while the unit is still in reset. It completes OKAY and is lost. A testbench that ties
@@ -181,15 +181,15 @@ no passing run yet. The two models pass at the sizes given in the Specification.
        with ``hreadyout`` low until the slave serves it. A data phase that sees ``hready`` low on four edges
        while the slave is in reset is dropped, so a bus with ``hready`` tied to ``hreadyout`` does not hang
        on a stale record.
-     - ``+test=reset`` and ``+test=ahb`` with ``hready`` driven apart from ``hreadyout`` (planned),
-       ``+test=ahb`` through an AHB reset with ``hready`` tied to ``hreadyout`` (planned)
+     - ``+test=reset`` and ``+test=ahb`` with ``hready`` driven apart from ``hreadyout`` (passes),
+       ``+test=ahb`` through an AHB reset with ``hready`` tied to ``hreadyout`` (passes)
    * - R22
      - A core reset reaches the running AHB domain through plain logic. Near an ``hclk`` edge, ``hreadyout``
        and ``hresp`` can take different views of it, so a read can end OKAY with false data or hang.
      - serious
      - A core reset is caught in an asynchronously cleared flop and passed through two more ``hclk`` flops.
        Acknowledges get one extra flop so the reset is seen first.
-     - ``+test=reset`` with a core reset in each cycle of a core-side access (planned), the clock-domain
+     - ``+test=reset`` with a core reset in each cycle of a core-side access (passes), the clock-domain
        crossing check in sign-off (planned)
    * - R23
      - A lookup of a staged page hits, and its read waits behind a refill from another slice. A
@@ -198,7 +198,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - A merge writes its beat only after every read of that beat accepted before the write-through has
        taken its data.
-     - message model, directed test 1 (planned)
+     - message model, directed test 1 (passes)
    * - R24
      - A write-through to a staged page is absorbed, and the page is evicted again while the merge is still
        in the pipe. The overwrite is written first and the merge lands on it, so the new copy holds old
@@ -206,7 +206,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - An overwrite writes a beat only after the older merges of its slot, later merges wait for its beat,
        and no merge is forwarded across an overwrite.
-     - message model, directed tests 2 and 6 (planned)
+     - message model, directed tests 2 and 6 (passes)
    * - R25
      - A read of a filling page is accepted before its beat is written, and the page is overwritten before
        the read gets its go. The read waits for the current fill, which is now the overwrite, and the
@@ -214,7 +214,7 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - A read waits only for the fill under way when it was accepted, decided per beat from the written
        counts, so a later overwrite never holds it.
-     - pipeline model, directed tests 3 and 7 (planned)
+     - pipeline model, directed tests 3 and 7 (passes)
    * - R26
      - A map entry is written between a lookup's map read and its in-flight compare, and leaves the table at
        its write. Neither sees it, so the lookup misses and the cache reads stale data from flash. Found by
@@ -222,4 +222,4 @@ no passing run yet. The two models pass at the sizes given in the Specification.
      - serious
      - An entry stays in the in-flight table for 2 cycles after its map write, and map updates are made one
        at a time.
-     - pipeline model, directed test 4 (planned)
+     - pipeline model, directed test 4 (passes)

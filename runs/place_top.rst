@@ -20,7 +20,7 @@ S is a whole number of row pairs, so that the notch's edges fall on the row grid
 takes the 0.54 um that the rounding adds (90.72 um). The plan's 495 um assumed a slice of 132 um.
 
 =============================  ==================  ===================
-figure                         plan                this run
+figure                         plan                runs 1 and 2
 =============================  ==================  ===================
 slice (abstract)               217 x 132 um        217.728 x 145.260 um
 side S                         495 um              541.08 um
@@ -39,7 +39,7 @@ west end, beside the drain pins.
 
 The channel between B0 and B1 carries wires only (its rows are under 14 um). The channel between T0
 and T1 keeps its rows: a first placement with it blocked failed legalization on 311 repeaters that
-repair had put on T1's read buses over T0, more than 80 um from any row::
+repair had put on T1's read buses over T0, more than 100 um from any row::
 
     [INFO DPL-0034] Detailed placement failed on the following 311 instances:
     [ERROR DPL-0036] Detailed placement failed.
@@ -71,44 +71,46 @@ was not run.
 Placement
 ---------
 
-============================  ==============================
-figure                        this run
-============================  ==============================
-top cells at synthesis        40,998 (6,663 um2)
-buffers from repair           11,904 electrical, 150 timing
-utilization (free rows)       12.6%
-HPWL                          3,415,322 um
-WNS / TNS (SS, setup)         -1,000 ps / -589,114 ps
-worst hold (ideal clocks)     +25.9 ps
-============================  ==============================
+Two placements were run, on two versions of the top netlist. Both pass the floorplan checks except
+the chain balance below, and neither meets the clock yet.
 
-The top does not meet its clock after placement. Grouped by start and end module, the worst
-endpoints are::
+=====================================  =================  =================
+figure                                 run 1              run 2
+=====================================  =================  =================
+top cells at synthesis                 40,998             41,870 (6,845 um2)
+buffers from electrical repair         11,904             5,813
+utilization (free rows)                12.6%              11.0%
+HPWL                                   3,415,322 um       2,207,913 um
+WNS / TNS (SS, setup, ps)              -1,000 / -589,114  -383 / -15,578
+worst hold (ideal clocks)              +25.9 ps           +17.9 ps
+=====================================  =================  =================
 
-    u_drain_engine -> u_drain_engine       514 endpoints   -999.8 ps
-    u_lookup_port  -> lk_rd_data[289]        1 endpoint    -826.2 ps
-    u_drain_engine -> u_directory           18 endpoints   -610.1 ps
-    u_decision     -> u_lookup             186 endpoints   -604.7 ps
-    u_evict_port   -> u_command_queue      326 endpoints   -561.4 ps
+In run 1 every failing path was mostly wire: the hub's logic spread along the spine, up the eviction
+column and into the channel over T0, and single cycles crossed 300 um or more (15 repeaters in the
+worst drain-engine path, about 1.2 ns of repeated wire from ``u_lookup_port.lk_rd_data[289]_reg`` to
+its pin). The RTL of run 2 cut most of those paths. Grouped by start and end, run 2 leaves::
 
-Every one of these paths is mostly wire. The hub's logic spreads along the spine, up the eviction
-column and into the channel over T0, because each unit talks to all four slices, and single cycles
-cross 300 um or more: 15 repeaters in the worst drain-engine path, and about 1.2 ns of repeated wire from
-``u_lookup_port.lk_rd_data[289]_reg`` to its pin. The fixes lie in the top's RTL (pipeline registers
-on the spine in front of the drain engine, the decision and the lookup combine) and in regions that
-keep the port registers at their pins, the way the drain stage is held. Both belong to the next
-round.
+    ev_data[354]   -> u_evict_port            1 endpoint    -383.1 ps
+    u_lookup       -> u_lookup_port           2 endpoints   -282.1 ps
+    u_drain_engine -> u_drain_engine        165 endpoints   -195.6 ps
+    u_lookup_port  -> lk_rd_data[302]         1 endpoint    -143.8 ps
+    u_slice1       -> u_lookup               14 endpoints    -93.8 ps
+
+The port paths fail because the eviction and lookup port registers are pulled away from their pins
+toward the slices. The next step is a region for each of ``u_evict_port`` and ``u_lookup_port`` at
+its notch edge, as the drain stage already has at the spine's west end. The drain engine's own paths
+need RTL work.
 
 Checks and what was not run
 ---------------------------
 
-``make check-floorplan-top`` passes 74 of 75 items: the notch closed on every layer, the slice
-orientations and channels, the spine, the column, the directory SRAMs' channel, the four port edges
-and layers, the nine top chains (eight of 1,412 or 1,413 flops on ``clk``, one of 526 on ``hclk``) and
-the 32 slice chains passing through the slices, and the layers (signals to M7, supply pins on M9). It
-fails the balance of the ``clk`` chains across the levels: 1,412 at the top against 1,520 in the
-slice, 7.6% apart. With eight chains a level, fixed by the interface, the two levels' flop counts
-must come within 5% of each other for the rule to hold.
+``make check-floorplan-top`` passes 74 of 75 items on run 2: the notch closed on every layer, the
+slice orientations and channels, the spine, the column, the directory SRAMs' channel, the four port
+edges and layers, the nine top chains (eight of 1,454 or 1,455 flops on ``clk``, one of 526 on
+``hclk``) and the 32 slice chains passing through the slices, and the layers (signals to M7, supply
+pins on M9). It fails the balance of the ``clk`` chains across the levels: 1,454 at the top against
+1,537 in the slice, 5.7% apart (7.6% in run 1). With eight chains a level, fixed by the interface, the
+two levels' flop counts must come within 5% of each other for the rule to hold.
 
 No global route, clock tree or IR analysis was run on the top. The slice views come from a trial
 clock tree of the placed slice, so every figure here that crosses a slice pin is an estimate.

@@ -98,7 +98,16 @@ global and detailed routing are run. Each row names its record in this folder.
      - +25.9 ps (ideal clocks)
      - not run
      - not run
-     - S = 541.08 um, 12.6% of the free rows; hub logic spread along the spine ("Top floorplan and placement")
+     - S = 541.08 um, 12.6% of the free rows; hub logic spread along the spine ("Top floorplan and placement", run 1)
+   * - T3
+     - top
+     - detailed placement
+     - -383
+     - -15,578
+     - not run
+     - not run
+     - not run
+     - 11.0% of the free rows; newer top netlist; port registers pulled from their pins (run 2)
 
 Bench runs
 ----------

@@ -21,9 +21,9 @@ the design has been synthesised and placed at both levels, and clock trees, rout
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 909 ps | slice placed: WNS -25 ps, TNS -1.1 ns (ideal clocks, estimated wires); top placed: WNS -1,000 ps, TNS -589 ns | runs P5 and T2 ("Slice floorplan and placement", "Top floorplan and placement") | slice within 5% at placement; top open: hub paths across the spine need pipeline registers |
+| core clock at SS, 0.63 V, 100 C | 909 ps | slice placed: WNS -25 ps, TNS -1.1 ns (ideal clocks, estimated wires); top placed: WNS -383 ps, TNS -15.6 ns | runs P5 and T3 ("Slice floorplan and placement", "Top floorplan and placement") | slice within 5% at placement; top open: port registers pulled from their pins, drain engine paths |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode, crossings bounded | constraints/ | open: not yet timed on a layout |
-| scan shift | 10 ns | `shift` mode SDC at both levels; 8 chains a slice and 9 at the top stitched by location at placement | "Slice floorplan and placement", "Top floorplan and placement" | open: clk chains 1,412 (top) against 1,520 (slice), 7.6% apart, over the 5% balance; no shift simulation yet |
+| scan shift | 10 ns | `shift` mode SDC at both levels; 8 chains a slice and 9 at the top stitched by location at placement | "Slice floorplan and placement", "Top floorplan and placement" | open: clk chains 1,454 (top) against 1,537 (slice), 5.7% apart, over the 5% balance; no shift simulation yet |
 | modes closed | func, shift, bist | placement timed in func only | | open |
 | eviction beats per 1000 cycles | 1000 | 1000 (seed 1; seed 2 gives 994, seed 3 1000) | bench `+test=workload`, commit 2965ce7 | met at seed 1; seed 2 listed as a weakness |
 | read beats per 1000 cycles | 1000 | 1000 (seeds 1 to 3) | bench `+test=workload` | met |
@@ -53,11 +53,11 @@ Closed:
 - `make ci` passes on a clean checkout with an empty HOME in about 25 minutes on 15 cores.
 
 Open (each also in signoff/pending or the table above):
-- The top's placement timing: WNS -1,000 ps, mostly wire, because hub units spread along the spine; the
-  fix is pipeline registers on the spine in front of the drain engine, the decision unit and the lookup
-  combine, and regions that hold the port registers at their pins.
+- The top's placement timing: WNS -383 ps (run T3), mostly wire: the eviction and lookup port registers
+  are pulled away from their pins (regions at the notch edges, as the drain stage has, are the next
+  step), and 165 endpoints inside the drain engine miss by up to 196 ps and need RTL pipelining.
 - Clock trees, routing, GDS, views and the full `signoff run` at both levels.
-- The scan chain balance across levels (7.6% against 5%) and the slice's mutation draw (23 of 30).
+- The scan chain balance across levels (5.7% against 5%) and the slice's mutation draw (23 of 30).
 - Coverage, gate-level simulation, equivalence, crossings, IR drop and the project's own checks (flat
   timing, scan shift simulation, four-state run after reset, SLVT share on the final netlist, skew,
   IR at 1.25 times peak).

@@ -3,6 +3,8 @@ include mk/common.mk
 -include mk/synth.mk
 -include mk/pnr.mk
 -include mk/check.mk
+-include mk/checks.mk
+-include mk/signoff.mk
 include mk/ci.mk
 
 .PHONY: all

@@ -377,30 +377,58 @@ module esu_decision
   assign page_done_page = port_page;
 
   // START RECORD
+  // The record's next state is formed first, so that whether it applies to lookups is registered
+  // with it and reaches the lookup merge from a flop. The delivery comes late from the command
+  // queue, so the state is formed without it and the delivery is applied last: it restarts the
+  // delivered age, which only keeps the record applying.
+  logic       start_alive_next;
+  logic [2:0] start_accept_age_next;
+  logic       start_delivered_next;
+  logic [2:0] start_deliver_age_next;
+  logic       start_new;
+  logic       start_keep;
+  logic       start_delivery;
+
+  assign start_new = resolve_valid && !resolve_wt;
+  assign start_delivery = deliver_start && !start_new;
+
+  always_comb begin
+    start_alive_next = start_alive;
+    start_accept_age_next = start_accept_age;
+    start_delivered_next = start_delivered;
+    start_deliver_age_next = start_deliver_age;
+    if (start_new) begin
+      start_alive_next = 1'b1;
+      start_accept_age_next = 3'd6;
+      start_delivered_next = 1'b0;
+      start_deliver_age_next = '0;
+    end else begin
+      if (start_accept_age != 3'd7) begin
+        start_accept_age_next = start_accept_age + 3'd1;
+      end
+      if (start_delivered && start_deliver_age != 3'd7) begin
+        start_deliver_age_next = start_deliver_age + 3'd1;
+      end
+      if (start_delivered && start_deliver_age >= 3'd5) begin
+        start_alive_next = 1'b0;
+      end
+    end
+    start_keep = start_alive_next && start_accept_age_next >= 3'd6;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_alive <= 1'b0;
       start_accept_age <= '0;
       start_delivered <= 1'b0;
       start_deliver_age <= '0;
-    end else if (resolve_valid && !resolve_wt) begin
-      start_alive <= 1'b1;
-      start_accept_age <= 3'd6;
-      start_delivered <= 1'b0;
-      start_deliver_age <= '0;
+      start_apply <= 1'b0;
     end else begin
-      if (start_accept_age != 3'd7) begin
-        start_accept_age <= start_accept_age + 3'd1;
-      end
-      if (deliver_start) begin
-        start_delivered <= 1'b1;
-        start_deliver_age <= '0;
-      end else if (start_delivered && start_deliver_age != 3'd7) begin
-        start_deliver_age <= start_deliver_age + 3'd1;
-      end
-      if (start_delivered && start_deliver_age >= 3'd5) begin
-        start_alive <= 1'b0;
-      end
+      start_alive <= start_alive_next;
+      start_accept_age <= start_accept_age_next;
+      start_delivered <= start_delivered_next || start_delivery;
+      start_deliver_age <= start_delivery ? 3'd0 : start_deliver_age_next;
+      start_apply <= start_keep && (start_delivery || !(start_delivered_next && start_deliver_age_next >= 3'd5));
     end
   end
 
@@ -411,12 +439,48 @@ module esu_decision
     end
   end
 
-  assign start_apply = start_alive && start_accept_age >= 3'd6
-                       && !(start_delivered && start_deliver_age >= 3'd5);
   assign start_page = start_page_q;
   assign start_slot = start_slot_q;
 
   // SUPERSEDE RECORD
+  // Formed the same way as the start record
+  logic       kill_alive_next;
+  logic [4:0] kill_slot_next;
+  logic [2:0] kill_accept_age_next;
+  logic       kill_delivered_next;
+  logic [2:0] kill_deliver_age_next;
+  logic       kill_keep;
+  logic       kill_delivery;
+  logic       kill_apply;
+
+  assign kill_delivery = deliver_supersede && !supersede;
+
+  always_comb begin
+    kill_alive_next = kill_alive;
+    kill_slot_next = kill_slot;
+    kill_accept_age_next = kill_accept_age;
+    kill_delivered_next = kill_delivered;
+    kill_deliver_age_next = kill_deliver_age;
+    if (supersede) begin
+      kill_alive_next = 1'b1;
+      kill_slot_next = resolve_slot;
+      kill_accept_age_next = 3'd6;
+      kill_delivered_next = 1'b0;
+      kill_deliver_age_next = '0;
+    end else begin
+      if (kill_accept_age != 3'd7) begin
+        kill_accept_age_next = kill_accept_age + 3'd1;
+      end
+      if (kill_delivered && kill_deliver_age != 3'd7) begin
+        kill_deliver_age_next = kill_deliver_age + 3'd1;
+      end
+      if (kill_delivered && kill_deliver_age >= 3'd5) begin
+        kill_alive_next = 1'b0;
+      end
+    end
+    kill_keep = kill_alive_next && kill_accept_age_next >= 3'd6;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kill_alive <= 1'b0;
@@ -424,25 +488,14 @@ module esu_decision
       kill_accept_age <= '0;
       kill_delivered <= 1'b0;
       kill_deliver_age <= '0;
-    end else if (supersede) begin
-      kill_alive <= 1'b1;
-      kill_slot <= resolve_slot;
-      kill_accept_age <= 3'd6;
-      kill_delivered <= 1'b0;
-      kill_deliver_age <= '0;
+      kill_apply <= 1'b0;
     end else begin
-      if (kill_accept_age != 3'd7) begin
-        kill_accept_age <= kill_accept_age + 3'd1;
-      end
-      if (deliver_supersede) begin
-        kill_delivered <= 1'b1;
-        kill_deliver_age <= '0;
-      end else if (kill_delivered && kill_deliver_age != 3'd7) begin
-        kill_deliver_age <= kill_deliver_age + 3'd1;
-      end
-      if (kill_delivered && kill_deliver_age >= 3'd5) begin
-        kill_alive <= 1'b0;
-      end
+      kill_alive <= kill_alive_next;
+      kill_slot <= kill_slot_next;
+      kill_accept_age <= kill_accept_age_next;
+      kill_delivered <= kill_delivered_next || kill_delivery;
+      kill_deliver_age <= kill_delivery ? 3'd0 : kill_deliver_age_next;
+      kill_apply <= kill_keep && (kill_delivery || !(kill_delivered_next && kill_deliver_age_next >= 3'd5));
     end
   end
 
@@ -504,7 +557,7 @@ module esu_decision
   // Releases need no age check because a lookup racing a release may miss.
   always_comb begin
     dead_lookup = releasing_q | completed_mask;
-    if (kill_alive && kill_accept_age >= 3'd6 && !(kill_delivered && kill_deliver_age >= 3'd5)) begin
+    if (kill_apply) begin
       dead_lookup[kill_slot] = 1'b1;
     end
   end

@@ -71,12 +71,24 @@ module esu_drain_engine
   output logic                          idle
 );
 
-  function automatic logic [4:0] lowest_slot(input logic [31:0] mask);
-    lowest_slot = '0;
-    for (int k = 31; k >= 0; k--) begin
-      if (mask[k]) begin
-        lowest_slot = k[4:0];
-      end
+  // Lowest set bit as a one-hot, found within each slice's eight slots and across the slices in
+  // parallel, so the pick is two short trees and not a chain through 32 slots
+  function automatic logic [31:0] lowest_one(input logic [31:0] mask);
+    logic [SLICES-1:0] slice_any;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_any[s] = mask[s*SLOTS +: SLOTS] != '0;
+    end
+    for (int k = 0; k < 32; k++) begin
+      lowest_one[k] = mask[k]
+                      && (mask[(k/SLOTS)*SLOTS +: SLOTS] & ((8'd1 << (k % SLOTS)) - 8'd1)) == '0
+                      && (slice_any & ((4'd1 << (k / SLOTS)) - 4'd1)) == '0;
+    end
+  endfunction
+
+  function automatic logic [4:0] slot_index(input logic [31:0] one_hot);
+    slot_index = '0;
+    for (int k = 0; k < 32; k++) begin
+      slot_index = slot_index | (one_hot[k] ? k[4:0] : 5'd0);
     end
   endfunction
 
@@ -95,26 +107,37 @@ module esu_drain_engine
   logic        seal_busy;
   logic [31:0] seal_mask;
   logic [6:0]  seal_lead;
+  logic [31:0] seal_load;
+  logic [31:0] seal_rest;
 
   assign seal_lead = seal_pointer - send_pointer;
-  assign seal_req = seal_busy && seal_mask != '0;
-  assign seal_slot = lowest_slot(seal_mask);
+  assign seal_load = stripe_members(member_mask, slot_stripe, seal_pointer[5:0]) & ~closed_mask;
+  assign seal_rest = seal_mask & ~(32'd1 << seal_slot);
 
+  // The request and its slot are registered with the mask they come from, so that the command
+  // queue, whose grant comes back as seal_ack in the same cycle, starts from flops. seal_slot is
+  // always the lowest slot left in the mask.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seal_pointer <= '0;
       seal_busy <= 1'b0;
       seal_mask <= '0;
+      seal_req <= 1'b0;
+      seal_slot <= '0;
     end else if (!seal_busy) begin
       if (seal_pointer != closed_count && seal_lead < 7'd2) begin
         seal_busy <= 1'b1;
-        seal_mask <= stripe_members(member_mask, slot_stripe, seal_pointer[5:0]) & ~closed_mask;
+        seal_mask <= seal_load;
+        seal_req <= seal_load != '0;
+        seal_slot <= slot_index(lowest_one(seal_load));
       end
-    end else if (seal_mask == '0) begin
+    end else if (!seal_req) begin
       seal_busy <= 1'b0;
       seal_pointer <= seal_pointer + 7'd1;
     end else if (seal_ack) begin
-      seal_mask[seal_slot] <= 1'b0;
+      seal_mask <= seal_rest;
+      seal_req <= seal_rest != '0;
+      seal_slot <= slot_index(lowest_one(seal_rest));
     end
   end
 
@@ -122,11 +145,26 @@ module esu_drain_engine
   // Slots of a failed stripe wait for the firmware's retry. A retried stripe is sent before new ones.
   logic [31:0] retry_wait;
   logic [31:0] retry_ready;
+  logic [31:0] retry_one;
   logic        retry_present;
   logic [5:0]  retry_id;
 
-  assign retry_present = |retry_ready;
-  assign retry_id = slot_stripe[lowest_slot(retry_ready)];
+  assign retry_one = lowest_one(retry_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_present <= 1'b0;
+      retry_id <= '0;
+    end else begin
+      retry_present <= retry_ready != '0;
+      retry_id <= '0;
+      for (int k = 0; k < 32; k++) begin
+        if (retry_one[k]) begin
+          retry_id <= slot_stripe[k];
+        end
+      end
+    end
+  end
 
   // SEND FIFO
   // Two stripes are in flight: the head, whose beats go first, and the next one, whose beats fill the
@@ -151,11 +189,19 @@ module esu_drain_engine
   logic                      start_entry;
   logic                      start_now;
   logic                      stall_seen;
+  logic [31:0]               start_one;
+  logic                      job_start;
   logic [4:0]                job_slot;
-  logic [2:0]                member_total;
+  logic [1:0]                job_slot_pos;
+  logic [SLICES-1:0]         job_slice;
+  logic [1:0]                start_pos;
+  logic [31:0]               next_members;
 
-  // The next stripe to start and its slots are found over two cycles ahead of the start. A start
-  // keeps start_busy high long enough for the choice to catch up.
+  // The retried stripe is picked in one cycle and the slots of the next stripe are found in the
+  // next, so the choice reflects the state of two cycles before. A start keeps start_busy high for
+  // at least two cycles, long enough for the choice to catch up.
+  assign next_members = stripe_members(member_mask, slot_stripe, retry_present ? retry_id : send_pointer[5:0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_id <= '0;
@@ -164,7 +210,7 @@ module esu_drain_engine
     end else begin
       candidate_id <= retry_present ? retry_id : send_pointer[5:0];
       candidate_retry <= retry_present;
-      candidate_members <= stripe_members(member_mask, slot_stripe, retry_present ? retry_id : send_pointer[5:0]);
+      candidate_members <= next_members;
     end
   end
   assign candidate_new = !candidate_retry && send_pointer != seal_pointer;
@@ -173,30 +219,19 @@ module esu_drain_engine
                            && (candidate_members & ~sealed_mask) == '0 && candidate_members != '0;
   assign start_now = candidate_ready && fifo_valid;
   assign fifo_pop = start_now;
-  assign job_slot = lowest_slot(start_mask);
+
+  // One job a cycle, lowest slot first
+  assign start_one = lowest_one(start_mask);
+  assign job_start = start_busy && start_mask != '0;
+  assign job_slot = slot_index(start_one);
 
   always_comb begin
-    member_total = '0;
+    job_slot_pos = '0;
     for (int k = 0; k < 32; k++) begin
-      member_total = member_total + {2'b0, candidate_members[k]};
+      job_slot_pos = job_slot_pos | (start_one[k] ? slot_pos[k] : 2'd0);
     end
-  end
-
-  // PER-SLICE JOB FIFOS
-  // A slice drains its jobs in the order they were started, so the job at the read pointer is the
-  // one whose beats the slice is sending.
-  logic [SLICES-1:0][2:0]      job_write;
-  logic [SLICES-1:0][2:0]      job_read;
-  logic [1:0]                  job_pos [SLICES][8];
-  logic                        job_entry [SLICES][8];
-  logic [SLICES-1:0][5:0]      job_beat;
-  logic [SLICES-1:0][1:0]      job_head_pos;
-  logic [SLICES-1:0]           job_head_entry;
-
-  always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      job_head_pos[s] = job_pos[s][job_read[s]];
-      job_head_entry[s] = job_entry[s][job_read[s]];
+      job_slice[s] = job_start && start_one[s*SLOTS +: SLOTS] != '0;
     end
   end
 
@@ -210,9 +245,10 @@ module esu_drain_engine
       fifo_empty_stall <= 1'b0;
       drn_start <= '0;
       drn_slot <= '0;
-      job_write <= '0;
+      start_pos <= '0;
     end else begin
-      drn_start <= '0;
+      drn_start <= job_slice;
+      start_pos <= job_slot_pos;
       fifo_empty_stall <= candidate_ready && !fifo_valid && !stall_seen;
       if (candidate_ready && !fifo_valid) begin
         stall_seen <= 1'b1;
@@ -229,19 +265,77 @@ module esu_drain_engine
         if (start_mask == '0) begin
           start_busy <= 1'b0;
         end else begin
-          start_mask[job_slot] <= 1'b0;
-          drn_start[job_slot[4:3]] <= 1'b1;
+          start_mask <= start_mask & ~start_one;
           drn_slot <= job_slot[2:0];
-          job_write[job_slot[4:3]] <= job_write[job_slot[4:3]] + 3'd1;
         end
       end
     end
   end
 
+  // PER-SLICE JOB FIFOS
+  // A slice drains its jobs in the order they were started, so the job at the read pointer is the
+  // one whose beats the slice is sending. The head job's entry and position are kept in registers,
+  // so that the pop choice starts from flops and not from a read of the FIFO. A job is written from
+  // the drn_start register, in the cycle its slice is told, and no beat of it can be counted before.
+  logic [SLICES-1:0][2:0] job_write;
+  logic [SLICES-1:0][2:0] job_read;
+  logic [1:0]             job_pos [SLICES][8];
+  logic                   job_entry [SLICES][8];
+  logic [SLICES-1:0][5:0] job_beat;
+  logic [SLICES-1:0]      job_advance;
+  logic [SLICES-1:0]      job_present;
+  logic [SLICES-1:0][1:0] head_pos;
+  logic [SLICES-1:0]      head_entry;
+  logic [SLICES-1:0][2:0] read_after;
+  logic [SLICES-1:0][2:0] write_after;
+  logic [SLICES-1:0][1:0] next_pos;
+  logic [SLICES-1:0]      next_entry;
+  logic [SLICES-1:0]      head_current;
+  logic [SLICES-1:0]      stay_current;
+  logic [SLICES-1:0]      next_current;
+
   always_ff @(posedge clk) begin
-    if (start_busy && start_mask != '0) begin
-      job_pos[job_slot[4:3]][job_write[job_slot[4:3]]] <= slot_pos[job_slot];
-      job_entry[job_slot[4:3]][job_write[job_slot[4:3]]] <= start_entry;
+    for (int s = 0; s < SLICES; s++) begin
+      if (drn_start[s]) begin
+        job_pos[s][job_write[s]] <= start_pos;
+        job_entry[s][job_write[s]] <= start_entry;
+      end
+    end
+  end
+
+  // Both outcomes of the pop are prepared from flops, and the pop only picks one. A job written
+  // where the read pointer lands becomes the head at once. head_current tells whether the head job
+  // belongs to the head send entry.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      read_after[s] = job_read[s] + 3'd1;
+      write_after[s] = job_write[s] + 3'(drn_start[s]);
+      if (drn_start[s] && job_write[s] == read_after[s]) begin
+        next_pos[s] = start_pos;
+        next_entry[s] = start_entry;
+      end else begin
+        next_pos[s] = job_pos[s][read_after[s]];
+        next_entry[s] = job_entry[s][read_after[s]];
+      end
+      next_current[s] = next_entry[s] == send_head;
+      if (drn_start[s] && job_write[s] == job_read[s]) begin
+        stay_current[s] = start_entry == send_head;
+      end else begin
+        stay_current[s] = head_entry[s] == send_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (job_advance[s]) begin
+        head_pos[s] <= next_pos[s];
+        head_entry[s] <= next_entry[s];
+      end else if (drn_start[s] && job_write[s] == job_read[s]) begin
+        head_pos[s] <= start_pos;
+        head_entry[s] <= start_entry;
+      end
+      head_current[s] <= (job_advance[s] ? next_current[s] : stay_current[s]) ^ send_read;
     end
   end
 
@@ -252,47 +346,61 @@ module esu_drain_engine
   logic [SLICES-1:0]      pop_delay1;
   logic [SLICES-1:0]      pop_delay2;
   logic [SLICES-1:0]      beat_ready;
+  logic [SLICES-1:0]      beat_final;
   logic [SLICES-1:0]      eligible;
   logic [SLICES-1:0]      preferred;
+  logic [SLICES-1:0]      wanted;
   logic [1:0]             send_final;
+  logic                   tail_final;
   logic [4:0]             credits;
   logic                   credit_ok;
   logic [4:0]             credits_kept;
   logic [4:0]             credits_used;
-  logic [1:0]             last_slice;
+  logic [SLICES-1:0]      last_one;
+  logic [SLICES-1:0]      blocked;
   logic                   pop_any;
-  logic [1:0]             pop_slice;
+  logic [SLICES-1:0]      pop_one;
   logic                   pop_entry;
+  logic                   pop_final;
+  logic [1:0]             pop_pos;
+  logic [1:0]             pop_entry_one;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      send_final[e] = send_left[e] == 9'd1;
-    end
     for (int s = 0; s < SLICES; s++) begin
-      beat_ready[s] = job_write[s] != job_read[s]
+      beat_ready[s] = job_present[s]
                       && (count_q[s] - {2'b0, pop_delay1[s]} - {2'b0, pop_delay2[s]}) != '0;
-      eligible[s] = beat_ready[s] && credit_ok && !bist_hold
-                    && (job_head_entry[s] == send_head || !send_final[job_head_entry[s]]);
-      preferred[s] = eligible[s] && job_head_entry[s] == send_head;
+      beat_final[s] = job_beat[s] == 6'd63;
+      eligible[s] = beat_ready[s] && credit_ok && !bist_hold && (head_current[s] || !tail_final);
+      preferred[s] = eligible[s] && head_current[s];
     end
-    pop_any = 1'b0;
-    pop_slice = '0;
-    for (int step = 1; step <= SLICES; step++) begin
-      if (!pop_any && preferred[2'(last_slice + step[1:0])]) begin
-        pop_any = 1'b1;
-        pop_slice = 2'(last_slice + step[1:0]);
+    wanted = (preferred != '0) ? preferred : eligible;
+    pop_any = wanted != '0;
+  end
+
+  // Round robin from the slice after the last one popped, decided per slice as a one-hot
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      pop_one[s] = 1'b0;
+      for (int last = 0; last < SLICES; last++) begin
+        blocked[s] = 1'b0;
+        for (int step = 1; step <= (s - last + SLICES - 1) % SLICES; step++) begin
+          blocked[s] = blocked[s] | wanted[(last + step) % SLICES];
+        end
+        pop_one[s] = pop_one[s] | (last_one[last] && wanted[s] && !blocked[s]);
       end
     end
-    for (int step = 1; step <= SLICES; step++) begin
-      if (!pop_any && eligible[2'(last_slice + step[1:0])]) begin
-        pop_any = 1'b1;
-        pop_slice = 2'(last_slice + step[1:0]);
-      end
+    job_advance = pop_one & beat_final;
+    pop_entry = (pop_one & head_entry) != '0;
+    pop_final = (pop_one & beat_final) != '0;
+    pop_pos = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      pop_pos = pop_pos | (pop_one[s] ? head_pos[s] : 2'd0);
     end
   end
 
-  assign pop_entry = job_head_entry[pop_slice];
-  assign send_read = pop_any && pop_entry == send_head && send_final[send_head];
+  assign pop_entry_one = pop_any ? (pop_entry ? 2'b10 : 2'b01) : 2'b00;
+  assign tail_final = send_final[!send_head];
+  assign send_read = (pop_one & head_current) != '0 && send_final[send_head];
   assign credits_kept = credits + 5'(credit_return);
   assign credits_used = credits_kept - 5'd1;
   assign send_write = start_now;
@@ -304,29 +412,37 @@ module esu_drain_engine
       pop_delay2 <= '0;
       credits <= 5'(DRAIN_CREDITS);
       credit_ok <= 1'b1;
-      last_slice <= '0;
+      last_one <= 4'b0001;
       drn_pop <= '0;
+      job_write <= '0;
       job_read <= '0;
+      job_present <= '0;
       job_beat <= '0;
       send_count <= '0;
       send_head <= 1'b0;
       meta_valid <= 1'b0;
     end else begin
       count_q <= drn_count;
-      for (int s = 0; s < SLICES; s++) begin
-        pop_delay1[s] <= pop_any && pop_slice == s[1:0];
-        drn_pop[s] <= pop_any && pop_slice == s[1:0];
-      end
+      pop_delay1 <= pop_one;
+      drn_pop <= pop_one;
       pop_delay2 <= pop_delay1;
       // Whether a credit is left next cycle is settled from both outcomes before the pop is known
       credits <= pop_any ? credits_used : credits_kept;
       credit_ok <= pop_any ? credits_used != '0 : credits_kept != '0;
       meta_valid <= pop_any;
       if (pop_any) begin
-        last_slice <= pop_slice;
-        job_beat[pop_slice] <= job_beat[pop_slice] + 6'd1;
-        if (job_beat[pop_slice] == 6'd63) begin
-          job_read[pop_slice] <= job_read[pop_slice] + 3'd1;
+        last_one <= pop_one;
+      end
+      job_write <= write_after;
+      for (int s = 0; s < SLICES; s++) begin
+        if (pop_one[s]) begin
+          job_beat[s] <= job_beat[s] + 6'd1;
+        end
+        if (job_advance[s]) begin
+          job_read[s] <= read_after[s];
+          job_present[s] <= write_after[s] != read_after[s];
+        end else begin
+          job_present[s] <= write_after[s] != job_read[s];
         end
       end
       send_count <= send_count + 2'(send_write) - 2'(send_read);
@@ -339,6 +455,20 @@ module esu_drain_engine
   // Send entries are written at the tail slot, which is the head when empty
   assign send_tail = (send_count == '0) ? send_head : !send_head;
 
+  // send_left counts an entry's beats still to pop. It gains 64 with each job started and takes
+  // each pop a cycle late, so that only send_final, which marks the last beat, waits on the pop
+  // choice. The jobs of a stripe start within about 32 cycles, long before 63 of its beats can leave,
+  // so the count never shows the last beat early.
+  logic [1:0] left_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_pop <= '0;
+    end else begin
+      left_pop <= pop_entry_one;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send_write) begin
       send_id[send_tail] <= candidate_id;
@@ -346,9 +476,14 @@ module esu_drain_engine
     end
     for (int e = 0; e < 2; e++) begin
       if (send_write && send_tail == e[0]) begin
-        send_left[e] <= {member_total, 6'd0};
-      end else if (pop_any && pop_entry == e[0]) begin
-        send_left[e] <= send_left[e] - 9'd1;
+        send_left[e] <= '0;
+        send_final[e] <= 1'b0;
+      end else begin
+        send_left[e] <= send_left[e] + ((drn_start != '0 && start_entry == e[0]) ? 9'd64 : 9'd0)
+                        - 9'(left_pop[e]);
+        if (pop_entry_one[e]) begin
+          send_final[e] <= send_left[e] == (left_pop[e] ? 9'd3 : 9'd2);
+        end
       end
     end
   end
@@ -364,27 +499,32 @@ module esu_drain_engine
 
   always_ff @(posedge meta_clk) begin
     meta_stripe <= send_id[pop_entry];
-    meta_pos <= job_head_pos[pop_slice];
+    meta_pos <= pop_pos;
     meta_flash_page <= send_flash[pop_entry];
     meta_stripe_last <= send_final[pop_entry];
   end
 
   // CRC ENTRY ORDER
   // CRCs come back in the order their last beats were popped, so a small FIFO of send entries tells
-  // which stripe each one belongs to.
+  // which stripe each one belongs to. An entry is written in the cycle after its pop, and its CRC
+  // returns four cycles after the pop at the earliest.
   logic [7:0] crc_entry_fifo;
   logic [2:0] crc_entry_write;
   logic [2:0] crc_entry_read;
   logic       crc_entry;
+  logic       crc_push;
+  logic       crc_push_entry;
 
   assign crc_entry = crc_entry_fifo[crc_entry_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      crc_push <= 1'b0;
       crc_entry_write <= '0;
       crc_entry_read <= '0;
     end else begin
-      if (pop_any && job_beat[pop_slice] == 6'd63) begin
+      crc_push <= pop_any && pop_final;
+      if (crc_push) begin
         crc_entry_write <= crc_entry_write + 3'd1;
       end
       if (crc_valid) begin
@@ -394,8 +534,9 @@ module esu_drain_engine
   end
 
   always_ff @(posedge clk) begin
-    if (pop_any && job_beat[pop_slice] == 6'd63) begin
-      crc_entry_fifo[crc_entry_write] <= pop_entry;
+    crc_push_entry <= pop_entry;
+    if (crc_push) begin
+      crc_entry_fifo[crc_entry_write] <= crc_push_entry;
     end
   end
 
@@ -415,12 +556,25 @@ module esu_drain_engine
   logic [1:0][3:0]           crc_present;
   logic [STRIPE_ID_BITS-1:0] sent_id [2];
   logic [31:0]               sent_flash [2];
+  logic                      sent_capture;
+  logic                      sent_entry;
   logic                      collect_done;
 
+  // A sent stripe's ID and flash page are kept in the cycle after its last pop. The entry can be
+  // written again at that edge, which still reads the old values.
   always_ff @(posedge clk) begin
-    if (send_read) begin
-      sent_id[send_head] <= send_id[send_head];
-      sent_flash[send_head] <= send_flash[send_head];
+    if (!rst_n) begin
+      sent_capture <= 1'b0;
+    end else begin
+      sent_capture <= send_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_entry <= send_head;
+    if (sent_capture) begin
+      sent_id[sent_entry] <= send_id[sent_entry];
+      sent_flash[sent_entry] <= send_flash[sent_entry];
     end
   end
 
@@ -501,6 +655,8 @@ module esu_drain_engine
   // PROGRAM COMPLETIONS
   // A completion marks every slot of its stripe. Slots are then handled one at a time: the
   // stripe's status word is rewritten for each (the same value), and a good slot is released.
+  // The next slot is picked a cycle ahead, from the slots left waiting and those being marked, so
+  // the pick is the lowest waiting slot in every cycle.
   typedef enum logic [1:0] {
     DONE_IDLE,
     DONE_STATUS,
@@ -511,19 +667,19 @@ module esu_drain_engine
   logic [31:0]               done_good;
   logic [31:0]               done_bad;
   logic [31:0]               done_members;
+  logic [31:0]               done_waiting;
+  logic [31:0]               done_pick;
+  logic                      done_ready;
   logic                      done_take;
   logic [31:0]               done_clear;
-  logic [4:0]                done_slot;
-  logic                      done_slot_fail;
   logic [4:0]                active_slot;
   logic                      active_fail;
 
   assign done_members = stripe_members(member_mask, slot_stripe, done_stripe);
-  assign done_slot = lowest_slot(done_good | done_bad);
-  assign done_slot_fail = done_bad[done_slot];
-  assign done_take = done_state == DONE_IDLE && (done_good | done_bad) != '0 && collect_state == COLLECT_IDLE
-                     && collect_pending == '0;
-  assign done_clear = done_take ? (32'd1 << done_slot) : '0;
+  assign done_ready = done_state == DONE_IDLE && collect_state == COLLECT_IDLE && collect_pending == '0;
+  assign done_take = done_ready && done_pick != '0;
+  assign done_clear = done_ready ? done_pick : '0;
+  assign done_waiting = (done_good | done_bad) & ~done_clear;
 
   assign release_req = done_state == DONE_RELEASE;
   assign release_slot = active_slot;
@@ -532,6 +688,7 @@ module esu_drain_engine
     if (!rst_n) begin
       done_good <= '0;
       done_bad <= '0;
+      done_pick <= '0;
       done_state <= DONE_IDLE;
       active_slot <= '0;
       active_fail <= 1'b0;
@@ -542,11 +699,12 @@ module esu_drain_engine
       fail_stripe <= done_stripe;
       done_good <= (done_good & ~done_clear) | ((done_valid && !done_fail) ? done_members : '0);
       done_bad <= (done_bad & ~done_clear) | ((done_valid && done_fail) ? done_members : '0);
+      done_pick <= lowest_one(done_waiting | (done_valid ? done_members : '0));
       case (done_state)
         DONE_IDLE: begin
           if (done_take) begin
-            active_slot <= done_slot;
-            active_fail <= done_slot_fail;
+            active_slot <= slot_index(done_pick);
+            active_fail <= (done_pick & done_bad) != '0;
             done_state <= DONE_STATUS;
           end
         end
@@ -594,7 +752,7 @@ module esu_drain_engine
     end else begin
       retry_ready <= (retry_ready & ~((start_now && candidate_retry) ? candidate_members : '0))
                      | (retry_pulse ? retry_wait : '0);
-      retry_wait <= (retry_pulse ? '0 : retry_wait) | ((done_take && done_slot_fail) ? done_clear : '0);
+      retry_wait <= (retry_pulse ? '0 : retry_wait) | (done_clear & done_bad);
     end
   end
 

@@ -175,8 +175,11 @@ module esu_lookup
 
   assign order_push = stage_valid[STAGES] && merge_hit;
 
+  // Every lookup in the merge stage writes the entry at the write pointer, and only a hit moves
+  // the pointer, so the late hit decision enables no register. That entry is free: a lookup in the
+  // merge stage is itself counted against MAX_LOOKUPS, so at most 15 entries are in use.
   always_ff @(posedge clk) begin
-    if (order_push) begin
+    if (stage_valid[STAGES]) begin
       order_slice[order_write[ORDER_BITS-1:0]] <= merge_slot[4:3];
       order_refill[order_write[ORDER_BITS-1:0]] <= stage_refill[STAGES];
       order_id[order_write[ORDER_BITS-1:0]] <= stage_id[STAGES];

@@ -2,7 +2,7 @@ CI_OUT := $(BUILD)/ci
 
 # Each step runs even when an earlier one failed, and one that runs past an hour fails; the summary
 # line counts them.
-CI_STEPS := ci-bench ci-bench-slice ci-flow ci-early-slice ci-early-top ci-floorplan
+CI_STEPS := ci-bench ci-bench-slice ci-coverage ci-coverage-slice ci-flow ci-early-slice ci-early-top ci-floorplan ci-checks
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -22,6 +22,12 @@ ci-bench:
 ci-bench-slice:
 	signoff run signoff/esu_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/esu_slice
 
+ci-coverage:
+	signoff run signoff/esu.toml --only coverage --out $(CI_OUT)/coverage_esu
+
+ci-coverage-slice:
+	signoff run signoff/esu_slice.toml --only coverage --out $(CI_OUT)/coverage_esu_slice
+
 ci-flow: place-slice
 
 ci-early-slice: place-slice
@@ -32,3 +38,13 @@ ci-early-top: synth-top
 
 ci-floorplan: place-slice
 	$(MAKE) --no-print-directory check-floorplan
+
+# The project's checks on the placed slice and the RTL, and each one's spoiled input. The top is not
+# placed in CI, so its checks run with `make checks`.
+CI_CHECKS := checks-scan-slice checks-four-state checks-slvt-slice checks-utilization
+CI_SELFTESTS := selftest-scan-tie selftest-scan-enable selftest-unknown-output selftest-slvt selftest-utilization \
+  selftest-skew-no-tree selftest-ir-high selftest-ir-missing
+
+ci-checks: place-slice
+	@mkdir -p $(BUILD)/checks/selftest
+	$(MAKE) --no-print-directory CHECK_STAGE=4_place $(CI_CHECKS) $(CI_SELFTESTS)

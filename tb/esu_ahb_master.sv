@@ -81,8 +81,6 @@ module esu_ahb_master (
   // first_cycle set, so it is sampled at the next rising edge.
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata, input logic [2:0] size,
                           output logic [31:0] rdata, output int outcome, input bit first_cycle = 1'b0);
-    bit   error_first;
-    int   waited;
     while (busy) @(negedge hclk);
     busy = 1'b1;
     outcome = CUT;
@@ -116,13 +114,20 @@ module esu_ahb_master (
     hsel = 1'b0;
     htrans = IDLE;
     hwdata = write ? wdata : 32'h0;
-    error_first = 1'b0;
-    waited = 0;
+    data_phase_end(write, address, rdata, outcome);
+    data_phase = 1'b0;
+    busy = 1'b0;
+  endtask
+
+  // Waits for the edge that ends a data phase, whatever the address phase on the bus
+  task automatic data_phase_end(input bit write, input logic [15:0] address, output logic [31:0] rdata, output int outcome);
+    bit error_first = 1'b0;
+    int waited = 0;
+    outcome = CUT;
+    rdata = '0;
     forever begin
       next_cycle();
       if (!hresetn_at_edge) begin
-        data_phase = 1'b0;
-        busy = 1'b0;
         return;
       end
       if (hreadyout_at_edge) begin
@@ -134,12 +139,9 @@ module esu_ahb_master (
       waited++;
       if (waited > wait_limit) begin
         check_fail($sformatf("AHB %s of %04h: no response after %0d hclk cycles", write ? "write" : "read", address, wait_limit));
-        data_phase = 1'b0;
-        busy = 1'b0;
         return;
       end
     end
-    data_phase = 1'b0;
     rdata = hrdata_at_edge;
     last_waits = waited;
     transfers++;
@@ -155,6 +157,49 @@ module esu_ahb_master (
         check_fail($sformatf("AHB %s of %04h: hresp high in a wait state, then OKAY", write ? "write" : "read", address));
       end
     end
+  endtask
+
+  // TWO PIPELINED TRANSFERS
+  // The second address phase is on the bus during the first data phase, so the slave takes it at the
+  // edge that ends the first transfer.
+  task automatic transfer_pair(input bit first_write, input logic [15:0] first_address, input logic [31:0] first_wdata,
+                               input bit second_write, input logic [15:0] second_address, input logic [31:0] second_wdata,
+                               output logic [31:0] first_rdata, output int first_outcome,
+                               output logic [31:0] second_rdata, output int second_outcome);
+    while (busy) @(negedge hclk);
+    busy = 1'b1;
+    first_outcome = CUT;
+    second_outcome = CUT;
+    first_rdata = '0;
+    second_rdata = '0;
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = first_address;
+    htrans = NONSEQ;
+    hwrite = first_write;
+    hsize = 3'd2;
+    do begin
+      next_cycle();
+      if (!hresetn_at_edge) begin
+        hsel = 1'b0;
+        htrans = IDLE;
+        busy = 1'b0;
+        return;
+      end
+    end while (!hready_at_edge);
+
+    data_phase = 1'b1;
+    haddr = second_address;
+    hwrite = second_write;
+    hwdata = first_write ? first_wdata : 32'h0;
+    data_phase_end(first_write, first_address, first_rdata, first_outcome);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwdata = second_write ? second_wdata : 32'h0;
+    if (first_outcome != CUT) begin
+      data_phase_end(second_write, second_address, second_rdata, second_outcome);
+    end
+    data_phase = 1'b0;
     busy = 1'b0;
   endtask
 

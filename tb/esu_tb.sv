@@ -337,8 +337,8 @@ module esu_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "lookup_latency": watchdog_cycles = 8000;
-      "ordering": watchdog_cycles = 45000;
-      "collisions": watchdog_cycles = 50000;
+      "ordering": watchdog_cycles = 80000;
+      "collisions": watchdog_cycles = 80000;
       "reset": watchdog_cycles = 30000;
       "drain_faults": watchdog_cycles = 40000;
       "partial": watchdog_cycles = 50000;
@@ -466,6 +466,17 @@ module esu_tb;
       check_fail($sformatf("%0d stripes still resident after %0d cycles", model.live.size(), limit));
     end
     wait_quiet(1000);
+  endtask
+
+  // Slots are freed a while after their stripe's program completion, so a case that relies on the
+  // placement from an idle unit first waits for STATUS.CORE_IDLE
+  task automatic wait_core_idle(int limit = 200);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(REG_STATUS, data);
+      if (data[1]) return;
+    end
+    check_fail("testbench: STATUS.CORE_IDLE not seen after the drain");
   endtask
 
   function automatic bit [27:0] random_page();
@@ -789,6 +800,9 @@ module esu_tb;
     esu_lk_item after;
     longint t;
     firmware_start(8'hFF);
+    released_pages_missed();
+    lookup_flood();
+    release_behind_placement();
 
     // lookups one edge before, at and after beat 0 of a page
     a = random_page();
@@ -854,6 +868,109 @@ module esu_tb;
     drain_everything(10000);
 
     merge_seal_traffic(16);
+  endtask
+
+  // RELEASED PAGES
+  // Each round stages new pages in the slots that the previous round's pages left, and looks those
+  // pages up. Every insertion and removal of a map way passes through the in-flight table of eight
+  // entries, and from a reset this mix of one and two pages per slice makes every entry a removal.
+  task automatic released_pages_missed();
+    int        sizes [9] = '{4, 4, 4, 8, 8, 4, 8, 8, 4};
+    bit [27:0] pages [$];
+    bit [27:0] released [$];
+    foreach (sizes[round]) begin
+      pages.delete();
+      evict_pages(sizes[round], pages);
+      wait_quiet(300);
+      foreach (released[i]) begin
+        void'(u_lk.lookup_item(released[i], random32(), i % 2));
+      end
+      foreach (pages[i]) begin
+        void'(u_lk.lookup_item(pages[i], random32(), 1'b0));
+      end
+      wait_quiet(600);
+      drain_everything();
+      wait_core_idle();
+      released = pages;
+    end
+  endtask
+
+  // LOOKUP FLOOD
+  // Lookups of unstaged pages in nearly every cycle leave few free map cycles, so map updates queue
+  // in the in-flight tables while pages are placed and released.
+  task automatic lookup_flood();
+    u_ev.writes_max = 1;
+    u_ev.write_staged_pct = 80;
+    u_lk.refill_pct = 0;
+    u_lk.line_pct = 15;
+    traffic(1'b1);
+    cycles(5000);
+    stop_traffic();
+    drain_everything(8000);
+    u_ev.writes_max = 2;
+    u_ev.write_staged_pct = 60;
+    u_lk.refill_pct = 85;
+    u_lk.line_pct = 10;
+  endtask
+
+  // RELEASE BEHIND A PLACEMENT
+  // One-page stripes in slices 1 to 3 fail and stay, so each new page goes to slice 0 next to the
+  // previous one. The new page's beat 0 is timed just after the previous page's completion, so its map
+  // insertion and the previous page's removal meet in the in-flight table. Lookups in every cycle hold
+  // the insertion there, and every third one asks for the new page.
+  task automatic release_behind_placement();
+    esu_ev_item item;
+    int first_id;
+    longint failures;
+    longint start;
+    int waited = 0;
+
+    // filler stripes
+    drain_everything();
+    wait_core_idle();
+    first_id = model.stripe_count % STRIPE_IDS;
+    failures = u_flash.failures;
+    for (int i = 1; i < SLICE_COUNT; i++) u_fail.arm((first_id + i) % STRIPE_IDS);
+    for (int i = 0; i < SLICE_COUNT; i++) begin
+      item = u_ev.page_item(random_page());
+      wait_item(item);
+      flush();
+    end
+    wait_programmed(model.by_id[first_id], 3000);
+    while (u_flash.failures < failures + SLICE_COUNT - 1 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 3000) check_fail("testbench: the filler stripes did not fail");
+    cycles(100);
+
+    // new page, then the release of the one before it
+    u_lk.refill_pct = 0;
+    u_lk.line_pct = 0;
+    u_lk.random_on = 1'b1;
+    start = edge_count + 20;
+    for (int k = 0; k < 6; k++) begin
+      item = u_ev.page_item(random_page(), start);
+      while (edge_count < start) @(negedge clk);
+      for (int j = 8; j < 48; j++) begin
+        void'(u_lk.lookup_item((j % 3 == 0) ? item.page : random_page(), 0, 1'b0, start + j));
+      end
+      wait_item(item);
+      check_timing("beat 0 behind a completion", item.first_edge, start);
+      void'(u_lk.lookup_item(item.page, 0, 1'b1));
+      flush();
+      while (u_flash.due.size() == 0) @(negedge clk);
+      start = u_flash.due[0] + 4;
+    end
+    u_lk.random_on = 1'b0;
+    wait_quiet(2000);
+
+    // failed fillers retried
+    for (int i = 1; i < SLICE_COUNT; i++) wr(REG_CTRL, 32'h2);
+    wr(REG_IRQ_STATUS, 32'h1);
+    drain_everything(8000);
+    u_lk.refill_pct = 85;
+    u_lk.line_pct = 10;
   endtask
 
   // MERGES AROUND SEALS
@@ -982,12 +1099,21 @@ module esu_tb;
     wait_item(overwrite);
     wait_quiet(800);
 
-    // three pages of one map set, and three of one DRAM-cache set in different map sets
+    // Three pages of one map set go four places apart into an idle unit, so all three land in slice 0
+    // and the third is staged with the overflow flag. Three pages of one DRAM-cache set in different
+    // map sets and three other pages fill the places between.
+    drain_everything();
+    wait_core_idle();
     base = random_page();
     pages.delete();
-    for (int i = 0; i < 3; i++) begin
-      pages.push_back({base[27:18] + 10'(i), base[17:0]});
-      pages.push_back({base[27:18], base[17:10] + 8'(i + 1), base[9:0]});
+    for (int i = 0; i < 9; i++) begin
+      if (i % 4 == 0) begin
+        pages.push_back({base[27:18] + 10'(i / 4), base[17:0]});
+      end else if (i < 4) begin
+        pages.push_back({base[27:18], base[17:10] + 8'(i), base[9:0]});
+      end else begin
+        pages.push_back(random_page());
+      end
     end
     foreach (pages[i]) item = u_ev.page_item(pages[i]);
     wait_item(item);
@@ -995,8 +1121,8 @@ module esu_tb;
       void'(u_lk.lookup_item(pages[i], random32(), 1'b0));
       void'(u_lk.lookup_item(pages[i], 0, 1'b1));
     end
-    void'(u_ev.write_item(pages[4], 12, '1));
-    void'(u_lk.lookup_item(pages[4], 12, 1'b0));
+    void'(u_ev.write_item(pages[8], 12, '1));
+    void'(u_lk.lookup_item(pages[8], 12, 1'b0));
     void'(u_lk.lookup_item({base[27:18] + 10'd3, base[17:0]}, 0, 1'b0));
     wait_quiet(3000);
 
@@ -1014,6 +1140,7 @@ module esu_tb;
     end
     wait_quiet(2000);
     drain_everything();
+    wait_core_idle();
 
     // eviction of a sealed page: new slot, old copy superseded and still drained
     u_flash.credit_hold = 1'b1;
@@ -1025,9 +1152,11 @@ module esu_tb;
       @(negedge clk);
       t++;
     end
+    // The first page sits in slot 0 of slice 0, and its new copy takes slot 1 of the same slice, so
+    // the slot check and the lookup must pass over the superseded copy in the lower slot.
     target = '0;
     foreach (pages[i]) begin
-      if (model.newest.exists(pages[i])) begin
+      if (model.newest.exists(pages[i]) && target == '0) begin
         if (model.newest[pages[i]].closed_seq != NO_SEQ) target = pages[i];
       end
     end
@@ -1082,6 +1211,190 @@ module esu_tb;
     end
 
     test_model_findings();
+    test_merge_forwarding();
+  endtask
+
+  // MERGE FORWARDING
+  // Placement follows the specification's rule, so from an idle unit the bench knows the slice and
+  // slot of each page. With the free-page FIFO empty only the two oldest closed stripes are sealed, and
+  // the pages of the later closed stripes stay open to write-throughs.
+  localparam int SLICE_COUNT = 4;
+  localparam int SLICE_SLOTS = 8;
+
+  bit [27:0] placed_page [SLICE_COUNT][SLICE_SLOTS];
+  bit        placed [SLICE_COUNT][SLICE_SLOTS];
+
+  function automatic void place_page(bit [27:0] page);
+    int best = 0;
+    int free_count [SLICE_COUNT];
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      free_count[s] = 0;
+      for (int k = 0; k < SLICE_SLOTS; k++) free_count[s] += !placed[s][k];
+      if (free_count[s] > free_count[best]) best = s;
+    end
+    for (int k = 0; k < SLICE_SLOTS; k++) begin
+      if (!placed[best][k]) begin
+        placed[best][k] = 1'b1;
+        placed_page[best][k] = page;
+        return;
+      end
+    end
+  endfunction
+
+  // Write-throughs at consecutive edges: two, or three with the first repeated
+  task automatic merge_burst(int count, bit [27:0] first_page, bit [27:0] last_page,
+                             bit [5:0] first_line, bit [5:0] last_line, longint at_edge = 0);
+    esu_ev_item first;
+    esu_ev_item write;
+    int absorbed_before = model.absorbed_count;
+    if (at_edge == 0) at_edge = edge_count + 20;
+    for (int i = 0; i < count; i++) begin
+      if (i == count - 1) begin
+        write = u_ev.write_item(last_page, last_line, {random32(), random32()}, at_edge + i);
+      end else begin
+        write = u_ev.write_item(first_page, first_line, {random32(), random32()}, at_edge + i);
+      end
+      if (i == 0) first = write;
+    end
+    wait_item(write);
+    wait_quiet(600);
+    check_timing("last write-through of a burst", write.first_edge, first.first_edge + count - 1);
+    if (model.absorbed_count != absorbed_before + count) check_fail("testbench: a write-through of a burst was refused");
+  endtask
+
+  task automatic test_merge_forwarding();
+    logic [31:0] level;
+    esu_ev_item item;
+    bit [27:0] page;
+    bit [27:0] partner;
+    bit [5:0] line;
+    bit [5:0] other;
+    bit [63:0] mask;
+    int slice;
+    int cases = 0;
+    int absorbed_before;
+    longint t;
+    int slot_pairs [3][2] = '{'{2, 3}, '{1, 3}, '{1, 5}};
+
+    // idle unit, free-page FIFO used up
+    drain_everything();
+    firmware_pause();
+    reg_read(REG_FREE_LEVEL, level);
+    for (int i = 0; i < level[3:0]; i++) one_page_stripe();
+    drain_everything();
+    reg_expect(REG_FREE_LEVEL, 32'hF, 32'h0, "testbench: FREE_LEVEL before the forwarding cases");
+    wait_core_idle();
+
+    // one-page stripes in slot 0 of slices 0 and 1, then slots 0 to 5 filled over the four slices
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int k = 0; k < SLICE_SLOTS; k++) placed[s][k] = 1'b0;
+    end
+    for (int i = 0; i < 24; i++) begin
+      item = u_ev.page_item(random_page());
+      place_page(item.page);
+      if (i < 2) begin
+        wait_item(item);
+        flush();
+      end
+    end
+    wait_item(item);
+    wait_quiet(600);
+
+    for (int group = 0; group < 2; group++) begin
+      // lines of one page that differ in one row bit
+      for (int row_bit = 0; row_bit < 5; row_bit++) begin
+        for (int order = 0; order < 2; order++) begin
+          slice = cases % SLICE_COUNT;
+          cases++;
+          page = placed_page[slice][2];
+          line = 6'(2 * random_below(32) + group) & ~(6'd2 << row_bit);
+          other = line | (6'd2 << row_bit);
+          if (order == 1) {line, other} = {other, line};
+          merge_burst(2, page, page, line, other);
+          merge_burst(3, page, page, line, other);
+        end
+      end
+
+      // one line of two pages whose slots differ in one bit
+      foreach (slot_pairs[pair]) begin
+        for (int order = 0; order < 2; order++) begin
+          slice = cases % SLICE_COUNT;
+          cases++;
+          page = placed_page[slice][slot_pairs[pair][order]];
+          partner = placed_page[slice][slot_pairs[pair][1 - order]];
+          line = 6'(2 * random_below(32) + group);
+          merge_burst(2, page, partner, line, line);
+          merge_burst(3, page, partner, line, line);
+        end
+      end
+
+      // three write-throughs to one line while a refill of the same slice holds the banks
+      for (int offset = 0; offset < 8; offset++) begin
+        slice = cases % SLICE_COUNT;
+        cases++;
+        page = placed_page[slice][3];
+        line = 6'(2 * random_below(32) + group);
+        t = edge_count + 20;
+        busy_refill(placed_page[slice][1], t);
+        merge_burst(3, page, page, line, line, t + 2 + offset);
+      end
+    end
+
+    // Write-throughs to four lines of one group wait for a refill of their page and fill the group's
+    // write buffer. A write-through to the page in slot 5, in the other group, passes them, and two
+    // more wait for credits.
+    for (int group = 0; group < 2; group++) begin
+      slice = 2 + group;
+      page = placed_page[slice][4];
+      partner = placed_page[slice][5];
+      for (int round = 0; round < 2; round++) begin
+        t = edge_count + 20;
+        absorbed_before = model.absorbed_count;
+        void'(u_lk.lookup_item(page, 0, 1'b1, t));
+        for (int i = 0; i < 7; i++) begin
+          mask = ((i + round) % 2 == 0) ? '1 : {random32(), random32()};
+          if (i == 4) begin
+            item = u_ev.write_item(partner, 6'(2 * random_below(32) + 1 - group), mask, t + 1 + i);
+          end else begin
+            item = u_ev.write_item(page, 6'(2 * ((7 * i + 3 * round) % 32) + group), mask, t + 1 + i);
+          end
+        end
+        void'(u_lk.lookup_item(page, 0, 1'b1, t + 9));
+        wait_quiet(1000);
+        if (model.absorbed_count != absorbed_before + 7) check_fail("testbench: a write-through queued behind a refill was refused");
+      end
+    end
+
+    // every page read back
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int k = 0; k < SLICE_SLOTS; k++) begin
+        if (placed[s][k]) void'(u_lk.lookup_item(placed_page[s][k], 0, 1'b1));
+      end
+    end
+    wait_quiet(4000);
+
+    // The page in slot 4 of slice 0 is evicted again once its stripe drains. Slow completions keep
+    // every slot taken, so the new copy goes to slot 6 of the same slice, above the superseded one.
+    u_flash.completion_delay = 4000;
+    firmware_start(8'hFF);
+    page = placed_page[0][4];
+    t = 0;
+    while (model.newest[page].closed_seq == NO_SEQ && t < 4000) begin
+      @(negedge clk);
+      t++;
+    end
+    if (t >= 4000) check_fail("testbench: the stripe of the page in slot 4 was never drained");
+    absorbed_before = model.absorbed_count;
+    item = u_ev.page_item(page);
+    wait_item(item);
+    void'(u_ev.write_item(page, 5, {random32(), random32()}));
+    void'(u_lk.lookup_item(page, 5, 1'b0));
+    void'(u_ev.write_item(page, 6, '1));
+    void'(u_lk.lookup_item(page, 0, 1'b1));
+    wait_quiet(600);
+    if (model.absorbed_count != absorbed_before + 2) check_fail("testbench: a write-through to the new copy was refused");
+    u_flash.completion_delay = 512;
+    drain_everything(16000);
   endtask
 
   // In an idle unit four pages take the four slices in turn, so the fifth shares a slice with the first
@@ -1278,6 +1591,7 @@ module esu_tb;
     logic [31:0] data;
     logic [31:0] released;
     int outcome;
+    int t;
     esu_ev_item item;
     firmware_start(8'h41);
     wr(REG_IRQ_ENABLE, 32'h3);
@@ -1388,6 +1702,72 @@ module esu_tb;
       wr(REG_IDLE_TIME, 32'h0);
       reg_expect(REG_IDLE_TIME, 32'hFFFF, 32'h0, "IDLE_TIME written after hresetn");
     end
+
+    // AHB reset in each cycle of a directory read, then the directory still answers
+    for (int k = 0; k < 10; k++) begin
+      fork
+        u_ahb.read(REG_DIR | 16'h8, data, outcome);
+        begin
+          @(posedge hclk);
+          #(k * 1.25ns + 0.1ns);
+          ahb_reset(10.0);
+        end
+      join
+      @(posedge hclk);
+      reg_read(REG_DIR | 16'h8, data);
+    end
+    check_flushed_flag("hresetn during directory reads");
+
+    // AHB reset just after an address phase, with hready from another slave inserting wait states
+    u_ahb.other_busy_pct = 50;
+    for (int k = 0; k < 4; k++) begin
+      fork
+        begin
+          do @(posedge hclk); while (!(hsel && htrans[1] && hready));
+          #0.05ns;
+          ahb_reset(10.0);
+        end
+        u_ahb.read((k % 2 == 0) ? REG_ID : REG_IDLE_TIME, data, outcome);
+      join
+      repeat (8) @(posedge hclk);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn cut a transfer");
+    end
+    // transfers taken while hresetn is low, on a bus whose hready comes from another slave
+    for (int k = 0; k < 6; k++) begin
+      fork
+        ahb_reset(10.0);
+        begin
+          #(1ns + k * 1.6ns);
+          u_ahb.transfer(1'b0, (k % 2 == 0) ? REG_ID : REG_IDLE_TIME, 32'h0, 3'd2, data, outcome, 1'b1);
+        end
+      join
+      repeat (8) @(posedge hclk);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a transfer taken in hresetn");
+    end
+    u_ahb.other_busy_pct = 0;
+    check_flushed_flag("hresetn with wait states from another slave");
+
+    // With test_mode high the reset synchronizers pass both resets straight through, and the unit
+    // still clears and comes back.
+    test_mode = 1'b1;
+    fork
+      core_reset(10.0);
+      ahb_reset(10.0);
+    join
+    t = 0;
+    while (!(ev_ready && lk_ready) && t < 3000) begin
+      @(negedge clk);
+      t++;
+    end
+    if (t >= 3000) check_fail("ev_ready and lk_ready did not rise after resets in test_mode");
+    test_mode = 1'b0;
+    wait_core_registers();
+    check_flushed_flag("resets in test_mode");
+    firmware_start(8'h41);
+    traffic(1'b1);
+    cycles(600);
+    stop_traffic();
+    drain_everything();
 
     // resets asserted just after an edge with valid high
     firmware_pause();
@@ -1677,7 +2057,10 @@ module esu_tb;
     set_idle_time(0);
     drain_everything();
 
+    // directory reads over and over while pages drain, so they meet the CRC writes
+    start_watch(REG_DIR | 16'h20);
     merge_seal_traffic(16);
+    stop_watch(40, "the directory");
   endtask
 
   // AHB-LITE
@@ -1690,6 +2073,11 @@ module esu_tb;
 
   task automatic test_ahb();
     logic [31:0] data;
+    logic [31:0] stored;
+    logic [31:0] pair_data;
+    int pair_outcome;
+    logic [15:0] first_address;
+    logic [15:0] second_address;
     logic [15:0] unmapped [$] = '{16'h03C, 16'h040, 16'h0FC, 16'h100, 16'h800, 16'h0FFC, 16'h2000, 16'hFFFC};
     logic [15:0] hclk_side [$] = '{REG_ID, REG_STATUS, REG_FREE_LEVEL, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_FAIL_STRIPE, REG_BIST_STATUS};
     logic [15:0] core_side [$] = '{REG_CTRL, REG_IDLE_TIME, REG_RELEASE, REG_ALLOC_COUNT, REG_DIR};
@@ -1766,6 +2154,34 @@ module esu_tb;
       reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID with wait states");
     end
     u_ahb.other_busy_pct = 0;
+
+    // pipelined pairs: each second address phase is taken at the edge that ends the first transfer
+    for (int i = 0; i < 4; i++) begin
+      first_address = (i < 2) ? REG_IDLE_TIME : REG_IRQ_ENABLE;
+      second_address = (i % 2 == 0) ? REG_IDLE_TIME : REG_ID;
+      u_ahb.transfer_pair(1'b1, first_address, 32'h40 + i, 1'b0, second_address, 32'h0, data, outcome, pair_data, pair_outcome);
+      if (outcome != OKAY || pair_outcome != OKAY) begin
+        check_fail($sformatf("pipelined pair %0d: outcomes %0d and %0d", i, outcome, pair_outcome));
+      end else if (second_address == REG_ID && pair_data != ID_VALUE) begin
+        check_fail($sformatf("pipelined pair %0d: ID reads %08h", i, pair_data));
+      end else if (second_address == first_address && pair_data[15:0] != 16'h40 + i) begin
+        check_fail($sformatf("pipelined pair %0d: IDLE_TIME reads %04h after the write before it", i, pair_data[15:0]));
+      end
+      u_ahb.transfer_pair(1'b0, REG_IDLE_TIME, 32'h0, 1'b0, REG_RELEASE, 32'h0, data, outcome, pair_data, pair_outcome);
+      if (outcome != OKAY || pair_outcome != OKAY || data[15:0] != ((i < 2) ? 16'h40 + i : 16'h41) || pair_data[6:0] != 7'h0) begin
+        check_fail($sformatf("pipelined core-side reads %0d: outcomes %0d and %0d, IDLE_TIME %04h, RELEASE %02h",
+                             i, outcome, pair_outcome, data[15:0], pair_data[6:0]));
+      end
+    end
+    wr(REG_IDLE_TIME, 32'h0);
+    wr(REG_IRQ_ENABLE, 32'h0);
+
+    // writes to read-only core-side registers are ignored
+    reg_read(REG_DIR | 16'h8, stored);
+    wr(REG_ALLOC_COUNT, 32'h55);
+    wr(REG_DIR | 16'h8, ~stored);
+    reg_expect(REG_ALLOC_COUNT, 32'h7F, 32'h0, "ALLOC_COUNT after a write");
+    reg_expect(REG_DIR | 16'h8, 32'hFFFF_FFFF, stored, "directory word after a write");
 
     // irq from FIFO_EMPTY_STALL with the FIFO empty
     wr(REG_IRQ_ENABLE, 32'h4);

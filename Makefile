@@ -5,6 +5,7 @@ include mk/common.mk
 -include mk/check.mk
 -include mk/checks.mk
 -include mk/signoff.mk
+-include mk/bench_seeds.mk
 include mk/ci.mk
 
 .PHONY: all

@@ -79,7 +79,7 @@
       "+test=partial +seed=7",
       "+test=ahb +seed=8",
       "+test=bist +seed=9",
-      "+test=bist_stuck +sram_stuck=u_slice2.u_bank5.u_macro +seed=10"
+      "+test=bist_stuck +sram_stuck=u_slice2.u_bank5.u_macro +seed=10", "+test=release_race +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -471,11 +471,49 @@ minimum age. Neither level was padded or cut. Both stay within 1.5 times the cel
 limits (48,000 for the slice and 32,000 for the top) once buffers and ties are left out.
 
 The slice's first floorplan from this netlist (run record "Slice placement" in runs/) is 217.7 x 144.2 um,
-taller than the 132 um of the estimate, at 55% utilization of the free area. The outline of the die is
-re-derived from the slice at RTL freeze.
+taller than the 132 um of the estimate, at 55% utilization of the free area.
 
-Die outline
-~~~~~~~~~~~
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit b190a00 (run records "Top floorplan and placement", run 4, and "Slice
+floorplan and placement", run 5). Later RTL changes need a reason from a report, a review or a failing
+test. One has been made since: the slot check in ``esu_decision`` now passes over slots whose stripe has
+completed, as the lookup path already did, because the bench run ``+test=release_race`` showed an
+eviction 9 to 18 cycles after a successful completion flagging the programmed copy superseded (the
+interface's "Where requests meet" allows that only within 8 cycles). It adds one term on a register
+input and moves no size below. The outline below is derived from the frozen netlists and replaces the
+estimates of the die outline that follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - measured
+   * - slice standard cells at synthesis (50,750 cells)
+     - 8,366 um2
+   * - free area needed at 54% (rows less SRAMs and halos)
+     - 15,492 um2
+   * - slice, with the SRAM row of 150.5 x 84 um on one long edge
+     - 217.728 x 145.260 um (free area 15,519 um2, 53.9%)
+   * - L height: 3 slices, spine, T0-T1 channel and two core margins
+     - 540.54 um, rounded up to whole row pairs: S = 541.08 um
+   * - area of the L (0.75 S squared)
+     - 219,576 um2
+   * - spine (takes the rounding)
+     - 90.72 um
+   * - channels B0-B1 and T0-T1
+     - 10.368 and 10.260 um
+   * - eviction column (S/2 less the west arm's slice and margin)
+     - 50.65 um
+
+The slice keeps its width of 217.7 um, set by the SRAM row, and grows in height from 132 to 145.3 um.
+S follows from the height of the west arm. The column is twice its planned 25 um because the west arm is
+S/2 wide and the slice did not widen with S. The slices take 126,500 um2, 58% of the L.
+
+Die outline (first estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - West arm: T0 and T1 are 217 um wide, the eviction column 25 um, and about 5 um go to the edge and
   keep-outs, so S/2 ≥ 247 um.

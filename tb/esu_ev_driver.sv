@@ -19,6 +19,7 @@ module esu_ev_driver (
   int          beat = 0;
   int          paused = 0;
   bit          bound = 1'b0;
+  bit          bound_now = 1'b0;
   bit [511:0]  beat_data = '0;
 
   // values for the next cycle, put on the pins at the falling edge
@@ -77,8 +78,11 @@ module esu_ev_driver (
     return item;
   endfunction
 
+  // The handle is tested on its own. Verilator 5.046 drops a null compare that is ANDed with a
+  // negated bit, and idle() then ignored an item still waiting for ready.
   function automatic bit idle();
-    return current == null && queue.size() == 0 && !random_on;
+    if (current != null) return 1'b0;
+    return queue.size() == 0 && !random_on;
   endfunction
 
   // PAGE CHOICE
@@ -146,6 +150,14 @@ module esu_ev_driver (
   // falling edge, because a change in the time step of the rising edge can reach the port flops, which
   // sit behind a clock gate, before they sample.
   always @(negedge clk) begin
+    // A page is chosen at the rising edge, maybe before the model has taken in a last beat at that
+    // edge. That beat can close the stripe of the page chosen, and the model cannot follow an
+    // overwrite racing a seal it does not yet see, so the choice is checked again here.
+    if (bound_now && current.kind == EV_PAGE && !model.evictable(current.page)) begin
+      current.page = fresh_page();
+      drive_page = current.page;
+    end
+    bound_now = 1'b0;
     ev_valid <= drive_valid;
     ev_data <= drive_data;
     ev_mask <= drive_mask;
@@ -204,6 +216,7 @@ module esu_ev_driver (
       if (!bound) begin
         bind_page(current);
         bound = 1'b1;
+        bound_now = current.pick != PICK_FIXED;
       end
       drive_valid = 1'b1;
       drive_page = current.page;

@@ -53,8 +53,11 @@ module esu_lk_driver (
     return item;
   endfunction
 
+  // The handle is tested on its own. Verilator 5.046 drops a null compare that is ANDed with a
+  // negated bit, and idle() then ignored an item still waiting for ready.
   function automatic bit idle();
-    return current == null && queue.size() == 0 && !random_on;
+    if (current != null) return 1'b0;
+    return queue.size() == 0 && !random_on;
   endfunction
 
   // PAGE CHOICE

@@ -345,6 +345,7 @@ module esu_tb;
       "ahb": watchdog_cycles = 15000;
       "bist": watchdog_cycles = 20000;
       "bist_stuck": watchdog_cycles = 10000;
+      "release_race": watchdog_cycles = 50000;
       default: watchdog_cycles = 1000;
     endcase
     fork
@@ -362,6 +363,7 @@ module esu_tb;
       "ahb": test_ahb();
       "bist": test_bist();
       "bist_stuck": test_bist_stuck();
+      "release_race": test_release_race();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -554,20 +556,33 @@ module esu_tb;
 
   // Core resets seen, so that a record read cut by one is not counted as a fault: the interface
   // answers ERROR to a core-side access while the core is in reset.
-  int core_resets = 0;
+  int      core_resets = 0;
+  realtime core_reset_end = 0.0;
 
   always @(negedge rst_n) begin
     core_resets++;
   end
 
+  always @(posedge rst_n) begin
+    core_reset_end = $realtime;
+  end
+
+  // The AHB side sees a core reset until the fifth hclk edge after rst_n rises, so an access that
+  // starts before then may be refused.
+  function automatic bit core_reset_near(int resets_before, realtime start);
+    return core_resets != resets_before || !rst_n || start < core_reset_end + 12.5ns;
+  endfunction
+
   task automatic check_record(int id, int words = 8'hFF);
     logic [63:0] value;
     bit ok;
     int resets_before = core_resets;
+    realtime start;
     for (int word = 0; word < 8; word++) begin
       if (words[word]) begin
+        start = $realtime;
         read_record_word(id, word, value, ok);
-        if (!ok && (core_resets != resets_before || !rst_n)) begin
+        if (!ok && core_reset_near(resets_before, start)) begin
           return;
         end else if (!ok) begin
           check_fail($sformatf("directory read of stripe %0d word %0d refused", id, word));
@@ -635,6 +650,7 @@ module esu_tb;
   task automatic fw_release();
     int outcome;
     int start = fw_released;
+    int resets_before = core_resets;
     logic [63:0] value;
     bit ok;
     while (model.programmed_seq.exists(fw_released) && fw_release_on) begin
@@ -651,11 +667,18 @@ module esu_tb;
           end
           fw_status_polls = 0;
           check_record(id, fw_record_words);
+
+          // A whole record takes about 0.5 us to read, longer than one stripe takes at the full rate.
+          // The FIFO is topped up after each, because eight flash pages cover only about 1.9 us.
+          if (fw_fifo_on && core_resets == resets_before) fw_fill_fifo();
         end
       end
+
+      // A core reset restarts the count from 0, so nothing read across it is released
+      if (core_resets != resets_before) return;
       fw_released++;
     end
-    if (fw_released != start) begin
+    if (fw_released != start && core_resets == resets_before) begin
       u_ahb.write(REG_RELEASE, fw_released % 128, outcome);
       if (outcome == OKAY) fw_release_value = fw_released % 128;
     end
@@ -1212,6 +1235,39 @@ module esu_tb;
 
     test_model_findings();
     test_merge_forwarding();
+  endtask
+
+  // EVICTION AFTER A COMPLETION
+  // From an idle unit a full stripe takes slot 0 of each slice, and the drain engine releases the
+  // slots of a programmed stripe one at a time, lowest first. Its last page is evicted again 9 to 22
+  // cycles after the completion edge, where the old record word must not be flagged superseded.
+  task automatic test_release_race();
+    bit [27:0] pages [$];
+    int old_ids [$];
+    esu_ev_item item;
+    longint completion;
+    firmware_start(8'hFF);
+    for (int delay = 9; delay <= 22; delay++) begin
+      drain_everything();
+      wait_core_idle();
+      pages.delete();
+      evict_pages(4, pages);
+      old_ids.push_back(model.newest[pages[3]].stripe.id);
+      while (u_flash.due.size() == 0) @(negedge clk);
+
+      // dr_done_valid is presented in the cycle after the due edge
+      completion = u_flash.due[0] + 1;
+      item = u_ev.page_item(pages[3], completion + delay);
+      wait_item(item);
+      check_timing($sformatf("beat 0 %0d cycles after a completion", delay), item.first_edge, completion + delay);
+      $display("esu_tb: page %0h of stripe %0d evicted again at edge %0d, %0d cycles after its completion",
+               pages[3], old_ids[old_ids.size() - 1], item.first_edge, delay);
+    end
+    drain_everything();
+
+    // Records are read again at the end, so a flag written after the firmware's own check is seen
+    firmware_pause();
+    foreach (old_ids[i]) check_record(old_ids[i], 8'h0F);
   endtask
 
   // MERGE FORWARDING

@@ -266,6 +266,7 @@ module esu_decision
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       candidate[s] = chk_hit_q[s] && !releasing_q[{s[1:0], chk_slot_q[s]}]
+                     && !completed_mask[{s[1:0], chk_slot_q[s]}]
                      && !(kill_alive && kill_slot == {s[1:0], chk_slot_q[s]});
     end
     have_candidate = |candidate;

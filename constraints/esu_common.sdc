@@ -38,31 +38,35 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # BIST SELECT
 # The select comes from a register in the BIST controller. It is found from the slices' pins back
 # through buffers and inverters, so that repair and clock tree buffers are followed.
-set bist_select_pin [get_pins -quiet u_slice0/bist_mode]
-if {[llength $bist_select_pin] != 1} {
-  error "BIST select: there is no pin u_slice0/bist_mode"
-}
-set bist_select_inverted 0
-while {1} {
-  set bist_select_driver [get_pins -quiet -of_objects [get_nets -of_objects $bist_select_pin] -filter "direction == output"]
-  if {[llength $bist_select_driver] != 1} {
-    error "BIST select: [get_full_name $bist_select_pin] is not driven by one cell"
+proc bist_select_source { pin_name } {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    error "BIST select: there is no pin $pin_name"
   }
-  set bist_select_cell [get_cells -of_objects $bist_select_driver]
-  if {![get_property $bist_select_cell is_buffer] && ![get_property $bist_select_cell is_inverter]} {
-    break
+  set inverted 0
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "BIST select: [get_full_name $pin] is not driven by one cell"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      break
+    }
+    if {[get_property $cell is_inverter]} {
+      set inverted [expr {!$inverted}]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
-  if {[get_property $bist_select_cell is_inverter]} {
-    set bist_select_inverted [expr {!$bist_select_inverted}]
+  if {[lsearch -exact [all_registers -cells] $cell] < 0} {
+    error "BIST select: [get_full_name $driver] is not a register output"
   }
-  set bist_select_pin [get_pins -of_objects $bist_select_cell -filter "direction == input"]
+  return [list $driver $inverted]
 }
-if {[lsearch -exact [all_registers -cells] $bist_select_cell] < 0} {
-  error "BIST select: [get_full_name $bist_select_driver] is not a register output"
-}
-set bist_select_start [get_fanin -to [get_pins u_slice0/bist_mode] -flat -startpoints_only]
+lassign [bist_select_source u_slice0/bist_mode] bist_select_driver bist_select_inverted
 foreach slice {u_slice1 u_slice2 u_slice3} {
-  if {[get_fanin -to [get_pins $slice/bist_mode] -flat -startpoints_only] ne $bist_select_start} {
+  lassign [bist_select_source $slice/bist_mode] driver inverted
+  if {[get_full_name $driver] ne [get_full_name $bist_select_driver] || $inverted != $bist_select_inverted} {
     error "BIST select: $slice/bist_mode is not driven from [get_full_name $bist_select_driver]"
   }
 }

@@ -21,5 +21,6 @@ set_output_delay {*}$hclk_outside -max 1100 [get_ports {hrdata* hreadyout hresp 
 set_output_delay {*}$hclk_outside -min 0 [get_ports {hrdata* hreadyout hresp irq}]
 
 # SCAN CHAIN OUTPUTS
-# The chain ends carry no functional data outside shift, where they get their budget, so here they are only bounded to one core period
-set_max_delay $clk_period -to [get_ports scan_out*]
+# The chain ends carry no functional data outside shift, where they get their budget. Here they are only
+# bounded to two core periods, since the far slices' chains end 500 um and a slice's clock latency away.
+set_max_delay [expr {2 * $clk_period}] -to [get_ports scan_out*]

@@ -22,14 +22,34 @@ define stage
 	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place floorplan-slice place-slice views-slice floorplan-top place-top check-floorplan check-floorplan-top pictures
+.PHONY: floorplan place route floorplan-slice place-slice route-slice views-slice floorplan-top place-top route-top \
+  check-floorplan check-floorplan-top pictures
 
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top
+route: route-slice route-top
+
+# STREAM OUT
+# The kit's cell layouts are merged into the routed DEF. The kit ships no layout for its fakeram
+# macros, so they stay empty cells, which sign-off reads as black boxes.
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+
+# $(call gds,LEVEL,MACRO_LEFS,BLOCK_GDS,BLACK_BOXES)
+define gds
+	$(PYTHON_EXE) flow/py/gds.py --def $(BUILD)/$(1)/6_final.def --top $(1) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) $(2) --gds $(KIT_GDS) $(3) --black-box $(4) --out $(BUILD)/$(1)/6_final.gds.new \
+	  > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	@mv $(BUILD)/$(1)/6_final.gds.new $(BUILD)/$(1)/6_final.gds
+	@tail -2 $(BUILD)/$(1)/logs/6_gds.log
+endef
 
 # SLICE
 floorplan-slice: $(SLICE_DIR)/3_pdn.odb
 place-slice: $(SLICE_DIR)/4_place.odb
+route-slice: $(SLICE_DIR)/6_final.gds
 views-slice: $(SLICE_DIR)/views/esu_slice.lef
 
 $(eval $(call signature,slice-init,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/init.tcl $(SLICE_CONSTRAINTS)))
@@ -41,7 +61,12 @@ $(eval $(call signature,slice-pdn,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl 
 $(eval $(call signature,slice-global,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/place_global.tcl))
 $(eval $(call signature,slice-stitch,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/py/scan.py flow/py/pins.py))
 $(eval $(call signature,slice-detail,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/place_detail.tcl))
+$(eval $(call signature,slice-cts,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/cts.tcl $(SLICE_CONSTRAINTS)))
+$(eval $(call signature,slice-groute,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/global_route.tcl $(SLICE_CONSTRAINTS)))
+$(eval $(call signature,slice-droute,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/detail_route.tcl))
+$(eval $(call signature,slice-final,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/final.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-views,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/views.tcl $(SLICE_CONSTRAINTS)))
+$(eval $(call signature,gds,flow/py/gds.py))
 
 $(SLICE_DIR)/2_1_init.odb: $(SLICE_NETLIST) $(BUILD)/sig/slice-init.sha
 	$(call stage,esu_slice,2_1_init,$(OPENROAD) flow/pnr/init.tcl)
@@ -70,8 +95,25 @@ $(SLICE_DIR)/4_2_scan.odb: $(SLICE_DIR)/4_1_global.odb $(BUILD)/sig/slice-stitch
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_2_scan.odb $(BUILD)/sig/slice-detail.sha
 	$(call stage,esu_slice,4_place,$(OPENROAD) flow/pnr/place_detail.tcl)
 
+# CLOCK TREE, ROUTING AND FINISHING
+$(SLICE_DIR)/5_1_cts.odb: $(SLICE_DIR)/4_place.odb $(BUILD)/sig/slice-cts.sha
+	$(call stage,esu_slice,5_1_cts,$(OPENROAD) flow/pnr/cts.tcl)
+
+$(SLICE_DIR)/5_2_groute.odb: $(SLICE_DIR)/5_1_cts.odb $(BUILD)/sig/slice-groute.sha
+	$(call stage,esu_slice,5_2_groute,$(OPENROAD) flow/pnr/global_route.tcl)
+
+$(SLICE_DIR)/5_3_droute.odb: $(SLICE_DIR)/5_2_groute.odb $(BUILD)/sig/slice-droute.sha
+	$(call stage,esu_slice,5_3_droute,$(OPENROAD) flow/pnr/detail_route.tcl)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_3_droute.odb $(BUILD)/sig/slice-final.sha
+	$(call stage,esu_slice,6_final,$(OPENROAD) flow/pnr/final.tcl)
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb $(BUILD)/sig/gds.sha
+	$(call gds,esu_slice,$(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef),,fakeram_256x128 fakeram_256x64)
+
+# VIEWS FOR THE TOP
 # One session for each corner, since a session with several gives every view the slow clock-to-output.
-$(SLICE_DIR)/views/esu_slice.lef: $(SLICE_DIR)/4_place.odb $(BUILD)/sig/slice-views.sha
+$(SLICE_DIR)/views/esu_slice.lef: $(SLICE_DIR)/6_final.odb $(BUILD)/sig/slice-views.sha
 	$(call stage,esu_slice,views_slow,CORNER=SS $(OPENROAD) flow/pnr/views.tcl)
 	$(call stage,esu_slice,views_typical,CORNER=TT $(OPENROAD) flow/pnr/views.tcl)
 	$(call stage,esu_slice,views_fast,CORNER=FF $(OPENROAD) flow/pnr/views.tcl)
@@ -80,6 +122,7 @@ $(SLICE_DIR)/views/esu_slice.lef: $(SLICE_DIR)/4_place.odb $(BUILD)/sig/slice-vi
 # The top places the slice as a block, from the abstract and timing views of the placed slice.
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb
+route-top: $(TOP_DIR)/6_final.gds
 
 TOP_VIEWS := $(SLICE_DIR)/views/esu_slice.lef
 
@@ -92,6 +135,10 @@ $(eval $(call signature,top-pdn,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr
 $(eval $(call signature,top-global,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/place_global.tcl))
 $(eval $(call signature,top-stitch,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/scan.py flow/py/pins.py))
 $(eval $(call signature,top-detail,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/place_detail.tcl))
+$(eval $(call signature,top-cts,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/cts.tcl $(TOP_CONSTRAINTS)))
+$(eval $(call signature,top-groute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/global_route.tcl $(TOP_CONSTRAINTS)))
+$(eval $(call signature,top-droute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/detail_route.tcl))
+$(eval $(call signature,top-final,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/final.tcl $(TOP_CONSTRAINTS)))
 
 $(TOP_DIR)/2_1_init.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(BUILD)/sig/top-init.sha
 	$(call stage,esu,2_1_init,$(OPENROAD) flow/pnr/init.tcl)
@@ -119,6 +166,22 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_global.odb $(BUILD)/sig/top-stitch.sha
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_scan.odb $(BUILD)/sig/top-detail.sha
 	$(call stage,esu,4_place,$(OPENROAD) flow/pnr/place_detail.tcl)
+
+$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(BUILD)/sig/top-cts.sha
+	$(call stage,esu,5_1_cts,$(OPENROAD) flow/pnr/cts.tcl)
+
+$(TOP_DIR)/5_2_groute.odb: $(TOP_DIR)/5_1_cts.odb $(BUILD)/sig/top-groute.sha
+	$(call stage,esu,5_2_groute,$(OPENROAD) flow/pnr/global_route.tcl)
+
+$(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_2_groute.odb $(BUILD)/sig/top-droute.sha
+	$(call stage,esu,5_3_droute,$(OPENROAD) flow/pnr/detail_route.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-final.sha
+	$(call stage,esu,6_final,$(OPENROAD) flow/pnr/final.tcl)
+
+# The slice is merged from its own stream, and the directory SRAMs stay black boxes.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(BUILD)/sig/gds.sha
+	$(call gds,esu,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TOP_VIEWS)),$(SLICE_DIR)/6_final.gds,fakeram_256x64)
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must also reject a copy of the slice with a turned SRAM, a pin on the wrong edge, a cell in a
@@ -151,12 +214,15 @@ define picture
 	  -rd lef_files="$(PICTURE_LEFS) $(3)" -rd hidden="$(4)" -r flow/py/picture.py > /dev/null
 endef
 
-pictures: runs/floorplan_slice.png runs/place_slice.png runs/floorplan_top.png runs/place_top.png
+pictures: runs/floorplan_slice.png runs/place_slice.png runs/route_slice.png runs/floorplan_top.png runs/place_top.png
 
 runs/floorplan_slice.png: $(SLICE_DIR)/3_pdn.odb flow/py/picture.py
 	$(call picture,$<,$@,,M6)
 
 runs/place_slice.png: $(SLICE_DIR)/4_place.odb flow/py/picture.py
+	$(call picture,$<,$@,,M6)
+
+runs/route_slice.png: $(SLICE_DIR)/6_final.odb flow/py/picture.py
 	$(call picture,$<,$@,,M6)
 
 runs/floorplan_top.png: $(TOP_DIR)/3_pdn.odb flow/py/picture.py

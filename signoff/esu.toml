@@ -1,4 +1,4 @@
-include = "signoff/esu.limits.toml"
+include = ["signoff/esu.limits.toml", "signoff/esu_power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -7,6 +7,7 @@ if { [info exists ::env(CORNER)] } {
 }
 suppress_message STA 1212
 set_thread_count $::env(THREADS)
+set stage_start [clock milliseconds]
 file mkdir $build_dir/reports
 
 proc read_physical {} {
@@ -23,12 +24,21 @@ proc read_physical {} {
   }
 }
 
-proc read_timing {} {
-  global platform vt_flavors macro_lefs block_views corner
+# The kit's SIMPLE RVT library at FF is one file under two names, and is read once.
+proc liberty_files { corner } {
+  global platform vt_flavors
+  set files {}
   foreach vt $vt_flavors {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]] {
-      read_liberty $lib
-    }
+    set found [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]
+    lappend files {*}[lsort [lsearch -all -inline -not $found *_250407.*]]
+  }
+  return $files
+}
+
+proc read_timing {} {
+  global platform macro_lefs block_views corner
+  foreach lib [liberty_files $corner] {
+    read_liberty $lib
   }
 
   # The SRAM views are typical only, so every corner reads the same file.
@@ -41,9 +51,28 @@ proc read_timing {} {
   }
 }
 
-proc read_constraints {} {
+# From the clock tree on, the slow and the fast corner are repaired together.
+proc read_corner_timing {} {
+  global platform macro_lefs block_views repair_corners
+  define_corners {*}[dict keys $repair_corners]
+  dict for {name corner} $repair_corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $name $lib
+    }
+    foreach macro $macro_lefs {
+      read_liberty -corner $name $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $block_views {
+      read_liberty -corner $name $::env(BUILD)/$block/views/${block}_$name.lib
+    }
+  }
+}
+
+# Port delays count from the mean clock arrival at the registers once the tree is built, so the
+# SDC is read again after clock tree synthesis.
+proc read_constraints { { tree_built 0 } } {
   global build_dir
-  set ::clock_tree_built 0
+  set ::clock_tree_built $tree_built
   tee -variable sdc_log -quiet [list read_sdc $::env(SDC)]
   puts $sdc_log
   set unmatched [regexp -all -line {not found|no valid objects} $sdc_log]
@@ -134,10 +163,22 @@ proc load_stage { odb } {
   set_parasitic_estimate
 }
 
+proc load_routed_stage { odb } {
+  global clock_slew_limit
+  read_db $odb
+  read_corner_timing
+  read_constraints 1
+  set_parasitic_estimate
+  set_propagated_clock [all_clocks]
+  set_max_transition $clock_slew_limit -clock_path [all_clocks]
+}
+
 proc save_stage { name } {
-  global build_dir
+  global build_dir stage_start
   write_db $build_dir/$name.odb.new
   file rename -force $build_dir/$name.odb.new $build_dir/$name.odb
+  set minutes [expr { ([clock milliseconds] - $stage_start) / 60000.0 }]
+  puts [format "stage %s: %.1f min on %d threads" $name $minutes [thread_count]]
 }
 
 proc connect_supplies {} {
@@ -259,6 +300,49 @@ proc repair_design_with_held_ports {} {
   global held_ports
   set ports [get_ports $held_ports]
   unset_case_analysis $ports
+  # At the top the BIST select is held on the slices' bist_mode driver, which feeds four slices.
+  if { [info exists ::bist_select_driver] } {
+    unset_case_analysis $::bist_select_driver
+  }
   repair_design
   set_case_analysis 0 $ports
+  if { [info exists ::bist_select_driver] } {
+    set_case_analysis $::bist_select_inverted $::bist_select_driver
+  }
+}
+
+# Hold is repaired with the held ports free, so the scan shift paths (QN to SI) and the BIST
+# paths into the SRAMs are repaired with the functional ones. The kit's delay cells, which the
+# general list keeps out, are let in for hold alone: one of them replaces two or three buffers.
+proc repair_hold_with_held_ports {} {
+  global held_ports hold_margin hold_cells
+  set ports [get_ports $held_ports]
+  set delay_cells [get_lib_cells $hold_cells]
+  unset_case_analysis $ports
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  set_dont_use $delay_cells
+  set_case_analysis 0 $ports
+}
+
+# Worst slack and total negative slack of each corner, and the clock tree's figures
+proc report_corners { name } {
+  global build_dir repair_corners
+  set report [open $build_dir/reports/$name.rpt w]
+  foreach corner [dict keys $repair_corners] {
+    foreach {side label} {max setup min hold} {
+      set worst [sta::worst_slack_scene $corner $side]
+      set total [sta::total_negative_slack_scene_cmd $corner $side]
+      set line [format "%-6s %-5s WNS %9.1f ps  TNS %11.1f ps" $corner $label \
+        [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+  set commands {}
+  foreach corner [dict keys $repair_corners] {
+    lappend commands [list report_clock_skew -setup -scenes $corner] [list report_clock_latency -scenes $corner]
+  }
+  report_to $build_dir/reports/${name}_clock.rpt $commands
 }

@@ -160,7 +160,8 @@ def covered(strip, boxes):
 
 if level == "esu_slice":
     # Each SRAM's pins face a pin channel, which is a hard placement blockage at least lane_channel wide
-    # (map_channel for the pending map), and the row of SRAMs is flush with the south edge of the core.
+    # (map_channel for the pending map), and the row of SRAMs is flush with the south edge of the core
+    # but for the lift that puts the SRAM pins on M4 tracks.
     core = block.getCoreArea()
     for inst in macros:
         side = pin_side(inst)
@@ -170,7 +171,9 @@ if level == "esu_slice":
         strip = Area(strip.xMin(), strip.yMin(), strip.xMax(), min(strip.yMax(), box.yMax()))
         check(side in ("east", "west") and covered(strip, hard_blockages),
               f"{inst.getName()} ({inst.getOrient()}) has its pins on the {side} edge, facing a {channel} um channel")
-        check(box.yMin() == core.yMin(), f"{inst.getName()} flush with the south edge of the core")
+        lift = box.yMin() - core.yMin()
+        check(0 <= lift < tech.findLayer("M4").getPitch(),
+              f"{inst.getName()} flush with the south edge of the core, lifted at most onto the M4 tracks")
 
 
 # PIN SIDES

@@ -76,8 +76,9 @@ for item in row:
         odb.dbBlockage_create(block, dbu(margin_x + left), dbu(margin_y), dbu(margin_x + right), dbu(margin_y + top + halo))
         continue
     inst, left, orient = item
-    inst.setOrient(orient)
-    inst.setLocation(dbu(margin_x + left), dbu(margin_y))
+    # place_macro lifts each SRAM by less than one M4 pitch, so that its M4 pins lie on M4 tracks.
+    # With the pins off the tracks the router found no way into the mirrored banks (DRT-0255).
+    stage.tcl(f"place_macro -macro_name {{{inst.getName()}}} -location {{{margin_x + left} {margin_y}}} -orientation {orient}")
     inst.setPlacementStatus("FIRM")
 
 stage.report("floorplan.rpt", [

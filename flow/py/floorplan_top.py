@@ -106,17 +106,39 @@ for inst in directory:
     inst.setPlacementStatus("FIRM")
 odb.dbBlockage_create(block, dbu(left + sram_width), dbu(bottom - halo), dbu(left + sram_width + channel), dbu(bottom + sram_height))
 
-# DRAIN OUTPUT STAGE
-# The drain port registers and their output stage sit at the spine's west end, next to the drain
-# pins, so that drain data crosses the spine once.
-region = odb.dbRegion_create(block, "drain_stage")
-region.setRegionType("INCLUSIVE")
-odb.dbBox_create(region, dbu(margin_x), dbu(spine_bottom), dbu(margin_x + stage.number("drain_stage_width")), dbu(spine_top))
-members = [inst for inst in block.getInsts() if inst.getName().startswith("u_drain_port.") and inst.getMaster().isCore()]
-if not members:
-    raise SystemExit("no cells of u_drain_port for the drain output stage")
-for inst in members:
-    region.addInst(inst)
+# PORT STAGES
+# Each port's registers are held in a region beside its pins, so that no port path crosses the hub.
+# The drain stage sits at the spine's west end, the eviction stage in the column under the notch's
+# west edge, and the lookup stage under the notch's south edge. The read join, where the four slices'
+# returns meet, stands in the spine above the channel between B0 and B1.
+# The global placer diverges on regions this small, so the cells are only listed here. Global placement
+# moves them into their regions and makes the groups that legalization follows.
+def port_stage(name, pattern, box):
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("INCLUSIVE")
+    odb.dbBox_create(region, *map(dbu, box))
+    members = [inst for inst in block.getInsts() if re.match(pattern, inst.getName()) and inst.getMaster().isCore()]
+    if not members:
+        raise SystemExit(f"no cells match {pattern} for the region {name}")
+    for inst in members:
+        region.addInst(inst)
+    return len(members)
+
+
+reach = stage.number("port_reach")
+depth = stage.number("port_stage_depth")
+inner_x = half - margin_x
+inner_y = half - margin_y
+stage_cells = {
+    "drain": port_stage("drain_stage", r"u_drain_port\.",
+                        (margin_x, spine_bottom, margin_x + stage.number("drain_stage_width"), spine_top)),
+    "eviction": port_stage("evict_stage", r"u_evict_port\.",
+                           (inner_x - depth, inner_y, inner_x, half + reach)),
+    "lookup": port_stage("lookup_stage", r"u_lookup_port\.",
+                         (inner_x - depth, inner_y - depth, half + reach, inner_y)),
+    "read join": port_stage("join_stage", r"u_lookup[/.](join_data|u_join_gate)",
+                            (b0_east - 30, spine_bottom + 15, b0_east + 30, spine_top - 10)),
+}
 
 cells = standard_cells(block)
 free = (3 / 4) * (side - 2 * margin_x) ** 2 - 4 * slice_width * slice_height
@@ -127,6 +149,6 @@ stage.report("floorplan.rpt", [
     f"spine                   {spine_bottom:.2f} .. {spine_top:.2f} um in y",
     f"eviction column         {column:10.2f} um",
     f"top standard cells      {cell_area(cells) / stage.dbu ** 2:10.1f} um2 ({len(cells)} cells)",
-    f"drain output stage      {len(members)} cells",
+    *[f"{port + ' port stage':24s}{count} cells" for port, count in stage_cells.items()],
 ])
 stage.save("2_2_macros")

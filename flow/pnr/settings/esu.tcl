@@ -18,6 +18,7 @@ set directory_offset 90.0        ;# directory SRAMs east of the lookup pins unde
 set directory_channel 6.0        ;# pin channel shared by the two directory SRAMs
 set drain_stage_width 60.0       ;# region of the drain output stage at the spine's west end
 set port_reach 80.0              ;# lookup and eviction pins within this distance of the inner corner
+set port_stage_depth 20.0        ;# regions of the eviction and lookup port stages, inward from the notch
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -46,6 +47,9 @@ set cut_pitch_m8_m9 0.114        ;# V8 spacing in the GDS
 set m8_resistance 8.4e-3         ;# extraction rules, since the platform gives M8 and M9 none
 set m9_resistance 8.9e-3
 set supply_pin_layer M9
+set bump_pitch 50.0              ;# package bump array, VDD and VSS alternating
+set bump_offset 25.0             ;# first bump centre from the die's south-west corner
+set bump_pad 16.0                ;# pad width over the M9 straps
 
 # PLACEMENT
 set place_density 0.60
@@ -57,3 +61,19 @@ set held_ports {scan_en test_mode scan_in*}    ;# held at 0 by the functional SD
 set clock_wire_layer M5
 set scan_domains {clk 32 8 hclk 40 1}   ;# the top's own chains: after the 32 of the slices, eight on clk and one on hclk
 set sync_first_stage {sync.*stage1}
+
+# CLOCK TREE, ROUTING AND FINISHING
+set repair_corners {slow SS fast FF}     ;# repaired together from the clock tree on
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_cluster {30 60}                 ;# registers and um under one leaf buffer
+set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
+set clock_routing_layers M4-M7
+set sram_register_tree 0                 ;# no ungated tree buffer was found to hang them on, so the two SRAMs stay on the balanced macro tree
+set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
+set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
+set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner
+set hold_margin 10                        ;# ps at the fast corner, against estimated parasitics
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}   ;# each Vt, matched to the implants beside a gap
+set clock_ndr 0                           ;# clock nets route with the default rule (the router took the double spacing off one net a round)

@@ -39,9 +39,23 @@ set place_density 0.70
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDFL* DHL* DLL*}   ;# no RVT, scan-less or falling-edge flops, no latches
 set held_ports {scan_en test_mode bist_mode}   ;# held at 0 by the functional SDC, switched in shift and BIST
 set clock_wire_layer M5
-set clock_buffer BUFx12_ASAP7_75t_L
 set scan_domains {clk 0 8}     ;# clock, first chain, chains
 set sync_first_stage {sync.*stage1}
 set setup_margin 10             ;# ps kept for legalization
 set max_displacement {50 50}    ;# um, for legalization after repair
 set max_placed_utilization 0.62  ;# placed cells over the free area, leaving room for the clock tree and hold buffers
+
+# CLOCK TREE, ROUTING AND FINISHING
+set repair_corners {slow SS fast FF}     ;# repaired together from the clock tree on
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_cluster {30 60}                 ;# registers and um under one leaf buffer
+set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
+set clock_routing_layers M4-M6
+set sram_register_tree 1                 ;# SRAM clock pins hung on the register tree after it is built
+set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
+set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
+set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner
+set hold_margin 10                        ;# ps at the fast corner, against estimated parasitics
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}   ;# each Vt, matched to the implants beside a gap

@@ -1,0 +1,169 @@
+source flow/pnr/common.tcl
+read_db $build_dir/4_place.odb
+read_corner_timing
+read_constraints
+set_parasitic_estimate
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks the SRAMs apart from the registers
+# that launch and capture their data. Their clock pins are taken off the clock net here and hung on
+# the register tree once it is built.
+set sram_clock_pins {}
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if { !$sram_register_tree || [[$inst getMaster] getName] ni $macro_lefs } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if { $pin ne "" && [get_property $pin is_register_clock] } {
+      lappend sram_clock_pins $iterm
+      dict set sram_clocks $iterm [get_name [lindex [get_property $pin clocks] 0]]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# CLOCK TREE
+# The clock-path slew limit is the flow's own and not the SDC's. The tree and the repair of its nets
+# are built to it at the slow corner, which covers typical. With two corners loaded the tree builder
+# finds no master for its dummy loads (CTS-0118), so it balances without them.
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -sink_clustering_size [lindex $clock_cluster 0] -sink_clustering_max_diameter [lindex $clock_cluster 1] \
+  -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# SRAMS ON THE REGISTER TREE
+# The SRAM views are typical only and keep their 50 ps of hold at the fast corner, where the
+# registers in front of them are quickest. Each SRAM is therefore clocked a little ahead of the
+# mean register arrival, by a buffer of its own on the ungated tree: the tap is the tree net whose
+# arrival, plus that buffer and the wire to it, comes nearest to the target.
+proc tree_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ungated { net } {
+  global clock_buffer
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [tree_driver $net]
+    if { $driver eq "" || [[$driver getMaster] getName] ne $clock_buffer } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc rising_arrival { pin corner } {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp "^\\S+ $corner \\^max \\S+ \\^" [$path tag]] } {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set slow_corner [lindex [dict keys $repair_corners] 0]
+set taps {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $clock_buffer || ![ungated [[$inst findITerm A] getNet]] } {
+    continue
+  }
+  set arrival [rising_arrival [get_pins [$inst getName]/Y] $slow_corner]
+  lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] $arrival]
+}
+if { [llength $sram_clock_pins] > 0 && [llength $taps] == 0 } {
+  error "no ungated clock buffer to hang the SRAM clock pins on"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $sram_clock_pins {
+  set sram [$iterm getInst]
+  set clock [dict get $sram_clocks $iterm]
+  set target [expr { [mean_clock_arrival $clock $slow_corner] - $sram_clock_lead }]
+  set pin_box [$iterm getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set best ""
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
+    # A tap whose arrival the timer gave no rising path for is judged by distance alone.
+    if { $arrival eq "" } {
+      set estimate $target
+      set cost [expr { 1000.0 + $distance }]
+    } else {
+      set estimate [expr { $arrival + $sram_buffer_delay + $clock_wire_delay * $distance }]
+      set cost [expr { abs($estimate - $target) }]
+    }
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best [list $net $estimate]
+    }
+  }
+  lassign $best net estimate
+  set name [$sram getName]
+  connect_pin [get_nets [$net getName]] [get_pins $name/[[$iterm getMTerm] getName]]
+  estimate_parasitics -placement
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set location [list [expr { double($x) / $dbu }] [expr { double([[$sram getBBox] yMax]) / $dbu + 2 * $macro_halo }]]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
+    -location $location -buffer_name clkbuf_sram_$suffix -net_name clk_sram_$suffix
+  puts [format "%s on %s, estimated at %.0f ps against a target of %.0f ps" $name [$net getName] $estimate $target]
+}
+
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# TIMING REPAIR WITH THE TREE
+read_constraints 1
+estimate_parasitics -placement
+report_corners 5_1_cts_before_repair
+repair_design_with_held_ports
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_parasitics -placement
+repair_hold_with_held_ports
+
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUPPLIES AND CHECKS
+connect_supplies
+check_supplies
+check_macros
+check_endpoints
+save_stage 5_1_cts
+write_sdc $build_dir/5_1_cts.sdc
+
+# REPORTS
+report_corners 5_1_cts
+report_to $build_dir/reports/5_1_cts_timing.rpt {
+  {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout}}
+  {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+report_floorplan_area

@@ -1,0 +1,63 @@
+source flow/pnr/common.tcl
+load_routed_stage $build_dir/5_1_cts.odb
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# LAYER ADJUSTMENTS
+# Every cell pin is reached from M2 through V1 and the M2 followpins take a track of each row, so
+# M2 keeps part of its capacity for pin access. M5 and M6 are given whole: over the SRAMs they are
+# the only free layers, and M3 and M5 were crowded in the control strip beside the map.
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CLOCK RULES
+# The tree's root nets carry a double-spacing rule. At the top the router spent its congestion
+# iterations taking it off one net at a time, so there the clock nets route with the default rule.
+if { [info exists clock_ndr] && !$clock_ndr } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on overflow, since none may reach detailed routing.
+set congestion_report $build_dir/reports/5_2_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_corners 5_2_groute_before_repair
+
+# REPAIR ON GLOBAL ROUTES
+repair_design_with_held_ports
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_parasitics -global_routing
+repair_hold_with_held_ports
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+# CHECKS
+# The technology LEF of ASAP7 holds no antenna rules, so check_antennas has nothing to find here.
+check_antennas
+check_placement -verbose
+connect_supplies
+check_supplies
+check_endpoints
+save_stage 5_2_groute
+
+# REPORTS
+report_corners 5_2_groute
+report_to $build_dir/reports/5_2_groute_timing.rpt {
+  {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout}}
+  {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+report_floorplan_area

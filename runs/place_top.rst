@@ -101,16 +101,62 @@ toward the slices. The next step is a region for each of ``u_evict_port`` and ``
 its notch edge, as the drain stage already has at the spine's west end. The drain engine's own paths
 need RTL work.
 
+Runs 3 and 4
+------------
+
+Run 3 added a region for each port stage at its notch edge, beside the drain stage's, with the cells
+listed in the region only. Its global placement ended at -349 ps on the same eviction path as run 2,
+and the register that failed, ``u_evict_port.port_data[354]_reg``, lay at (17.4, 213.5) um, inside the
+drain stage's region and 250 um from its pin. Cells listed in a region alone are placed anywhere: the
+placers follow a region only through a group of its cells. Run 2's drain stage had been free too (its
+cells' centroid was at x = 94 um, east of the 62 um region). The run was stopped after global
+placement.
+
+A group per region makes the global placer diverge on regions this small::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+So the floorplan lists the cells in their regions, and global placement, once done, moves each into
+its region and makes the group that legalization follows. A trial without timing placed all 2,413
+cells of the four groups inside their regions.
+
+Run 4 has four such stages: the drain port at the spine's west end (689 cells), the eviction port in
+the column under the notch's west edge (632), the lookup port under its south edge (579), and the read
+join, where the four slices' returns meet, in the spine above the channel between B0 and B1 (513:
+``u_lookup`` join registers and their clock gate). Its netlist also has the shorter drain-engine and
+lookup logic (one-hot slot picks registered a cycle ahead, a registered seal request, lookup overrides
+registered before the order FIFO), which took the worst synthesized path from 933 to 632 ps.
+
+=====================================  =================  =================
+figure                                 run 2              run 4
+=====================================  =================  =================
+top cells at synthesis                 41,870             41,758
+utilization (free rows)                11.0%              9.7%
+HPWL                                   2,207,913 um       1,743,650 um
+WNS / TNS after global placement (ps)  (not kept)         +10.7 / 0
+WNS / TNS (SS, setup, ps)              -383 / -15,578     +13.0 / 0
+worst hold (ideal clocks)              +17.9 ps           +20.8 ps
+clk chains at the top                  1,454 to 1,455     1,464 to 1,465
+=====================================  =================  =================
+
+Timing is met at placement with ideal clocks. One electrical miss remains: ``bist_busy``, which drives
+the four slices' ``bist_mode`` from one inverter, has a 1,695 ps slew against 320 ps. The functional
+SDC holds it by case analysis, so repair passed over it. Repair now lifts that case as it does for the
+held ports. The clk chains are 4.8% shorter than the slice's 1,537, inside the 5% balance, and
+``make check-floorplan-top`` passes all 75 items.
+
 Checks and what was not run
 ---------------------------
 
-``make check-floorplan-top`` passes 74 of 75 items on run 2: the notch closed on every layer, the
+``make check-floorplan-top`` passed 74 of 75 items on run 2: the notch closed on every layer, the
 slice orientations and channels, the spine, the column, the directory SRAMs' channel, the four port
 edges and layers, the nine top chains (eight of 1,454 or 1,455 flops on ``clk``, one of 526 on
 ``hclk``) and the 32 slice chains passing through the slices, and the layers (signals to M7, supply
 pins on M9). It fails the balance of the ``clk`` chains across the levels: 1,454 at the top against
 1,537 in the slice, 5.7% apart (7.6% in run 1). With eight chains a level, fixed by the interface, the
-two levels' flop counts must come within 5% of each other for the rule to hold.
+two levels' flop counts must come within 5% of each other for the rule to hold. Run 4 passes all 75
+(its RTL added 79 flops to the top's clk domain).
 
-No global route, clock tree or IR analysis was run on the top. The slice views come from a trial
+No global route, clock tree or IR analysis was run on these placements. The slice views come from a trial
 clock tree of the placed slice, so every figure here that crosses a slice pin is an estimate.

@@ -108,6 +108,33 @@ global and detailed routing are run. Each row names its record in this folder.
      - not run
      - not run
      - 11.0% of the free rows; newer top netlist; port registers pulled from their pins (run 2)
+   * - T4
+     - top
+     - global placement (stopped)
+     - -349
+     - -9,298
+     - not run
+     - not run
+     - not run
+     - port regions added without groups; the placers ignored them (run 3)
+   * - T5
+     - top
+     - detailed placement
+     - +13.0
+     - 0
+     - +20.8 ps (ideal clocks)
+     - not run
+     - not run
+     - 9.7% of the free rows; port stages held in groups, drain engine and lookup logic shortened, 41,758 cells (run 4)
+   * - T5c
+     - top
+     - clock tree
+     - -814 (-70 without scan_out)
+     - -25,986
+     - +10.8 slow, -21.7 fast
+     - not run
+     - not run
+     - 11.2%; 9,527 hold buffers; clk insertion 474 to 1,180 ps ("Top clock tree and global route")
 
 Bench runs
 ----------

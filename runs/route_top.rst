@@ -59,4 +59,7 @@ What was not run
 
 Detailed routing, fill, GDS, the top's views and every sign-off check after placement were not run on
 the top in this pass. The congestion is the next thing to read: the two port edges, where 1,208 pins
-enter 80 um each, and the command queue in the hub are the places to look first.
+enter 80 um each, and the command queue in the hub are the places to look first. The directory SRAMs are
+still placed on the row grid, which in the slice left their M4 pins off the M4 tracks and stopped detailed
+routing (record "Slice clock tree, routing and first sign-off"); they need the same lift before the top is
+routed.

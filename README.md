@@ -47,7 +47,8 @@ from the first-pass runs named in the last column. Timing is at SS (0.63 V, 100 
 Closed:
 - Specification, interface, integration notes and the design review table (doc/), the two protocol
   models, the reference model, and a self-checking bench of eleven runs written from the specification.
-  All eleven pass at both levels, and the mutation and coverage checks pass at both levels.
+  All eleven pass at both levels, and the mutation and coverage checks pass at both levels. At seeds 11
+  to 20 all 110 runs pass (`make bench-seeds`); before the slot-check change, 11 of them failed on it.
 - Full RTL of both levels at full size, frozen as of commit b190a00 with one later change for a failing
   run (the slot check and completed stripes, specification "Outline at RTL freeze"). The outline derived
   from the measured slice is in the specification.

@@ -81,6 +81,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - not run
      - not run
      - 56.3%; BIST expected bit applied after the byte flags, 50,750 cells (run 5)
+   * - R1
+     - slice
+     - detailed route (running)
+     - -98 (global route)
+     - -4,360
+     - +20.5 slow, +7.1 fast
+     - 0
+     - 103 (pass 12)
+     - SRAMs lifted onto M4 tracks ("Slice clock tree, routing and first sign-off")
    * - T1
      - top
      - detailed placement

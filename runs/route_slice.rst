@@ -1,0 +1,114 @@
+Slice clock tree, routing and first sign-off
+============================================
+
+The slice is taken from placement to GDS by ``make route-slice``, which runs four stages on the
+placed database, each a Tcl script in ``flow/pnr`` with its settings in the block "CLOCK TREE,
+ROUTING AND FINISHING" of ``flow/pnr/settings/esu_slice.tcl``:
+
+=============  ==================  ==============================================================
+stage          script              what it does
+=============  ==================  ==============================================================
+5_1_cts        ``cts.tcl``         clock tree, SRAM clocks, SDC read again, repair at SS and FF
+5_2_groute     ``global_route.tcl`` global route, repair on its parasitics at SS and FF
+5_3_droute     ``detail_route.tcl`` detailed route and the router's DRC count
+6_final        ``final.tcl``       fill, netlist, DEF, SPEF, reports; ``flow/py/gds.py`` streams
+=============  ==================  ==============================================================
+
+From the clock tree on, every stage loads the SS and FF libraries as two corners (the SRAMs' typical
+view in both, derated 10% by the SDC) and repairs both together. The run recorded here was made with
+``THREADS=8`` on the netlist of 50,750 cells, in a build folder of its own, from synthesis onwards.
+
+Clock tree
+----------
+
+The tree is built from ``BUFx12_ASAP7_75t_L`` alone, with clock wires estimated as M5, leaf
+clusters of up to 30 registers within 60 um, and a clock-path slew limit of 60 ps, the kit's limit
+at typical, held at SS and FF. The tree builder would give the nine SRAMs a macro tree of their
+own, so their clock pins are taken off before the tree is built. Each is then driven by a buffer of
+its own, tapped from the ungated register tree where the tap's arrival and that buffer come to
+20 ps ahead of the mean register arrival at SS. The SRAM views keep 50 ps of hold at every corner,
+so at FF, where the registers in front of them are quickest, a late SRAM clock costs hold that a
+data buffer cannot give back without breaking setup at SS.
+
+A first tap beside the nearest leaf buffer put the SRAMs 55 to 65 ps behind the registers: 990
+SRAM data inputs then missed hold at FF by up to 49 ps, and hold repair stopped at -40 ps on them.
+With the target above, hold at the SRAMs closes with buffers.
+
+The SDC is read again with the tree built, so that the port delays count from the mean register
+arrival (``at_mean_arrival``). Hold is repaired with ``scan_en``, ``test_mode`` and ``bist_mode``
+free, so the shift paths from each flop's QN to the next SI and the BIST paths into the SRAMs are
+repaired with the functional ones. The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are allowed
+for hold only. The slow-corner skew between the gated and ungated branches, about 70 ps across
+12,294 flops, leaves some 9,300 endpoints under hold before repair, 4,200 of them scan inputs:
+
+::
+
+    [INFO RSZ-0046] Found 9265 endpoints with hold violations.
+        final |  0 |  155 |  0 |  +4.9% | -13.966 | -28.987 | u_bank7.u_macro/wd_in[124]
+
+Global route
+------------
+
+The stock adjustment of 0.25 on every layer, and a first choice of 0.5 on M2 falling to 0.2 on M6,
+left overflow in two places: across the top of the banks in lanes 0 and 1, and in the control strip
+east of the pending map, where M3 and M5 carry the buses up to the logic band. Over the SRAMs only
+M5 and M6 are free. After five rip-up rounds:
+
+==============================  ==================
+adjustment M2 / M3 / M4 / M5 / M6   overflow
+==============================  ==================
+0.50 / 0.30 / 0.20 / 0.20 / 0.20    2,028
+0.40 / 0.20 / 0.10 / 0.10 / 0.00    65
+0.40 / 0.10 / 0.10 / 0.00 / 0.00    0
+==============================  ==================
+
+The last is the setting, and the stage stops on any overflow. ASAP7's technology LEF has no antenna
+rules, so ``check_antennas`` has nothing to find (``Found 0 net violations``).
+
+Detailed route
+--------------
+
+The first detailed route stopped in its first pass on the pins of the mirrored banks::
+
+    Failed to find a path between pin u_bank0.u_macro/rd_out[1] and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net bank_rdata\[1\] in worker of routeBox ( 15960 0 ) ( 19950 3990 ).
+
+The SRAMs sat on the core's edge (y = 0.540 um), which puts their M4 pins 12 nm off the M4 tracks,
+so the router found only via access onto them (``#macroValidPlanarAp = 0``), and on the mirrored
+banks none that it could route. ``flow/py/floorplan_slice.py`` now places the SRAMs with
+``place_macro``, which lifts them 36 nm onto the tracks, and every SRAM pin gets a planar access
+(``#macroValidPlanarAp = 673``). Removing the SRAM straps beside the pins, tried first, changed
+nothing.
+
+Status at this record
+---------------------
+
+The second detailed route (SRAMs lifted onto the M4 tracks) was still running when this record was
+written, two hours in, at its 13th optimization pass. The router's violation count fell steadily:
+
+==========  ==========
+pass        violations
+==========  ==========
+0           29,852
+4           623
+8           429
+12          103
+==========  ==========
+
+Figures of this run so far, SS and FF corners loaded together, estimated parasitics up to global route:
+
+=================================  ==================  ==================
+stage                              slow (setup, hold)  fast (setup, hold)
+=================================  ==================  ==================
+clock tree, before repair          -171 / -87 ps       +29 / -72 ps
+clock tree, after repair           -103 / +14.6 ps     +45 / -15.2 ps
+global route, after repair         -98 / +20.5 ps      +49 / +7.1 ps
+=================================  ==================  ==================
+
+Clock insertion at SS is 267 to 420 ps, with 154 ps of skew between the gated and ungated branches.
+Stage times on 8 threads: global placement 6.7 min, detailed placement 1.8, clock tree 8.3, global route
+13.4, detailed route over 120. Fill, GDS, the routed views and the whole ``signoff run`` of the slice
+had not been reached, so no sign-off verdict exists for the slice yet. The setup misses of about 100 ps
+at global route start at slice inputs (``wr_valid`` into the write-data clock gate, ``drn_pop`` into the
+drain output gate and its reservation counters), whose 600 ps budget outside now counts from the mean
+register arrival of the built tree; they are the first thing to close after routing.

@@ -59,11 +59,13 @@ Closed:
   1.25 times peak. Each fails on its spoiled input (`make checks-selftest`). On the placed databases the
   first five pass. Flat timing across the levels is written (`make flat-timing`) and not yet run.
 - `make ci` (bench, mutants and coverage at both levels, the slice flow through placement, the early
-  sign-off checks, the floorplan check and the project checks on the placed slice).
+  sign-off checks, the floorplan check and the project checks on the placed slice) passes on a clean
+  checkout of commit 452b3ae with an empty HOME: 9 steps passed, 0 failed, in 31 minutes on 15 cores.
 
 Open (each also in signoff/pending):
-- The first back-end pass. The slice has a clock tree and a global route (-98 ps setup at SS) and is in
-  detailed routing; the top has a clock tree (its registers 474 to 1,180 ps after the slices' clock pins,
+- The first back-end pass. The slice has a clock tree and a global route without overflow (-98 ps setup
+  at SS) and was in detailed routing (103 violations at its 12th pass, record "Slice clock tree, routing
+  and first sign-off"); the top has a clock tree (its registers 474 to 1,180 ps after the slices' clock pins,
   9,527 hold buffers) and its global route had not converged. No GDS, view from a routed slice or whole
   `signoff run` exists yet at either level, so every layout check, IR drop, gate-level simulation and flat
   timing is still open.

@@ -131,12 +131,13 @@ $(eval $(call signature,top-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pi
 $(eval $(call signature,top-macros,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/floorplan_top.py))
 $(eval $(call signature,top-pins,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/pins.py flow/py/pins_top.py))
 $(eval $(call signature,top-floorplan,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/floorplan.tcl))
+$(eval $(call signature,top-repeaters,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/repeaters_top.py))
 $(eval $(call signature,top-pdn,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/pdn_top.tcl))
 $(eval $(call signature,top-global,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/place_global.tcl))
 $(eval $(call signature,top-stitch,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/scan.py flow/py/pins.py))
 $(eval $(call signature,top-detail,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/place_detail.tcl))
-$(eval $(call signature,top-cts,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/cts.tcl $(TOP_CONSTRAINTS)))
-$(eval $(call signature,top-groute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/global_route.tcl $(TOP_CONSTRAINTS)))
+$(eval $(call signature,top-cts,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/cts_top.tcl flow/pnr/cts.tcl $(TOP_CONSTRAINTS)))
+$(eval $(call signature,top-groute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/global_route_top.tcl flow/pnr/global_route.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-droute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/detail_route.tcl))
 $(eval $(call signature,top-final,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/final.tcl $(TOP_CONSTRAINTS)))
 
@@ -155,7 +156,10 @@ $(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_macros.odb $(BUILD)/sig/top-pins.sha
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_3_pins.odb $(BUILD)/sig/top-floorplan.sha
 	$(call stage,esu,2_floorplan,$(OPENROAD) flow/pnr/floorplan.tcl)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(BUILD)/sig/top-pdn.sha
+$(TOP_DIR)/2_4_repeaters.odb: $(TOP_DIR)/2_floorplan.odb $(BUILD)/sig/top-repeaters.sha
+	$(call stage,esu,2_4_repeaters,$(OPENROAD_PYTHON) flow/py/repeaters_top.py)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_4_repeaters.odb $(BUILD)/sig/top-pdn.sha
 	$(call stage,esu,3_pdn,$(OPENROAD) flow/pnr/pdn_top.tcl)
 
 $(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/3_pdn.odb $(BUILD)/sig/top-global.sha
@@ -168,10 +172,10 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_scan.odb $(BUILD)/sig/top-detail.sha
 	$(call stage,esu,4_place,$(OPENROAD) flow/pnr/place_detail.tcl)
 
 $(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(BUILD)/sig/top-cts.sha
-	$(call stage,esu,5_1_cts,$(OPENROAD) flow/pnr/cts.tcl)
+	$(call stage,esu,5_1_cts,$(OPENROAD) flow/pnr/cts_top.tcl)
 
 $(TOP_DIR)/5_2_groute.odb: $(TOP_DIR)/5_1_cts.odb $(BUILD)/sig/top-groute.sha
-	$(call stage,esu,5_2_groute,$(OPENROAD) flow/pnr/global_route.tcl)
+	$(call stage,esu,5_2_groute,$(OPENROAD) flow/pnr/global_route_top.tcl)
 
 $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_2_groute.odb $(BUILD)/sig/top-droute.sha
 	$(call stage,esu,5_3_droute,$(OPENROAD) flow/pnr/detail_route.tcl)

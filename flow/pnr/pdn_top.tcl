@@ -1,5 +1,5 @@
 source flow/pnr/common.tcl
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/2_4_repeaters.odb
 connect_supplies
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.

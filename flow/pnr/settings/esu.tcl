@@ -19,6 +19,9 @@ set directory_channel 6.0        ;# pin channel shared by the two directory SRAM
 set drain_stage_width 60.0       ;# region of the drain output stage at the spine's west end
 set port_reach 80.0              ;# lookup and eviction pins within this distance of the inner corner
 set port_stage_depth 20.0        ;# regions of the eviction and lookup port stages, inward from the notch
+set t1_repeater BUFx4f_ASAP7_75t_L ;# one beside each of T1's signal pins, in the channel between T0 and T1
+set t1_repeater_rows 8           ;# channel rows that hold them, every other row from T1's edge
+set t1_unbuffered {clk}          ;# T1's pins that get no repeater: the clock tree reaches them itself
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -69,6 +72,8 @@ set clock_cluster {30 60}                 ;# registers and um under one leaf buf
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
 set clock_routing_layers M4-M7
 set sram_register_tree 0                 ;# no ungated tree buffer was found to hang them on, so the two SRAMs stay on the balanced macro tree
+set slice_clock_ports {clk}              ;# the slices' clock pins, hung on the tree ahead of the top's registers
+set slice_clock_latency 350               ;# ps at the slow corner, a slice's mean register arrival behind its clock pin (slice record)
 set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
 set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
 set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner

@@ -1,0 +1,142 @@
+# CLOCK TREE AT THE TOP
+# The stage is the common one (cts.tcl) with two changes for the top, made around its call of the tree
+# builder:
+#
+# - The slices are clocked ahead of the top's registers. Each slice's registers sit its own tree's
+#   latency behind its clock pin, and its timing views count from that pin, so a slice pin that the
+#   tree builder balanced with the top's registers clocked the slices' registers that latency late.
+#   The builder also gave the four pins a macro tree of their own and balanced it coarsely: in the
+#   first pass the top's registers came 474 to 1,180 ps after the slice pins, and hold repair paid
+#   9,527 buffers for it (record "Top clock tree and global route"). The slice pins are therefore
+#   taken off the clock net before the tree is built, and each is hung afterwards, through a buffer
+#   of its own, on the ungated tree net whose arrival comes nearest to the top registers' mean less
+#   the slice's latency.
+# - The builder balances the levels of gated branches against the free ones (-balance_levels): the
+#   top has 24 clock gates of up to 604 registers each.
+source flow/pnr/common.tcl
+
+proc slice_clock_pins {} {
+  global block_views
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $block_views } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"
+           && [[$iterm getMTerm] getName] in $::slice_clock_ports } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The slow-corner arrival of the rising clock edge at a pin, or "" where the timer has none.
+proc slow_rising_arrival { pin corner } {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp "^\\S+ $corner \\^max \\S+ \\^" [$path tag]] } {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# An ungated tree net: one that reaches the clock port through clock buffers only.
+proc ungated_tree_net { net } {
+  global clock_buffer
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || [[$driver getMaster] getName] ne $clock_buffer } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc hang_slices { slice_pins } {
+  global clock_buffer repair_corners slice_clock_latency sram_buffer_delay clock_wire_delay macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set corner [lindex [dict keys $repair_corners] 0]
+
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $clock_buffer || ![ungated_tree_net [[$inst findITerm A] getNet]] } {
+      continue
+    }
+    set arrival [slow_rising_arrival [get_pins [$inst getName]/Y] $corner]
+    if { $arrival ne "" } {
+      lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] $arrival]
+    }
+  }
+  if { [llength $taps] == 0 } {
+    error "no ungated clock tree net with an arrival to hang the slices on"
+  }
+
+  foreach { iterm net_name } $slice_pins {
+    set slice [$iterm getInst]
+    set port [[$iterm getMTerm] getName]
+    set clock [get_name [get_clocks $port]]
+    set target [expr { [mean_clock_arrival $clock $corner] - $slice_clock_latency }]
+    set pin_box [$iterm getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set best ""
+    set best_cost inf
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
+      set estimate [expr { $arrival + $sram_buffer_delay + $clock_wire_delay * $distance }]
+      set cost [expr { abs($estimate - $target) }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best [list $net $estimate]
+      }
+    }
+    lassign $best net estimate
+    set name [$slice getName]
+    connect_pin [get_nets [$net getName]] [get_pins $name/$port]
+    # The buffer stands just outside the slice's edge that holds the pin.
+    set box [$slice getBBox]
+    if { abs($y - [$box yMax]) < abs($y - [$box yMin]) } {
+      set by [expr { double([$box yMax]) / $dbu + 2 * $macro_halo }]
+    } else {
+      set by [expr { double([$box yMin]) / $dbu - 2 * $macro_halo - 0.27 }]
+    }
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/$port] \
+      -location [list [expr { double($x) / $dbu }] $by] -buffer_name clkbuf_slice_$name -net_name clk_slice_$name
+    puts [format "%s/%s on %s, estimated at %.0f ps against a target of %.0f ps (registers' mean less %.0f ps)" \
+      $name $port [$net getName] $estimate $target $slice_clock_latency]
+  }
+}
+
+rename clock_tree_synthesis clock_tree_synthesis_builtin
+proc clock_tree_synthesis { args } {
+  set slice_pins {}
+  foreach iterm [slice_clock_pins] {
+    lappend slice_pins $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  puts "[expr { [llength $slice_pins] / 2 }] slice clock pins taken off the clock net"
+  clock_tree_synthesis_builtin {*}$args -balance_levels
+  hang_slices $slice_pins
+}
+
+source flow/pnr/cts.tcl

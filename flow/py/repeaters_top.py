@@ -96,6 +96,11 @@ for iterm in t1.getITerms():
     pins.append(((box.xMin() + box.xMax()) // 2, iterm))
 pins.sort(key=lambda pair: pair[0])
 
+# The supply pins are joined here, since the global connection passes over an untouchable instance.
+supplies = {name: block.findNet(name) for name in ("VDD", "VSS")}
+if None in supplies.values():
+    raise SystemExit("no VDD or VSS net in the block")
+
 count = {"INPUT": 0, "OUTPUT": 0}
 for index, (x_centre, iterm) in enumerate(pins):
     net = iterm.getNet()
@@ -112,6 +117,8 @@ for index, (x_centre, iterm) in enumerate(pins):
     else:
         inst.findITerm("A").connect(net)
         inst.findITerm("Y").connect(side)
+    for name, supply in supplies.items():
+        inst.findITerm(name).connect(supply)
     row, x = place(x_centre)
     inst.setOrient(row.getOrient())
     inst.setLocation(x, row.getOrigin()[1])

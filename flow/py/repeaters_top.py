@@ -6,7 +6,9 @@ M3 or M5 stays on that layer in the global router's layer assignment, which then
 those layers have no room: a first global route of T1's nets alone overflowed 65,564 times on M3
 (record "Top clock tree and global route"). Each signal pin of T1 but the clock therefore gets a buffer
 in the channel beside it, so that the long wire starts in the channel, where it can climb to M7.
-The buffers are fixed in place and kept from timing repair, which would otherwise remove them.
+The buffers are fixed in place, which keeps timing repair from removing them, and the short nets
+between them and T1's pins are kept from repair. (An untouchable buffer stops the resizer where it
+buffers a net that the buffer loads, such as a broadcast to all four slices.)
 """
 import odb
 from stage import Stage
@@ -96,7 +98,7 @@ for iterm in t1.getITerms():
     pins.append(((box.xMin() + box.xMax()) // 2, iterm))
 pins.sort(key=lambda pair: pair[0])
 
-# The supply pins are joined here, since the global connection passes over an untouchable instance.
+# The supply pins are joined here, as the later stages expect.
 supplies = {name: block.findNet(name) for name in ("VDD", "VSS")}
 if None in supplies.values():
     raise SystemExit("no VDD or VSS net in the block")
@@ -123,7 +125,7 @@ for index, (x_centre, iterm) in enumerate(pins):
     inst.setOrient(row.getOrient())
     inst.setLocation(x, row.getOrigin()[1])
     inst.setPlacementStatus("FIRM")
-    inst.setDoNotTouch(True)
+    side.setDoNotTouch(True)
     count[direction] += 1
 
 stage.report("repeaters.rpt", [

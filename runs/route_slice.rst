@@ -112,3 +112,34 @@ had not been reached, so no sign-off verdict exists for the slice yet. The setup
 at global route start at slice inputs (``wr_valid`` into the write-data clock gate, ``drn_pop`` into the
 drain output gate and its reservation counters), whose 600 ps budget outside now counts from the mean
 register arrival of the built tree; they are the first thing to close after routing.
+
+Why the slice's inputs miss setup
+---------------------------------
+
+The setup misses at global route are structural. 373 endpoints fail at SS (a timing run on the
+global-route database of the second pass): 297 from ``drn_pop`` into ``u_drain/drn_data[*]``, 52 from
+``wr_data`` into ``wr_data_r``, 6 from ``wr_mask``, and the two clock-gate enables, ``wr_valid`` into
+``u_wr_data_gate`` and ``drn_pop`` into ``u_drain/u_output_gate``. The port budget puts the input
+600 ps after the mean register arrival (352 ps); the tree builder hangs each clock gate about 200 ps
+earlier than that (131 ps), because a gated branch of 512 to 576 registers needs three buffer levels
+behind the gate, and the gated port registers land 50 to 80 ps before the mean. What is left for the
+slice's own logic on those paths is 70 ps or less, while ``drn_pop`` has to select 512 bits and open
+the output gate.
+
+Two probes on the slice's placement, clock tree stage only (two threads), tried the flow alone:
+
+==============================================  ==================  ===========  =============
+probe                                           skew (SS, estimate) setup WNS    setup TNS
+==============================================  ==================  ===========  =============
+stock tree (the committed stage)                154 ps              -102.7 ps    -7,046 ps
+C1: gated branches balanced by level            157 ps              same before repair
+C2: each clock gate split into clones of up     131 ps              -119.5 ps    -17,309 ps
+    to 64 registers, placed at their centroid
+==============================================  ==================  ===========  =============
+
+C2 brought the gates' clock 80 ps later (212 ps), but the enables now reach eight gates across the
+drain engine, and the buffers on that net ate the gain. Neither goes into the flow. The fix that the
+figures call for is in the RTL: the slice's clock-gate enables and the drain output's select should
+not come straight from a port whose budget leaves the slice about a quarter of the cycle. Registering
+``drn_pop`` and ``wr_valid`` at the slice's edge costs a cycle of latency on the drain and eviction
+handshakes, which the interface specification would have to allow. This is open.

@@ -63,3 +63,51 @@ enter 80 um each, and the command queue in the hub are the places to look first.
 still placed on the row grid, which in the slice left their M4 pins off the M4 tracks and stopped detailed
 routing (record "Slice clock tree, routing and first sign-off"); they need the same lift before the top is
 routed.
+
+Second pass: the slices closed M7 to the global router
+-------------------------------------------------------
+
+The congestion report of the stopped global route (30 rounds with congestion allowed, 2 h 50 min)
+put most of the overflow over T0 and T1 themselves, in global-routing cells with no capacity at all:
+316,315 in total, 170,842 of it on M2 and 89,251 on M3, and the setup figure of that route (-9.1 ns)
+was that of nets sent round the slices. Probe runs on the clock-tree database of run T5c, each routing a
+subset of its nets (global route only, four threads), found the cause:
+
+==========================================================  =====================  =========
+probe                                                       overflow               time
+==========================================================  =====================  =========
+G1: T1's 1,821 nets alone                                   75,536 (65,564 on M3)  5.7 min
+G2: the same, each T1 pin buffered in the T0-T1 channel     75,595 (61,498 on M3)  5.6 min
+G3: as G2, slice master read as a cell, not a block         0                      6 s
+==========================================================  =====================  =========
+
+In G1 and G2 the router ran T1's buses over T0 on M3 and M5, which the slice's abstract obstructs, and
+kept M7 at under 1% use. Reading the global-routing grid after a route of 40 nets showed why: over a
+slice every layer from M2 to M7 was full before any net was routed (M7: capacity 9, usage 9 in each
+cell), while the slice's abstract obstructs M1 to M6 only. Neither removing the top's power grid nor
+removing every obstruction from the slice's master changed that; removing the slice instance, or
+giving its master the type of a cell, freed M7 (capacity 9, usage 0) and left M2 to M6 closed by the
+abstract as before. This global router thus closes every layer over a block, the one above its top
+layer included, whatever the block's abstract says. The plan takes T1's buses over T0 on M7, so the
+top's global-route stage (``flow/pnr/global_route_top.tcl``) gives the slice master to the router as a
+cell for each call and back as a block at once; the detailed router reads the abstract in either case.
+G3 routed all of T1's nets and their repeaters without overflow, 4% of M7 used.
+
+The repeaters of G2 stay: each of T1's 1,820 signal pins but the clock gets a BUFx4f in the channel
+between T0 and T1 (new stage ``2_4_repeaters``, ``flow/py/repeaters_top.py``), fixed in place so that
+timing repair keeps it, with the short net to the pin kept from repair. The long wire over T0 then starts
+in the channel, where it can climb to M7, and is driven by a buffer of known strength. Two first tries of
+the stage stopped and were mended: the global connection passed over the buffers while they were marked
+untouchable (3,640 supply pins unconnected at the grid stage), and an untouchable buffer stopped the
+resizer where it buffered a broadcast net that the buffer loads (``RSZ-3006`` on ``chk_valid``).
+
+Clock tree changes for this pass
+--------------------------------
+
+The top's clock-tree stage (``flow/pnr/cts_top.tcl``) takes the four slices' clock pins off the net
+before the tree is built, and hangs each afterwards, through a BUFx12 of its own beside the slice, on the
+ungated tree net whose arrival comes nearest to the top registers' mean less the slice's latency
+(setting ``slice_clock_latency``, 350 ps at SS from the slice's own tree). Gated branches are balanced by
+level (``-balance_levels``). The same option on the slice's tree (probe C1 on the slice's placement)
+changed its skew from 154 to 157 ps and its setup before repair not at all, so the slice keeps the stock
+balancing.

@@ -98,11 +98,10 @@ sram_width = um(directory[0].getMaster().getWidth())
 sram_height = um(directory[0].getMaster().getHeight())
 left = snap_up(half + stage.number("directory_offset"), x_grid)
 bottom = half - margin_y - halo - sram_height
-directory[0].setOrient("MY")
-directory[0].setLocation(dbu(left), dbu(bottom))
-directory[1].setOrient("R0")
-directory[1].setLocation(dbu(left + sram_width + channel), dbu(bottom))
-for inst in directory:
+# place_macro lifts each SRAM by less than one M4 pitch, so that its M4 pins lie on M4 tracks, as in the
+# slice, where pins off the tracks left the detailed router no way in (DRT-0255).
+for inst, x, orient in ((directory[0], left, "MY"), (directory[1], left + sram_width + channel, "R0")):
+    stage.tcl(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {bottom}}} -orientation {orient}")
     inst.setPlacementStatus("FIRM")
 odb.dbBlockage_create(block, dbu(left + sram_width), dbu(bottom - halo), dbu(left + sram_width + channel), dbu(bottom + sram_height))
 

@@ -132,7 +132,7 @@ Two probes on the slice's placement, clock tree stage only (two threads), tried 
 probe                                           skew (SS, estimate) setup WNS    setup TNS
 ==============================================  ==================  ===========  =============
 stock tree (the committed stage)                154 ps              -102.7 ps    -7,046 ps
-C1: gated branches balanced by level            157 ps              same before repair
+C1: -balance_levels (obsolete, CTS-0132)        157 ps              same before repair
 C2: each clock gate split into clones of up     131 ps              -119.5 ps    -17,309 ps
     to 64 registers, placed at their centroid
 ==============================================  ==================  ===========  =============

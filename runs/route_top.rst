@@ -107,7 +107,6 @@ Clock tree changes for this pass
 The top's clock-tree stage (``flow/pnr/cts_top.tcl``) takes the four slices' clock pins off the net
 before the tree is built, and hangs each afterwards, through a BUFx12 of its own beside the slice, on the
 ungated tree net whose arrival comes nearest to the top registers' mean less the slice's latency
-(setting ``slice_clock_latency``, 350 ps at SS from the slice's own tree). Gated branches are balanced by
-level (``-balance_levels``). The same option on the slice's tree (probe C1 on the slice's placement)
-changed its skew from 154 to 157 ps and its setup before repair not at all, so the slice keeps the stock
-balancing.
+(setting ``slice_clock_latency``, 350 ps at SS from the slice's own tree). Balancing gated branches by
+level was tried on the slice (probe C1) and dropped: this version of the tree builder takes
+``-balance_levels`` as obsolete (``CTS-0132``) and builds the stock tree.

@@ -1,18 +1,13 @@
 # CLOCK TREE AT THE TOP
-# The stage is the common one (cts.tcl) with two changes for the top, made around its call of the tree
-# builder:
-#
-# - The slices are clocked ahead of the top's registers. Each slice's registers sit its own tree's
-#   latency behind its clock pin, and its timing views count from that pin, so a slice pin that the
-#   tree builder balanced with the top's registers clocked the slices' registers that latency late.
-#   The builder also gave the four pins a macro tree of their own and balanced it coarsely: in the
-#   first pass the top's registers came 474 to 1,180 ps after the slice pins, and hold repair paid
-#   9,527 buffers for it (record "Top clock tree and global route"). The slice pins are therefore
-#   taken off the clock net before the tree is built, and each is hung afterwards, through a buffer
-#   of its own, on the ungated tree net whose arrival comes nearest to the top registers' mean less
-#   the slice's latency.
-# - The builder balances the levels of gated branches against the free ones (-balance_levels): the
-#   top has 24 clock gates of up to 604 registers each.
+# The stage is the common one (cts.tcl) with one change for the top, made around its call of the tree
+# builder: the slices are clocked ahead of the top's registers. Each slice's registers sit its own
+# tree's latency behind its clock pin, and its timing views count from that pin, so a slice pin that
+# the tree builder balanced with the top's registers clocked the slices' registers that latency late.
+# The builder also gave the four pins a macro tree of their own and balanced it coarsely: in the first
+# pass the top's registers came 474 to 1,180 ps after the slice pins, and hold repair paid 9,527
+# buffers for it (record "Top clock tree and global route"). The slice pins are therefore taken off
+# the clock net before the tree is built, and each is hung afterwards, through a buffer of its own, on
+# the ungated tree net whose arrival comes nearest to the top registers' mean less the slice's latency.
 source flow/pnr/common.tcl
 
 proc slice_clock_pins {} {
@@ -48,9 +43,10 @@ proc slow_rising_arrival { pin corner } {
   return $arrival
 }
 
-# An ungated tree net: one that reaches the clock port through clock buffers only.
-proc ungated_tree_net { net } {
-  global clock_buffer
+# The clock port that a tree net reaches through buffers only, or "" for a gated net. Besides the
+# tree's own, the top's clock root holds a repeater that timing repair put on the port's long net at
+# placement.
+proc ungated_tree_port { net } {
   while { [llength [$net getBTerms]] == 0 } {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -58,12 +54,12 @@ proc ungated_tree_net { net } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver eq "" || [[$driver getMaster] getName] ne $clock_buffer } {
-      return 0
+    if { $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]] } {
+      return ""
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
 proc hang_slices { slice_pins } {
@@ -77,12 +73,13 @@ proc hang_slices { slice_pins } {
 
   set taps {}
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne $clock_buffer || ![ungated_tree_net [[$inst findITerm A] getNet]] } {
+    if { [[$inst getMaster] getName] ne $clock_buffer } {
       continue
     }
+    set source [ungated_tree_port [[$inst findITerm A] getNet]]
     set arrival [slow_rising_arrival [get_pins [$inst getName]/Y] $corner]
-    if { $arrival ne "" } {
-      lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] $arrival]
+    if { $source ne "" && $arrival ne "" } {
+      lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] $arrival $source]
     }
   }
   if { [llength $taps] == 0 } {
@@ -100,7 +97,11 @@ proc hang_slices { slice_pins } {
     set best ""
     set best_cost inf
     foreach tap $taps {
-      lassign $tap net tap_x tap_y arrival
+      lassign $tap net tap_x tap_y arrival source
+      # The slice is hung on the tree of the port that clocked it before the tree was built.
+      if { $source ne $net_name } {
+        continue
+      }
       set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
       set estimate [expr { $arrival + $sram_buffer_delay + $clock_wire_delay * $distance }]
       set cost [expr { abs($estimate - $target) }]
@@ -108,6 +109,9 @@ proc hang_slices { slice_pins } {
         set best_cost $cost
         set best [list $net $estimate]
       }
+    }
+    if { $best eq "" } {
+      error "no ungated tree net of $net_name to hang [$slice getName]/$port on"
     }
     lassign $best net estimate
     set name [$slice getName]
@@ -135,7 +139,7 @@ proc clock_tree_synthesis { args } {
     $iterm disconnect
   }
   puts "[expr { [llength $slice_pins] / 2 }] slice clock pins taken off the clock net"
-  clock_tree_synthesis_builtin {*}$args -balance_levels
+  clock_tree_synthesis_builtin {*}$args
   hang_slices $slice_pins
 }
 

@@ -6,7 +6,8 @@ M3 or M5 stays on that layer in the global router's layer assignment, which then
 those layers have no room: a first global route of T1's nets alone overflowed 65,564 times on M3
 (record "Top clock tree and global route"). Each signal pin of T1 but the clock therefore gets a buffer
 in the channel beside it, so that the long wire starts in the channel, where it can climb to M7.
-The buffers are fixed in place, which keeps timing repair from removing them, and the short nets
+The buffers are fixed in place, which keeps timing repair from removing them (though not from resizing
+them: a first clock-tree run widened one onto its neighbour, hence the slots below), and the short nets
 between them and T1's pins are kept from repair. (An untouchable buffer stops the resizer where it
 buffers a net that the buffer loads, such as a broadcast to all four slices.)
 """
@@ -41,7 +42,11 @@ rows = rows[0:2 * rows_used:2]
 if len(rows) < rows_used:
     raise SystemExit(f"the channel between T0 and T1 has {len(rows) * 2} rows, {2 * rows_used} needed")
 site_width = rows[0].getSite().getWidth()
-width_sites = master.getWidth() // site_width
+# Timing repair resizes a fixed buffer in place, so each repeater gets a slot as wide as the widest
+# buffer with a site of padding each side, and stands one site into it.
+width_sites = int(round(dbu(stage.number("t1_repeater_slot")) / site_width))
+if width_sites < master.getWidth() // site_width + 2:
+    raise SystemExit("t1_repeater_slot is narrower than the repeater and its padding")
 
 # Sites already taken in those rows (taps and ties).
 taken = {}
@@ -69,7 +74,7 @@ def place(x_centre):
         used = taken[row.getName()]
         origin = row.getOrigin()[0]
         want = int(round((x_centre - origin) / site_width - width_sites / 2))
-        for shift in range(0, 200):
+        for shift in range(0, len(used)):
             for start in (want - shift, want + shift):
                 if 0 <= start and start + width_sites <= len(used) and not any(used[start:start + width_sites]):
                     cost = shift + 4 * rank
@@ -123,7 +128,7 @@ for index, (x_centre, iterm) in enumerate(pins):
         inst.findITerm(name).connect(supply)
     row, x = place(x_centre)
     inst.setOrient(row.getOrient())
-    inst.setLocation(x, row.getOrigin()[1])
+    inst.setLocation(x + site_width, row.getOrigin()[1])
     inst.setPlacementStatus("FIRM")
     side.setDoNotTouch(True)
     count[direction] += 1

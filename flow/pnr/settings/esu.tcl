@@ -20,7 +20,8 @@ set drain_stage_width 60.0       ;# region of the drain output stage at the spin
 set port_reach 80.0              ;# lookup and eviction pins within this distance of the inner corner
 set port_stage_depth 20.0        ;# regions of the eviction and lookup port stages, inward from the notch
 set t1_repeater BUFx4f_ASAP7_75t_L ;# one beside each of T1's signal pins, in the channel between T0 and T1
-set t1_repeater_rows 8           ;# channel rows that hold them, every other row from T1's edge
+set t1_repeater_rows 16          ;# channel rows that hold them, every other row from T1's edge
+set t1_repeater_slot 1.728       ;# um per repeater: BUFx24, the widest buffer, and a site each side
 set t1_unbuffered {clk}          ;# T1's pins that get no repeater: the clock tree reaches them itself
 set min_routing_layer M2
 set max_routing_layer M7

@@ -8,6 +8,12 @@
 # buffers for it (record "Top clock tree and global route"). The slice pins are therefore taken off
 # the clock net before the tree is built, and each is hung afterwards, through a buffer of its own, on
 # the ungated tree net whose arrival comes nearest to the top registers' mean less the slice's latency.
+#
+# The tree builder also balances the top's 24 clock gates, which it treats as macro sinks, against the
+# register tree by chains of delay buffers: in the first pass a gated branch of the lookup port ran
+# through 20 of them (about 450 ps), and the top's registers spread from 477 to 1,089 ps, for which hold
+# repair paid 9,529 buffers. The tree is therefore built without that insertion-delay balancing
+# (-no_insertion_delay).
 source flow/pnr/common.tcl
 
 proc slice_clock_pins {} {
@@ -139,7 +145,7 @@ proc clock_tree_synthesis { args } {
     $iterm disconnect
   }
   puts "[expr { [llength $slice_pins] / 2 }] slice clock pins taken off the clock net"
-  clock_tree_synthesis_builtin {*}$args
+  clock_tree_synthesis_builtin {*}$args -no_insertion_delay
   hang_slices $slice_pins
 }
 

@@ -77,14 +77,35 @@ proc hang_slices { slice_pins } {
   sta::worst_slack_cmd max
   set corner [lindex [dict keys $repair_corners] 0]
 
+  # Taps: the net of each clock port that clocks a slice, and the output of every buffer on an ungated
+  # path from it. The port net counts, since the top's clock root stands some 230 ps behind the port:
+  # in the first run with taps on the tree's own buffers only, the slices came 40 to 100 ps after their
+  # targets and hold repair paid 8,654 buffers.
   set taps {}
+  foreach { iterm net_name } $slice_pins {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if { $net eq "NULL" || $bterm eq "NULL" || [llength [$net getITerms]] == 0 } {
+      continue
+    }
+    set load [lindex [$net getITerms] 0]
+    set arrival [slow_rising_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] $corner]
+    set box [$bterm getBBox]
+    if { $arrival ne "" && [lsearch -index 0 $taps $net] < 0 } {
+      lappend taps [list $net [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+        $arrival $net_name]
+    }
+  }
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne $clock_buffer } {
+    if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
       continue
     }
     set source [ungated_tree_port [[$inst findITerm A] getNet]]
+    if { $source eq "" } {
+      continue
+    }
     set arrival [slow_rising_arrival [get_pins [$inst getName]/Y] $corner]
-    if { $source ne "" && $arrival ne "" } {
+    if { $arrival ne "" } {
       lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] $arrival $source]
     }
   }

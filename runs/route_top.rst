@@ -110,3 +110,40 @@ ungated tree net whose arrival comes nearest to the top registers' mean less the
 (setting ``slice_clock_latency``, 350 ps at SS from the slice's own tree). Balancing gated branches by
 level was tried on the slice (probe C1) and dropped: this version of the tree builder takes
 ``-balance_levels`` as obsolete (``CTS-0132``) and builds the stock tree.
+
+Run T6: placement, clock tree and global route with the repeaters
+-----------------------------------------------------------------
+
+Netlist of commit 7f98dda (the slot-check change), flow of commit ddc1949, six threads, slice views of
+the placed slice (``TOP_VIEWS=`` left empty, so that the top did not wait for the routed slice).
+Placement: global placement 13.5 min, detailed placement and repair 11.6 min; 12.0% of the free rows
+used after the tree.
+
+Clock tree, in three test runs on this placement and the stage itself:
+
+=================================================  ============  ============  ==============  =============
+run                                                 slice pins    top registers  setup / hold   hold buffers
+                                                    (SS, est.)    (SS, est.)     after repair
+=================================================  ============  ============  ==============  =============
+test, taps on the tree only, with insertion delay  368-417 ps    477-1,089 ps   not reached     9,529
+T6 stage, -no_insertion_delay (commit ddc1949)      388-416 ps    494-610 ps     -102.8 / -9.8   8,654
+test, taps from the port net on (commit e744549)    322-390 ps    about the same -106.6 / -2.5   8,889
+=================================================  ============  ============  ==============  =============
+
+Without insertion-delay balancing the top's registers spread over 116 ps instead of 612, and the
+clock gates' delay chains (20 buffers, about 450 ps, on one lookup-port branch) are gone. The slices'
+targets are the top registers' mean less 350 ps (315 to 395 ps); from the port net on they are met
+within 30 ps. The hold buffers did not fall, and their cause is now plain: 5,829 of the 6,865 chains of
+hold buffers end in the command queue, whose nine lines of 604 registers are each clocked by a gate of
+their own and pass data line to line; the tree builder does not balance those sibling gated branches
+closely enough for a flop-to-flop path of a clock-to-output and a short wire. The eviction port (846)
+and the drain engine (416) follow. That is the next thing to mend at the top: the command queue's
+gates placed together and their branches built as one balanced set, or the queue's lines moved into
+SRAM.
+
+Global route of T6 (the slices read as cells by the router): a separate route of the same database
+with no extra rounds showed 38,018 overflow before rip-up (M2 13,461, M6 11,473, M4 8,953), against
+316,315 after 30 rounds in the first pass. It sits in three places: the column under the notch's west
+edge where the eviction stream comes in and turns down (x 220 to 260 um, y 240 to 320 um), the spine's
+west end at the drain port stage (x 60 to 80 um, y 220 to 240 um), and the row of B0's and B1's pins
+along the spine's south edge (y 140 to 160 um).

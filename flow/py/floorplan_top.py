@@ -139,6 +139,18 @@ stage_cells = {
                             (b0_east - 30, spine_bottom + 15, b0_east + 30, spine_top - 10)),
 }
 
+# THE EVICTION COLUMN
+# The column between T0/T1 and the notch carries the eviction stream down to the hub, and holds no logic
+# but the eviction port stage. Left open, it drew the command queue up beside that stage (run T6), whose
+# nine 604-bit lines, their line-to-line wires and their hold buffers then made a third of the top's
+# global-route overflow there. A soft blockage keeps global placement out of the column around the stage.
+column_west = margin_x + slice_width
+stage_box = (inner_x - depth, inner_y, inner_x, half + reach)
+for box in ((column_west, spine_top, inner_x, stage_box[1]),
+            (column_west, stage_box[1], stage_box[0], stage_box[3]),
+            (column_west, stage_box[3], inner_x, side - margin_y)):
+    odb.dbBlockage_create(block, *map(dbu, box)).setSoft()
+
 cells = standard_cells(block)
 free = (3 / 4) * (side - 2 * margin_x) ** 2 - 4 * slice_width * slice_height
 stage.report("floorplan.rpt", [

@@ -113,6 +113,28 @@ at global route start at slice inputs (``wr_valid`` into the write-data clock ga
 drain output gate and its reservation counters), whose 600 ps budget outside now counts from the mean
 register arrival of the built tree; they are the first thing to close after routing.
 
+Second pass
+-----------
+
+The whole chain again from the slice's netlist (commit 7f98dda's RTL, synthesis unchanged since), flow of
+commit cbadc9c with the SRAMs lifted onto the M4 tracks, eight threads, ``make route-slice views-slice``
+in a worktree of its own so that later commits could not reach the running stages.
+
+==============================  ==============================  ==============================
+stage                           slow (setup, hold)              fast (setup, hold)
+==============================  ==============================  ==============================
+clock tree, after repair        -102.7 / +14.6 ps               +45.4 / -15.2 ps
+global route, after repair      -96.6 / +20.5 ps                +53.3 / +7.2 ps
+==============================  ==============================  ==============================
+
+Global placement 4.7 min, detailed placement 1.5 min (56.2% of the rows), clock tree 7.2 min (155 hold
+buffers), global route 13.6 min (0 overflow, 1,007 hold buffers, 64.3% of the rows). Clock insertion at
+SS after global route: 277 to 448 ps. Detailed routing started at 20:46 and took its violations from
+31,019 after the first pass to 216 after the tenth, 40 after about the twentieth and 14 after about the
+thirtieth (00:35, each pass then taking 5 to 6 minutes on what had become a single busy thread). It had
+not ended when this record was written; fill, GDS, the routed views and the slice's ``signoff run``
+follow it.
+
 Why the slice's inputs miss setup
 ---------------------------------
 

@@ -147,3 +147,29 @@ with no extra rounds showed 38,018 overflow before rip-up (M2 13,461, M6 11,473,
 edge where the eviction stream comes in and turns down (x 220 to 260 um, y 240 to 320 um), the spine's
 west end at the drain port stage (x 60 to 80 um, y 220 to 240 um), and the row of B0's and B1's pins
 along the spine's south edge (y 140 to 160 um).
+
+Run T7: the eviction column kept free of logic
+----------------------------------------------
+
+Flow of commit ab54575 (run T6's, with the slices tapped from the clock port's net on and a soft
+placement blockage over the eviction column around its port stage), six threads, in a build folder of
+its own. Global placement 12.5 min, detailed placement 13.0 min; the column now holds the eviction
+port stage alone, and the command queue sits in the spine with the rest of the hub.
+
+=================================  ===================  ===================
+figure (SS / FF, estimated)        T6                   T7
+=================================  ===================  ===================
+setup WNS after the tree           -102.8 / +70.5 ps    -83.9 / +72.5 ps
+hold WNS after the tree            +8.3 / -9.8 ps       +8.4 / -6.3 ps
+hold buffers                       8,654                9,482
+slice pins against their targets   +12 to +100 ps       -3 to +31 ps
+top registers after repair (SS)    not read             529 to 946 ps
+global-route overflow, no rip-up   38,018               29,091
+=================================  ===================  ===================
+
+The overflow left is horizontal and sits where the slices' buses meet: along B0's and B1's pins at the
+spine's south edge and over the channel between them (x 220 to 280 um, y 120 to 180 um, about 9,000),
+at the read join (x 180 to 260 um, y 160 to 240 um), where the four slices' read data meet, and at the
+drain port stage's east side (x 60 to 80 um), where the four slices' drain data meet. M7 carries no
+overflow (35). The top's registers spread again (529 to 946 ps after repair), the drain port's the
+latest: with no insertion-delay balancing the tree reaches the spine's west end last.

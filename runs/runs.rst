@@ -144,6 +144,42 @@ global and detailed routing are run. Each row names its record in this folder.
      - not run
      - not run
      - 11.2%; 9,527 hold buffers; clk insertion 474 to 1,180 ps ("Top clock tree and global route")
+   * - G1-G3
+     - top
+     - global route of T1's nets (probes)
+     -
+     -
+     -
+     - 75,536; 75,595; 0
+     - not run
+     - the slices close M7 to the global router; read as cells they do not (record "Top clock tree and global route", second pass)
+   * - C1, C2
+     - slice
+     - clock tree (probes)
+     - -102.7 (stock); C2 -119.5
+     - C2 -17,309
+     - +11.8 slow
+     - not run
+     - not run
+     - C1 -balance_levels is obsolete; C2 clock gates split into clones of 64 registers ("Slice clock tree, routing and first sign-off")
+   * - T6
+     - top
+     - global route (stopped)
+     - -102.8
+     - -1,266
+     - +8.3 slow, -9.8 fast
+     - 38,018 before rip-up
+     - not run
+     - T1 repeaters, slices hung ahead of the top's registers, no insertion-delay balancing; 8,654 hold buffers; global route stopped at its 19th extra round ("Top clock tree and global route", run T6)
+   * - T7
+     - top
+     - global route
+     - -83.9
+     - -1,688
+     - +8.4 slow, -6.3 fast
+     - 29,091 before rip-up
+     - not run
+     - eviction column kept free of logic; 9,482 hold buffers (run T7)
 
 Bench runs
 ----------

@@ -9,22 +9,26 @@ per slice, two 256x64 at the top).
 
 ![Top-level placement: four slices, the notch in the north-east quarter, the spine and the hub](runs/place_top.png)
 
-*Top placement, run T5: slices B0 and B1 on the south edge, T0 and T1 in the west arm, the notch (the
-neighbour's tag arrays) in purple, the spine between B0/B1 and T0 with the hub logic, the four port stages
-hatched (drain at the spine's west end, eviction and lookup at the notch's edges, the read join in the
-spine), port pins in red. From `make place-top` and `make pictures` (record "Top floorplan and placement").*
+*Top placement, run T7 (commit ab54575): slices B0 and B1 on the south edge, T0 and T1 in the west arm,
+the notch (the neighbour's tag arrays) in purple, the spine between B0/B1 and T0 with the hub logic, the
+four port stages hatched (drain at the spine's west end, eviction and lookup at the notch's edges, the read
+join in the spine), the eviction column kept free of logic around its stage (hatched), T1's repeaters in
+the channel between T0 and T1, port pins in red. Drawn by `flow/py/picture.py` from the run's placed
+database (record "Top clock tree and global route", run T7).*
 
 ## Targets and results
 
 Nothing is signed off: no level has been routed to GDS and judged by a whole `signoff run` yet. The RTL
 and bench figures come from commit 7f98dda (`signoff run --only lock,design,bench,mutants` at both levels),
-the placement figures from runs P5 (slice) and T5 (top, netlist of commit b190a00), the back-end figures
-from the first-pass runs named in the last column. Timing is at SS (0.63 V, 100 C) in the `func` mode.
+the slice's back-end figures from its second pass (flow of commit cbadc9c, record "Slice clock tree,
+routing and first sign-off"), the top's from runs T6 and T7 (flows of commits ddc1949 and ab54575,
+record "Top clock tree and global route"), both on the netlists of commit 7f98dda. Timing is at SS
+(0.63 V, 100 C) in the `func` mode, with estimated parasitics.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice placed -25 ps (ideal clocks), after its tree -103 ps and at global route -98 ps; top placed +13 ps (ideal clocks), after its tree -814 ps (-70 ps without the scan chain ends) | P5, slice first pass ("Slice routing"), T5, T5c ("Top clock tree and global route") | open: met at placement on the top only |
-| hold | met at every corner | slice at global route +20.5 ps slow, +7.1 ps fast; top after its tree -21.7 ps fast (9,527 hold buffers) | as above | open |
+| core clock | 909 ps | slice after its tree -102.7 ps and at global route -96.6 ps (slice inputs into clock gates and port registers); top after its tree -83.9 ps | slice second pass, T7 | open |
+| hold | met at every corner | slice at global route +20.5 ps slow, +7.2 ps fast; top after its tree +8.4 ps slow, -6.3 ps fast (9,482 hold buffers, 5,829 chains of them in the command queue) | slice second pass, T6, T7 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode, crossings bounded | constraints/ | open: not yet timed on a routed layout |
 | scan shift | 10 ns | 8 chains a slice, 9 at the top, stitched by location; shift simulated through all 8 and 41 chains on the placed netlists | `make checks CHECK_STAGE=4_place` | open on the final netlists |
 | scan chain balance | 5% across levels | top clk chains 1,464 to 1,465 flops, slice 1,537: 4.8% | T5, `make check-floorplan-top` | met at placement |
@@ -32,7 +36,7 @@ from the first-pass runs named in the last column. Timing is at SS (0.63 V, 100 
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | met at the top placement with ideal clocks; after the tree the eviction port misses by 70 ps | T5, T5c | open |
-| layers | slices to M6, top to M7, M8/M9 power | set in the flow; the top's global route is limited to M2-M7 | flow/pnr | open: no routed top |
+| layers | slices to M6, top to M7, M8/M9 power | set in the flow; T1's buses cross T0 on M7 once the global router reads the slices as cells (29,091 overflow before rip-up at the top, none on M7) | flow/pnr, T7 | open: no routed top |
 | SLVT share | at most 25% of cells | 4.8% slice, 9.0% top (placed netlists) | `make checks CHECK_STAGE=4_place` | met at placement |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | not analysed; bumps generated as sign-off sources (85 bumps over the L) | | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
@@ -60,20 +64,30 @@ Closed:
   first five pass. Flat timing across the levels is written (`make flat-timing`) and not yet run.
 - `make ci` (bench, mutants and coverage at both levels, the slice flow through placement, the early
   sign-off checks, the floorplan check and the project checks on the placed slice) passes on a clean
-  checkout of commit 452b3ae with an empty HOME: 9 steps passed, 0 failed, in 31 minutes on 15 cores.
+  checkout of commit ab54575 with an empty HOME: 9 steps passed, 0 failed, in 24 minutes on 15 cores.
 
 Open (each also in signoff/pending):
-- The first back-end pass. The slice has a clock tree and a global route without overflow (-98 ps setup
-  at SS) and was in detailed routing (103 violations at its 12th pass, record "Slice clock tree, routing
-  and first sign-off"); the top has a clock tree (its registers 474 to 1,180 ps after the slices' clock pins,
-  9,527 hold buffers) and its global route had not converged. No GDS, view from a routed slice or whole
-  `signoff run` exists yet at either level, so every layout check, IR drop, gate-level simulation and flat
-  timing is still open.
+- The first back-end pass. The slice's second pass (record "Slice clock tree, routing and first
+  sign-off") has a clock tree, a global route without overflow and a detailed route that was down to 14
+  violations after about 30 passes but had not ended at this record. The top (run T7) has its repeaters, a clock tree with the slices
+  hung ahead of its registers, and a global route that did not converge in this session (29,091 overflow
+  before rip-up, along the slices' pins at the spine and where the four slices' read and drain buses meet).
+  No GDS, view from a routed slice or whole `signoff run` exists yet at either level, so every layout
+  check, IR drop, gate-level simulation and flat timing is still open.
+- The slice's setup at SS (-96.6 ps at global route) is structural: inputs with a 600 ps budget drive
+  clock-gate enables and 512-bit selects, while the tree clocks the gates about 200 ps ahead of the mean
+  register. Flow-only probes did not help; the fix is in the RTL (record "Slice clock tree, routing and
+  first sign-off", "Why the slice's inputs miss setup").
 - Port-register skew and IR at 1.25 times peak (no tree or IR result in the committed flow yet).
 
 Known weaknesses:
-- The top's clock tree: 27 balanced nets, with the command queue's 24 gated branches, leave 700 ps
-  between the slices' clock pins and the top's registers.
+- The top's hold repair: 9,482 buffers, 5,829 chains of them between the command queue's nine gated
+  604-bit lines, whose sibling branches the tree builder does not balance closely.
+- This global router closes every layer over a block, M7 included, whatever the block's abstract says; the
+  top's global-route stage reads the slices as cells for each call (record "Top clock tree and global
+  route"). The detailed router reads the abstract itself.
+- The slice's detailed route takes over three hours on eight threads, most of it in a long tail of
+  passes with a few dozen violations left.
 - The top's general mutation draw catches exactly its bar (26 of 30); one mutant's proof depends on
   time, so a loaded machine can drop it to a survivor.
 - A run of single-line reads from one slice returns one beat per four cycles.

@@ -34,7 +34,9 @@ proc slice_clock_pins {} {
   return $pins
 }
 
-# The slow-corner arrival of the rising clock edge at a pin, or "" where the timer has none.
+# The slow-corner arrival of the rising clock edge at a pin, or "" where the timer has none. (cts.tcl has
+# the same procedure, but defines it after the tree is built, later than this stage needs it; moving it
+# into common.tcl would change every stage's signature at both levels.)
 proc slow_rising_arrival { pin corner } {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]

@@ -35,8 +35,8 @@ record "Top clock tree and global route"), both on the netlists of commit 7f98dd
 | eviction beats per 1000 cycles | 1000 | 1000 (seed 1) | bench `+test=workload` | met |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | met at the top placement with ideal clocks; after the tree the eviction port misses by 70 ps | T5, T5c | open |
-| layers | slices to M6, top to M7, M8/M9 power | set in the flow; T1's buses cross T0 on M7 once the global router reads the slices as cells (29,091 overflow before rip-up at the top, none on M7) | flow/pnr, T7 | open: no routed top |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | met at the T5 placement with ideal clocks; after T5c's tree the eviction port missed by 70 ps; not read for T6 and T7 | T5, T5c | open |
+| layers | slices to M6, top to M7, M8/M9 power | set in the flow; T1's buses cross T0 on M7 once the global router reads the slices as cells (29,091 overflow before rip-up at the top, 35 of it on M7) | flow/pnr, T7 | open: no routed top |
 | SLVT share | at most 25% of cells | 4.8% slice, 9.0% top (placed netlists) | `make checks CHECK_STAGE=4_place` | met at placement |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | not analysed; bumps generated as sign-off sources (85 bumps over the L) | | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |

@@ -554,6 +554,11 @@ about 56%. At 50 um the same wires needed 134% of the tracks.
 The column carries the eviction stream's 631 wires north to south. In 25 um, M3, M5 and M7 give 694, 520
 and 390 vertical tracks, so it is at about 40% with room for buffers.
 
+The column holds no logic but the eviction port stage: a soft placement blockage keeps the rest of it
+free, after a placement that drew the command queue beside the stage congested it (record "Top clock tree
+and global route", run T7). Each of T1's signal pins but the clock has a buffer in the channel between T0
+and T1, beside the pin, so that its wire starts in the channel and climbs there to M7 to cross T0.
+
 Pins
 ~~~~
 

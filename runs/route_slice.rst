@@ -130,10 +130,24 @@ global route, after repair      -96.6 / +20.5 ps                +53.3 / +7.2 ps
 Global placement 4.7 min, detailed placement 1.5 min (56.2% of the rows), clock tree 7.2 min (155 hold
 buffers), global route 13.6 min (0 overflow, 1,007 hold buffers, 64.3% of the rows). Clock insertion at
 SS after global route: 277 to 448 ps. Detailed routing started at 20:46 and took its violations from
-31,019 after the first pass to 216 after the tenth, 40 after about the twentieth and 14 after about the
-thirtieth (00:35, each pass then taking 5 to 6 minutes on what had become a single busy thread). It had
-not ended when this record was written; fill, GDS, the routed views and the slice's ``signoff run``
-follow it.
+31,019 after the first pass to 216 after the 11th, 39 after the 22nd and 7 after the 33rd, where it
+stayed through the 38th (01:26; six metal-spacing markers on M3 and one short on M2). Each late pass took
+3 to 6 minutes on what had become a single busy thread. The run was stopped there, four hours and forty
+minutes in, without a saved database: the router keeps none between passes, and its default limit of 64
+passes was two more hours away. Fill, GDS, the routed views and the slice's ``signoff run`` wait on it.
+
+=====  ==========  =====  ==========  =====  ==========
+pass   violations  pass   violations  pass   violations
+=====  ==========  =====  ==========  =====  ==========
+0      31,019      11     148         22     39
+1      8,311       13     98          23     18
+3      1,590       15     60          28     14
+10     216         19     40          33-38  7
+=====  ==========  =====  ==========  =====  ==========
+
+The next pass needs a bound on the router's passes and a repair of what is left on the saved database,
+or a layout that the router finishes sooner (the M3 spacing markers sit where M3 carried most of the
+wire, 242,365 um of 609,969).
 
 Why the slice's inputs miss setup
 ---------------------------------

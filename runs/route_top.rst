@@ -173,3 +173,6 @@ at the read join (x 180 to 260 um, y 160 to 240 um), where the four slices' read
 drain port stage's east side (x 60 to 80 um), where the four slices' drain data meet. M7 carries no
 overflow (35). The top's registers spread again (529 to 946 ps after repair), the drain port's the
 latest: with no insertion-delay balancing the tree reaches the spine's west end last.
+
+T7's global route (100 extra rounds allowed) had run 25 of them in 1 h 55 min when the session's runs were
+stopped, without a database; it had not converged.

@@ -68,8 +68,9 @@ Closed:
 
 Open (each also in signoff/pending):
 - The first back-end pass. The slice's second pass (record "Slice clock tree, routing and first
-  sign-off") has a clock tree, a global route without overflow and a detailed route that was down to 14
-  violations after about 30 passes but had not ended at this record. The top (run T7) has its repeaters, a clock tree with the slices
+  sign-off") has a clock tree, a global route without overflow and a detailed route that stayed at 7
+  violations from its 33rd to its 38th pass and was stopped there, after 4 h 40 min, without a saved
+  database. The top (run T7) has its repeaters, a clock tree with the slices
   hung ahead of its registers, and a global route that did not converge in this session (29,091 overflow
   before rip-up, along the slices' pins at the spine and where the four slices' read and drain buses meet).
   No GDS, view from a routed slice or whole `signoff run` exists yet at either level, so every layout
@@ -86,8 +87,8 @@ Known weaknesses:
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says; the
   top's global-route stage reads the slices as cells for each call (record "Top clock tree and global
   route"). The detailed router reads the abstract itself.
-- The slice's detailed route takes over three hours on eight threads, most of it in a long tail of
-  passes with a few dozen violations left.
+- The slice's detailed route takes over four hours on eight threads, most of it in a long tail of
+  passes with a few dozen violations left, and keeps no database between passes.
 - The top's general mutation draw catches exactly its bar (26 of 30); one mutant's proof depends on
   time, so a loaded machine can drop it to a survivor.
 - A run of single-line reads from one slice returns one beat per four cycles.

@@ -8,6 +8,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# PORT STAGE REGIONS
+# The regions placed the eviction and lookup port stages beside their pins, and placement is done. The
+# detailed placer treats a region's rows as a fence for every other cell, so a hold buffer on an eviction
+# input, put beside its pin inside the notch, found no row it could use within reach (run T9, DPL-0036 in
+# the global-route stage). The regions are removed here, so that the tree's and the repairs' buffers
+# legalize beside the registers they serve; the placed cells keep their places.
+foreach group [$block getGroups] {
+  puts "port stage region [$group getName] released: [llength [$group getInsts]] cells"
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks the SRAMs apart from the registers
 # that launch and capture their data. Their clock pins are taken off the clock net here and hung on

@@ -38,6 +38,13 @@ set_input_delay {*}$outside -min 0 [get_ports bist_start]
 set_output_delay {*}$outside -max $spine_output [get_ports {bist_done bist_fail*}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail*}]
 
+# BIST SELECT
+# Held by case analysis in the functional and BIST modes and timed as an input in shift. It takes the spine
+# budgets here too, so that the flow's hold repair, which lifts the case analysis, sees the path from the port
+# (run S4 missed hold on it by 67.8 ps in shift).
+set_input_delay {*}$outside -max $spine_input [get_ports bist_mode]
+set_input_delay {*}$outside -min 0 [get_ports bist_mode]
+
 # SCAN CHAINS
 # With scan_en held low the scan ports carry nothing, and they take the spine budgets so that no exception is needed
 set_input_delay {*}$outside -max $spine_input [get_ports scan_in*]

@@ -304,7 +304,9 @@ proc repair_design_with_held_ports {} {
   if { [info exists ::bist_select_driver] } {
     unset_case_analysis $::bist_select_driver
   }
-  repair_design
+  # Sign-off's extraction read pins up to 10% over the slew limit where the estimates put them under it
+  # (run S4), so slew and capacitance are repaired with a margin.
+  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
   set_case_analysis 0 $ports
   if { [info exists ::bist_select_driver] } {
     set_case_analysis $::bist_select_inverted $::bist_select_driver

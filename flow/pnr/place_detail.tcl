@@ -3,7 +3,52 @@ load_stage $build_dir/4_2_scan.odb
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# The scan nets are new since the last repair.
+# PORTS WITHOUT A BUFFER
+# buffer_ports passes over inputs held by case analysis, and the scan outputs are stitched after it:
+# run S4 signed off with eight ports unbuffered (bist_mode, scan_out[1] to [7]). Each gets one here.
+proc port_buffered { bterm } {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
+    if { [$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1 && $buffer } {
+      return 1
+    }
+    if { [$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && $buffer } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set clock_ports {}
+foreach source [get_property [all_clocks] sources] {
+  lappend clock_ports [get_full_name $source]
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0
+       || $name in $clock_ports || [port_buffered $bterm] } {
+    continue
+  }
+  # insert_buffer crashed on a routed database when it had to make up the buffer's name itself.
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set names [list -buffer_name port_buffer_$suffix -net_name port_net_$suffix]
+  if { [$bterm getIoType] eq "INPUT" } {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets $pattern] {*}$names
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $pattern] {*}$names
+  }
+  puts "port buffer on $name"
+  incr added
+}
+puts "$added port buffers added"
+estimate_parasitics -placement
+
+# The scan nets and the port buffers are new since the last repair.
 repair_design_with_held_ports
 
 # DETAILED PLACEMENT

@@ -57,6 +57,7 @@ set bump_pad 16.0                ;# pad width over the M9 straps
 # PLACEMENT
 set place_density 0.60
 set setup_margin 10
+set slew_margin 15               ;# percent, slew and capacitance repair below the limits
 set max_displacement {80 80}    ;# um: repair puts buffers on long nets over the slices, up to half a slice from a row
 set max_placed_utilization 0.40  ;# placed cells over the free area of the top, whose size the slices set
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDFL* DHL* DLL*}

@@ -42,6 +42,7 @@ set clock_wire_layer M5
 set scan_domains {clk 0 8}     ;# clock, first chain, chains
 set sync_first_stage {sync.*stage1}
 set setup_margin 10             ;# ps kept for legalization
+set slew_margin 15               ;# percent, slew and capacitance repair below the limits
 set max_displacement {50 50}    ;# um, for legalization after repair
 set max_placed_utilization 0.62  ;# placed cells over the free area, leaving room for the clock tree and hold buffers
 

@@ -38,7 +38,12 @@ foreach bterm [$block getBTerms] {
   set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
   set names [list -buffer_name port_buffer_$suffix -net_name port_net_$suffix]
   if { [$bterm getIoType] eq "INPUT" } {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets $pattern] {*}$names
+    # The timer finds a bus bit's net by its plain name (scan_in[0]), a port by the escaped one.
+    set port_net [get_nets -quiet [$net getName]]
+    if { $port_net eq "" } {
+      set port_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+    insert_buffer -buffer_cell $port_buffer -net $port_net {*}$names
   } else {
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $pattern] {*}$names
   }

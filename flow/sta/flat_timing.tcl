@@ -31,10 +31,16 @@ read_verilog [need $top_run/layout/final.v]
 link_design esu
 
 # PARASITICS
-# The top's own nets, then each slice copy's nets under its instance
-read_spef [need $top_run/parasitics/$corner.spef]
+# The top's own nets, then each slice copy's nets under its instance. Sign-off names its extractions
+# by the kit's corners and writes hierarchical names with the divider that each file declares.
+proc read_extraction { file args } {
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+read_extraction [need $top_run/parasitics/$kit_corner.spef]
 foreach copy {u_slice0 u_slice1 u_slice2 u_slice3} {
-  read_spef -path $copy [need $slice_run/parasitics/$corner.spef]
+  read_extraction [need $slice_run/parasitics/$kit_corner.spef] -path $copy
 }
 
 # CONSTRAINTS

@@ -22,8 +22,10 @@ proc port_buffered { bterm } {
 
 set block [ord::get_db_block]
 set clock_ports {}
-foreach source [get_property [all_clocks] sources] {
-  lappend clock_ports [get_full_name $source]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
 }
 set added 0
 foreach bterm [$block getBTerms] {

@@ -160,6 +160,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -placement
 repair_hold_with_held_ports
 
+# A second hold repair after legalization. In run T10 the top's first one stopped at -205.7 ps
+# (RSZ-0064) after 5,758 buffers; called again on the saved database it closed hold at SS
+# (+14.8 ps) with 19 more buffers and 5 resized cells.
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+repair_hold_with_held_ports
+
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

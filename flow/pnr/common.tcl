@@ -164,13 +164,13 @@ proc load_stage { odb } {
 }
 
 proc load_routed_stage { odb } {
-  global clock_slew_limit
+  global clock_slew_limit clock_slew_margin
   read_db $odb
   read_corner_timing
   read_constraints 1
   set_parasitic_estimate
   set_propagated_clock [all_clocks]
-  set_max_transition $clock_slew_limit -clock_path [all_clocks]
+  set_max_transition [expr { $clock_slew_limit * (1 - $clock_slew_margin / 100.0) }] -clock_path [all_clocks]
 }
 
 proc save_stage { name } {

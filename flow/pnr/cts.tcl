@@ -47,7 +47,7 @@ puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 # The clock-path slew limit is the flow's own and not the SDC's. The tree and the repair of its nets
 # are built to it at the slow corner, which covers typical. With two corners loaded the tree builder
 # finds no master for its dummy loads (CTS-0118), so it balances without them.
-set_max_transition $clock_slew_limit -clock_path [all_clocks]
+set_max_transition [expr { $clock_slew_limit * (1 - $clock_slew_margin / 100.0) }] -clock_path [all_clocks]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -sink_clustering_size [lindex $clock_cluster 0] -sink_clustering_max_diameter [lindex $clock_cluster 1] \
   -dont_use_dummy_load -repair_clock_nets

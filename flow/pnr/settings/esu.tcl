@@ -71,6 +71,7 @@ set repair_corners {slow SS fast FF}     ;# repaired together from the clock tre
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster {30 60}                 ;# registers and um under one leaf buffer
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
+set clock_slew_margin 20                  ;# percent below the limit for the tree and its repair, against estimated wires
 set clock_routing_layers M4-M7
 set sram_register_tree 0                 ;# no ungated tree buffer was found to hang them on, so the two SRAMs stay on the balanced macro tree
 set slice_clock_ports {clk}              ;# the slices' clock pins, hung on the tree ahead of the top's registers

@@ -41,7 +41,7 @@ set held_ports {scan_en test_mode bist_mode}   ;# held at 0 by the functional SD
 set clock_wire_layer M5
 set scan_domains {clk 0 8}     ;# clock, first chain, chains
 set sync_first_stage {sync.*stage1}
-set setup_margin 10             ;# ps kept for legalization
+set setup_margin 25             ;# ps kept for legalization and routing (S4's BIST select paths lost 23 ps after global route)
 set slew_margin 15               ;# percent, slew and capacitance repair below the limits
 set max_displacement {50 50}    ;# um, for legalization after repair
 set max_placed_utilization 0.62  ;# placed cells over the free area, leaving room for the clock tree and hold buffers
@@ -49,14 +49,16 @@ set max_placed_utilization 0.62  ;# placed cells over the free area, leaving roo
 # CLOCK TREE, ROUTING AND FINISHING
 set repair_corners {slow SS fast FF}     ;# repaired together from the clock tree on
 set clock_buffer BUFx12_ASAP7_75t_L
-set clock_cluster {30 60}                 ;# registers and um under one leaf buffer
+set clock_cluster {20 35}                 ;# registers and um under one leaf buffer: S4's leaves of 30 over 60 um took up to
+                                          ;# 114 ps at SS and 82 ps of slew at TT once routed, and set the port-register skew
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
+set clock_slew_margin 20                  ;# percent below the limit for the tree and its repair, against estimated wires
 set clock_routing_layers M4-M6
 set sram_register_tree 1                 ;# SRAM clock pins hung on the register tree after it is built
 set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
 set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
 set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner
-set hold_margin 10                        ;# ps at the fast corner, against estimated parasitics
+set hold_margin 20                        ;# ps at the fast corner, against estimated parasitics (S4 read inputs 29 ps worse routed)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.60 M3 0.35 M4 0.10 M5 0.00 M6 0.00}   ;# wire moved off M2 and M3, where the router's markers sat, onto M4 and M5
 set route_passes 14                        ;# detailed-route passes, 0 to 13, before the repair stage

@@ -47,12 +47,26 @@ foreach bterm [$block getBTerms] {
     }
     insert_buffer -buffer_cell $port_buffer -net $port_net {*}$names
   } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $pattern] {*}$names
+    # insert_buffer takes no port as a load (RSZ-3015, nothing inserted), so an output's buffer is made
+    # in the database: the port moves to a net of its own, driven by the buffer, beside the port's pin.
+    set master [[ord::get_db] findMaster $port_buffer]
+    set buffer [odb::dbInst_create $block $master port_buffer_$suffix]
+    set port_net [odb::dbNet_create $block port_net_$suffix]
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr { max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [$master getWidth])) }]
+    set y [expr { max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [$master getHeight])) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   puts "port buffer on $name"
   incr added
 }
 puts "$added port buffers added"
+connect_supplies
 estimate_parasitics -placement
 
 # The scan nets and the port buffers are new since the last repair.

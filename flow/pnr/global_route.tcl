@@ -38,6 +38,12 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -global_routing
+# With global-routing parasitics, repair routes the changed nets again and legalizes after every pass.
+# At the top each such pass took 8 to 12 minutes, and hold repair had run 80 minutes (run T10) when it
+# was stopped; there hold is repaired on placement estimates, and routed once afterwards.
+if { [info exists hold_estimate] && $hold_estimate eq "placement" } {
+  estimate_parasitics -placement
+}
 repair_hold_with_held_ports
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement

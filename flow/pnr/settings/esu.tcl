@@ -79,6 +79,7 @@ set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock p
 set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
 set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner
 set hold_margin 10                        ;# ps at the fast corner, against estimated parasitics
+set hold_estimate placement               ;# hold repair at global route on placement estimates (global_route.tcl)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
 set route_passes 20                        ;# detailed-route passes before the repair stage

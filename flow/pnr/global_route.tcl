@@ -41,11 +41,17 @@ estimate_parasitics -global_routing
 # With global-routing parasitics, repair routes the changed nets again and legalizes after every pass.
 # At the top each such pass took 8 to 12 minutes, and hold repair had run 80 minutes (run T10) when it
 # was stopped; there hold is repaired on placement estimates, and routed once afterwards.
+# The incremental route is opened first, so that the router learns of every net that repair adds: opened
+# after a repair on placement estimates, it crashed in legalization on the new nets (run T10, signal 11 in
+# GlobalRouter::addDirtyNet).
 if { [info exists hold_estimate] && $hold_estimate eq "placement" } {
+  global_route -start_incremental
   estimate_parasitics -placement
+  repair_hold_with_held_ports
+} else {
+  repair_hold_with_held_ports
+  global_route -start_incremental
 }
-repair_hold_with_held_ports
-global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing

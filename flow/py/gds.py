@@ -63,5 +63,9 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-merged.write(arguments.out)
+# The stream is written under a temporary name and moved by make, so the format is named here: KLayout
+# takes it from the file's suffix otherwise, and stops on ".new".
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+merged.write(arguments.out, options)
 print(f"wrote {arguments.out}: {sum(1 for _ in merged.each_cell())} cells, black boxes {' '.join(arguments.black_box) or 'none'}")

@@ -385,3 +385,102 @@ The project's checks on the same database (``make checks-scan-slice checks-slvt-
 checks-ir-slice``): the shift passes through all 8 chains of the final netlist (1,536 and 1,537 flops),
 SLVT is 3.79% of the cells, the IR drop scales to 0.18% at 1.25 times peak (estimate), and the port
 registers sit up to 72.9 ps from their mean arrival at SS against the project's 30 ps, so that check fails.
+
+Fifth pass (S5): port buffers, smaller clock leaves, margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of the fourth pass, placed again with the flow of commit d62f046 on seven threads, for the
+causes that S4's sign-off showed rather than by an ECO:
+
+- every port that has no buffer gets one at detailed placement (17 here: ``bist_mode``, ``scan_en``, the
+  eight scan inputs and seven scan outputs), since ``buffer_ports`` passes over inputs held by case
+  analysis and the scan outputs are stitched after it;
+- repair keeps 15% below the slew and capacitance limits, since S4's routed slews read up to 10% over
+  what the estimates had passed;
+- ``bist_mode`` takes the spine budgets in the SDC, so that hold repair, which lifts the case analysis,
+  sees its path from the port (S4: -67.8 ps in ``shift``);
+- the tree's leaves hold 20 registers within 35 um (S4: 30 within 60 um, whose routed leaf nets took up to
+  114 ps at SS and gave 82 ps of slew at TT), and the tree and its repair keep 20% under the clock-pin
+  slew limit;
+- hold is repaired to 20 ps at FF (S4: 10) and setup to 25 ps at SS (S4: 10).
+
+=================================  ==================  ==================
+figure (SS / FF, estimated)        S4                  S5
+=================================  ==================  ==================
+clock nets                         532                 784
+hold buffers at the tree           (not counted)       2,688 (+6.1% area)
+after the tree: setup              -2.7 / +91.6 ps     -3.2 / +93.5 ps
+after the tree: hold               +0.6 / -10.6 ps     -12.1 / -34.1 ps
+global-route rounds                17                  67 (28 minutes)
+at global route: setup             -3.6 ps             -14.3 / +98.4 ps
+at global route: hold              -26.3 ps at FF      +31.7 / -11.4 ps
+=================================  ==================  ==================
+
+The tree's skew did not change (setup skew 319 ps against 291): the spread comes from the gated branches,
+not from the leaves. The setup misses left at global route are inputs (``wr_data`` into ``wr_data_r``):
+to meet the 20 ps hold margin at FF, repair put three delay cells on each of them, and at SS those take
+the 170 ps that the 600 ps input budget left. Global routing needed 67 rounds against S4's 17, and the
+detailed route converged far more slowly:
+
+=====  ==========  ==========
+pass   S4          S5
+=====  ==========  ==========
+0      24,476      26,439
+1      5,087       5,775
+2      3,727       4,836
+3      174         484
+5      57          199
+8      28          171
+11     13          133
+14     4           108
+=====  ==========  ==========
+
+Fourteen passes took 100 minutes on seven threads and left 108 markers (41 shorts), every one of them in
+the control strip beside the pending map (x 180 to 200 um, y 0 to 40 um), where S3 and S4 also left theirs.
+The 2,688 extra hold buffers and the 252 extra clock nets crowd that strip further: it needs room (a lower
+placement density or a blockage beside the map, or the map moved off the core's south edge) before any
+further margin is bought with cells.
+
+The flow's GDS stage, which writes the stream under a temporary name, stopped on this run: KLayout takes
+the format from the suffix and could not read ``.gds.new``. ``flow/py/gds.py`` now names the format
+(commit 0e4a160).
+
+Sign-off of the fifth pass: ``signoff run signoff/esu_slice.toml --record`` in a checkout of commit
+d62f046 with its pending list (18 minutes)::
+
+    SIGNOFF OPEN esu_slice (not signed off): 22 passed; open: routing, lvs, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ==========================================  ==========================================
+check                      run S4                                      run S5
+=========================  ==========================================  ==========================================
+setup, SS                  -26.7 ps, 85 endpoints (``bist_mode_r``     -12.3 ps, 4 endpoints (a write group's
+                           into SRAM data inputs)                      ``entry_op`` into an SRAM data input);
+                                                                       output ``init_done`` -7.2 ps
+hold                       -18.7 ps at FF (``lku_valid``), -67.8 ps    -13.8 ps at FF (``lku_valid``, 28
+                           in ``shift`` (``bist_mode``)                endpoints); ``shift`` as ``func``
+router markers, shorts     3, 2 shorts                                 108 markers, 41 shorts (40 on M6), all
+                                                                       beside the map
+LVS                        2 shorts                                    16 shorts
+kit DRC                    0                                           0
+gate-level simulation      22 of 22 pass                               22 of 22 pass
+port-register skew, SS     78.7 ps (``u_bist.done`` latest)            89.3 ps (``u_bist.done`` latest)
+clock-pin slew, TT         81.8 ps, 114 pins                           61.8 ps, 23 pins
+signal slew over 320 ps    73 pins                                     1 pin (320.4 ps)
+ports without a buffer     8                                           7 (``scan_out[1]`` to ``[7]``)
+power (workload, TT)       76.92 mW                                    77.90 mW
+IR drop, VSS / VDD         0.14% / 0.13%                               0.16% / 0.14%
+=========================  ==========================================  ==========================================
+
+The margins and the smaller leaves did what they were for: the BIST select paths, ``bist_mode`` in
+``shift`` and nearly all signal and clock-pin slew are gone. The scan outputs are still unbuffered because
+``insert_buffer`` takes no port as a load: it warned (``RSZ-3015``) and inserted nothing. The placement stage
+now builds an output's buffer in the database (commit 92fa71d; on S4's stitched slice all 18 port buffers
+are there after the stage). The port-register skew is the tree's gated-branch spread and needs the port
+registers balanced on purpose. The routing failure beside the map is the price of the extra cells, so S4,
+with 4 router markers, stays the slice that the top is built on.
+
+The project's checks on the fifth pass's final database (``make checks-scan-slice checks-slvt-slice
+checks-skew-slice checks-ir-slice`` in the same checkout): the shift passes through all 8 chains, SLVT is
+4.37% of the cells, the IR drop scales to 0.199% at 1.25 times peak (estimate), and the port registers sit
+up to 77.4 ps from their mean arrival at SS against the project's 30 ps, so that check still fails.

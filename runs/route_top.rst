@@ -244,3 +244,64 @@ which holds only its listed cells, and the rows west of that region lie more tha
 on the eviction and lookup inputs need a place in or beside their port stages (joining the stage's group,
 or a region with room for them) before the top's hold repair can finish; the top's detailed route on the
 routed slice's views follows.
+
+Run T10: the top on the routed slice's views
+--------------------------------------------
+
+The top at this RTL (the drain engine and drain port of commit 9690793, synthesized afresh: 41,872 cells),
+placed on the timing views and abstract that the fourth slice pass (S4) wrote from its routed layout, one
+corner a session. Flow of commit e9481c9 up to the clock tree, eight threads:
+
+- the eviction and lookup port stages' regions are removed before the tree (commit 2159880), so that tree
+  and repair buffers on those inputs legalize beside them; T9's hold repair had stopped on such a buffer
+  (DPL-0036). On T9's stopped database the same buffer legalized 17 um away once the regions were gone;
+- every port without a buffer gets one at detailed placement: 36 at the top (``scan_en``, ``test_mode``,
+  the scan inputs and outputs stitched after ``buffer_ports``);
+- repair keeps 15% below the slew and capacitance limits.
+
+Placement met timing on ideal clocks (global 13.8 min, detailed 9.1 min); the chains are 1,470 flops on
+``clk`` (slice chains 1,536 and 1,537: 4.4% apart) and 526 on ``hclk``.
+
+The clock tree stage's hold repair stopped early (``RSZ-0064``) at -205.7 ps after 5,758 buffers, on scan
+paths from ungated registers into gated branches, which the tree, built without insertion-delay
+balancing, reaches about 360 ps later. Called again in a session of its own on the saved database, the same
+repair closed SS hold with 19 more buffers and 5 resized cells; the stage now repairs twice (commit
+c4c2adc).
+
+=================================  ===================  ===================
+figure (SS / FF, estimated)        T9                   T10
+=================================  ===================  ===================
+after the tree: setup              -78.0 / +133.1 ps    -52.6 / +111.4 ps
+after the tree: hold               +11.0 / -9.2 ps      +14.8 / -23.0 ps
+hold buffers at the tree           5,275                5,777
+global route                       12 rounds, 5:40      13 rounds, 5:11
+at global route, before repair     -96.6 ps setup       -113.3 ps setup, hold -23.5 / -69.1 ps
+setup repair at global route       -78.2 ps left        -24.1 ps left (15 endpoints, ``lk_rd_data``,
+                                                        ``dr_flash_page``)
+=================================  ===================  ===================
+
+Hold repair on global-routing estimates (1,830 endpoints, worst -94 ps at the directory SRAMs' data inputs)
+routes the changed nets again and legalizes after every pass, 8 to 12 minutes a pass at the top. After
+80 minutes it had not finished. A second copy of the stage repairs hold on placement estimates instead and
+routes the changed nets once afterwards (``hold_estimate placement``, commit e9fc925); its first try
+crashed in legalization, because the incremental route was opened after the repair and the router did not
+know the new nets (signal 11 in ``GlobalRouter::addDirtyNet``). With the incremental route opened first
+(commit 9da9b7c):
+the stage took 20.8 minutes on four threads. Global route: no overflow after 13 rounds, 6 minutes, M7 9%
+used. Setup repair left -24.1 ps against its 10 ps margin (15 endpoints); hold repair on placement
+estimates put in 215 buffers and met its margin there. On the global routes afterwards:
+
+=================================  ==================  ==================
+corner                             setup               hold
+=================================  ==================  ==================
+slow                               -24.8 ps (TNS -195) -23.5 ps
+fast                               +94.8 ps            -45.7 ps (TNS -6,183)
+=================================  ==================  ==================
+
+The hold left sits at the directory SRAMs' data inputs, which stay on the tree builder's macro tree at the
+top, and at the AHB inputs (``hwdata`` into ``u_regs.wdata``). Placement estimates read these paths
+20 to 45 ps more generously than the global routes do, so hold repair on placement estimates needs a
+margin of that size at the top; that is the next run's setting, not this one's.
+
+Detailed route (flow of commit 9da9b7c, eight threads, at most 20 passes) started at 11:56 from 1,274
+violations in its first tenth and 19,663 at 40% of its first pass, 13 minutes in.

@@ -225,6 +225,24 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0 after 12 rounds
      - not run
      - no regions for the drain stage and the read join; 5,275 hold buffers at the tree (run T9)
+   * - S5
+     - slice
+     - whole sign-off run
+     - -12.3
+     - -16
+     - -13.8 func FF
+     - 0 after 67 rounds
+     - 108 router markers, 0 kit DRC
+     - S4's netlist with port buffers, leaves of 20 within 35 um, margins; clock slew and signal slew nearly closed, 41 shorts beside the map ("fifth pass")
+   * - T10
+     - top
+     - detailed route
+     - -24.8 at global route
+     - -195
+     - -23.5 slow, -45.7 fast at global route
+     - 0 after 13 rounds
+     - running
+     - on S4's views; regions released before the tree, port buffers, hold repaired twice at the tree and on placement estimates at global route (run T10)
 
 Bench runs
 ----------

@@ -9,39 +9,40 @@ per slice, two 256x64 at the top).
 
 ![Top-level placement: four slices, the notch in the north-east quarter, the spine and the hub](runs/place_top.png)
 
-*Top placement, run T9 (flow of commit 10d593d with the floorplan of commit 0b28dec, netlist of commit 7f98dda): slices B0 and B1 on
+*Top placement, run T10 (flow of commit e9481c9, netlist of commit 9690793, on the views of slice run S4): slices B0 and B1 on
 the south edge, T0 and T1 in the west arm, the notch (the neighbour's tag arrays) in purple, the spine
-between B0/B1 and T0 with the hub logic, the eviction and lookup port stages hatched at the notch's edges,
-the eviction column kept free of logic around its stage, T1's repeaters in the channel between T0 and T1,
-port pins in red. Drawn by `flow/py/picture.py` from the run's placed database (record "Top clock tree and
-global route", run T9).*
+between B0/B1 and T0 with the hub logic, the eviction and lookup port stages hatched at the notch's edges
+(their regions are released before the clock tree), the eviction column kept free of logic around its
+stage, T1's repeaters in the channel between T0 and T1, port pins in red. Drawn by `flow/py/picture.py`
+from the run's placed database (record "Top clock tree and global route", run T10).*
 
 ## Targets and results
 
 Nothing is signed off. The slice at this RTL (commit 9690793, inputs registered on entry) has been routed
-to GDS and judged by a whole `signoff run` (record "Slice clock tree, routing and first sign-off", fourth
-pass, run S4, in a checkout of commit c3d2017): every check passes but routing, LVS, slack, clocks and
-electrical, which are its rows in signoff/pending. An earlier whole run on the previous netlist (S3) is
-kept for comparison. The top has reached global route without overflow (run T9) and has no detailed
-route yet. The bench, mutation and coverage figures are from `make ci` on a clean checkout of commit
-c08e3b7. Timing is at SS (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes
-from.
+to GDS and judged by two whole `signoff run`s (record "Slice clock tree, routing and first sign-off"):
+run S4 (flow of commit 0b28dec, sign-off in a checkout of commit c3d2017) and run S5 (flow of commit
+d62f046, sign-off in a checkout of that commit, SIGNOFF OPEN with 22 checks passed). In both, every check
+passes but routing, LVS, slack, clocks and electrical, which are its rows in signoff/pending; S5 nearly
+closes slack, clock-pin slew and signal slew, and S4 routes cleaner (3 router markers against 108), so the
+top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and routed globally without overflow, and was in detailed routing when these figures were written; it has no GDS, sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
+clean checkout of commit c08e3b7, repeated on commit f88de50 (9 passed, 0 failed). Timing is at SS
+(0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -26.7 ps (85 endpoints, the BIST select register into SRAM data inputs; -102.3 ps on the previous netlist); top -78.0 ps after its tree, -96.6 ps at global route before repair | S4, S3, T9 | open |
-| hold | met at every corner and mode | slice sign-off -18.7 ps at FF (`lku_valid` input, 7 endpoints) and -67.8 ps in `shift` (`bist_mode` input, no port buffer); top after its tree +11.0 ps SS, -9.2 ps FF with 5,275 hold buffers (9,482 in T7) | S4, T9 | open |
+| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps, 85 endpoints); top -24.8 ps at global route (T9: -78.2 ps after repair) | S5, S4, T10 | open |
+| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (`lku_valid` input, 28 endpoints), `shift` closed (S4: -18.7 ps at FF, -67.8 ps in `shift`); top -23.5 ps SS, -45.7 ps FF at global route, on the directory SRAMs' data inputs and the AHB inputs | S5, S4, T10 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings passed in the slice's sign-off run | S4 | open at the top |
 | scan shift | 10 ns | slice: shift simulated through all 8 chains of the final netlist; top: 41 chains on the placed netlists | S4 (`make checks-scan-slice`) | met on the slice's final netlist; open at the top |
 | scan chain balance | 5% across levels | top clk chains 1,464 to 1,465 flops, slice 1,536 to 1,537: 4.8% | T5, S4 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | slice port-register skew 78.7 ps against 45.5 in sign-off; top not read on a routed layout | S4 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6, 3 router markers left, kit DRC clean; top global route with no overflow, 9% of M7 used | S4, T9 | open: no routed top |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | slice port-register skew 89.3 ps against 45.5 in sign-off (S4: 78.7 ps); top not read on a routed layout | S5, S4, T10 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6: 3 router markers in S4, 108 in S5 (beside the map), kit DRC clean in both; top global route with no overflow (13 rounds, 9% of M7), detailed route running | S4, S5, T10 | open |
 | SLVT share | at most 25% of cells | slice 3.79% (final database of S4); top 9.0% (placed) | S4 (`make checks-slvt-slice`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.14% VSS, 0.13% VDD at peak against its 0.6% share, 0.18% at 1.25 times (estimate, scaled linearly); top not analysed | S4 (`make checks-ir-slice`) | slice within its share; open at the top |
-| clock-pin slew | 60 ps at typical | slice 81.8 ps at TT (114 of 12,295 clock pins) | S4 | open |
+| clock-pin slew | 60 ps at typical | slice 61.8 ps at TT (23 of 12,295 clock pins; S4: 81.8 ps, 114 pins); top not read on a routed layout | S5, S4 | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8), 41,758 top at synthesis; both pass the size check (1.5 times, buffers aside) | S4, T5 | size check passes; twice the estimates |
@@ -58,40 +59,50 @@ Closed:
 - Full RTL of both levels at full size, frozen as of commit b190a00 with two later changes, each for a
   report or a failing run (specification "Outline at RTL freeze"): the slot check and completed stripes,
   and the slice's `drn_pop` and write data registered on entry (commit 9690793).
-- The slice routed to GDS at this RTL and judged by a whole `signoff run` (run S4): equivalence, RTL,
-  structure, crossings, placement, macros, power grid, antennas, power (76.92 mW on the workload), IR,
-  the kit's DRC deck, corners, parasitics and gate-level simulation (22 of 22 runs, BIST among them) pass.
-  The slice's timing views for the top were written one corner a session from that layout.
-- The top's global route without overflow (run T9), after the drain stage and the read join were taken out
-  of placement regions whose edges held T7's overflow (probe G4, `runs/congestion_top.png`).
+- The slice routed to GDS at this RTL and judged by whole `signoff run`s (runs S4 and S5): equivalence,
+  RTL, structure, crossings, placement, macros, power grid, power (76.92 and 77.90 mW on the workload), IR
+  (0.16% at most), the kit's DRC deck, corners, parasitics, SDC, exceptions and gate-level simulation (22 of
+  22 runs, BIST among them) pass in both. The slice's timing views for the top were written one corner a
+  session from S4's layout.
+- The top's global route without overflow (runs T9 and T10), after the drain stage and the read join were
+  taken out of placement regions whose edges held T7's overflow (probe G4, `runs/congestion_top.png`).
 - The project's own checks (`make checks`), each failing on its spoiled input (`make checks-selftest`).
-  On the slice's final database of S4: scan shift, SLVT share and IR at 1.25 times pass; port-register
-  skew fails (72.9 ps from the mean against 30).
-- `make ci` passes on a clean checkout of commit c08e3b7 with an empty HOME: 9 steps passed, 0 failed, in
-  27 minutes on 15 cores.
+  On the slice's final database of S5: scan shift, SLVT share (4.37%) and IR at 1.25 times (0.199%) pass;
+  port-register skew fails (77.4 ps from the mean against 30; S4: 72.9).
+- `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
+  minutes on 15 cores) and commit f88de50 (9 passed, 0 failed).
 
 Open (each also in signoff/pending):
-- The slice's five open checks in run S4: 3 router markers (2 shorts, also seen by LVS), setup -26.7 ps at
-  SS from the BIST select register into SRAM data inputs, hold -18.7 ps at FF on inputs and -67.8 ps in
-  `shift` on `bist_mode`, port-register skew 78.7 ps, clock-pin slew 81.8 ps at TT, 73 pins over the
-  320 ps slew limit and 8 ports without a buffer. The ECO stage written for most of these
-  (`flow/pnr/eco.tcl`, `make eco-slice`, kept out of the chain) failed in its detailed route on the routed
-  database (1.9 million markers, broken connectivity, a segmentation fault).
+- The slice's five open checks. Run S5: 108 router markers (41 shorts, 16 seen by LVS), all in the
+  control strip beside the pending map, which S5's extra hold and clock buffers crowd (S4: 3); setup
+  -12.3 ps at SS (4 endpoints) and -7.2 ps on the output `init_done`; hold -13.8 ps at FF on inputs
+  (28 endpoints); port-register skew 89.3 ps against 45.5 (S4: 78.7); clock-pin slew 61.8 ps at TT on 23
+  pins (S4: 81.8 ps, 114 pins); 1 pin at 320.4 ps against the 320 ps slew limit (S4: 73 pins); 7 scan
+  outputs without a buffer, since `insert_buffer` inserted nothing for output ports (fixed in the
+  placement stage, commit 92fa71d, not yet run through a pass). The ECO stage (`flow/pnr/eco.tcl`,
+  `make eco-slice`, kept out of the chain) failed in its detailed route on the routed database (1.9
+  million markers, broken connectivity, a segmentation fault).
 - Eviction throughput: the workload run at seed 1 measures 981 beats per 1,000 cycles against 1000 once
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
-- The top: hold repair at global route stopped in its own legalization (run T9): a hold buffer on the
-  eviction input `ev_data[407]` was put beside its pin inside the notch, where the only rows within reach
-  belong to the eviction port stage's region. So there is no top detailed route, GDS, whole sign-off run
-  or flat timing.
+- The top (run T10): detailed route running at the time of writing; no GDS, whole sign-off run, flat
+  timing or project checks on a final top yet. Hold at global route is -45.7 ps at FF: repaired on
+  placement estimates, which read the directory SRAMs' and AHB inputs' paths 20 to 45 ps more generously
+  than the global routes. Its hold repair on global-routing estimates took 8 to 12 minutes a pass and was
+  stopped after 80 minutes.
 
 Known weaknesses:
 - The slice's detailed route converges slowly in its last passes and is bounded at 15 passes: S3 took 130
   minutes on twelve threads and left 87 markers, in two places (the middle lane channel's mouth above the
   SRAMs and the control strip beside the map). With the A1 adjustments S4 took 112 minutes on ten threads
-  and left 4 markers, in the same two places.
-- The top's hold repair: 5,275 buffers at the tree in T9, most between the command queue's nine gated
-  604-bit lines, whose sibling branches the tree builder does not balance closely.
+  and left 4 markers, in the same two places. S5, with 2,688 more hold buffers and 252 more clock nets,
+  took 100 minutes on seven threads and left 108, all beside the map.
+- The top's hold repair: 5,275 buffers at the tree in T9 and 5,777 in T10, most on scan paths from ungated
+  registers into the command queue's gated lines, which the tree, built without insertion-delay
+  balancing, reaches about 360 ps later. In T10 the first repair stopped early (`RSZ-0064`) and a second
+  call closed SS hold with 19 buffers; why the first stops is not known.
+- The ECO stage's port buffers for outputs use `insert_buffer -load_pins` on a port, which inserts nothing
+  (`RSZ-3015`); the placement stage builds them in the database instead.
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says; the
   top's global-route stage reads the slices as cells for each call (record "Top clock tree and global
   route"). The detailed router reads the abstract itself.

@@ -50,42 +50,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # PORTS WITHOUT A BUFFER
-# buffer_ports passes over inputs held by case analysis, and the scan outputs are stitched after it.
-proc port_buffered { bterm } {
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    set buffer [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
-    if { [$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1 && $buffer } {
-      return 1
-    }
-    if { [$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && $buffer } {
-      return 1
-    }
-  }
-  return 0
-}
-
-set clock_ports {}
-foreach source [get_property [all_clocks] sources] {
-  lappend clock_ports [get_full_name $source]
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if { [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0 || $name in $clock_ports || [port_buffered $bterm] } {
-    continue
-  }
-  # insert_buffer crashed on this database when it had to make up the buffer's name itself.
-  set pattern [string map {[ \\[ ] \\]} $name]
-  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
-  set names [list -buffer_name port_buffer_$suffix -net_name port_net_$suffix]
-  if { [$bterm getIoType] eq "INPUT" } {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets $pattern] {*}$names
-  } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $pattern] {*}$names
-  }
-  puts "port buffer on $name"
-}
+# Since the placement stage gives every port its buffer, the ECO stage adds none.
 
 # SLEW, CAPACITANCE AND HOLD
 # Sign-off's own extraction read a few pins up to 5% over the slew limit where this one read them under

@@ -64,6 +64,6 @@ set route_adjustments {M2 0.60 M3 0.35 M4 0.10 M5 0.00 M6 0.00}   ;# wire moved 
 set route_passes 14                        ;# detailed-route passes, 0 to 13, before the repair stage
 set route_report_step 4
 set repair_passes 10                       ;# detailed-route passes of the ECO stage on the nets it routes again
-set port_buffer BUFx2_ASAP7_75t_L          ;# ECO buffer on a port that has none, as the SDC drives each port
+set port_buffer BUFx2_ASAP7_75t_L          ;# buffer on a port that has none, added at detailed placement
 set eco_slew_margin 10                     ;# percent, slew and capacitance repair in the ECO stage
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}   ;# each Vt, matched to the implants beside a gap

@@ -101,8 +101,8 @@ Known weaknesses:
   registers into the command queue's gated lines, which the tree, built without insertion-delay
   balancing, reaches about 360 ps later. In T10 the first repair stopped early (`RSZ-0064`) and a second
   call closed SS hold with 19 buffers; why the first stops is not known.
-- The ECO stage's port buffers for outputs use `insert_buffer -load_pins` on a port, which inserts nothing
-  (`RSZ-3015`); the placement stage builds them in the database instead.
+- `insert_buffer -load_pins` on an output port inserts nothing (`RSZ-3015`, a warning only): the ECO
+  stage's port buffers never existed, and the placement stage now builds them in the database.
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says; the
   top's global-route stage reads the slices as cells for each call (record "Top clock tree and global
   route"). The detailed router reads the abstract itself.

@@ -484,3 +484,15 @@ The project's checks on the fifth pass's final database (``make checks-scan-slic
 checks-skew-slice checks-ir-slice`` in the same checkout): the shift passes through all 8 chains, SLVT is
 4.37% of the cells, the IR drop scales to 0.199% at 1.25 times peak (estimate), and the port registers sit
 up to 77.4 ps from their mean arrival at SS against the project's 30 ps, so that check still fails.
+
+Probe P1: port registers hung on other nets of their branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On S5's clock-tree database, with placement estimates at SS, the 1,817 registers on port paths (the same
+count as sign-off's) spread up to 93.6 ps from the mean arrival, 741 of them more than 45.5 ps (routed and
+extracted, sign-off found 37). A script moved every port register further than 25 ps from the mean onto
+the net of its own branch (same clock gate or same ungated root) whose arrival, plus 0.3 ps per um of wire,
+came nearest to the mean: it moved 1,515 of them in 24 seconds, and the spread grew to 316.5 ps (1,443 over
+45.5 ps), with setup -157 ps and hold -321 ps at FF. The estimate leaves out the load that each move adds,
+and hundreds of registers went to the same few nets. The script is not part of the flow. Port registers
+need leaves of their own, balanced as a group, or moves bounded by the load that each net can take.

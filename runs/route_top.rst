@@ -303,5 +303,10 @@ top, and at the AHB inputs (``hwdata`` into ``u_regs.wdata``). Placement estimat
 20 to 45 ps more generously than the global routes do, so hold repair on placement estimates needs a
 margin of that size at the top; that is the next run's setting, not this one's.
 
-Detailed route (flow of commit 9da9b7c, eight threads, at most 20 passes) started at 11:56 from 1,274
-violations in its first tenth and 19,663 at 40% of its first pass, 13 minutes in.
+Detailed route (flow of commit 9da9b7c, eight threads, at most 20 passes): the first pass took 34.5
+minutes and left 50,249 violations, the second 36.4 minutes and left 17,250. On the slice the first three
+passes take about half of the route's time (S5: 14, 17 and 15 of 100 minutes), so twenty passes at the top
+come to three and a half hours or more on eight threads, and the stage saves nothing before its end. This
+run does not finish within the session that started it; its report after the fourth pass says where the
+violations are. The top's next detailed route needs the machine's other cores and a bound on its passes
+that the routed result justifies.

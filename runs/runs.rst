@@ -241,8 +241,17 @@ global and detailed routing are run. Each row names its record in this folder.
      - -195
      - -23.5 slow, -45.7 fast at global route
      - 0 after 13 rounds
-     - running
+     - 17,250 after 2 of 20 passes, running
      - on S4's views; regions released before the tree, port buffers, hold repaired twice at the tree and on placement estimates at global route (run T10)
+   * - P1
+     - slice
+     - clock tree (probe)
+     -
+     -
+     - -321 fast after the moves
+     -
+     -
+     - S5's port registers moved to nets of their own branch nearer the mean: spread 93.6 to 316.5 ps, not taken up ("Probe P1")
 
 Bench runs
 ----------

@@ -24,8 +24,10 @@ run S4 (flow of commit 0b28dec, sign-off in a checkout of commit c3d2017) and ru
 d62f046, sign-off in a checkout of that commit, SIGNOFF OPEN with 22 checks passed). In both, every check
 passes but routing, LVS, slack, clocks and electrical, which are its rows in signoff/pending; S5 nearly
 closes slack, clock-pin slew and signal slew, and S4 routes cleaner (3 router markers against 108), so the
-top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and routed globally without overflow, and was in detailed routing when these figures were written; it has no GDS, sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
-clean checkout of commit c08e3b7, repeated on commit f88de50 (9 passed, 0 failed). Timing is at SS
+top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and
+routed globally without overflow, and was in detailed routing when these figures were written; it has no
+GDS, sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
+clean checkout of commit c08e3b7, repeated on commits f88de50 and 7ed2563 (9 passed, 0 failed). Timing is at SS
 (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
@@ -33,22 +35,22 @@ clean checkout of commit c08e3b7, repeated on commit f88de50 (9 passed, 0 failed
 | core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps, 85 endpoints); top -24.8 ps at global route (T9: -78.2 ps after repair) | S5, S4, T10 | open |
 | hold | met at every corner and mode | slice sign-off -13.8 ps at FF (`lku_valid` input, 28 endpoints), `shift` closed (S4: -18.7 ps at FF, -67.8 ps in `shift`); top -23.5 ps SS, -45.7 ps FF at global route, on the directory SRAMs' data inputs and the AHB inputs | S5, S4, T10 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings passed in the slice's sign-off run | S4 | open at the top |
-| scan shift | 10 ns | slice: shift simulated through all 8 chains of the final netlist; top: 41 chains on the placed netlists | S4 (`make checks-scan-slice`) | met on the slice's final netlist; open at the top |
-| scan chain balance | 5% across levels | top clk chains 1,464 to 1,465 flops, slice 1,536 to 1,537: 4.8% | T5, S4 | met |
+| scan shift | 10 ns | slice: shift simulated through all 8 chains of the final netlist; top: 41 chains on the placed netlists | S5, S4 (`make checks-scan-slice`) | met on the slice's final netlist; open at the top |
+| scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | slice port-register skew 89.3 ps against 45.5 in sign-off (S4: 78.7 ps); top not read on a routed layout | S5, S4, T10 | open |
 | layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6: 3 router markers in S4, 108 in S5 (beside the map), kit DRC clean in both; top global route with no overflow (13 rounds, 9% of M7), detailed route running | S4, S5, T10 | open |
-| SLVT share | at most 25% of cells | slice 3.79% (final database of S4); top 9.0% (placed) | S4 (`make checks-slvt-slice`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.14% VSS, 0.13% VDD at peak against its 0.6% share, 0.18% at 1.25 times (estimate, scaled linearly); top not analysed | S4 (`make checks-ir-slice`) | slice within its share; open at the top |
+| SLVT share | at most 25% of cells | slice 4.37% (final database of S5; S4: 3.79%); top 9.0% (placed, T9) | S5, S4 (`make checks-slvt-slice`) | met |
+| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.16% VSS, 0.14% VDD at peak against its 0.6% share, 0.199% at 1.25 times (estimate, scaled linearly; S4: 0.18%); top not analysed | S5, S4 (`make checks-ir-slice`) | slice within its share; open at the top |
 | clock-pin slew | 60 ps at typical | slice 61.8 ps at TT (23 of 12,295 clock pins; S4: 81.8 ps, 114 pins); top not read on a routed layout | S5, S4 | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
-| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8), 41,758 top at synthesis; both pass the size check (1.5 times, buffers aside) | S4, T5 | size check passes; twice the estimates |
+| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8), 41,872 top at synthesis (T10); both pass the size check (1.5 times, buffers aside) | S4, T5 | size check passes; twice the estimates |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; slice 27 of 30 and 18 of 20 | `make ci`, commits f562d05 and c08e3b7 | met; the top's general draw is at its bar |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f562d05 and c08e3b7 | met, in CI |
-| memory BIST | passes in simulation on the final netlist | slice: all 22 gate-level runs pass on the synthesized and final netlists, the BIST pass and stuck-bit runs among them; top netlist not yet | S4 | met for the slice; open at the top |
+| memory BIST | passes in simulation on the final netlist | slice: all 22 gate-level runs pass on the synthesized and final netlists, the BIST pass and stuck-bit runs among them; top netlist not yet | S5, S4 | met for the slice; open at the top |
 
 ## What is closed and what is open
 

@@ -435,7 +435,7 @@ pass   S4          S5
 14     4           108
 =====  ==========  ==========
 
-Fourteen passes took 100 minutes on seven threads and left 108 markers (41 shorts), every one of them in
+Fifteen passes took 100 minutes on seven threads and left 108 markers (41 shorts), every one of them in
 the control strip beside the pending map (x 180 to 200 um, y 0 to 40 um), where S3 and S4 also left theirs.
 The 2,688 extra hold buffers and the 252 extra clock nets crowd that strip further: it needs room (a lower
 placement density or a blockage beside the map, or the map moved off the core's south edge) before any

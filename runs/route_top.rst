@@ -303,10 +303,10 @@ top, and at the AHB inputs (``hwdata`` into ``u_regs.wdata``). Placement estimat
 20 to 45 ps more generously than the global routes do, so hold repair on placement estimates needs a
 margin of that size at the top; that is the next run's setting, not this one's.
 
-Detailed route (flow of commit 9da9b7c, eight threads, at most 20 passes): the first pass took 34.5
-minutes and left 50,249 violations, the second 36.4 minutes and left 17,250. On the slice the first three
-passes take about half of the route's time (S5: 14, 17 and 15 of 100 minutes), so twenty passes at the top
-come to three and a half hours or more on eight threads, and the stage saves nothing before its end. The
-route was stopped in its third pass and started again from the same global route with the flow of commit
-83b7cb8, which bounds the top at five passes, on thirteen threads; the first full pass of the top is judged
-after those five, with what they leave.
+Detailed route (flow of commit 9da9b7c, eight threads, at most 21 passes, the setting naming the last, 20,
+counted from 0): the first pass took 34.5 minutes and left 50,249 violations, the second 36.4 minutes and
+left 17,250. On the slice the first three passes take about half of the route's time (S5: 14, 17 and 15 of
+100 minutes), so twenty-one passes at the top come to three and a half hours or more on eight threads, and
+the stage saves nothing before its end. The route was stopped in its third pass and started again from the
+same global route with the flow of commit 83b7cb8, which bounds the top at six passes, on thirteen threads;
+the first full pass of the top is judged after those six, with what they leave.

@@ -241,7 +241,7 @@ global and detailed routing are run. Each row names its record in this folder.
      - -195
      - -23.5 slow, -45.7 fast at global route
      - 0 after 13 rounds
-     - 17,250 after 2 of 20 passes; started again, bounded at 5
+     - 17,250 after 2 of 21 passes; started again, bounded at 6
      - on S4's views; regions released before the tree, port buffers, hold repaired twice at the tree and on placement estimates at global route (run T10)
    * - P1
      - slice

@@ -83,8 +83,8 @@ set hold_margin 10                        ;# ps at the fast corner, against esti
 set hold_estimate placement               ;# hold repair at global route on placement estimates (global_route.tcl)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
-set route_passes 5                         ;# detailed-route passes, 0 to 4: at the top each of the first passes took about 35 minutes on
-                                           ;# eight threads (run T10), so the first full pass is judged after five
+set route_passes 5                         ;# last detailed-route pass, counted from 0 (six passes): at the top each of the first passes
+                                           ;# took about 35 minutes on eight threads (run T10), so the first full pass is judged after six
 set route_report_step 4
 set repair_passes 10                       ;# detailed-route passes of the ECO stage on the nets it routes again
 set port_buffer BUFx2_ASAP7_75t_L          ;# buffer on a port that has none, added at detailed placement

@@ -61,7 +61,7 @@ set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow
 set hold_margin 20                        ;# ps at the fast corner, against estimated parasitics (S4 read inputs 29 ps worse routed)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.60 M3 0.35 M4 0.10 M5 0.00 M6 0.00}   ;# wire moved off M2 and M3, where the router's markers sat, onto M4 and M5
-set route_passes 14                        ;# detailed-route passes, 0 to 13, before the repair stage
+set route_passes 14                        ;# last detailed-route pass, counted from 0 (fifteen passes), before the repair stage
 set route_report_step 4
 set repair_passes 10                       ;# detailed-route passes of the ECO stage on the nets it routes again
 set port_buffer BUFx2_ASAP7_75t_L          ;# buffer on a port that has none, added at detailed placement

@@ -88,7 +88,7 @@ Open (each also in signoff/pending):
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
 - The top (run T10): its detailed route took about 35 minutes a pass on eight threads (50,249 violations
-  after the first pass, 17,250 after the second); it was started again, bounded at five passes on thirteen
+  after the first pass, 17,250 after the second); it was started again, bounded at six passes on thirteen
   threads, and was running when these figures were written. No GDS, whole sign-off run, flat timing or
   project checks on a final top yet. Hold at global route is -45.7 ps at FF: repaired on
   placement estimates, which read the directory SRAMs' and AHB inputs' paths 20 to 45 ps more generously

@@ -310,3 +310,25 @@ left 17,250. On the slice the first three passes take about half of the route's 
 the stage saves nothing before its end. The route was stopped in its third pass and started again from the
 same global route with the flow of commit 83b7cb8, which bounds the top at six passes, on thirteen threads;
 the first full pass of the top is judged after those six, with what they leave.
+
+The bounded route took 88.6 minutes on thirteen threads (passes of 23.5 and 26 minutes, then shorter) and
+left 2,959 markers (807 of them shorts) after six passes:
+
+=====  ==========
+pass   violations
+=====  ==========
+0      50,249
+1      17,250
+2      13,427
+3      4,593
+4      3,376
+5      2,959
+=====  ==========
+
+Nearly all of them (2,787) lie in one 50 x 100 um window, x 250 to 300 um and y 200 to 300 um, at the
+notch's inner corner, where the eviction and lookup port stages meet (1,211 registers placed in their
+regions, with the port and hold buffers added around them since). M3 and M4 carry most (327 and 172
+shorts). The port stages need more room or a different shape before the top's route can close; the
+rest of the die is nearly clean. Fill, netlist and extraction (the final stage) and the GDS followed on
+the same database; the top has no sign-off run yet.
+

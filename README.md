@@ -25,8 +25,8 @@ d62f046, sign-off in a checkout of that commit, SIGNOFF OPEN with 22 checks pass
 passes but routing, LVS, slack, clocks and electrical, which are its rows in signoff/pending; S5 nearly
 closes slack, clock-pin slew and signal slew, and S4 routes cleaner (3 router markers against 108), so the
 top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and
-routed globally without overflow, and was in detailed routing when these figures were written; it has no
-GDS, sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
+routed, with a detailed route bounded at six passes that left 2,959 markers at the port stages' corner;
+it has no sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
 clean checkout of commit c08e3b7, repeated on commits f88de50 and 7ed2563 (9 passed, 0 failed). Timing is at SS
 (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
@@ -41,7 +41,7 @@ clean checkout of commit c08e3b7, repeated on commits f88de50 and 7ed2563 (9 pas
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | slice port-register skew 89.3 ps against 45.5 in sign-off (S4: 78.7 ps); top not read on a routed layout | S5, S4, T10 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6: 3 router markers in S4, 108 in S5 (beside the map), kit DRC clean in both; top global route with no overflow (13 rounds, 9% of M7), detailed route running | S4, S5, T10 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6: 3 router markers in S4, 108 in S5 (beside the map), kit DRC clean in both; top routed on M2 to M7, 2,959 router markers after a route bounded at six passes, at the port stages | S4, S5, T10 | open |
 | SLVT share | at most 25% of cells | slice 4.37% (final database of S5; S4: 3.79%); top 9.0% (placed, T9) | S5, S4 (`make checks-slvt-slice`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.16% VSS, 0.14% VDD at peak against its 0.6% share, 0.199% at 1.25 times (estimate, scaled linearly; S4: 0.18%); top not analysed | S5, S4 (`make checks-ir-slice`) | slice within its share; open at the top |
 | clock-pin slew | 60 ps at typical | slice 61.8 ps at TT (23 of 12,295 clock pins; S4: 81.8 ps, 114 pins); top not read on a routed layout | S5, S4 | open |
@@ -87,10 +87,10 @@ Open (each also in signoff/pending):
 - Eviction throughput: the workload run at seed 1 measures 981 beats per 1,000 cycles against 1000 once
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
-- The top (run T10): its detailed route took about 35 minutes a pass on eight threads (50,249 violations
-  after the first pass, 17,250 after the second); it was started again, bounded at six passes on thirteen
-  threads, and was running when these figures were written. No GDS, whole sign-off run, flat timing or
-  project checks on a final top yet. Hold at global route is -45.7 ps at FF: repaired on
+- The top (run T10): its detailed route took about 35 minutes a pass on eight threads; bounded at six
+  passes on thirteen threads it took 88.6 minutes and left 2,959 markers, nearly all at the notch's inner
+  corner where the eviction and lookup port stages meet, which need more room. No whole sign-off run, flat
+  timing or project checks on the top yet. Hold at global route is -45.7 ps at FF: repaired on
   placement estimates, which read the directory SRAMs' and AHB inputs' paths 20 to 45 ps more generously
   than the global routes. Its hold repair on global-routing estimates took 8 to 12 minutes a pass and was
   stopped after 80 minutes.

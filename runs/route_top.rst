@@ -329,6 +329,6 @@ Nearly all of them (2,787) lie in one 50 x 100 um window, x 250 to 300 um and y 
 notch's inner corner, where the eviction and lookup port stages meet (1,211 registers placed in their
 regions, with the port and hold buffers added around them since). M3 and M4 carry most (327 and 172
 shorts). The port stages need more room or a different shape before the top's route can close; the
-rest of the die is nearly clean. Fill, netlist and extraction (the final stage) and the GDS followed on
-the same database; the top has no sign-off run yet.
+rest of the die is nearly clean. The final stage (fill, netlist, extraction) and the GDS were started on
+the same database as this record was written; the top has no sign-off run yet.
 

@@ -329,6 +329,17 @@ Nearly all of them (2,787) lie in one 50 x 100 um window, x 250 to 300 um and y 
 notch's inner corner, where the eviction and lookup port stages meet (1,211 registers placed in their
 regions, with the port and hold buffers added around them since). M3 and M4 carry most (327 and 172
 shorts). The port stages need more room or a different shape before the top's route can close; the
-rest of the die is nearly clean. The final stage (fill, netlist, extraction) and the GDS were started on
-the same database as this record was written; the top has no sign-off run yet.
+rest of the die is nearly clean. The final stage (fill, netlist, the flow's own extraction; 11.6 minutes)
+read the routed top at:
+
+=================================  ==================  ==================
+corner                             setup               hold
+=================================  ==================  ==================
+slow                               -97.7 ps (TNS       -89.5 ps (TNS -531)
+                                   -10,102)
+fast                               +87.9 ps            -75.9 ps (TNS -2,487)
+=================================  ==================  ==================
+
+Setup is 73 ps worse than on the global routes, hold 30 to 66 ps worse: the routes through the crowded
+corner run long. The GDS was being written as this record was made; the top has no sign-off run yet.
 

@@ -236,10 +236,10 @@ global and detailed routing are run. Each row names its record in this folder.
      - S4's netlist with port buffers, leaves of 20 within 35 um, margins; clock slew and signal slew nearly closed, 41 shorts beside the map ("fifth pass")
    * - T10
      - top
-     - detailed route, bounded
-     - -24.8 at global route
-     - -195
-     - -23.5 slow, -45.7 fast at global route
+     - detailed route, bounded; final stage
+     - -97.7 routed (-24.8 at global route)
+     - -10,102
+     - -89.5 slow, -75.9 fast routed
      - 0 after 13 rounds
      - 2,959 after 6 passes (bounded), at the port stages' corner
      - on S4's views; regions released before the tree, port buffers, hold repaired twice at the tree and on placement estimates at global route (run T10)

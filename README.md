@@ -32,8 +32,8 @@ clean checkout of commit c08e3b7, repeated on commits f88de50 and 7ed2563 (9 pas
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps, 85 endpoints); top -24.8 ps at global route (T9: -78.2 ps after repair) | S5, S4, T10 | open |
-| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (`lku_valid` input, 28 endpoints), `shift` closed (S4: -18.7 ps at FF, -67.8 ps in `shift`); top -23.5 ps SS, -45.7 ps FF at global route, on the directory SRAMs' data inputs and the AHB inputs | S5, S4, T10 | open |
+| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps, 85 endpoints); top -97.7 ps on the routed top's own extraction, -24.8 ps at global route (T9: -78.2 ps after repair) | S5, S4, T10 | open |
+| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (`lku_valid` input, 28 endpoints), `shift` closed (S4: -18.7 ps at FF, -67.8 ps in `shift`); top -89.5 ps SS, -75.9 ps FF on the routed top's own extraction (-23.5 and -45.7 ps at global route, on the directory SRAMs' data inputs and the AHB inputs) | S5, S4, T10 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings passed in the slice's sign-off run | S4 | open at the top |
 | scan shift | 10 ns | slice: shift simulated through all 8 chains of the final netlist; top: 41 chains on the placed netlists | S5, S4 (`make checks-scan-slice`) | met on the slice's final netlist; open at the top |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |

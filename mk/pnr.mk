@@ -194,9 +194,10 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-eco.sha
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-final.sha
 	$(call stage,esu,6_final,$(OPENROAD) flow/pnr/final.tcl)
 
-# The slice is merged from its own stream, and the directory SRAMs stay black boxes.
+# The slice is merged from its own stream, and the SRAMs, the directory's and those the slice's stream
+# brings, stay black boxes.
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(BUILD)/sig/gds.sha
-	$(call gds,esu,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TOP_VIEWS)),$(SLICE_DIR)/6_final.gds,fakeram_256x64)
+	$(call gds,esu,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TOP_VIEWS)),$(SLICE_DIR)/6_final.gds,fakeram_256x64 fakeram_256x128)
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must also reject a copy of the slice with a turned SRAM, a pin on the wrong edge, a cell in a

@@ -236,7 +236,7 @@ global and detailed routing are run. Each row names its record in this folder.
      - S4's netlist with port buffers, leaves of 20 within 35 um, margins; clock slew and signal slew nearly closed, 41 shorts beside the map ("fifth pass")
    * - T10
      - top
-     - detailed route, bounded; final stage
+     - GDS (detailed route bounded at six passes)
      - -97.7 routed (-24.8 at global route)
      - -10,102
      - -89.5 slow, -75.9 fast routed

@@ -25,8 +25,8 @@ d62f046, sign-off in a checkout of that commit, SIGNOFF OPEN with 22 checks pass
 passes but routing, LVS, slack, clocks and electrical, which are its rows in signoff/pending; S5 nearly
 closes slack, clock-pin slew and signal slew, and S4 routes cleaner (3 router markers against 108), so the
 top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and
-routed, with a detailed route bounded at six passes that left 2,959 markers at the port stages' corner;
-it has no sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
+routed to GDS, with a detailed route bounded at six passes that left 2,959 markers at the port stages'
+corner; it has no sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
 clean checkout of commit c08e3b7, repeated on commits f88de50 and 7ed2563 (9 passed, 0 failed). Timing is at SS
 (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
@@ -89,8 +89,8 @@ Open (each also in signoff/pending):
   throughput").
 - The top (run T10): its detailed route took about 35 minutes a pass on eight threads; bounded at six
   passes on thirteen threads it took 88.6 minutes and left 2,959 markers, nearly all at the notch's inner
-  corner where the eviction and lookup port stages meet, which need more room. No whole sign-off run, flat
-  timing or project checks on the top yet. Hold at global route is -45.7 ps at FF: repaired on
+  corner where the eviction and lookup port stages meet, which need more room. Its GDS is written. No
+  whole sign-off run, flat timing or project checks on the top yet. Hold at global route is -45.7 ps at FF: repaired on
   placement estimates, which read the directory SRAMs' and AHB inputs' paths 20 to 45 ps more generously
   than the global routes. Its hold repair on global-routing estimates took 8 to 12 minutes a pass and was
   stopped after 80 minutes.

@@ -27,7 +27,7 @@ closes slack, clock-pin slew and signal slew, and S4 routes cleaner (3 router ma
 top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and
 routed to GDS, with a detailed route bounded at six passes that left 2,959 markers at the port stages'
 corner; it has no sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
-clean checkout of commit c08e3b7, repeated on commits f88de50 and 7ed2563 (9 passed, 0 failed). Timing is at SS
+clean checkout of commit c08e3b7, repeated on commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed). Timing is at SS
 (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
@@ -72,7 +72,7 @@ Closed:
   On the slice's final database of S5: scan shift, SLVT share (4.37%) and IR at 1.25 times (0.199%) pass;
   port-register skew fails (77.4 ps from the mean against 30; S4: 72.9).
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
-  minutes on 15 cores) and commit f88de50 (9 passed, 0 failed).
+  minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each).
 
 Open (each also in signoff/pending):
 - The slice's five open checks. Run S5: 108 router markers (41 shorts, 16 seen by LVS), all in the

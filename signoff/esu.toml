@@ -38,3 +38,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave acts on htrans[1] alone: NONSEQ and SEQ are both transfers, IDLE and BUSY both none (architecture, AHB-Lite slave and registers)"
+
+# CLOCK DOMAIN CROSSINGS
+# Between clk and hclk, all in the register block (architecture, "AHB-Lite slave and registers"):
+# request/acknowledge handshakes, the free-page FIFO's Gray pointers, three core status levels, and
+# each reset synchronized into its own domain and caught in the other.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_idle_q_reg", "core_ready_q_reg", "id_stall_q_reg", "u_regs.request_reg", "u_regs.u_*_cross.request_reg",
+        "u_regs.u_*_cross.acknowledge_reg", "u_regs.u_core.acknowledge_reg", "u_regs.u_free_fifo.read_gray[*]_reg",
+        "u_regs.u_free_fifo.read_pointer[3]_reg", "u_regs.u_free_fifo.write_gray[*]_reg"]
+reason = "handshake requests and acknowledges (one toggle per transfer), the free-page FIFO's Gray pointers and its pointer's top bit, which is the Gray count's top bit, and the core's idle, ready and stall levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage*_reg", "u_regs.u_core_reset_catch.stage*_reg"]
+reason = "the core reset, asserted asynchronously and released through two flops in clk, and caught in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hreset_sync.stage*_reg", "u_regs.u_ahb_reset_catch.stage*_reg"]
+reason = "the AHB reset, asserted asynchronously and released through two flops in hclk, and caught in clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_*_cross.request_data*_reg", "u_regs.request_wdata[*]_reg", "u_regs.request_write_reg",
+        "u_regs.request_address[*]_reg", "u_regs.u_core.response_data[*]_reg"]
+reason = "handshake data, held from the request until its acknowledge and taken on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_free_fifo.storage[*]_reg"]
+to = ["u_regs.u_free_fifo.fifo_page[*]_reg"]
+reason = "FIFO words, written before the Gray write pointer moves and read under the synchronized pointer"

@@ -67,11 +67,13 @@ proc tree_driver { net } {
   return ""
 }
 
+# A net is ungated if buffers alone lead from it to a port. At the top the clock root holds a repeater
+# that timing repair put on the port's long net at placement, which is not the tree's buffer, and
+# with the tree's buffer alone no tap was found there.
 proc ungated { net } {
-  global clock_buffer
   while { [llength [$net getBTerms]] == 0 } {
     set driver [tree_driver $net]
-    if { $driver eq "" || [[$driver getMaster] getName] ne $clock_buffer } {
+    if { $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]] } {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -112,7 +114,12 @@ set dbu [$block getDbUnitsPerMicron]
 foreach iterm $sram_clock_pins {
   set sram [$iterm getInst]
   set clock [dict get $sram_clocks $iterm]
-  set target [expr { [mean_clock_arrival $clock $slow_corner] - $sram_clock_lead }]
+  if { [info exists ::register_mean_arrival($clock)] } {
+    set mean $::register_mean_arrival($clock)
+  } else {
+    set mean [mean_clock_arrival $clock $slow_corner]
+  }
+  set target [expr { $mean - $sram_clock_lead }]
   set pin_box [$iterm getBBox]
   set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]

@@ -119,7 +119,12 @@ proc hang_slices { slice_pins } {
     set slice [$iterm getInst]
     set port [[$iterm getMTerm] getName]
     set clock [get_name [get_clocks $port]]
-    set target [expr { [mean_clock_arrival $clock $corner] - $slice_clock_latency }]
+    # The top registers' mean, taken while the slices are off the tree, is kept for the SRAMs (cts.tcl):
+    # once the slices are hung, the mean counts their registers, each its latency behind the pin.
+    if { ![info exists ::register_mean_arrival($clock)] } {
+      set ::register_mean_arrival($clock) [mean_clock_arrival $clock $corner]
+    }
+    set target [expr { $::register_mean_arrival($clock) - $slice_clock_latency }]
     set pin_box [$iterm getBBox]
     set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
@@ -160,6 +165,188 @@ proc hang_slices { slice_pins } {
   }
 }
 
+# CLOCK GATES AHEAD
+# Built without insertion-delay balancing, the tree hangs each clock gate at a leaf, like a register,
+# and the gate's own tree then clocks its registers that much later. In run T10 the ungated registers
+# came 600 to 700 ps after the port at the slow corner and the gated ones 800 to 950 ps: each gate's CLK
+# at 620 to 690 ps and its registers 95 to 250 ps behind it. Hold repair paid 5,777 buffers, a third of
+# them on the command queue's inputs from the eviction port, and they crowded the notch's inner corner,
+# where the detailed route left its markers. Each gate's CLK is therefore moved, through a buffer of its
+# own, to the ungated tree net of its clock port whose arrival, with that buffer and the wire to it,
+# comes nearest to the ungated registers' mean less the gate's own latency (its registers' mean arrival
+# behind its CLK pin).
+proc clock_tree_fanout { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^BUFx} [[$inst getMaster] getName]] } {
+      set out [[$inst findITerm Y] getNet]
+      if { $out ne "NULL" } {
+        lappend sinks {*}[clock_tree_fanout $out]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_register_arrival { iterms corner } {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $pin eq "" || ![get_property $pin is_register_clock] } {
+      continue
+    }
+    set arrival [slow_rising_arrival $pin $corner]
+    if { $arrival ne "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [list $count [expr { $count ? $sum / $count : 0.0 }]]
+}
+
+proc hang_clock_gates {} {
+  global clock_gate_pattern repair_corners sram_buffer_delay clock_wire_delay clock_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set corner [lindex [dict keys $repair_corners] 0]
+
+  # Taps and the ungated registers, by the clock port that reaches them through buffers only: the
+  # net of each clock port, and the output of every buffer on an ungated path from one.
+  set taps {}
+  set ungated_sinks {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_name $port]]
+      if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$bterm getNet]
+      set load [lindex [$net getITerms] 0]
+      if { $load eq "" } {
+        continue
+      }
+      set arrival [slow_rising_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] $corner]
+      set box [$bterm getBBox]
+      lappend taps [list $net [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+        $arrival [$bterm getName]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![regexp {^BUFx} [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL" } {
+      continue
+    }
+    set source [ungated_tree_port [[$inst findITerm A] getNet]]
+    if { $source ne "" } {
+      lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] \
+        [slow_rising_arrival [get_pins [$inst getName]/Y] $corner] $source]
+    }
+  }
+  foreach tap $taps {
+    lassign $tap net x y arrival source
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        dict lappend ungated_sinks $source $iterm
+      }
+    }
+  }
+  set taps [lsearch -all -inline -not -index 3 $taps ""]
+  set targets {}
+  dict for {source iterms} $ungated_sinks {
+    lassign [mean_register_arrival $iterms $corner] count mean
+    if { $count > 0 } {
+      dict set targets $source $mean
+      puts [format "clock port %s: %d ungated registers, mean arrival %.1f ps" $source $count $mean]
+    }
+  }
+
+  # Every gate is judged before any is moved, since a move leaves the timer without arrivals.
+  set moves {}
+  foreach inst [$block getInsts] {
+    if { ![regexp $clock_gate_pattern [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if { [$clock_iterm getNet] eq "NULL" || $gated_net eq "NULL" } {
+      continue
+    }
+    set name [$inst getName]
+    set source [ungated_tree_port [$clock_iterm getNet]]
+    if { $source eq "" || ![dict exists $targets $source] } {
+      puts "$name stays: its CLK is not on an ungated tree net"
+      continue
+    }
+    set gate_arrival [slow_rising_arrival [get_pins $name/CLK] $corner]
+    lassign [mean_register_arrival [clock_tree_fanout $gated_net] $corner] count gated_mean
+    if { $gate_arrival eq "" || $count == 0 } {
+      puts "$name stays: no arrival at its CLK or at its registers"
+      continue
+    }
+    set latency [expr { $gated_mean - $gate_arrival }]
+    set target [expr { [dict get $targets $source] - $latency }]
+    # The gate's enable is timed to its CLK pin, so the gate moves ahead by no more than the enable's
+    # setup slack less the setup margin. Moved in full, the drain port's gate, whose enable comes from
+    # the slices' drain valid outputs across the spine, missed setup by 110 ps after repair.
+    set enable_slack [get_property [get_pins $name/ENA] slack_max]
+    set earliest [expr { $gate_arrival - max(0.0, $enable_slack - $::setup_margin) }]
+    if { $target < $earliest } {
+      puts [format "%s: enable slack %.0f ps, target %.0f ps held to %.0f ps" $name $enable_slack $target $earliest]
+      set target $earliest
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_cost inf
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival tap_source
+      if { $tap_source ne $source } {
+        continue
+      }
+      set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
+      set estimate [expr { $arrival + $sram_buffer_delay + $clock_wire_delay * $distance }]
+      set cost [expr { abs($estimate - $target) }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best [list $net $estimate]
+      }
+    }
+    # A gate is moved only where that brings its registers nearer the ungated mean.
+    if { $best eq "" || $best_cost >= abs($gate_arrival - $target) } {
+      puts [format "%s stays: CLK at %.0f ps, %d registers %.0f ps behind it, target %.0f ps" \
+        $name $gate_arrival $count $latency $target]
+      continue
+    }
+    lappend moves [list $inst {*}$best $gate_arrival $count $latency $target]
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move inst net estimate gate_arrival count latency target
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set clock_iterm [$inst findITerm CLK]
+    $clock_iterm disconnect
+    connect_pin [get_nets [$net getName]] [get_pins $name/CLK]
+    estimate_parasitics -placement
+    set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name clkbuf_gate_$suffix -net_name clk_gate_$suffix
+    incr moved
+    puts [format "%s on %s: CLK estimated at %.0f ps (was %.0f), %d registers %.0f ps behind it, target %.0f ps" \
+      $name [$net getName] $estimate $gate_arrival $count $latency $target]
+  }
+  puts "$moved clock gates moved ahead on the tree"
+}
+
 rename clock_tree_synthesis clock_tree_synthesis_builtin
 proc clock_tree_synthesis { args } {
   set slice_pins {}
@@ -169,6 +356,7 @@ proc clock_tree_synthesis { args } {
   }
   puts "[expr { [llength $slice_pins] / 2 }] slice clock pins taken off the clock net"
   clock_tree_synthesis_builtin {*}$args -no_insertion_delay
+  hang_clock_gates
   hang_slices $slice_pins
 }
 

@@ -44,10 +44,15 @@ estimate_parasitics -global_routing
 # The incremental route is opened first, so that the router learns of every net that repair adds: opened
 # after a repair on placement estimates, it crashed in legalization on the new nets (run T10, signal 11 in
 # GlobalRouter::addDirtyNet).
+# Placement estimates read the top's SRAM and AHB input paths 20 to 45 ps more generously than the global
+# routes did (run T10), so that repair keeps a margin of its own on top of the hold margin.
 if { [info exists hold_estimate] && $hold_estimate eq "placement" } {
   global_route -start_incremental
   estimate_parasitics -placement
+  set hold_margin_kept $hold_margin
+  set hold_margin [expr { $hold_margin + $hold_estimate_margin }]
   repair_hold_with_held_ports
+  set hold_margin $hold_margin_kept
 } else {
   repair_hold_with_held_ports
   global_route -start_incremental

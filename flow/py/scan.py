@@ -54,10 +54,45 @@ def clock_source(inst):
     return None
 
 
+def clock_gate(inst):
+    """The clock gate in front of a flop, traced back through buffers and inverters, or None."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None or list(net.getBTerms()):
+            return None
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        if driver.findITerm("GCLK") is not None:
+            return driver.getName()
+        inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def sweep(flops, west):
+    """Flops in one direction along a half stripe, those of one clock gate after one another."""
+    groups = {}
+    for inst in flops:
+        groups.setdefault(clock_gate(inst), []).append(inst)
+    sign = -1 if west else 1
+    order = []
+    for members in sorted(groups.values(), key=lambda group: sign * sum(i.getLocation()[0] for i in group) / len(group)):
+        order += sorted(members, key=lambda inst: sign * inst.getLocation()[0])
+    return order
+
+
 # STITCHING BY LOCATION
 # Each clock domain's flops are cut into horizontal stripes of equal count, one per chain. Each
 # chain runs west along the upper half of its stripe and back east along the lower half, so that
 # both of its ends lie near the east edge, where the scan ports are.
+# Along each half, the flops behind one clock gate follow one another, so that a shift path joins
+# two flops of one gated branch. Sorted by place alone, a shift path mostly joined two branches
+# (the command queue's lines lie bit over bit), and hold repair at the top put delay cells on 4,802
+# scan inputs once the gates had been moved to their registers' mean (run T11's trial).
 def stitch(stage):
     block = stage.block
     domains = stage.words("scan_domains")
@@ -80,9 +115,7 @@ def stitch(stage):
             stripe = members[start:start + count]
             start += count
             half = len(stripe) // 2
-            upper = sorted(stripe[half:], key=lambda inst: -inst.getLocation()[0])
-            lower = sorted(stripe[:half], key=lambda inst: inst.getLocation()[0])
-            order = upper + lower
+            order = sweep(stripe[half:], west=True) + sweep(stripe[:half], west=False)
 
             # A chain never ends on a synchronizer's first stage.
             while first_stage.search(order[-1].getName()):

@@ -32,11 +32,22 @@ link_design esu
 
 # PARASITICS
 # The top's own nets, then each slice copy's nets under its instance. Sign-off names its extractions
-# by the kit's corners and writes hierarchical names with the divider that each file declares.
+# by the kit's corners. Each file declares its own divider ('|'), which the reader translates; with the
+# timer's divider set to it as well, every name that holds a '/' (flattened modules) went unmatched.
+# Nets that the reader cannot place are counted, and any such net fails the run.
 proc read_extraction { file args } {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  read_spef {*}$args $file
-  sta::set_path_divider /
+  sta::redirect_string_begin
+  set failed [catch { read_spef {*}$args $file } message]
+  set log [sta::redirect_string_end]
+  if { $failed } {
+    error "read_spef $file: $message"
+  }
+  set missing [regexp -all -line {Warning 16(48|50):} $log]
+  puts "read $file $args: $missing names not found"
+  if { $missing > 0 } {
+    puts [join [lrange [split $log "\n"] 0 9] "\n"]
+    error "$missing names of $file not found in the netlist"
+  }
 }
 read_extraction [need $top_run/parasitics/$kit_corner.spef]
 foreach copy {u_slice0 u_slice1 u_slice2 u_slice3} {

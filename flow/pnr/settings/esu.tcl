@@ -73,14 +73,16 @@ set clock_cluster {30 60}                 ;# registers and um under one leaf buf
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
 set clock_slew_margin 20                  ;# percent below the limit for the tree and its repair, against estimated wires
 set clock_routing_layers M4-M7
-set sram_register_tree 0                 ;# no ungated tree buffer was found to hang them on, so the two SRAMs stay on the balanced macro tree
+set sram_register_tree 1                  ;# the directory SRAMs hung on the register tree, a little ahead of its mean
 set slice_clock_ports {clk}              ;# the slices' clock pins, hung on the tree ahead of the top's registers
+set clock_gate_pattern {^ICGx}           ;# clock gates, moved ahead on the tree by their own latency (cts_top.tcl)
 set slice_clock_latency 350               ;# ps at the slow corner, a slice's mean register arrival behind its clock pin (slice record)
 set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
 set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
 set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner
 set hold_margin 10                        ;# ps at the fast corner, against estimated parasitics
 set hold_estimate placement               ;# hold repair at global route on placement estimates (global_route.tcl)
+set hold_estimate_margin 35                ;# ps added to the hold margin there, for what the estimates flatter (run T10)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
 set route_passes 5                         ;# last detailed-route pass, counted from 0 (six passes): at the top each of the first passes

@@ -42,6 +42,10 @@ add_pdn_connect -grid directory -layers {M5 M6}
 # edge, and T1's buses from its pins onto M7 over T0. No M7 strap or via stack takes tracks there:
 # those places are closed to M7 while the grid is drawn, and the cells around them are fed from the
 # straps beside them.
+# The channel between T0 and T1 is the exception: its rows hold T1's 1,820 repeaters and run the
+# slices' whole width, and closed whole, they were fed from the column east of T0 alone. Sign-off read
+# 31% drop on VSS and 24% on VDD along them (run T10). Every few M7 strap pairs therefore cross the
+# channel and tie its M6 straps to M8; the bus turns keep the tracks between.
 set block [ord::get_db_block]
 set sites [dict create {*}[lreverse $slice_sites]]
 set t0 [[$block findInst [dict get $sites T0]] getBBox]
@@ -52,8 +56,22 @@ set band [ord::microns_to_dbu $turn_width]
 set m7 [[ord::get_db_tech] findLayer M7]
 set turns [list \
   [odb::dbObstruction_create $block $m7 [expr { $half - $band }] $half $half [expr { $half + $reach }]] \
-  [odb::dbObstruction_create $block $m7 $half [expr { $half - $band }] [expr { $half + $reach }] $half] \
-  [odb::dbObstruction_create $block $m7 [$t0 xMin] [$t0 yMax] [$t0 xMax] [$t1 yMin]]]
+  [odb::dbObstruction_create $block $m7 $half [expr { $half - $band }] [expr { $half + $reach }] $half]]
+set pitch [ord::microns_to_dbu [dict get $m7_strap pitch]]
+set feed [expr { [[$block getCoreArea] xMin] + [ord::microns_to_dbu [dict get $m7_strap offset]] }]
+set opening [ord::microns_to_dbu $channel_feed_opening]
+set x [$t0 xMin]
+set feeds 0
+while { $feed + $opening < [$t0 xMax] } {
+  if { $feed - $opening > $x } {
+    lappend turns [odb::dbObstruction_create $block $m7 $x [$t0 yMax] [expr { $feed - $opening }] [$t1 yMin]]
+  }
+  set x [expr { $feed + $opening }]
+  set feed [expr { $feed + $channel_feed_every * $pitch }]
+  incr feeds
+}
+lappend turns [odb::dbObstruction_create $block $m7 $x [$t0 yMax] [$t0 xMax] [$t1 yMin]]
+puts "T0-T1 channel: $feeds M7 strap pairs cross it"
 
 pdngen
 

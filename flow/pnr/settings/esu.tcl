@@ -45,6 +45,8 @@ set m7_strap {width 0.544 spacing 0.192 pitch 21.6 offset 5.4}     ;# a stack ev
 set m8_strap {width 1.6 spacing 0.4 pitch 4.0 offset 1.0}          ;# 80% of M8 for both rails
 set m9_strap {width 1.6 spacing 0.4 pitch 4.0 offset 1.0}
 set turn_width 10.0              ;# band beside the port edges kept free of M7 straps
+set channel_feed_every 2          ;# every second M7 strap pair crosses the T0-T1 channel, whose rows it feeds
+set channel_feed_opening 1.5     ;# um each side of a feeding pair's position left open in the channel's M7 closure
 set cut_pitch_m6_m7 0.078        ;# V6 spacing at sign-off
 set cut_pitch_m8_m9 0.114        ;# V8 spacing in the GDS
 set m8_resistance 8.4e-3         ;# extraction rules, since the platform gives M8 and M9 none

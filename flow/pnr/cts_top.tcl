@@ -215,6 +215,10 @@ proc hang_clock_gates {} {
   global clock_gate_pattern repair_corners sram_buffer_delay clock_wire_delay clock_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  # The enables are judged with the port budgets of the built tree, which count from the registers'
+  # mean arrival: with the placement's budgets, the eviction port's gate moved 169 ps ahead and its
+  # enable from ev_valid then missed setup by 99.7 ps at global route (run T11).
+  read_constraints 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -295,10 +299,12 @@ proc hang_clock_gates {} {
     set latency [expr { $gated_mean - $gate_arrival }]
     set target [expr { [dict get $targets $source] - $latency }]
     # The gate's enable is timed to its CLK pin, so the gate moves ahead by no more than the enable's
-    # setup slack less the setup margin. Moved in full, the drain port's gate, whose enable comes from
-    # the slices' drain valid outputs across the spine, missed setup by 110 ps after repair.
+    # setup slack less a margin. Moved in full, the drain port's gate, whose enable comes from the
+    # slices' drain valid outputs across the spine, missed setup by 110 ps after repair. With the setup
+    # margin (10 ps) alone, the command queue's skid gates, held to 17 and 22 ps of slack on placement
+    # estimates, missed by 70 ps at global route (run T11).
     set enable_slack [get_property [get_pins $name/ENA] slack_max]
-    set earliest [expr { $gate_arrival - max(0.0, $enable_slack - $::setup_margin) }]
+    set earliest [expr { $gate_arrival - max(0.0, $enable_slack - $::clock_gate_enable_margin) }]
     if { $target < $earliest } {
       puts [format "%s: enable slack %.0f ps, target %.0f ps held to %.0f ps" $name $enable_slack $target $earliest]
       set target $earliest

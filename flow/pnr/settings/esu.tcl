@@ -78,6 +78,7 @@ set clock_routing_layers M4-M7
 set sram_register_tree 1                  ;# the directory SRAMs hung on the register tree, a little ahead of its mean
 set slice_clock_ports {clk}              ;# the slices' clock pins, hung on the tree ahead of the top's registers
 set clock_gate_pattern {^ICGx}           ;# clock gates, moved ahead on the tree by their own latency (cts_top.tcl)
+set clock_gate_enable_margin 90          ;# ps of enable setup slack a gate keeps when moved ahead (placement estimates; up to 90 ps lost by global route in run T11)
 set slice_clock_latency 350               ;# ps at the slow corner, a slice's mean register arrival behind its clock pin (slice record)
 set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
 set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin

@@ -346,3 +346,179 @@ did not list as black boxes (``cell fakeram_256x128 has no layout``); with them 
 it wrote the top's stream: 165 cells, 27.9 million via cuts on V1 to V8, the three SRAM kinds black boxes.
 The top has no sign-off run, flat timing or project checks yet.
 
+
+Run T10 judged: sign-off, flat timing and the project's checks
+---------------------------------------------------------------
+
+The routed top of run T10 (its GDS of commit 4a621ee's stream rule, on slice S4's views and GDS) was
+judged by a whole ``signoff run signoff/esu.toml`` (signoff 1.6d, six cores, in a checkout of commit
+cd74890 whose build folder held T10), which took 155 minutes (9,320 s; the router check over tiles of the crowded corner took the last 40).
+Its verdict was SIGNOFF FAIL with 9 checks passed: ten checks failed only on rows of the pending list
+that no longer name a failure, ``record`` stopped because ``runs/signoff.csv`` holds no row for the top
+(a run with ``--record`` writes it; this one had none), and eleven checks are open on their rows.
+
+What passed: the size of the netlist, the design and bench checks, coverage and mutants, the top's own
+equivalence with its synthesized netlist and with the RTL (every output, register, clock, reset and
+macro input proved equal, scan_en held at 0), gate-level simulation (22 of 22 runs on the synthesized and
+final netlists, the BIST runs among them), placement, macros, the power grid's structure, power,
+parasitics and corners. The checks that passed still failed in this run on their rows in
+signoff/pending, which had been written before the top had a layout and now name nothing that fails;
+those rows are rewritten with this run's figures.
+
+Two checks failed on the configuration and were mended in commit d6a1be4: ``htrans[0]`` is unread
+(an AHB-Lite slave acts on ``htrans[1]`` alone) and is now listed, and the top's 681 crossings between
+``clk`` and ``hclk`` had no entries. With five entries (the handshakes' requests and acknowledges, the
+free-page FIFO's Gray pointers and the core's status levels as synchronisers, the two resets, and the
+held handshake data and FIFO words as qualified) the crossings and structure checks pass on T10's netlist
+(``--only crossings,structure``, own output folder).
+
+What failed, with its figure:
+
+=================  ===========================================================================
+check              T10
+=================  ===========================================================================
+routing            2,917 router markers (723 shorts) by sign-off's own check, 0 of 77,953
+                   signal nets open, nothing above M7
+LVS                110 shorts, the router's markers at the port stages' corner
+DRC (kit deck)     300 markers in 13 rules on the 605 of 3,025 windows that the deck ran on; the
+                   places it prints lie at the notch's inner corner (x 247 to 281 um, y 242 to
+                   289 um)
+IR                 VSS 31.4% (220 mV), VDD 24.3% (170 mV), both on the rows of the channel
+                   between T0 and T1 (x 2 to 220 um, y 383 to 394 um), against 1.8%
+slack              setup -97.7 ps at SS (``u_command_queue/wr_data`` into slice T1's
+                   ``wr_data``, 279 endpoints), outputs -50.4 ps (``lk_rd_data``, 76
+                   endpoints); hold -85.1 ps at SS and -71.4 ps at FF (``hwdata`` into
+                   ``u_regs.wdata``), -117.9 ps in ``shift`` at FF (the directory BIST engine
+                   into the directory SRAMs)
+electrical         243 pins over the 320 ps slew limit at SS (worst 567.8 ps at the input of
+                   one of T1's repeaters); 3 scan outputs without a buffer
+clocks             port-register skew 155.6 ps at SS against 45.5 (1,146 of 1,810 registers on
+                   ``clk`` over; ``u_drain_port.dr_flash_page`` latest, behind its gate);
+                   clock-pin slew 328.5 ps at TT against 60 on 300 of 12,294 pins
+                   (``u_mbist.slice_fail`` worst)
+=================  ===========================================================================
+
+The IR figure is the top's power-grid fault: the channel between T0 and T1 holds T1's 1,820 repeaters,
+and the grid closed the channel to M7 so that T1's buses could turn there, which left its rows fed from
+the column east of T0 alone, up to 220 um away. The grid now lets every second M7 strap pair cross the
+channel (commit 5f108d4); on the placed database of run T11, the flow's own grid analysis (placement
+estimates, bumps every 100 um) reads the channel's worst VSS node at 0.74 mV with the new grid and at
+3.89 mV with the old one. Sign-off has not judged the new grid yet.
+
+Flat timing (``flow/sta/flat_timing.tcl``: both final netlists, the top's and each slice copy's sign-off
+extraction under its instance, each mode and corner; two minutes a corner, 0 names of any extraction
+unmatched). The first version read the extractions with the timer's divider set to theirs and matched
+no name holding a '/' (2.2 million warnings): its figures were wrong and were discarded. The script now
+fails on any unmatched name; fed S5's extraction against S4's netlist it stopped on 228,299 unmatched
+names.
+
+=====  =====  ======================  =====================
+mode   corner setup WNS / TNS (ps)    hold WNS / TNS (ps)
+=====  =====  ======================  =====================
+func   slow   -251.3 / -39,643        -85.1 / -1,226
+func   fast   +67.9 / 0               -71.4 / -4,503
+shift  slow   +4,850.8 / 0            -85.1 / -632
+shift  fast   +5,204.6 / 0            -117.9 / -9,680
+bist   slow   -251.3 / -39,017        -85.1 / -1,439
+bist   fast   +67.9 / 0               -117.9 / -12,660
+=====  =====  ======================  =====================
+
+Flat setup is 154 ps worse than sign-off's reading of the same top through the slices' timing views:
+its worst paths run from the command queue's write data (clocked about 900 ps after the port, behind
+its gated lines) into slice T1's ``wr_data_r``, which the views count from the slice's clock pin. Flat hold
+at FF adds the eviction inputs (-36.6 ps, ``ev_beat[3]``) and the lookup join's data from slice T2
+(-30.5 ps) to sign-off's list.
+
+Project checks on T10 (``make BUILD=... checks-...`` in the same checkout): scan shift through all 41
+chains of the final netlists passes; SLVT share 6.57% of cells passes; channels 10.368 and 10.260 um pass;
+port-register skew fails: at SS the 1,810 port registers on ``clk`` arrive 629 to 1,041 ps after the
+port, 238.6 ps from their mean at most, against 30 (``hclk``: 114.6 ps). IR at 1.25 times peak, scaled from sign-off's figures, fails: 39.2% on VSS at the
+top, 39.4% with the slice's 0.18% added, against 3%. Sign-off's power of the whole top on the workload is
+384.8 mW, of which 317.9 mW are the slices and SRAMs as macros.
+
+Run T11: clock gates moved ahead, scan chains by gate
+-----------------------------------------------------
+
+In T10's tree (its database after the tree, at SS on placement estimates) the top's ungated registers
+came 600 to 700 ps after the clock port and its gated ones 800 to 950 ps: the tree, built without
+insertion-delay balancing, hangs each of the top's 24 clock gates at a leaf like a register, and the
+gate's own tree (up to 604 registers) then adds 95 to 250 ps. T10 held 15,451 delay cells after the
+tree, most of them in front of the command queue's gated lines, in the crowded corner where its router
+markers lie. Run T11 changes the tree stage and the scan stitch (flow of commit d6a1be4, T10's netlist
+and slice views, placement redone, four to eight threads, twelve for the detailed route):
+
+- each gate's clock pin is moved, through a buffer of its own, to the ungated tree net whose arrival
+  comes nearest to the ungated registers' mean less the gate's own latency, but by no more than the
+  enable's setup slack less 10 ps; a trial on T10's placement moved all 24 gates in full and left
+  setup -110 ps on the drain port's gate enable, hence the limit;
+- the directory SRAMs are hung on the register tree like the slices' (the tap search now accepts the
+  root's repeater, which timing repair placed and which is not the tree's buffer), targeted at the top
+  registers' mean taken while the slices are off the tree;
+- along each half stripe the scan chain takes the flops of one clock gate after one another (HPWL
+  1,759,630 um against T10's 1,736,647 after detailed placement): in the trial on T10's placement,
+  with the gates moved and the chains still stitched by place alone, 4,802 scan inputs sat behind a
+  delay cell;
+- hold repair on placement estimates at global route keeps 35 ps above the hold margin.
+
+The limit held the command queue's nine gates near their place (enable slack 17 to 124 ps; moved 7 to
+127 ps), so its registers still come about 200 ps after the mean; the other 15 gates moved ahead by 97
+to 275 ps.
+
+===================================  ===================  ===================
+figure (SS / FF, estimated)          T10                  T11
+===================================  ===================  ===================
+before repair at the tree: setup     -199.4 ps            -171.8 ps
+before repair at the tree: hold      -279.8 / -187.7 ps   -294.4 / -194.5 ps
+hold TNS before repair (SS / FF)     -402 / -348 ns       -188 / -180 ns
+after the tree: setup                -52.6 / +111.4 ps    -71.9 / +165.3 ps
+after the tree: hold                 +14.8 / -23.0 ps     +10.4 / +6.0 ps
+cells after the tree                 82,004               72,354
+delay cells (HB*) after the tree     15,451               5,611
+scan inputs behind a delay cell      not counted          1,314
+global route                         13 rounds            13 rounds, stage 18.8 min
+at global route before repair        -113.3 ps setup      -87.4 ps setup, hold -47.0 / -54.9 ps
+after repair at global route         -24.8 ps setup,      -99.7 ps setup (TNS -10.8 ns),
+                                     hold -23.5 / -45.7   hold +21.6 / +3.1 ps
+===================================  ===================  ===================
+
+Hold closed at global route for the first time at the top, and the top lost 9,650 cells. Setup got
+worse: the worst paths at global route are gate enables, the eviction port's gate from ``ev_valid``
+(-99.7 ps: it was moved 169 ps ahead on the placement's port budgets, which the built tree moves) and the
+command queue's skid gates from its ``head`` pointer (-70 ps, moved 7 and 12 ps with 17 and 22 ps of slack on
+placement estimates). The tree stage now judges enables with the built tree's budgets and leaves a gate
+90 ps of enable slack (commit ea0fd44, run T12). In T12 the skid gates did not move at all and their
+enable still missed by 105.5 ps at global route: that path is long in itself, not made so by the move.
+
+T11's detailed route (twelve threads) was killed by the kernel for memory 20 minutes into its first
+pass, at 22.6 GB, while the top's sign-off run held about 24 GB beside it (70% of the pass done, 41,177
+violations so far). T12 carries T11's changes with the grid fix, so T11 was not routed again. The
+machine's 47 GB hold one top detailed route and no sign-off run of the top beside it.
+
+Run T12: the grid across the T0-T1 channel, enables on the built tree's budgets
+--------------------------------------------------------------------------------
+
+Flow of commit ea0fd44 (T11's with the grid of commit 5f108d4 and the enable rule), T10's netlist and
+slice views, from the power grid on; four threads to global route, eleven for the detailed route. The
+placement came out as T11's (the same enable slacks at the tree). With the built tree's budgets the
+eviction port's gate has 5 ps of enable slack and stays, as do the command queue's eight line and skid
+gates; 15 gates moved.
+
+===================================  ===================  ===================
+figure (SS / FF, estimated)          T11                  T12
+===================================  ===================  ===================
+before repair at the tree: setup     -171.8 ps            -187.3 ps (TNS -57.3 ns)
+before repair at the tree: hold      -294.4 / -194.5 ps   -276.8 / -186.9 ps
+hold TNS before repair (SS / FF)     -188 / -180 ns       -99 / -97 ns
+after the tree: setup                -71.9 / +165.3 ps    -90.8 / +149.3 ps
+after the tree: hold                 +10.4 / +6.0 ps      +9.5 / +6.1 ps
+cells after the tree                 72,354               73,140
+delay cells (HB*) after the tree     5,611                6,448
+global route                         13 rounds, 18.8 min  14 rounds, 17.8 min
+at global route before repair        -87.4 ps setup       -206.8 ps setup, hold -27.3 / -49.3 ps
+after repair at global route         -99.7 ps (TNS        -105.5 ps (TNS -6.5 ns), hold +25.7 /
+                                     -10.8 ns), hold      +11.1 ps
+                                     +21.6 / +3.1 ps
+===================================  ===================  ===================
+
+The worst setup paths at global route are the command queue's skid-gate enables from its ``head``
+pointer (-105.5 ps) and the drain engine's ``pop_delay2`` into its metadata registers (-104 ps).

@@ -252,6 +252,24 @@ global and detailed routing are run. Each row names its record in this folder.
      -
      -
      - S5's port registers moved to nets of their own branch nearer the mean: spread 93.6 to 316.5 ps, not taken up ("Probe P1")
+   * - T11
+     - top
+     - global route (detailed route killed for memory)
+     - -99.7 at global route
+     - -10,782
+     - +21.6 slow, +3.1 fast at global route
+     - 0 after 13 rounds
+     - not run
+     - T10's netlist and views; clock gates moved ahead within their enable slack, directory SRAMs on the register tree, chains by gate: 5,611 delay cells after the tree (T10 15,451), hold met at global route (run T11)
+   * - T12
+     - top
+     - T12_STAGE
+     - T12_WNS
+     - T12_TNS
+     - T12_HOLD
+     - T12_OVF
+     - T12_DRC
+     - T11 with M7 straps across the T0-T1 channel, gate enables judged on the built tree's budgets with 90 ps kept (run T12)
 
 Bench runs
 ----------

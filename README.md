@@ -22,35 +22,40 @@ Nothing is signed off. The slice at this RTL (commit 9690793, inputs registered 
 to GDS and judged by two whole `signoff run`s (record "Slice clock tree, routing and first sign-off"):
 run S4 (flow of commit 0b28dec, sign-off in a checkout of commit c3d2017) and run S5 (flow of commit
 d62f046, sign-off in a checkout of that commit, SIGNOFF OPEN with 22 checks passed). In both, every check
-passes but routing, LVS, slack, clocks and electrical, which are its rows in signoff/pending; S5 nearly
-closes slack, clock-pin slew and signal slew, and S4 routes cleaner (3 router markers against 108), so the
-top is built on S4's views. The top (run T10, on S4's views) has been placed, given its clock tree and
-routed to GDS, with a detailed route bounded at six passes that left 2,959 markers at the port stages'
-corner; it has no sign-off run or flat timing yet. The bench, mutation and coverage figures are from `make ci` on a
-clean checkout of commit c08e3b7, repeated on commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed). Timing is at SS
-(0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
+passes but routing, LVS, slack, clocks and electrical, which are its rows in signoff/pending; the top is
+built on S4's views. The top has been routed to GDS and judged once in full: run T10 (flow of commits
+e9481c9 to 4a621ee, on S4's views; sign-off in a checkout of commit cd74890, 155 minutes on six cores,
+record "Run T10 judged"), with flat timing and the project's checks on it. Its verdict was SIGNOFF FAIL
+with 9 checks passed: ten others passed their items but failed on pending rows written before the top
+had a layout (rewritten since), `record` had no row for the top, and eleven are open, the grid's IR drop
+(31%, on the channel between T0 and T1) and the router's markers at the notch's inner corner the largest.
+Runs T11 and T12 followed (records "Run T11" and "Run T12"): the clock gates moved ahead on the tree and
+the grid across the T0-T1 channel; T12 was in detailed routing when these figures were written. The bench,
+mutation and coverage figures are from `make ci` on a clean checkout of commit c08e3b7, repeated on commits
+f88de50, 7ed2563, 444480a and 1a74070 (9 passed, 0 failed). Timing is at SS (0.63 V, 100 C) in the `func`
+mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps, 85 endpoints); top -97.7 ps on the routed top's own extraction, -24.8 ps at global route (T9: -78.2 ps after repair) | S5, S4, T10 | open |
-| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (`lku_valid` input, 28 endpoints), `shift` closed (S4: -18.7 ps at FF, -67.8 ps in `shift`); top -89.5 ps SS, -75.9 ps FF on the routed top's own extraction (-23.5 and -45.7 ps at global route, on the directory SRAMs' data inputs and the AHB inputs) | S5, S4, T10 | open |
-| AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings passed in the slice's sign-off run | S4 | open at the top |
-| scan shift | 10 ns | slice: shift simulated through all 8 chains of the final netlist; top: 41 chains on the placed netlists | S5, S4 (`make checks-scan-slice`) | met on the slice's final netlist; open at the top |
+| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths into T1's registers); T12 -105.5 ps at global route | S5, S4, T10, T12 | open |
+| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (28 endpoints); top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T11 and T12 met hold at global route (+25.7 / +11.1 ps in T12) | S5, T10, T12 | open |
+| AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
+| scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S5, T10 (`make checks-scan-*`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | slice port-register skew 89.3 ps against 45.5 in sign-off (S4: 78.7 ps); top not read on a routed layout | S5, S4, T10 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6: 3 router markers in S4, 108 in S5 (beside the map), kit DRC clean in both; top routed on M2 to M7, 2,959 router markers after a route bounded at six passes, at the port stages | S4, S5, T10 | open |
-| SLVT share | at most 25% of cells | slice 4.37% (final database of S5; S4: 3.79%); top 9.0% (placed, T9) | S5, S4 (`make checks-slvt-slice`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.16% VSS, 0.14% VDD at peak against its 0.6% share, 0.199% at 1.25 times (estimate, scaled linearly; S4: 0.18%); top not analysed | S5, S4 (`make checks-ir-slice`) | slice within its share; open at the top |
-| clock-pin slew | 60 ps at typical | slice 61.8 ps at TT (23 of 12,295 clock pins; S4: 81.8 ps, 114 pins); top not read on a routed layout | S5, S4 | open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 89.3 ps against 45.5, top 155.6 ps (sign-off); the project's check 77.4 ps (slice) and 238.6 ps (top) from the mean against 30 | S5, T10 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 (3 router markers in S4, 108 in S5, kit DRC clean); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers, at the notch's inner corner | S4, S5, T10 | open |
+| SLVT share | at most 25% of cells | slice 4.37% (S5), top 6.57% (T10, final) | S5, T10 (`make checks-slvt-*`) | met |
+| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate); top 31.4% VSS at peak, 39.2% at 1.25 times, on the rows of the T0-T1 channel, which the grid fed from one end (fixed in the grid of commit 5f108d4, run T12, not yet judged) | S5, T10 (`make checks-ir-*`) | open |
+| clock-pin slew | 60 ps at typical | slice 61.8 ps at TT (23 pins); top 328.5 ps at TT on 300 of 12,294 pins | S5, T10 | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8), 41,872 top at synthesis (T10); both pass the size check (1.5 times, buffers aside) | S4, T5 | size check passes; twice the estimates |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; slice 27 of 30 and 18 of 20 | `make ci`, commits f562d05 and c08e3b7 | met; the top's general draw is at its bar |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f562d05 and c08e3b7 | met, in CI |
-| memory BIST | passes in simulation on the final netlist | slice: all 22 gate-level runs pass on the synthesized and final netlists, the BIST pass and stuck-bit runs among them; top netlist not yet | S5, S4 | met for the slice; open at the top |
+| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, the BIST pass and stuck-bit runs among them | S5, S4, T10 | met |
 
 ## What is closed and what is open
 
@@ -66,13 +71,27 @@ Closed:
   (0.16% at most), the kit's DRC deck, corners, parasitics, SDC, exceptions and gate-level simulation (22 of
   22 runs, BIST among them) pass in both. The slice's timing views for the top were written one corner a
   session from S4's layout.
-- The top's global route without overflow (runs T9 and T10), after the drain stage and the read join were
+- The top's global route without overflow (runs T9 to T12), after the drain stage and the read join were
   taken out of placement regions whose edges held T7's overflow (probe G4, `runs/congestion_top.png`).
+- The top routed to GDS and judged by a whole `signoff run` (run T10): size, design, bench, coverage,
+  mutants, equivalence with its synthesized netlist and with the RTL, gate-level simulation (22 of 22
+  runs on the final netlist, BIST among them), placement, macros, power grid, power (384.8 mW for the
+  whole top on the workload), parasitics, corners, SDC, constrained and exceptions pass; crossings and
+  structure pass with the entries of commit d6a1be4 (run on T10's netlist).
+- Flat timing across the hierarchy (`make flat-timing`, `flow/sta/flat_timing.tcl`) runs on T10 and S4
+  in every mode at the slow and fast corners, with every extraction name matched; it fails on any
+  unmatched name (seen on S5's extraction against S4's netlist).
+- Hold at the top's global route (runs T11 and T12): with the clock gates moved ahead on the tree by
+  their own latency, the scan chains stitched gate by gate and the directory SRAMs on the register tree,
+  the delay cells after the tree fell from 15,451 (T10) to 5,611 (T11).
 - The project's own checks (`make checks`), each failing on its spoiled input (`make checks-selftest`).
   On the slice's final database of S5: scan shift, SLVT share (4.37%) and IR at 1.25 times (0.199%) pass;
-  port-register skew fails (77.4 ps from the mean against 30; S4: 72.9).
+  port-register skew fails (77.4 ps from the mean against 30; S4: 72.9). On the top's (T10): scan shift
+  (41 chains), SLVT share (6.57%) and channels (10.37 um) pass; port-register skew (238.6 ps) and IR at
+  1.25 times (39.2%) fail.
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
-  minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each).
+  minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
+  1a74070 (9 passed, 0 failed, 26 minutes on four threads).
 
 Open (each also in signoff/pending):
 - The slice's five open checks. Run S5: 108 router markers (41 shorts, 16 seen by LVS), all in the
@@ -87,13 +106,23 @@ Open (each also in signoff/pending):
 - Eviction throughput: the workload run at seed 1 measures 981 beats per 1,000 cycles against 1000 once
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
-- The top (run T10): its detailed route took about 35 minutes a pass on eight threads; bounded at six
-  passes on thirteen threads it took 88.6 minutes and left 2,959 markers, nearly all at the notch's inner
-  corner where the eviction and lookup port stages meet, which need more room. Its GDS is written. No
-  whole sign-off run, flat timing or project checks on the top yet. Hold at global route is -45.7 ps at FF: repaired on
-  placement estimates, which read the directory SRAMs' and AHB inputs' paths 20 to 45 ps more generously
-  than the global routes. Its hold repair on global-routing estimates took 8 to 12 minutes a pass and was
-  stopped after 80 minutes.
+- The top's eleven open checks (run T10, each a row in signoff/pending): IR 31.4% on VSS and 24.3% on
+  VDD against 1.8%, on the rows of the channel between T0 and T1, which the grid had closed to M7 for T1's
+  bus turns and fed from one end (the grid of commit 5f108d4 crosses the channel with every second M7
+  strap pair; the flow's own grid analysis reads the channel's worst node 5 times lower; sign-off has
+  not judged it); 2,917 router markers (723 shorts), 110 LVS shorts and 300 kit-DRC markers, all at the
+  notch's inner corner where the eviction and lookup port stages meet; setup -97.7 ps and outputs
+  -50.4 ps; hold -85.1 ps at SS and -117.9 ps in `shift`; port-register skew 155.6 ps against 45.5 and
+  clock-pin slew 328.5 ps on 300 pins; 243 pins over the signal slew limit (T1's repeater inputs worst)
+  and 3 scan outputs without a buffer; the slice's verdict (levels); the throughput goal; and `record`,
+  since the top's whole run was started without `--record`.
+- Flat timing on T10: setup -251.3 ps (the command queue's write data into slice T1, whose registers
+  the views count from its clock pin), hold -85.1 ps at slow and -117.9 ps at fast in `shift` and `bist`.
+- Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it;
+  T12 (the channel grid, gate enables judged on the built tree's budgets) met hold at global route with
+  setup -105.5 ps there (the command queue's skid-gate enables and the drain engine's metadata paths,
+  long in themselves) and was in detailed routing at this record. The command queue's gates cannot move
+  ahead without breaking their enables' setup, so its registers still come about 200 ps after the mean.
 
 Known weaknesses:
 - The slice's detailed route converges slowly in its last passes and is bounded at 15 passes: S3 took 130
@@ -101,10 +130,15 @@ Known weaknesses:
   SRAMs and the control strip beside the map). With the A1 adjustments S4 took 112 minutes on ten threads
   and left 4 markers, in the same two places. S5, with 2,688 more hold buffers and 252 more clock nets,
   took 100 minutes on seven threads and left 108, all beside the map.
-- The top's hold repair: 5,275 buffers at the tree in T9 and 5,777 in T10, most on scan paths from ungated
-  registers into the command queue's gated lines, which the tree, built without insertion-delay
-  balancing, reaches about 360 ps later. In T10 the first repair stopped early (`RSZ-0064`) and a second
-  call closed SS hold with 19 buffers; why the first stops is not known.
+- The top's hold repair: 15,451 delay cells at the tree in T10, most in front of the command queue's
+  gated lines, which the tree, built without insertion-delay balancing, reaches about 200 ps after the
+  ungated registers; 5,611 in T11 once the other gates moved ahead and the chains were stitched gate by
+  gate. In T10 the first repair stopped early (`RSZ-0064`) and a second call closed SS hold with 19
+  buffers; why the first stops is not known.
+- One detailed route of the top (about 23 GB) and a sign-off run of the top (about 24 GB) do not fit
+  together in the machine's 47 GB: T11's route was killed for memory.
+- The slice's clock gates are not yet moved ahead as the top's are; its port-register skew comes from
+  the same gated branches.
 - `insert_buffer -load_pins` on an output port inserts nothing (`RSZ-3015`, a warning only): the ECO
   stage's port buffers never existed, and the placement stage now builds them in the database.
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says; the
@@ -140,7 +174,7 @@ and, for `make model` only, the Debian package `rumur`. The ASAP7 platform is re
 | `make eco-slice` | the ECO stage on the slice's routed database, out of the chain while its detailed route fails |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on the slice and then the top, flat timing and the project's checks (not yet run end to end) |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on the slice and then the top, flat timing and the project's checks (not yet run end to end in one go; the top's sign-off alone took 155 minutes on six cores) |
 
 `build/` holds every result and is not committed; every result is rebuilt from the committed files.
 A stage reruns when the content of its inputs changes (signatures in `build/sig/`), not their dates.

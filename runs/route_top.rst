@@ -521,4 +521,36 @@ after repair at global route         -99.7 ps (TNS        -105.5 ps (TNS -6.5 ns
 ===================================  ===================  ===================
 
 The worst setup paths at global route are the command queue's skid-gate enables from its ``head``
-pointer (-105.5 ps) and the drain engine's ``pop_delay2`` into its metadata registers (-104 ps).
+pointer (-105.5 ps) and the drain engine's ``pop_delay2`` into its metadata registers (-103.6 ps). Both
+carry delay cells from hold repair: one HB4 of 159 ps right before the skid gate's enable pin, and three
+of 72 to 97 ps (257 ps together) on the drain engine's path. Hold repair at global route runs on
+placement estimates (``hold_estimate placement``), so the setup slack that it protects is read on those
+estimates too, which flatter these paths; the delay cells then break setup on the global routes. This
+(an inference from the two paths, not yet tried) is where the next run's setup is to be found: setup
+repair again on global-route parasitics after the hold repair, or hold repair with a setup margin.
+
+T12's detailed route (eleven threads, bounded at six passes) took 97.4 minutes and left 6,641 markers
+(pass by pass: 56,196, 22,280, 19,516, 8,850, 7,349, 6,641), against T10's 2,959. They lie where T10's
+did: 6,318 of them in x 225 to 300 um, y 225 to 275 um, the notch's inner corner. Fewer delay cells did
+not relieve it. The cells there are as dense as in T10 (92% of a 10 x 10 um square at x 250, y 250, where
+the two port stages' regions meet, and 89% just south of the lookup stage, against 78% and 86% in T10):
+the crowding comes from the port stages themselves, whose registers the regions line up along their
+edges, and from the hub logic pressed against them. The stages need larger or other regions, or padding,
+before the corner can route.
+
+T12's final stage (fill, netlist, the flow's own extraction read at each corner; 10.8 minutes) read the
+routed top at:
+
+=================================  ==================  ==================
+corner                             setup               hold
+=================================  ==================  ==================
+slow                               -150.0 ps (TNS      +18.3 ps
+                                   -23,022)
+fast                               +85.7 ps            +8.1 ps
+=================================  ==================  ==================
+
+Hold is met on the routed top at both corners for the first time (T10: -89.5 and -75.9 ps). Setup is
+52 ps worse than T10's: the worst paths run from top registers behind gates that stayed late (the
+command queue's write data, the eviction port's ``port_page``, both about 900 ps after the port) into
+slices T1 and B1, whose views count from their clock pins (about 340 ps), and from slice T1 into the drain
+port's gate enable (-134.5 ps).

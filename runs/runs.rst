@@ -263,12 +263,12 @@ global and detailed routing are run. Each row names its record in this folder.
      - T10's netlist and views; clock gates moved ahead within their enable slack, directory SRAMs on the register tree, chains by gate: 5,611 delay cells after the tree (T10 15,451), hold met at global route (run T11)
    * - T12
      - top
-     - T12_STAGE
-     - T12_WNS
-     - T12_TNS
-     - T12_HOLD
-     - T12_OVF
-     - T12_DRC
+     - final stage (detailed route bounded at six passes); GDS
+     - -150.0 routed (-105.5 at global route)
+     - -23,022
+     - +18.3 slow, +8.1 fast routed
+     - 0 after 14 rounds
+     - 6,641 after 6 passes (bounded), at the port stages' corner
      - T11 with M7 straps across the T0-T1 channel, gate enables judged on the built tree's budgets with 90 ps kept (run T12)
 
 Bench runs

@@ -30,15 +30,17 @@ with 9 checks passed: ten others passed their items but failed on pending rows w
 had a layout (rewritten since), `record` had no row for the top, and eleven are open, the grid's IR drop
 (31%, on the channel between T0 and T1) and the router's markers at the notch's inner corner the largest.
 Runs T11 and T12 followed (records "Run T11" and "Run T12"): the clock gates moved ahead on the tree and
-the grid across the T0-T1 channel; T12 was in detailed routing when these figures were written. The bench,
+the grid across the T0-T1 channel. T12 (flow of commit ea0fd44) reached GDS with hold met on its routed
+database at both corners (flow's own extraction) and setup -150.0 ps, with 6,641 router markers at the
+same corner; it has no whole sign-off run. The bench,
 mutation and coverage figures are from `make ci` on a clean checkout of commit c08e3b7, repeated on commits
 f88de50, 7ed2563, 444480a and 1a74070 (9 passed, 0 failed). Timing is at SS (0.63 V, 100 C) in the `func`
 mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths into T1's registers); T12 -105.5 ps at global route | S5, S4, T10, T12 | open |
-| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (28 endpoints); top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T11 and T12 met hold at global route (+25.7 / +11.1 ps in T12) | S5, T10, T12 | open |
+| core clock | 909 ps | slice sign-off -12.3 ps (4 endpoints into SRAM data inputs; S4: -26.7 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths into T1's registers); T12 routed -150.0 ps (flow's extraction) | S5, S4, T10, T12 | open |
+| hold | met at every corner and mode | slice sign-off -13.8 ps at FF (28 endpoints); top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T12 meets hold on its routed database (+18.3 ps SS, +8.1 ps FF, flow's extraction) | S5, T10, T12 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
 | scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S5, T10 (`make checks-scan-*`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
@@ -118,11 +120,15 @@ Open (each also in signoff/pending):
   since the top's whole run was started without `--record`.
 - Flat timing on T10: setup -251.3 ps (the command queue's write data into slice T1, whose registers
   the views count from its clock pin), hold -85.1 ps at slow and -117.9 ps at fast in `shift` and `bist`.
-- Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it;
-  T12 (the channel grid, gate enables judged on the built tree's budgets) met hold at global route with
-  setup -105.5 ps there (the command queue's skid-gate enables and the drain engine's metadata paths,
-  long in themselves) and was in detailed routing at this record. The command queue's gates cannot move
-  ahead without breaking their enables' setup, so its registers still come about 200 ps after the mean.
+- Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it.
+  T12 (the channel grid, gate enables judged on the built tree's budgets) met hold at global route and
+  on its routed database (+18.3 ps at SS, +8.1 ps at FF, the flow's own extraction), with setup -105.5 ps
+  at global route (paths carrying delay cells that hold repair on placement estimates let in) and
+  -150.0 ps routed (top registers behind gates that stayed late, into slices T1 and B1). Its detailed
+  route, bounded at six passes, left 6,641 markers at the notch's inner corner (T10: 2,959): fewer delay
+  cells did not relieve it, and the port stages need other regions or padding there. The command queue's
+  gates cannot move ahead without breaking their enables' setup, so its registers still come about 200 ps
+  after the mean.
 
 Known weaknesses:
 - The slice's detailed route converges slowly in its last passes and is bounded at 15 passes: S3 took 130

@@ -403,7 +403,7 @@ and the grid closed the channel to M7 so that T1's buses could turn there, which
 the column east of T0 alone, up to 220 um away. The grid now lets every second M7 strap pair cross the
 channel (commit 5f108d4); on the placed database of run T11, the flow's own grid analysis (placement
 estimates, bumps every 100 um) reads the channel's worst VSS node at 0.74 mV with the new grid and at
-3.89 mV with the old one. Sign-off has not judged the new grid yet.
+3.89 mV with the old one. Sign-off's IR check on run T12, with that grid, passes (record "Run T12").
 
 Flat timing (``flow/sta/flat_timing.tcl``: both final netlists, the top's and each slice copy's sign-off
 extraction under its instance, each mode and corner; two minutes a corner, 0 names of any extraction
@@ -554,3 +554,11 @@ Hold is met on the routed top at both corners for the first time (T10: -89.5 and
 command queue's write data, the eviction port's ``port_page``, both about 900 ps after the port) into
 slices T1 and B1, whose views count from their clock pins (about 340 ps), and from slice T1 into the drain
 port's gate enable (-134.5 ps).
+
+Sign-off's IR check alone on T12 (``signoff run signoff/esu.toml --only ir``, its own output folder, in a
+checkout of commit ea0fd44 whose build folder held T12; 29 minutes with the activity, power and grid
+steps it needs) passes both rails: VSS 1.372% (9.6 mV, at a delay cell at x 268, y 286 um) and VDD 1.404%
+(9.83 mV, at a clock buffer of the eviction port's gated tree) against 1.8%, from T10's 31.4% and 24.3%.
+The worst drop has moved from the T0-T1 channel to the crowded corner. The project's check at 1.25
+times peak passes on it: 1.756% for the top, 1.924% with the slice's drop added (S4), against 3%.
+This run is not a whole sign-off; the other checks were not run on T12.

@@ -32,7 +32,7 @@ had a layout (rewritten since), `record` had no row for the top, and eleven are 
 Runs T11 and T12 followed (records "Run T11" and "Run T12"): the clock gates moved ahead on the tree and
 the grid across the T0-T1 channel. T12 (flow of commit ea0fd44) reached GDS with hold met on its routed
 database at both corners (flow's own extraction) and setup -150.0 ps, with 6,641 router markers at the
-same corner; it has no whole sign-off run. The bench,
+same corner; sign-off's IR check alone passes on it (1.40% against 1.8%); it has no whole sign-off run. The bench,
 mutation and coverage figures are from `make ci` on a clean checkout of commit c08e3b7, repeated on commits
 f88de50, 7ed2563, 444480a and 1a74070 (9 passed, 0 failed). Timing is at SS (0.63 V, 100 C) in the `func`
 mode; the run column names where each figure comes from.
@@ -50,7 +50,7 @@ mode; the run column names where each figure comes from.
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 89.3 ps against 45.5, top 155.6 ps (sign-off); the project's check 77.4 ps (slice) and 238.6 ps (top) from the mean against 30 | S5, T10 | open |
 | layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 (3 router markers in S4, 108 in S5, kit DRC clean); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers, at the notch's inner corner | S4, S5, T10 | open |
 | SLVT share | at most 25% of cells | slice 4.37% (S5), top 6.57% (T10, final) | S5, T10 (`make checks-slvt-*`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate); top 31.4% VSS at peak, 39.2% at 1.25 times, on the rows of the T0-T1 channel, which the grid fed from one end (fixed in the grid of commit 5f108d4, run T12, not yet judged) | S5, T10 (`make checks-ir-*`) | open |
+| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate); top, with the grid of commit 5f108d4: sign-off 1.40% VDD, 1.37% VSS at peak against 1.8%, 1.756% at 1.25 times, 1.924% with the slice's added (estimates); T10, before that grid: 31.4% on the T0-T1 channel's rows | S5, T12 (`--only ir`), T10 | met at the top's peak and at 1.25 times on T12's ir-only run; no whole sign-off of that grid yet |
 | clock-pin slew | 60 ps at typical | slice 61.8 ps at TT (23 pins); top 328.5 ps at TT on 300 of 12,294 pins | S5, T10 | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
@@ -90,7 +90,8 @@ Closed:
   On the slice's final database of S5: scan shift, SLVT share (4.37%) and IR at 1.25 times (0.199%) pass;
   port-register skew fails (77.4 ps from the mean against 30; S4: 72.9). On the top's (T10): scan shift
   (41 chains), SLVT share (6.57%) and channels (10.37 um) pass; port-register skew (238.6 ps) and IR at
-  1.25 times (39.2%) fail.
+  1.25 times (39.2%) fail; on T12's ir-only sign-off run, IR at 1.25 times passes (1.756%, 1.924% with
+  the slice's drop added).
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
   minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
   1a74070 (9 passed, 0 failed, 26 minutes on four threads).
@@ -111,8 +112,7 @@ Open (each also in signoff/pending):
 - The top's eleven open checks (run T10, each a row in signoff/pending): IR 31.4% on VSS and 24.3% on
   VDD against 1.8%, on the rows of the channel between T0 and T1, which the grid had closed to M7 for T1's
   bus turns and fed from one end (the grid of commit 5f108d4 crosses the channel with every second M7
-  strap pair; the flow's own grid analysis reads the channel's worst node 5 times lower; sign-off has
-  not judged it); 2,917 router markers (723 shorts), 110 LVS shorts and 300 kit-DRC markers, all at the
+  strap pair; sign-off's IR check alone on T12 passes with 1.37% and 1.40%); 2,917 router markers (723 shorts), 110 LVS shorts and 300 kit-DRC markers, all at the
   notch's inner corner where the eviction and lookup port stages meet; setup -97.7 ps and outputs
   -50.4 ps; hold -85.1 ps at SS and -117.9 ps in `shift`; port-register skew 155.6 ps against 45.5 and
   clock-pin slew 328.5 ps on 300 pins; 243 pins over the signal slew limit (T1's repeater inputs worst)

@@ -145,6 +145,9 @@ Known weaknesses:
   together in the machine's 47 GB: T11's route was killed for memory.
 - The slice's clock gates are not yet moved ahead as the top's are; its port-register skew comes from
   the same gated branches.
+- The tree stages search their taps three times in nearly the same lines (slices and gates in
+  `flow/pnr/cts_top.tcl`, SRAMs in `flow/pnr/cts.tcl`), which `duplicates` flags; left as run, since runs
+  T11 and T12 used them.
 - `insert_buffer -load_pins` on an output port inserts nothing (`RSZ-3015`, a warning only): the ECO
   stage's port buffers never existed, and the placement stage now builds them in the database.
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says; the

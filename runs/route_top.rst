@@ -344,7 +344,7 @@ Setup is 73 ps worse than on the global routes, hold 30 to 66 ps worse: the rout
 corner run long. The GDS merge first stopped on the slice's 256x128 SRAMs, which the top's stream rule
 did not list as black boxes (``cell fakeram_256x128 has no layout``); with them listed (commit 4a621ee)
 it wrote the top's stream: 165 cells, 27.9 million via cuts on V1 to V8, the three SRAM kinds black boxes.
-The top has no sign-off run, flat timing or project checks yet.
+At this point the top had no sign-off run, flat timing or project checks (they follow in "Run T10 judged").
 
 
 Run T10 judged: sign-off, flat timing and the project's checks

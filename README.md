@@ -34,7 +34,7 @@ the grid across the T0-T1 channel. T12 (flow of commit ea0fd44) reached GDS with
 database at both corners (flow's own extraction) and setup -150.0 ps, with 6,641 router markers at the
 same corner; sign-off's IR check alone passes on it (1.40% against 1.8%); it has no whole sign-off run. The bench,
 mutation and coverage figures are from `make ci` on a clean checkout of commit c08e3b7, repeated on commits
-f88de50, 7ed2563, 444480a and 1a74070 (9 passed, 0 failed). Timing is at SS (0.63 V, 100 C) in the `func`
+f88de50, 7ed2563, 444480a, 1a74070 and c16833f (9 passed, 0 failed). Timing is at SS (0.63 V, 100 C) in the `func`
 mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
@@ -94,7 +94,8 @@ Closed:
   the slice's drop added).
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
   minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
-  1a74070 (9 passed, 0 failed, 26 minutes on four threads).
+  1a74070 (9 passed, 0 failed, 26 minutes on four threads) and commit c16833f (9 passed, 0 failed, 26
+  minutes on eight threads); the commits after it change only the README and the records.
 
 Open (each also in signoff/pending):
 - The slice's five open checks. Run S5: 108 router markers (41 shorts, 16 seen by LVS), all in the

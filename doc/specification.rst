@@ -491,7 +491,15 @@ clock tree, routing and first sign-off", "Why the slice's inputs miss setup") sh
 setup by up to 96.6 ps, every one of them from ``drn_pop``, ``wr_valid``, ``wr_data`` or ``wr_mask`` into a
 clock-gate enable or a 512-bit select. The drain engine then counts one more pop in flight and the drain port
 aligns its attributes one cycle later. The slice synthesizes to 50,821 cells (from 50,750), which moves no
-size below. The outline below is derived from the frozen netlists and replaces the estimates of the die
+size below. A third change, after the top's first routed runs, clocks the command queue's 604 write-data
+registers to the slices without a gate (a load enable in their place), and gives the slices' page check a
+copy of the eviction port's page register clocked without a gate, because the routed top's timing (run
+record "Top clock tree and global route", "Run T12") showed 403 of its 620 setup misses, up to 150 ps, on
+paths from registers behind those two gates into the slices. Both gates' enables come late in the cycle (the
+pop decision, and the eviction pin with its input budget), so the clock tree could not move them ahead by
+their own latency, and their registers stayed about 150 ps behind the others. The behaviour at the ports
+is unchanged; the top synthesizes to 42,679 cells (from 41,878), which moves no size below. The outline
+below is derived from the frozen netlists and replaces the estimates of the die
 outline that follows.
 
 .. list-table::

@@ -149,6 +149,7 @@ module esu
   logic [DATA_BITS-1:0]        ev_port_data;
   logic [MASK_BITS-1:0]        ev_port_mask;
   logic [PAGE_BITS-1:0]        ev_port_page;
+  logic [PAGE_BITS-1:0]        ev_port_check_page;
   logic [BEAT_BITS-1:0]        ev_port_beat;
   logic                        ev_port_wt;
   logic [ID_BITS-1:0]          ev_port_id;
@@ -177,6 +178,7 @@ module esu
     .port_data(ev_port_data),
     .port_mask(ev_port_mask),
     .port_page(ev_port_page),
+    .port_check_page(ev_port_check_page),
     .port_beat(ev_port_beat),
     .port_wt(ev_port_wt),
     .port_id(ev_port_id),
@@ -288,6 +290,7 @@ module esu
     .port_wt(ev_port_wt),
     .port_beat(ev_port_beat),
     .port_page(ev_port_page),
+    .port_check_page(ev_port_check_page),
     .port_id(ev_port_id),
     .alloc_index(alloc_index),
     .chk_valid(chk_valid),

@@ -369,8 +369,6 @@ module esu_command_queue
   end
 
   // SLICE BOUNDARY REGISTERS
-  logic data_out_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_valid <= '0;
@@ -398,15 +396,15 @@ module esu_command_queue
     end
   end
 
-  esu_clock_gate u_data_out_gate (
-    .clk(clk),
-    .enable(pop && entry_wr_valid[head]),
-    .test_enable(scan_en),
-    .gated_clk(data_out_clk)
-  );
-
-  always_ff @(posedge data_out_clk) begin
-    {wr_page, wr_mask, wr_data} <= line_word[LINE_STAGES];
+  // The write data to the slices is clocked without a gate. Its gate's enable comes from the pop
+  // decision, late in the cycle, so the gate could not move ahead on the clock tree by its own latency;
+  // the 604 registers behind it reached the slices about 150 ps after the other top registers, and 371
+  // of the routed top's 620 setup misses ran from them into the slices (run record "Top clock tree and
+  // global route", "Run T12", final timing).
+  always_ff @(posedge clk) begin
+    if (pop && entry_wr_valid[head]) begin
+      {wr_page, wr_mask, wr_data} <= line_word[LINE_STAGES];
+    end
   end
 
 endmodule

@@ -12,6 +12,7 @@ module esu_decision
   input  logic                         port_wt,
   input  logic [BEAT_BITS-1:0]         port_beat,
   input  logic [PAGE_BITS-1:0]         port_page,
+  input  logic [PAGE_BITS-1:0]         port_check_page,
   input  logic [ID_BITS-1:0]           port_id,
   input  logic [QUEUE_INDEX_BITS-1:0]  alloc_index,
 
@@ -147,7 +148,7 @@ module esu_decision
   assign page_beat = port_valid && !port_wt;
   assign check_event = port_valid && (port_wt || port_beat == '0);
   assign chk_valid = check_event;
-  assign chk_page = port_page;
+  assign chk_page = port_check_page;
 
   // Start record of the page start before this one
   logic                        start_alive;

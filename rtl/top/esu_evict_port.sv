@@ -26,6 +26,7 @@ module esu_evict_port
   output logic [DATA_BITS-1:0]  port_data,
   output logic [MASK_BITS-1:0]  port_mask,
   output logic [PAGE_BITS-1:0]  port_page,
+  output logic [PAGE_BITS-1:0]  port_check_page,
   output logic [BEAT_BITS-1:0]  port_beat,
   output logic                  port_wt,
   output logic [ID_BITS-1:0]    port_id,
@@ -75,6 +76,17 @@ module esu_evict_port
     port_beat <= ev_beat;
     port_wt <= ev_wt;
     port_id <= ev_id;
+  end
+
+  // The slices' page check reads a copy of the page register that is clocked without a gate. Behind the
+  // capture gate, whose enable comes from the pin with the input budget and so cannot be moved ahead on
+  // the clock tree, the page reached the slices about 170 ps after the other top registers and missed
+  // setup into them by up to 140 ps (run record "Top clock tree and global route", "Run T12", final
+  // timing).
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_check_page <= ev_page;
+    end
   end
 
   // RESPONSE REGISTERS

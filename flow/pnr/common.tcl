@@ -316,13 +316,18 @@ proc repair_design_with_held_ports {} {
 # Hold is repaired with the held ports free, so the scan shift paths (QN to SI) and the BIST
 # paths into the SRAMs are repaired with the functional ones. The kit's delay cells, which the
 # general list keeps out, are let in for hold alone: one of them replaces two or three buffers.
+# A level may keep setup slack on the paths that hold repair lengthens (hold_setup_margin, ps).
 proc repair_hold_with_held_ports {} {
   global held_ports hold_margin hold_cells
   set ports [get_ports $held_ports]
   set delay_cells [get_lib_cells $hold_cells]
+  set setup_kept 0
+  if { [info exists ::hold_setup_margin] } {
+    set setup_kept $::hold_setup_margin
+  }
   unset_case_analysis $ports
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_kept -max_buffer_percent 40
   set_dont_use $delay_cells
   set_case_analysis 0 $ports
 }

@@ -61,6 +61,23 @@ detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
+# SETUP AFTER HOLD
+# Hold repair on placement estimates read setup there too, which flattered the paths it lengthened: at
+# the top the worst setup paths at global route then carried its delay cells (a 159 ps cell before a
+# skid gate's enable, 257 ps on the drain engine's metadata path; run T12). Setup is repaired once more
+# on the global routes, with the delay cells held, so that the repair works around them.
+if { [info exists setup_after_hold] && $setup_after_hold } {
+  report_corners 5_2_groute_after_hold
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+  set_dont_touch $delay_cells
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  unset_dont_touch $delay_cells
+  estimate_parasitics -global_routing
+}
+
 # CHECKS
 # The technology LEF of ASAP7 holds no antenna rules, so check_antennas has nothing to find here.
 check_antennas

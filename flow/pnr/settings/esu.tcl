@@ -86,6 +86,8 @@ set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow
 set hold_margin 10                        ;# ps at the fast corner, against estimated parasitics
 set hold_estimate placement               ;# hold repair at global route on placement estimates (global_route.tcl)
 set hold_estimate_margin 35                ;# ps added to the hold margin there, for what the estimates flatter (run T10)
+set hold_setup_margin 35                  ;# ps of setup slack that hold repair keeps on placement estimates, which flatter setup as they do hold
+set setup_after_hold 1                    ;# setup repaired again on the global routes after hold repair (global_route.tcl)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
 set route_passes 5                         ;# last detailed-route pass, counted from 0 (six passes): at the top each of the first passes

@@ -7,11 +7,53 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Every switching port gets its own buffer, so the spine sees one known load and drive.
 buffer_ports -inputs -outputs
 
+# PORT BUFFERS OF THE PORT STAGES
+# A port buffer joins the region of the stage whose cells it connects, so that it stays beside its pin.
+# Left out, the eviction port's buffers were placed south of the lookup stage, and every eviction input
+# and response crossed the notch's inner corner twice, which the global router could not clear (run T14).
+proc connects_member { net members } {
+  foreach iterm [$net getITerms] {
+    if { [dict exists $members [[$iterm getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set members {}
+  foreach inst [$region getRegionInsts] {
+    dict set members [$inst getName] 1
+  }
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if { $port_net eq "NULL" } {
+      continue
+    }
+    foreach port_iterm [$port_net getITerms] {
+      set buffer [$port_iterm getInst]
+      if { ![regexp {^BUFx} [[$buffer getMaster] getName]] || [$buffer isFixed] || [$buffer getRegion] ne "NULL" } {
+        continue
+      }
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && $net ne $port_net && [$net getSigType] eq "SIGNAL" && [connects_member $net $members] } {
+          $region addInst $buffer
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  puts "region [$region getName]: $joined port buffers joined"
+}
+
 # GLOBAL PLACEMENT
 # The port stages' regions are closed to the global placer by soft blockages, so that it leaves them
 # free for the stages' own cells. Placed over them and then pushed out by legalization, the hub's cells
 # stood at 90% just outside the lookup stage's region (run T12).
-set block [ord::get_db_block]
 set region_blockages {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]

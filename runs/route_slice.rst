@@ -496,3 +496,45 @@ came nearest to the mean: it moved 1,515 of them in 24 seconds, and the spread g
 45.5 ps), with setup -157 ps and hold -321 ps at FF. The estimate leaves out the load that each move adds,
 and hundreds of registers went to the same few nets. The script is not part of the flow. Port registers
 need leaves of their own, balanced as a group, or moves bounded by the load that each net can take.
+
+Run S6: the slice in ``make signoff`` from a clean checkout
+-----------------------------------------------------------
+
+``make -j2 signoff THREADS=7`` on a clean clone of commit cb6332a, with an empty HOME and an empty build
+folder, built the slice from its RTL and judged it (the top's part of the same make followed; see record
+"Top clock tree and global route"). The slice's flow is S5's with the output port buffers built at
+placement (commit 92fa71d); its netlist is S4's and S5's (50,821 cells).
+
+=================  ============================================
+step               minutes on seven threads
+=================  ============================================
+synthesis          0.6 (both levels)
+floorplan, grid    0.7
+placement          6.8
+clock tree         7.8
+global route       14.1
+detailed route     99.3 (15 passes bounded; 0 markers)
+final, GDS, views  6
+sign-off           24 (``signoff run -j 7 --record``)
+all                159 (22:12 to 00:51)
+=================  ============================================
+
+The detailed route ended clean (no marker; S5: 108, S4: 4), and sign-off's routing and LVS checks pass;
+their pending rows are removed. Sign-off (figures in runs/signoff.csv): 22 checks pass, among them the
+kit's DRC deck, IR, gate-level simulation (22 of 22), power (77.99 mW on the workload) and the port
+buffers (every port now has one). Open:
+
+=================================  ==========================================  ==========================================
+item                               S5                                          S6
+=================================  ==========================================  ==========================================
+setup at SS                        -12.3 ps (4 endpoints)                      -13.5 ps (8; ``slice_rst_n`` into the drain's output gate enable)
+hold                               -13.8 ps at FF (28)                         -22.3 ps at FF (248, the ``wr_slot`` and ``wr_data`` inputs), -11.5 ps at SS (5)
+port-register skew at SS           89.3 ps against 45.5                        54.8 ps (24 of 1,814 registers)
+clock-pin slew at TT               61.8 ps on 23 pins                          62.2 ps on 4 pins
+signal slew at SS                  1 pin at 320.4 ps                           4 pins, worst 345.5 ps (a scan input)
+router markers                     108                                         0
+=================================  ==========================================  ==========================================
+
+The flow's own final report reads hold met on S6 (+31.9 ps at slow, +8.1 ps at fast); sign-off's misses
+are on inputs, whose budgets it derives from the built tree, which the flow's SDC does not. The verdict
+is SIGNOFF FAIL only because the routing and LVS rows were still pending.

@@ -562,3 +562,84 @@ steps it needs) passes both rails: VSS 1.372% (9.6 mV, at a delay cell at x 268,
 The worst drop has moved from the T0-T1 channel to the crowded corner. The project's check at 1.25
 times peak passes on it: 1.756% for the top, 1.924% with the slice's drop added (S4), against 3%.
 This run is not a whole sign-off; the other checks were not run on T12.
+
+Where T12's setup misses come from
+----------------------------------
+
+The flow's final timing report shows five paths a group, so T12's final database was read again with
+``flow/pnr/setup_misses.tcl`` (the flow's extraction, slow corner), which counts every endpoint that
+misses setup by the register families of its start and end point: 620 endpoints miss.
+
+=========  =========  ===========================================================================
+endpoints  worst ps   start family -> end family
+=========  =========  ===========================================================================
+302        -150.0     command queue ``wr_data`` -> slice T1 (and 8 into B1, -102.0)
+41, 20     -101.5     command queue ``wr_mask``, ``wr_page`` -> slice T1
+12, 16     -140.4     eviction port ``port_page`` -> slices T1, B1 (and 4 into T0 and B0)
+57         -124.9     drain engine ``pop_delay2`` -> its metadata (41) and job registers
+93         -69.4      directory ``supersede_pending`` -> the two directory SRAMs
+12         -83.1      drain engine ``active_slot`` -> the two directory SRAMs
+28         -67.6      ``ev_data`` pins -> eviction port ``port_data``
+1          -134.5     slice T1 -> the drain port's gate enable
+=========  =========  ===========================================================================
+
+403 of the 620 (all the worst) start at registers behind two clock gates that stayed late on the tree:
+the command queue's ``u_data_out_gate`` (enable from the pop decision; 124 ps of enable slack at the
+tree, so it moved about 40 ps of the 220 it needed) and the eviction port's capture gate (enable from
+``ev_valid`` with the 360 ps input budget; 5 ps of enable slack, not moved). Their registers reached the
+slices about 150 ps after the tree's other registers. The RTL change of commit 0623d6e (specification
+"Outline at RTL freeze") clocks the write data without a gate, with a load enable, and gives the slices'
+page check its own ungated copy of the page register. The worst of the drain engine's 57 carried three
+hold-repair delay cells at global route (T12, above), which the hold repair's setup margin of commit
+cb6332a is to keep off; the directory SRAMs' inputs and ``ev_data`` are open.
+
+Run T13: the port stages spread over their regions
+--------------------------------------------------
+
+Flow of commit 5b7b94c on T10's netlist and S4's views, from the power grid to detailed placement (six
+threads); run to placement only, since run T14 took its flow further. Global placement now sees the two
+port stages' regions as soft blockages, so it leaves them to the stages' cells, and each stage cell is
+then moved to the place of its rank in x and in y, evenly over its region. T12 moved each cell to the
+region's nearest point, so the cells that the placer had left west and south of the regions met in the
+corner where the two regions touch.
+
+=================================================  ===========  ===========
+10 x 10 um square at the placement (cell area)      T12          T13
+=================================================  ===========  ===========
+x 250, y 250 (where the two regions meet)           86%          14%
+x 270, y 240 (south of the lookup stage's region)   76%          36%
+densest square in x 200 to 300, y 200 to 300         86%          51%
+setup at detailed placement (estimates)             +10.0 ps     +10.4 ps
+=================================================  ===========  ===========
+
+Run T14: the RTL change, stopped in global route
+------------------------------------------------
+
+Flow of commit cb6332a (T13's placement, the hold repair's setup margin and setup repair after it at global
+route) on a top netlist synthesized from commit 0623d6e (42,679 cells) and S4's views, from the
+floorplan on, eight threads. With the write data and the page check ungated, the eviction capture gate is
+the only gate left late that feeds the slices; nine gates stay (the command queue's line and skid gates and
+the eviction capture gate), 14 move ahead.
+
+==========================================  ====================  ====================
+figure (SS / FF, estimated)                 T12                   T14
+==========================================  ====================  ====================
+setup at detailed placement                 +10.0 ps              +9.2 ps
+after the tree: setup                       -90.8 / +149.3 ps     -57.6 / +160.4 ps
+after the tree: hold                        +9.5 / +6.1 ps        +7.9 / +2.5 ps
+==========================================  ====================  ====================
+
+The worst path after the tree runs from slice T1 into the drain port's gate enable (-57.6 ps), a gate moved
+ahead in full; the command queue and the eviction port no longer head the list.
+
+Global routing did not converge: its first route was still in overflow iterations after 30 of them (35
+minutes; T12 needed 14), and the run was stopped. A separate global route of T14's tree database with three
+iterations (``-allow_congestion``) left 851 overflows, 599 of them in the 20 um square at the notch's inner
+corner (x 260 to 280, y 260 to 280), mostly in grid cells inside the notch, which has no capacity; the same
+probe on T12's tree database left 468 overflows and none at that corner. The nets through the corner were
+the eviction pins' port buffers: ``buffer_ports`` adds them before global placement, outside the stages'
+regions, and with the regions and the eviction column closed to the global placer they were placed south of
+the lookup stage (``ev_rsp_id[0]``: pin at x 270.1, y 276.6, buffer at x 276.8, y 239.8), so each eviction
+input and response ran from the notch's west edge around its corner and back. Global placement now puts
+each port buffer into the region of the stage whose cells it connects (621 of the eviction stage's, 43 of
+the lookup stage's), and the next run (T15) starts from global placement with that.

@@ -270,6 +270,33 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0 after 14 rounds
      - 6,641 after 6 passes (bounded), at the port stages' corner
      - T11 with M7 straps across the T0-T1 channel, gate enables judged on the built tree's budgets with 90 ps kept (run T12)
+   * - T13
+     - top
+     - detailed placement
+     - +10.4 (estimates)
+     - 0
+     -
+     -
+     - not run
+     - T12's flow with the port stages' cells spread over their regions by rank: the densest 10 um square at the notch's inner corner 51% (T12 86%) ("Run T13")
+   * - S6
+     - slice
+     - whole sign-off run (``make signoff`` on a clean checkout)
+     - -13.5
+     - -160
+     - -22.3 func FF (inputs)
+     - 0
+     - 0 router markers, kit DRC passes
+     - S5's flow with port buffers built at placement; routing and LVS pass; 159 minutes from RTL to sign-off on seven threads ("Run S6")
+   * - T14
+     - top
+     - global route, stopped (not converging)
+     - -57.6 after the tree
+     - -74
+     - +7.9 slow, +2.5 fast after the tree
+     - 851 after 3 rounds (probe), 599 at the notch's corner
+     - not run
+     - netlist of commit 0623d6e (write data and page check ungated); the eviction port buffers placed south of the lookup stage ("Run T14")
 
 Bench runs
 ----------

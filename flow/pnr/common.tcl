@@ -332,6 +332,52 @@ proc repair_hold_with_held_ports {} {
   set_case_analysis 0 $ports
 }
 
+# Endpoints that hold repair left short of hold (RSZ-0064) get a delay cell in front of their own pin, so
+# that other loads of the same net keep their setup slack. A net that feeds both a late gated register
+# and an ungated one is left so by the repair, which keeps setup slack on the whole net (run T15: the
+# eviction page inputs). Up to ROUNDS rounds of one delay cell for each endpoint still short whose setup
+# slack is at least hold_load_setup_slack (ps); the caller legalizes and routes.
+proc repair_hold_at_loads { rounds } {
+  global held_ports hold_margin hold_cells repair_corners
+  set cell [lindex $hold_cells end]
+  set ports [get_ports $held_ports]
+  unset_case_analysis $ports
+  unset_dont_use [get_lib_cells $cell]
+  set inserted 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    # The endpoints are named first: a setup query frees the paths that the search returned.
+    set names {}
+    foreach corner [dict keys $repair_corners] {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        if { ![get_property $pin is_port] } {
+          lappend names [get_full_name $pin]
+        }
+      }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+      if { [get_property [get_pins $name] slack_max] >= $::hold_load_setup_slack } {
+        dict set pins $name 1
+      }
+    }
+    if { [dict size $pins] == 0 } {
+      break
+    }
+    foreach name [dict keys $pins] {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_load_$inserted \
+        -net_name hold_load_net_$inserted
+      incr inserted
+    }
+    estimate_parasitics -placement
+    puts "hold at loads, round [expr { $round + 1 }]: [dict size $pins] endpoints, one $cell each"
+  }
+  set_dont_use [get_lib_cells $cell]
+  set_case_analysis 0 $ports
+  return $inserted
+}
+
 # Worst slack and total negative slack of each corner, and the clock tree's figures
 proc report_corners { name } {
   global build_dir repair_corners

@@ -78,6 +78,21 @@ if { [info exists setup_after_hold] && $setup_after_hold } {
   estimate_parasitics -global_routing
 }
 
+# HOLD AT LOAD PINS
+# What hold repair left, for its setup margin on a shared net, gets a delay cell at the endpoint's own
+# pin, on the same placement estimates and margin as the hold repair (common.tcl).
+if { [info exists hold_at_loads] && $hold_at_loads } {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set hold_margin_kept $hold_margin
+  set hold_margin [expr { $hold_margin + $hold_estimate_margin }]
+  puts "hold at loads: [repair_hold_at_loads 3] delay cells"
+  set hold_margin $hold_margin_kept
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+
 # CHECKS
 # The technology LEF of ASAP7 holds no antenna rules, so check_antennas has nothing to find here.
 check_antennas

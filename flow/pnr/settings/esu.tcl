@@ -88,6 +88,8 @@ set hold_estimate placement               ;# hold repair at global route on plac
 set hold_estimate_margin 35                ;# ps added to the hold margin there, for what the estimates flatter (run T10)
 set hold_setup_margin 35                  ;# ps of setup slack that hold repair keeps on placement estimates, which flatter setup as they do hold
 set setup_after_hold 1                    ;# setup repaired again on the global routes after hold repair (global_route.tcl)
+set hold_at_loads 1                       ;# a delay cell at the endpoint's own pin where hold repair left one short (global_route.tcl)
+set hold_load_setup_slack 120             ;# ps of setup slack an endpoint needs for such a cell, about two delay cells at SS
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
 set route_passes 5                         ;# last detailed-route pass, counted from 0 (six passes): at the top each of the first passes

@@ -643,3 +643,41 @@ the lookup stage (``ev_rsp_id[0]``: pin at x 270.1, y 276.6, buffer at x 276.8, 
 input and response ran from the notch's west edge around its corner and back. Global placement now puts
 each port buffer into the region of the stage whose cells it connects (621 of the eviction stage's, 43 of
 the lookup stage's), and the next run (T15) starts from global placement with that.
+
+Run T15: port buffers in the stages' regions
+--------------------------------------------
+
+T14 with the port buffers placed in their stages' regions (flow of commit 8c4cf12; netlist of commit
+0623d6e; S4's views), from global placement on, eight threads. The three-round probe of global routing on
+T15's tree database leaves 118 overflows, none at the notch's corner (T14: 851, 599 there), and the
+stage's own global route converged in 15 rounds.
+
+==========================================  ====================  ====================
+figure (SS / FF, estimated)                 T12                   T15
+==========================================  ====================  ====================
+setup at detailed placement                 +10.0 ps              +7.1 ps
+after the tree: setup                       -90.8 / +149.3 ps     -56.8 / +165.5 ps
+after the tree: hold                        +9.5 / +6.1 ps        -42.8 / -23.1 ps
+delay cells (HB) after the tree             6,448                 5,748
+global route                                14 rounds, 17.8 min   15 rounds, 29.0 min
+at global route before repair: setup        -206.8 ps             -50.3 ps
+after hold repair at global route: setup    -105.5 ps             -68.2 ps
+after the setup repair that follows it      (none)                -34.5 ps (TNS -59 ps)
+at global route: hold                       +25.7 / +11.1 ps      -73.9 / -53.3 ps
+delay cells (HB) after global route         19,759                19,072
+==========================================  ====================  ====================
+
+Setup at global route is 71 ps better than T12's. The worst setup path is slice T1 into the drain port's
+gate enable (-34.5 ps), a gate moved ahead in full, and the drain port's ``dr_last`` output (-24.8 ps).
+The setup repair after hold repair took setup from -68.2 to -34.5 ps with the delay cells held.
+
+Hold now misses on a few of the eviction page inputs (``ev_page[26]`` into ``port_page[26]``, -73.9 ps at
+SS, TNS -146 ps): with the RTL change, each ``ev_page`` pin feeds both the capture register behind the
+late capture gate, which needs about 150 ps more hold delay, and the ungated check copy, whose setup has
+little slack. Hold repair, which now keeps 35 ps of setup slack, left them (``RSZ-0064``) at the tree and
+again at global route. A delay cell on the capture register's pin alone serves both: the global-route
+stage now ends with such a step (commit 3dc1e0b), one delay cell in front of each endpoint still short of
+hold whose setup slack is at least 120 ps, in up to three rounds. Tried alone on T15's global-route
+database (placement estimates, the hold repair's 45 ps margin), it placed 238 cells in two rounds and
+took hold from -43.7 / -23.9 ps to +52.1 / +33.2 ps, with setup unchanged (-57.2 ps on those estimates).
+It has not run in a pass.

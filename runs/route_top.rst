@@ -681,3 +681,8 @@ hold whose setup slack is at least 120 ps, in up to three rounds. Tried alone on
 database (placement estimates, the hold repair's 45 ps margin), it placed 238 cells in two rounds and
 took hold from -43.7 / -23.9 ps to +52.1 / +33.2 ps, with setup unchanged (-57.2 ps on those estimates).
 It has not run in a pass.
+
+T15's detailed route (eight threads, bounded at six passes) started at 01:45 and had run three passes when
+this record was written (03:25): 51,406, 14,188 and 10,218 violations after passes 0 to 2, against T12's
+56,196, 22,280 and 19,516. Where they lie was not yet reported (the router writes its marker report after
+the fourth pass), and the run had no final stage or sign-off.

@@ -297,6 +297,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 851 after 3 rounds (probe), 599 at the notch's corner
      - not run
      - netlist of commit 0623d6e (write data and page check ungated); the eviction port buffers placed south of the lookup stage ("Run T14")
+   * - T15
+     - top
+     - detailed route, three of six passes
+     - -34.5 at global route
+     - -59
+     - -73.9 slow, -53.3 fast at global route (a few ``ev_page`` inputs)
+     - 0 after 15 rounds
+     - 10,218 after pass 2 (T12: 19,516)
+     - T14 with the port buffers in their stages' regions ("Run T15")
 
 Bench runs
 ----------

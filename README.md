@@ -32,9 +32,9 @@ the command queue's write data and the slices' page check are clocked without a 
 0623d6e, for 403 of T12's 620 routed setup misses), and the port stages are spread over their regions
 with their port buffers (commits 5b7b94c and 8c4cf12). Run T15 (flow of commit 8c4cf12, on S4's views)
 has no overflow and setup -34.5 ps at global route (T12: -105.5 ps), with hold missing by 73.9 ps on a
-few eviction page inputs; its detailed route was still running when these figures were written (record
-"Run T15"). The top has had no whole sign-off run since T10. The bench, mutation and coverage figures are
-from `make ci` on clean checkouts (latest: commit fa806ec, see below). Timing is at SS (0.63 V, 100 C) in
+few eviction page inputs; its detailed route had run three of its six passes when these figures were
+written (10,218 violations after the third, T12: 19,516; record "Run T15"). The top has had no whole sign-off run since T10. The bench, mutation and coverage figures are
+from `make ci` on clean checkouts (latest: commit fd9a59e, see below). Timing is at SS (0.63 V, 100 C) in
 the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
@@ -104,8 +104,9 @@ Closed:
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
   minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
   1a74070 (9 passed, 0 failed, 26 minutes on four threads), commit c16833f (9 passed, 0 failed, 26
-  minutes on eight threads) and commit fa806ec (9 passed, 0 failed, 29 minutes on six threads); the
-  commits after it change only the README and the records.
+  minutes on eight threads), commit fa806ec (9 passed, 0 failed, 29 minutes on six threads) and commit
+  fd9a59e (9 passed, 0 failed, 28 minutes on six threads); the commits after it change only the README
+  and the records.
 
 Open (each also in signoff/pending):
 - The slice's three open checks (run S6): setup -13.5 ps at SS (8 endpoints, `slice_rst_n` into the

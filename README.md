@@ -25,17 +25,18 @@ RTL to the end of its sign-off on seven threads): its detailed route ends with n
 checks pass, routing, LVS, the kit's DRC, IR and gate-level simulation among them; setup (-13.5 ps), hold
 on inputs (-22.3 ps), port-register skew, clock-pin slew on 4 pins and signal slew on 4 pins are open
 (signoff/pending, with their figures). The top's last whole sign-off run is T10 (flow of commits e9481c9
-to 4a621ee, on S4's views; sign-off in a checkout of commit cd74890, 155 minutes on six cores; record "Run
-T10 judged"): SIGNOFF FAIL with 9 checks passed and eleven open, which stand in signoff/pending. Since
-then the grid crosses the T0-T1 channel (run T12: sign-off's IR check alone passes, 1.40% against 1.8%),
-the command queue's write data and the slices' page check are clocked without a gate (RTL, commit
+to 4a621ee, on S4's views; sign-off in a checkout of commit cd74890, 155 minutes on six cores; record
+"Run T10 judged"): SIGNOFF FAIL with 9 checks passed and eleven open, which stand in signoff/pending.
+Since then the grid crosses the T0-T1 channel (run T12: sign-off's IR check alone passes, 1.40% against
+1.8%), the command queue's write data and the slices' page check are clocked without a gate (RTL, commit
 0623d6e, for 403 of T12's 620 routed setup misses), and the port stages are spread over their regions
 with their port buffers (commits 5b7b94c and 8c4cf12). Run T15 (flow of commit 8c4cf12, on S4's views)
 has no overflow and setup -34.5 ps at global route (T12: -105.5 ps), with hold missing by 73.9 ps on a
 few eviction page inputs; its detailed route had run three of its six passes when these figures were
-written (10,218 violations after the third, T12: 19,516; record "Run T15"). The top has had no whole sign-off run since T10. The bench, mutation and coverage figures are
-from `make ci` on clean checkouts (latest: commit fd9a59e, see below). Timing is at SS (0.63 V, 100 C) in
-the `func` mode; the run column names where each figure comes from.
+written (10,218 violations after the third, T12: 19,516; record "Run T15"). The top has had no whole
+sign-off run since T10. The bench, mutation and coverage figures are from `make ci` on clean checkouts
+(latest: commit fd9a59e, see below). Timing is at SS (0.63 V, 100 C) in the `func` mode; the run column
+names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |

@@ -498,7 +498,16 @@ record "Top clock tree and global route", "Run T12") showed 403 of its 620 setup
 paths from registers behind those two gates into the slices. Both gates' enables come late in the cycle (the
 pop decision, and the eviction pin with its input budget), so the clock tree could not move them ahead by
 their own latency, and their registers stayed about 150 ps behind the others. The behaviour at the ports
-is unchanged; the top synthesizes to 42,679 cells (from 41,878), which moves no size below. The outline
+is unchanged; the top synthesizes to 42,679 cells (from 41,878), which moves no size below. A fourth change
+takes two clock-gate enables off long paths. The drain port's data gate opens on the drain engine's pop,
+delayed to the cycle in which the slice's beat arrives, in place of the OR of the four slices' ``drn_valid``,
+and ``dr_last`` comes from the aligned attributes alone, because slice T1's ``drn_valid`` missed the gate's
+enable by 34.5 ps at the top's global route (run record "Top clock tree and global route (first pass)", "Run T15"). The
+engine raises exactly one ``drn_pop`` bit in the cycle that it raises ``meta_valid``, and the slice returns the
+beat a fixed two cycles later, so the two are equal outside reset. The slice's drain output gate takes the
+reset from a register of its own, because the slice's reset tree missed that enable by 13.5 ps (run record
+"Slice clock tree, routing and first sign-off", "Run S6"). The slice synthesizes to 50,832 cells and the top
+to 42,766, which moves no size below. The outline
 below is derived from the frozen netlists and replaces the estimates of the die
 outline that follows.
 

@@ -230,15 +230,25 @@ module esu_slice_drain
     end
   end
 
+  // The output data are cleared in reset, since the top ORs the four slices' drn_data. The gate and
+  // the clear take the reset from a register of their own beside the gate: through the slice's reset
+  // tree the enable missed setup by 13.5 ps (run S6, slice_rst_n into u_output_gate ENA). The copy
+  // follows the reset a cycle late, and no pop comes in the first cycles after the reset's release.
+  logic                  output_rst_n;
+
+  always_ff @(posedge clk) begin
+    output_rst_n <= rst_n;
+  end
+
   esu_clock_gate u_output_gate (
     .clk(clk),
-    .enable(pop || drn_valid || !rst_n),
+    .enable(pop || drn_valid || !output_rst_n),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    drn_data <= (pop && rst_n) ? fifo_data[fifo_read] : '0;
+    drn_data <= (pop && output_rst_n) ? fifo_data[fifo_read] : '0;
   end
 
 endmodule

@@ -58,13 +58,21 @@ module esu_drain_port
   logic [31:0]               meta_flash_page_q;
   logic                      meta_stripe_last_q;
 
+  // meta_valid_q is high in the cycle that the popped beat arrives from its slice, so it equals the
+  // OR of the slices' drn_valid outside reset: the engine sets meta_valid in the cycle that it sets
+  // exactly one drn_pop bit (its round robin picks one of the wanted slices), the slice registers
+  // the pop on entry and its drain sets drn_valid a cycle later, with no condition in between.
+  logic                      meta_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_valid_early <= 1'b0;
+      meta_valid_q <= 1'b0;
       meta_stripe_last_early <= 1'b0;
       meta_stripe_last_q <= 1'b0;
     end else begin
       meta_valid_early <= meta_valid;
+      meta_valid_q <= meta_valid_early;
       meta_stripe_last_early <= meta_valid && meta_stripe_last;
       meta_stripe_last_q <= meta_stripe_last_early;
     end
@@ -115,13 +123,17 @@ module esu_drain_port
     end else begin
       dr_valid <= merged_valid;
       dr_crc_valid <= merged_last;
-      dr_last <= merged_valid && meta_stripe_last_q;
+      // meta_stripe_last_q is set only with meta_valid_q, that is with a beat
+      dr_last <= meta_stripe_last_q;
     end
   end
 
+  // The gate opens on the local meta_valid_q and not on the slices' drn_valid: the gate's clock pin
+  // is early in the tree, and slice T1's drn_valid missed its enable by 34.5 ps at global route
+  // (run T15, worst setup path, slice T1 into u_drain_port.u_port_gate ENA).
   esu_clock_gate u_port_gate (
     .clk(clk),
-    .enable(merged_valid),
+    .enable(meta_valid_q),
     .test_enable(scan_en),
     .gated_clk(port_clk)
   );

@@ -353,7 +353,7 @@ module esu_tb;
       "lookup_latency": watchdog_cycles = 8000;
       "ordering": watchdog_cycles = 80000;
       "collisions": watchdog_cycles = 80000;
-      "reset": watchdog_cycles = 40000;
+      "reset": watchdog_cycles = 50000;
       "drain_faults": watchdog_cycles = 40000;
       "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
@@ -1670,6 +1670,7 @@ module esu_tb;
     logic [31:0] released;
     int outcome;
     int t;
+    longint beats_before;
     esu_ev_item item;
     firmware_start(8'h41);
     wr(REG_IRQ_ENABLE, 32'h3);
@@ -1734,6 +1735,40 @@ module esu_tb;
     #((1 + random_below(2499)) * 1ps);
     ahb_reset(10.0);
     cycles(400);
+    stop_traffic();
+    wait_core_registers();
+    drain_everything();
+
+    // core reset while drain beats leave the port
+    // The reset comes 0 to 3 cycles after dr_valid rises. Credits are then withheld until the unit
+    // has sent the 16 it holds after the reset, and every later beat goes through the scoreboard.
+    traffic(1'b1);
+    for (int round = 0; round < 4; round++) begin
+      t = 0;
+      while (!dr_valid && t < 3000) begin
+        @(negedge clk);
+        t++;
+      end
+      if (!dr_valid) check_fail("testbench: no drain beat within 3000 cycles");
+      cycles(random_below(4));
+      #((1 + random_below(899)) * 1ps);
+      core_reset(10.0 + random_below(10));
+      u_flash.credit_hold = 1'b1;
+      beats_before = u_flash.beats;
+      wait_ready();
+      t = 0;
+      while (u_flash.beats < beats_before + DRAIN_CREDITS && t < 3000) begin
+        @(negedge clk);
+        t++;
+      end
+      cycles(40);
+      if (u_flash.beats != beats_before + DRAIN_CREDITS) begin
+        check_fail($sformatf("%0d drain beats sent after a core reset with credits withheld, expected %0d",
+                             u_flash.beats - beats_before, DRAIN_CREDITS));
+      end
+      u_flash.credit_hold = 1'b0;
+    end
+    cycles(600);
     stop_traffic();
     wait_core_registers();
     drain_everything();

@@ -536,5 +536,70 @@ router markers                     108                                         0
 =================================  ==========================================  ==========================================
 
 The flow's own final report reads hold met on S6 (+31.9 ps at slow, +8.1 ps at fast); sign-off's misses
-are on inputs, whose budgets it derives from the built tree, which the flow's SDC does not. The verdict
+are on inputs, for the reason found in run S7 ("Why the flow and sign-off disagree on the inputs"). The verdict
 is SIGNOFF FAIL only because the routing and LVS rows were still pending.
+
+Run S7: the slice in ``make signoff`` on thirteen threads
+---------------------------------------------------------
+
+``make -j2 signoff THREADS=13`` on a clean clone of commit a2faad3, with an empty HOME and an empty build
+folder, built the slice from its RTL and judged it; the top's part of the same make followed (record "Top
+clock tree and global route (first pass)", "Run T16"). The slice's flow, netlist (50,821 cells) and SDC are
+S6's; only the thread count differs.
+
+=================  ===============================================
+step               minutes on thirteen threads
+=================  ===============================================
+synthesis          0.8 (both levels)
+floorplan, grid    0.9
+placement          7.6
+clock tree         8.3
+global route       16.8
+detailed route     71.4 (0 markers after 9 passes)
+final, GDS, views  6.4
+sign-off           19.0 (``signoff run -j 13 --record``)
+all                131.5 (03:55 to 06:07)
+=================  ===============================================
+
+Sign-off passes 24 checks, clock-pin slew among them (58.4 ps at TT against 60), and leaves three open:
+
+=================================  ==========================================  ==========================================
+item                               S6                                          S7
+=================================  ==========================================  ==========================================
+setup at SS                        -13.5 ps (8; ``slice_rst_n`` into the       -17.7 ps (9, TNS -62.8 ps; ``bist_mode_r``
+                                   drain's output gate enable)                 and the write groups into the SRAM inputs,
+                                                                               on the SRAMs' typical views)
+hold                               -22.3 ps at FF (248 inputs)                 -18.5 ps at FF (182 inputs, ``wr_beat``
+                                                                               and ``wr_data``), -10.5 ps at SS (5)
+port-register skew at SS           54.8 ps against 45.5                        56.3 ps (23 of 1,814 registers,
+                                                                               ``wr_mask_r`` latest)
+clock-pin slew at TT               62.2 ps on 4 pins                           58.4 ps, passes
+signal slew at SS                  4 pins, worst 345.5 ps                      3 pins, worst 344.1 ps (a scan input in
+                                                                               the drain's capture registers)
+power on the workload              77.99 mW                                    78.00 mW
+=================================  ==========================================  ==========================================
+
+Why the flow and sign-off disagree on the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own final report reads the opposite of sign-off on the input paths: setup -21.3 ps at slow
+(``wr_mask[60]`` into ``wr_mask_r[60]``) and hold met (+9.2 ps at fast), where sign-off meets setup on every
+input and misses hold on 182. Both read the same SDC, whose input budgets count from the register nearest
+the mean clock arrival. The flow's stages after the tree read the SDC before any wire was estimated, so the
+register they chose (``u_bank7.byte_zeros[0]_reg``) was nearest the mean without wires. Re-read on S7's final
+database with the flow's extraction:
+
+=======================================  ===========================  ===========================
+SDC read                                 before the wire estimate     after it
+=======================================  ===========================  ===========================
+reference register                       ``u_bank7.byte_zeros[0]``    ``g_entry[1].data_q[49]``
+its arrival at slow / fast               380.2 / 233.1 ps             332.5 / 192.0 ps
+mean arrival at slow / fast              335.2 / 194.0 ps             335.2 / 194.0 ps
+worst input hold at fast                 +19.0 ps                     -20.3 ps (sign-off -18.5)
+worst input setup at slow                -21.3 ps                     +27.2 ps (sign-off met)
+=======================================  ===========================  ===========================
+
+The flow therefore repaired input hold against budgets about 40 ps easier than sign-off's, at every run
+since the budgets followed the tree, which is the 29 ps that S4's inputs lost after routing and S6's and S7's
+input hold misses. The stages now estimate wires before they read the SDC (``load_routed_stage``, the top's
+clock-gate placement, and the views, which read the extraction first).

@@ -306,6 +306,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0 after 15 rounds
      - 10,218 after pass 2 (T12: 19,516)
      - T14 with the port buffers in their stages' regions ("Run T15")
+   * - S7
+     - slice
+     - whole sign-off run (``make signoff`` on a clean checkout, thirteen threads)
+     - -17.7
+     - -63
+     - -18.5 func FF (inputs)
+     - 0
+     - 0 router markers, kit DRC passes
+     - S6's flow and netlist; 24 checks pass, clock-pin slew among them; 131.5 minutes from RTL to sign-off ("Run S7")
 
 Bench runs
 ----------

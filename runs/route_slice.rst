@@ -603,3 +603,20 @@ The flow therefore repaired input hold against budgets about 40 ps easier than s
 since the budgets followed the tree, which is the 29 ps that S4's inputs lost after routing and S6's and S7's
 input hold misses. The stages now estimate wires before they read the SDC (``load_routed_stage``, the top's
 clock-gate placement, and the views, which read the extraction first).
+
+S7's tree database was taken through the global-route stage again with that order (two threads, 19.3
+minutes). The false input setup misses are gone before repair, and hold repair now works against
+sign-off's budgets:
+
+=======================================  ====================  ====================
+at global route (flow's estimates)       S7                    S7, SDC after wires
+=======================================  ====================  ====================
+setup before repair, slow                -60.9 ps (TNS -19.5 ns)  -40.5 ps (TNS -2.8 ns)
+setup after repair, slow                 -13.8 ps (TNS -125)   -9.6 ps (TNS -43)
+hold after repair, fast                  +14.9 ps              -6.7 ps (``wr_data``, ``wr_page``, ``wr_beat`` inputs)
+=======================================  ====================  ====================
+
+The flow now shows the input hold misses that sign-off reads. Hold repair leaves five of them short, since
+each delay cell on an input costs setup on the same path; the port registers that capture the inputs are
+clocked 50 to 56 ps after the mean (the port-register skew that sign-off fails), and bringing them to the
+mean would relieve both. Neither database was routed.

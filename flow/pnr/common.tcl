@@ -167,8 +167,14 @@ proc load_routed_stage { odb } {
   global clock_slew_limit clock_slew_margin
   read_db $odb
   read_corner_timing
-  read_constraints 1
+
+  # The port budgets count from the register nearest the mean clock arrival when the SDC is read, so
+  # the wires are estimated first. Read without them, the slice's budgets counted from a register
+  # about 40 ps after the mean at both corners (run S7), so that the flow saw input hold met that
+  # sign-off missed, and input setup missed that sign-off met.
   set_parasitic_estimate
+  estimate_parasitics -placement
+  read_constraints 1
   set_propagated_clock [all_clocks]
   set_max_transition [expr { $clock_slew_limit * (1 - $clock_slew_margin / 100.0) }] -clock_path [all_clocks]
 }

@@ -218,6 +218,7 @@ proc hang_clock_gates {} {
   # The enables are judged with the port budgets of the built tree, which count from the registers'
   # mean arrival: with the placement's budgets, the eviction port's gate moved 169 ps ahead and its
   # enable from ev_valid then missed setup by 99.7 ps at global route (run T11).
+  estimate_parasitics -placement
   read_constraints 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/pnr/common.tcl
 read_db $build_dir/6_final.odb
 read_timing
+read_spef $build_dir/6_final.spef
 
 # The model would count the port driver into every arc, the clock's too, so the SDC is read
 # here without its driving cells.
@@ -10,7 +11,6 @@ read_constraints 1
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
 
 # VIEWS
 set corner_name [dict get {SS slow TT typical FF fast} $corner]

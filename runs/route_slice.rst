@@ -5,14 +5,14 @@ The slice is taken from placement to GDS by ``make route-slice``, which runs fou
 placed database, each a Tcl script in ``flow/pnr`` with its settings in the block "CLOCK TREE,
 ROUTING AND FINISHING" of ``flow/pnr/settings/esu_slice.tcl``:
 
-=============  ==================  ==============================================================
-stage          script              what it does
-=============  ==================  ==============================================================
-5_1_cts        ``cts.tcl``         clock tree, SRAM clocks, SDC read again, repair at SS and FF
-5_2_groute     ``global_route.tcl`` global route, repair on its parasitics at SS and FF
-5_3_droute     ``detail_route.tcl`` detailed route and the router's DRC count
-6_final        ``final.tcl``       fill, netlist, DEF, SPEF, reports; ``flow/py/gds.py`` streams
-=============  ==================  ==============================================================
+=============  ====================  ==============================================================
+stage          script                what it does
+=============  ====================  ==============================================================
+5_1_cts        ``cts.tcl``           clock tree, SRAM clocks, SDC read again, repair at SS and FF
+5_2_groute     ``global_route.tcl``  global route, repair on its parasitics at SS and FF
+5_3_droute     ``detail_route.tcl``  detailed route and the router's DRC count
+6_final        ``final.tcl``         fill, netlist, DEF, SPEF, reports; ``flow/py/gds.py`` streams
+=============  ====================  ==============================================================
 
 From the clock tree on, every stage loads the SS and FF libraries as two corners (the SRAMs' typical
 view in both, derated 10% by the SDC) and repairs both together. The run recorded here was made with
@@ -54,13 +54,13 @@ left overflow in two places: across the top of the banks in lanes 0 and 1, and i
 east of the pending map, where M3 and M5 carry the buses up to the logic band. Over the SRAMs only
 M5 and M6 are free. After five rip-up rounds:
 
-==============================  ==================
+==================================  ==========
 adjustment M2 / M3 / M4 / M5 / M6   overflow
-==============================  ==================
+==================================  ==========
 0.50 / 0.30 / 0.20 / 0.20 / 0.20    2,028
 0.40 / 0.20 / 0.10 / 0.10 / 0.00    65
 0.40 / 0.10 / 0.10 / 0.00 / 0.00    0
-==============================  ==================
+==================================  ==========
 
 The last is the setting, and the stage stops on any overflow. ASAP7's technology LEF has no antenna
 rules, so ``check_antennas`` has nothing to find (``Found 0 net violations``).
@@ -164,14 +164,13 @@ the output gate.
 
 Two probes on the slice's placement, clock tree stage only (two threads), tried the flow alone:
 
-==============================================  ==================  ===========  =============
-probe                                           skew (SS, estimate) setup WNS    setup TNS
-==============================================  ==================  ===========  =============
-stock tree (the committed stage)                154 ps              -102.7 ps    -7,046 ps
-C1: -balance_levels (obsolete, CTS-0132)        157 ps              same before repair
-C2: each clock gate split into clones of up     131 ps              -119.5 ps    -17,309 ps
-    to 64 registers, placed at their centroid
-==============================================  ==================  ===========  =============
+==========================================================  ===================  ===========  =============
+probe                                                       skew (SS, estimate)  setup WNS    setup TNS
+==========================================================  ===================  ===========  =============
+stock tree (the committed stage)                            154 ps               -102.7 ps    -7,046 ps
+C1: -balance_levels (obsolete, CTS-0132)                    157 ps               as stock     as stock
+C2: gates cloned per 64 registers, at their centroid        131 ps               -119.5 ps    -17,309 ps
+==========================================================  ===================  ===========  =============
 
 C2 brought the gates' clock 80 ps later (212 ps), but the enables now reach eight gates across the
 drain engine, and the buffers on that net ate the gain. Neither goes into the flow. The fix that the
@@ -608,15 +607,16 @@ S7's tree database was taken through the global-route stage again with that orde
 minutes). The false input setup misses are gone before repair, and hold repair now works against
 sign-off's budgets:
 
-=======================================  ====================  ====================
-at global route (flow's estimates)       S7                    S7, SDC after wires
-=======================================  ====================  ====================
-setup before repair, slow                -60.9 ps (TNS -19.5 ns)  -40.5 ps (TNS -2.8 ns)
-setup after repair, slow                 -13.8 ps (TNS -125)   -9.6 ps (TNS -43)
-hold after repair, fast                  +14.9 ps              -6.7 ps (``wr_data``, ``wr_page``, ``wr_beat`` inputs)
-=======================================  ====================  ====================
+=======================================  ========================  ========================
+at global route (flow's estimates)       S7                        S7, SDC after wires
+=======================================  ========================  ========================
+setup before repair, slow                -60.9 ps (TNS -19.5 ns)   -40.5 ps (TNS -2.8 ns)
+setup after repair, slow                 -13.8 ps (TNS -125 ps)    -9.6 ps (TNS -43 ps)
+hold after repair, fast                  +14.9 ps                  -6.7 ps (5 inputs)
+=======================================  ========================  ========================
 
-The flow now shows the input hold misses that sign-off reads. Hold repair leaves five of them short, since
+The flow now shows the input hold misses that sign-off reads (``wr_data``, ``wr_page`` and ``wr_beat``).
+Hold repair leaves five of them short, since
 each delay cell on an input costs setup on the same path; the port registers that capture the inputs are
 clocked 50 to 56 ps after the mean (the port-register skew that sign-off fails), and bringing them to the
 mean would relieve both. Neither database was routed.

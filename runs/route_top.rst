@@ -22,17 +22,17 @@ Three tries were needed before the tree stage ran through:
   the tree was built those held each slice's own pin, so they could not match. The check now walks each slice's pin back through buffers and inverters to the register, as it
   already did for the first slice.
 
-============================================  ==============  ==============
-figure (after tree and repair, estimated)     slow corner     fast corner
-============================================  ==============  ==============
-setup WNS / TNS (ps)                          -814 / -25,986  -265 / -4,322
-setup WNS without the scan_out paths (ps)     -70             not read
-hold WNS / TNS (ps)                           +10.8 / 0       -21.7 / -52
+============================================  ================  ================
+figure (after tree and repair, estimated)     slow corner       fast corner
+============================================  ================  ================
+setup WNS / TNS (ps)                          -814 / -25,986    -265 / -4,322
+setup WNS without the scan_out paths (ps)     -70               not read
+hold WNS / TNS (ps)                           +10.8 / 0         -21.7 / -52
 clk insertion, slice pins to top registers    474 to 1,180 ps
 hold buffers inserted                         9,527
 utilization of the free rows                  11.2%
 stage time                                    10.4 min
-============================================  ==============  ==============
+============================================  ================  ================
 
 The worst paths end on ``scan_out``, which the functional SDC bounded to one core period although the
 chains carry no functional data outside shift. The chains of T1 end 500 um and a slice's clock latency
@@ -121,14 +121,14 @@ used after the tree.
 
 Clock tree, in three test runs on this placement and the stage itself:
 
-=================================================  ============  ============  ==============  =============
-run                                                 slice pins    top registers  setup / hold   hold buffers
-                                                    (SS, est.)    (SS, est.)     after repair
-=================================================  ============  ============  ==============  =============
-test, taps on the tree only, with insertion delay  368-417 ps    477-1,089 ps   not reached     9,529
-T6 stage, -no_insertion_delay (commit ddc1949)      388-416 ps    494-610 ps     -102.8 / -9.8   8,654
-test, taps from the port net on (commit e744549)    322-390 ps    about the same -106.6 / -2.5   8,889
-=================================================  ============  ============  ==============  =============
+============================================  ============  ==============  ==============  ============
+run                                           slice pins    top registers   setup / hold    hold buffers
+                                              (SS, est.)    (SS, est.)      after repair
+============================================  ============  ==============  ==============  ============
+test, taps on the tree only, insertion delay  368-417 ps    477-1,089 ps    not reached     9,529
+T6 stage, -no_insertion_delay (ddc1949)       388-416 ps    494-610 ps      -102.8 / -9.8   8,654
+test, taps from the port net on (e744549)     322-390 ps    about the same  -106.6 / -2.5   8,889
+============================================  ============  ==============  ==============  ============
 
 Without insertion-delay balancing the top's registers spread over 116 ps instead of 612, and the
 clock gates' delay chains (20 buffers, about 450 ps, on one lookup-port branch) are gone. The slices'
@@ -291,12 +291,12 @@ the stage took 20.8 minutes on four threads. Global route: no overflow after 13 
 used. Setup repair left -24.1 ps against its 10 ps margin (15 endpoints); hold repair on placement
 estimates put in 215 buffers and met its margin there. On the global routes afterwards:
 
-=================================  ==================  ==================
-corner                             setup               hold
-=================================  ==================  ==================
-slow                               -24.8 ps (TNS -195) -23.5 ps
-fast                               +94.8 ps            -45.7 ps (TNS -6,183)
-=================================  ==================  ==================
+=================================  ======================  ======================
+corner                             setup                   hold
+=================================  ======================  ======================
+slow                               -24.8 ps (TNS -195)     -23.5 ps
+fast                               +94.8 ps                -45.7 ps (TNS -6,183)
+=================================  ======================  ======================
 
 The hold left sits at the directory SRAMs' data inputs, which stay on the tree builder's macro tree at the
 top, and at the AHB inputs (``hwdata`` into ``u_regs.wdata``). Placement estimates read these paths
@@ -412,16 +412,16 @@ no name holding a '/' (2.2 million warnings): its figures were wrong and were di
 fails on any unmatched name; fed S5's extraction against S4's netlist it stopped on 228,299 unmatched
 names.
 
-=====  =====  ======================  =====================
-mode   corner setup WNS / TNS (ps)    hold WNS / TNS (ps)
-=====  =====  ======================  =====================
-func   slow   -251.3 / -39,643        -85.1 / -1,226
-func   fast   +67.9 / 0               -71.4 / -4,503
-shift  slow   +4,850.8 / 0            -85.1 / -632
-shift  fast   +5,204.6 / 0            -117.9 / -9,680
-bist   slow   -251.3 / -39,017        -85.1 / -1,439
-bist   fast   +67.9 / 0               -117.9 / -12,660
-=====  =====  ======================  =====================
+=====  ======  ======================  =====================
+mode   corner  setup WNS / TNS (ps)    hold WNS / TNS (ps)
+=====  ======  ======================  =====================
+func   slow    -251.3 / -39,643        -85.1 / -1,226
+func   fast    +67.9 / 0               -71.4 / -4,503
+shift  slow    +4,850.8 / 0            -85.1 / -632
+shift  fast    +5,204.6 / 0            -117.9 / -9,680
+bist   slow    -251.3 / -39,017        -85.1 / -1,439
+bist   fast    +67.9 / 0               -117.9 / -12,660
+=====  ======  ======================  =====================
 
 Flat setup is 154 ps worse than sign-off's reading of the same top through the slices' timing views:
 its worst paths run from the command queue's write data (clocked about 900 ps after the port, behind

@@ -620,3 +620,16 @@ Hold repair leaves five of them short, since
 each delay cell on an input costs setup on the same path; the port registers that capture the inputs are
 clocked 50 to 56 ps after the mean (the port-register skew that sign-off fails), and bringing them to the
 mean would relieve both. Neither database was routed.
+
+Why the port registers are late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers on the ungated clock (the port registers among them) hang on one subtree, ``clk_regs``, which
+the tree builder put behind two delay buffers (``delaybuf_6_clk``, ``delaybuf_7_clk``, about 60 ps at SS)
+to meet the gated subtrees, whose registers sit four levels below their gates. At S7's tree (placement
+estimates) the 699 input registers arrive 16 to 55 ps after the mean at slow. A probe on that database
+removed the two buffers: the input registers then lay within 23 ps of the new mean at both corners, but the
+repaired setup fell from -9.5 to -61.3 ps (TNS -85 ps to -20.1 ns) and hold from -1.4 to -10.9 ps, since
+the slice's critical paths run from gated registers into ungated ones and were repaired against the delay.
+Moving the whole subtree is therefore no fix; the port registers alone need a tap ahead of the delay
+buffers, before timing repair. This is open.

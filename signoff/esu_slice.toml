@@ -26,6 +26,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# SLICE BENCH
+# The top ORs the four slices' read and drain data, so a slice that leaves stale data on an idle output
+# is seen only at its own ports.
+[[extra_bench]]
+top = "esu_slice_tb"
+files = ["tb/esu_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -315,6 +315,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers, kit DRC passes
      - S6's flow and netlist; 24 checks pass, clock-pin slew among them; 131.5 minutes from RTL to sign-off ("Run S7")
+   * - T16
+     - top
+     - detailed route (``make signoff`` on a clean checkout, thirteen threads)
+     - -51.7 at global route
+     - -52
+     - +30.4 slow, -9.2 fast at global route (``hwdata``)
+     - 0 after 14 rounds
+     - 51,708 after pass 0
+     - T15's flow with delay cells at endpoint pins (181), on S7's views ("Run T16")
 
 Bench runs
 ----------

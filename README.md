@@ -9,72 +9,78 @@ per slice, two 256x64 at the top).
 
 ![Top-level placement: four slices, the notch in the north-east quarter, the spine and the hub](runs/place_top.png)
 
-*Top placement, run T15 (flow of commit 8c4cf12, netlist of commit 0623d6e, on the views of slice run S4):
-slices B0 and B1 on the south edge, T0 and T1 in the west arm, the notch (the neighbour's tag arrays) in
-purple, the spine between B0/B1 and T0 with the hub logic, the eviction port stage in its region beside
+*Top placement, run T16 (`make signoff` on a clean checkout of commit a2faad3, on the views of slice run
+S7): slices B0 and B1 on the south edge, T0 and T1 in the west arm, the notch (the neighbour's tag arrays)
+in purple, the spine between B0/B1 and T0 with the hub logic, the eviction port stage in its region beside
 the notch's west edge and the lookup port stage beside its south edge (hatched; released before the clock
 tree), the eviction column kept free of other logic, T1's repeaters in the channel between T0 and T1, the
 directory SRAMs under the notch, port pins in red. Drawn by `flow/py/picture.py` from the run's placed
-database (record "Top clock tree and global route", run T15).*
+database (record "Top clock tree and global route (first pass)", "Run T16").*
 
 ## Targets and results
 
-Nothing is signed off. The slice was last built and judged by `make signoff` from a clean checkout of
-commit cb6332a (run S6, record "Slice clock tree, routing and first sign-off", "Run S6"; 159 minutes from
-RTL to the end of its sign-off on seven threads): its detailed route ends with no marker and 22 sign-off
-checks pass, routing, LVS, the kit's DRC, IR and gate-level simulation among them; setup (-13.5 ps), hold
-on inputs (-22.3 ps), port-register skew, clock-pin slew on 4 pins and signal slew on 4 pins are open
-(signoff/pending, with their figures). The top's last whole sign-off run is T10 (flow of commits e9481c9
-to 4a621ee, on S4's views; sign-off in a checkout of commit cd74890, 155 minutes on six cores; record
-"Run T10 judged"): SIGNOFF FAIL with 9 checks passed and eleven open, which stand in signoff/pending.
-Since then the grid crosses the T0-T1 channel (run T12: sign-off's IR check alone passes, 1.40% against
-1.8%), the command queue's write data and the slices' page check are clocked without a gate (RTL, commit
-0623d6e, for 403 of T12's 620 routed setup misses), and the port stages are spread over their regions
-with their port buffers (commits 5b7b94c and 8c4cf12). Run T15 (flow of commit 8c4cf12, on S4's views)
-has no overflow and setup -34.5 ps at global route (T12: -105.5 ps), with hold missing by 73.9 ps on a
-few eviction page inputs; its detailed route had run three of its six passes when these figures were
-written (10,218 violations after the third, T12: 19,516; record "Run T15"). The top has had no whole
-sign-off run since T10. The bench, mutation and coverage figures are from `make ci` on clean checkouts
-(latest: commit fd9a59e, see below). Timing is at SS (0.63 V, 100 C) in the `func` mode; the run column
-names where each figure comes from.
+Nothing is signed off. `make signoff` was started on a clean checkout of commit a2faad3, with an empty
+HOME and an empty build folder, on thirteen threads (runs S7 and T16). Its slice part ran from RTL to
+the slice's verdict in 131.5 minutes (record "Slice clock tree, routing and first sign-off", "Run S7"): the
+detailed route ends with no marker and 24 sign-off checks pass, routing, LVS, the kit's DRC, IR, clock-pin
+slew and gate-level simulation among them; setup (-17.7 ps on SRAM inputs), hold on inputs (-18.5 ps at
+FF), port-register skew (56.3 ps against 45.5) and 3 pins over the signal slew limit are open, each a row in
+signoff/pending. Its top part (run T16, record "Top clock tree and global route (first pass)") reached
+global route without overflow, with setup -51.7 ps on one endpoint (slice T1 into the drain port's gate
+enable) and hold met at SS and -9.2 ps at FF; its detailed route was still running when these figures
+were written, so the whole make has not ended, and the top's last whole sign-off run is still T10 (flow of
+commits e9481c9 to 4a621ee, on S4's views; record "Run T10 judged"), whose eleven open checks stand in
+signoff/pending. Commits after a2faad3 take the two late gate enables off their long paths (RTL, commit
+e8df61f), make the flow read its SDC after a wire estimate so that its input budgets are sign-off's (commit
+53a7942; S7's flow and sign-off disagreed by about 40 ps on the inputs), and add a slice-level bench to the
+mutation and coverage checks (commit 2f6fde4); none of them has been through a routed run yet. The bench,
+mutation and coverage figures are from `make ci` on a clean checkout of commit 2f6fde4. Timing is at SS
+(0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -13.5 ps (8 endpoints; S5: -12.3 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T15 at global route -34.5 ps (slice T1 into the drain port's gate enable) | S6, T10, T12, T15 | open |
-| hold | met at every corner and mode | slice sign-off -22.3 ps at FF (248 input endpoints), -11.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T12 meets hold on its routed database (flow's extraction); T15 at global route -73.9 ps SS on a few `ev_page` inputs | S6, T10, T12, T15 | open |
+| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f) | S7, T10, T12, T16 | open |
+| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`) | S7, T10, T16 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
 | scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S5, T10 (`make checks-scan-*`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 54.8 ps against 45.5 (S6; S5: 89.3), top 155.6 ps (sign-off); the project's check 77.4 ps (slice, S5) and 238.6 ps (top) from the mean against 30 | S6, S5, T10 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S6); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers at the notch's inner corner (T10), 6,641 markers there in T12, whose cause (the port stages piled into the corner) T13 to T15 removed at placement | S6, T10, T12 | open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7; S6: 54.8), top 155.6 ps (sign-off); the project's check 77.4 ps (slice, S5) and 238.6 ps (top) from the mean against 30 | S7, S5, T10 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S6, S7); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers at the notch's inner corner (T10), 6,641 markers there in T12, whose cause (the port stages piled into the corner) T13 to T15 removed at placement; T16 routes globally without overflow | S7, T10, T12, T16 | open |
 | SLVT share | at most 25% of cells | slice 4.37% (S5), top 6.57% (T10, final) | S5, T10 (`make checks-slvt-*`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate); top, with the grid of commit 5f108d4: sign-off 1.40% VDD, 1.37% VSS at peak against 1.8%, 1.756% at 1.25 times, 1.924% with the slice's added (estimates); T10, before that grid: 31.4% on the T0-T1 channel's rows | S5, T12 (`--only ir`), T10 | met at the top's peak and at 1.25 times on T12's ir-only run; no whole sign-off of that grid yet |
-| clock-pin slew | 60 ps at typical | slice 62.2 ps at TT on 4 of 12,295 pins (S6); top 328.5 ps at TT on 300 of 12,294 pins | S6, T10 | open |
+| clock-pin slew | 60 ps at typical | slice 58.4 ps at TT, passes (S7; S6: 62.2 ps on 4 pins); top 328.5 ps at TT on 300 of 12,294 pins | S7, T10 | slice met; top open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
-| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8), 42,679 top at synthesis (commit 0623d6e; 41,872 before it); both pass the size check (1.5 times, buffers aside) | S6, T10 | size check passes; twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; slice 27 of 30 and 18 of 20 | `make ci`, commits f562d05 and c08e3b7 | met; the top's general draw is at its bar |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f562d05 and c08e3b7 | met, in CI |
-| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, the BIST pass and stuck-bit runs among them | S6, S5, T10 | met |
+| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8) and 42,679 top at synthesis (commit 0623d6e, runs S7 and T16); 50,832 and 42,766 at commit e8df61f; both pass the size check (1.5 times, buffers aside) | S7, T10 | size check passes; twice the estimates |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; slice 28 of 30 and 18 of 20 with the slice-level bench (26 and 17 by the top's bench alone, which is what binds at a release) | `make ci`, commit 2f6fde4 | met; the top's general draw is at its bar |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commit 2f6fde4 | met, in CI |
+| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, the BIST pass and stuck-bit runs among them | S7, S6, T10 | met |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes and the design review table (doc/), the two protocol
-  models, the reference model, and a self-checking bench of eleven runs written from the specification.
-  All pass at both levels, with the mutation and coverage checks.
-- Full RTL of both levels at full size, frozen as of commit b190a00 with three later changes, each for a
+  models, the reference model, a self-checking bench of eleven runs written from the specification, and
+  a slice-level bench (two seeds) that drives a slice through its own ports, idle outputs and resets
+  included, for the mutation and coverage checks. All pass at both levels.
+- Full RTL of both levels at full size, frozen as of commit b190a00 with four later changes, each for a
   report or a failing run (specification "Outline at RTL freeze"): the slot check and completed stripes,
-  the slice's `drn_pop` and write data registered on entry (commit 9690793), and the command queue's
-  write data and the slices' page check clocked without a gate (commit 0623d6e, for T12's routed setup
-  misses; the top's bench, coverage and mutants pass on it).
-- The slice built by `make signoff` from a clean checkout (run S6, commit cb6332a, 159 minutes on seven
-  threads from RTL to its verdict): the detailed route ends with no marker, and sign-off's routing, LVS,
-  DRC, IR, power (77.99 mW), gate-level simulation and the port-buffer items pass; its figures are in
-  runs/signoff.csv.
+  the slice's `drn_pop` and write data registered on entry (commit 9690793), the command queue's write
+  data and the slices' page check clocked without a gate (commit 0623d6e, for T12's routed setup misses),
+  and the drain port's gate opened by the engine's aligned pop and the slice drain's output gate reset
+  from a register beside it (commit e8df61f, for T15's and S6's worst setup paths; bench, coverage and
+  mutants pass at both levels).
+- The slice built by `make signoff` from a clean checkout (run S7, commit a2faad3, 131.5 minutes on
+  thirteen threads from RTL to its verdict; run S6, commit cb6332a, 159 minutes on seven): the detailed
+  route ends with no marker, and sign-off's routing, LVS, DRC, IR, clock-pin slew (58.4 ps), power (78.00
+  mW), gate-level simulation and the port-buffer items pass; its figures are in runs/signoff.csv.
+- The flow's stages after the tree estimate wires before they read the SDC (commit 53a7942). Read
+  without them, the port budgets counted from a register about 40 ps after the mean, so that S4 to S7
+  repaired input hold against easier budgets than sign-off's; on S7's tree database the flow now reads
+  the input hold misses that sign-off reads.
 - The slice routed to GDS at this RTL and judged by whole `signoff run`s (runs S4 and S5): equivalence,
   RTL, structure, crossings, placement, macros, power grid, power (76.92 and 77.90 mW on the workload), IR
   (0.16% at most), the kit's DRC deck, corners, parasitics, SDC, exceptions and gate-level simulation (22 of
@@ -110,13 +116,14 @@ Closed:
   and the records.
 
 Open (each also in signoff/pending):
-- The slice's three open checks (run S6): setup -13.5 ps at SS (8 endpoints, `slice_rst_n` into the
-  drain's output gate enable); hold -22.3 ps at FF on 248 input endpoints (`wr_slot`, `wr_data` into their
-  entry registers), which the flow's own report reads as met, since sign-off derives the input budgets
-  from the built tree; port-register skew 54.8 ps against 45.5 and clock-pin slew 62.2 ps at TT on 4 pins;
-  4 pins over the 320 ps signal slew limit (345.5 ps worst). The ECO stage (`flow/pnr/eco.tcl`, `make
-  eco-slice`, kept out of the chain) failed in its detailed route on S4's routed database (1.9 million
-  markers, broken connectivity, a segmentation fault) and has not run since.
+- The slice's three open checks (run S7): setup -17.7 ps at SS (9 endpoints, the BIST select and write
+  group registers into SRAM inputs, on the SRAMs' typical views); hold -18.5 ps at FF on 182 input
+  endpoints (`wr_beat`, `wr_data`), which the flow repaired against budgets about 40 ps easier until
+  commit 53a7942; port-register skew 56.3 ps against 45.5 (the ungated registers hang behind two delay
+  buffers of the tree; record "Why the port registers are late"); 3 pins over the 320 ps signal slew
+  limit (344.1 ps worst). The ECO stage (`flow/pnr/eco.tcl`, `make eco-slice`, kept out of the chain)
+  failed in its detailed route on S4's routed database (1.9 million markers, broken connectivity, a
+  segmentation fault) and has not run since.
 - Eviction throughput: the workload run at seed 1 measures 981 beats per 1,000 cycles against 1000 once
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
@@ -131,13 +138,14 @@ Open (each also in signoff/pending):
   since the top's whole run was started without `--record`.
 - Flat timing on T10: setup -251.3 ps (the command queue's write data into slice T1, whose registers
   the views count from its clock pin), hold -85.1 ps at slow and -117.9 ps at fast in `shift` and `bist`.
-- Run T15 (RTL of commit 0623d6e, flow of commit 8c4cf12): setup -34.5 ps at global route (slice T1
-  into the drain port's gate enable, a gate moved ahead in full), hold -73.9 ps at SS on a few `ev_page`
-  inputs, which feed both the late capture registers and their ungated check copy, so that hold repair
-  with its setup margin leaves them. A step that puts a delay cell at such an endpoint's own pin (commit
-  3dc1e0b) mends them on T15's global-route database (hold +52.1/+33.2 ps on placement estimates, setup
-  unchanged), but has not run in a pass. 19,072 delay cells after global route (T12: 19,759), most from the hold repair on placement
-  estimates with its 35 ps of extra margin.
+- Run T16, the top part of the `make signoff` above (RTL of commit 0623d6e, on S7's views): at global
+  route, no overflow after 14 rounds, setup -51.7 ps on one endpoint (slice T1 into the drain port's gate
+  enable, the path that commit e8df61f removes), hold met at SS with 181 delay cells at endpoint pins
+  (commit 3dc1e0b) and -9.2 ps at FF on `hwdata`; 13,068 delay cells from the hold repair at global route.
+  Its detailed route had run one pass (51,708 violations) when these figures were written; it has no
+  routed figures, sign-off, flat timing or project checks yet, and the whole make has not ended.
+- Run T15 (flow of commit 8c4cf12): setup -34.5 ps and hold -73.9 ps at global route on `ev_page` inputs,
+  which the endpoint-pin step of commit 3dc1e0b mended in T16.
 - Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it.
   T12 (the channel grid, gate enables judged on the built tree's budgets) met hold at global route and
   on its routed database (+18.3 ps at SS, +8.1 ps at FF, the flow's own extraction), with setup -105.5 ps
@@ -161,12 +169,23 @@ Known weaknesses:
   buffers; why the first stops is not known.
 - One detailed route of the top (about 23 GB) and a sign-off run of the top (about 24 GB) do not fit
   together in the machine's 47 GB: T11's route was killed for memory.
-- The slice's clock gates are not yet moved ahead as the top's are; its port-register skew comes from
-  the same gated branches.
+- The slice's clock gates are not moved ahead as the top's are. The tree builder meets their subtrees by
+  delaying the ungated one, which carries the port registers, by about 60 ps, hence the slice's
+  port-register skew.
 - The hold repair keeps 35 ps of setup slack (commit cb6332a), so a net that feeds a hold-critical and a
   setup-critical register is left short of hold (T15's `ev_page` inputs).
-- The flow's timing of the slice's inputs differs from sign-off's: its SDC gives them fixed budgets, while
-  sign-off derives them from the built tree (S6: hold met in the flow's report, -22.3 ps in sign-off).
+- Until commit 53a7942 the flow's input budgets differed from sign-off's by about 40 ps (S7: input hold
+  +9.2 ps in the flow's report, -18.5 ps in sign-off); the corrected order has run only to global route
+  on S7's tree database, where five input endpoints stay short of hold by up to 6.7 ps, since each delay
+  cell there costs setup on the same input path.
+- A first attempt to feed the slice's port registers from taps nearer the mean (each group of them on a
+  buffer of its own, tried on S7's tree database) loaded the tree's upper nets and made every port
+  register later (to 476 ps against a mean of 340); it was not kept.
+- Mutants that survive the benches, each still without a test that catches it: slice 6 (the BIST
+  engine's SRAM enable), 10 (a write gate's enable stuck at 1, which leaves every register's value as it
+  was), 107 (a write-buffer entry's generation) and 108 (`drn_last` without its reset, seen only while the
+  slice is in reset); top 8, 13, 20, 22, 90, 91, 102 and 106 (listed in `mutants/mutants.csv` of each
+  run).
 - The tree stages search their taps three times in nearly the same lines (slices and gates in
   `flow/pnr/cts_top.tcl`, SRAMs in `flow/pnr/cts.tcl`), which `duplicates` flags; left as run, since runs
   T11 and T12 used them.
@@ -205,7 +224,7 @@ and, for `make model` only, the Debian package `rumur`. The ASAP7 platform is re
 | `make eco-slice` | the ECO stage on the slice's routed database, out of the chain while its detailed route fails |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
-| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks; a level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. From a clean checkout the slice's part took 159 minutes on seven threads (run S6); the whole make has not yet run in one go: with the top's flow at about three and a half hours (T15's stages, its detailed route on eight threads) and its sign-off at about 155 minutes (T10), it needs about eight hours on this machine |
+| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks; a level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. From a clean checkout of commit a2faad3 on thirteen threads (`make -j2 signoff THREADS=13`), the slice's part took 131.5 minutes (run S7) and the top's flow reached its detailed route after 187 minutes (run T16); that make had not ended when these figures were written. By T16's stages and T10's sign-off (155 minutes), the whole make needs about seven hours on this machine |
 
 `build/` holds every result and is not committed; every result is rebuilt from the committed files.
 A stage reruns when the content of its inputs changes (signatures in `build/sig/`), not their dates.

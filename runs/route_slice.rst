@@ -632,4 +632,18 @@ removed the two buffers: the input registers then lay within 23 ps of the new me
 repaired setup fell from -9.5 to -61.3 ps (TNS -85 ps to -20.1 ns) and hold from -1.4 to -10.9 ps, since
 the slice's critical paths run from gated registers into ungated ones and were repaired against the delay.
 Moving the whole subtree is therefore no fix; the port registers alone need a tap ahead of the delay
-buffers, before timing repair. This is open.
+buffers, before timing repair. Two further probes on the same database did not find one:
+
+=========================================================  ==================  ==========  ==========
+probe (S7's tree database, placement estimates)            port registers, SS  setup WNS   hold WNS
+=========================================================  ==================  ==========  ==========
+as built (mean 340 ps)                                     355 to 421 ps       -9.5 ps     -1.4 ps
+777 registers, each group on a new buffer from a tap       261 to 476 ps       -109.2 ps   -164.4 ps
+190 registers, 13 leaves fed from their grandparent net    339 to 434 ps       -47.2 ps    -13.2 ps
+=========================================================  ==================  ==========  ==========
+
+In the first, each group's buffer hangs on the tap whose arrival brings it nearest the mean, two buffers
+a tap at most; in the second, the leaves whose sinks are mostly port registers skip one level. Both
+loaded nets of the tree's upper levels, which made the registers below them later. A tree built for
+the port registers by the tree builder itself, before timing repair, is the next thing to try. This is
+open.

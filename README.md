@@ -178,9 +178,10 @@ Known weaknesses:
   +9.2 ps in the flow's report, -18.5 ps in sign-off); the corrected order has run only to global route
   on S7's tree database, where five input endpoints stay short of hold by up to 6.7 ps, since each delay
   cell there costs setup on the same input path.
-- A first attempt to feed the slice's port registers from taps nearer the mean (each group of them on a
-  buffer of its own, tried on S7's tree database) loaded the tree's upper nets and made every port
-  register later (to 476 ps against a mean of 340); it was not kept.
+- Two attempts to feed the slice's port registers from taps nearer the mean, tried on S7's tree
+  database (each group on a buffer of its own; the mostly-port leaves one level higher), loaded the
+  tree's upper nets and made port registers later (to 476 and 434 ps against a mean of 340); neither was
+  kept (record "Why the port registers are late").
 - Mutants that survive the benches, each still without a test that catches it: slice 6 (the BIST
   engine's SRAM enable), 10 (a write gate's enable stuck at 1, which leaves every register's value as it
   was), 107 (a write-buffer entry's generation) and 108 (`drn_last` without its reset, seen only while the

@@ -111,9 +111,9 @@ Closed:
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
   minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
   1a74070 (9 passed, 0 failed, 26 minutes on four threads), commit c16833f (9 passed, 0 failed, 26
-  minutes on eight threads), commit fa806ec (9 passed, 0 failed, 29 minutes on six threads) and commit
-  fd9a59e (9 passed, 0 failed, 28 minutes on six threads); the commits after it change only the README
-  and the records.
+  minutes on eight threads), commits fa806ec and fd9a59e (9 passed, 0 failed, 28 and 29 minutes on six
+  threads) and commit 2f6fde4 (9 passed, 0 failed, 35 minutes on four threads beside the detailed route
+  of run T16); the commits after it change only the README and the records.
 
 Open (each also in signoff/pending):
 - The slice's three open checks (run S7): setup -17.7 ps at SS (9 endpoints, the BIST select and write

@@ -647,3 +647,8 @@ a tap at most; in the second, the leaves whose sinks are mostly port registers s
 loaded nets of the tree's upper levels, which made the registers below them later. A tree built for
 the port registers by the tree builder itself, before timing repair, is the next thing to try. This is
 open.
+
+The project's own slice checks on S7's final database and sign-off's extraction (``make checks-skew-slice
+checks-ir-slice checks-scan-slice checks-slvt-slice`` in the same checkout): scan shift through all 8
+chains, SLVT share 4.53% and IR at 1.25 times peak 0.199% (an estimate) pass; port-register skew fails
+at 45.0 ps from the mean against 30 (339.8 to 417.2 ps against a mean of 372.2 ps at SS; S5: 77.4 ps).

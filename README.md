@@ -42,15 +42,15 @@ mutation and coverage figures are from `make ci` on a clean checkout of commit 2
 | core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f) | S7, T10, T12, T16 | open |
 | hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`) | S7, T10, T16 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
-| scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S5, T10 (`make checks-scan-*`) | met |
+| scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S7, T10 (`make checks-scan-*`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7; S6: 54.8), top 155.6 ps (sign-off); the project's check 77.4 ps (slice, S5) and 238.6 ps (top) from the mean against 30 | S7, S5, T10 | open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7; S6: 54.8), top 155.6 ps (sign-off); the project's check 45.0 ps (slice, S7; S5: 77.4) and 238.6 ps (top) from the mean against 30 | S7, T10 | open |
 | layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S6, S7); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers at the notch's inner corner (T10), 6,641 markers there in T12, whose cause (the port stages piled into the corner) T13 to T15 removed at placement; T16 routes globally without overflow | S7, T10, T12, T16 | open |
-| SLVT share | at most 25% of cells | slice 4.37% (S5), top 6.57% (T10, final) | S5, T10 (`make checks-slvt-*`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate); top, with the grid of commit 5f108d4: sign-off 1.40% VDD, 1.37% VSS at peak against 1.8%, 1.756% at 1.25 times, 1.924% with the slice's added (estimates); T10, before that grid: 31.4% on the T0-T1 channel's rows | S5, T12 (`--only ir`), T10 | met at the top's peak and at 1.25 times on T12's ir-only run; no whole sign-off of that grid yet |
+| SLVT share | at most 25% of cells | slice 4.53% (S7), top 6.57% (T10, final) | S7, T10 (`make checks-slvt-*`) | met |
+| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate; S7, sign-off 0.159% at peak); top, with the grid of commit 5f108d4: sign-off 1.40% VDD, 1.37% VSS at peak against 1.8%, 1.756% at 1.25 times, 1.924% with the slice's added (estimates); T10, before that grid: 31.4% on the T0-T1 channel's rows | S7, T12 (`--only ir`), T10 | met at the top's peak and at 1.25 times on T12's ir-only run; no whole sign-off of that grid yet |
 | clock-pin slew | 60 ps at typical | slice 58.4 ps at TT, passes (S7; S6: 62.2 ps on 4 pins); top 328.5 ps at TT on 300 of 12,294 pins | S7, T10 | slice met; top open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
@@ -103,8 +103,8 @@ Closed:
   their own latency, the scan chains stitched gate by gate and the directory SRAMs on the register tree,
   the delay cells after the tree fell from 15,451 (T10) to 5,611 (T11).
 - The project's own checks (`make checks`), each failing on its spoiled input (`make checks-selftest`).
-  On the slice's final database of S5: scan shift, SLVT share (4.37%) and IR at 1.25 times (0.199%) pass;
-  port-register skew fails (77.4 ps from the mean against 30; S4: 72.9). On the top's (T10): scan shift
+  On the slice's final database of S7: scan shift (8 chains), SLVT share (4.53%) and IR at 1.25 times
+  (0.199%) pass; port-register skew fails (45.0 ps from the mean against 30; S5: 77.4). On the top's (T10): scan shift
   (41 chains), SLVT share (6.57%) and channels (10.37 um) pass; port-register skew (238.6 ps) and IR at
   1.25 times (39.2%) fail; on T12's ir-only sign-off run, IR at 1.25 times passes (1.756%, 1.924% with
   the slice's drop added).

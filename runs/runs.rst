@@ -317,12 +317,12 @@ global and detailed routing are run. Each row names its record in this folder.
      - S6's flow and netlist; 24 checks pass, clock-pin slew among them; 131.5 minutes from RTL to sign-off ("Run S7")
    * - T16
      - top
-     - detailed route (``make signoff`` on a clean checkout, thirteen threads)
-     - -51.7 at global route
-     - -52
-     - +30.4 slow, -9.2 fast at global route (``hwdata``)
+     - routed to GDS (``make signoff`` on a clean checkout, thirteen threads)
+     - -151.8 routed (-51.7 at global route)
+     - -6,528
+     - -12.0 slow, -26.3 fast routed (flow's extraction)
      - 0 after 14 rounds
-     - 51,708 after pass 0
+     - 74 router markers after six passes (T12: 6,641)
      - T15's flow with delay cells at endpoint pins (181), on S7's views ("Run T16")
 
 Bench runs

@@ -25,12 +25,14 @@ the slice's verdict in 131.5 minutes (record "Slice clock tree, routing and firs
 detailed route ends with no marker and 24 sign-off checks pass, routing, LVS, the kit's DRC, IR, clock-pin
 slew and gate-level simulation among them; setup (-17.7 ps on SRAM inputs), hold on inputs (-18.5 ps at
 FF), port-register skew (56.3 ps against 45.5) and 3 pins over the signal slew limit are open, each a row in
-signoff/pending. Its top part (run T16, record "Top clock tree and global route (first pass)") reached
-global route without overflow, with setup -51.7 ps on one endpoint (slice T1 into the drain port's gate
-enable) and hold met at SS and -9.2 ps at FF; its detailed route was still running when these figures
-were written, so the whole make has not ended, and the top's last whole sign-off run is still T10 (flow of
-commits e9481c9 to 4a621ee, on S4's views; record "Run T10 judged"), whose eleven open checks stand in
-signoff/pending. Commits after a2faad3 take the two late gate enables off their long paths (RTL, commit
+signoff/pending. Its top part (run T16, record "Top clock tree and global route (first pass)") routed
+globally without overflow (setup -51.7 ps on one endpoint, hold -9.2 ps at FF) and in detail with 74
+router violations left after six passes (T12: 6,641), and reached GDS 292 minutes after the start; on its
+routed database the flow's own extraction reads setup -151.8 ps (the command queue's write data into
+slice T1) and hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off run started at 08:47 and had not ended
+when these figures were written, so the whole make has not ended, and the top's last whole sign-off run
+is still T10 (flow of commits e9481c9 to 4a621ee, on S4's views; record "Run T10 judged"), whose eleven
+open checks stand in signoff/pending. Commits after a2faad3 take the two late gate enables off their long paths (RTL, commit
 e8df61f), make the flow read its SDC after a wire estimate so that its input budgets are sign-off's (commit
 53a7942; S7's flow and sign-off disagreed by about 40 ps on the inputs), and add a slice-level bench to the
 mutation and coverage checks (commit 2f6fde4); none of them has been through a routed run yet. The bench,
@@ -39,8 +41,8 @@ mutation and coverage figures are from `make ci` on a clean checkout of commit 2
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f) | S7, T10, T12, T16 | open |
-| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`) | S7, T10, T16 | open |
+| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f), routed -151.8 ps (flow's extraction; command queue write data into T1) | S7, T10, T12, T16 | open |
+| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`), routed -12.0 ps SS and -26.3 ps FF (flow's extraction) | S7, T10, T16 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
 | scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S7, T10 (`make checks-scan-*`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
@@ -48,7 +50,7 @@ mutation and coverage figures are from `make ci` on a clean checkout of commit 2
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7; S6: 54.8), top 155.6 ps (sign-off); the project's check 45.0 ps (slice, S7; S5: 77.4) and 238.6 ps (top) from the mean against 30 | S7, T10 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S6, S7); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers at the notch's inner corner (T10), 6,641 markers there in T12, whose cause (the port stages piled into the corner) T13 to T15 removed at placement; T16 routes globally without overflow | S7, T10, T12, T16 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S6, S7); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers at the notch's inner corner (T10), 6,641 markers there in T12, whose cause (the port stages piled into the corner) T13 to T15 removed at placement; T16: no global-route overflow and 74 router violations after six passes (not yet judged by sign-off) | S7, T10, T12, T16 | open |
 | SLVT share | at most 25% of cells | slice 4.53% (S7), top 6.57% (T10, final) | S7, T10 (`make checks-slvt-*`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate; S7, sign-off 0.159% at peak); top, with the grid of commit 5f108d4: sign-off 1.40% VDD, 1.37% VSS at peak against 1.8%, 1.756% at 1.25 times, 1.924% with the slice's added (estimates); T10, before that grid: 31.4% on the T0-T1 channel's rows | S7, T12 (`--only ir`), T10 | met at the top's peak and at 1.25 times on T12's ir-only run; no whole sign-off of that grid yet |
 | clock-pin slew | 60 ps at typical | slice 58.4 ps at TT, passes (S7; S6: 62.2 ps on 4 pins); top 328.5 ps at TT on 300 of 12,294 pins | S7, T10 | slice met; top open |
@@ -142,8 +144,11 @@ Open (each also in signoff/pending):
   route, no overflow after 14 rounds, setup -51.7 ps on one endpoint (slice T1 into the drain port's gate
   enable, the path that commit e8df61f removes), hold met at SS with 181 delay cells at endpoint pins
   (commit 3dc1e0b) and -9.2 ps at FF on `hwdata`; 13,068 delay cells from the hold repair at global route.
-  Its detailed route had run one pass (51,708 violations) when these figures were written; it has no
-  routed figures, sign-off, flat timing or project checks yet, and the whole make has not ended.
+  Routed: 74 router violations after six passes (89.1 minutes on thirteen threads); the flow's
+  extraction reads setup -151.8 ps (TNS -6.5 ns; the command queue's write data into slice T1, through
+  a hold delay cell and a buffer that drives its long net in 272 ps) and -83.4 ps on `lk_rd_data`
+  outputs, hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off, flat timing and project checks had not
+  run when these figures were written, and the whole make has not ended.
 - Run T15 (flow of commit 8c4cf12): setup -34.5 ps and hold -73.9 ps at global route on `ev_page` inputs,
   which the endpoint-pin step of commit 3dc1e0b mended in T16.
 - Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it.
@@ -225,7 +230,7 @@ and, for `make model` only, the Debian package `rumur`. The ASAP7 platform is re
 | `make eco-slice` | the ECO stage on the slice's routed database, out of the chain while its detailed route fails |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
-| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks; a level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. From a clean checkout of commit a2faad3 on thirteen threads (`make -j2 signoff THREADS=13`), the slice's part took 131.5 minutes (run S7) and the top's flow reached its detailed route after 187 minutes (run T16); that make had not ended when these figures were written. By T16's stages and T10's sign-off (155 minutes), the whole make needs about seven hours on this machine |
+| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks; a level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. From a clean checkout of commit a2faad3 on thirteen threads (`make -j2 signoff THREADS=13`), the slice's part took 131.5 minutes (run S7) and the top reached GDS after 292 minutes (run T16, its detailed route 89.1 minutes); the top's sign-off had not ended when these figures were written. With T10's sign-off time (155 minutes), the whole make needs about seven and a half hours on this machine |
 
 `build/` holds every result and is not committed; every result is rebuilt from the committed files.
 A stage reruns when the content of its inputs changes (signatures in `build/sig/`), not their dates.

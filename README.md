@@ -29,9 +29,11 @@ signoff/pending. Its top part (run T16, record "Top clock tree and global route 
 globally without overflow (setup -51.7 ps on one endpoint, hold -9.2 ps at FF) and in detail with 74
 router violations left after six passes (T12: 6,641), and reached GDS 292 minutes after the start; on its
 routed database the flow's own extraction reads setup -151.8 ps (the command queue's write data into
-slice T1) and hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off run started at 08:47 and had not ended
-when these figures were written, so the whole make has not ended, and the top's last whole sign-off run
-is still T10 (flow of commits e9481c9 to 4a621ee, on S4's views; record "Run T10 judged"), whose eleven
+slice T1) and hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off run started at 08:47 and had not
+reached its verdict when these figures were written (record "Run T16 judged"): among the items that had
+ended, setup reads -151.8 ps (548 endpoints), outputs -7.7 ps, hold -10.8 ps at FF (3 endpoints), LVS 8
+shorts (one VDD to VSS), the kit's DRC 6 markers and 604 pins over the slew limit, and 16 items pass. The
+whole make has therefore not ended, and the top's last whole sign-off run is still T10 (flow of commits e9481c9 to 4a621ee, on S4's views; record "Run T10 judged"), whose eleven
 open checks stand in signoff/pending. Commits after a2faad3 take the two late gate enables off their long paths (RTL, commit
 e8df61f), make the flow read its SDC after a wire estimate so that its input budgets are sign-off's (commit
 53a7942; S7's flow and sign-off disagreed by about 40 ps on the inputs), and add a slice-level bench to the
@@ -41,8 +43,8 @@ mutation and coverage figures are from `make ci` on a clean checkout of commit 2
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f), routed -151.8 ps (flow's extraction; command queue write data into T1) | S7, T10, T12, T16 | open |
-| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`), routed -12.0 ps SS and -26.3 ps FF (flow's extraction) | S7, T10, T16 | open |
+| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f), routed -151.8 ps (flow's extraction; command queue write data into T1), and the same in T16's sign-off (548 endpoints), outputs -7.7 ps | S7, T10, T12, T16 | open |
+| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`), routed -12.0 ps SS and -26.3 ps FF (flow's extraction); T16's sign-off -10.8 ps at FF, -6.5 ps at TT (`hwdata`, 3 endpoints), met in `shift` at SS | S7, T10, T16 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
 | scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S7, T10 (`make checks-scan-*`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
@@ -147,8 +149,10 @@ Open (each also in signoff/pending):
   Routed: 74 router violations after six passes (89.1 minutes on thirteen threads); the flow's
   extraction reads setup -151.8 ps (TNS -6.5 ns; the command queue's write data into slice T1, through
   a hold delay cell and a buffer that drives its long net in 272 ps) and -83.4 ps on `lk_rd_data`
-  outputs, hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off, flat timing and project checks had not
-  run when these figures were written, and the whole make has not ended.
+  outputs, hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off had not reached its verdict when these
+  figures were written (setup -151.8 ps, hold -10.8 ps, LVS 8 shorts with one VDD-to-VSS, kit DRC 6
+  markers, 604 slew pins among the ended items; record "Run T16 judged"); flat timing and the project's
+  checks had not run, and the whole make has not ended.
 - Run T15 (flow of commit 8c4cf12): setup -34.5 ps and hold -73.9 ps at global route on `ev_page` inputs,
   which the endpoint-pin step of commit 3dc1e0b mended in T16.
 - Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it.

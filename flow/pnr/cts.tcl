@@ -22,6 +22,109 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+proc tree_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A net is ungated if buffers alone lead from it to a port. At the top the clock root holds a repeater
+# that timing repair put on the port's long net at placement, which is not the tree's buffer, and
+# with the tree's buffer alone no tap was found there.
+proc ungated { net } {
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [tree_driver $net]
+    if { $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# PORT REGISTERS ON A TREE OF THEIR OWN
+# Port budgets count from the mean clock arrival at all registers, and sign-off holds the registers on port
+# paths within 5% of the period of it. Built with the others, the ungated registers' subtree put the port
+# registers 0 to 87 ps after the mean at the end of this stage on S8's placement estimates (S7 routed: 56.3
+# ps against 45.5), since that subtree is the tree's deepest and its leaves' stages differ by up to 40 ps.
+# Given a net of their own behind one buffer, they get a shallower tree that the tree builder balances
+# against the gated ones: 11 to 58 ps after the mean on the same placement (record "Run S8").
+proc port_registers { exempt } {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set skip 0
+    foreach pattern $exempt {
+      if { [string match $pattern $name] } {
+        set skip 1
+      }
+    }
+    if { $skip } {
+      continue
+    }
+    if { [get_property $port direction] eq "input" } {
+      set pins [get_fanout -from $port -flat -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach pin $pins {
+      if { ![get_property $pin is_port] } {
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+if { $port_register_tree } {
+  set moved {}
+  set sum_x 0
+  set sum_y 0
+  set clock_net ""
+  foreach inst [port_registers $unbudgeted_ports] {
+    set clock_pin [$inst findITerm CLK]
+    if { [regexp {^ICG} [[$inst getMaster] getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![ungated [$clock_pin getNet]] } {
+      continue
+    }
+    if { $clock_net eq "" } {
+      set clock_net [$clock_pin getNet]
+    } elseif { [$clock_pin getNet] ne $clock_net } {
+      error "port registers on two ungated clock nets: [$clock_net getName], [[$clock_pin getNet] getName]"
+    }
+    lappend moved $clock_pin
+    lassign [$inst getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  if { [llength $moved] == 0 } {
+    error "no port register on the ungated clock"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_ports]
+  set port_net [odb::dbNet_create $block clk_ports]
+  $port_net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $port_net
+  foreach clock_pin $moved {
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+  }
+  $buffer setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $buffer setPlacementStatus PLACED
+  connect_supplies
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  puts "[llength $moved] port registers moved from [$clock_net getName] to clk_ports"
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks the SRAMs apart from the registers
 # that launch and capture their data. Their clock pins are taken off the clock net here and hung on
@@ -58,29 +161,6 @@ set_propagated_clock [all_clocks]
 # registers in front of them are quickest. Each SRAM is therefore clocked a little ahead of the
 # mean register arrival, by a buffer of its own on the ungated tree: the tap is the tree net whose
 # arrival, plus that buffer and the wire to it, comes nearest to the target.
-proc tree_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# A net is ungated if buffers alone lead from it to a port. At the top the clock root holds a repeater
-# that timing repair put on the port's long net at placement, which is not the tree's buffer, and
-# with the tree's buffer alone no tap was found there.
-proc ungated { net } {
-  while { [llength [$net getBTerms]] == 0 } {
-    set driver [tree_driver $net]
-    if { $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]] } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-
 proc rising_arrival { pin corner } {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -98,9 +178,28 @@ proc rising_arrival { pin corner } {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set slow_corner [lindex [dict keys $repair_corners] 0]
+# The port registers' tree is no tap: run S8's first tree hung six SRAMs on it, which put its registers
+# 22 ps later than the tree alone had them.
+proc under_port_tree { net } {
+  while { [llength [$net getBTerms]] == 0 } {
+    if { [$net getName] eq "clk_ports" } {
+      return 1
+    }
+    set driver [tree_driver $net]
+    if { $driver eq "" || [$driver findITerm A] eq "NULL" } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set taps {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $clock_buffer || ![ungated [[$inst findITerm A] getNet]] } {
+    continue
+  }
+  if { [under_port_tree [[$inst findITerm Y] getNet]] } {
     continue
   }
   set arrival [rising_arrival [get_pins [$inst getName]/Y] $slow_corner]

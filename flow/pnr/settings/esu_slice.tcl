@@ -55,6 +55,8 @@ set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at ty
 set clock_slew_margin 20                  ;# percent below the limit for the tree and its repair, against estimated wires
 set clock_routing_layers M4-M6
 set sram_register_tree 1                 ;# SRAM clock pins hung on the register tree after it is built
+set port_register_tree 1                  ;# registers on port paths on the ungated clock get a net and a tree of their own (cts.tcl)
+set unbudgeted_ports {clk scan_* test_mode bist_mode}   ;# ports without a budget, as in the project's port-register check
 set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival
 set sram_buffer_delay 45                  ;# ps at the slow corner, a BUFx12 driving one SRAM clock pin
 set clock_wire_delay 0.3                  ;# ps per um of clock wire at the slow corner

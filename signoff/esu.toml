@@ -33,6 +33,16 @@ lef = "build/esu_slice/views/esu_slice.lef"
 gds = "build/esu_slice/6_final.gds"
 lib = { slow = "build/esu_slice/views/esu_slice_slow.lib", typical = "build/esu_slice/views/esu_slice_typical.lib", fast = "build/esu_slice/views/esu_slice_fast.lib" }
 
+# SECOND STUCK-BIT RUN
+# The model's stuck bit reads 1, so only the reads that expect 0 find it. This run places it in a
+# second macro, so that the expect-0 compare is exercised in more than one wrapper.
+[[extra_bench]]
+top = "esu_tb"
+files = ["model/esu_ref_pkg.sv", "tb/esu_tb_pkg.sv", "tb/esu_ahb_master.sv", "tb/esu_ev_driver.sv",
+         "tb/esu_fail_injector.sv", "tb/esu_flash_model.sv", "tb/esu_lk_driver.sv", "tb/esu_port_checker.sv",
+         "tb/esu_scoreboard.sv", "tb/esu_tb.sv"]
+plusargs = ["+test=bist_stuck +sram_stuck=u_slice2.u_bank4.u_macro +seed=12"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

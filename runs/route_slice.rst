@@ -652,3 +652,38 @@ The project's own slice checks on S7's final database and sign-off's extraction 
 checks-ir-slice checks-scan-slice checks-slvt-slice`` in the same checkout): scan shift through all 8
 chains, SLVT share 4.53% and IR at 1.25 times peak 0.199% (an estimate) pass; port-register skew fails
 at 45.0 ps from the mean against 30 (339.8 to 417.2 ps against a mean of 372.2 ps at SS; S5: 77.4 ps).
+
+Run S8: the port registers' own tree
+------------------------------------
+
+Main's flow and RTL on eight threads (commit e8df61f's RTL, 50,832 cells; the flow of commit 53a7942,
+which reads the SDC after a wire estimate, and of commit f483ad0). S7's sign-off left the port registers
+56.3 ps from the mean clock arrival (limit 45.5), and on S8's first tree database, at placement estimates,
+the port registers on the ungated clock lay 0 to 87 ps after the mean of all registers. Their leaf
+buffers hang under the deepest subtree of the tree (``clk_regs``, nine levels from the port), whose level-4
+buffers reach 319 to 358 ps and whose leaf stages take 30 to 82 ps.
+
+The tree stage now takes the 777 port registers on the ungated clock off the clock net before the tree is
+built and gives them a net of their own (``clk_ports``) behind one clock buffer at their centroid. The tree
+builder then builds them a tree of three levels and balances it against the gated subtrees. On the first
+such run the step that hangs each SRAM on a tap of the register tree put six of the nine SRAMs on the new
+tree's level-1 nets, and its registers came 22 ps later than the tree alone had them; the port tree is now
+no tap for the SRAMs. Measured on each tree database at the end of the stage (placement estimates, after the
+stage's repairs, slow corner):
+
+=====================================  ==================  ==================
+figure                                 S8, one tree        S8, port tree
+=====================================  ==================  ==================
+port registers after the mean          -0.5 to +86.6 ps    +11.1 to +58.0 ps
+port registers over 45.4 ps            731 of 1,801        440 of 1,801
+setup before / after the repair        -110.5 / -7.7 ps    -56.2 / -6.3 ps
+hold at FF before / after              -77.8 / -4.0 ps     -58.7 / +4.9 ps
+delay cells of the hold repair         2,104               4,714
+global route: setup / hold at FF       -2.8 / -3.6 ps      -2.6 / +2.3 ps
+=====================================  ==================  ==================
+
+Estimates put the port registers later than the routed database does (S7: 80.7 ps at the tree stage, 56.3
+ps in sign-off). The port tree's own spread comes from its level-2 buffers, each of which drives 9 to 13
+leaf buffers over 40 to 118 um of wire, so the leaves farthest from them are the latest; a fourth level or
+buffers along those wires is the next step if the routed run still misses. The global route ends with the
+second slew repair of commit f483ad0, which found nothing to do on the slice.

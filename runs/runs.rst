@@ -317,13 +317,13 @@ global and detailed routing are run. Each row names its record in this folder.
      - S6's flow and netlist; 24 checks pass, clock-pin slew among them; 131.5 minutes from RTL to sign-off ("Run S7")
    * - T16
      - top
-     - routed to GDS (``make signoff`` on a clean checkout, thirteen threads)
-     - -151.8 routed (-51.7 at global route)
-     - -6,528
-     - -12.0 slow, -26.3 fast routed (flow's extraction)
+     - whole sign-off run, flat timing and checks (``make signoff`` on a clean checkout, thirteen threads)
+     - -151.8 sign-off (-51.7 at global route), flat -172.3
+     - -15,660
+     - -10.8 FF, -6.5 TT in every mode (``hwdata``)
      - 0 after 14 rounds
-     - 74 router markers after six passes (T12: 6,641)
-     - T15's flow with delay cells at endpoint pins (181), on S7's views ("Run T16")
+     - 74 router markers after six passes, 85 in sign-off's check; LVS 8 shorts, kit DRC 6 markers
+     - T15's flow with delay cells at endpoint pins (181), on S7's views; SIGNOFF FAIL, 20 checks pass; the make took 518.5 minutes ("Run T16", "Run T16 judged")
 
 Bench runs
 ----------

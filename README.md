@@ -19,49 +19,47 @@ database (record "Top clock tree and global route (first pass)", "Run T16").*
 
 ## Targets and results
 
-Nothing is signed off. `make signoff` was started on a clean checkout of commit a2faad3, with an empty
-HOME and an empty build folder, on thirteen threads (runs S7 and T16). Its slice part ran from RTL to
-the slice's verdict in 131.5 minutes (record "Slice clock tree, routing and first sign-off", "Run S7"): the
-detailed route ends with no marker and 24 sign-off checks pass, routing, LVS, the kit's DRC, IR, clock-pin
-slew and gate-level simulation among them; setup (-17.7 ps on SRAM inputs), hold on inputs (-18.5 ps at
-FF), port-register skew (56.3 ps against 45.5) and 3 pins over the signal slew limit are open, each a row in
-signoff/pending. Its top part (run T16, record "Top clock tree and global route (first pass)") routed
-globally without overflow (setup -51.7 ps on one endpoint, hold -9.2 ps at FF) and in detail with 74
-router violations left after six passes (T12: 6,641), and reached GDS 292 minutes after the start; on its
-routed database the flow's own extraction reads setup -151.8 ps (the command queue's write data into
-slice T1) and hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off run started at 08:47 and had not
-reached its verdict when these figures were written (record "Run T16 judged"): among the items that had
-ended, setup reads -151.8 ps (548 endpoints), outputs -7.7 ps, hold -10.8 ps at FF (3 endpoints), LVS 8
-shorts (one VDD to VSS), the kit's DRC 6 markers and 604 pins over the slew limit, and 16 items pass. The
-whole make has therefore not ended, and the top's last whole sign-off run is still T10 (flow of commits e9481c9 to 4a621ee, on S4's views; record "Run T10 judged"), whose eleven
-open checks stand in signoff/pending. Commits after a2faad3 take the two late gate enables off their long paths (RTL, commit
-e8df61f), make the flow read its SDC after a wire estimate so that its input budgets are sign-off's (commit
-53a7942; S7's flow and sign-off disagreed by about 40 ps on the inputs), and add a slice-level bench to the
-mutation and coverage checks (commit 2f6fde4); none of them has been through a routed run yet. The bench,
-mutation and coverage figures are from `make ci` on a clean checkout of commit 2f6fde4. Timing is at SS
-(0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
+Nothing is signed off. `make signoff` has run end to end on a clean checkout of commit a2faad3, with an
+empty HOME and an empty build folder, on thirteen threads (runs S7 and T16): 518.5 minutes of run time for
+each step once, over two sittings, since all runs on the machine were ended during the top's sign-off and
+the same make was started again on the same clone, where it resumed by content signatures (record "Run T16
+judged"). The slice's verdict is SIGNOFF OPEN (24 checks pass; setup -17.7 ps on SRAM inputs, input hold
+-18.5 ps at FF, port-register skew 56.3 ps against 45.5 and 3 slew pins open). The top's is SIGNOFF FAIL:
+20 checks pass, nine are open (routing 85 markers, LVS 8 shorts and the kit's DRC 6 markers, all where the
+router stopped after six passes; setup -151.8 ps on the command queue's write data into slice T1; hold
+-10.8 ps at FF on `hwdata`; IR 4.0% against 1.8%; port-register skew 140.7 ps; 604 slew pins; the slice's
+verdict and the throughput goal), and its record check failed on a pending row that the run itself made
+stale (since removed). Flat timing reads setup -172.3 ps and hold -10.8 ps; of the project's checks, eight
+pass and four fail (port-register skew at both levels, IR at 1.25 times at the top and with the levels
+added). Commits after a2faad3 take the two late gate enables off their long paths (RTL, commit e8df61f),
+make the flow read its SDC after a wire estimate so that its input budgets are sign-off's (commit 53a7942),
+give the slice's port registers a clock tree of their own, repair slew once more after hold at global route
+and let the top's detailed route run twenty passes (commit f483ad0), and add benches that catch more
+mutants (commits 2f6fde4 and 4be9354). Run S8 takes the slice through the flow of main (record "Run S8").
+The bench, mutation and coverage figures are from `make ci` on a clean checkout of commit f483ad0. Timing
+is at SS (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -97.7 ps (279 endpoints, command queue write data into slice T1), outputs -50.4 ps; flat timing -251.3 ps (the same paths); T12 routed -150.0 ps (flow's extraction); T16 at global route -51.7 ps on one endpoint (slice T1 into the drain port's gate enable, taken off the gate since commit e8df61f), routed -151.8 ps (flow's extraction; command queue write data into T1), and the same in T16's sign-off (548 endpoints), outputs -7.7 ps | S7, T10, T12, T16 | open |
-| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -85.1 ps SS, -71.4 ps FF (`hwdata`), -117.9 ps in `shift` at FF (directory BIST into the SRAMs); flat timing the same worst; T16 at global route +30.4 ps SS, -9.2 ps FF (`hwdata`), routed -12.0 ps SS and -26.3 ps FF (flow's extraction); T16's sign-off -10.8 ps at FF, -6.5 ps at TT (`hwdata`, 3 endpoints), met in `shift` at SS | S7, T10, T16 | open |
-| AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels (the top's with the entries of commit d6a1be4, on T10's netlist) | S4, T10 | met |
-| scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S7, T10 (`make checks-scan-*`) | met |
+| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -151.8 ps (548 endpoints, the command queue's write data into slice T1 behind a delay cell and a long net at 424 ps of slew; T10: -97.7 ps), outputs -7.7 ps; flat timing -172.3 ps (the same paths) | S7, T16 | open |
+| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -10.8 ps at FF and -6.5 ps at TT (`hwdata`, 3 endpoints) in every mode, +5.8 ps at SS (T10: -117.9 ps in `shift`); flat timing -10.8 ps | S7, T16 | open |
+| AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
+| scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7; S6: 54.8), top 155.6 ps (sign-off); the project's check 45.0 ps (slice, S7; S5: 77.4) and 238.6 ps (top) from the mean against 30 | S7, T10 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S6, S7); top on M2 to M7, nothing above: 2,917 router markers (723 shorts) and 300 kit-DRC markers at the notch's inner corner (T10), 6,641 markers there in T12, whose cause (the port stages piled into the corner) T13 to T15 removed at placement; T16: no global-route overflow and 74 router violations after six passes (not yet judged by sign-off) | S7, T10, T12, T16 | open |
-| SLVT share | at most 25% of cells | slice 4.53% (S7), top 6.57% (T10, final) | S7, T10 (`make checks-slvt-*`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate; S7, sign-off 0.159% at peak); top, with the grid of commit 5f108d4: sign-off 1.40% VDD, 1.37% VSS at peak against 1.8%, 1.756% at 1.25 times, 1.924% with the slice's added (estimates); T10, before that grid: 31.4% on the T0-T1 channel's rows | S7, T12 (`--only ir`), T10 | met at the top's peak and at 1.25 times on T12's ir-only run; no whole sign-off of that grid yet |
-| clock-pin slew | 60 ps at typical | slice 58.4 ps at TT, passes (S7; S6: 62.2 ps on 4 pins); top 328.5 ps at TT on 300 of 12,294 pins | S7, T10 | slice met; top open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7), top 140.7 ps on `clk` and 129.7 ps against 125 on `hclk` (sign-off); the project's check 45.0 ps (slice) and 157.2 ps (top) from the mean against 30 | S7, T16 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S7); top on M2 to M7, nothing above: sign-off's router check 85 markers, LVS 8 shorts (one VDD to VSS through two signal nets), kit DRC 6 markers, all at the 74 markers that the router left after six passes (T10: 2,917, 110 and 300) | S7, T16 | open |
+| SLVT share | at most 25% of cells | slice 4.53%, top 4.67% | S7, T16 (`make checks`) | met |
+| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate; sign-off 0.159% at peak); top sign-off at peak VSS 4.01% and VDD 3.97% against 1.8%, inside the slices (T12's IR check alone on the same grid read 1.37% and 1.40%), 5.007% at 1.25 times, 5.206% with the slice's added (estimates) | S7, T16 | open |
+| clock-pin slew | 60 ps at typical | slice 58.4 ps at TT, passes; top 108.9 ps at TT on 111 of 12,322 pins (T10: 328.5 ps on 300) | S7, T16 | slice met; top open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8) and 42,679 top at synthesis (commit 0623d6e, runs S7 and T16); 50,832 and 42,766 at commit e8df61f; both pass the size check (1.5 times, buffers aside) | S7, T10 | size check passes; twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; slice 28 of 30 and 18 of 20 with the slice-level bench (26 and 17 by the top's bench alone, which is what binds at a release) | `make ci`, commit 2f6fde4 | met; the top's general draw is at its bar |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commit 2f6fde4 | met, in CI |
-| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, the BIST pass and stuck-bit runs among them | S7, S6, T10 | met |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by its own bench, 27 of 30 with the second stuck-bit run; slice 28 of 30 and 18 of 20 with the slice-level bench (26 and 17 by the top's bench alone, which is what binds at a release) | T16, `signoff run --only mutants` on commit 4be9354's bench | met; the top's own draw is at its bar |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commit f483ad0 | met, in CI |
+| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, the BIST pass and stuck-bit runs among them | S7, T16 | met |
 
 ## What is closed and what is open
 
@@ -77,6 +75,10 @@ Closed:
   and the drain port's gate opened by the engine's aligned pop and the slice drain's output gate reset
   from a register beside it (commit e8df61f, for T15's and S6's worst setup paths; bench, coverage and
   mutants pass at both levels).
+- `make signoff` from a clean checkout, end to end (commit a2faad3, runs S7 and T16): both levels from RTL
+  to GDS, `signoff run --record` on each, flat timing and the project's checks in 518.5 minutes of run time
+  on thirteen threads (record "Run T16 judged"). The make fails at its end, as it must while verdicts and
+  checks fail.
 - The slice built by `make signoff` from a clean checkout (run S7, commit a2faad3, 131.5 minutes on
   thirteen threads from RTL to its verdict; run S6, commit cb6332a, 159 minutes on seven): the detailed
   route ends with no marker, and sign-off's routing, LVS, DRC, IR, clock-pin slew (58.4 ps), power (78.00
@@ -92,13 +94,17 @@ Closed:
   session from S4's layout.
 - The top's global route without overflow (runs T9 to T12), after the drain stage and the read join were
   taken out of placement regions whose edges held T7's overflow (probe G4, `runs/congestion_top.png`).
+- The top routed to GDS and judged by a whole `signoff run` in `make signoff` (run T16, 200 minutes):
+  size, design, structure, equivalence, bench, coverage, gate-level simulation (22 of 22), mutants, RTL,
+  placement, crossings, power grid, power (391.1 mW), parasitics, corners, macros, constrained,
+  exceptions and SDC pass; its figures are in runs/signoff.csv.
 - The top routed to GDS and judged by a whole `signoff run` (run T10): size, design, bench, coverage,
   mutants, equivalence with its synthesized netlist and with the RTL, gate-level simulation (22 of 22
   runs on the final netlist, BIST among them), placement, macros, power grid, power (384.8 mW for the
   whole top on the workload), parasitics, corners, SDC, constrained and exceptions pass; crossings and
   structure pass with the entries of commit d6a1be4 (run on T10's netlist).
-- Flat timing across the hierarchy (`make flat-timing`, `flow/sta/flat_timing.tcl`) runs on T10 and S4
-  in every mode at the slow and fast corners, with every extraction name matched; it fails on any
+- Flat timing across the hierarchy (`make flat-timing`, `flow/sta/flat_timing.tcl`) runs on T16 and S7
+  (and on T10 and S4) in every mode at the slow and fast corners, with every extraction name matched; it fails on any
   unmatched name (seen on S5's extraction against S4's netlist).
 - The top's port stages no longer crowd the notch's inner corner (runs T13 to T15): their cells are spread
   over their regions by rank and their port buffers placed with them; the densest 10 um square there fell
@@ -107,17 +113,16 @@ Closed:
   their own latency, the scan chains stitched gate by gate and the directory SRAMs on the register tree,
   the delay cells after the tree fell from 15,451 (T10) to 5,611 (T11).
 - The project's own checks (`make checks`), each failing on its spoiled input (`make checks-selftest`).
-  On the slice's final database of S7: scan shift (8 chains), SLVT share (4.53%) and IR at 1.25 times
-  (0.199%) pass; port-register skew fails (45.0 ps from the mean against 30; S5: 77.4). On the top's (T10): scan shift
-  (41 chains), SLVT share (6.57%) and channels (10.37 um) pass; port-register skew (238.6 ps) and IR at
-  1.25 times (39.2%) fail; on T12's ir-only sign-off run, IR at 1.25 times passes (1.756%, 1.924% with
-  the slice's drop added).
+  In `make signoff` on S7 and T16: scan shift (8 chains in the slice, 41 at the top), the four-state reset
+  run, SLVT share (4.53% and 4.67%), slice utilization (53.98%), channels (10.37 um) and the slice's IR at
+  1.25 times (0.199%) pass; port-register skew (45.0 ps in the slice, 157.2 ps at the top, against 30) and
+  IR at 1.25 times at the top (5.007%) and with the levels added (5.206%) fail.
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
   minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
   1a74070 (9 passed, 0 failed, 26 minutes on four threads), commit c16833f (9 passed, 0 failed, 26
   minutes on eight threads), commits fa806ec and fd9a59e (9 passed, 0 failed, 28 and 29 minutes on six
-  threads) and commit 2f6fde4 (9 passed, 0 failed, 35 minutes on four threads beside the detailed route
-  of run T16); the commits after it change only the README and the records.
+  threads), commit 2f6fde4 (9 passed, 0 failed, 35 minutes on four threads beside the detailed route
+  of run T16) and commit f483ad0 (9 passed, 0 failed, 36 minutes on four threads beside T16's sign-off).
 
 Open (each also in signoff/pending):
 - The slice's three open checks (run S7): setup -17.7 ps at SS (9 endpoints, the BIST select and write
@@ -131,28 +136,19 @@ Open (each also in signoff/pending):
 - Eviction throughput: the workload run at seed 1 measures 981 beats per 1,000 cycles against 1000 once
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
-- The top's eleven open checks (run T10, each a row in signoff/pending): IR 31.4% on VSS and 24.3% on
-  VDD against 1.8%, on the rows of the channel between T0 and T1, which the grid had closed to M7 for T1's
-  bus turns and fed from one end (the grid of commit 5f108d4 crosses the channel with every second M7
-  strap pair; sign-off's IR check alone on T12 passes with 1.37% and 1.40%); 2,917 router markers (723 shorts), 110 LVS shorts and 300 kit-DRC markers, all at the
-  notch's inner corner where the eviction and lookup port stages meet; setup -97.7 ps and outputs
-  -50.4 ps; hold -85.1 ps at SS and -117.9 ps in `shift`; port-register skew 155.6 ps against 45.5 and
-  clock-pin slew 328.5 ps on 300 pins; 243 pins over the signal slew limit (T1's repeater inputs worst)
-  and 3 scan outputs without a buffer; the slice's verdict (levels); the throughput goal; and `record`,
-  since the top's whole run was started without `--record`.
-- Flat timing on T10: setup -251.3 ps (the command queue's write data into slice T1, whose registers
-  the views count from its clock pin), hold -85.1 ps at slow and -117.9 ps at fast in `shift` and `bist`.
-- Run T16, the top part of the `make signoff` above (RTL of commit 0623d6e, on S7's views): at global
-  route, no overflow after 14 rounds, setup -51.7 ps on one endpoint (slice T1 into the drain port's gate
-  enable, the path that commit e8df61f removes), hold met at SS with 181 delay cells at endpoint pins
-  (commit 3dc1e0b) and -9.2 ps at FF on `hwdata`; 13,068 delay cells from the hold repair at global route.
-  Routed: 74 router violations after six passes (89.1 minutes on thirteen threads); the flow's
-  extraction reads setup -151.8 ps (TNS -6.5 ns; the command queue's write data into slice T1, through
-  a hold delay cell and a buffer that drives its long net in 272 ps) and -83.4 ps on `lk_rd_data`
-  outputs, hold -12.0 ps at SS and -26.3 ps at FF. Its sign-off had not reached its verdict when these
-  figures were written (setup -151.8 ps, hold -10.8 ps, LVS 8 shorts with one VDD-to-VSS, kit DRC 6
-  markers, 604 slew pins among the ended items; record "Run T16 judged"); flat timing and the project's
-  checks had not run, and the whole make has not ended.
+- The top's open checks (run T16, each a row in signoff/pending): routing (85 markers in sign-off's
+  router check), LVS (8 shorts, one of them VDD to VSS through two of T1's input nets that step through M6
+  over T0's west edge) and the kit's DRC (6 markers), all at the 74 markers that the router left when its
+  bound of six passes stopped it (its last passes took one to two minutes; the bound is twenty since
+  commit f483ad0; record "Where T16's shorts and DRC markers lie"); setup -151.8 ps (548 endpoints, the
+  command queue's write data into slice T1) and outputs -7.7 ps; hold -10.8 ps at FF and -6.5 ps at TT on
+  `hwdata`; IR 4.01% on VSS and 3.97% on VDD against 1.8%, inside the slices (T12's IR check alone read
+  1.4% on the same grid with S5's views; not looked into); port-register skew 140.7 ps on `clk` against
+  45.5 and 129.7 ps on `hclk` against 125, and clock-pin slew 108.9 ps on 111 pins; 604 pins over the
+  signal slew limit, which the global route's repairs left after their delay cells (a second slew repair
+  since commit f483ad0); the slice's verdict (levels); and the throughput goal.
+- Flat timing on T16 and S7: setup -172.3 ps at slow (the command queue's write data into T1's
+  `wr_data_r`, through T1's own input delay cells), hold -10.8 ps at fast in every mode (`hwdata`).
 - Run T15 (flow of commit 8c4cf12): setup -34.5 ps and hold -73.9 ps at global route on `ev_page` inputs,
   which the endpoint-pin step of commit 3dc1e0b mended in T16.
 - Runs T11 and T12: T11's detailed route was killed for memory while the top's sign-off ran beside it.
@@ -191,11 +187,20 @@ Known weaknesses:
   database (each group on a buffer of its own; the mostly-port leaves one level higher), loaded the
   tree's upper nets and made port registers later (to 476 and 434 ps against a mean of 340); neither was
   kept (record "Why the port registers are late").
-- Mutants that survive the benches, each still without a test that catches it: slice 6 (the BIST
-  engine's SRAM enable), 10 (a write gate's enable stuck at 1, which leaves every register's value as it
-  was), 107 (a write-buffer entry's generation) and 108 (`drn_last` without its reset, seen only while the
-  slice is in reset); top 8, 13, 20, 22, 90, 91, 102 and 106 (listed in `mutants/mutants.csv` of each
-  run).
+- Mutants that survive the benches. Slice 6 (the BIST engine's SRAM enable), 10 (a write gate's enable
+  stuck at 1, which leaves every register's value as it was), 107 (a write-buffer entry's generation) and
+  108 (`drn_last` without its reset, seen only while the slice is in reset) still have no test that
+  catches them. Top mutant 20 (a bank's expect-0 compare) is caught by the second stuck-bit run since
+  commit 4be9354; the other seven top survivors were judged unable to change any port behaviour that the
+  specification defines, by reading the RTL, without a proof: 8 changes a compare only at a count of 24,
+  which the counter never reaches; 13 and 102 change outputs only in the cycles around a reset where the
+  specification defines none (`lk_rsp_hit` without `lk_rsp_valid`, drain outputs that reach zero inside
+  the minimum reset); 22 releases the core one cycle earlier, inside the specification's ready window of
+  258 to 270 cycles; 90 and 91 move an internal delivery or a kill record's end by a few cycles without
+  changing any answer or order; 106 is a reset value that every BIST start overwrites.
+- The bench accepts `ev_ready` and `lk_ready` rising 257 to 271 cycles after its reset edge, which by its
+  own counting is 256 to 270 in the specification's terms, two cycles looser than the specification's 258.
+  The stuck-bit run's message names a failing macro even when BIST reported none (its checks are right).
 - The tree stages search their taps three times in nearly the same lines (slices and gates in
   `flow/pnr/cts_top.tcl`, SRAMs in `flow/pnr/cts.tcl`), which `duplicates` flags; left as run, since runs
   T11 and T12 used them.
@@ -204,7 +209,11 @@ Known weaknesses:
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says; the
   top's global-route stage reads the slices as cells for each call (record "Top clock tree and global
   route"). The detailed router reads the abstract itself.
-- The top's general mutation draw catches exactly its bar (26 of 30).
+- The top's general mutation draw catches exactly its bar (26 of 30) by the design's own bench; the
+  second stuck-bit run, which catches one more, is an extra bench, which a release does not count.
+- S8's tree and global-route databases were kept, with their files' dates moved forward, across a change
+  to a comment in `flow/pnr/cts.tcl` (commit f483ad0) that would have rebuilt them; the stage's commands
+  are the same. A clean checkout rebuilds them.
 - A run of single-line reads from one slice returns one beat per four cycles.
 - Four write-throughs behind a refill of their page in one bank group can take all its credits and stop the
   command stream for up to about 1,000 cycles (record "Eviction throughput").
@@ -234,7 +243,7 @@ and, for `make model` only, the Debian package `rumur`. The ASAP7 platform is re
 | `make eco-slice` | the ECO stage on the slice's routed database, out of the chain while its detailed route fails |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
-| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks; a level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. From a clean checkout of commit a2faad3 on thirteen threads (`make -j2 signoff THREADS=13`), the slice's part took 131.5 minutes (run S7) and the top reached GDS after 292 minutes (run T16, its detailed route 89.1 minutes); the top's sign-off had not ended when these figures were written. With T10's sign-off time (155 minutes), the whole make needs about seven and a half hours on this machine |
+| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks; a level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. From a clean checkout of commit a2faad3 on thirteen threads (`make -j2 signoff THREADS=13`): 518.5 minutes of run time, each step once (the slice's part 131.5, the top to GDS 160.2, the top's sign-off 200, flat timing and checks 26.8; record "Run T16 judged") |
 
 `build/` holds every result and is not committed; every result is rebuilt from the committed files.
 A stage reruns when the content of its inputs changes (signatures in `build/sig/`), not their dates.
@@ -250,4 +259,4 @@ A stage reruns when the content of its inputs changes (signatures in `build/sig/
 | `flow/` | synthesis (`synth/`), OpenROAD stages (`pnr/`) and OpenDB scripts (`py/`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, pictures, and `signoff.csv`, the slice's sign-off figures written by `signoff run --record` |
+| `runs/` | the table of runs, a record of each run that decided something, pictures, and `signoff.csv`, the sign-off figures of both levels written by `signoff run --record` |

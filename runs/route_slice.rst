@@ -687,3 +687,32 @@ ps in sign-off). The port tree's own spread comes from its level-2 buffers, each
 leaf buffers over 40 to 118 um of wire, so the leaves farthest from them are the latest; a fourth level or
 buffers along those wires is the next step if the routed run still misses. The global route ends with the
 second slew repair of commit f483ad0, which found nothing to do on the slice.
+
+The tree and global-route databases above were built before a comment in ``flow/pnr/cts.tcl`` changed
+(commit f483ad0), which would have rebuilt them; they were kept, with their files' dates moved forward, so
+the make started at the detailed route. The detailed route (twelve threads) ended with no marker after
+eight passes in 50.4 minutes (24,861, 5,176, 3,933, 166, 30, 8, 8, 0). The flow's own extraction reads
+setup -4.7 ps at slow and hold +1.9 ps at fast (S7: -21.3 ps, its input budgets counted from the wrong
+register). ``make signoff-slice`` judged it (``signoff run -j 13 --record``, 13 minutes):
+
+=================================  ==========================================  ==========================================
+item                               S7                                          S8
+=================================  ==========================================  ==========================================
+verdict                            OPEN, 24 checks pass                        OPEN, 24 checks pass
+setup at SS                        -17.7 ps (9 endpoints, SRAM inputs)         -4.7 ps (1: ``u_reads.stream_active`` into
+                                                                               ``u_bank7`` ``wd_in[27]``)
+hold                               -18.5 ps at FF (182 inputs)                 -2.4 ps at FF (2: ``chk_valid`` into its
+                                                                               entry register)
+port-register skew at SS           56.3 ps against 45.5, fails                 38.9 ps, passes (37.2 TT, 35.5 FF)
+clock-pin slew at TT               58.4 ps, passes                             70.2 ps on 6 of 12,296 pins (the drain's
+                                                                               ``g_fifo[0]`` registers), fails
+signal slew at SS                  3 pins, worst 344.1 ps                      10 pins, worst 322.5 ps (38 at FF, 340.1)
+power on the workload              78.00 mW                                    78.10 mW
+=================================  ==========================================  ==========================================
+
+Routing, LVS, the kit's DRC, IR, gate-level simulation (22 of 22), mutants, coverage and the rest pass
+as in S7. The project's port-register check (limit 30 ps) reads 30.4 ps at SS, 30.8 ps at TT and 30.3 ps
+at FF from the port registers' own mean (S7: 45.0 ps), and still fails. What is left is small: one setup
+path and two hold paths by less than 5 ps, six clock pins on one of the drain FIFO's gated subtrees and
+ten signal pins within 1% of the slew limit at SS. These are the ECO stage's kind of work, which has not
+run since it failed on S4. S8's views and GDS have not been through a top run.

@@ -324,6 +324,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0 after 14 rounds
      - 74 router markers after six passes, 85 in sign-off's check; LVS 8 shorts, kit DRC 6 markers
      - T15's flow with delay cells at endpoint pins (181), on S7's views; SIGNOFF FAIL, 20 checks pass; the make took 518.5 minutes ("Run T16", "Run T16 judged")
+   * - S8
+     - slice
+     - whole sign-off run (``make signoff-slice``, main's flow, twelve threads)
+     - -4.7
+     - -5
+     - -2.4 func FF (2 inputs)
+     - 0
+     - 0 router markers after 8 passes, kit DRC passes
+     - the port registers' own tree (commit f483ad0); port-register skew 38.9 ps passes; 24 checks pass, open: 1 setup and 2 hold paths, 6 clock pins, 10 slew pins ("Run S8")
 
 Bench runs
 ----------

@@ -35,30 +35,33 @@ added). Commits after a2faad3 take the two late gate enables off their long path
 make the flow read its SDC after a wire estimate so that its input budgets are sign-off's (commit 53a7942),
 give the slice's port registers a clock tree of their own, repair slew once more after hold at global route
 and let the top's detailed route run twenty passes (commit f483ad0), and add benches that catch more
-mutants (commits 2f6fde4 and 4be9354). Run S8 takes the slice through the flow of main (record "Run S8").
-The bench, mutation and coverage figures are from `make ci` on a clean checkout of commit f483ad0. Timing
+mutants (commits 2f6fde4 and 4be9354). Run S8 took the slice through main's flow to its verdict (record
+"Run S8"): SIGNOFF OPEN with 24 checks passing, port-register skew now among them (38.9 ps against 45.5),
+and only setup -4.7 ps on one path, hold -2.4 ps on two, clock-pin slew 70.2 ps on 6 pins and 10 signal
+pins at most 1% over the slew limit left open; its views have not been through a top run.
+The coverage figures are from `make ci` on a clean checkout of commit 4be9354. Timing
 is at SS (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice sign-off -17.7 ps (9 endpoints, SRAM inputs on their typical views; S6: -13.5 ps); top sign-off -151.8 ps (548 endpoints, the command queue's write data into slice T1 behind a delay cell and a long net at 424 ps of slew; T10: -97.7 ps), outputs -7.7 ps; flat timing -172.3 ps (the same paths) | S7, T16 | open |
-| hold | met at every corner and mode | slice sign-off -18.5 ps at FF (182 input endpoints), -10.5 ps at SS; top sign-off -10.8 ps at FF and -6.5 ps at TT (`hwdata`, 3 endpoints) in every mode, +5.8 ps at SS (T10: -117.9 ps in `shift`); flat timing -10.8 ps | S7, T16 | open |
+| core clock | 909 ps | slice sign-off -4.7 ps on one path (S8; S7: -17.7 ps on 9 SRAM inputs); top sign-off -151.8 ps (548 endpoints, the command queue's write data into slice T1 behind a delay cell and a long net at 424 ps of slew; T10: -97.7 ps), outputs -7.7 ps; flat timing -172.3 ps (the same paths) | S8, T16 | open |
+| hold | met at every corner and mode | slice sign-off -2.4 ps at FF on 2 inputs (S8; S7: -18.5 ps on 182); top sign-off -10.8 ps at FF and -6.5 ps at TT (`hwdata`, 3 endpoints) in every mode, +5.8 ps at SS (T10: -117.9 ps in `shift`); flat timing -10.8 ps | S8, T16 | open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shift simulated through all 8 chains of the slice's final netlist and all 41 chains of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | top clk chains 1,470 flops, slice 1,536 to 1,537: 4.4% | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 once the bench's power-up was mended (1000 before, 958 to 999 at most other seeds) | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 56.3 ps against 45.5 (S7), top 140.7 ps on `clk` and 129.7 ps against 125 on `hclk` (sign-off); the project's check 45.0 ps (slice) and 157.2 ps (top) from the mean against 30 | S7, T16 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S7); top on M2 to M7, nothing above: sign-off's router check 85 markers, LVS 8 shorts (one VDD to VSS through two signal nets), kit DRC 6 markers, all at the 74 markers that the router left after six passes (T10: 2,917, 110 and 300) | S7, T16 | open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew: slice 38.9 ps against 45.5, passes (S8; S7: 56.3 ps), top 140.7 ps on `clk` and 129.7 ps against 125 on `hclk` (sign-off); the project's check 30.8 ps (slice, S8; S7: 45.0) and 157.2 ps (top) from the mean against 30 | S8, T16 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice routed on M2 to M6 with no router marker, sign-off's routing, LVS and kit DRC pass (S7, S8); top on M2 to M7, nothing above: sign-off's router check 85 markers, LVS 8 shorts (one VDD to VSS through two signal nets), kit DRC 6 markers, all at the 74 markers that the router left after six passes (T10: 2,917, 110 and 300) | S7, T16 | open |
 | SLVT share | at most 25% of cells | slice 4.53%, top 4.67% | S7, T16 (`make checks`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199% (estimate; sign-off 0.159% at peak); top sign-off at peak VSS 4.01% and VDD 3.97% against 1.8%, inside the slices (T12's IR check alone on the same grid read 1.37% and 1.40%), 5.007% at 1.25 times, 5.206% with the slice's added (estimates) | S7, T16 | open |
-| clock-pin slew | 60 ps at typical | slice 58.4 ps at TT, passes; top 108.9 ps at TT on 111 of 12,322 pins (T10: 328.5 ps on 300) | S7, T16 | slice met; top open |
+| clock-pin slew | 60 ps at typical | slice 70.2 ps at TT on 6 of 12,296 pins (S8; S7: 58.4 ps, passed); top 108.9 ps at TT on 111 of 12,322 pins (T10: 328.5 ps on 300) | S8, T16 | open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | specification, "Outline at RTL freeze" | met; RTL frozen |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | 50,821 slice (ALLOC_ENTRIES 8) and 42,679 top at synthesis (commit 0623d6e, runs S7 and T16); 50,832 and 42,766 at commit e8df61f; both pass the size check (1.5 times, buffers aside) | S7, T10 | size check passes; twice the estimates |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by its own bench, 27 of 30 with the second stuck-bit run; slice 28 of 30 and 18 of 20 with the slice-level bench (26 and 17 by the top's bench alone, which is what binds at a release) | T16, `signoff run --only mutants` on commit 4be9354's bench | met; the top's own draw is at its bar |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commit f483ad0 | met, in CI |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f483ad0 and 4be9354 | met, in CI |
 | memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, the BIST pass and stuck-bit runs among them | S7, T16 | met |
 
 ## What is closed and what is open
@@ -79,6 +82,9 @@ Closed:
   to GDS, `signoff run --record` on each, flat timing and the project's checks in 518.5 minutes of run time
   on thirteen threads (record "Run T16 judged"). The make fails at its end, as it must while verdicts and
   checks fail.
+- The slice's port registers on a clock tree of their own (commit f483ad0, run S8): sign-off's
+  port-register skew passes (38.9 ps at SS against 45.5; S7: 56.3), and S8's detailed route ends with no
+  marker after eight passes.
 - The slice built by `make signoff` from a clean checkout (run S7, commit a2faad3, 131.5 minutes on
   thirteen threads from RTL to its verdict; run S6, commit cb6332a, 159 minutes on seven): the detailed
   route ends with no marker, and sign-off's routing, LVS, DRC, IR, clock-pin slew (58.4 ps), power (78.00
@@ -122,17 +128,17 @@ Closed:
   1a74070 (9 passed, 0 failed, 26 minutes on four threads), commit c16833f (9 passed, 0 failed, 26
   minutes on eight threads), commits fa806ec and fd9a59e (9 passed, 0 failed, 28 and 29 minutes on six
   threads), commit 2f6fde4 (9 passed, 0 failed, 35 minutes on four threads beside the detailed route
-  of run T16) and commit f483ad0 (9 passed, 0 failed, 36 minutes on four threads beside T16's sign-off).
+  of run T16) commit f483ad0 (9 passed, 0 failed, 36 minutes on four threads beside T16's sign-off) and commit 4be9354
+  (9 passed, 0 failed, 26 minutes on three threads beside S8's detailed route); the commits after it change
+  only the README, the records and the pending list.
 
 Open (each also in signoff/pending):
-- The slice's three open checks (run S7): setup -17.7 ps at SS (9 endpoints, the BIST select and write
-  group registers into SRAM inputs, on the SRAMs' typical views); hold -18.5 ps at FF on 182 input
-  endpoints (`wr_beat`, `wr_data`), which the flow repaired against budgets about 40 ps easier until
-  commit 53a7942; port-register skew 56.3 ps against 45.5 (the ungated registers hang behind two delay
-  buffers of the tree; record "Why the port registers are late"); 3 pins over the 320 ps signal slew
-  limit (344.1 ps worst). The ECO stage (`flow/pnr/eco.tcl`, `make eco-slice`, kept out of the chain)
-  failed in its detailed route on S4's routed database (1.9 million markers, broken connectivity, a
-  segmentation fault) and has not run since.
+- The slice's three open checks (run S8): setup -4.7 ps at SS on one path (a read-stream register into an
+  SRAM's write data); hold -2.4 ps at FF on two inputs (`chk_valid`); clock-pin slew 70.2 ps at TT on 6
+  pins of one drain FIFO's gated subtree; 10 pins over the 320 ps signal slew limit at SS (322.5 ps worst),
+  38 at FF. The project's port-register check reads 30.8 ps against 30. The ECO stage (`flow/pnr/eco.tcl`,
+  `make eco-slice`, kept out of the chain) failed in its detailed route on S4's routed database (1.9
+  million markers, broken connectivity, a segmentation fault) and has not run since.
 - Eviction throughput: the workload run at seed 1 measures 981 beats per 1,000 cycles against 1000 once
   the bench's power-up was mended, with 30 of 32 page slots staged at its peak (record "Eviction
   throughput").
@@ -175,14 +181,13 @@ Known weaknesses:
 - One detailed route of the top (about 23 GB) and a sign-off run of the top (about 24 GB) do not fit
   together in the machine's 47 GB: T11's route was killed for memory.
 - The slice's clock gates are not moved ahead as the top's are. The tree builder meets their subtrees by
-  delaying the ungated one, which carries the port registers, by about 60 ps, hence the slice's
-  port-register skew.
+  delaying the ungated one by about 60 ps; since S8 the port registers have a tree of their own beside it,
+  whose leaves still spread over 54 ps (the project's check reads 30.8 ps against 30).
 - The hold repair keeps 35 ps of setup slack (commit cb6332a), so a net that feeds a hold-critical and a
   setup-critical register is left short of hold (T15's `ev_page` inputs).
 - Until commit 53a7942 the flow's input budgets differed from sign-off's by about 40 ps (S7: input hold
-  +9.2 ps in the flow's report, -18.5 ps in sign-off); the corrected order has run only to global route
-  on S7's tree database, where five input endpoints stay short of hold by up to 6.7 ps, since each delay
-  cell there costs setup on the same input path.
+  +9.2 ps in the flow's report, -18.5 ps in sign-off); with the corrected order S8's flow read hold +1.9 ps
+  at fast and sign-off -2.4 ps.
 - Two attempts to feed the slice's port registers from taps nearer the mean, tried on S7's tree
   database (each group on a buffer of its own; the mostly-port leaves one level higher), loaded the
   tree's upper nets and made port registers later (to 476 and 434 ps against a mean of 340); neither was

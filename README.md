@@ -122,15 +122,16 @@ Closed:
   In `make signoff` on S7 and T16: scan shift (8 chains in the slice, 41 at the top), the four-state reset
   run, SLVT share (4.53% and 4.67%), slice utilization (53.98%), channels (10.37 um) and the slice's IR at
   1.25 times (0.199%) pass; port-register skew (45.0 ps in the slice, 157.2 ps at the top, against 30) and
-  IR at 1.25 times at the top (5.007%) and with the levels added (5.206%) fail.
+  IR at 1.25 times at the top (5.007%) and with the levels added (5.206%) fail. On S8 the slice's
+  port-register check reads 30.8 ps and still fails.
 - `make ci` passes on clean checkouts with an empty HOME: commit c08e3b7 (9 steps passed, 0 failed, in 27
   minutes on 15 cores), commits f88de50, 7ed2563 and 444480a (9 passed, 0 failed each), and commit
   1a74070 (9 passed, 0 failed, 26 minutes on four threads), commit c16833f (9 passed, 0 failed, 26
   minutes on eight threads), commits fa806ec and fd9a59e (9 passed, 0 failed, 28 and 29 minutes on six
   threads), commit 2f6fde4 (9 passed, 0 failed, 35 minutes on four threads beside the detailed route
-  of run T16) commit f483ad0 (9 passed, 0 failed, 36 minutes on four threads beside T16's sign-off) and commit 4be9354
-  (9 passed, 0 failed, 26 minutes on three threads beside S8's detailed route); the commits after it change
-  only the README, the records and the pending list.
+  of run T16), commit f483ad0 (9 passed, 0 failed, 36 minutes on four threads beside T16's sign-off) and
+  commit 4be9354 (9 passed, 0 failed, 26 minutes on three threads beside S8's detailed route); the commits
+  after it change only the README, the records and the pending list.
 
 Open (each also in signoff/pending):
 - The slice's three open checks (run S8): setup -4.7 ps at SS on one path (a read-stream register into an

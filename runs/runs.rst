@@ -333,6 +333,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers after 8 passes, kit DRC passes
      - the port registers' own tree (commit f483ad0); port-register skew 38.9 ps passes; 24 checks pass, open: 1 setup and 2 hold paths, 6 clock pins, 10 slew pins ("Run S8")
+   * - T17
+     - top
+     - placement (main's flow and RTL, on S8's views, thirteen threads)
+     - met (placement estimates)
+     - 0
+     -
+     -
+     -
+     - global placement 14.7 minutes, detailed 7.2; HPWL 1.79 m; stopped there, its database kept for the tree and routing
 
 Bench runs
 ----------

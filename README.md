@@ -38,7 +38,7 @@ and let the top's detailed route run twenty passes (commit f483ad0), and add ben
 mutants (commits 2f6fde4 and 4be9354). Run S8 took the slice through main's flow to its verdict (record
 "Run S8"): SIGNOFF OPEN with 24 checks passing, port-register skew now among them (38.9 ps against 45.5),
 and only setup -4.7 ps on one path, hold -2.4 ps on two, clock-pin slew 70.2 ps on 6 pins and 10 signal
-pins at most 1% over the slew limit left open; its views have not been through a top run.
+pins at most 1% over the slew limit left open; its views have been placed at the top (run T17, placement only).
 The coverage figures are from `make ci` on a clean checkout of commit 4be9354. Timing
 is at SS (0.63 V, 100 C) in the `func` mode; the run column names where each figure comes from.
 

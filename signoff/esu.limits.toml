@@ -92,3 +92,9 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_cycles"
 max = 8
+
+# OUTLINE AT RTL FREEZE
+# The L's bounding square: S = 541.08 um, from a slice of 217.728 x 145.260 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 292800

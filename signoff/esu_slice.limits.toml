@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 217.728 x 145.260 um, the SRAM row on one long edge and the rest at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31650

@@ -6,6 +6,7 @@ include mk/common.mk
 -include mk/checks.mk
 -include mk/signoff.mk
 -include mk/bench_seeds.mk
+-include mk/handoff.mk
 include mk/ci.mk
 
 .PHONY: all

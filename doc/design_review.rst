@@ -4,8 +4,10 @@ Design review
 Each row is a fault found in the plan by working a concrete case through it, the fix now in the
 Specification and the check that covers it. Rows R23 to R26 are faults in the decided design that the
 protocol models found, and directed tests 1 to 7 are the tests made from their counterexamples, as listed
-in the Protocol models document. Testbench runs are named by their plusarg. A check marked passes is part of a run that passes at commit
-30baefd (all ten bench runs pass there); a check marked planned has no passing run yet. The two models pass at the sizes given in the Specification.
+in the Protocol models document. Testbench runs are named by their plusarg. A check marked passes is part
+of a run that passes at commit 30baefd (all ten bench runs pass there), or of the implementation run named
+with it. A check marked planned has no passing run yet. The two models pass at the sizes given in the
+Specification. Rows C1 to C7, after the table, are faults that the implementation runs found.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +87,7 @@ in the Protocol models document. Testbench runs are named by their plusarg. A ch
      - Each ready output is ANDed after its flop with the raw reset, and the gate is counted in the output
        budget.
      - ``+test=reset`` asserts each reset just after an edge with valid high (passes), four-state run after
-       reset (planned)
+       reset (passes, runs S7 and T16)
    * - R9
      - An overwrite of a staged page starts. Its stripe fills, the seal finds the merge pipe empty and is
        granted, and the drain sends a mix of the new and old copies with a matching CRC.
@@ -123,31 +125,34 @@ in the Protocol models document. Testbench runs are named by their plusarg. A ch
      - serious
      - A 25 um top-level column beside the notch's west edge, with S re-derived as about 495 um.
      - CI floorplan check of the column and pin edges (passes), top placement and global route with no
-       overflow there (planned)
+       overflow there (passes, runs T15 and T16)
    * - R14
      - At its busiest cut a 50 um spine must carry about 2,440 wires on about 1,820 M4 and M6 tracks
        (134%).
      - serious
      - A spine of about 90 um, and the drain output stage at its west end so drain data crosses it once
        (about 1,840 wires at 56%).
-     - top global route with no spine overflow, congestion map kept with the run records (planned)
+     - top global route with no spine overflow (passes, runs T9 to T16), congestion map kept with the run
+       records (probe G4)
    * - R15
      - Drain port registers in the hub leave 379 ps for 450 um of repeated wire, which needs 340 to 475 ps.
      - minor
      - The drain port registers sit at the spine's west end.
-     - port budgets at the slow corner in the top's sign-off (planned)
+     - port budgets at the slow corner in the top's sign-off (drain outputs pass in run T16, which fails on
+       three ``lk_rd_data`` outputs by 7.7 ps)
    * - R16
      - The floorplan sums close with no margin, and the planned registers suggest 56 to 60% slice
        utilization at 217 x 132 um.
      - minor
      - The outline is re-derived from the measured slice at RTL freeze.
-     - utilization script at freeze (planned)
+     - utilization script at freeze (passes, 53.98%)
    * - R17
      - The SRAM load is about 236 mW. With about 350 mW over the L, the top's 1.8% share needs M8 and M9
        densely filled, and one point per bump reads about twice the drop of points under its pad.
      - minor
      - A dense M8 and M9 grid (about 80% for both rails), with sign-off points under each pad.
-     - ``ir`` at both levels and the project's own report at 1.25 times peak (planned)
+     - ``ir`` at both levels and the project's own report at 1.25 times peak (the slice passes in runs S7 and
+       S8, the top fails in run T16, see C1)
    * - R18
      - All slots of the slice chosen by a page's address are programming while other slices have room.
        The page's beat 0 is accepted but waits for a slot, unseen by lookups, which miss or hit an older
@@ -190,7 +195,7 @@ in the Protocol models document. Testbench runs are named by their plusarg. A ch
      - A core reset is caught in an asynchronously cleared flop and passed through two more ``hclk`` flops.
        Acknowledges get one extra flop so the reset is seen first.
      - ``+test=reset`` with a core reset in each cycle of a core-side access (passes), the clock-domain
-       crossing check in sign-off (planned)
+       crossing check in sign-off (passes, runs S7 and T16)
    * - R23
      - A lookup of a staged page hits, and its read waits behind a refill from another slice. A
        write-through to the same line is absorbed in the next cycle and its merge writes the line before
@@ -223,3 +228,84 @@ in the Protocol models document. Testbench runs are named by their plusarg. A ch
      - An entry stays in the in-flight table for 2 cycles after its map write, and map updates are made one
        at a time.
      - pipeline model, directed test 4 (passes)
+
+Findings from the implementation runs
+-------------------------------------
+
+These faults were found in the routed and judged runs (the record "Run history"). Each is open until its
+covering run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+     - status
+   * - C1
+     - The top's IR drop at peak is 4.01% on VSS (inside T1) and 3.97% on VDD (inside T0) against its 1.8%
+       share, in run T16. T12's IR check alone read 1.4% on the same grid with S5's views. The cause is not
+       found.
+     - serious
+     - None yet. The grid was sized once and is kept, so the difference between T12 and T16 must be
+       explained first.
+     - sign-off's ``ir`` at both levels, the project's IR check at 1.25 times peak
+     - open
+   * - C2
+     - The crossing of T1's inputs over T0 is left to the repairs. The command queue's write data reaches
+       T1 on long M7 nets over T0, one driven at 424 ps of slew, and T1's inputs carry the slice's own
+       input delay cells, inserted because the slice's minimum input budget is 0 ps. Setup misses by 151.8
+       ps on 548 endpoints in the top's sign-off and by 172.3 ps in flat timing (run T16).
+     - serious
+     - None yet. The delay sits in the crossing's buffers and in T1's input delay cells (record "Run
+       T16").
+     - flat timing, the top's sign-off
+     - open
+   * - C3
+     - The top's detailed router stepped two of T1's input nets through M6 over T0, the slice's own layer,
+       where they touch T0's M6 rails, and shorted VDD to VSS (8 LVS shorts, 85 router markers and 6 DRC
+       markers in run T16, all where the router stopped after six passes).
+     - serious
+     - The detailed route runs twenty passes since commit f483ad0, not yet on the top. T16's last two
+       passes cut the markers from 908 to 74 in about three minutes.
+     - sign-off's routing and LVS checks
+     - open
+   * - C4
+     - The top's clock tree does not balance its port registers: they spread over 140.7 ps at SS against
+       45.5 ps, with the drain port's data registers 141 ps before the mean (run T16). Neither tree meets
+       the clock-pin slew limit of 60 ps at TT: the slice reads 70.2 ps on 6 pins (run S8) and the top
+       108.9 ps on 111 pins.
+     - serious
+     - The slice's port registers have a tree of their own since commit f483ad0 (38.9 ps in run S8's
+       sign-off). The top has no such step yet. Both trees aim 20% below the slew limit on estimated
+       wires, which the routed trees exceed.
+     - sign-off's clocks check, the project's port-skew check
+     - open
+   * - C5
+     - The drain has no rate above the append rate, since its port moves one beat per cycle, so a drain lag
+       is never made up. Merges also share the bank groups' write credits with page beats, and four merges
+       behind a refill can stop the command stream for about 1,000 cycles. The workload at seed 1 measures
+       981 eviction beats per 1,000 cycles.
+     - serious
+     - None yet. A separate pool of merge credits would remove the second cause (record "Eviction
+       throughput").
+     - the workload run at seeds 1 to 5
+     - open
+   * - C6
+     - ``make signoff`` cannot end within one session: on a clean checkout it took 518.5 minutes of run time
+       on thirteen threads, over two sittings.
+     - minor
+     - None. The make resumes by content signatures, so a second sitting rebuilds no stage that had ended,
+       and only the sign-off runs and the checks run again.
+     - the timed run of ``make signoff`` on a clean checkout
+     - open
+   * - C7
+     - Seven of the top's surviving mutants (8, 13, 22, 90, 91, 102 and 106) were judged unable to change
+       any port behaviour that the specification defines by reading the RTL alone.
+     - minor
+     - None yet.
+     - a test or a proof for each
+     - open

@@ -259,6 +259,9 @@ Known weaknesses
 - S8's tree and global-route databases were kept, with their files' dates moved forward, across a change
   to a comment in ``flow/pnr/cts.tcl`` (commit f483ad0) that would have rebuilt them. The stage's commands
   are the same, and a clean checkout rebuilds them.
+- The Specification (section Clocking) says that the testbench asserts the gap of 4 cycles between the
+  BIST select and the first and last BIST access in every run. The bench holds no such assertion, and the
+  Design review lists it as planned (R11).
 - A run of single-line reads from one slice returns one beat per four cycles.
 - Four write-throughs behind a refill of their page in one bank group can take all its credits and stop the
   command stream for up to about 1,000 cycles (record "Eviction throughput").

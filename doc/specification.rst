@@ -613,9 +613,10 @@ Pins
      - 93
      - 51% of 182
    * - ``clk``, ``rst_n``, scan and test
-     - east outer edge of the south half, at the spine's height, M4 and M6
+     - south outer edge east of B1, below the hub, M5 and M7 (``rst_n`` on the notch's south edge at the
+       inner corner, since it gates the ready outputs)
      - 86
-     - 5% of 1,640
+     - 5% of 1,657
 
 Layers
 ~~~~~~

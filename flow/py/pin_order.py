@@ -134,9 +134,12 @@ with open(arguments.table, "w", newline="") as out:
 print(f"{level}: {len(rows)} pin shapes of {len(block.getBTerms())} ports, written to {arguments.table}")
 for edge in edges:
     on_edge = [row for row in rows if row["edge"] == edge]
-    for group in sorted({row["group"] for row in on_edge}, key=lambda name: min(row["along"] for row in on_edge if row["group"] == name)):
+    first = {}
+    for row in on_edge:
+        first[row["group"]] = min(first.get(row["group"], row["along"]), row["along"])
+    for group in sorted(first, key=first.get):
         members = [row for row in on_edge if row["group"] == group]
-        low = min(row["along"] for row in members) / dbu
+        low = first[group] / dbu
         high = max(row["along"] for row in members) / dbu
         layers = " ".join(sorted({row["layer"] for row in members}))
         print(f"  {edge:12s} {group:30s} {len(members):5d} pins  {low:9.3f} .. {high:9.3f} um  {layers}")

@@ -12,12 +12,49 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
 
+# SUPPLY PINS
+# Sign-off's grid analysis loads a block at the middle of each of its supply pin shapes, so a pin that
+# runs the slice's whole width takes all of its current at one point (top run T16: 28 mV, 4.0%, against
+# about 10 mV on the top's own cells). The abstract gives each M6 supply strap as abutting pieces
+# instead, so that the load is spread along the strap as the slice's cells draw it. The shapes cover
+# the same metal.
+set supply_pin_piece 10.8          ;# um, half the top's M7 strap pitch
+
+proc split_supply_pins { lef piece } {
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out [open $lef w]
+  set supply 0
+  foreach line $lines {
+    if { [regexp {^  PIN } $line] } {
+      set supply 0
+    }
+    if { [regexp {^\s+USE (POWER|GROUND) ;} $line] } {
+      set supply 1
+    }
+    if { $supply && [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1] \
+         && $x1 - $x0 > 2 * $piece } {
+      set count [expr { round(($x1 - $x0) / $piece) }]
+      for { set i 0 } { $i < $count } { incr i } {
+        set left [format %.3f [expr { $x0 + ($x1 - $x0) * $i / $count }]]
+        set right [format %.3f [expr { $x0 + ($x1 - $x0) * ($i + 1) / $count }]]
+        puts $out "${indent}RECT  $left $y0 $right $y1 ;"
+      }
+      continue
+    }
+    puts $out $line
+  }
+  close $out
+}
+
 # VIEWS
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $build_dir/views/${design}_$corner_name.lib
 if { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  split_supply_pins $build_dir/views/$design.lef $supply_pin_piece
 }
 report_clock_latency
 report_worst_slack -max

@@ -9,7 +9,7 @@ CHOSEN_FLOP = 5000
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["scan-tie", "scan-enable", "unknown-output", "slvt", "blockage",
-                                          "wide-channel", "late-clock", "ir-report"])
+                                          "wide-channel", "late-clock", "ir-report", "wire-over-slice"])
     parser.add_argument("source", nargs="?")
     parser.add_argument("target")
     parser.add_argument("--signal", default="irq")
@@ -140,6 +140,27 @@ def late_clock(block):
     print(f"{register.getName()} clocked through four buffers")
 
 
+def wire_over_slice(block, name):
+    """A net of its own with one M6 wire across the middle of a slice."""
+    import odb
+
+    inst = block.findInst(name)
+    if inst is None:
+        raise SystemExit(f"no instance {name}")
+    box = inst.getBBox()
+    net = odb.dbNet_create(block, "spoiled_over_slice")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(block.getTech().findLayer("M6"), "ROUTED")
+    middle = (box.yMin() + box.yMax()) // 2
+    quarter = (box.xMax() - box.xMin()) // 4
+    encoder.addPoint(box.xMin() + quarter, middle)
+    encoder.addPoint(box.xMax() - quarter, middle)
+    encoder.end()
+    print(f"an M6 wire across the middle of {name}")
+
+
 # A SIGN-OFF REPORT WITH A HIGH DROP
 def ir_report(target, drop):
     items = [{"name": f"drop/{rail}", "status": "fail", "text": f"{drop:.5g} % (at most 0.6), {drop * 7:.3g} mV at u_cell"}
@@ -166,6 +187,8 @@ def main():
             blockage(block)
         elif options.fault == "wide-channel":
             wide_channel(block, options.instance, options.move_um)
+        elif options.fault == "wire-over-slice":
+            wire_over_slice(block, options.instance)
         else:
             late_clock(block)
         design.writeDb(options.target)

@@ -23,7 +23,7 @@ endif
 CHECK_FLOORPLAN_DB ?= $(BUILD)/esu_slice/2_floorplan.odb
 
 CHECK_STEPS := checks-scan-slice checks-scan-top checks-four-state checks-slvt-slice checks-slvt-top \
-  checks-utilization checks-channels checks-skew-slice checks-skew-top checks-ir-slice checks-ir-top checks-ir-levels
+  checks-utilization checks-channels checks-over-slices checks-skew-slice checks-skew-top checks-ir-slice checks-ir-top checks-ir-levels
 
 .PHONY: checks checks-selftest $(CHECK_STEPS)
 
@@ -83,6 +83,11 @@ checks-utilization:
 checks-channels:
 	$(CHECK_OPENROAD_PYTHON) checks/channels.py --level esu $(CHECK_TOP_DB)
 
+# TOP WIRES OVER THE SLICES
+# The slices keep M1 to M6 for themselves, pins aside.
+checks-over-slices:
+	$(CHECK_OPENROAD_PYTHON) checks/over_slices.py --level esu $(CHECK_TOP_DB)
+
 # CLOCK ARRIVAL AT PORT REGISTERS
 # Parasitics come from sign-off's extraction where it has run, and from placement otherwise.
 # Sign-off names its parasitics by the kit's corners (SS, TT, FF).
@@ -114,7 +119,7 @@ checks-ir-levels:
 # Each check is fed a spoiled input and must fail on the fault that was planted.
 SELFTEST_OUT := $(CHECKS_OUT)/selftest
 SELFTEST_CASES := selftest-scan-tie selftest-scan-enable selftest-unknown-output selftest-slvt selftest-utilization \
-  selftest-channels selftest-skew-no-tree selftest-skew-late selftest-ir-high selftest-ir-missing
+  selftest-channels selftest-over-slices selftest-skew-no-tree selftest-skew-late selftest-ir-high selftest-ir-missing
 
 .PHONY: $(SELFTEST_CASES)
 
@@ -171,6 +176,11 @@ selftest-channels:
 	$(CHECK_OPENROAD_PYTHON) checks/spoil.py wide-channel $(CHECK_TOP_DB) $(SELFTEST_OUT)/wide_channel.odb
 	$(call expect_failure,channels,FAIL [0-9],$(CHECK_OPENROAD_PYTHON) checks/channels.py --level esu \
 	  $(SELFTEST_OUT)/wide_channel.odb)
+
+selftest-over-slices:
+	$(CHECK_OPENROAD_PYTHON) checks/spoil.py wire-over-slice --instance u_slice2 $(CHECK_TOP_DB) $(SELFTEST_OUT)/over_slice.odb
+	$(call expect_failure,over_slices,spoiled_over_slice on M6 over u_slice2,$(CHECK_OPENROAD_PYTHON) checks/over_slices.py \
+	  --level esu $(SELFTEST_OUT)/over_slice.odb)
 
 selftest-skew-no-tree:
 	$(call expect_failure,skew_no_tree,no clock tree,python3 checks/port_skew.py --level esu_slice \

@@ -51,12 +51,21 @@ reason = "no reset synchronizer inside the slice for test_mode to bypass; the po
 
 # SLICE PORT BUDGETS
 # Every slice input and output is registered at both ends of the spine; a hub flop and about
-# 500 um of repeated spine wire to the far slice leave 600 ps of the 909 ps period outside.
+# 500 um of repeated spine wire to the far slice leave 600 ps of the 909 ps period outside. No input
+# arrives earlier than 40 ps after the mean in any copy (constraints, esu_slice_ports.sdc).
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.600]
+input_ns = [0.040, 0.600]
 output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["chk_*", "lku_*", "ctl_*", "wr_*", "rd_*", "drn_*", "rst_n", "bist_start"]
+modes = ["shift"]
+input_ns = [0.040, 4.000]
+output_ns = [0.0, 4.000]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

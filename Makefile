@@ -4,6 +4,7 @@ include mk/common.mk
 -include mk/pnr.mk
 -include mk/check.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 -include mk/signoff.mk
 -include mk/bench_seeds.mk
 include mk/ci.mk

@@ -380,6 +380,254 @@ the 32 slots hold the full rate. With slower completion ``ev_ready`` falls betwe
 and no data is lost. At the workload's T = 512 about 18 slots are in use at the peak and 15 on average.
 ``ALLOC_ENTRIES`` does not enter this, since the table holds map updates, not pages.
 
+Merges behind older reads (proposed change)
+-------------------------------------------
+
+This section proposes a change to the slice and is not yet in the RTL. Each bank group of a slice gets an
+*old-line register*, which keeps the line that a merge replaces for as long as reads accepted before the
+write-through still have to take it. A merge then no longer waits for those reads. Its bank read gives
+the line as it was, the register keeps that line, and the merged line is written as for any other merge.
+A read of the slot that was accepted before the write-through and streams the merged beat while the
+register holds it takes its data from the register instead of the bank. The register is freed once every
+read of the slot accepted before the write-through has retired. A group has one register, so a second
+merge of the group that finds it taken and has older reads of its own waits for them as today. We also
+move both bank accesses of a merge (its read and its write) behind the appends of its group, so that a
+merge never takes a bank cycle that the page stream needs. Nothing changes at the ports or at the top,
+and the outcomes in the Interface document stay as they are.
+
+Why the drain falls behind
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule 10 is kept today by making a merge wait until every read of its slot accepted before the
+write-through has retired. Reads return in acceptance order, one beat per cycle, and the workload keeps 16
+refills outstanding, so an older refill can be up to 15 refills, about 1,000 cycles, from its turn. The
+seal of the slot waits for the merge (rule 6), and the drain engine starts a stripe only once all its
+pages are sealed, so the drain stops when the stripes already started are sent. We counted this with a
+probe bound into a private build of the bench at commit daad10a (workload run, seeds 1 to 5). Cycles are
+counted from the first clock edge, and the 20,000-cycle window starts at about cycle 3,300.
+
+.. list-table:: Workload run at commit daad10a
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - figure
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - ``evict_beats_per_kcycle``
+     - 981
+     - 988
+     - 1000
+     - 989
+     - 989
+   * - ``drain_beats_per_kcycle``
+     - 996
+     - 1000
+     - 983
+     - 950
+     - 1000
+   * - ``max_staged_pages``
+     - 30
+     - 30
+     - 18
+     - 31
+     - 29
+   * - cycles of the window with ``ev_ready`` low for want of a free slot
+     - 380
+     - 240
+     - 0
+     - 212
+     - 215
+   * - cycles of the window with ``ev_ready`` low for a full command queue
+     - 0
+     - 0
+     - 0
+     - 7
+     - 0
+   * - seals that waited over 100 cycles up to the window's end, each behind a merge waiting for older
+       reads
+     - 6
+     - 4
+     - 0
+     - 1
+     - 1
+   * - longest such merge wait (cycles)
+     - 1,015
+     - 969
+     - none
+     - 908
+     - 966
+   * - first stripe closed, first drain beat (cycle)
+     - 588, 1,506
+     - 585, 1,439
+     - 587, 610
+     - 584, 607
+     - 587, 1,502
+
+- In seeds 1, 2 and 5 one page of the first stripe waits 834 to 898 cycles for its seal, so the first drain
+  beat leaves 854 to 918 cycles after the stripe closed. In seed 4 the same happens inside the window (a
+  seal of 901 cycles ending at cycle 9,813), and 880 of the drain's 985 idle cycles in the window wait for
+  it. Seed 3 has no such merge and meets the goal.
+- Every stream cycle lost in seeds 1, 2 and 5 is a page start held for want of a free slot. The drain
+  backlog left by the late seal fills the slots and is never worked off (see below).
+- Four merges holding all four write credits of a group never happened in the five runs. Over the whole
+  run the command queue was full with its head out of write credit for 0 to 18 cycles, and it cost the
+  stream 0 to 27 cycles. In 3 of those cycles (seed 4) one merge of the group was waiting for reads.
+
+Drain rate and slot reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain port moves at most one beat per cycle. The workload sends 0 to 2 write-throughs between pages,
+one on average, so at 1000 eviction-stream beats per 1,000 cycles the page beats arrive at
+1000 · 64 / 65 = 985 per 1,000 cycles. The drain has 15 beats per 1,000 cycles to spare, and a drain
+stall of d cycles leaves d beats more staged, which take 65·d cycles of full-rate stream to work off.
+
+At the workload's completion time (T = 512) about 18 slots are in use (Slot lifetime and completion
+time), so 14 slots, 896 beats, are the reserve. A stall of about 900 cycles uses all of it, after which
+``ev_ready`` falls between pages and the stream runs at the drain's pace for as long as the run lasts.
+This is what seeds 1, 2, 4 and 5 show. The drain itself can go no faster, so the design must keep the
+stalls short: no single stall near 900 cycles, and fewer than 15 idle cycles in 1,000 while beats are
+waiting. A merge that waits up to about 1,000 cycles for refills and holds a seal breaks the first bound
+on its own, which is why the proposal removes that wait rather than adding credits.
+
+Write credits
+~~~~~~~~~~~~~
+
+A write credit spent at the command queue's pop in cycle c reaches the slice's boundary register in c+1
+and its input register in c+2, where the entry is written. The earliest bank write is in c+3, the credit
+pulse is registered in c+4 and counted at the top in c+5, so an entry serves at most one command every 5
+cycles. Appends reach a group every second cycle, so 2.5 entries are in flight at the full rate, and a
+collision with the read stream, which has the first claim on the group, adds a cycle. The measurements
+bear out 4 entries (``WRITE_CREDITS``) as the least that holds the rate:
+
+.. list-table:: Private builds of commit daad10a with the same probe (workload run, ``evict_beats_per_kcycle``)
+   :header-rows: 1
+   :widths: 52 9 9 9 9 9
+
+   * - build
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - as committed (4 credits per group)
+     - 981
+     - 988
+     - 1000
+     - 989
+     - 989
+   * - 3 credits per group
+     - 984
+     - 983
+     - 986
+     - 977
+     - 990
+   * - 7 credits per group, in place of a separate pool of merge credits
+     - 993
+     - 1000
+     - 1000
+     - 989
+     - 987
+   * - merges do not wait for older reads, 4 credits per group
+     - 999
+     - 1000
+     - 1000
+     - 999
+     - 1000
+   * - merges do not wait for older reads, 3 credits per group
+     - 987
+     - 990
+     - 986
+     - 988
+     - 985
+   * - merges do not wait, and take no append credit (up to 4 more entries per group)
+     - 999
+     - 1000
+     - 1000
+     - 999
+     - 1000
+   * - merges do not wait, and their bank reads go after the group's appends
+     - 1000
+     - 1000
+     - 1000
+     - 999
+     - 1000
+   * - merges do not wait, and their bank reads and writes go after the group's appends
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+
+In the last five builds a merge is written without waiting, and a read then waits until the merges
+accepted before it have been written or passed, not for an exact count. This gives the timing of the
+proposal with an old-line register of unlimited depth, but the reads accepted before a merge return the
+merged line, so those runs fail their read checks (1 to 30 reads per seed, and none in seed 3). Their
+read rate stays at 1000, their first drain beat leaves by cycle 611, and their staged pages peak at 17
+or 18, against 29 to 31 as committed.
+
+- More credits alone leave the late seals in place (first drain beat still at cycle 1,439 to 1,506 in
+  seeds 1, 2 and 5). A separate pool of merge credits is therefore not proposed on its own, and it would
+  not remove the stop either, since a merge without a credit holds the ordered command stream just as an
+  append does.
+- With 3 credits per group the appends lose 190 to 310 cycles to a full command queue in every seed, with
+  or without the change. The old-line register therefore comes in addition to the 4 entries, not in place
+  of one.
+- Without the wait, seeds 1 and 4 still lose 8 and 4 cycles to a full command queue whose head is out of
+  write credit for 1 or 2 cycles. Taking merges off the append credits changes nothing, so the loss is
+  bank time and not buffer space. The group is saturated when the append stream and the read stream are in
+  one slice, and a merge's read and write then delay appends. With the merge's bank read behind the
+  appends seed 1 reaches 1000 and seed 4 still loses 4 cycles. With its write behind them as well, no
+  stream cycle is lost in any of the five seeds, and the read rate stays at 1000.
+- A merge that yields could wait while page after page streams into its slice beside a read stream, and
+  a read of the merged beat waits for it (rule 11). We bound the wait with an age limit (16 cycles
+  proposed), after which the merge goes ahead of the appends. The last build has no such limit, so the
+  limit's cost is not measured yet.
+
+Rules that change
+~~~~~~~~~~~~~~~~~
+
+- Rule 10 becomes: a merge whose slot has reads accepted before the write-through that have not retired
+  writes its beat only if its group's old-line register is free, and the register then keeps the line the
+  merge read. Otherwise it waits for those reads as before. A read takes the register's line when its slot
+  and beat match and it was accepted before the write-through, which its merge count at acceptance shows.
+  Reads of a slice start in acceptance order, so while the register is held only such reads can reach
+  the beat, apart from the read that starts in the cycle the register is freed, which the merge count
+  excludes.
+- The bank order of each group becomes: a read beat, the oldest ready append, the merge write register,
+  the oldest ready merge's read, the drain. A merge past its age limit comes before the appends.
+- Rules 6, 9, 11 and 12 keep their text. A seal still waits for the merges already in the pipe, which now
+  wait only for the fill and the bank. An overwrite waits for every older read of its slot, so the register
+  is free before the overwrite writes, and a slot is freed only after its reads have retired.
+- The pipeline model gets the old-line register (one per group) and the new bank order, and is run
+  again before the RTL changes.
+  The message model keeps its abstraction of the slice, whose outcomes at the ports do not change, and is
+  run again as well.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+- Each group adds 512 data flops behind one clock gate, a tag of 14 bits (slot, row, merge count and
+  valid) and a third input on the 512-bit read-data multiplexer, about 530 flops and 600 other cells.
+  A slice adds about 1,060 flops and 2,300 cells in all, from 50,832 to about 53,100, within 1.5 times
+  the locked 48,000. The top does not change.
+- At 0.365 um2 per scan flop and about 0.08 um2 per multiplexer bit, a slice grows by about 480 um2 of
+  standard cells. The utilization check read 53.98% on run S7 (``make signoff`` on commit a2faad3), so
+  the slice would read about 57% inside the same outline (217.728 x 145.260 um). The top's outline is
+  untouched. The check's planned 54% would be exceeded, so either the check is re-based on the frozen
+  outline with a written reason, or the same area is found elsewhere in the slice. Fewer entries per
+  group are not a source, as the measurements above show.
+- Timing, from our own OpenSTA run on S8's final netlist with sign-off's slow extraction and the
+  slice's functional SDC (5% OCV, SRAMs derated by 10%): the read-data register that gains the third
+  input has 171.3 ps of slack, the merge write register, whose bank read data the new register also loads,
+  has 41.4 ps, and the reorder buffer's candidate flags, which gain the old-line term and the yield of
+  merges to appends, have 26.9 ps. The SRAM input paths are S8's worst (-4.7 ps, from the read claim into
+  ``u_bank7``), so the yield is decided in those registered flags and the pick of the oldest candidate
+  keeps its two gate levels. The spine and the ports do not change. The 909 ps period holds on these
+  estimates, and the routed slice must confirm it.
+
 Stripe IDs and the free-page FIFO
 ---------------------------------
 

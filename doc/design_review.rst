@@ -290,8 +290,9 @@ covering run passes.
        behind a refill can stop the command stream for about 1,000 cycles. The workload at seed 1 measures
        981 eviction beats per 1,000 cycles.
      - serious
-     - None yet. A separate pool of merge credits would remove the second cause (record "Eviction
-       throughput").
+     - None yet. Probes at seeds 1 to 5 found the stop behind four merges in no run, and late seals behind
+       merges that wait for older reads in four of them, which more credits do not remove (record "Eviction
+       throughput", section "Probes at commit daad10a"). The change proposed for this is reviewed below.
      - the workload run at seeds 1 to 5
      - open
    * - C6
@@ -309,3 +310,170 @@ covering run passes.
      - None yet.
      - a test or a proof for each
      - open
+
+Review of the proposed throughput change
+----------------------------------------
+
+The first version of the change proposed in the Specification, section "Merges behind older reads
+(proposed change)", was given with the requirements and the specification alone to a reviewer who had no
+part in it. The verdict was that it cannot go to RTL as written. A blocking finding stops the RTL until the
+specification answers it. The rule broken is named by its section. Directed tests 8 to 15 are listed in
+the Protocol models document, and none of them can be written before the RTL. A finding stays open until its
+covering test or run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 14 18 16 10
+
+   * - id
+     - failing case
+     - severity
+     - rule broken
+     - fix, or the reason for none
+     - covered by
+     - status
+   * - P1
+     - A refill of slot 3 waits 15 deep. A write-through to beat 62 claims the register with line A and
+       writes B. A single-line read of beat 62 accepted after that write has merge count 0 like an older
+       read, streams while the refill has not retired, matches the register and returns A.
+     - blocking
+     - Ordering rules (rules 7 and 10), Interface "Where requests meet"
+     - A read takes the register only if it carries the register's mark, set at the claim on the reads of
+       the slot already queued.
+     - pipeline model with the register (passes, and returns stale data with the selection by merge
+       count), directed test 8
+     - open, test to write
+   * - P2
+     - A read of beat 10 waits for merge W1, whose line B sits in the merge write register behind appends.
+       W2 to beat 10, with that read older, claims the register. Its line is forwarded from W1, but the
+       register loads A from the bank, and the read returns A.
+     - blocking
+     - Ordering rules (rules 10 and 12), Slice "Byte-merge path"
+     - A merge whose row already has an older merge in the buffer, the merge pipe or the write register
+       never claims. It waits for its older reads.
+     - pipeline model with other pages' traffic (passes, and finds this case with the claim allowed),
+       directed test 9
+     - open, test to write
+   * - P3
+     - Merges of slots 1 and 5 in one group, both with older reads, become ready in consecutive cycles.
+       The registered candidate flags still show the register free, so the second claims it and overwrites
+       slot 1's old line.
+     - blocking
+     - Ordering rules (rule 10), the proposal's one register per group
+     - The claim is made as the merge enters the buffer, from the held flop itself. A group takes one
+       write per cycle.
+     - directed test 10. The model takes one command per cycle and cannot show two claims.
+     - open, test to write
+   * - P4
+     - A merge to slot 3 beat 20 waits behind slot 6's appends. The page is evicted again and overwrites
+       slot 3, and beat 20 of the overwrite, a younger append, wins the bank. The merge then lands on the
+       new copy and the drained CRC covers the mix.
+     - serious
+     - Ordering rules (rule 9), Slice "Stripe buffer"
+     - An entry is ready only when no older entry of its slot is in the buffer, the merge pipe or the
+       write register.
+     - pipeline model with an overwrite after a merge and other pages' traffic (passes), directed test 11
+     - open, test to write
+   * - P5
+     - Three slices hold 30 or 31 pages and every new page goes to slice 2, which also streams reads. A
+       promoted merge's line waits in the write register behind appends for up to 512 cycles, and its seal,
+       the reads of its beat and the next merge wait with it.
+     - serious
+     - Proposal "Drain rate and slot reserve"
+     - The age counts from the merge's entry into the buffer, and the limit covers its bank read and its
+       write register. Promotion never makes an access ready.
+     - a build of the proposal at seeds 1 to 5 printing the longest wait from a merge's arrival to its
+       write and the longest seal wait, pipeline model with a limit of 2 (passes)
+     - open
+   * - P6
+     - A write-through is absorbed while an older refill of its page is queued. Its stripe closes and is
+       sealed, and the drain reads that beat while the register holds it and takes the line before the
+       merge.
+     - serious
+     - Proposal "Drain rate and slot reserve" (drained data and CRC), Slice "CRC-32"
+     - Drain reads and BIST accesses always take the bank.
+     - pipeline model draining every sealed beat (passes), directed test 12
+     - open, test to write
+   * - P7
+     - A refill of page P waits 15 deep. The host writes lines 0 and 2 of P, both in group 0. The first
+       merge claims the register, the second waits about 1,000 cycles, P's seal waits with it and the drain
+       stalls about 900 cycles, using the slot reserve. The probe builds stand for an unlimited register
+       without an age limit and fail read checks.
+     - serious
+     - Proposal "Drain rate and slot reserve", "Bank schedule and throughput"
+     - None yet. A second merge of a group with older reads still falls back to the long wait.
+     - a build of the proposal as specified (one register per group, fallback, limit 16) at seeds 1 to 5
+       recorded in runs/, directed burst test 13
+     - open
+   * - P8
+     - Slice 1 appends and streams reads. A write-through to slot 4 beat 8 is followed by a read of that
+       line, which waits for the merge (rule 11). The merge yields to appends, and the read at the head of
+       the global order holds every slice's reads for 16 to 20 cycles.
+     - serious
+     - Bank schedule and throughput, goal ``read_beats_per_kcycle``
+     - A merge that a queued read waits for is promoted at once.
+     - directed test 14 under a saturated group, the workload run with the limit in place
+     - open, test to write
+   * - P9
+     - The timing claim rests on old paths of a slice that already fails: S8's worst path (-4.7 ps) is the
+       read claim into ``u_bank7``, which the new order rewrites, and the register's gate enable would come
+       from the late claim, the kind of enable that failed on 373 endpoints before.
+     - serious
+     - Outline at RTL freeze
+     - The claim is on the push path, the load enable and the gate enable come from registered flags, and
+       each entry's class is registered with its candidate flag.
+     - synthesis and OpenSTA of the changed slice before acceptance
+     - open
+   * - P10
+     - The slice would place at about 57% in an outline fixed from 54%, and the first count left out about
+       90 um2 (about 57.6% with it). The requirements relax no target, and CI checks utilization.
+     - serious
+     - Outline at RTL freeze
+     - Not decided. The options and their figures are in the proposal's "Area decision".
+     - the utilization check, placement and global route of the changed slice in the frozen outline
+     - open
+   * - P11
+     - The slice grows from about 12,000 to 13,100 flops and each of its 8 chains from about 1,500 to
+       1,640 (9%). Chains are balanced within 5% across levels, and the top's tree is balanced to the
+       slices' insertion delay.
+     - serious
+     - Test, Clocking
+     - The top's chains are stitched again and its tree balanced again.
+     - the chain balance check, the scan shift run, the top's clock tree skew on spine paths
+     - open
+   * - P12
+     - Reset, BIST and four-state behaviour of the register were not stated.
+     - minor
+     - Resets, Test
+     - Held, loaded and marks are reset by ``rst_n``, the select comes from them, and an idle core has
+       every register free.
+     - directed test 15 (core reset of 11 cycles while the register is held and a refill waits, then a
+       refill of the same row read at the earliest cycle), the four-state run
+     - open, test to write
+   * - P13
+     - The 14-bit tag left 2 bits for a merge count that can exceed 3, repeated the slot inside the row, and
+       could not tell older reads apart.
+     - minor
+     - the proposal's "Area and timing"
+     - The tag is the row, held and loaded. Older reads carry marks (P1).
+     - as P1
+     - open
+   * - P14
+     - Rule 9 asks only that older reads have taken their beat, so a 64-beat older refill can still be
+       running when an overwrite writes, and the register can match a beat of the new copy.
+     - minor
+     - Ordering rules (rule 9)
+     - Reads of the new copy carry no mark, and the overwrite waits for older reads to retire.
+     - pipeline model with an overwrite after a merge (passes), directed test 8 with an overwrite between
+       the merge and the younger read
+     - open, test to write
+   * - P15
+     - The pipeline model as described could not reach P1 to P5: no back-to-back reads, one command per
+       cycle, no overlap of retirement with a later read.
+     - serious
+     - Protocol models
+     - The model now has bank latency after the go, retirement at the last access, back-to-back refills,
+       registered readiness, other pages' traffic, an age limit of 2, a drain of every sealed beat and an
+       overwrite after a merge.
+     - ``make model`` (Protocol models document, "Results")
+     - closed, except two claims in one cycle (P3), which the model cannot show

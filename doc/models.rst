@@ -16,9 +16,11 @@ The models need the ``rumur`` package and a C compiler. From the top of the chec
    make model
 
 This generates the C verifier of each model under ``build/model/``, compiles it with
-``cc -O2 -mcx16 -pthread``, runs it on two threads with a limit of 300 seconds and keeps the log
+``cc -O2 -mcx16 -pthread``, runs it on three threads with a limit of 300 seconds and keeps the log
 as ``build/model/<model>.log``. The target fails if a model reports an error, runs out of time or
-does not print its summary. It is not part of CI.
+does not print its summary. The pipeline model is run several times with its options set
+differently (see below). Two of those runs follow the old-line register as first proposed, and
+they pass only if the model finds a read of stale data. The target is not part of CI.
 
 Message model
 -------------
@@ -73,9 +75,10 @@ Pipeline model
 One slice at cycle level. Each cycle the hub presents at most one ordered command (NEW,
 OVERWRITE, the second beat, MERGE, SEAL, SUPERSEDE, RELEASE or READ), may present a lookup and may
 give a read its go. The slice then runs, in this order: the read that was given its go (reads
-have first claim on a bank group), the write buffer of each group (an overwrite waits for the
-reads and merges accepted before it), the merge pipe (write, then read with forwarding from the
-write stage), fill, seal and free, the lookup compare, and the map port. The map port serves a
+have first claim on a bank group), the merge write stage, the write buffer of each group (an
+overwrite waits for the reads and merges accepted before it), the merge read with forwarding from
+the write stage, fill, seal and free, the lookup compare, and the map port. A read waits for every
+merge of its slot accepted before it, as the slice counts them. The map port serves a
 lookup in its address cycle, and otherwise the oldest in-flight entry, which reads the row in one
 free port cycle and writes it in a later one.
 
@@ -102,6 +105,56 @@ Left out:
   port, wr_credit and hold, and more than one command per cycle.
 * Progress is checked as the absence of a circular wait, as in the message model.
 
+Options and runs
+~~~~~~~~~~~~~~~~
+
+The options at the top of the model add what the proposed old-line register needs (Specification,
+"Merges behind older reads (proposed change)"). As written in the file they follow the run above.
+``make model`` also runs the model with these settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - run
+     - settings
+     - what the run adds
+   * - streams
+     - ``LOOKUPS=0 PAGES=1 REFILLS=1 MERGE_BEATS=2 DRAIN=1 READ_LATENCY=1 REGISTERED_FLAGS=1``
+     - The slice as built, with a read's first bank access in the cycle after its go, retirement at its
+       last access, refills of both beats with the next go in a refill's last cycle, merges to both
+       beats, every bank access decided from the state at the start of the cycle, and a drain of every
+       sealed beat before the release.
+   * - register
+     - streams and ``OLD_LINE_REGISTER=1``
+     - The old-line register of each group with its claim, marks, load, select and free, the bank order
+       with promotion at an age of 2 cycles (16 in the slice) or when a read waits for the merge, and
+       the fallback wait.
+   * - register_traffic
+     - register and ``SLOTS=1 OTHER_TRAFFIC=1``
+     - Reads and appends of pages not modelled, which may take either group in any cycle ahead of the
+       modelled merges and appends. This covers every order that other traffic can impose.
+   * - first_select
+     - register and ``FIRST_SELECT=1``
+     - A read takes the register when it had no merge of its slot pending at its acceptance, as first
+       proposed. The run must fail.
+   * - first_load
+     - register_traffic and ``FIRST_LOAD=1``
+     - A merge may claim the register while an older merge of its line is in the merge pipe, and the
+       register is then loaded from the bank, as first proposed. The run must fail.
+
+The register runs check, besides the checks above, that a drained beat holds every accepted write, that
+a read marked for a register refers to a register held for its slot, and that a merge holding the
+register never takes a forwarded line.
+
+Left out of these runs:
+
+* Lookups and the map, which the register does not touch, and a second page.
+* Two merges claiming one register in one cycle. The model takes one command per cycle, so it cannot
+  show the first proposal's double claim (Design review, P3).
+* More than one merge of a group in flight ahead of the merge pipe, and the exact age limit of 16. The
+  runs check data and order under promotion, not the bound on a merge's wait.
+
 Results
 -------
 
@@ -111,7 +164,7 @@ Results
    * - model
      - states
      - rules fired
-     - run time (2 threads)
+     - run time (3 threads)
      - result
    * - esu_messages
      - 2,539,185
@@ -119,13 +172,43 @@ Results
      - 116 s
      - no error
    * - esu_slice_pipeline
-     - 1,044,819
-     - 9,199,981
-     - 139 s
+     - 1,082,795
+     - 9,335,722
+     - 210 s
      - no error
+   * - esu_slice_pipeline, streams
+     - 294,080
+     - 1,153,587
+     - 18 s
+     - no error
+   * - esu_slice_pipeline, register
+     - 882,858
+     - 3,763,165
+     - 55 s
+     - no error
+   * - esu_slice_pipeline, register_traffic
+     - 815,563
+     - 8,101,431
+     - 46 s
+     - no error
+   * - esu_slice_pipeline, first_select
+     - 22,733
+     - 48,217
+     - 1 s
+     - read of stale data, as required
+   * - esu_slice_pipeline, first_load
+     - 19,632
+     - 86,823
+     - 1 s
+     - read of stale data, as required
 
-Larger runs before the cuts (3 versions, 2 lookups, queue of 4, ring of 2 IDs) stopped at the
-time limit after 6 to 31 million states, without an error.
+The machine was shared with place-and-route runs (load about 20 on 15 cores), so the times are long
+for the state counts. Before the options were added, the pipeline model passed with 1,044,819 states in
+139 s on two threads. Larger runs before the cuts (3 versions, 2 lookups, queue of 4, ring of 2 IDs)
+stopped at the time limit after 6 to 31 million states, without an error. Runs of the options with two
+slots and two pages, or with lookups and the read timing together, stopped at the time limit after 0.8 to
+4.8 million states without an error (earlier versions of the model, before the fix of finding 8), which
+is why the register runs leave out lookups and the second page.
 
 Findings
 --------
@@ -172,6 +255,37 @@ the others are rules that the slice must follow and that the specification has t
 7. **Wait per beat.** A read accepted in the cycle in which its beat is written by the fill must
    not wait for the fill. Computing the wait from the slot state alone holds it behind a later
    overwrite, as in finding 3.
+
+The runs with the read and bank timing added three more:
+
+8. **A merge from before an overwrite taken for one of the new fill (the model's own fault).** A
+   merge accepted while P was filling was held off the bank by other traffic until P was overwritten.
+   The model took its wait for the fill as a wait for the new fill, and the merge, a read behind it
+   and the overwrite then waited for each other. The slice keeps each merge's fill generation and
+   makes the overwrite wait for every older merge (rule 9), so it does not do this. The model now
+   marks such merges as older at the overwrite. Trace (register run with other traffic): NEW P,
+   second beat, MERGE line 0, READ line 0 while the merge is held, OVERWRITE P, second beat.
+
+9. **Old-line register selected by merge count** (Design review, P1). A read's count of pending
+   merges at its acceptance does not tell whether it came before the merge that holds the register.
+   In the run's trace the read is older but counts a merge, so it takes the bank. Trace
+   (first_select): NEW P, second beat, MERGE W1 line 0, READ line 0 (counts W1), MERGE W2 line 0 after
+   W1 is written (the read is older, so W2 claims the register), go for the read. It returns the line
+   with W2 applied. In the review's case the read is younger, counts no merge and takes the register.
+
+10. **Old-line register loaded from the bank under a forwarded merge** (Design review, P2). Trace
+    (first_load): NEW P, second beat, MERGE W1 line 1 held off the bank by other traffic for two
+    cycles, READ line 1 and READ line 0 (both wait for W1), MERGE W2 line 1 (claims the register
+    while W1 is in the pipe), other traffic holds W1's write, W2 takes its line from W1 while the
+    register loads the bank's line, then the go of the read of line 1. It returns the line before
+    both merges.
+
+Probes on the register runs, each an added invariant that must fail, showed that the runs reach the
+cases the review asked for: a drain read of a beat whose register is held (8 cycles), an overwrite
+accepted while its slot's register is held and loaded (5), a younger read of a held row (7), a marked
+read taking the register (5), a go in the last cycle of a refill whose reads carry marks (5), a merge
+that falls back while the register is held (8), a promoted merge write (5, with other traffic) and a
+forwarded merge (6, with other traffic). The probes are not part of ``make model``.
 
 Rules for the specification
 ---------------------------
@@ -247,3 +361,52 @@ D1 and D2 are different random data.
      - Evict P and look up P line 0 in the cycle in which beat 0 is accepted and in the cycle
        after, then overwrite P as soon as the last beat is accepted.
      - Both reads return the first copy's line 0, and the overwrite completes.
+
+Tests 8 to 15 cover the old-line register of the proposed change and the findings of its review
+(Design review, P1 to P14). They can only be written with its RTL. "Saturated" below means that another
+slice's page streams into the same slice while a refill streams out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - stimulus
+     - expected outcome
+   * - 8
+     - Stage P in slot 3 with D0. Queue 15 refills of other pages, then a refill of P. Send a
+       write-through to P line 62 with D1, and look up P line 62 once the merge is written, while the
+       refill of P waits. Repeat with an overwrite of P between the write-through and the second
+       lookup.
+     - The refill returns line 62 as D0. The single-line read returns D0 merged with D1, or the
+       overwrite's data in the repeat.
+   * - 9
+     - Saturate P's slice. Send a write-through W1 to P line 10, look up P line 10, then send W2 to
+       line 10 with a different mask.
+     - The read returns P with W1 applied and without W2. W2 waits for the read.
+   * - 10
+     - Queue refills of pages in slots 1 and 5 of one slice, then send write-throughs to even lines of
+       both pages in consecutive cycles.
+     - The second merge waits for its older read, and both refills and a later read of each line return
+       the right data.
+   * - 11
+     - Saturate slot 3's slice with appends of slot 6's page. Send a write-through to P line 20 (slot
+       3), then evict P again (overwrite), flush and drain.
+     - The drained page is the overwrite's data exactly, and ``dr_crc`` matches it.
+   * - 12
+     - Queue a refill of P behind 15 others, send a write-through to P, close P's stripe (flush) and let
+       it drain while the refill waits.
+     - The drained page and ``dr_crc`` include the write-through, and the refill returns the line
+       before it.
+   * - 13
+     - Queue a refill of P behind 15 others and send write-throughs to lines 0 and 2 of P, both even,
+       between two pages.
+     - Data as for test 12. The run prints the second merge's wait, the wait of P's seal and the
+       longest drain stall.
+   * - 14
+     - Saturate slice 1 and send a write-through to slot 4 line 8, then look up that line.
+     - The read returns the merged line, and no read beat is missing at the port between the read and
+       the request before it.
+   * - 15
+     - Hold a register (test 8's set-up), then assert ``rst_n`` for 11 cycles. After the reset, evict a
+       page into the same slot, refill it and look up the same row in the first cycle allowed.
+     - Every read returns the new page, and the four-state run shows no unknown read data or select.

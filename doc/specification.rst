@@ -383,17 +383,21 @@ and no data is lost. At the workload's T = 512 about 18 slots are in use at the 
 Merges behind older reads (proposed change)
 -------------------------------------------
 
-This section proposes a change to the slice and is not yet in the RTL. Each bank group of a slice gets an
-*old-line register*, which keeps the line that a merge replaces for as long as reads accepted before the
-write-through still have to take it. A merge then no longer waits for those reads. Its bank read gives
-the line as it was, the register keeps that line, and the merged line is written as for any other merge.
-A read of the slot that was accepted before the write-through and streams the merged beat while the
-register holds it takes its data from the register instead of the bank. The register is freed once every
-read of the slot accepted before the write-through has retired. A group has one register, so a second
-merge of the group that finds it taken and has older reads of its own waits for them as today. We also
-move both bank accesses of a merge (its read and its write) behind the appends of its group, so that a
-merge never takes a bank cycle that the page stream needs. Nothing changes at the ports or at the top,
-and the outcomes in the Interface document stay as they are.
+**Proposed, not accepted.** The first version of this change (commit 06d51e5) was reviewed against the
+requirements and this specification, and the verdict was that it cannot go to RTL as written (Design
+review, section "Review of the proposed throughput change"). This version answers the three blocking
+findings and states the rules that the review found missing. It stays a proposal until the proposal as
+specified has been built and measured, timed, placed in the frozen outline and stitched for scan, and
+until the area decision below is taken. Nothing in this section is in the RTL.
+
+Each bank group of a slice gets an *old-line register*. A merge whose slot still has reads accepted before
+the write-through claims the register as it enters the group's reorder buffer, if the register is free.
+Its bank read then loads the register with the line as it was, the merged line is written as for any other
+merge, and the reads accepted before the write-through take that beat from the register. The merge no
+longer waits for those reads, and neither does the seal of its slot. A merge that finds the register taken
+waits for its older reads, as every merge does today. We also move both bank accesses of a merge behind
+the appends of its group, with an age limit. Nothing changes at the ports or at the top, and the outcomes
+in the Interface document stay as they are.
 
 Why the drain falls behind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,79 +406,14 @@ Rule 10 is kept today by making a merge wait until every read of its slot accept
 write-through has retired. Reads return in acceptance order, one beat per cycle, and the workload keeps 16
 refills outstanding, so an older refill can be up to 15 refills, about 1,000 cycles, from its turn. The
 seal of the slot waits for the merge (rule 6), and the drain engine starts a stripe only once all its
-pages are sealed, so the drain stops when the stripes already started are sent. We counted this with a
-probe bound into a private build of the bench at commit daad10a (workload run, seeds 1 to 5). Cycles are
-counted from the first clock edge, and the 20,000-cycle window starts at about cycle 3,300.
+pages are sealed, so the drain stops when the stripes already started are sent.
 
-.. list-table:: Workload run at commit daad10a
-   :header-rows: 1
-   :widths: 40 12 12 12 12 12
-
-   * - figure
-     - seed 1
-     - seed 2
-     - seed 3
-     - seed 4
-     - seed 5
-   * - ``evict_beats_per_kcycle``
-     - 981
-     - 988
-     - 1000
-     - 989
-     - 989
-   * - ``drain_beats_per_kcycle``
-     - 996
-     - 1000
-     - 983
-     - 950
-     - 1000
-   * - ``max_staged_pages``
-     - 30
-     - 30
-     - 18
-     - 31
-     - 29
-   * - cycles of the window with ``ev_ready`` low for want of a free slot
-     - 380
-     - 240
-     - 0
-     - 212
-     - 215
-   * - cycles of the window with ``ev_ready`` low for a full command queue
-     - 0
-     - 0
-     - 0
-     - 7
-     - 0
-   * - seals that waited over 100 cycles up to the window's end, each behind a merge waiting for older
-       reads
-     - 6
-     - 4
-     - 0
-     - 1
-     - 1
-   * - longest such merge wait (cycles)
-     - 1,015
-     - 969
-     - none
-     - 908
-     - 966
-   * - first stripe closed, first drain beat (cycle)
-     - 588, 1,506
-     - 585, 1,439
-     - 587, 610
-     - 584, 607
-     - 587, 1,502
-
-- In seeds 1, 2 and 5 one page of the first stripe waits 834 to 898 cycles for its seal, so the first drain
-  beat leaves 854 to 918 cycles after the stripe closed. In seed 4 the same happens inside the window (a
-  seal of 901 cycles ending at cycle 9,813), and 880 of the drain's 985 idle cycles in the window wait for
-  it. Seed 3 has no such merge and meets the goal.
-- Every stream cycle lost in seeds 1, 2 and 5 is a page start held for want of a free slot. The drain
-  backlog left by the late seal fills the slots and is never worked off (see below).
-- Four merges holding all four write credits of a group never happened in the five runs. Over the whole
-  run the command queue was full with its head out of write credit for 0 to 18 cycles, and it cost the
-  stream 0 to 27 cycles. In 3 of those cycles (seed 4) one merge of the group was waiting for reads.
+Private probe builds of the bench at commit daad10a show this (record "Eviction throughput", section
+"Probes at commit daad10a"). At seeds 1, 2, 4 and 5 of the workload run one seal waited 834 to 901 cycles
+behind such a merge, up to 31 pages were staged, and the stream lost 212 to 380 cycles of the window to
+page starts held for want of a free slot (981 to 989 eviction beats per 1,000 cycles). Seed 3 has no such
+merge and measures 1000. Four merges holding all four write credits of a group, the cause recorded before,
+never happened in these runs.
 
 Drain rate and slot reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,10 +426,13 @@ stall of d cycles leaves d beats more staged, which take 65·d cycles of full-ra
 At the workload's completion time (T = 512) about 18 slots are in use (Slot lifetime and completion
 time), so 14 slots, 896 beats, are the reserve. A stall of about 900 cycles uses all of it, after which
 ``ev_ready`` falls between pages and the stream runs at the drain's pace for as long as the run lasts.
-This is what seeds 1, 2, 4 and 5 show. The drain itself can go no faster, so the design must keep the
-stalls short: no single stall near 900 cycles, and fewer than 15 idle cycles in 1,000 while beats are
-waiting. A merge that waits up to about 1,000 cycles for refills and holds a seal breaks the first bound
-on its own, which is why the proposal removes that wait rather than adding credits.
+The drain itself can go no faster, so the design must keep the stalls short:
+
+- no single drain stall near 900 cycles,
+- fewer than 15 idle drain cycles in 1,000 while beats are waiting.
+
+A merge that waits about 1,000 cycles for refills and holds a seal breaks the first bound on its own,
+which is why we remove that wait rather than add credits.
 
 Write credits
 ~~~~~~~~~~~~~
@@ -499,134 +441,204 @@ A write credit spent at the command queue's pop in cycle c reaches the slice's b
 and its input register in c+2, where the entry is written. The earliest bank write is in c+3, the credit
 pulse is registered in c+4 and counted at the top in c+5, so an entry serves at most one command every 5
 cycles. Appends reach a group every second cycle, so 2.5 entries are in flight at the full rate, and a
-collision with the read stream, which has the first claim on the group, adds a cycle. The measurements
-bear out 4 entries (``WRITE_CREDITS``) as the least that holds the rate:
+collision with the read stream, which has the first claim on the group, adds a cycle. So 4 entries
+(``WRITE_CREDITS``) are the least that hold the rate. The probe builds agree:
 
-.. list-table:: Private builds of commit daad10a with the same probe (workload run, ``evict_beats_per_kcycle``)
+- With 3 credits per group the appends lose 193 to 310 cycles of the window to a full command queue at
+  every seed, with or without the merge wait. The old-line register therefore comes in addition to the 4
+  entries, not in place of one.
+- With 7 credits per group, standing for a separate pool of merge credits, the late seals stay (first
+  drain beat still at cycles 1,439 to 1,506 at seeds 1, 2 and 5). A pool of merge credits would not remove
+  the stop either, since a merge without a credit holds the ordered command stream just as an append does.
+- Without the merge wait, seeds 1 and 4 still lose 8 and 4 cycles to a full command queue. Taking merges
+  off the append credits changes nothing, so the loss is bank time in a group that serves the append
+  stream and the read stream together. With a merge's bank read and its write behind the appends, no
+  stream cycle is lost at any of the five seeds.
+
+The builds without the merge wait time a merge as if the register were unlimited, with no age limit and no
+fallback. They fail 1 to 31 read checks per seed (none at seed 3), as they must without the register. They
+are not measurements of this proposal.
+
+The old-line register
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: One register per bank group
    :header-rows: 1
-   :widths: 52 9 9 9 9 9
+   :widths: 20 10 70
 
-   * - build
-     - seed 1
-     - seed 2
-     - seed 3
-     - seed 4
-     - seed 5
-   * - as committed (4 credits per group)
-     - 981
-     - 988
-     - 1000
-     - 989
-     - 989
-   * - 3 credits per group
-     - 984
-     - 983
-     - 986
-     - 977
-     - 990
-   * - 7 credits per group, in place of a separate pool of merge credits
-     - 993
-     - 1000
-     - 1000
-     - 989
-     - 987
-   * - merges do not wait for older reads, 4 credits per group
-     - 999
-     - 1000
-     - 1000
-     - 999
-     - 1000
-   * - merges do not wait for older reads, 3 credits per group
-     - 987
-     - 990
-     - 986
-     - 988
-     - 985
-   * - merges do not wait, and take no append credit (up to 4 more entries per group)
-     - 999
-     - 1000
-     - 1000
-     - 999
-     - 1000
-   * - merges do not wait, and their bank reads go after the group's appends
-     - 1000
-     - 1000
-     - 1000
-     - 999
-     - 1000
-   * - merges do not wait, and their bank reads and writes go after the group's appends
-     - 1000
-     - 1000
-     - 1000
-     - 1000
-     - 1000
+   * - field
+     - bits
+     - contents
+   * - line
+     - 512
+     - the line as the claiming merge read it from the bank
+   * - row
+     - 8
+     - the merge's row, which gives its slot and beat
+   * - held
+     - 1
+     - claimed and not yet freed
+   * - loaded
+     - 1
+     - the line has been loaded
+   * - marks
+     - 1 per read
+     - one flag per read-queue entry and one for the running stream, 17 per group, set on the reads that
+       were accepted before the claiming merge
 
-In the last five builds a merge is written without waiting, and a read then waits until the merges
-accepted before it have been written or passed, not for an exact count. This gives the timing of the
-proposal with an old-line register of unlimited depth, but the reads accepted before a merge return the
-merged line, so those runs fail their read checks (1 to 30 reads per seed, and none in seed 3). Their
-read rate stays at 1000, their first drain beat leaves by cycle 611, and their staged pages peak at 17
-or 18, against 29 to 31 as committed.
+The register follows these rules:
 
-- More credits alone leave the late seals in place (first drain beat still at cycle 1,439 to 1,506 in
-  seeds 1, 2 and 5). A separate pool of merge credits is therefore not proposed on its own, and it would
-  not remove the stop either, since a merge without a credit holds the ordered command stream just as an
-  append does.
-- With 3 credits per group the appends lose 190 to 310 cycles to a full command queue in every seed, with
-  or without the change. The old-line register therefore comes in addition to the 4 entries, not in place
-  of one.
-- Without the wait, seeds 1 and 4 still lose 8 and 4 cycles to a full command queue whose head is out of
-  write credit for 1 or 2 cycles. Taking merges off the append credits changes nothing, so the loss is
-  bank time and not buffer space. The group is saturated when the append stream and the read stream are in
-  one slice, and a merge's read and write then delay appends. With the merge's bank read behind the
-  appends seed 1 reaches 1000 and seed 4 still loses 4 cycles. With its write behind them as well, no
-  stream cycle is lost in any of the five seeds, and the read rate stays at 1000.
-- A merge that yields could wait while page after page streams into its slice beside a read stream, and
-  a read of the merged beat waits for it (rule 11). We bound the wait with an age limit (16 cycles
-  proposed), after which the merge goes ahead of the appends. The last build has no such limit, so the
-  limit's cost is not measured yet.
+#. **Claim.** A merge entering the group's reorder buffer claims the register when its slot has reads
+   accepted before it that have not retired (its read mark differs from the slot's retired count), the
+   held flag is clear, and no older merge of the same row is in the group's buffer, merge pipe or merge
+   write register. The claim is decided from the held flop and the command's own fields. A group takes at
+   most one write per cycle, so two merges never claim one register.
+#. **Marks.** In the cycle of the claim, every read of the slot already in the read queue, and the running
+   stream if it reads that slot, gets the group's mark. A read that enters the queue in the same cycle or
+   later never gets it, whether or not the merge has been written by then.
+#. **Load.** The register is loaded from the data of the claiming merge's own bank read, in the cycle
+   after that read. The load enable and the clock gate's enable come from a registered flag, never from
+   the pick. A merge whose line is in the merge pipe or the write register would take it from there, so
+   rule 1 keeps such a merge from claiming.
+#. **Select.** A read beat of the register's row takes the register's line when the read carries the
+   group's mark and the register is loaded. Every other read beat takes the bank. Until the load the merge
+   has not written, so a marked read still finds the old line in the bank.
+#. **Free.** The held flag clears in the cycle after no queued read and no running stream carries the
+   group's mark.
+#. **Drain and BIST.** Drain reads and BIST accesses always take the bank. The drain reads a page only
+   after its seal, which waits until the page's merges are written, so the bank holds every absorbed write.
+#. **Reset.** ``rst_n`` clears held, loaded and the marks synchronously. The line and row are not reset.
+   The read-data select comes from the mark and the loaded flag, so it is known from the first cycle
+   after reset. BIST is accepted only from an idle core, in which no read is outstanding, so every
+   register is then free.
+#. **Fallback.** A merge that does not claim the register waits for its older reads, as rule 10 says
+   today.
+
+An overwrite of the slot writes only after every read accepted before its beat 0 has retired (rule 9),
+so every marked read has gone before the overwrite's first write, and reads of the new copy carry no mark.
+A slot is freed only after its reads have retired, so a new page in the slot never meets a marked read
+either.
+
+Bank order
+~~~~~~~~~~
+
+Each group is claimed in this order:
+
+#. a read beat,
+#. a promoted merge: its bank read, or the write of the merge write register,
+#. the oldest ready append,
+#. the merge write register,
+#. the oldest ready merge's bank read,
+#. a drain beat.
+
+- **Same slot.** An entry of the reorder buffer, append or merge, is ready only when no older entry of its
+  slot is in the buffer, the merge pipe or the merge write register. This carries the buffer's rule across
+  the new classes. Only an overwrite writes a beat that an older merge of its slot also writes, and its
+  first beat already waits for every older merge (rule 9).
+- **Age limit.** A merge's age counts from its entry into the reorder buffer. At 16 cycles the merge is
+  promoted, and its bank read and then its write register go ahead of the appends. Promotion changes
+  the order among ready accesses only, never whether a merge is ready.
+- **Reads waiting.** A merge that a queued read waits for (rule 11) is promoted at once, because a cycle
+  without a read beat is never made up.
+
+A promoted merge loses bank cycles only to read beats, which take one group in at most two cycles in a
+row. So a merge that is ready when it enters the buffer, and that holds the register or has no older
+reads, is written within 24 cycles of its entry, and a seal waits no longer than that for it. A merge that
+becomes ready later is written within 8 cycles of becoming ready once it is promoted. A merge that falls
+back still waits for its older reads.
 
 Rules that change
 ~~~~~~~~~~~~~~~~~
 
-- Rule 10 becomes: a merge whose slot has reads accepted before the write-through that have not retired
-  writes its beat only if its group's old-line register is free, and the register then keeps the line the
-  merge read. Otherwise it waits for those reads as before. A read takes the register's line when its slot
-  and beat match and it was accepted before the write-through, which its merge count at acceptance shows.
-  Reads of a slice start in acceptance order, so while the register is held only such reads can reach
-  the beat, apart from the read that starts in the cycle the register is freed, which the merge count
-  excludes.
-- The bank order of each group becomes: a read beat, the oldest ready append, the merge write register,
-  the oldest ready merge's read, the drain. A merge past its age limit comes before the appends.
-- Rules 6, 9, 11 and 12 keep their text. A seal still waits for the merges already in the pipe, which now
-  wait only for the fill and the bank. An overwrite waits for every older read of its slot, so the register
-  is free before the overwrite writes, and a slot is freed only after its reads have retired.
-- The pipeline model gets the old-line register (one per group) and the new bank order, and is run
-  again before the RTL changes.
-  The message model keeps its abstraction of the slice, whose outcomes at the ports do not change, and is
-  run again as well.
+- Rule 10 becomes: a merge writes its beat only after every read of its slot accepted before the
+  write-through has retired, unless it holds its group's old-line register, from which those reads then
+  take the beat. So a read never returns a write-through accepted after its lookup.
+- The bank order of Bank schedule and throughput becomes the order above.
+- Rules 6, 9, 11 and 12 keep their text. A seal still waits for the merges already in the pipe. A merge
+  with the register waits only for its fill and for the bank. A merge that falls back waits for its
+  older reads as today, so a second merge of a group with older reads while the register is held can
+  still hold a seal for about 1,000 cycles. How often that happens is not measured (Design review, P7).
+
+The pipeline model was extended for this change (Protocol models document, "Options and runs"). It passes
+with the rules above. With the register selected by merge count, or loaded from the bank under a forwarded
+merge, as first proposed, it finds a read of stale data in each (findings 9 and 10 there).
 
 Area and timing
 ~~~~~~~~~~~~~~~
 
-- Each group adds 512 data flops behind one clock gate, a tag of 14 bits (slot, row, merge count and
-  valid) and a third input on the 512-bit read-data multiplexer, about 530 flops and 600 other cells.
-  A slice adds about 1,060 flops and 2,300 cells in all, from 50,832 to about 53,100, within 1.5 times
-  the locked 48,000. The top does not change.
-- At 0.365 um2 per scan flop and about 0.08 um2 per multiplexer bit, a slice grows by about 480 um2 of
-  standard cells. The utilization check read 53.98% on run S7 (``make signoff`` on commit a2faad3), so
-  the slice would read about 57% inside the same outline (217.728 x 145.260 um). The top's outline is
-  untouched. The check's planned 54% would be exceeded, so either the check is re-based on the frozen
-  outline with a written reason, or the same area is found elsewhere in the slice. Fewer entries per
-  group are not a source, as the measurements above show.
-- Timing, from our own OpenSTA run on S8's final netlist with sign-off's slow extraction and the
-  slice's functional SDC (5% OCV, SRAMs derated by 10%): the read-data register that gains the third
-  input has 171.3 ps of slack, the merge write register, whose bank read data the new register also loads,
-  has 41.4 ps, and the reorder buffer's candidate flags, which gain the old-line term and the yield of
-  merges to appends, have 26.9 ps. The SRAM input paths are S8's worst (-4.7 ps, from the read claim into
-  ``u_bank7``), so the yield is decided in those registered flags and the pick of the oldest candidate
-  keeps its two gate levels. The spine and the ports do not change. The 909 ps period holds on these
-  estimates, and the routed slice must confirm it.
+Each group adds 512 line flops behind one clock gate, 10 tag and flag flops, 17 marks and a 5-bit age
+for each of its 4 buffer entries, and a second input for its beat on the read-data multiplexer. A slice
+adds about 1,120 flops and 1,300 other cells, from 50,832 cells to about 53,250. No forwarding path into
+the register is needed, since rule 1 keeps forwarded merges from claiming. At 0.365 um2 per scan flop and
+about 0.08 um2 for each other cell, the slice's standard cells grow by about 510 um2.
+
+Timing, from our own OpenSTA run on S8's final netlist with sign-off's slow extraction and the slice's
+functional SDC (5% OCV, SRAMs derated by 10%):
+
+- The read-data register, whose input gains the register's line, has 171.3 ps of slack.
+- The register's line is loaded from the bank read data that the merge write register already takes,
+  which has 41.4 ps. Its clock gate opens from a registered flag, because gates with late enables failed
+  before (Outline at RTL freeze).
+- The claim is decided on the buffer's push path from the held flop and the command fields, so the
+  candidate flags (26.9 ps) gain only the promotion and same-slot terms, both registered.
+- The pick of the oldest candidate feeds the SRAM inputs, whose worst path on S8 is already -4.7 ps (from
+  the read claim into ``u_bank7``). The new order must keep the pick at two gate levels, so each entry's
+  class (promoted merge, append, merge) is registered with its candidate flag.
+
+These are estimates on old paths. Synthesis and OpenSTA of the changed slice must confirm them before the
+change is accepted.
+
+Scan and the clock tree change as well. The slice's flops grow from about 12,000 to about 13,100, so each
+of its 8 chains grows from about 1,500 to about 1,640 flops. Chains are balanced within 5% across both
+levels, so the top's chains must be stitched again to the new length. The top's tree is balanced to the
+slices' insertion delay, which 1,120 more sinks change, so the top's clock tree and its skew on the spine
+paths must be checked again.
+
+Area decision (open)
+~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze from a slice utilization of 54%: 217.728 x 145.260 um, with 15,519 um2
+of free area, and the locked outline goals hold the slice to 31,650 um2 and the top's bounding square to
+292,800 um2. The project's utilization check holds the placed slice at 54% or less and read 53.98% on run
+S7, about 8,377 um2 of standard cells. With the register the slice needs about 8,890 um2, which is 57.3% of
+the same free area (the review's count for the first version was about 57.6%). We have not decided
+between these options:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - option
+     - figures
+     - what it needs
+   * - A. Keep the outline, re-base the check
+     - 57.3% in 217.728 x 145.260 um. Outline goals unchanged.
+     - The check's 54% changed with a written reason. Placement and global route of the changed slice in
+       the frozen outline to show that it routes and times, on a slice that already misses setup by
+       4.7 ps.
+   * - B. Re-derive the outline at 54%
+     - Free area of about 16,470 um2, so the slice grows by about 4.9 um to about 217.728 x 150.1 um
+       (32,680 um2 against 31,650). The west arm grows by three slices, so S is about 555 um (bounding
+       square about 308,000 um2 against 292,800).
+     - Both locked outline goals changed by their keeper, and the top floorplan, pins and power grid
+       derived again.
+   * - C. Find the area in the slice
+     - About 510 um2 of the slice's 8,377 um2.
+     - A source. We found none: 3 write credits lose 193 to 310 stream cycles, ``ALLOC_ENTRIES`` is
+       already at its least value of 8, and the drain FIFO and the CRC set the drain rate.
+   * - D. One register per slice
+     - About 260 um2, 55.7%, still above 54%.
+     - As A or B, and more merges fall back to the long wait (P7).
+   * - E. No register
+     - The slice is unchanged (53.98%). The top gains a count of outstanding reads for each of the 32
+       slots and a compare against the lookups in flight, a few hundred cells.
+     - A different mechanism: the hub answers a write-through as not absorbed while a read of its page
+       accepted before it is outstanding, so no merge ever waits for older reads. Rule 5 and the
+       Interface document's outcome of a write-through change, and the DRAM-cache controller keeps more
+       writes. The loss of absorbs and the throughput are not measured.
+
+Option E keeps rule 10 in the slice as it is and only narrows when a write-through is absorbed, so it
+cannot return stale data. It was not part of the review and would need one of its own.
 
 Stripe IDs and the free-page FIFO
 ---------------------------------
@@ -1061,9 +1073,10 @@ Protocol models
 ---------------
 
 Two Murphi models check the ordering rules, each at the smallest size at which requests collide. They were
-written and run before the slice RTL. ``make model`` runs them with Rumur outside CI, and both finish without an error in
-under two and a half minutes on two threads. How they are built and run, what each leaves out and their
-counterexample traces are in the Protocol models document.
+written and run before the slice RTL. ``make model`` runs them with Rumur outside CI, and both finish without
+an error in under four minutes on three threads. The pipeline model is also run with the slice's read and
+bank timing and with the proposed old-line register (Merges behind older reads). How they are built and
+run, what each leaves out and their counterexample traces are in the Protocol models document.
 
 .. list-table::
    :header-rows: 1
@@ -1087,7 +1100,7 @@ counterexample traces are in the Protocol models document.
        sealed page holds every accepted write, that every command fits its slot's state, and the absence
        of a circular wait.
      - 2 slots, 2 pages in one map set of one way (so one overflows), pages of 2 beats, an in-flight table
-       of 2, a read queue of 2, a two-stage merge pipe, 3 data versions per beat. 1,044,819 states.
+       of 2, a read queue of 2, a two-stage merge pipe, 3 data versions per beat. 1,082,795 states.
 
 Neither model has resets, BIST, drain credits or the free-page FIFO, and the pipeline model takes no
 lookups back to back and at most one command per cycle. Both check progress as the absence of a circular

@@ -66,3 +66,216 @@ The bench's power-up was mended later (both resets now start high and fall befor
 record "Slice clock tree, routing and first sign-off", third pass). The reset releases about 1 ns earlier,
 and the workload run at seed 1 then measures 981 eviction beats per 1,000 cycles, with 30 of the 32 page
 slots staged at its peak. The goal of 1000 is missed at seed 1 too, and the throughput margin is open.
+
+Probes at commit daad10a
+------------------------
+
+To find what holds the rate below 1000 at most seeds, we built the bench of commit daad10a privately with
+a counter probe bound into the testbench and ran the workload at seeds 1 to 5. Besides the build as
+committed, eight builds each changed one to three RTL lines to stand for a design choice. These are probes
+of daad10a's bench. None of them is the proposed change (Specification, "Merges behind older reads
+(proposed change)"), none has its old-line register, fallback wait or age limit, and none is committed.
+Builds D to I skip the merge's wait for older reads, so a read accepted before a write-through can return
+the merged line and those runs fail read checks. Their rates only bound what a correct design could reach.
+
+.. list-table:: Private builds
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - build
+     - stands for
+     - change to the RTL of commit daad10a
+   * - A
+     - the design as committed
+     - none
+   * - B
+     - 3 write credits per group
+     - ``WRITE_CREDITS`` 3
+   * - C
+     - 7 write credits per group, in place of a separate pool of merge credits
+     - ``WRITE_CREDITS`` 7
+   * - D
+     - merges do not wait for older reads
+     - the merge's readiness drops the read wait, and a read still waits for an exact merge count
+   * - E
+     - merges do not wait, with an unlimited old-line store as far as timing goes
+     - as D, and a read waits only until the merges accepted before it have been written (a count
+       compare that also passes once later merges are written)
+   * - F
+     - E with 3 write credits per group
+     - as E, ``WRITE_CREDITS`` 3
+   * - G
+     - E, with merges taking no append credit
+     - as E, 8 entries per group, and a merge neither spends nor returns a credit
+   * - H
+     - E, with a merge's bank read after the group's appends
+     - as E, and the pick prefers appends over merges
+   * - I
+     - E, with a merge's bank read and its write register after the group's appends
+     - as H, and the merge write register writes only when no append is ready
+
+The probe reports, among others, every seal and merge that waited over 100 cycles. Build A, seed 1::
+
+    MERGELONG slice 0 group 1 waited 968 cycles ending at 1494
+    SEAL slice 0 slot 0 waited 898 cycles (merges pending 1) ending at 1496
+    STREAM lost 380: queue full 0, no free slot 380, page start pending 0, stripe join 0, other 0
+    FIRST close 588 seal 599 drain 1506; staged max 32 mean 28.0
+
+.. list-table:: ``evict_beats_per_kcycle``, workload run
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - build
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - A
+     - 981
+     - 988
+     - 1000
+     - 989
+     - 989
+   * - B
+     - 984
+     - 983
+     - 986
+     - 977
+     - 990
+   * - C
+     - 993
+     - 1000
+     - 1000
+     - 989
+     - 987
+   * - D
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+   * - E
+     - 999
+     - 1000
+     - 1000
+     - 999
+     - 1000
+   * - F
+     - 987
+     - 990
+     - 986
+     - 988
+     - 985
+   * - G
+     - 999
+     - 1000
+     - 1000
+     - 999
+     - 1000
+   * - H
+     - 1000
+     - 1000
+     - 1000
+     - 999
+     - 1000
+   * - I
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+
+.. list-table:: Stream cycles lost in the window (no free slot, full command queue), longest seal wait and failed read checks
+   :header-rows: 1
+   :widths: 8 18 18 18 18 20
+
+   * - build
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - A
+     - 380, 0; 898; 0
+     - 240, 0; 834; 0
+     - 0, 0; 0; 0
+     - 212, 7; 901; 0
+     - 215, 0; 896; 0
+   * - B
+     - 98, 219; 898; 0
+     - 76, 263; 990; 0
+     - 0, 268; 0; 0
+     - 150, 310; 922; 0
+     - 0, 193; 894; 0
+   * - C
+     - 140, 0; 898; 0
+     - 0, 0; 834; 0
+     - 0, 0; 0; 0
+     - 219, 0; 901; 0
+     - 252, 0; 934; 0
+   * - D
+     - 0, 0; 0; 264
+     - 0, 0; 0; 259
+     - 0, 0; 0; 0
+     - 0, 0; 0; 3
+     - 0, 0; 0; 517
+   * - E
+     - 0, 8; 0; 17
+     - 0, 0; 0; 16
+     - 0, 0; 0; 0
+     - 0, 4; 0; 1
+     - 0, 0; 0; 30
+   * - F
+     - 0, 258; 0; 15
+     - 0, 195; 0; 16
+     - 0, 268; 0; 0
+     - 0, 227; 0; 2
+     - 0, 292; 0; 30
+   * - G
+     - 0, 8; 0; 17
+     - 0, 0; 0; 16
+     - 0, 0; 0; 0
+     - 0, 4; 0; 1
+     - 0, 0; 0; 30
+   * - H
+     - 0, 0; 0; 17
+     - 0, 0; 0; 16
+     - 0, 0; 0; 0
+     - 0, 4; 0; 1
+     - 0, 0; 0; 30
+   * - I
+     - 0, 0; 0; 17
+     - 0, 0; 0; 16
+     - 0, 0; 0; 0
+     - 0, 0; 40; 1
+     - 0, 0; 62; 31
+
+The read rate is 1000 at every seed of every build except D. The drain rate of build A is 996, 1000, 983,
+950 and 1000, and its staged pages peak at 30, 30, 18, 31 and 29. Builds E to I peak at 17 or 18, and
+their first drain beat leaves by cycle 668 (A: cycles 1,439 to 1,506 at seeds 1, 2 and 5).
+
+- In A, every stream cycle lost at seeds 1, 2 and 5 is a page start held for want of a free slot. Each
+  of those seeds has a seal in the warm-up that waited 834 to 898 cycles behind a merge, which waited for
+  a refill of its page accepted before the write-through. The drain starts that much late, the slots fill,
+  and the stream never catches up. Seed 4 has the same wait inside the window (a seal of 901 cycles ending
+  at cycle 9,813). Seed 3 has none and meets the goal.
+- Four merges holding all four credits of a group never happened. Over the whole run the command queue
+  was full with its head out of write credit for 0 to 18 cycles.
+- More credits (C) leave the late seals in place. Fewer (B, F) lose 193 to 310 cycles to a full command
+  queue at every seed, with or without the merge wait.
+- Without the merge wait, the remaining loss at seeds 1 and 4 (E) is bank time in a group that serves the
+  append stream and the read stream together. Taking merges off the credits (G) changes nothing. Moving
+  the merge's bank read (H) and then its write (I) behind the appends removes it.
+
+Not checked, or failed:
+
+- Build D stopped returning reads at seeds 1, 2, 4 and 5 (0 to 321 read beats per 1,000 cycles), because
+  a read waiting for an exact merge count is passed over once a later merge is written. It is kept out of
+  the conclusions.
+- In B and F the probe's longest merge wait reads 23,319 cycles, because its loop reads a fourth buffer
+  entry that those builds lack. Only that figure is wrong, and it is not used here.
+- At seed 5, build I fails 31 read checks against 30 in H. Five reads differ between the two sets (two
+  fail only in H, three only in I). This was not analysed.
+- No build has an age limit or a single old-line register with a fallback wait, so the cost of both is
+  unmeasured. A build of the proposal as specified, at seeds 1 to 5, is still to be made.

@@ -370,8 +370,8 @@ covering test or run passes.
        new copy and the drained CRC covers the mix.
      - serious
      - Ordering rules (rule 9), Slice "Stripe buffer"
-     - An entry is ready only when no older entry of its slot is in the buffer, the merge pipe or the
-       write register.
+     - An append is ready only when no older merge of its slot is in the buffer, the merge pipe or the
+       write register. The overwrite's first beat already waits for them (rule 9).
      - pipeline model with an overwrite after a merge and other pages' traffic (passes), directed test 11
      - open, test to write
    * - P5

@@ -531,10 +531,11 @@ Each group is claimed in this order:
 #. the oldest ready merge's bank read,
 #. a drain beat.
 
-- **Same slot.** An entry of the reorder buffer, append or merge, is ready only when no older entry of its
-  slot is in the buffer, the merge pipe or the merge write register. This carries the buffer's rule across
-  the new classes. Only an overwrite writes a beat that an older merge of its slot also writes, and its
-  first beat already waits for every older merge (rule 9).
+- **Same slot.** An append is ready only when no older merge of its slot is in the buffer, the merge pipe
+  or the merge write register, and a merge only when no older entry of its slot is in the buffer, as
+  today. This carries the buffer's rule across the new classes. Only an overwrite has appends younger than
+  a merge of its slot, and its first beat already waits for every older merge (rule 9), with its other
+  beats behind the first. A merge of the row that the write register holds still joins it (rule 12).
 - **Age limit.** A merge's age counts from its entry into the reorder buffer. At 16 cycles the merge is
   promoted, and its bank read and then its write register go ahead of the appends. Promotion changes
   the order among ready accesses only, never whether a merge is ready.
@@ -566,8 +567,8 @@ merge, as first proposed, it finds a read of stale data in each (findings 9 and 
 Area and timing
 ~~~~~~~~~~~~~~~
 
-Each group adds 512 line flops behind one clock gate, 10 tag and flag flops, 17 marks and a 5-bit age
-for each of its 4 buffer entries, and a second input for its beat on the read-data multiplexer. A slice
+Each group adds 512 line flops behind one clock gate, 10 tag and flag flops, 17 marks, a 5-bit age for
+each of its 4 buffer entries and a second input for its beat on the read-data multiplexer. A slice
 adds about 1,120 flops and 1,300 other cells, from 50,832 cells to about 53,250. No forwarding path into
 the register is needed, since rule 1 keeps forwarded merges from claiming. At 0.365 um2 per scan flop and
 about 0.08 um2 for each other cell, the slice's standard cells grow by about 510 um2.
@@ -599,8 +600,8 @@ Area decision (open)
 
 The outline was fixed at RTL freeze from a slice utilization of 54%: 217.728 x 145.260 um, with 15,519 um2
 of free area, and the locked outline goals hold the slice to 31,650 um2 and the top's bounding square to
-292,800 um2. The project's utilization check holds the placed slice at 54% or less and read 53.98% on run
-S7, about 8,377 um2 of standard cells. With the register the slice needs about 8,890 um2, which is 57.3% of
+292,800 um2. The project's utilization check holds the slice's floorplan to 54% or less and read 53.98% on
+run S7, about 8,377 um2 of standard cells. With the register the slice needs about 8,890 um2, which is 57.3% of
 the same free area (the review's count for the first version was about 57.6%). We have not decided
 between these options:
 
@@ -618,8 +619,8 @@ between these options:
        4.7 ps.
    * - B. Re-derive the outline at 54%
      - Free area of about 16,470 um2, so the slice grows by about 4.9 um to about 217.728 x 150.1 um
-       (32,680 um2 against 31,650). The west arm grows by three slices, so S is about 555 um (bounding
-       square about 308,000 um2 against 292,800).
+       (32,680 um2 against 31,650). The L's height holds three slices, so S grows by about 14.6 um to
+       about 555 um (bounding square about 308,000 um2 against 292,800).
      - Both locked outline goals changed by their keeper, and the top floorplan, pins and power grid
        derived again.
    * - C. Find the area in the slice

@@ -634,12 +634,17 @@ between these options:
      - The slice is unchanged (53.98%). The top gains a count of outstanding reads for each of the 32
        slots and a compare against the lookups in flight, a few hundred cells.
      - A different mechanism: the hub answers a write-through as not absorbed while a read of its page
-       accepted before it is outstanding, so no merge ever waits for older reads. Rule 5 and the
-       Interface document's outcome of a write-through change, and the DRAM-cache controller keeps more
-       writes. The loss of absorbs and the throughput are not measured.
+       accepted before it is outstanding, so no merge waits for older reads. Rule 5 and the Interface
+       document's outcome of a write-through change, and the DRAM-cache controller keeps more writes.
 
 Option E keeps rule 10 in the slice as it is and only narrows when a write-through is absorbed, so it
-cannot return stale data. It was not part of the review and would need one of its own.
+cannot return stale data. Two probe builds of commit daad10a stand for it (record "Eviction throughput",
+section "Probes of refusing write-throughs behind older reads"). With the refusal alone the workload
+measures 999, 1000, 1000, 999 and 999 eviction beats per 1,000 cycles at seeds 1 to 5, and with a merge's
+bank accesses also behind the appends 1000 at seeds 1 to 4 and 999 at seed 5. The read rate is 1000, no
+seal waits behind a merge, every data check passes, and 0 to 4 of about 350 write-throughs per run are
+refused that rule 5 absorbs today. The hub's tracking was not designed or timed, and option E was not
+part of the review and would need one of its own.
 
 Stripe IDs and the free-page FIFO
 ---------------------------------

@@ -279,3 +279,71 @@ Not checked, or failed:
   fail only in H, three only in I). This was not analysed.
 - No build has an age limit or a single old-line register with a fallback wait, so the cost of both is
   unmeasured. A build of the proposal as specified, at seeds 1 to 5, is still to be made.
+
+Probes of refusing write-throughs behind older reads
+----------------------------------------------------
+
+Option E of the area decision (Specification, "Merges behind older reads (proposed change)") keeps the
+slice as it is and narrows absorption instead: the hub answers a write-through as not absorbed while a
+lookup of its page accepted at an earlier edge has not finished. Two more private builds of commit
+daad10a's bench stand for it, with the same counter probe and a second one bound into the testbench. The
+second probe follows every lookup from its acceptance to its miss answer or its last read beat, and the
+hub's absorb decision is ANDed with its answer. They are probes, not a design of the hub's tracking, and
+they are not committed.
+
+- Build J: the refusal alone.
+- Build K: the refusal, with a merge's bank read and its write register behind the group's appends as in
+  build I, and no age limit.
+
+.. list-table:: Workload run, builds J and K
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - figure
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - J, ``evict_beats_per_kcycle``
+     - 999
+     - 1000
+     - 1000
+     - 999
+     - 999
+   * - J, stream cycles lost to a full command queue
+     - 8
+     - 0
+     - 0
+     - 4
+     - 3
+   * - K, ``evict_beats_per_kcycle``
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 999
+   * - K, stream cycles lost to a full command queue
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+   * - write-throughs refused for an older read, J and K (of all write-throughs decided)
+     - 3 of 378, 3 of 375
+     - 2 of 377, 2 of 377
+     - 0 of 368, 0 of 368
+     - 1 of 355, 1 of 349
+     - 4 of 343, 4 of 343
+
+The read rate is 1000 at every seed, no stream cycle is lost for want of a free slot, and no merge waited
+more than 6 cycles. The longest seal wait is 0 cycles, except 40 at seed 4 of K. The first drain beat
+leaves by cycle 611, and at most 18 pages are staged. Every data check passes. The only failed checks, one
+each at seeds 1, 2 and 5 in both builds, are the bench's outcome check ``refused, but its copy is in the
+open stripe``, which follows rule 5 as it stands::
+
+    CHECK FAILED at clk edge 523 (475862): write-through 4 to page 68d77c2 refused, but its copy is in the open stripe
+
+Not checked: the refusal at the hub itself (a count of outstanding reads per slot and a compare against
+the lookups in flight), its timing and area, and the age limit that K would need for the reasons of
+findings P5 and P8 of the review. The lost absorbs (0 to 4 in a run) were not valued at the DRAM cache.

@@ -202,7 +202,7 @@ Results
      - 1 s
      - read of stale data, as required
 
-The machine was shared with place-and-route runs (load about 20 on 15 cores), so the times are long
+The machine was also running place-and-route jobs (load about 20 on 15 cores), so the times are long
 for the state counts. Before the options were added, the pipeline model passed with 1,044,819 states in
 139 s on two threads. Larger runs before the cuts (3 versions, 2 lookups, queue of 4, ring of 2 IDs)
 stopped at the time limit after 6 to 31 million states, without an error. Runs of the options with two

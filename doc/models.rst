@@ -20,7 +20,9 @@ This generates the C verifier of each model under ``build/model/``, compiles it 
 as ``build/model/<model>.log``. The target fails if a model reports an error, runs out of time or
 does not print its summary. The pipeline model is run several times with its options set
 differently (see below). Two of those runs follow the old-line register as first proposed, and
-they pass only if the model finds a read of stale data. The target is not part of CI.
+they pass only if the model finds a read of stale data. That rule was seen to fail when given the
+register run, which finds no error (``make build/model/esu_slice_pipeline_register.miss``). The target
+is not part of CI.
 
 Message model
 -------------

@@ -425,8 +425,9 @@ covering test or run passes.
      - synthesis and OpenSTA of the changed slice before acceptance
      - open
    * - P10
-     - The slice would place at about 57% in an outline fixed from 54%, and the first count left out about
-       90 um2 (about 57.6% with it). The requirements relax no target, and CI checks utilization.
+     - The slice would place at about 57% in an outline fixed from 54%, about 57.6% with what the first
+       count left out (a forwarding multiplexer, read marks, age counters). The requirements relax no
+       target, and CI checks utilization.
      - serious
      - Outline at RTL freeze
      - Not decided. The options and their figures are in the proposal's "Area decision".

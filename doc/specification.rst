@@ -380,6 +380,272 @@ the 32 slots hold the full rate. With slower completion ``ev_ready`` falls betwe
 and no data is lost. At the workload's T = 512 about 18 slots are in use at the peak and 15 on average.
 ``ALLOC_ENTRIES`` does not enter this, since the table holds map updates, not pages.
 
+Merges behind older reads (proposed change)
+-------------------------------------------
+
+**Proposed, not accepted.** The first version of this change (commit 06d51e5) was reviewed against the
+requirements and this specification, and the verdict was that it cannot go to RTL as written (Design
+review, section "Review of the proposed throughput change"). This version answers the three blocking
+findings and states the rules that the review found missing. It stays a proposal until the proposal as
+specified has been built and measured, timed, placed in the frozen outline and stitched for scan, and
+until the area decision below is taken. Nothing in this section is in the RTL.
+
+Each bank group of a slice gets an *old-line register*. A merge whose slot still has reads accepted before
+the write-through claims the register as it enters the group's reorder buffer, if the register is free.
+Its bank read then loads the register with the line as it was, the merged line is written as for any other
+merge, and the reads accepted before the write-through take that beat from the register. The merge no
+longer waits for those reads, and neither does the seal of its slot. A merge that finds the register taken
+waits for its older reads, as every merge does today. We also move both bank accesses of a merge behind
+the appends of its group, with an age limit. Nothing changes at the ports or at the top, and the outcomes
+in the Interface document stay as they are.
+
+Why the drain falls behind
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule 10 is kept today by making a merge wait until every read of its slot accepted before the
+write-through has retired. Reads return in acceptance order, one beat per cycle, and the workload keeps 16
+refills outstanding, so an older refill can be up to 15 refills, about 1,000 cycles, from its turn. The
+seal of the slot waits for the merge (rule 6), and the drain engine starts a stripe only once all its
+pages are sealed, so the drain stops when the stripes already started are sent.
+
+Private probe builds of the bench at commit daad10a show this (record "Eviction throughput", section
+"Probes at commit daad10a"). At seeds 1, 2, 4 and 5 of the workload run one seal waited 834 to 901 cycles
+behind such a merge, up to 31 pages were staged, and the stream lost 212 to 380 cycles of the window to
+page starts held for want of a free slot (981 to 989 eviction beats per 1,000 cycles). Seed 3 has no such
+merge and measures 1000. Four merges holding all four write credits of a group, the cause recorded before,
+never happened in these runs.
+
+Drain rate and slot reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain port moves at most one beat per cycle. The workload sends 0 to 2 write-throughs between pages,
+one on average, so at 1000 eviction-stream beats per 1,000 cycles the page beats arrive at
+1000 · 64 / 65 = 985 per 1,000 cycles. The drain has 15 beats per 1,000 cycles to spare, and a drain
+stall of d cycles leaves d beats more staged, which take 65·d cycles of full-rate stream to work off.
+
+At the workload's completion time (T = 512) about 18 slots are in use (Slot lifetime and completion
+time), so 14 slots, 896 beats, are the reserve. A stall of about 900 cycles uses all of it, after which
+``ev_ready`` falls between pages and the stream runs at the drain's pace for as long as the run lasts.
+The drain itself can go no faster, so the design must keep the stalls short:
+
+- no single drain stall near 900 cycles,
+- fewer than 15 idle drain cycles in 1,000 while beats are waiting.
+
+A merge that waits about 1,000 cycles for refills and holds a seal breaks the first bound on its own,
+which is why we remove that wait rather than add credits.
+
+Write credits
+~~~~~~~~~~~~~
+
+A write credit spent at the command queue's pop in cycle c reaches the slice's boundary register in c+1
+and its input register in c+2, where the entry is written. The earliest bank write is in c+3, the credit
+pulse is registered in c+4 and counted at the top in c+5, so an entry serves at most one command every 5
+cycles. Appends reach a group every second cycle, so 2.5 entries are in flight at the full rate, and a
+collision with the read stream, which has the first claim on the group, adds a cycle. So 4 entries
+(``WRITE_CREDITS``) are the least that hold the rate. The probe builds agree:
+
+- With 3 credits per group the appends lose 193 to 310 cycles of the window to a full command queue at
+  every seed, with or without the merge wait. The old-line register therefore comes in addition to the 4
+  entries, not in place of one.
+- With 7 credits per group, standing for a separate pool of merge credits, the late seals stay (first
+  drain beat still at cycles 1,439 to 1,506 at seeds 1, 2 and 5). A pool of merge credits would not remove
+  the stop either, since a merge without a credit holds the ordered command stream just as an append does.
+- Without the merge wait, seeds 1 and 4 still lose 8 and 4 cycles to a full command queue. Taking merges
+  off the append credits changes nothing, so the loss is bank time in a group that serves the append
+  stream and the read stream together. With a merge's bank read and its write behind the appends, no
+  stream cycle is lost at any of the five seeds.
+
+The builds without the merge wait time a merge as if the register were unlimited, with no age limit and no
+fallback. They fail 1 to 31 read checks per seed (none at seed 3), as they must without the register. They
+are not measurements of this proposal.
+
+The old-line register
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: One register per bank group
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - field
+     - bits
+     - contents
+   * - line
+     - 512
+     - the line as the claiming merge read it from the bank
+   * - row
+     - 8
+     - the merge's row, which gives its slot and beat
+   * - held
+     - 1
+     - claimed and not yet freed
+   * - loaded
+     - 1
+     - the line has been loaded
+   * - marks
+     - 1 per read
+     - one flag per read-queue entry and one for the running stream, 17 per group, set on the reads that
+       were accepted before the claiming merge
+
+The register follows these rules:
+
+#. **Claim.** A merge entering the group's reorder buffer claims the register when its slot has reads
+   accepted before it that have not retired (its read mark differs from the slot's retired count), the
+   held flag is clear, and no older merge of the same row is in the group's buffer, merge pipe or merge
+   write register. The claim is decided from the held flop and the command's own fields. A group takes at
+   most one write per cycle, so two merges never claim one register.
+#. **Marks.** In the cycle of the claim, every read of the slot already in the read queue, and the running
+   stream if it reads that slot, gets the group's mark. A read that enters the queue in the same cycle or
+   later never gets it, whether or not the merge has been written by then.
+#. **Load.** The register is loaded from the data of the claiming merge's own bank read, in the cycle
+   after that read. The load enable and the clock gate's enable come from a registered flag, never from
+   the pick. A merge whose line is in the merge pipe or the write register would take it from there, so
+   rule 1 keeps such a merge from claiming.
+#. **Select.** A read beat of the register's row takes the register's line when the read carries the
+   group's mark and the register is loaded. Every other read beat takes the bank. Until the load the merge
+   has not written, so a marked read still finds the old line in the bank.
+#. **Free.** The held flag clears in the cycle after no queued read and no running stream carries the
+   group's mark.
+#. **Drain and BIST.** Drain reads and BIST accesses always take the bank. The drain reads a page only
+   after its seal, which waits until the page's merges are written, so the bank holds every absorbed write.
+#. **Reset.** ``rst_n`` clears held, loaded and the marks synchronously. The line and row are not reset.
+   The read-data select comes from the mark and the loaded flag, so it is known from the first cycle
+   after reset. BIST is accepted only from an idle core, in which no read is outstanding, so every
+   register is then free.
+#. **Fallback.** A merge that does not claim the register waits for its older reads, as rule 10 says
+   today.
+
+An overwrite of the slot writes only after every read accepted before its beat 0 has retired (rule 9),
+so every marked read has gone before the overwrite's first write, and reads of the new copy carry no mark.
+A slot is freed only after its reads have retired, so a new page in the slot never meets a marked read
+either.
+
+Bank order
+~~~~~~~~~~
+
+Each group is claimed in this order:
+
+#. a read beat,
+#. a promoted merge: its bank read, or the write of the merge write register,
+#. the oldest ready append,
+#. the merge write register,
+#. the oldest ready merge's bank read,
+#. a drain beat.
+
+- **Same slot.** An append is ready only when no older merge of its slot is in the buffer, the merge pipe
+  or the merge write register, and a merge only when no older entry of its slot is in the buffer, as
+  today. This carries the buffer's rule across the new classes. Only an overwrite has appends younger than
+  a merge of its slot, and its first beat already waits for every older merge (rule 9), with its other
+  beats behind the first. A merge of the row that the write register holds still joins it (rule 12).
+- **Age limit.** A merge's age counts from its entry into the reorder buffer. At 16 cycles the merge is
+  promoted, and its bank read and then its write register go ahead of the appends. Promotion changes
+  the order among ready accesses only, never whether a merge is ready.
+- **Reads waiting.** A merge that a queued read waits for (rule 11) is promoted at once, because a cycle
+  without a read beat is never made up.
+
+A promoted merge loses bank cycles only to read beats, which take one group in at most two cycles in a
+row. So a merge that is ready when it enters the buffer, and that holds the register or has no older
+reads, is written within 24 cycles of its entry, and a seal waits no longer than that for it. A merge that
+becomes ready later is written within 8 cycles of becoming ready once it is promoted. A merge that falls
+back still waits for its older reads.
+
+Rules that change
+~~~~~~~~~~~~~~~~~
+
+- Rule 10 becomes: a merge writes its beat only after every read of its slot accepted before the
+  write-through has retired, unless it holds its group's old-line register, from which those reads then
+  take the beat. So a read never returns a write-through accepted after its lookup.
+- The bank order of Bank schedule and throughput becomes the order above.
+- Rules 6, 9, 11 and 12 keep their text. A seal still waits for the merges already in the pipe. A merge
+  with the register waits only for its fill and for the bank. A merge that falls back waits for its
+  older reads as today, so a second merge of a group with older reads while the register is held can
+  still hold a seal for about 1,000 cycles. How often that happens is not measured (Design review, P7).
+
+The pipeline model was extended for this change (Protocol models document, "Options and runs"). It passes
+with the rules above. With the register selected by merge count, or loaded from the bank under a forwarded
+merge, as first proposed, it finds a read of stale data in each (findings 9 and 10 there).
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+Each group adds 512 line flops behind one clock gate, 10 tag and flag flops, 17 marks, a 5-bit age for
+each of its 4 buffer entries and a second input for its beat on the read-data multiplexer. A slice
+adds about 1,120 flops and 1,300 other cells, from 50,832 cells to about 53,250. No forwarding path into
+the register is needed, since rule 1 keeps forwarded merges from claiming. At 0.365 um2 per scan flop and
+about 0.08 um2 for each other cell, the slice's standard cells grow by about 510 um2.
+
+Timing, from our own OpenSTA run on S8's final netlist with sign-off's slow extraction and the slice's
+functional SDC (5% OCV, SRAMs derated by 10%):
+
+- The read-data register, whose input gains the register's line, has 171.3 ps of slack.
+- The register's line is loaded from the bank read data that the merge write register already takes,
+  which has 41.4 ps. Its clock gate opens from a registered flag, because gates with late enables failed
+  before (Outline at RTL freeze).
+- The claim is decided on the buffer's push path from the held flop and the command fields, so the
+  candidate flags (26.9 ps) gain only the promotion and same-slot terms, both registered.
+- The pick of the oldest candidate feeds the SRAM inputs, whose worst path on S8 is already -4.7 ps (from
+  the read claim into ``u_bank7``). The new order must keep the pick at two gate levels, so each entry's
+  class (promoted merge, append, merge) is registered with its candidate flag.
+
+These are estimates on old paths. Synthesis and OpenSTA of the changed slice must confirm them before the
+change is accepted.
+
+Scan and the clock tree change as well. The slice's flops grow from about 12,000 to about 13,100, so each
+of its 8 chains grows from about 1,500 to about 1,640 flops. Chains are balanced within 5% across both
+levels, so the top's chains must be stitched again to the new length. The top's tree is balanced to the
+slices' insertion delay, which 1,120 more sinks change, so the top's clock tree and its skew on the spine
+paths must be checked again.
+
+Area decision (open)
+~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze from a slice utilization of 54%: 217.728 x 145.260 um, with 15,519 um2
+of free area, and the locked outline goals hold the slice to 31,650 um2 and the top's bounding square to
+292,800 um2. The project's utilization check holds the slice's floorplan to 54% or less and read 53.98% on
+run S7, about 8,377 um2 of standard cells. With the register the slice needs about 8,890 um2, which is 57.3% of
+the same free area (the review's count for the first version was about 57.6%). We have not decided
+between these options:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - option
+     - figures
+     - what it needs
+   * - A. Keep the outline, re-base the check
+     - 57.3% in 217.728 x 145.260 um. Outline goals unchanged.
+     - The check's 54% changed with a written reason. Placement and global route of the changed slice in
+       the frozen outline to show that it routes and times, on a slice that already misses setup by
+       4.7 ps.
+   * - B. Re-derive the outline at 54%
+     - Free area of about 16,470 um2, so the slice grows by about 4.9 um to about 217.728 x 150.1 um
+       (32,680 um2 against 31,650). The L's height holds three slices, so S grows by about 14.6 um to
+       about 555 um (bounding square about 308,000 um2 against 292,800).
+     - Both locked outline goals changed by their keeper, and the top floorplan, pins and power grid
+       derived again.
+   * - C. Find the area in the slice
+     - About 510 um2 of the slice's 8,377 um2.
+     - A source. We found none: 3 write credits lose 193 to 310 stream cycles, ``ALLOC_ENTRIES`` is
+       already at its least value of 8, and the drain FIFO and the CRC set the drain rate.
+   * - D. One register per slice
+     - About 260 um2, 55.7%, still above 54%.
+     - As A or B, and more merges fall back to the long wait (P7).
+   * - E. No register
+     - The slice is unchanged (53.98%). The top gains a count of outstanding reads for each of the 32
+       slots and a compare against the lookups in flight, a few hundred cells.
+     - A different mechanism: the hub answers a write-through as not absorbed while a read of its page
+       accepted before it is outstanding, so no merge waits for older reads. Rule 5 and the Interface
+       document's outcome of a write-through change, and the DRAM-cache controller keeps more writes.
+
+Option E keeps rule 10 in the slice as it is and only narrows when a write-through is absorbed, so it
+cannot return stale data. Two probe builds of commit daad10a stand for it (record "Eviction throughput",
+section "Probes of refusing write-throughs behind older reads"). With the refusal alone the workload
+measures 999, 1000, 1000, 999 and 999 eviction beats per 1,000 cycles at seeds 1 to 5, and with a merge's
+bank accesses also behind the appends 1000 at seeds 1 to 4 and 999 at seed 5. The read rate is 1000, no
+seal waits behind a merge, every data check passes, and 0 to 4 of about 350 write-throughs per run are
+refused that rule 5 absorbs today. The hub's tracking was not designed or timed, and option E was not
+part of the review and would need one of its own.
+
 Stripe IDs and the free-page FIFO
 ---------------------------------
 
@@ -813,9 +1079,10 @@ Protocol models
 ---------------
 
 Two Murphi models check the ordering rules, each at the smallest size at which requests collide. They were
-written and run before the slice RTL. ``make model`` runs them with Rumur outside CI, and both finish without an error in
-under two and a half minutes on two threads. How they are built and run, what each leaves out and their
-counterexample traces are in the Protocol models document.
+written and run before the slice RTL. ``make model`` runs them with Rumur outside CI, and both finish without
+an error in under four minutes on three threads. The pipeline model is also run with the slice's read and
+bank timing and with the proposed old-line register (Merges behind older reads). How they are built and
+run, what each leaves out and their counterexample traces are in the Protocol models document.
 
 .. list-table::
    :header-rows: 1
@@ -839,7 +1106,7 @@ counterexample traces are in the Protocol models document.
        sealed page holds every accepted write, that every command fits its slot's state, and the absence
        of a circular wait.
      - 2 slots, 2 pages in one map set of one way (so one overflows), pages of 2 beats, an in-flight table
-       of 2, a read queue of 2, a two-stage merge pipe, 3 data versions per beat. 1,044,819 states.
+       of 2, a read queue of 2, a two-stage merge pipe, 3 data versions per beat. 1,082,795 states.
 
 Neither model has resets, BIST, drain credits or the free-page FIFO, and the pipeline model takes no
 lookups back to back and at most one command per cycle. Both check progress as the absence of a circular

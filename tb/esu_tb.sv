@@ -70,12 +70,12 @@ module esu_tb;
     edge_count <= edge_count + 1;
   end
 
-  // First clk edge with rst_n high after each core reset
+  // First clk edge with rst_n high after each core reset, numbered as edge_count counts it
   logic   rst_n_seen = 1'b0;
   longint release_edge = 0;
 
   always @(posedge clk) begin
-    if (rst_n && !rst_n_seen) release_edge <= edge_count;
+    if (rst_n && !rst_n_seen) release_edge <= edge_count + 1;
     rst_n_seen <= rst_n;
   end
 
@@ -421,21 +421,28 @@ module esu_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Ready must rise 258 to 270 cycles after the first clk edge with rst_n high
+  // READY AFTER A CORE RESET
+  // ev_ready and lk_ready rise together at an edge 258 to 270 cycles after the first clk edge at which
+  // rst_n is high (interface, Resets). Both are watched from the release, so either one rising early
+  // or alone is seen.
+  localparam int READY_RISE_MIN = 258;
+  localparam int READY_RISE_MAX = 270;
+
   task automatic wait_ready(int limit = 3000);
     int waited = 0;
-    longint delay;
+    longint rise;
     do begin
       @(negedge clk);
       waited++;
-    end while (!(rst_n && ev_ready && lk_ready) && waited < limit);
+    end while (!(rst_n && (ev_ready || lk_ready)) && waited < limit);
+    rise = edge_count - release_edge;
     if (waited >= limit) begin
       check_fail("ev_ready and lk_ready did not rise after reset");
-    end else begin
-      delay = edge_count - release_edge;
-      if (delay < 257 || delay > 271) begin
-        check_fail($sformatf("ev_ready and lk_ready rose %0d cycles after the core reset ended", delay));
-      end
+    end else if (!(ev_ready && lk_ready)) begin
+      check_fail($sformatf("%s rose alone %0d cycles after the core reset ended", ev_ready ? "ev_ready" : "lk_ready", rise));
+    end else if (rise < READY_RISE_MIN || rise > READY_RISE_MAX) begin
+      check_fail($sformatf("ev_ready and lk_ready rose %0d cycles after the core reset ended, expected %0d to %0d",
+                           rise, READY_RISE_MIN, READY_RISE_MAX));
     end
   endtask
 

@@ -2460,6 +2460,7 @@ module esu_tb;
     int index;
     logic [31:0] status;
     logic [63:0] fails;
+    string failing = "";
     if (!$value$plusargs("sram_stuck=%s", suffix)) begin
       check_fail("the bist_stuck run needs +sram_stuck=PATH");
       return;
@@ -2473,10 +2474,15 @@ module esu_tb;
     if (status[3:2] != 2'b00) check_fail($sformatf("BIST_STATUS %08h, expected a fail", status));
     reg_read(REG_BIST_FAIL0, fails[31:0]);
     reg_read(REG_BIST_FAIL1, fails[63:32]);
-    if ((fails & 64'h3F_FFFF_FFFF) != (64'd1 << index)) begin
-      check_fail($sformatf("BIST fails %010h, expected macro %0d only", fails & 64'h3F_FFFF_FFFF, index));
+    fails &= 64'h3F_FFFF_FFFF;
+    if (fails != (64'd1 << index)) begin
+      check_fail($sformatf("BIST fails %010h, expected macro %0d only", fails, index));
     end
-    $display("esu_tb: BIST reported macro %0d (%s) failing", index, suffix);
+    for (int m = 0; m < 38; m++) begin
+      if (fails[m]) failing = {failing, $sformatf(" %0d", m)};
+    end
+    if (failing == "") failing = " none";
+    $display("esu_tb: BIST reported failing macros:%s (stuck bit in macro %0d, %s)", failing, index, suffix);
     end_bist();
   endtask
 

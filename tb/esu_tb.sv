@@ -2374,10 +2374,16 @@ module esu_tb;
     end
   end
 
+  // March C- makes 10 accesses at each of the 256 addresses, and nothing else reaches a macro while
+  // BIST holds the core, so every one of the 38 macros counts exactly this many enabled cycles.
+  localparam int MACRO_COUNT = 38;
+  localparam int BIST_ACCESSES = 2560;
+
   task automatic run_bist(output logic [31:0] status);
     logic [31:0] data;
     bit busy_seen = 1'b0;
     firmware_pause();
+    fakeram_access_pkg::start();
     wr(REG_BIST_CTRL, 32'h1);
     cycles(2);
     bist_hold_check = 1'b1;
@@ -2389,6 +2395,14 @@ module esu_tb;
     end
     if (!status[1]) check_fail("BIST did not finish");
     if (!busy_seen) check_fail("BIST_STATUS.BUSY never seen while BIST ran");
+    fakeram_access_pkg::stop();
+    cycles(2);
+    if (fakeram_access_pkg::reported != MACRO_COUNT || fakeram_access_pkg::fewest != BIST_ACCESSES
+        || fakeram_access_pkg::most != BIST_ACCESSES) begin
+      check_fail($sformatf("%0d macros counted %0d to %0d accesses over the BIST run, expected %0d each for %0d macros",
+                           fakeram_access_pkg::reported, fakeram_access_pkg::fewest, fakeram_access_pkg::most,
+                           BIST_ACCESSES, MACRO_COUNT));
+    end
     reg_read(REG_STATUS, data);
     if (data[3]) check_fail("STATUS.BIST_BUSY still set after BIST finished");
   endtask

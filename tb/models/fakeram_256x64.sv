@@ -1,4 +1,35 @@
 // Behavioural model of the 256x64 SRAM macro: plain writes, registered reads, optional stuck bit.
+
+// ACCESS COUNT
+// Both macro models carry this package, so it is declared once whichever file is read first. While a
+// testbench holds counting high, each macro counts the cycles in which it is enabled, and reports the
+// count when counting falls.
+`ifndef FAKERAM_ACCESS_PKG
+`define FAKERAM_ACCESS_PKG
+package fakeram_access_pkg;
+  bit          counting = 1'b0;
+  int unsigned reported = 0;
+  int unsigned fewest = 0;
+  int unsigned most = 0;
+
+  function automatic void start();
+    reported = 0;
+    fewest = 0;
+    most = 0;
+    counting = 1'b1;
+  endfunction
+
+  function automatic void stop();
+    counting = 1'b0;
+  endfunction
+
+  function automatic void report_count(int unsigned accesses);
+    if (reported == 0 || accesses < fewest) fewest = accesses;
+    if (reported == 0 || accesses > most) most = accesses;
+    reported++;
+  endfunction
+endpackage
+`endif
 module fakeram_256x64 (
   input  logic              clk,
   input  logic              ce_in,
@@ -47,6 +78,22 @@ module fakeram_256x64 (
   end
 
   // ACCESS
+  import fakeram_access_pkg::*;
+
+  int unsigned window_accesses = 0;
+  bit          window_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (counting) begin
+      if (!window_open) window_accesses = 0;
+      window_open = 1'b1;
+      if (ce_in) window_accesses++;
+    end else if (window_open) begin
+      window_open = 1'b0;
+      report_count(window_accesses);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

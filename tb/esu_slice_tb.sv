@@ -208,8 +208,12 @@ module esu_slice_tb;
 
   // OUTPUT MONITOR
   // Outputs are sampled at the rising edge. From the third edge with rst_n high, every idle output of an
-  // OR bus must be zero, and each beat must be the next one expected.
+  // OR bus must be zero, and each beat must be the next one expected. The slice registers rst_n on entry,
+  // so its outputs are cleared from the third edge with rst_n low, except drn_data, which takes its clear
+  // from a register of its own and is zero from the fourth.
   int            live_edges = 0;
+  int            reset_edges = 0;
+  int            drained_since_reset = 0;
   int            credits [2] = '{WRITE_CREDITS, WRITE_CREDITS};
   bit [SLOTS-1:0] seal_seen = '0;
   bit [SLOTS-1:0] free_seen = '0;
@@ -219,7 +223,20 @@ module esu_slice_tb;
   always @(posedge clk) begin
     beat_t expected;
     if (!rst_n) begin
+      if (reset_edges < 4) begin
+        reset_edges++;
+      end
+      if (reset_edges >= 3 && (drn_valid || drn_beat != '0 || drn_last || drn_crc != '0 || rd_data_valid
+                               || rd_data != '0 || rd_data_last || seal_done_valid || free_valid)) begin
+        check_fail($sformatf("outputs not cleared in reset: drn_valid %0b beat %0d last %0b crc %08h, rd_data_valid %0b last %0b data %0s, seal %0b, free %0b",
+                             drn_valid, drn_beat, drn_last, drn_crc, rd_data_valid, rd_data_last,
+                             (rd_data != '0) ? "not zero" : "zero", seal_done_valid, free_valid));
+      end
+      if (reset_edges >= 4 && drn_data != '0) begin
+        check_fail("drn_data not cleared in reset");
+      end
       live_edges = 0;
+      drained_since_reset = 0;
       credits = '{WRITE_CREDITS, WRITE_CREDITS};
       drain_expect.delete();
       read_expect.delete();
@@ -228,6 +245,7 @@ module esu_slice_tb;
       seal_asked = '0;
       release_asked = '0;
     end else begin
+      reset_edges = 0;
       if (live_edges < 3) begin
         live_edges++;
       end
@@ -249,6 +267,7 @@ module esu_slice_tb;
           end else begin
             expected = drain_expect.pop_front();
             drained_beats++;
+            drained_since_reset++;
             if (drn_beat != BEAT_BITS'(expected.beat) || drn_data != expected.data) begin
               check_fail($sformatf("slot %0d drained beat %0d, expected beat %0d%s", expected.slot, drn_beat,
                                    expected.beat, (drn_data != expected.data) ? " with other data" : ""));
@@ -301,25 +320,35 @@ module esu_slice_tb;
   // DRAIN POPS
   // As in the top's drain engine, a pop is decided from drn_count registered once, and the pops of the
   // last three cycles are taken off it, since drn_count counts a pop four cycles after it is made.
-  // A reset can be armed to assert a set number of cycles after a chosen pop.
+  // A reset can be armed to assert a set number of cycles after a chosen pop, or after the first pop of a
+  // page's last beat. Pops take the expected beats in order, so the beat of a pop is the first one not
+  // yet popped.
   logic [2:0] count_delayed [2];
   logic [2:0] pop_history = '0;
   bit         reset_armed = 1'b0;
+  bit         reset_on_last = 1'b0;
   int         reset_after_pops = 0;
   int         reset_delay = 0;
   int         reset_wait = -1;
+  int         pops_since_reset = 0;
 
   always @(negedge clk) begin
     logic [2:0] in_flight;
+    int         popped;
+    bit         popped_last;
     drn_pop = 1'b0;
     if (!rst_n) begin
       count_delayed = '{3'd0, 3'd0};
       pop_history = '0;
+      pops_since_reset = 0;
     end else begin
       in_flight = 3'(pop_history[0]) + 3'(pop_history[1]) + 3'(pop_history[2]);
       if (count_delayed[1] > in_flight && random_below(4) != 0) begin
         drn_pop = 1'b1;
-        if (reset_armed) begin
+        popped = pops_since_reset - drained_since_reset;
+        popped_last = popped < drain_expect.size() && drain_expect[popped].last;
+        pops_since_reset++;
+        if (reset_armed && (!reset_on_last || popped_last)) begin
           if (reset_after_pops == 0) begin
             reset_armed = 1'b0;
             reset_wait = reset_delay;
@@ -347,6 +376,7 @@ module esu_slice_tb;
   longint last_go = -100;
   int     last_length = 0;
   bit     head_ready_seen = 1'b0;
+  bit     go_held = 1'b0;
 
   always @(negedge clk) begin
     rd_go = 1'b0;
@@ -356,7 +386,7 @@ module esu_slice_tb;
       head_ready_seen = 1'b0;
     end else begin
       if (read_lengths.size() > 0 && head_ready_seen && edge_count >= last_go + longint'(last_length)
-          && random_below(4) != 0) begin
+          && !go_held && random_below(4) != 0) begin
         rd_go = 1'b1;
         last_go = edge_count;
         last_length = read_lengths.pop_front();
@@ -370,16 +400,33 @@ module esu_slice_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // The top leaves the fields of its last command on each bus, and a command for one slice reaches all
+  // four, so between commands the fields take any value. The write fields can be held at chosen values.
+  bit write_fields_held = 1'b0;
+
   task automatic clear_commands();
     wr_valid = 1'b0;
-    wr_op = '0;
-    wr_data = '0;
-    wr_mask = '0;
     ctl_valid = 1'b0;
     rd_valid = 1'b0;
     drn_start = 1'b0;
     chk_valid = 1'b0;
     lku_valid = 1'b0;
+    if (!write_fields_held) begin
+      wr_op = 2'(random32());
+      wr_slot = SLOT_BITS'(random32());
+      wr_beat = BEAT_BITS'(random32());
+      wr_page = PAGE_BITS'(random32());
+      wr_data = random_beat();
+      wr_mask = {random32(), random32()};
+    end
+    ctl_op = 2'(random32());
+    ctl_slot = SLOT_BITS'(random32());
+    rd_slot = SLOT_BITS'(random32());
+    rd_line = BEAT_BITS'(random32());
+    rd_refill = random32() % 2;
+    drn_slot = SLOT_BITS'(random32());
+    chk_page = PAGE_BITS'(random32());
+    lku_page = PAGE_BITS'(random32());
   endtask
 
   task automatic wait_hold_low();
@@ -549,6 +596,34 @@ module esu_slice_tb;
     end
   endtask
 
+  // MERGES BEHIND A HELD REFILL
+  // With its go held, a refill keeps the merges accepted after it waiting, so four merges to even lines
+  // of its slot take every entry of group 0's write buffer. The idle write fields then name a new fill of
+  // that slot, whose generation none of the waiting merges has, until the merged lines are read back.
+  task automatic merges_behind_refill(int slot);
+    int lines [4];
+    int waited = 0;
+    while ((read_expect.size() > 0 || credits[0] != WRITE_CREDITS) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000) check_fail("reads or group 0 writes still outstanding before the held refill");
+    go_held = 1'b1;
+    send_read(slot, 0, 1'b1);
+    foreach (lines[i]) begin
+      lines[i] = 16 * i + 2 * random_below(8);
+      merge(slot, lines[i]);
+    end
+    write_fields_held = 1'b1;
+    wr_op = WR_NEW;
+    wr_slot = SLOT_BITS'(slot);
+    cycles(20);
+    go_held = 1'b0;
+    foreach (lines[i]) send_read(slot, lines[i], 1'b0);
+    wait_beats(2000);
+    write_fields_held = 1'b0;
+  endtask
+
   // Stages pages, merges into them, reads them, seals them and starts their drain
   task automatic traffic(int pages, output int slots [$]);
     int slot;
@@ -576,6 +651,8 @@ module esu_slice_tb;
     end
     send_read(slots[random_below(slots.size())], 0, 1'b1);
     send_read(slots[random_below(slots.size())], random_below(BEATS_PER_PAGE), 1'b0);
+
+    merges_behind_refill(slots[random_below(slots.size())]);
 
     // seal and drain
     foreach (slots[i]) begin
@@ -628,14 +705,18 @@ module esu_slice_tb;
     wait_beats(2000);
     release_all(slots);
 
-    // core reset 0 to 2 cycles after a pop, in the middle of a drain
-    for (int round = 0; round < 3; round++) begin
+    // core reset 0 to 2 cycles after a pop, in the middle of a drain, and last in the cycle of a pop of a
+    // page's last beat
+    for (int round = 0; round < 4; round++) begin
       traffic(2 + random_below(3), slots);
-      reset_after_pops = random_below(100);
-      reset_delay = (round + seed) % 3;
+      reset_on_last = (round == 3);
+      reset_after_pops = reset_on_last ? 0 : random_below(100);
+      reset_delay = reset_on_last ? 0 : (round + seed) % 3;
       reset_armed = 1'b1;
       while (rst_n && edge_count < watchdog_cycles) @(negedge clk);
-      $display("esu_slice_tb: core reset %0d cycles after a pop, %0d drain beats checked", reset_delay, drained_beats);
+      reset_on_last = 1'b0;
+      $display("esu_slice_tb: core reset %0d cycles after a pop%s, %0d drain beats checked", reset_delay,
+               (round == 3) ? " of a last beat" : "", drained_beats);
       cycles(11 + random_below(8));
       rst_n = 1'b1;
       wait_init();

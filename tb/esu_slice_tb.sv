@@ -654,8 +654,9 @@ module esu_slice_tb;
 
     merges_behind_refill(slots[random_below(slots.size())]);
 
-    // seal and drain
+    // Each seal follows a merge into its slot, so it must wait for that merge
     foreach (slots[i]) begin
+      merge(slots[i], random_below(BEATS_PER_PAGE));
       seal_asked[slots[i]] = 1'b1;
       seal_seen[slots[i]] = 1'b0;
       sealing[slots[i]] = 1'b1;
@@ -728,6 +729,11 @@ module esu_slice_tb;
     release_all(slots);
     traffic(3, slots);
     wait_beats(2000);
+    release_all(slots);
+
+    // every slot staged, sealed, drained and released at once
+    traffic(SLOTS, slots);
+    wait_beats(4000);
     release_all(slots);
     cycles(20);
 

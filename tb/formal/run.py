@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+ICG_MODEL = "checks/models/ICGx1_ASAP7_75t_R.v"
+
+# PROOFS
+# Each mutant is rebuilt here as a copy of its module with one edit, named MODULE_mutant, so that the
+# design and the mutant stand side by side in one harness. The edit must match the RTL exactly once.
+PROOFS = [
+    {
+        "name": "quiet_count",
+        "mutant": 8,
+        "top": "esu",
+        "harness": "quiet_count.sv",
+        "rtl": "all",
+        "cut": ["ev_port_valid", "lk_port_valid", "done_valid"],
+        "expect": "PASS",
+    },
+    {
+        "name": "lookup_hit_reset",
+        "mutant": 13,
+        "top": "lookup_hit_reset",
+        "harness": "lookup_hit_reset.sv",
+        "engine": "smtbmc z3",
+        "depth": 12,
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/top/esu_lookup.sv"],
+        "edit": ("rtl/top/esu_lookup.sv", "esu_lookup",
+                 "    if (!rst_n) begin\n      lku_hit_q <= '0;",
+                 "    if (!rst_n) begin\n      lku_hit_q <= 4'b1000;"),
+        "expect": "PASS",
+    },
+    {
+        "name": "reset_release",
+        "mutant": 22,
+        "top": "reset_release",
+        "harness": "reset_release.sv",
+        "rtl": ["rtl/common/esu_reset_sync.sv"],
+        "edit": ("rtl/common/esu_reset_sync.sv", "esu_reset_sync",
+                 "      stage2 <= stage1;", "      stage2 <= 1'b1;"),
+        "expect": "PASS",
+    },
+    {
+        "name": "reset_release_mutant",
+        "mutant": 22,
+        "top": "reset_release",
+        "harness": "reset_release.sv",
+        "rtl": ["rtl/common/esu_reset_sync.sv"],
+        "edit": ("rtl/common/esu_reset_sync.sv", "esu_reset_sync",
+                 "      stage2 <= stage1;", "      stage2 <= 1'b1;"),
+        "defines": ["CHECK_MUTANT"],
+        "expect": "FAIL",
+    },
+    {
+        "name": "drain_valid_reset",
+        "mutant": 102,
+        "top": "drain_valid_reset",
+        "harness": "drain_valid_reset.sv",
+        "engine": "smtbmc z3",
+        "depth": 4,
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/slice/esu_slice_crc.sv",
+                "rtl/slice/esu_slice_drain.sv"],
+        "edit": ("rtl/slice/esu_slice_drain.sv", "esu_slice_drain",
+                 "    if (!rst_n) begin\n      drn_valid <= 1'b0;\n      drn_beat <= '0;\n      drn_last <= 1'b0;\n"
+                 "      drn_crc <= '0;\n    end else begin\n      drn_valid <= pop;\n",
+                 "    drn_valid <= pop;\n    if (!rst_n) begin\n      drn_beat <= '0;\n      drn_last <= 1'b0;\n"
+                 "      drn_crc <= '0;\n    end else begin\n"),
+        "expect": "PASS",
+    },
+    {
+        "name": "dir_engine_address",
+        "mutant": 106,
+        "top": "dir_engine_address",
+        "harness": "dir_engine_address.sv",
+        "rtl": ["rtl/common/esu_bist_march.sv"],
+        "edit": ("rtl/common/esu_bist_march.sv", "esu_bist_march",
+                 "    if (!rst_n) begin\n      running <= 1'b0;\n      element <= '0;\n      address <= '0;",
+                 "    if (!rst_n) begin\n      running <= 1'b0;\n      element <= '0;\n      address <= 8'h40;"),
+        "expect": "PASS",
+    },
+]
+
+
+def design_files():
+    with open(os.path.join(ROOT, "design.json")) as design:
+        return json.load(design)["files"]
+
+
+def write_mutant(edit, work):
+    path, module, old, new = edit
+    text = open(os.path.join(ROOT, path)).read()
+    if text.count(old) != 1:
+        raise RuntimeError(f"the edit for {module} matches {text.count(old)} times in {path}")
+    text = text.replace(old, new)
+    text, renamed = re.subn(rf"\bmodule {module}\b", f"module {module}_mutant", text)
+    if renamed != 1:
+        raise RuntimeError(f"module {module} not found in {path}")
+    target = os.path.join(work, f"{module}_mutant.sv")
+    with open(target, "w") as out:
+        out.write(text)
+    return target
+
+
+def write_sby(proof, work, timeout):
+    rtl = design_files() if proof["rtl"] == "all" else proof["rtl"]
+    files = [os.path.join(ROOT, path) for path in rtl] + [os.path.join(ROOT, ICG_MODEL)]
+    if proof["rtl"] == "all":
+        files.append(os.path.join(HERE, "sram_stubs.sv"))
+    if "edit" in proof:
+        files.append(write_mutant(proof["edit"], work))
+    files.append(os.path.join(HERE, proof["harness"]))
+    defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
+    script = [f"read_slang {defines} {' '.join(os.path.basename(f) for f in files)} --top {proof['top']}",
+              f"prep -top {proof['top']}"]
+    script.append("flatten")
+    if "cut" in proof:
+        script.append("cutpoint " + " ".join(f"w:{name}" for name in proof["cut"]))
+
+    # Both copies start from zeros, so the logic that the edit does not reach merges into one
+    script += ["opt_clean", "memory_map", "opt_clean", "setundef -undriven -anyseq", "setundef -zero -init", "simplemap",
+               "opt -fast -purge", "opt_clean"]
+    options = ["mode prove", "multiclock on", f"timeout {timeout}"]
+    if "depth" in proof:
+        options.append(f"depth {proof['depth']}")
+    lines = ["[options]"] + options + ["", "[engines]", proof.get("engine", "abc pdr"), "", "[script]"] + script \
+        + ["", "[files]"] + files
+    sby = os.path.join(work, f"{proof['name']}.sby")
+    with open(sby, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return sby
+
+
+def run(proof, out_dir, timeout):
+    work = os.path.join(out_dir, proof["name"])
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    start = time.time()
+    try:
+        sby = write_sby(proof, work, timeout)
+        result = subprocess.run(["sby", "-f", sby], cwd=work, capture_output=True, text=True,
+                                timeout=timeout + 120)
+        with open(os.path.join(work, "sby.log"), "w") as log:
+            log.write(result.stdout + result.stderr)
+        found = re.findall(r"DONE \((\w+)", result.stdout)
+        status = found[-1] if found else "ERROR"
+    except (RuntimeError, subprocess.TimeoutExpired) as error:
+        status = f"ERROR ({error})"
+    seconds = time.time() - start
+    verdict = "PASS" if status == proof["expect"] else "FAIL"
+    print(f"{verdict} {proof['name']} (mutant {proof['mutant']}): SBY {status}, expected {proof['expect']}, "
+          f"{seconds:.1f} s", flush=True)
+    return verdict == "PASS"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal"))
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args()
+    for tool in ("sby", "yosys", "yosys-abc"):
+        if shutil.which(tool) is None:
+            print(f"formal: {tool} not found")
+            return 1
+    chosen = [p for p in PROOFS if not options.names or p["name"] in options.names]
+    if not chosen:
+        print("formal: no proof chosen")
+        return 1
+    passed = sum(run(proof, os.path.abspath(options.out), options.timeout) for proof in chosen)
+    print(f"formal: {passed} passed, {len(chosen) - passed} failed")
+    return 0 if passed == len(chosen) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -16,8 +16,14 @@ package esu_ref_pkg;
   // A read with nothing ahead of it starts within this many cycles of its lookup
   localparam int FIRST_BEAT_LIMIT = 32;
 
-  // The idle close is taken this many cycles early, since its exact edge is not visible
+  // A stripe that the idle timer is about to close is treated as closing this many cycles early, and
+  // the close itself lands within IDLE_SPAN cycles of IDLE_TIME (interface, Stripes and the directory)
   localparam int IDLE_MARGIN = 3;
+  localparam int IDLE_SPAN = 8;
+
+  // A flush lands inside its CTRL write, or this many cycles after it while the allocator finishes a join
+  localparam int FLUSH_SETTLE = 16;
+  localparam longint NO_EDGE = 64'h7fff_ffff_ffff_ffff;
 
   // Expected lookup answers and write-through outcomes
   localparam int MISS = 0;
@@ -191,6 +197,7 @@ package esu_ref_pkg;
     esu_copy    copies [4];
     int         count;
     bit         closed;
+    bit         closing;       // a flush or the idle timer may close it at any edge now
     int         attempts;
     int         status;
     bit [31:0]  flash_page;
@@ -208,6 +215,7 @@ package esu_ref_pkg;
       id = number[5:0];
       count = 0;
       closed = 1'b0;
+      closing = 1'b0;
       attempts = 0;
       status = STATUS_CLOSED;
       flash_page = '0;
@@ -298,6 +306,13 @@ package esu_ref_pkg;
     int          idle_time;
     longint      last_page_beat;
 
+    // closes that may meet a completing page
+    esu_stripe   closing;
+    longint      closing_until;     // the close has landed by this edge, unless a page floats
+    bit          closing_idle;
+    bit          flush_open;        // between the start and the end of a CTRL.FLUSH write
+    esu_copy     floating;          // completed while the close was undecided: not yet in a stripe
+
     // write-throughs, lookups and reads
     esu_write    writes [$];
     int          write_count;
@@ -323,6 +338,8 @@ package esu_ref_pkg;
     int          overwrites;
     int          supersedes;
     int          undecided_count;
+    int          joined_closing;    // pages that completed while their stripe closed, and joined it
+    int          after_closing;     // and those that opened the next stripe
     longint      evict_beats;
     longint      read_beats;
     longint      drain_beats;
@@ -343,6 +360,8 @@ package esu_ref_pkg;
       overwrites = 0;
       supersedes = 0;
       undecided_count = 0;
+      joined_closing = 0;
+      after_closing = 0;
       evict_beats = 0;
       read_beats = 0;
       drain_beats = 0;
@@ -370,6 +389,11 @@ package esu_ref_pkg;
       programmed_seq.delete();
       idle_time = 0;
       last_page_beat = cycle;
+      closing = null;
+      closing_until = NO_EDGE;
+      closing_idle = 1'b0;
+      flush_open = 1'b0;
+      floating = null;
       writes.delete();
       write_count = 0;
       resolved_count = 0;
@@ -389,7 +413,7 @@ package esu_ref_pkg;
     endfunction
 
     function bit all_programmed();
-      return (live.size() == 0) && (open == null) && (fill == null);
+      return (live.size() == 0) && (open == null) && (fill == null) && (floating == null);
     endfunction
 
     function void note_levels();
@@ -404,6 +428,27 @@ package esu_ref_pkg;
       if (join_waiting != null) begin
         check_fail($sformatf("testbench: page %0h completed while the overwrite of page %0h is undecided", copy.page, join_waiting.page));
       end
+      if (floating != null) begin
+        check_fail($sformatf("testbench: page %0h completed before the stripe of page %0h was settled", copy.page, floating.page));
+      end
+      // Handles are compared on their own: Verilator 5.046 drops a null compare ANDed with a negated bit
+      if (open == null) begin
+        if (flush_open) check_fail($sformatf("testbench: page %0h completed during a flush with no stripe open, which ALLOC_COUNT cannot settle", copy.page));
+      end
+      if (closing != null) begin
+        if (!flush_open && cycle > closing_until) close_open();
+      end
+      if (closing != null) begin
+        // the close may land before or after this page joins
+        floating = copy;
+        copy.staged = 1'b1;
+        trace(copy.page, $sformatf("copy %0d completed while stripe %0d closes", copy.number, closing.id));
+        return;
+      end
+      place(copy);
+    endfunction
+
+    function void place(esu_copy copy);
       if (open == null) begin
         open = new(stripe_count);
         stripe_count++;
@@ -425,19 +470,99 @@ package esu_ref_pkg;
       if (open == null) return;
       if (open.count > 0) begin
         open.closed = 1'b1;
+        open.closing = 1'b0;
         open = null;
+      end
+      if (closing != null) begin
+        closing.closing = 1'b0;
+        closing = null;
       end
     endfunction
 
-    // Called on the CTRL.FLUSH write; the test keeps pages from completing around it
-    function void flush();
-      close_open();
+    function void cancel_close();
+      if (closing != null) closing.closing = 1'b0;
+      closing = null;
+    endfunction
+
+    // CLOSES AROUND A COMPLETING PAGE
+    // The flush lands at an edge inside the CTRL write. A page that completes inside the write, or
+    // inside the idle window, floats until ALLOC_COUNT or a drain beat shows where it went.
+    function void flush_begin();
+      flush_open = 1'b1;
+      if (open == null) return;
+      closing = open;
+      closing.closing = 1'b1;
+      closing_idle = 1'b0;
+      closing_until = NO_EDGE;
+    endfunction
+
+    function void flush_end();
+      flush_open = 1'b0;
+      if (closing != null) begin
+        if (!closing_idle) closing_until = cycle + FLUSH_SETTLE;
+      end
+    endfunction
+
+    // The floating page joined the closing stripe (the close came after it) or opened the next one
+    function void settle(bit joined);
+      esu_copy copy = floating;
+      bit flush = !closing_idle;
+      floating = null;
+      trace(copy.page, $sformatf("%s stripe %0d, which was closing", joined ? "joins" : "follows", closing.id));
+      if (joined) begin
+        joined_closing++;
+        place(copy);
+        if (open == null) begin
+          cancel_close();
+        end else if (!flush) begin
+          cancel_close();
+        end
+      end else begin
+        after_closing++;
+        close_open();
+        place(copy);
+      end
+      update_closes();
+    endfunction
+
+    // ALLOC_COUNT read once every page that completed has joined and before the next completes
+    function void alloc_count_read(bit [6:0] value);
+      if (floating != null) begin
+        if (value == 7'(stripe_count)) begin
+          settle(1'b1);
+        end else if (value == 7'(stripe_count + 1)) begin
+          settle(1'b0);
+        end else begin
+          check_fail($sformatf("ALLOC_COUNT reads %0d after page %0h completed while stripe %0d closed, expected %0d or %0d",
+                               value, floating.page, closing.id, 7'(stripe_count), 7'(stripe_count + 1)));
+          settle(1'b0);
+        end
+      end else if (value != 7'(stripe_count)) begin
+        check_fail($sformatf("ALLOC_COUNT reads %0d, expected %0d", value, 7'(stripe_count)));
+      end
+    endfunction
+
+    // The idle timer starts a close, and a close whose time has passed has landed
+    function void update_closes();
+      if (open != null) begin
+        if (closing == null) begin
+          if (idle_time > 0 && cycle - last_page_beat >= idle_time - IDLE_MARGIN) begin
+            closing = open;
+            closing.closing = 1'b1;
+            closing_idle = 1'b1;
+            closing_until = last_page_beat + idle_time + IDLE_SPAN + 1;
+          end
+        end
+      end
+      if (closing != null) begin
+        if (floating == null) begin
+          if (!flush_open && cycle > closing_until) close_open();
+        end
+      end
     endfunction
 
     function void tick();
-      if (idle_time > 0 && cycle - last_page_beat >= idle_time - IDLE_MARGIN) begin
-        close_open();
-      end
+      update_closes();
       process_deferred();
       note_levels();
     endfunction
@@ -467,6 +592,16 @@ package esu_ref_pkg;
     endfunction
 
     function void page_beat(bit [27:0] page, bit [5:0] beat, bit [511:0] data);
+      if (closing != null) begin
+        if (floating == null && closing_idle && closing_until != NO_EDGE) begin
+          if (cycle - last_page_beat < idle_time) begin
+            cancel_close();
+          end else if (cycle <= closing_until) begin
+            // the beat meets the idle close: it landed before this page or never
+            closing_until = NO_EDGE;
+          end
+        end
+      end
       last_page_beat = cycle;
       if (beat == 0) begin
         if (fill != null) begin
@@ -502,6 +637,18 @@ package esu_ref_pkg;
         fill_new_copy = 1'b1;
       end else if (current.undecided != null) begin
         check_fail($sformatf("testbench: page %0h evicted again while its overwrite is undecided", page));
+        fill_copy = current;
+        fill_new_copy = 1'b0;
+      end else if (current.stripe == null) begin
+        check_fail($sformatf("testbench: page %0h evicted again while its stripe is not settled", page));
+        current.version = fill;
+        current.staged = 1'b0;
+        fill_copy = current;
+        fill_new_copy = 1'b0;
+      end else if (current.stripe.closing) begin
+        check_fail($sformatf("testbench: page %0h evicted again while its stripe closes", page));
+        current.version = fill;
+        current.staged = 1'b0;
         fill_copy = current;
         fill_new_copy = 1'b0;
       end else if (!current.stripe.closed) begin
@@ -596,7 +743,9 @@ package esu_ref_pkg;
           write.undecided = 1'b1;
         end else if (current.closed_seq < write.seq) begin
           write.rule = REFUSE;
-        end else if (!current.stripe.closed) begin
+        end else if (current.stripe == null) begin
+          write.rule = EITHER;
+        end else if (!current.stripe.closed && !current.stripe.closing) begin
           write.rule = ABSORB;
         end else begin
           write.rule = EITHER;
@@ -833,7 +982,7 @@ package esu_ref_pkg;
     // DRAIN BEATS
     function esu_stripe stripe_with_id(bit [5:0] id);
       foreach (live[i]) begin
-        if (live[i].id == id && live[i].closed) begin
+        if (live[i].id == id && (live[i].closed || live[i].closing)) begin
           return live[i];
         end
       end
@@ -841,15 +990,26 @@ package esu_ref_pkg;
     endfunction
 
     function void drain_beat(bit [511:0] data, bit [5:0] id, bit [7:0] offset, bit [31:0] flash_page, bit [31:0] crc, bit crc_valid, bit last);
-      esu_stripe stripe = stripe_with_id(id);
+      esu_stripe stripe;
       esu_copy copy;
       esu_deferred check;
       int position = offset[7:6];
       int beat = offset[5:0];
       drain_beats++;
+      update_closes();
+      stripe = stripe_with_id(id);
       if (stripe == null) begin
         check_fail($sformatf("drain beat of stripe %0d, which is not closed and resident", id));
         return;
+      end
+
+      // A closing stripe that drains has closed. A beat in the floating page's place shows that the
+      // page joined it, and so does the beat count reaching the stripe's pages without dr_last.
+      if (stripe == closing) begin
+        if (floating != null) begin
+          if (position == stripe.count) settle(1'b1);
+        end
+        if (floating == null) close_open();
       end
       if (stripe.sent) begin
         check_fail($sformatf("drain beat of stripe %0d after its last beat", id));
@@ -909,6 +1069,14 @@ package esu_ref_pkg;
         check_fail($sformatf("stripe %0d position %0d: dr_crc %08h, CRC of the beats sent %08h", id, position, crc, ~stripe.running_crc[position]));
       end
       stripe.beats_sent++;
+      if (stripe == closing) begin
+        if (floating != null) begin
+          if (stripe.beats_sent == PAGE_BEATS * stripe.count) begin
+            settle(!last);
+            if (open == stripe) close_open();
+          end
+        end
+      end
       if (last != (stripe.beats_sent == PAGE_BEATS * stripe.count)) begin
         check_fail($sformatf("stripe %0d: dr_last is %0b after %0d of %0d beats", id, last, stripe.beats_sent, PAGE_BEATS * stripe.count));
       end
@@ -1070,6 +1238,7 @@ package esu_ref_pkg;
       if (!newest.exists(page)) return 1'b1;
       current = newest[page];
       if (current.undecided != null || current.stripe == null) return 1'b0;
+      if (current.stripe.closing) return 1'b0;
       return !current.stripe.closed || current.closed_seq != NO_SEQ;
     endfunction
 

@@ -43,6 +43,16 @@ files = ["model/esu_ref_pkg.sv", "tb/esu_tb_pkg.sv", "tb/esu_ahb_master.sv", "tb
          "tb/esu_scoreboard.sv", "tb/esu_tb.sv"]
 plusargs = ["+test=bist_stuck +sram_stuck=u_slice2.u_bank4.u_macro +seed=12"]
 
+# CLOSES UNDER TRAFFIC
+# Flushes and idle closes that meet a completing page while lookups, refills and the drain run; the
+# model learns from ALLOC_COUNT which stripe each such page joined.
+[[extra_bench]]
+top = "esu_tb"
+files = ["model/esu_ref_pkg.sv", "tb/esu_tb_pkg.sv", "tb/esu_ahb_master.sv", "tb/esu_ev_driver.sv",
+         "tb/esu_fail_injector.sv", "tb/esu_flash_model.sv", "tb/esu_lk_driver.sv", "tb/esu_port_checker.sv",
+         "tb/esu_scoreboard.sv", "tb/esu_tb.sv"]
+plusargs = ["+test=close_traffic +seed=13", "+test=close_traffic +seed=14"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

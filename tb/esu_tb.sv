@@ -360,6 +360,7 @@ module esu_tb;
       "bist": watchdog_cycles = 20000;
       "bist_stuck": watchdog_cycles = 10000;
       "release_race": watchdog_cycles = 50000;
+      "close_traffic": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
     fork
@@ -378,6 +379,7 @@ module esu_tb;
       "bist": test_bist();
       "bist_stuck": test_bist_stuck();
       "release_race": test_release_race();
+      "close_traffic": test_close_traffic();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -544,9 +546,11 @@ module esu_tb;
     reg_write(address, data, 1'b1, outcome);
   endtask
 
+  // The flush lands at an edge inside the write, which the model learns only from later events
   task automatic flush();
-    model.flush();
+    model.flush_begin();
     wr(REG_CTRL, 32'h1);
+    model.flush_end();
   endtask
 
   task automatic set_idle_time(int value);
@@ -1260,6 +1264,74 @@ module esu_tb;
 
     test_model_findings();
     test_merge_forwarding();
+  endtask
+
+  // CLOSES UNDER TRAFFIC
+  // Pages stream with write-throughs between them while lookups and refills arrive in most cycles and
+  // the drain runs. Each flush is written while a page's last beats arrive, and each idle gap ends
+  // around IDLE_TIME, so the page often completes while its stripe closes. ALLOC_COUNT is read once
+  // the page has joined and before another can complete, and tells the model where the page went.
+  localparam int CLOSE_ROUNDS = 40;
+  localparam int CLOSE_IDLE_TIME = 24;
+
+  task automatic writes_to_staged(int count);
+    bit [27:0] page;
+    for (int i = 0; i < count; i++) begin
+      if (model.random_staged(page)) void'(u_ev.write_item(page, random32(), {random32(), random32()}));
+    end
+  endtask
+
+  task automatic read_alloc_count(esu_ev_item item);
+    logic [31:0] value;
+    wait_item(item);
+    cycles(30);
+    reg_read(REG_ALLOC_COUNT, value);
+    model.alloc_count_read(value[6:0]);
+  endtask
+
+  task automatic test_close_traffic();
+    esu_ev_item leader;
+    esu_ev_item item;
+    int gap;
+    firmware_start(8'h41);
+    u_lk.refill_pct = 50;
+    u_lk.line_pct = 40;
+    u_lk.idle_pct = 20;
+    u_lk.random_on = 1'b1;
+
+    // a flush starting 0 to 69 cycles after the beat 0 of a page that follows another
+    for (int round = 0; round < CLOSE_ROUNDS; round++) begin
+      leader = u_ev.page_item(random_page());
+      writes_to_staged(random_below(3));
+      item = u_ev.page_item(random_page());
+      while (item.first_edge < 0) @(negedge clk);
+      cycles(random_below(70));
+      flush();
+      read_alloc_count(item);
+      writes_to_staged(random_below(3));
+    end
+    u_lk.random_on = 1'b0;
+    wait_quiet(2000);
+    flush();
+    cycles(100);
+
+    // the next page's beat 0 from 4 cycles before IDLE_TIME to 12 after, write-throughs in the gap
+    set_idle_time(CLOSE_IDLE_TIME);
+    u_lk.random_on = 1'b1;
+    for (int round = 0; round < CLOSE_ROUNDS; round++) begin
+      leader = u_ev.page_item(random_page());
+      wait_item(leader);
+      writes_to_staged(random_below(3));
+      gap = CLOSE_IDLE_TIME - 4 + random_below(IDLE_SPAN + 9);
+      item = u_ev.page_item(random_page(), leader.last_edge + gap);
+      read_alloc_count(item);
+    end
+    cycles(CLOSE_IDLE_TIME + 40);
+    set_idle_time(0);
+    u_lk.random_on = 1'b0;
+    drain_everything(12000);
+    $display("esu_tb: %0d pages completed while their stripe closed: %0d joined it, %0d opened the next",
+             model.joined_closing + model.after_closing, model.joined_closing, model.after_closing);
   endtask
 
   // EVICTION AFTER A COMPLETION

@@ -70,12 +70,12 @@ module esu_tb;
     edge_count <= edge_count + 1;
   end
 
-  // First clk edge with rst_n high after each core reset
+  // First clk edge with rst_n high after each core reset, numbered as edge_count counts it
   logic   rst_n_seen = 1'b0;
   longint release_edge = 0;
 
   always @(posedge clk) begin
-    if (rst_n && !rst_n_seen) release_edge <= edge_count;
+    if (rst_n && !rst_n_seen) release_edge <= edge_count + 1;
     rst_n_seen <= rst_n;
   end
 
@@ -360,6 +360,7 @@ module esu_tb;
       "bist": watchdog_cycles = 20000;
       "bist_stuck": watchdog_cycles = 10000;
       "release_race": watchdog_cycles = 50000;
+      "close_traffic": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
     fork
@@ -378,6 +379,7 @@ module esu_tb;
       "bist": test_bist();
       "bist_stuck": test_bist_stuck();
       "release_race": test_release_race();
+      "close_traffic": test_close_traffic();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -421,21 +423,28 @@ module esu_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Ready must rise 258 to 270 cycles after the first clk edge with rst_n high
+  // READY AFTER A CORE RESET
+  // ev_ready and lk_ready rise together at an edge 258 to 270 cycles after the first clk edge at which
+  // rst_n is high (interface, Resets). Both are watched from the release, so either one rising early
+  // or alone is seen.
+  localparam int READY_RISE_MIN = 258;
+  localparam int READY_RISE_MAX = 270;
+
   task automatic wait_ready(int limit = 3000);
     int waited = 0;
-    longint delay;
+    longint rise;
     do begin
       @(negedge clk);
       waited++;
-    end while (!(rst_n && ev_ready && lk_ready) && waited < limit);
+    end while (!(rst_n && (ev_ready || lk_ready)) && waited < limit);
+    rise = edge_count - release_edge;
     if (waited >= limit) begin
       check_fail("ev_ready and lk_ready did not rise after reset");
-    end else begin
-      delay = edge_count - release_edge;
-      if (delay < 257 || delay > 271) begin
-        check_fail($sformatf("ev_ready and lk_ready rose %0d cycles after the core reset ended", delay));
-      end
+    end else if (!(ev_ready && lk_ready)) begin
+      check_fail($sformatf("%s rose alone %0d cycles after the core reset ended", ev_ready ? "ev_ready" : "lk_ready", rise));
+    end else if (rise < READY_RISE_MIN || rise > READY_RISE_MAX) begin
+      check_fail($sformatf("ev_ready and lk_ready rose %0d cycles after the core reset ended, expected %0d to %0d",
+                           rise, READY_RISE_MIN, READY_RISE_MAX));
     end
   endtask
 
@@ -537,9 +546,11 @@ module esu_tb;
     reg_write(address, data, 1'b1, outcome);
   endtask
 
+  // The flush lands at an edge inside the write, which the model learns only from later events
   task automatic flush();
-    model.flush();
+    model.flush_begin();
     wr(REG_CTRL, 32'h1);
+    model.flush_end();
   endtask
 
   task automatic set_idle_time(int value);
@@ -1253,6 +1264,74 @@ module esu_tb;
 
     test_model_findings();
     test_merge_forwarding();
+  endtask
+
+  // CLOSES UNDER TRAFFIC
+  // Pages stream with write-throughs between them while lookups and refills arrive in most cycles and
+  // the drain runs. Each flush is written while a page's last beats arrive, and each idle gap ends
+  // around IDLE_TIME, so the page often completes while its stripe closes. ALLOC_COUNT is read once
+  // the page has joined and before another can complete, and tells the model where the page went.
+  localparam int CLOSE_ROUNDS = 40;
+  localparam int CLOSE_IDLE_TIME = 24;
+
+  task automatic writes_to_staged(int count);
+    bit [27:0] page;
+    for (int i = 0; i < count; i++) begin
+      if (model.random_staged(page)) void'(u_ev.write_item(page, random32(), {random32(), random32()}));
+    end
+  endtask
+
+  task automatic read_alloc_count(esu_ev_item item);
+    logic [31:0] value;
+    wait_item(item);
+    cycles(30);
+    reg_read(REG_ALLOC_COUNT, value);
+    model.alloc_count_read(value[6:0]);
+  endtask
+
+  task automatic test_close_traffic();
+    esu_ev_item leader;
+    esu_ev_item item;
+    int gap;
+    firmware_start(8'h41);
+    u_lk.refill_pct = 50;
+    u_lk.line_pct = 40;
+    u_lk.idle_pct = 20;
+    u_lk.random_on = 1'b1;
+
+    // a flush starting 0 to 69 cycles after the beat 0 of a page that follows another
+    for (int round = 0; round < CLOSE_ROUNDS; round++) begin
+      leader = u_ev.page_item(random_page());
+      writes_to_staged(random_below(3));
+      item = u_ev.page_item(random_page());
+      while (item.first_edge < 0) @(negedge clk);
+      cycles(random_below(70));
+      flush();
+      read_alloc_count(item);
+      writes_to_staged(random_below(3));
+    end
+    u_lk.random_on = 1'b0;
+    wait_quiet(2000);
+    flush();
+    cycles(100);
+
+    // the next page's beat 0 from 4 cycles before IDLE_TIME to 12 after, write-throughs in the gap
+    set_idle_time(CLOSE_IDLE_TIME);
+    u_lk.random_on = 1'b1;
+    for (int round = 0; round < CLOSE_ROUNDS; round++) begin
+      leader = u_ev.page_item(random_page());
+      wait_item(leader);
+      writes_to_staged(random_below(3));
+      gap = CLOSE_IDLE_TIME - 4 + random_below(IDLE_SPAN + 9);
+      item = u_ev.page_item(random_page(), leader.last_edge + gap);
+      read_alloc_count(item);
+    end
+    cycles(CLOSE_IDLE_TIME + 40);
+    set_idle_time(0);
+    u_lk.random_on = 1'b0;
+    drain_everything(12000);
+    $display("esu_tb: %0d pages completed while their stripe closed: %0d joined it, %0d opened the next",
+             model.joined_closing + model.after_closing, model.joined_closing, model.after_closing);
   endtask
 
   // EVICTION AFTER A COMPLETION
@@ -2367,10 +2446,16 @@ module esu_tb;
     end
   end
 
+  // March C- makes 10 accesses at each of the 256 addresses, and nothing else reaches a macro while
+  // BIST holds the core, so every one of the 38 macros counts exactly this many enabled cycles.
+  localparam int MACRO_COUNT = 38;
+  localparam int BIST_ACCESSES = 2560;
+
   task automatic run_bist(output logic [31:0] status);
     logic [31:0] data;
     bit busy_seen = 1'b0;
     firmware_pause();
+    fakeram_access_pkg::start();
     wr(REG_BIST_CTRL, 32'h1);
     cycles(2);
     bist_hold_check = 1'b1;
@@ -2382,6 +2467,14 @@ module esu_tb;
     end
     if (!status[1]) check_fail("BIST did not finish");
     if (!busy_seen) check_fail("BIST_STATUS.BUSY never seen while BIST ran");
+    fakeram_access_pkg::stop();
+    cycles(2);
+    if (fakeram_access_pkg::reported != MACRO_COUNT || fakeram_access_pkg::fewest != BIST_ACCESSES
+        || fakeram_access_pkg::most != BIST_ACCESSES) begin
+      check_fail($sformatf("%0d macros counted %0d to %0d accesses over the BIST run, expected %0d each for %0d macros",
+                           fakeram_access_pkg::reported, fakeram_access_pkg::fewest, fakeram_access_pkg::most,
+                           BIST_ACCESSES, MACRO_COUNT));
+    end
     reg_read(REG_STATUS, data);
     if (data[3]) check_fail("STATUS.BIST_BUSY still set after BIST finished");
   endtask
@@ -2453,6 +2546,7 @@ module esu_tb;
     int index;
     logic [31:0] status;
     logic [63:0] fails;
+    string failing = "";
     if (!$value$plusargs("sram_stuck=%s", suffix)) begin
       check_fail("the bist_stuck run needs +sram_stuck=PATH");
       return;
@@ -2466,10 +2560,15 @@ module esu_tb;
     if (status[3:2] != 2'b00) check_fail($sformatf("BIST_STATUS %08h, expected a fail", status));
     reg_read(REG_BIST_FAIL0, fails[31:0]);
     reg_read(REG_BIST_FAIL1, fails[63:32]);
-    if ((fails & 64'h3F_FFFF_FFFF) != (64'd1 << index)) begin
-      check_fail($sformatf("BIST fails %010h, expected macro %0d only", fails & 64'h3F_FFFF_FFFF, index));
+    fails &= 64'h3F_FFFF_FFFF;
+    if (fails != (64'd1 << index)) begin
+      check_fail($sformatf("BIST fails %010h, expected macro %0d only", fails, index));
     end
-    $display("esu_tb: BIST reported macro %0d (%s) failing", index, suffix);
+    for (int m = 0; m < 38; m++) begin
+      if (fails[m]) failing = {failing, $sformatf(" %0d", m)};
+    end
+    if (failing == "") failing = " none";
+    $display("esu_tb: BIST reported failing macros:%s (stuck bit in macro %0d, %s)", failing, index, suffix);
     end_bist();
   endtask
 

@@ -342,6 +342,15 @@ global and detailed routing are run. Each row names its record in this folder.
      -
      -
      - global placement 14.7 minutes, detailed 7.2; HPWL 1.79 m; stopped there, its database kept for the tree and routing
+   * - T18
+     - top
+     - detailed route, final and stream (main's flow at commit 80e94a5, with the split supply pins, on S8's views; the tree and routing stages started by hand); sign-off's power, IR, timing, clocks and electrical checks
+     - -101.1 (outputs), -63.8 (write data into T1)
+     - -0.75 ns (outputs), -0.86 ns
+     - +2.2 ps (FF)
+     - 0
+     - 16
+     - global route met timing (setup +10.2 ps, hold +9.6 ps); 20 router passes, 96.2 minutes on twelve threads; 380 slew pins at SS; record "Run T18"
 
 Bench runs
 ----------

@@ -22,7 +22,7 @@ define stage
 	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place route floorplan-slice place-slice route-slice views-slice floorplan-top place-top route-top eco-slice \
+.PHONY: floorplan place route floorplan-slice place-slice route-slice views-slice floorplan-top place-top route-top eco-slice eco-top \
   check-floorplan check-floorplan-top pictures
 
 floorplan: floorplan-slice floorplan-top
@@ -65,7 +65,9 @@ $(eval $(call signature,slice-detail,$(PNR_COMMON) flow/pnr/settings/esu_slice.t
 $(eval $(call signature,slice-cts,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/cts.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-groute,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/global_route.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-droute,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/detail_route.tcl))
-$(eval $(call signature,slice-eco,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/eco.tcl))
+$(eval $(call signature,slice-extract,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/extract.tcl))
+$(eval $(call signature,slice-eco,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/settings/eco_slice.tcl \
+  flow/pnr/eco.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-final,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/final.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-views,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/views.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,gds,flow/py/gds.py))
@@ -107,12 +109,15 @@ $(SLICE_DIR)/5_2_groute.odb: $(SLICE_DIR)/5_1_cts.odb $(BUILD)/sig/slice-groute.
 $(SLICE_DIR)/5_3_droute.odb: $(SLICE_DIR)/5_2_groute.odb $(BUILD)/sig/slice-droute.sha
 	$(call stage,esu_slice,5_3_droute,$(OPENROAD) flow/pnr/detail_route.tcl)
 
-# The ECO stage is kept out of the chain: its detailed route on the routed database ended in a
-# segmentation fault (record "Slice clock tree, routing and first sign-off", fourth pass).
-$(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/5_3_droute.odb $(BUILD)/sig/slice-eco.sha
+# The ECO stage reads the routed database's extraction from a session of its own, or sign-off's SPEF of the same
+# database when ECO_SPEF names it.
+$(SLICE_DIR)/5_3_droute.spef: $(SLICE_DIR)/5_3_droute.odb $(BUILD)/sig/slice-extract.sha
+	$(call stage,esu_slice,5_3_extract,$(OPENROAD) flow/pnr/extract.tcl)
+
+$(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/5_3_droute.odb $(SLICE_DIR)/5_3_droute.spef $(BUILD)/sig/slice-eco.sha
 	$(call stage,esu_slice,5_4_eco,$(OPENROAD) flow/pnr/eco.tcl)
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_3_droute.odb $(BUILD)/sig/slice-final.sha
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_4_eco.odb $(BUILD)/sig/slice-final.sha
 	$(call stage,esu_slice,6_final,$(OPENROAD) flow/pnr/final.tcl)
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb $(BUILD)/sig/gds.sha
@@ -130,6 +135,7 @@ $(SLICE_DIR)/views/esu_slice.lef: $(SLICE_DIR)/6_final.odb $(BUILD)/sig/slice-vi
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb
 route-top: $(TOP_DIR)/6_final.gds
+eco-top: $(TOP_DIR)/5_4_eco.odb
 
 TOP_VIEWS := $(SLICE_DIR)/views/esu_slice.lef
 
@@ -146,7 +152,9 @@ $(eval $(call signature,top-detail,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/
 $(eval $(call signature,top-cts,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/cts_top.tcl flow/pnr/cts.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-groute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/global_route_top.tcl flow/pnr/global_route.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-droute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/detail_route.tcl))
-$(eval $(call signature,top-eco,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/eco.tcl))
+$(eval $(call signature,top-extract,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/extract.tcl))
+$(eval $(call signature,top-eco,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/settings/eco_top.tcl flow/pnr/eco.tcl \
+  $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-final,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/final.tcl $(TOP_CONSTRAINTS)))
 
 $(TOP_DIR)/2_1_init.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(BUILD)/sig/top-init.sha
@@ -188,10 +196,13 @@ $(TOP_DIR)/5_2_groute.odb: $(TOP_DIR)/5_1_cts.odb $(BUILD)/sig/top-groute.sha
 $(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_2_groute.odb $(BUILD)/sig/top-droute.sha
 	$(call stage,esu,5_3_droute,$(OPENROAD) flow/pnr/detail_route.tcl)
 
-$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-eco.sha
+$(TOP_DIR)/5_3_droute.spef: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-extract.sha
+	$(call stage,esu,5_3_extract,$(OPENROAD) flow/pnr/extract.tcl)
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_droute.odb $(TOP_DIR)/5_3_droute.spef $(BUILD)/sig/top-eco.sha
 	$(call stage,esu,5_4_eco,$(OPENROAD) flow/pnr/eco.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-final.sha
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco.odb $(BUILD)/sig/top-final.sha
 	$(call stage,esu,6_final,$(OPENROAD) flow/pnr/final.tcl)
 
 # The slice is merged from its own stream, and the SRAMs, the directory's and those the slice's stream

@@ -1,85 +1,275 @@
 source flow/pnr/common.tcl
-load_routed_stage $build_dir/5_3_droute.odb
-set block [ord::get_db_block]
+source flow/pnr/settings/[dict get {esu_slice eco_slice.tcl esu eco_top.tcl} $level]
+set repair_corners $eco_corners
+
+# ROUTED DATABASE AND ITS PARASITICS
+# Nothing is extracted in this session: extract_parasitics rewrites the wire of every net and drops the router's
+# patches, and a detailed route on such wires broke 7,840 nets and crashed (run S4). The extraction comes from a
+# session of its own, sign-off's (ECO_SPEF) or the extraction stage's. ASAP7 has one set of extraction rules, so
+# one file serves every corner. The wires are estimated first, so that the nets this stage changes are estimated
+# again while the others keep their extracted values.
+read_db $build_dir/5_3_droute.odb
+read_corner_timing
+set_parasitic_estimate
+estimate_parasitics -placement
+set spef $build_dir/5_3_droute.spef
+if { [info exists ::env(ECO_SPEF)] } {
+  set spef $::env(ECO_SPEF)
+}
+foreach corner [dict keys $repair_corners] {
+  read_spef -corner $corner $spef
+}
+read_constraints 1
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-
-# PARASITICS OF THE ROUTED DATABASE
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_4_eco.spef
-foreach corner [dict keys $repair_corners] {
-  read_spef -corner $corner $build_dir/5_4_eco.spef
-}
+set block [ord::get_db_block]
 report_corners 5_4_eco_before
 
-# MARKERS LEFT BY THE ROUTER
-# The nets that meet in each marker of the router's last pass are routed again around the rest.
-set drc_report $build_dir/reports/5_3_droute_drc.rpt
-if { ![file exists $drc_report] } {
-  error "$drc_report is missing"
-}
-set report [open $drc_report]
-set text [read $report]
-close $report
-set reroute {}
-foreach line [split $text "\n"] {
-  if { ![regexp {^\s*srcs:} $line] } {
-    continue
+# DATABASE BEFORE THE EDITS
+# Every net is recorded with the pins it connects and every cell with its master and place, so that the nets
+# whose wires no longer fit are found however an edit made them (a new cell, a resized or moved one, a swapped
+# pin or a load moved to another net).
+remove_fillers
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  foreach source [regexp -all -inline {net:\S+} $line] {
-    set net [$block findNet [string range $source 4 end]]
-    if { $net eq "NULL" } {
-      error "marker source $source is no net of the block"
-    }
-    if { ![$net isSpecial] } {
-      dict set reroute [$net getName] $net
-    }
-  }
+  return [lsort $pins]
 }
-puts "router DRC markers before the ECO: [regexp -all -line {^\s*violation type:} $text], [dict size $reroute] nets"
 
-# CELLS HELD IN PLACE
-# Only new and resized cells may move in legalization.
-set masters {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    $inst setPlacementStatus LOCKED
+proc cell_place { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set nets_before [$net getName] [net_pins $net]
   }
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_place $inst]
 }
 global_route -start_incremental
 
-# PORTS WITHOUT A BUFFER
-# Since the placement stage gives every port its buffer, the ECO stage adds none.
-
-# SLEW, CAPACITANCE AND HOLD
-# Sign-off's own extraction read a few pins up to 5% over the slew limit where this one read them under
-# it, so slew and capacitance are repaired with a margin here.
-set held [get_ports $held_ports]
-unset_case_analysis $held
-if { [info exists ::bist_select_driver] } {
-  unset_case_analysis $::bist_select_driver
+# CLOCK-PIN SLEW
+# Sign-off judges the slew at each register's clock pin at typical. Where a leaf net is long, its far pins are
+# over the limit however strong the driver, so the driver is split: a copy at the same level of the tree, fed
+# from the same net, takes the registers nearer the late pins than the driver, so those registers keep their
+# number of buffers from the root, and buffers below the driver stay on it. A driver whose sinks would all move
+# is sized up instead.
+proc pin_slew { pin corner } {
+  tee -quiet -variable line [list report_slews -scenes $corner $pin]
+  if { ![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $line -> rise fall] } {
+    error "no slew read at [get_full_name $pin]: $line"
+  }
+  return [expr { max($rise, $fall) }]
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-set_case_analysis 0 $held
-if { [info exists ::bist_select_driver] } {
-  set_case_analysis $::bist_select_inverted $::bist_select_driver
-}
-repair_hold_with_held_ports
 
-# LEGALIZATION AND ROUTING OF WHAT CHANGED
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc centroid { insts } {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [inst_center $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  return [list [expr { $x / [llength $insts] }] [expr { $y / [llength $insts] }]]
+}
+
+proc net_driver { pin } {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    return NULL
+  }
+  return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+}
+
+set registers {}
+foreach cell [all_registers] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set late_pins {}
+foreach pin [all_registers -clock_pins] {
+  # slew_max is the worst corner's, never under the typical one
+  if { [get_property $pin slew_max] > $eco_clock_slew && [pin_slew $pin $eco_clock_corner] > $eco_clock_slew } {
+    set driver [net_driver $pin]
+    if { $driver eq "NULL" } {
+      puts "clock pin [get_full_name $pin] has no cell for its driver and is left as it is"
+      continue
+    }
+    dict lappend late_pins [$driver getName] [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    puts [format "clock pin %s: %.1f ps at %s" [get_full_name $pin] [pin_slew $pin $eco_clock_corner] $eco_clock_corner]
   }
 }
-detailed_placement -max_displacement $max_displacement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+
+set split 0
+dict for {name late} $late_pins {
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  if { $master ni $eco_clock_buffers } {
+    puts "clock driver $name ($master) is no clock buffer and is left as it is"
     continue
   }
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm Y] getNet]
+  set late_center [centroid $late]
+  set driver_center [inst_center $driver]
+  set moved {}
+  set sinks [expr { [llength [$output getITerms]] - 1 }]
+  foreach iterm [$output getITerms] {
+    set sink [$iterm getInst]
+    if { [dict exists $registers [$sink getName]]
+         && [distance [inst_center $sink] $late_center] < [distance [inst_center $sink] $driver_center] } {
+      lappend moved $iterm
+    }
+  }
+  if { [llength $moved] > 0 && [llength $moved] < $sinks } {
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_buffer_$split]
+    set net [odb::dbNet_create $block eco_clock_net_$split]
+    $net setSigType CLOCK
+    if { [$output getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule [$output getNonDefaultRule]
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centroid [lmap iterm $moved { $iterm getInst }]] x y
+    $copy setLocation [expr { $x - [[$copy getMaster] getWidth] / 2 }] [expr { $y - [[$copy getMaster] getHeight] / 2 }]
+    $copy setPlacementStatus PLACED
+    puts "clock driver $name split: [llength $moved] of its $sinks sinks to eco_clock_buffer_$split"
+    incr split
+  } else {
+    set larger [lindex $eco_clock_buffers [expr { [lsearch $eco_clock_buffers $master] + 1 }]]
+    if { $larger eq "" } {
+      puts "clock driver $name ($master) is the largest clock buffer and is left as it is"
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    puts "clock driver $name sized up to $larger"
+  }
+}
+
+# PARASITICS AFTER THE SPLIT
+# Edits made in the database leave the parasitic estimator in a state that no repair command accepts (EST-0104),
+# so every net is estimated and the extraction read again. The new nets keep their estimates. A split net keeps
+# its old extracted wire (the pins that moved off it are named in STA-1651 warnings), and the new buffer's input
+# has no wire on it, so the moved registers read a little early until the ECO is routed. The port budgets count
+# from the register nearest the mean clock arrival, which the split may move.
+estimate_parasitics -placement
+foreach corner [dict keys $repair_corners] {
+  read_spef -corner $corner $spef
+}
+read_constraints 1
+set_propagated_clock [all_clocks]
+
+# SIGNAL SLEW AND CAPACITANCE
+set slew_margin $eco_slew_margin
+repair_design_with_held_ports
+
+# SETUP
+# Hold cells stay, since the paths that miss setup by a few ps are the same inputs whose hold they mend.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+
+# HOLD AT THE ENDPOINT'S PIN
+# Each endpoint short of hold gets a cell in front of its own pin, so that the other loads of the net keep
+# their timing. The smallest cell that mends hold is kept, and none is put where setup would fall below its
+# margin. A cell takes load off the net in front of it, which makes that net's other loads earlier, so the
+# search is repeated.
+set held [get_ports $held_ports]
+unset_case_analysis $held
+unset_dont_use [get_lib_cells $eco_hold_cells]
+set hold_cells_added 0
+for { set round 1 } { $round <= $eco_hold_rounds } { incr round } {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_hold_margin] {
+    set pin [get_property $path endpoint]
+    if { ![get_property $pin is_port] } {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set inserted 0
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    if { [get_property $pin slack_max] < $eco_hold_setup_slack } {
+      puts [format "hold at %s: %.1f ps, left (setup slack %.1f ps)" $name [get_property $pin slack_min] \
+        [get_property $pin slack_max]]
+      continue
+    }
+    set hold_before [get_property $pin slack_min]
+    insert_buffer -buffer_cell [lindex $eco_hold_cells 0] -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_
+    set cell [net_driver $pin]
+    foreach master [lrange $eco_hold_cells 1 end] {
+      if { [get_property $pin slack_min] >= $eco_hold_margin } {
+        break
+      }
+      set kept [[$cell getMaster] getName]
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      if { [get_property $pin slack_max] < $eco_setup_margin } {
+        $cell swapMaster [[ord::get_db] findMaster $kept]
+        break
+      }
+    }
+    puts [format "hold at %s, round %d: %.1f -> %.1f ps with %s (setup slack %.1f ps)" $name $round $hold_before \
+      [get_property $pin slack_min] [[$cell getMaster] getName] [get_property $pin slack_max]]
+    incr hold_cells_added
+    incr inserted
+  }
+  if { $inserted == 0 } {
+    break
+  }
+}
+set_case_analysis 0 $held
+set_dont_use $dont_use
+report_corners 5_4_eco_edits
+
+# LEGALIZATION
+# Unchanged cells are locked, so only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_place $inst] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $eco_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS ROUTED AGAIN
+set reroute {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] } {
+    dict set reroute $name $net
+  }
+}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
@@ -87,25 +277,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
+set report [open $build_dir/reports/5_4_eco_changes.rpt w]
+foreach inst $changed {
+  set name [$inst getName]
+  if { [dict exists $cells_before $name] } {
+    puts $report "cell $name: [dict get $cells_before $name] -> [cell_place $inst]"
+  } else {
+    puts $report "cell $name: new, [cell_place $inst]"
   }
 }
 dict for {name net} $reroute {
+  puts $report "net $name"
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "[dict size $reroute] nets routed again"
+close $report
+puts "[llength $changed] cells new, resized or moved; [dict size $reroute] nets routed again"
 global_route -end_incremental
 connect_supplies
 check_supplies
-check_placement -verbose
 
+# DETAILED ROUTE OF THE CHANGED NETS
+# The router keeps every net that still has its wire and routes the others. On a routed database it can stop with
+# DRT-1231 on a pin of a net that was not touched: that net loses its wire too and the route starts again.
 set drc_report $build_dir/reports/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $repair_passes
+set route_log $build_dir/logs/5_4_eco_route.log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 \
+                                        -droute_end_iter $repair_passes] } message] } {
+    break
+  }
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if { $attempt >= $eco_route_attempts || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+    error "detailed route failed: $message"
+  }
+  set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+  if { $inst eq "NULL" } {
+    error "DRT-1231 names $pin, which is no pin of the block"
+  }
+  set net [[$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]] getNet]
+  puts "DRT-1231 at $pin: net [$net getName] routed again"
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # ROUTER CHECKS
 set markers 0

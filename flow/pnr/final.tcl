@@ -1,5 +1,5 @@
 source flow/pnr/common.tcl
-load_routed_stage $build_dir/5_3_droute.odb
+load_routed_stage $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 
 # FILL

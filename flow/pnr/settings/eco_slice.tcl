@@ -1,0 +1,12 @@
+# ECO ON THE ROUTED DATABASE
+set eco_corners {slow SS typical TT fast FF}   ;# typical too, where sign-off judges clock-pin slew
+set eco_clock_corner typical
+set eco_clock_slew 57                          ;# ps on a clock pin at typical, 5% under the kit's 60
+set eco_clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}   ;# a clock driver that cannot be split is sized up this list
+set eco_setup_margin 3                         ;# ps at SS, below the next endpoints' 3.4 ps (input paths behind hold cells)
+set eco_hold_margin 3                          ;# ps at FF
+set eco_hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}   ;# tried in turn at an endpoint's pin
+set eco_hold_rounds 3
+set eco_hold_setup_slack 30                    ;# ps of setup slack an endpoint needs before it gets a cell for hold
+set eco_displacement {10 10}                   ;# um, legalization of new and resized cells
+set eco_route_attempts 3                       ;# detailed routes, each after DRT-1231 names a pin without access

@@ -55,6 +55,32 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# MARKERS LEFT BY THE ROUTER
+# The routing stage bounds its passes, so the nets that meet in a marker of its last pass are routed again here.
+set drc_report $build_dir/reports/5_3_droute_drc.rpt
+if { ![file exists $drc_report] } {
+  error "$drc_report is missing"
+}
+set report [open $drc_report]
+set text [read $report]
+close $report
+set marker_nets {}
+foreach line [split $text "\n"] {
+  if { ![regexp {^\s*srcs:} $line] } {
+    continue
+  }
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $source 4 end]]
+    if { $net eq "NULL" } {
+      error "marker source $source is no net of the block"
+    }
+    if { ![$net isSpecial] } {
+      dict set marker_nets [$net getName] $net
+    }
+  }
+}
+puts "router DRC markers before the ECO: [regexp -all -line {^\s*violation type:} $text], [dict size $marker_nets] nets"
+
 # CLOCK-PIN SLEW
 # Sign-off judges the slew at each register's clock pin at typical. Where a leaf net is long, its far pins are
 # over the limit however strong the driver, so the driver is split: a copy at the same level of the tree, fed
@@ -259,7 +285,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS ROUTED AGAIN
-set reroute {}
+set reroute $marker_nets
 foreach net [$block getNets] {
   set name [$net getName]
   if { [$net isSpecial] } {
@@ -302,9 +328,12 @@ check_supplies
 # DETAILED ROUTE OF THE CHANGED NETS
 # The router keeps every net that still has its wire and routes the others. On a routed database it can stop with
 # DRT-1231 on a pin of a net that was not touched: that net loses its wire too and the route starts again.
+# With nothing changed the route is skipped, since its first passes walk the whole die (16 minutes each on the
+# slice).
 set drc_report $build_dir/reports/5_4_eco_drc.rpt
+file delete $drc_report
 set route_log $build_dir/logs/5_4_eco_route.log
-for { set attempt 1 } { 1 } { incr attempt } {
+for { set attempt 1 } { [dict size $reroute] > 0 } { incr attempt } {
   if { ![catch { tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 \
                                         -droute_end_iter $repair_passes] } message] } {
     break

@@ -52,23 +52,25 @@ The stage
 - ``repair_design`` at the stage's 10% slew margin, ``repair_timing -setup`` to 3 ps at SS with the hold cells
   kept, and a cell in front of the pin of each endpoint under 3 ps of hold (``BUFx2`` first, then the delay
   cells, the smallest that mends hold while setup keeps its margin; three rounds).
-- Unchanged cells are locked around ``detailed_placement``. The nets whose pins or cells changed lose their
-  wires, ``global_route -end_incremental`` routes them, and ``detailed_route`` runs up to eleven passes. A
-  DRT-1231 on a net that was not touched takes that net's wire too and starts the route again (it did not
-  occur here).
+- Unchanged cells are locked around ``detailed_placement``. The nets whose pins or cells changed, and those of
+  the routing stage's last markers, lose their wires, ``global_route -end_incremental`` routes them, and
+  ``detailed_route`` runs up to eleven passes. A DRT-1231 on a net that was not touched takes that net's wire
+  too and starts the route again (it did not occur here). With nothing changed the route is skipped.
 
 The database's edits leave the parasitic estimator in a state that no repair command accepts (EST-0104), so
 after the clock split every net is estimated and the extraction is read again. The split nets then keep their
 old extracted wire (STA-1651 names the pins that moved off them) and the copies' input pins have no wire, so
 the moved registers read a few ps early until the ECO is routed.
 
-Run E1: the stage on S8
------------------------
+Runs E1 and E2: the stage on S8
+-------------------------------
 
-S8's routed database (record "Slice clock tree, routing and first sign-off", run S8) with sign-off's SPEF
-(``ECO_SPEF``), four threads, by the stage of commit aebb933 with one difference: the hold cells were named
-``eco_hold_N`` before the resizer's own number, which the committed stage leaves out. The stage read sign-off's figures exactly: setup -4.7 ps at SS and hold -2.6 ps
-at FF (sign-off -2.4).
+S8's routed database (record "Slice clock tree, routing and first sign-off", run S8), four threads. E1 read
+sign-off's SPEF (``ECO_SPEF``) with the stage of commit aebb933, whose hold cells were named differently. E2 is
+``make route-slice views-slice`` with the stage of commit 836e1f2, on the extraction stage's SPEF. Both read
+sign-off's figures exactly (setup -4.7 ps at SS, hold -2.6 ps at FF where sign-off read -2.4), made the same
+edits and gave the same sign-off figures to the last digit. The stage reads the SDC after the extraction, so its
+port budgets count from sign-off's reference register.
 
 =================================================  ================================================
 edit                                               cells
@@ -85,22 +87,31 @@ cells at endpoint pins for hold                    26 (21 ``BUFx2``, 4 ``HB2xp67
 
 The clock split made the moved registers earlier, which cost hold on the paths they launch (the
 ``write_data`` registers of ``g_group[1]`` down to -9 ps on estimates), and the hold step mended those with
-the others. 40 cells were new, resized or moved and 82 nets were routed again::
+the others. 40 cells were new, resized or moved and 82 nets were routed again (E2)::
 
     40 cells new, resized or moved; 82 nets routed again
     [INFO DRT-0199]   Number of violations = 732.     (pass 0)
     [INFO DRT-0199]   Number of violations = 0.        (pass 4)
     router DRC markers: 0
-    stage 5_4_eco: 46.5 min on 4 threads
+    stage 5_4_eco: 46.1 min on 4 threads
 
 Passes 0 to 2 keep every routed net fixed. The first two still walk the whole die, 16 minutes each, with
-the router at 25 to 26.5 GB. The make's peak was 27.1 GB. Extraction took about 4 minutes, final stage, GDS and views
-4.8, and sign-off 29.8 minutes (``-j 4``).
+the router at 25 to 26 GB.
+
+=========================================  ==================  ==================
+step (four threads)                        E1                  E2
+=========================================  ==================  ==================
+extraction                                 about 4 min         E1's, unchanged
+ECO stage                                  46.5 min            46.1 min
+final stage, GDS and views                 4.8 min             4.7 min
+sign-off (``-j 4``)                        29.8 min            28.1 min
+peak memory of the make                    27.1 GB             26.7 GB
+=========================================  ==================  ==================
 
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/esu_slice.toml -j 4`` on the ECO's final database::
+``signoff run signoff/esu_slice.toml -j 4`` on the ECO's final database, E2 as E1::
 
     SIGNOFF FAIL esu_slice (not signed off): 26 passed; failed: slack, clocks, electrical
 
@@ -108,7 +119,7 @@ Each of the three fails only on its pending row, which has nothing left to excus
 pending row``). Every other item of the three passes.
 
 =================================  ==========================================  ==========================================
-item                               S8                                          E1 (ECO on S8)
+item                               S8                                          E1 and E2 (ECO on S8)
 =================================  ==========================================  ==========================================
 setup at SS                        -4.7 ps (``u_reads.stream_active`` into     +3.1 ps (same start, ``wd_in[29]``)
                                    ``u_bank7`` ``wd_in[27]``)
@@ -121,17 +132,24 @@ port-register skew at SS           38.9 ps against 45.5                        3
 router markers, DRC, LVS           0, pass, pass                               0, pass, pass
 placed cells, cell area            65,934, 10,187.2 um2                        65,973, 10,192.4 um2
 power on the workload, IR          78.10 mW, 0.153%                            78.12 mW, 0.153%
+mutants                            28 of 30                                    28 of 30
 =================================  ==========================================  ==========================================
 
-The project's own checks on E1: scan shift through all 8 chains and the SLVT share (4.08%) pass, IR at 1.25
+The project's own checks on E2: scan shift through all 8 chains and the SLVT share (4.08%) pass, IR at 1.25
 times peak 0.191% passes (an estimate), and the port-register skew check still fails at 30.9 ps against 30
 (S8 30.8), which the stage does not address.
+
+The final stage's own report reads setup -2.5 ps at SS on ``wr_data[422]``, which sign-off meets. That stage
+reads the SDC on placement estimates with SS and FF loaded, and its reference register
+(``g_group[0].u_writes/g_entry[3].data_q[49]``, 357.5 ps) lies 28 ps after sign-off's at SS
+(``u_pending/entry_page[5]``, 329.0 ps), so its input budgets are tighter than sign-off's.
 
 Open
 ~~~~
 
 - The setup and hold margins left are small (3.1 and 4.5 ps), the stage's own margins of 3 ps.
 - The three slice rows of the pending list are stale once this database is the slice's.
+- The routing stage's report of S8 had no marker, so the rerouting of marker nets was not exercised.
 - At the top the stage was run on T16's routed database up to the incremental global route (22 minutes,
   6.6 GB): 15 clock drivers split, 907 slew buffers, 701 cells resized for setup (-151.8 to -78.8 ps at SS on
   estimates) and 13 hold cells. Hold at FF read -19.7 ps after the edits. Before them the worst hold misses

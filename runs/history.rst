@@ -227,25 +227,36 @@ Known weaknesses
   (each group on a buffer of its own, and the mostly-port leaves one level higher), loaded the tree's upper
   nets and made port registers later (to 476 and 434 ps against a mean of 340). Neither was kept (record
   "Why the port registers are late").
-- Mutants that survive the benches. Slice mutants 6 (the BIST engine's SRAM enable), 10 (a write gate's
-  enable stuck at 1, which leaves every register's value as it was), 107 (a write-buffer entry's
-  generation) and 108 (``drn_last`` without its reset, seen only while the slice is in reset) still have no
-  test that catches them. Top mutant 20 (a bank's expect-0 compare) is caught by the second stuck-bit run
-  since commit 4be9354. The other seven top survivors were judged unable to change any port behaviour that
-  the specification defines, by reading the RTL, without a proof:
-
-  - 8 changes a compare only at a count of 24, which the counter never reaches.
-  - 13 and 102 change outputs only in the cycles around a reset where the specification defines none
-    (``lk_rsp_hit`` without ``lk_rsp_valid``, and drain outputs that reach zero inside the minimum reset).
-  - 22 releases the core one cycle earlier, inside the specification's ready window of 258 to 270 cycles.
-  - 90 and 91 move an internal delivery or a kill record's end by a few cycles without changing any answer
-    or order.
-  - 106 is a reset value that every BIST start overwrites.
-
-- The bench accepts ``ev_ready`` and ``lk_ready`` rising 257 to 271 cycles after its reset edge, which by
-  its own counting is 256 to 270 in the specification's terms, two cycles looser than the specification's
-  258. The stuck-bit run's message names a failing macro even when BIST reported none (its checks are
-  right).
+- Mutants that survive the benches. Slice mutant 10 (a write gate's enable stuck at 1) survives every
+  bench: by reading, it changes only a write that the waiting merge rewrites before any read may start, and
+  no proof was made. Top mutants 8, 13, 102 and 106 are proved by SBY (``tb/formal/run.py``, about four
+  minutes) to change nothing that the interface defines at the ports. Top mutant 22 releases the core reset
+  through one flop: the bench cannot see it, since ready still rises inside its window, and a formal check of
+  the two-flop release catches it. Top mutants 90 and 91 have no test or proof; by reading, 90 lets a
+  control-only queue entry leave up to four cycles early and 91 shortens a kill record that the start
+  record covers. Slice mutants 6, 107 and 108 are caught since commit 0025947.
+- The bench holds ``ev_ready`` and ``lk_ready`` to the interface's window (the same edge, 258 to 270 cycles
+  after the first clk edge with ``rst_n`` high); every reset rises at 260. Flushes and idle closes that meet
+  a completing page are exercised by ``+test=close_traffic``, whose model settles such a page from
+  ALLOC_COUNT; it handles one completing page per close window, and a page re-evicted while its stripe
+  closes is flagged, not modelled.
+- The BIST select gap is not asserted by the testbench; each BIST run checks instead that every macro sees
+  2,560 accesses (March C-).
+- The ECO stage's margins are its own targets (setup +3.1 ps, hold +4.5 ps on S8E). The final stage's own
+  timing report reads the slice's inputs 28 ps tighter than sign-off, since it picks the budgets' reference
+  register on placement estimates with both corners loaded. Rerouting the nets of the routing stage's last
+  markers and the stage's retry on ``DRT-1231`` have never run, and the top's ECO stage has run only to its
+  incremental global route (on T16).
+- Run T18's tree, global route, detailed route and final stages were started by hand with the make rules'
+  environment, because ``make`` would first have rebuilt the slice after a change to a shared script; the
+  slice's views used were S8's, with the split supply pins. Its sign-off ran seven checks only.
+- The top's sign-off runs one OpenROAD job at a time, because the sign-off command admits a job by an
+  estimate of 60 bytes for each byte of the database and the top's final database holds 2.5 million filler
+  cells (755 MB; 201 MB before fill). Filling with decap cells, which are up to eleven times wider, would
+  shrink it; decaps bring M1 shapes, so they must go in before detailed routing, which has not been tried.
+- The throughput change proposed (an old-line register per bank group) failed its review with three
+  blocking findings; option E (the hub refuses to absorb while an older lookup of the page is outstanding)
+  reached 999 to 1000 in probe builds of the bench only, and has had no review.
 - The tree stages search their taps three times in nearly the same lines (slices and gates in
   ``flow/pnr/cts_top.tcl``, SRAMs in ``flow/pnr/cts.tcl``), which ``duplicates`` flags. They are left as
   run, since runs T11 and T12 used them.
@@ -267,8 +278,6 @@ Known weaknesses
   command stream for up to about 1,000 cycles (record "Eviction throughput").
 - Verilator 5.046 dropped a null compare ANDed with a negated bit in the bench's drivers. The bench is
   written around it.
-- A flush or idle close during heavy traffic is not exercised, because the reference model assumes no page
-  completes around the register write.
 - The slice is twice its cell estimate and the top two and a half times. Nothing was padded or cut.
 - The write data of each slice (576 registers) is clocked every cycle since commit 9690793, which raises
   idle clock power. Peak power is about the same, since writes arrive in most cycles at full rate.

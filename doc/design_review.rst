@@ -250,10 +250,12 @@ covering run passes.
        share, in run T16. T12's IR check alone read 1.4% on the same grid with S5's views. The cause is not
        found.
      - serious
-     - None yet. The grid was sized once and is kept, so the difference between T12 and T16 must be
-       explained first.
+     - Found: sign-off loads a placed block at the middle of each supply pin shape, and the slice's M6
+       straps span its width, so each slice's current entered at one point a strap; T12 had loaded the
+       slices at 0 W. The slice abstract gives the straps in pieces of about 10.8 um; the grid is kept.
      - sign-off's ``ir`` at both levels, the project's IR check at 1.25 times peak
-     - open
+     - closed in run T18's sign-off (seven checks): VDD 1.27%, VSS 1.44%; 1.984% at 1.25 times with the
+       slice added; a whole run is still to come
    * - C2
      - The crossing of T1's inputs over T0 is left to the repairs. The command queue's write data reaches
        T1 on long M7 nets over T0, one driven at 424 ps of slew, and T1's inputs carry the slice's own

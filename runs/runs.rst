@@ -333,6 +333,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers after 8 passes, kit DRC passes
      - the port registers' own tree (commit f483ad0); port-register skew 38.9 ps passes; 24 checks pass, open: 1 setup and 2 hold paths, 6 clock pins, 10 slew pins ("Run S8")
+   * - S8E
+     - slice
+     - sign-off (S8's routed database with the ECO stage of commit 836e1f2, run E2; whole ``signoff run --record`` on main at commit b84da85, twelve jobs)
+     - +3.1
+     - 0
+     - +4.5 func FF
+     - 0
+     - 0 router markers after the ECO's reroute, kit DRC passes
+     - SIGNOFF PASS, 28 checks; 40 cells changed and 82 nets rerouted by the ECO stage; the project's port-register check 30.9 ps against 30 ("Slice ECO stage")
    * - T17
      - top
      - placement (main's flow and RTL, on S8's views, thirteen threads)

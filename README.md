@@ -17,34 +17,37 @@ directory SRAMs hang from its south edge.*
 
 ## Targets and results
 
-Nothing is signed off. The figures come from two runs. S8 is the slice on main's flow (commit f483ad0,
-RTL of commit e8df61f), judged by `make signoff-slice`, with the verdict SIGNOFF OPEN. T16 is the top in
-`make signoff` on a clean checkout of commit a2faad3, on the views of slice run S7, with the verdict
-SIGNOFF FAIL. Coverage and mutants are from commit 4be9354. Timing is at SS in the `func` mode. Run T17,
-the top on S8's views, has only been placed. Earlier figures and the detail behind these are in the record
-"Run history" ([runs/history.rst](runs/history.rst)).
+The slice is signed off (SIGNOFF PASS, run S8E); the top is not. The figures come from these runs. S8E is slice run S8 on main's
+flow (commit f483ad0) with the ECO stage of commit 836e1f2 on its routed database (run E2), judged by
+main's sign-off configuration at commit b84da85 (SIGNOFF PASS, 28 checks passed, none open). T18 is the top on S8's views with the
+split supply pins (main's flow at commit 80e94a5), routed with twenty passes and judged by seven sign-off
+checks (power, IR, corners, parasitics, slack, clocks, electrical); its routing, LVS and kit DRC were not
+run in sign-off, and the figures marked T16 are the last whole top run's (`make signoff` on a clean
+checkout of commit a2faad3, on slice S7's views). Coverage is from `make ci`, mutants from commit
+0025947's benches. Timing is at SS in the `func` mode. Earlier figures and the detail behind these are in
+the record "Run history" ([runs/history.rst](runs/history.rst)) and the records of runs T18 and E2.
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice -4.7 ps on one path; top -151.8 ps on 548 endpoints (the command queue's write data into slice T1), outputs -7.7 ps; flat timing -172.3 ps | S8, T16 | open |
-| hold | met at every corner and mode | slice -2.4 ps at FF on 2 inputs; top -10.8 ps at FF and -6.5 ps at TT on `hwdata` (3 endpoints) in every mode; flat timing -10.8 ps | S8, T16 | open |
+| core clock | 909 ps | slice +3.1 ps; top -63.8 ps on 71 endpoints (the command queue's write data into slice T1), outputs -101.1 ps on 33 (`lk_rd_data`, an `INVx1` at 314 ps of slew); flat timing on T16 -172.3 ps | S8E, T18 | slice met; top open |
+| hold | met at every corner and mode | slice +4.5 ps at FF; top met in every mode at every corner (+2.2 ps at FF) | S8E, T18 | met (top in seven checks only) |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 | bench `+test=workload`, commit a925fd5 | open |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 38.9 ps against 45.5 (passes), top 140.7 ps against 45.5 on `clk` and 129.7 ps against 125 on `hclk`; the project's check from the mean, against 30 ps: slice 30.8 ps, top 157.2 ps | S8, T16 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: 85 router markers, 8 LVS shorts (one VDD to VSS), 6 kit DRC markers, all where the router stopped after six passes | S8, T16 | open |
-| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice 10 pins over at SS (322.5 ps worst); top 604 pins (632.9 ps worst) and 1 pin over its capacitance limit | S8, T16 | open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 38.4 ps against 45.5 (passes), top 152.9 ps against 45.5 on `clk` (the drain port's registers early), `hclk` passes; the project's check from the mean, against 30 ps: slice 30.9 ps, top 157.2 ps (T16) | S8E, T18 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: 16 router markers after twenty passes (one net stepping through M6 over T0's west edge, T0's south-east corner), sign-off's routing, LVS and DRC not run on T18 (T16: 85 markers, 8 LVS shorts, 6 DRC markers) | S8E, T18 | open |
+| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (281.1 ps at SS); top 380 pins over at SS (493.5 ps worst), no ECO stage run on the top | S8E, T18 | slice met; top open |
 | SLVT share | at most 25% of cells | slice 4.53%, top 4.67% | S7, T16 (`make checks`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels | slice 0.199%; top at peak 4.01% (VSS) and 3.97% (VDD) against its 1.8% share, inside the slices; 5.007% at 1.25 times, 5.206% with the slice's added (estimates) | S7, T16 | open |
-| clock-pin slew | 60 ps at typical | slice 70.2 ps on 6 of 12,296 pins; top 108.9 ps on 111 of 12,322 pins | S8, T16 | open |
+| static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.153% at peak; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with the slice's drop added (estimates, scaled linearly) | S8E, T18 | met (top in seven checks only) |
+| clock-pin slew | 60 ps at typical | slice 56.7 ps; top 178.8 ps on 164 of 12,323 pins (the drain port's gated subtree) | S8E, T18 | slice met; top open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | Specification, "Outline at RTL freeze" | met; RTL frozen |
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,832 (`ALLOC_ENTRIES` 8), top 42,679 at the flow's synthesis (42,766 at commit e8df61f) | S8, T16 | size check passes (1.5 times, buffers aside); twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by its own bench (27 of 30 with the second stuck-bit run); slice 28 of 30 and 18 of 20 with the slice-level bench | T16, and `signoff run --only mutants` on commit 4be9354 | met; the top's own draw is at its bar |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by its own bench (27 of 30 with the second stuck-bit run), survivors 8, 13, 102 and 106 proved harmless by SBY and 22 caught by a formal check (`tb/formal/run.py`), 90 and 91 without test or proof; slice 29 of 30 and 20 of 20 with the slice bench (27 and 17 by the top's), 10 without a test | `signoff run --only mutants`, commit 0025947's benches | met; the top's own draw is at its bar |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f483ad0 and 4be9354 | met, in CI |
 | memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them | S7, T16 | met |
 
@@ -52,21 +55,28 @@ the top on S8's views, has only been placed. Earlier figures and the detail behi
 
 Closed:
 - Specification, interface, integration notes, design review, the two protocol models, the reference
-  model, the self-checking bench (eleven runs) and a slice-level bench. All pass at both levels.
+  model, the self-checking bench (twelve runs), a slice-level bench and SBY proofs for four top mutants.
 - The RTL of both levels at full size, frozen at commit b190a00 with four later changes, each for a failing
   run (Specification, "Outline at RTL freeze").
-- `make signoff` from a clean checkout, end to end (commit a2faad3). The slice's detailed route ends with no
-  marker, and its routing, LVS, kit DRC and IR pass in sign-off.
-- `make ci` passes on clean checkouts, most recently on commit 4be9354 (9 passed, 0 failed, 26 minutes on
-  three threads).
+- The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
+  slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
+  top's IR drop read 4.0%").
+- The slice's last timing and slew misses, by the ECO stage on its routed database (runs E1 and E2,
+  record "Slice ECO stage"). The slice's sign-off gives SIGNOFF PASS on S8E (28 checks passed, none
+  open); only the project's port-register check, outside sign-off, still misses (30.9 ps against 30).
+- `make ci` passes on clean checkouts, most recently on commit CI_COMMIT (CI_FIGURES).
 
 Open (each a row in [signoff/pending](signoff/pending)):
-- Slice (S8): one setup path (-4.7 ps), two hold paths (-2.4 ps), 6 clock pins and 10 signal pins over
-  their slew limits, and the project's port-register check (30.8 ps against 30).
-- Top (T16): routing, LVS and kit DRC at the 74 markers where the router stopped; setup on the command
-  queue's write data into T1; hold on `hwdata`; IR 4.0% inside the slices, not yet explained (T12 read 1.4%
-  on the same grid); port-register skew and clock-pin slew; 604 slew pins; flat timing.
-- Eviction throughput: 981 beats per 1,000 cycles against 1000.
+- Slice: the project's port-register check (30.9 ps against 30).
+- Top (T18): 16 router markers, one net through M6 over T0's west edge and T0's south-east corner;
+  setup on the write data into T1 and on the lookup outputs, 380 slew pins (the ECO stage has not run on the
+  top); port-register skew (152.9 ps) and clock-pin slew (178.8 ps) of the top's tree; LVS, kit DRC and the
+  other checks not run on T18.
+- Eviction throughput: 981 beats per 1,000 cycles against 1000. A proposed change (an old-line register per
+  bank group) failed its review, and a simpler one is being measured (Specification, "Merges behind older
+  reads (proposed change)"; runs/throughput.rst).
+- `make signoff` cannot end in one sitting: its schedule is planned at about 8 hours, since the sign-off
+  command runs one job at a time on the top's 755 MB database (record "Schedule of make signoff").
 
 Every miss, the surviving mutants and the known weaknesses are listed in the record "Run history"
 ([runs/history.rst](runs/history.rst)). The run table is [runs/runs.rst](runs/runs.rst), and
@@ -83,7 +93,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: bench, mutants, coverage and design checks at both levels, the slice flow through placement, the early sign-off checks, the floorplan check and the project checks on the placed slice; ends with `ci: N passed, N failed` |
-| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on the slice and then the top, flat timing and the project's checks. A level's failing verdict does not stop the next level's build, and the make fails at the end if any run or check failed. On thirteen threads (`make -j2 signoff THREADS=13`) it took 518.5 minutes of run time |
+| `make signoff` | both levels from the checkout to GDS with the ECO stage in each chain, in three phases that set their own jobs and threads (the slice's flow; the top's flow beside the slice's sign-off; the top's sign-off beside the hand-off views and the checks that read no top sign-off), then flat timing and the remaining checks. A failing verdict does not stop the next step, and the make fails at the end if any failed. Planned at about 8 hours on 15 cores (record "Schedule of make signoff"); the last whole run took 518.5 minutes over two sittings (commit a2faad3) |
 | `make model` | the two protocol models (Rumur), outside CI |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make place-slice place-top` | floorplan, power grid and placement of each level |

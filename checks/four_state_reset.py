@@ -42,7 +42,7 @@ def convert(options, models):
     converted = os.path.join(options.work, f"{TOP}_rtl.v")
     boxes = " ".join(f"--blackboxed-module {name}" for name in MACROS + CELLS)
     sources = " ".join(need(path) for path in options.rtl + models)
-    script = (f"read_slang --top {TOP} {boxes} {sources}; proc; bwmuxmap; opt_clean; "
+    script = (f"read_slang --single-unit --top {TOP} {boxes} {sources}; proc; bwmuxmap; opt_clean; "
               f"write_verilog -noattr {converted}")
     tool(["yosys", "-q", "-p", script], os.path.join(options.work, "convert.log"), 900)
     return converted

@@ -55,34 +55,30 @@ def main():
         orient = inst.getOrient()
         if orient not in ("R0", "MX", "MY", "R180"):
             raise CheckError(f"{inst.getName()} is placed {orient}, which this check does not map")
-        count = 0
-        for box in inst.getMaster().getObstructions():
-            layer = box.getTechLayer()
-            if layer is None or not 0 < layer.getRoutingLevel() <= top_level:
-                continue
+
+        def placed(box, grow=0):
             x0, x1 = box.xMin(), box.xMax()
             y0, y1 = box.yMin(), box.yMax()
             if orient in ("MY", "R180"):
                 x0, x1 = width - x1, width - x0
             if orient in ("MX", "R180"):
                 y0, y1 = height - y1, height - y0
-            rect = (place.xMin() + x0, place.yMin() + y0, place.xMin() + x1, place.yMin() + y1)
-            closed.append((inst.getName(), layer.getName(), rect))
+            return (place.xMin() + x0 - grow, place.yMin() + y0 - grow,
+                    place.xMin() + x1 + grow, place.yMin() + y1 + grow)
+
+        count = 0
+        for box in inst.getMaster().getObstructions():
+            layer = box.getTechLayer()
+            if layer is None or not 0 < layer.getRoutingLevel() <= top_level:
+                continue
+            closed.append((inst.getName(), layer.getName(), placed(box)))
             count += 1
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
                 continue
             for mpin in iterm.getMTerm().getMPins():
                 for box in mpin.getGeometry():
-                    x0, x1 = box.xMin(), box.xMax()
-                    y0, y1 = box.yMin(), box.yMax()
-                    if orient in ("MY", "R180"):
-                        x0, x1 = width - x1, width - x0
-                    if orient in ("MX", "R180"):
-                        y0, y1 = height - y1, height - y0
-                    pins.setdefault(inst.getName(), []).append(
-                        (place.xMin() + x0 - reach, place.yMin() + y0 - reach,
-                         place.xMin() + x1 + reach, place.yMin() + y1 + reach))
+                    pins.setdefault(inst.getName(), []).append(placed(box, reach))
         if count == 0:
             raise CheckError(f"{inst.getName()}: its abstract closes no layer up to {options.top_layer}")
 

@@ -64,7 +64,9 @@ Closed:
 - The slice's last timing and slew misses, by the ECO stage on its routed database (runs E1 and E2,
   record "Slice ECO stage"). The slice's sign-off gives SIGNOFF PASS on S8E (28 checks passed, none
   open); only the project's port-register check, outside sign-off, still misses (30.9 ps against 30).
-- `make ci` passes on clean checkouts, most recently on commit CI_COMMIT (CI_FIGURES).
+- `make ci` passes on clean checkouts, most recently on commit 440730e (9 passed, 0 failed, 26 minutes on
+  four threads, empty HOME); the later commits change records and the `over_slices` check, which CI does
+  not run.
 
 Open (each a row in [signoff/pending](signoff/pending)):
 - Slice: the project's port-register check (30.9 ps against 30).

@@ -247,6 +247,9 @@ Known weaknesses
   register on placement estimates with both corners loaded. Rerouting the nets of the routing stage's last
   markers and the stage's retry on ``DRT-1231`` have never run, and the top's ECO stage has run only to its
   incremental global route (on T16).
+- S8E was placed, routed and repaired with the slice's input min budgets at 0 ps (S8, and the ECO stage's
+  runs E1 and E2), and signed off with main's budgets of 40 ps. A ``make signoff`` from a clean checkout
+  rebuilds the slice with 40 ps, which no run has done yet, and the top's T18 used S8's views, not S8E's.
 - Run T18's tree, global route, detailed route and final stages were started by hand with the make rules'
   environment, because ``make`` would first have rebuilt the slice after a change to a shared script; the
   slice's views used were S8's, with the split supply pins. Its sign-off ran seven checks only.

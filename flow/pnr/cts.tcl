@@ -146,6 +146,181 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# CLOCK LEAVES TO THE SLEW LIMIT
+# The tree builder holds neither its cluster diameter nor the slew target on every leaf. S8's tree had a
+# drain FIFO leaf 84 um across, whose far registers read 70.2 ps at TT in sign-off, and registers hung on
+# upper tree nets at 83 ps. Each leaf that spans more than clock_leaf_span or whose estimated slew at a
+# clock pin is over the target is therefore split in two across its longer side, and registers on a net
+# that also drives tree buffers get a buffer of their own. The margin and the span are derived in the
+# record "Clock-pin slew at both levels".
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set stack {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_name $port]]
+      if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
+        lappend stack [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while { [llength $stack] > 0 } {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || ![tree_cell [$iterm getInst]] } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc tree_cell { inst } {
+  return [regexp {^(BUFx|ICGx)} [[$inst getMaster] getName]]
+}
+
+# Clock gates and the buffers in front of a branch of their own, which the tree builder may hang on a leaf
+# beside registers and which stay where they are when the leaf is split
+proc branch_root { inst } {
+  return [expr { [regexp {^ICGx} [[$inst getMaster] getName]] || [regexp {(^|/)clkbuf_(ports|gate_|slice_|branch_|sram_)} [$inst getName]] }]
+}
+
+proc clock_pin_slew { iterm } {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if { $pin eq "" } {
+    return 0.0
+  }
+  return [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+}
+
+proc place_at_centre { inst iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  $inst setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_leaves {} {
+  global clock_buffer clock_slew_limit clock_slew_margin clock_leaf_span
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set target [expr { $clock_slew_limit * (1 - $clock_slew_margin / 100.0) }]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set separated 0
+  set leaf_buffers 0
+  for { set round 1 } { 1 } { incr round } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set changes {}
+    foreach net [clock_tree_nets] {
+      set driver [tree_driver $net]
+      if { $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]] } {
+        continue
+      }
+      set sinks {}
+      set tree_loads 0
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { ![tree_cell $inst] } {
+          lappend sinks $iterm
+          set worst [expr { max($worst, [clock_pin_slew $iterm]) }]
+        } elseif { ![branch_root $inst] } {
+          incr tree_loads
+        }
+      }
+      if { [llength $sinks] == 0 } {
+        continue
+      }
+      if { $tree_loads > 0 } {
+        lappend changes [list separate $net $sinks $worst]
+        continue
+      }
+      set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+      set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+      lassign [$driver getLocation] x y
+      set width [expr { max($x, [tcl::mathfunc::max {*}$xs]) - min($x, [tcl::mathfunc::min {*}$xs]) }]
+      set height [expr { max($y, [tcl::mathfunc::max {*}$ys]) - min($y, [tcl::mathfunc::min {*}$ys]) }]
+      set span [expr { double($width + $height) / $dbu }]
+      if { [llength $sinks] > 1 && ($span > $clock_leaf_span || $worst > $target) } {
+        lappend changes [list split $net $sinks $worst $span [expr { $width >= $height }]]
+      }
+    }
+    if { [llength $changes] == 0 } {
+      break
+    }
+    if { $round > 8 } {
+      puts "clock leaves: [llength $changes] nets still over the span or the slew target after eight rounds"
+      break
+    }
+
+    # Sinks are moved only once the round's nets are all judged, since a move changes the nets. A leaf
+    # driven by a branch's own buffer keeps both halves behind it, each on a new buffer.
+    foreach change $changes {
+      lassign $change kind net sinks worst span wide
+      set driver [tree_driver $net]
+      if { $kind eq "separate" } {
+        set groups [list $sinks]
+        set source $net
+        incr separated
+      } else {
+        set axis [expr { $wide ? 0 : 1 }]
+        set ordered [lmap item [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]] { lindex $item 0 }]
+        set half [expr { [llength $ordered] / 2 }]
+        set groups [list [lrange $ordered $half end]]
+        if { [branch_root $driver] } {
+          lappend groups [lrange $ordered 0 [expr { $half - 1 }]]
+          set source $net
+        } else {
+          place_at_centre $driver [lrange $ordered 0 [expr { $half - 1 }]]
+          set source [[$driver findITerm A] getNet]
+        }
+        incr split
+      }
+      foreach group $groups {
+        incr leaf_buffers
+        set index [incr ::leaf_split_count]
+        set buffer [odb::dbInst_create $block $master clkbuf_leaf_split_$index]
+        set leaf [odb::dbNet_create $block clknet_leaf_split_$index]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+        place_at_centre $buffer $group
+      }
+    }
+    puts [format "clock leaves, round %d: %d nets changed" $round [llength $changes]]
+  }
+  connect_supplies
+  estimate_parasitics -placement
+  puts "clock leaves: $split split, $separated register groups given a buffer of their own on upper tree nets, $leaf_buffers buffers"
+}
+
 # CLOCK TREE
 # The clock-path slew limit is the flow's own and not the SDC's. The tree and the repair of its nets
 # are built to it at the slow corner, which covers typical. With two corners loaded the tree builder
@@ -155,6 +330,7 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
   -sink_clustering_size [lindex $clock_cluster 0] -sink_clustering_max_diameter [lindex $clock_cluster 1] \
   -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
+split_clock_leaves
 
 # SRAMS ON THE REGISTER TREE
 # The SRAM views are typical only and keep their 50 ps of hold at the fast corner, where the
@@ -179,15 +355,15 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set slow_corner [lindex [dict keys $repair_corners] 0]
 # The port registers' tree is no tap: run S8's first tree hung six SRAMs on it, which put its registers
-# 22 ps later than the tree alone had them.
+# 22 ps later than the tree alone had them. Nor is any other branch that this stage hung by its timing.
 proc under_port_tree { net } {
   while { [llength [$net getBTerms]] == 0 } {
-    if { [$net getName] eq "clk_ports" } {
-      return 1
-    }
     set driver [tree_driver $net]
     if { $driver eq "" || [$driver findITerm A] eq "NULL" } {
       return 0
+    }
+    if { [branch_root $driver] } {
+      return 1
     }
     set net [[$driver findITerm A] getNet]
   }

@@ -73,7 +73,9 @@ set repair_corners {slow SS fast FF}     ;# repaired together from the clock tre
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster {30 60}                 ;# registers and um under one leaf buffer
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
-set clock_slew_margin 20                  ;# percent below the limit for the tree and its repair, against estimated wires
+set clock_slew_margin 25                  ;# percent below the limit at the slow corner, against estimated wires: routed clock pins
+                                          ;# read up to 1.29 times the estimate on S8 (record "Clock-pin slew at both levels")
+set clock_leaf_span 40                    ;# um, the most a leaf net may span (driver and clock pins); wider leaves read up to 1.62 times
 set clock_routing_layers M4-M7
 set sram_register_tree 1                  ;# the directory SRAMs hung on the register tree, a little ahead of its mean
 set slice_clock_ports {clk}              ;# the slices' clock pins, hung on the tree ahead of the top's registers

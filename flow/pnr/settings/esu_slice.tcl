@@ -52,7 +52,9 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster {20 35}                 ;# registers and um under one leaf buffer: S4's leaves of 30 over 60 um took up to
                                           ;# 114 ps at SS and 82 ps of slew at TT once routed, and set the port-register skew
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
-set clock_slew_margin 20                  ;# percent below the limit for the tree and its repair, against estimated wires
+set clock_slew_margin 25                  ;# percent below the limit at the slow corner, against estimated wires: routed clock pins
+                                          ;# read up to 1.29 times the estimate on S8 (record "Clock-pin slew at both levels")
+set clock_leaf_span 40                    ;# um, the most a leaf net may span (driver and clock pins); wider leaves read up to 1.62 times
 set clock_routing_layers M4-M6
 set sram_register_tree 1                 ;# SRAM clock pins hung on the register tree after it is built
 set port_register_tree 1                  ;# registers on port paths on the ungated clock get a net and a tree of their own (cts.tcl)

@@ -71,7 +71,8 @@ set sync_first_stage {sync.*stage1}
 # CLOCK TREE, ROUTING AND FINISHING
 set repair_corners {slow SS fast FF}     ;# repaired together from the clock tree on
 set clock_buffer BUFx12_ASAP7_75t_L
-set clock_cluster {30 60}                 ;# registers and um under one leaf buffer
+set clock_cluster {20 35}                 ;# registers and um under one leaf buffer, as in the slice: T17's tree at 30 over 60 um
+                                          ;# left 44 of 465 leaves wider than 60 um
 set clock_slew_limit 60                   ;# ps, the kit's clock-pin limit at typical, held at every corner
 set clock_slew_margin 25                  ;# percent below the limit at the slow corner, against estimated wires: routed clock pins
                                           ;# read up to 1.29 times the estimate on S8 (record "Clock-pin slew at both levels")
@@ -80,6 +81,18 @@ set clock_routing_layers M4-M7
 set sram_register_tree 1                  ;# the directory SRAMs hung on the register tree, a little ahead of its mean
 set slice_clock_ports {clk}              ;# the slices' clock pins, hung on the tree ahead of the top's registers
 set clock_gate_pattern {^ICGx}           ;# clock gates, moved ahead on the tree by their own latency (cts_top.tcl)
+set port_register_tree 0                  ;# the top's port registers form one branch per gate, clock and interface instead (cts_top.tcl)
+set unbudgeted_ports {clk hclk rst_n hresetn scan_* test_mode}   ;# ports without a budget, as in the project's port-register check
+set port_interfaces {eviction ev_* lookup lk_* drain dr_* ahb {h* irq}}   ;# each interface's port registers form branches of their own
+set port_branch_trials 8                  ;# taps timed for each port branch, nearest estimate first
+set port_branch_accuracy 3                ;# ps from its target at which a branch's trials stop
+set port_leaf_trials 3                    ;# taps timed for each leaf hung again inside a port branch
+set port_group_span 80                    ;# um, the widest an ungated group of port registers stays under one buffer
+set port_branch_reach 100                 ;# um from a tap to a port branch, so that no repeater goes on its wire later
+set port_leaf_tolerance 15                ;# ps a leaf of a port branch may lie from the branch's median leaf before it is hung again
+set port_branch_chain 4                   ;# buffers at most between a tap and a port branch, each driving up to port_branch_reach
+set tree_root_delay {clk 11 hclk 8}      ;# buffers in front of each clock's tree root (cts_top.tcl, "TREE ROOT DELAY")
+set gate_output_reach 20                  ;# um of wire a clock gate drives before it gets a buffer of its own
 set clock_gate_enable_margin 90          ;# ps of enable setup slack a gate keeps when moved ahead (placement estimates; up to 90 ps lost by global route in run T11)
 set slice_clock_latency 350               ;# ps at the slow corner, a slice's mean register arrival behind its clock pin (slice record)
 set sram_clock_lead 20                    ;# ps at the slow corner, SRAM clock pins ahead of the mean register arrival

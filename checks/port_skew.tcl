@@ -53,9 +53,13 @@ if { $::env(CHECK_SPEF) ne "" } {
   read_spef $::env(CHECK_SPEF)
   puts "PARASITICS read from $::env(CHECK_SPEF)"
 } else {
+  # Clock wires are estimated as M5, as the flow estimates them. The platform's default of 51 ohm/um lies
+  # far above every layer that clock nets route on (M4 to M7, 12 to 20 ohm/um): on S8's tree database it
+  # put the registers' arrivals 12 ps rms and up to 39 ps from the routed ones, and M5 5 ps rms and 15.
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "PARASITICS estimated from placement"
+  puts "PARASITICS estimated from placement, clock wires as M5"
 }
 
 # REGISTERS ON PORT PATHS

@@ -360,6 +360,24 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 16
      - global route met timing (setup +10.2 ps, hold +9.6 ps); 20 router passes, 96.2 minutes on twelve threads; 380 slew pins at SS; record "Run T18"
+   * - S8c
+     - slice
+     - clock tree stage alone on S8's placement (four threads)
+     - -8.4
+     - -149
+     - -3.2 FF (1 endpoint)
+     -
+     -
+     - leaves split to the clock-pin slew limit: 45.4 ps at SS, none over 60 at any corner (main's stage on the same placement: 83.5 ps, 5 pins); 188 more tree buffers ("Clock trees at both levels")
+   * - T17c
+     - top
+     - clock tree stage alone on T17's placement (four threads)
+     - +6.2
+     - 0
+     - +6.1 FF
+     -
+     -
+     - port registers as branches hung at the mean: at most 24 ps from it at SS on ``clk`` (main's stage: 173), clock-pin slew 47.3 ps at SS; 178 hold buffers, 47.7 minutes ("Clock trees at both levels")
 
 Bench runs
 ----------

@@ -849,7 +849,4 @@ proc clock_tree_synthesis { args } {
   hang_port_branches
 }
 
-# The top's port registers stay on the register tree, which hang_clock_gates balances against the gates.
-set port_register_tree 0
-
 source flow/pnr/cts.tcl

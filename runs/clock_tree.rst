@@ -1,11 +1,12 @@
 Clock trees at both levels
 ==========================
 
-Sign-off failed both levels' clock checks on the last routed runs. At the top (T16) the port registers
-on ``clk`` lay up to 140.7 ps from the registers' mean arrival at SS against 45.5 ps, those on ``hclk``
-129.7 ps against 125, and the clock-pin slew read 108.9 ps at TT on 111 pins. The slice (S8) read
-70.2 ps of clock-pin slew at TT on 6 pins of one drain FIFO leaf. The limit for clock-pin slew is 60 ps,
-held at every corner.
+Sign-off failed both levels' clock checks on the routed runs of main's tree stage. At the top the port
+registers on ``clk`` lay up to 140.7 ps (T16) and 152.9 ps (T18) from the registers' mean arrival at SS
+against 45.5 ps, the drain port's earliest, and the clock-pin slew read 108.9 ps (T16) and 178.8 ps
+(T18) at TT, on the drain port's gated tree. The slice (S8) read 70.2 ps of clock-pin slew at TT on 6
+pins of one drain FIFO leaf, which the ECO stage mended afterwards by splitting clock drivers (S8E,
+56.7 ps). The limit for clock-pin slew is 60 ps, held at every corner.
 
 We changed the tree stage and ran it alone, as the make's stage macro does, on four threads: run T17c
 on T17's placement of the top (S8's views), and run S8c on S8's placement of the slice. Main's flow was

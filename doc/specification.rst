@@ -383,37 +383,42 @@ and no data is lost. At the workload's T = 512 about 18 slots are in use at the 
 Merges behind older reads (proposed change)
 -------------------------------------------
 
-**Proposed, not accepted.** The first version of this change (commit 06d51e5) was reviewed against the
-requirements and this specification, and the verdict was that it cannot go to RTL as written (Design
-review, section "Review of the proposed throughput change"). This version answers the three blocking
-findings and states the rules that the review found missing. It stays a proposal until the proposal as
-specified has been built and measured, timed, placed in the frozen outline and stitched for scan, and
-until the area decision below is taken. Nothing in this section is in the RTL.
+**Proposed, not adopted.** The hub answers a write-through as not absorbed while a lookup that hit the
+same staged copy at an earlier edge is still returning its data. An absorbed merge then never has an
+older read of its slot in the slice, so it no longer waits for refills, and neither does the seal of its
+slot. In the slice, a merge's bank read and its write register go behind the group's appends, with an age
+limit and a promotion for a read that waits. At the ports only the outcome of a write-through changes.
+Nothing in this section is in the RTL, the reference model, the testbench or the protocol models.
 
-Each bank group of a slice gets an *old-line register*. A merge whose slot still has reads accepted before
-the write-through claims the register as it enters the group's reorder buffer, if the register is free.
-Its bank read then loads the register with the line as it was, the merged line is written as for any other
-merge, and the reads accepted before the write-through take that beat from the register. The merge no
-longer waits for those reads, and neither does the seal of its slot. A merge that finds the register taken
-waits for its older reads, as every merge does today. We also move both bank accesses of a merge behind
-the appends of its group, with an age limit. Nothing changes at the ports or at the top, and the outcomes
-in the Interface document stay as they are.
+This proposal replaces the old-line register of each bank group, first proposed in commit 06d51e5 and
+revised in commit ac4cc8f. The review of the first version stays in the Design review, section "Review of
+the proposed throughput change", and the proposal sections that its findings name are those of commit
+ac4cc8f. The change alters the ordering rules, so it gets a review of its own, and the protocol models
+are extended for it before any RTL is written. It stays a proposal until then and until the area decision
+below is taken.
 
 Why the drain falls behind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rule 10 is kept today by making a merge wait until every read of its slot accepted before the
-write-through has retired. Reads return in acceptance order, one beat per cycle, and the workload keeps 16
-refills outstanding, so an older refill can be up to 15 refills, about 1,000 cycles, from its turn. The
-seal of the slot waits for the merge (rule 6), and the drain engine starts a stripe only once all its
+write-through has retired. Reads return in acceptance order, one beat per cycle, and the workload keeps
+16 refills outstanding, so an older refill can be up to 15 refills, about 1,000 cycles, from its turn.
+The seal of the slot waits for the merge (rule 6), and the drain engine starts a stripe only once all its
 pages are sealed, so the drain stops when the stripes already started are sent.
 
 Private probe builds of the bench at commit daad10a show this (record "Eviction throughput", section
-"Probes at commit daad10a"). At seeds 1, 2, 4 and 5 of the workload run one seal waited 834 to 901 cycles
-behind such a merge, up to 31 pages were staged, and the stream lost 212 to 380 cycles of the window to
-page starts held for want of a free slot (981 to 989 eviction beats per 1,000 cycles). Seed 3 has no such
-merge and measures 1000. Four merges holding all four write credits of a group, the cause recorded before,
-never happened in these runs.
+"Probes at commit daad10a"). At seeds 1, 2, 4 and 5 one seal waited 834 to 901 cycles behind such a
+merge, up to 31 pages were staged, and the stream lost 212 to 380 cycles of the window to page starts
+held for want of a free slot (981 to 989 eviction beats per 1,000 cycles). Seed 3 has no such merge and
+measures 1000. The same builds rule out the write credits as the cause:
+
+- With 3 credits per group the appends lose 193 to 310 cycles of the window to a full command queue at
+  every seed, so 4 (``WRITE_CREDITS``) stay the least that hold the rate.
+- With 7 credits per group the late seals stay, because a merge that waits for a refill holds its seal
+  whatever credits it has.
+- Without the merge's wait, seeds 1 and 4 still lose 8 and 4 cycles to a full command queue. That loss is
+  bank time in a group that serves the append stream and the read stream together, and it goes once a
+  merge's bank read and its write come after the group's appends.
 
 Drain rate and slot reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,101 +436,117 @@ The drain itself can go no faster, so the design must keep the stalls short:
 - no single drain stall near 900 cycles,
 - fewer than 15 idle drain cycles in 1,000 while beats are waiting.
 
-A merge that waits about 1,000 cycles for refills and holds a seal breaks the first bound on its own,
-which is why we remove that wait rather than add credits.
+A merge that waits about 1,000 cycles for refills and holds a seal breaks the first bound on its own.
 
-Write credits
-~~~~~~~~~~~~~
+Refusal at the hub
+~~~~~~~~~~~~~~~~~~
 
-A write credit spent at the command queue's pop in cycle c reaches the slice's boundary register in c+1
-and its input register in c+2, where the entry is written. The earliest bank write is in c+3, the credit
-pulse is registered in c+4 and counted at the top in c+5, so an entry serves at most one command every 5
-cycles. Appends reach a group every second cycle, so 2.5 entries are in flight at the full rate, and a
-collision with the read stream, which has the first claim on the group, adds a cycle. So 4 entries
-(``WRITE_CREDITS``) are the least that hold the rate. The probe builds agree:
+A write-through accepted at edge w is refused when a lookup accepted at an earlier edge hit the copy that
+the write-through would be merged into, and that lookup presents its last read beat (``lk_rd_last``) in
+cycle w+6 or later. A lookup counts as accepted at the edge at which ``lk_valid`` and ``lk_ready`` are
+both high, and as finished at the edge that loads its last beat into the read port register. So a lookup
+whose last beat is presented in cycle w+5 or earlier does not refuse the write-through.
 
-- With 3 credits per group the appends lose 193 to 310 cycles of the window to a full command queue at
-  every seed, with or without the merge wait. The old-line register therefore comes in addition to the 4
-  entries, not in place of one.
-- With 7 credits per group, standing for a separate pool of merge credits, the late seals stay (first
-  drain beat still at cycles 1,439 to 1,506 at seeds 1, 2 and 5). A pool of merge credits would not remove
-  the stop either, since a merge without a credit holds the ordered command stream just as an append does.
-- Without the merge wait, seeds 1 and 4 still lose 8 and 4 cycles to a full command queue. Taking merges
-  off the append credits changes nothing, so the loss is bank time in a group that serves the append
-  stream and the read stream together. With a merge's bank read and its write behind the appends, no
-  stream cycle is lost at any of the five seeds.
+- A copy is one slot. An overwrite in place keeps the copy, and an eviction of a sealed copy starts a new
+  one (rule 4). A lookup still reading a superseded copy therefore does not refuse a write-through to the
+  new copy, since the merge lands in another slot.
+- A lookup accepted at edge w itself does not count. Rule 7 orders it after the eviction stream, so it
+  sees the write-through if that is absorbed.
+- A lookup that missed does not count. It reads nothing, and a page cannot become staged between a miss
+  and a later write-through without a whole eviction between them.
+- Rule 3 frees a slot only after its reads have taken their data, a few cycles before the hub stops
+  counting them. A later page in that slot takes 64 beats before it can take a write-through, so a
+  lookup of the slot's earlier page never refuses one.
 
-The builds without the merge wait time a merge as if the register were unlimited, with no age limit and no
-fallback. They fail 1 to 31 read checks per seed (none at seed 3), as they must without the register. They
-are not measurements of this proposal.
+Every hit already has an entry in the read order FIFO from its answer until its last beat leaves the join
+register, and at most 16 lookups are outstanding. The hub tracks the refusal in those entries, by slot:
 
-The old-line register
-~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table:: One register per bank group
+.. list-table:: Hub registers added
    :header-rows: 1
-   :widths: 20 10 70
+   :widths: 26 14 60
 
-   * - field
+   * - register
      - bits
      - contents
-   * - line
-     - 512
-     - the line as the claiming merge read it from the bank
-   * - row
-     - 8
-     - the merge's row, which gives its slot and beat
-   * - held
+   * - entry slot
+     - 3 per entry, 48
+     - slot within its slice of the hit (the entry already holds the slice)
+   * - entry live
+     - 1 per entry, 16
+     - set when a hit is pushed, cleared at the edge that moves its last beat from the join register to
+       the port register
+   * - recent match
      - 1
-     - claimed and not yet freed
-   * - loaded
-     - 1
-     - the line has been loaded
-   * - marks
-     - 1 per read
-     - one flag per read-queue entry and one for the running stream, 17 per group, set on the reads that
-       were accepted before the claiming merge
+     - the lookup accepted one edge before the write-through being settled is of the same page
 
-The register follows these rules:
+The write-through's outcome is decided in cycle w+5 as today, and the refusal takes no cycle of its own:
 
-#. **Claim.** A merge entering the group's reorder buffer claims the register when its slot has reads
-   accepted before it that have not retired (its read mark differs from the slot's retired count), the
-   held flag is clear, and no older merge of the same row is in the group's buffer, merge pipe or merge
-   write register. The claim is decided from the held flop and the command's own fields. A group takes at
-   most one write per cycle, so two merges never claim one register.
-#. **Marks.** In the cycle of the claim, every read of the slot already in the read queue, and the running
-   stream if it reads that slot, gets the group's mark. A read that enters the queue in the same cycle or
-   later never gets it, whether or not the merge has been written by then.
-#. **Load.** The register is loaded from the data of the claiming merge's own bank read, in the cycle
-   after that read. The load enable and the clock gate's enable come from a registered flag, never from
-   the pick. A merge whose line is in the merge pipe or the write register would take it from there, so
-   rule 1 keeps such a merge from claiming.
-#. **Select.** A read beat of the register's row takes the register's line when the read carries the
-   group's mark and the register is loaded. Every other read beat takes the bank. Until the load the merge
-   has not written, so a marked read still finds the old line in the bank.
-#. **Free.** The held flag clears in the cycle after no queued read and no running stream carries the
-   group's mark.
-#. **Drain and BIST.** Drain reads and BIST accesses always take the bank. The drain reads a page only
-   after its seal, which waits until the page's merges are written, so the bank holds every absorbed write.
-#. **Reset.** ``rst_n`` clears held, loaded and the marks synchronously. The line and row are not reset.
-   The read-data select comes from the mark and the loaded flag, so it is known from the first cycle
-   after reset. BIST is accepted only from an idle core, in which no read is outstanding, so every
-   register is then free.
-#. **Fallback.** A merge that does not claim the register waits for its older reads, as rule 10 says
-   today.
+.. list-table:: Refusal of a write-through accepted at edge w
+   :header-rows: 1
+   :widths: 12 40 48
 
-An overwrite of the slot writes only after every read accepted before its beat 0 has retired (rule 9),
-so every marked read has gone before the overwrite's first write, and reads of the new copy carry no mark.
-A slot is freed only after its reads have retired, so a new page in the slot never meets a marked read
-either.
+   * - cycle
+     - write-through
+     - lookups compared
+   * - w+1 to w+3
+     - port register, slot check in the slices, answers registered in the hub
+     -
+   * - w+4
+     - newest copy settled
+     - page of the lookup accepted at w−1, then in lookup stage 4, compared with the write-through's page
+       and registered as the recent match
+   * - w+5
+     - outcome
+     - slot of every live FIFO entry (hits accepted at w−2 or earlier) compared with the newest copy's
+       slot, and the recent match
+   * - w+6
+     - response and merge command leave the decision registers
+     -
 
-Bank order
-~~~~~~~~~~
+The lookup accepted at w−1 is combined in cycle w+5, too late for its FIFO entry, so it is compared by
+page. No page start can be accepted at edge w−1 or w, because w carries a write-through, so that lookup
+hit exactly the copy that the write-through finds, or the write-through finds no open copy. Absorb
+becomes the outcome cycle's present term ANDed with no live match and no recent match. ``rst_n`` clears
+the live flags and the recent match with the FIFO pointers. BIST is accepted only from an idle core, with
+no lookup outstanding.
+
+Rules that change
+~~~~~~~~~~~~~~~~~
+
+Rule 5 becomes:
+
+    A write-through accepted at edge w is absorbed if, and only if, at edge w the newest copy of its page
+    is open and every lookup that hit that copy at an edge before w has presented its last read beat by
+    cycle w+5. An overwrite in place keeps the copy, and a new slot starts another. A page whose last beat
+    is accepted but not yet written counts as staged, and the merge waits for that beat to be written.
+
+The Interface document changes with it:
+
+- In "Outcome of a write-through" the first sentence becomes "A write-through accepted at edge w is
+  absorbed if, and only if, the newest copy of its page is open at edge w and every lookup that hit that
+  copy at an earlier edge has presented its last read beat (``lk_rd_last``) by cycle w+5." A second
+  sentence adds that a lookup accepted at edge w, a lookup that missed and a lookup of a superseded copy
+  do not count.
+- In "Where requests meet" the row "lookup accepted before a write-through to a line it reads" becomes
+  "The write-through is refused unless the lookup's last read beat is presented by cycle w+5, so the read
+  returns the line without it. A lookup accepted after the write-through sees it if it was absorbed."
+- "Where requests meet" gains the row "write-through to a page whose copy an older lookup is still
+  reading", with the outcome "Refused, and the staged copy keeps its bytes".
+
+Rules 6, 9, 10, 11 and 12 keep their text. Rule 10 stays in the slice, and with the new rule 5 every read
+of the slot accepted before an absorbed write-through has had its last bank access before the merge
+reaches the slice, so the wait is always met when the merge arrives. Rule 6 and rule 11 now wait at most
+as long as the bank order below allows. In Bank schedule and throughput, the order of group claims
+becomes the order below, and the paragraph on merges that wait for older reads and take all four credits
+of a group no longer applies, because an absorbed merge waits only for its fill and for the bank.
+
+Bank order in the slice
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each group is claimed in this order:
 
 #. a read beat,
-#. a promoted merge: its bank read, or the write of the merge write register,
+#. a promoted merge's bank read or the write of its write register,
 #. the oldest ready append,
 #. the merge write register,
 #. the oldest ready merge's bank read,
@@ -533,118 +554,253 @@ Each group is claimed in this order:
 
 - **Same slot.** An append is ready only when no older merge of its slot is in the buffer, the merge pipe
   or the merge write register, and a merge only when no older entry of its slot is in the buffer, as
-  today. This carries the buffer's rule across the new classes. Only an overwrite has appends younger than
-  a merge of its slot, and its first beat already waits for every older merge (rule 9), with its other
-  beats behind the first. A merge of the row that the write register holds still joins it (rule 12).
-- **Age limit.** A merge's age counts from its entry into the reorder buffer. At 16 cycles the merge is
-  promoted, and its bank read and then its write register go ahead of the appends. Promotion changes
-  the order among ready accesses only, never whether a merge is ready.
-- **Reads waiting.** A merge that a queued read waits for (rule 11) is promoted at once, because a cycle
-  without a read beat is never made up.
+  today. Only an overwrite has appends younger than a merge of its slot, and its first beat already waits
+  for every older merge (rule 9), with its other beats behind the first. A merge of the row that the write
+  register holds still joins it (rule 12).
+- **Age limit.** Each group has one merge age counter. It counts while the group holds a merge in its
+  buffer, its merge pipe or its write register, and it is cleared in a cycle in which the group holds
+  none, so it never reads less than the age of any merge the group holds. When it reaches 80 the group's
+  merges are promoted until the group holds none. Promotion changes the order among ready accesses only,
+  never whether an access is ready.
+- **Reads waiting.** While a read in the slice's read queue or its running stream waits for a merge of its
+  slot (rule 11), a registered flag promotes the merges of both groups, because a cycle without a read beat
+  is never made up.
 
-A promoted merge loses bank cycles only to read beats, which take one group in at most two cycles in a
-row. So a merge that is ready when it enters the buffer, and that holds the register or has no older
-reads, is written within 24 cycles of its entry, and a seal waits no longer than that for it. A merge that
-becomes ready later is written within 8 cycles of becoming ready once it is promoted. A merge that falls
-back still waits for its older reads.
+The limit must not promote a merge that only the next page holds back. While one slice appends and
+streams a read, each of its groups serves an append in every second cycle and a read beat in the others,
+so a merge there waits until one of the streams leaves the slice. A write-through is accepted between
+pages and the page after it follows through the same ordered stream, so that page's last beat enters the
+merge's group about 64 cycles after the merge and is written within 4 entries, 8 cycles, of arriving. A
+merge held back by one page therefore waits at most about 72 cycles, and we add 8 cycles of margin to
+reach 80. A group then promotes only when pages follow each other into one slice that also streams reads
+(Design review, P5), or when the stream pauses in mid-page.
 
-Rules that change
-~~~~~~~~~~~~~~~~~
+The limit also bounds what waits for a merge. A promoted merge loses bank cycles only to read beats,
+which take a group in at most two cycles in a row, so each of its two accesses goes within 3 cycles. A
+group holds at most five merges (four buffer entries and the write register), so every merge is written
+within 80 + 5 · 2 · 3 = 110 cycles of its entry, and a seal waits no longer than that for the merges of
+its slot. At the full rate a stripe is drained as soon as it closes (Slot lifetime and completion time),
+so a seal wait can stall the drain for as long. A stall of 110 cycles takes 110 beats of the 896-beat
+reserve, which the drain's spare 15 beats per 1,000 cycles work off in about 7,200 cycles. Waits that
+long need pages to follow each other into one slice that also streams reads, so they stay rare. Probe
+build K, which stands for this change without the limit (Measured support), waited at most 40 cycles for
+a seal. A lost stream cycle is never made up, whereas a seal wait only borrows
+from the reserve, so we keep the limit long rather than short.
 
-- Rule 10 becomes: a merge writes its beat only after every read of its slot accepted before the
-  write-through has retired, unless it holds its group's old-line register, from which those reads then
-  take the beat. So a read never returns a write-through accepted after its lookup.
-- The bank order of Bank schedule and throughput becomes the order above.
-- Rules 6, 9, 11 and 12 keep their text. A seal still waits for the merges already in the pipe. A merge
-  with the register waits only for its fill and for the bank. A merge that falls back waits for its
-  older reads as today, so a second merge of a group with older reads while the register is held can
-  still hold a seal for about 1,000 cycles. How often that happens is not measured (Design review, P7).
+A read that waits for a merge sets the flag within 2 cycles of reaching the slice. The merge is then
+written within 8 cycles if it is the only one the group holds, and 6 cycles later for each merge ahead of
+it. A read beat lost at the port this way is not made up. How often it happens is not measured, and
+build K, which has no read promotion, measured 1000 read beats per 1,000 cycles at every seed.
 
-The pipeline model was extended for this change (Protocol models document, "Options and runs"). It passes
-with the rules above. With the register selected by merge count, or loaded from the bank under a forwarded
-merge, as first proposed, it finds a read of stale data in each (findings 9 and 10 there).
+Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model records with each lookup the copy that it hit, not only the data version, and the
+cycle in which its last read beat is presented. When a write-through is accepted it keeps the lookups
+accepted at earlier edges that hit its target copy. A write-through's response comes no earlier than
+cycle w+7, so at the response the model knows whether each of them presented its last beat by cycle w+5.
+If one did not, the write-through must be refused. Otherwise the outcome is judged as today.
+
+- The check ``refused, but its copy is in the open stripe`` applies only when no such lookup is
+  outstanding, and a new check fails a write-through that is absorbed while one is.
+- Where the outcome is free today (a copy in a closed stripe that has not sent a beat), an outstanding
+  lookup of the copy makes a refusal the only outcome. A copy whose overwrite races its seal keeps both
+  outcomes, because the overwrite may land in a new slot.
+- The read checks stay as they are. A read never sees a write-through accepted after it.
+
+Directed runs are needed for the refusal's edges: a refill of the page behind 15 others, with a
+write-through to the open copy (refused), the same with the refill's last beat presented in cycles w+5
+and w+6 (absorbed, then refused), lookups of the page at edges w−2, w−1 and w (refused, refused,
+absorbed), and a lookup still reading a superseded copy while a write-through goes to the new copy
+(absorbed). The bank order needs directed tests 11 (an overwrite after a merge behind appends) and 14 (a
+read waiting for a merge in a saturated group) of the Protocol models document, and a burst of pages into
+one slice that also streams reads, which must promote at the limit. The workload run prints the longest
+wait from a merge's entry to its write and the longest seal wait.
+
+The message model must refuse a write-through while a read of its copy is outstanding, and check that no
+read returns a write-through accepted after it. The pipeline model must take the bank order above without
+the old-line register, with an age limit of 2 cycles in place of 80, the read promotion and other pages'
+traffic.
+
+Measured support
+~~~~~~~~~~~~~~~~
+
+Two private probe builds of commit daad10a's bench stand for this change (record "Eviction throughput",
+section "Probes of refusing write-throughs behind older reads"). Build J refuses alone. Build K also puts
+a merge's bank read and its write register behind the group's appends, which is the slice part of this
+proposal without its age limit and read promotion. Build A is the design as committed.
+
+.. list-table:: Workload run, seeds 1 to 5
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - build
+     - ``evict_beats_per_kcycle``
+     - stream cycles lost, no free slot and full command queue
+     - longest seal wait (cycles)
+   * - A
+     - 981, 988, 1000, 989, 989
+     - 380/0, 240/0, 0/0, 212/7, 215/0
+     - 898, 834, 0, 901, 896
+   * - J
+     - 999, 1000, 1000, 999, 999
+     - 0/8, 0/0, 0/0, 0/4, 0/3
+     - 0 at every seed
+   * - K
+     - 1000, 1000, 1000, 1000, 999
+     - 0/0, 0/0, 0/0, 0/0, 0/3
+     - 0, 0, 0, 40, 0
+
+In J and K the read rate is 1000 at every seed, the first drain beat leaves by cycle 611, at most 18
+pages are staged, no merge waited more than 6 cycles by the probe's count, and every data check passes.
+The write-throughs refused for an older read were 3, 2, 0, 1 and 4 per run of about 350. The only failed
+checks are the outcome check ``refused, but its copy is in the open stripe``, once each at seeds 1, 2 and
+5, which follows rule 5 as it stands and changes as described above.
+
+The probes differ from this proposal, and the differences are not measured:
+
+- The probe followed every lookup per page from the testbench, and the record does not give the edge at
+  which it counted a lookup finished. This proposal counts per slot, up to cycle w+5.
+- K has no age limit and no read promotion. K's longest seal wait, 40 cycles, is half the limit, so the
+  limit would not have acted on the merges that held seals, but whether any other merge waited 80 cycles
+  was not recorded.
+- K loses 3 stream cycles to a full command queue at seed 5 (999). That loss was not diagnosed.
 
 Area and timing
 ~~~~~~~~~~~~~~~
 
-Each group adds 512 line flops behind one clock gate, 10 tag and flag flops, 17 marks, a 5-bit age for
-each of its 4 buffer entries and a second input for its beat on the read-data multiplexer. A slice
-adds about 1,120 flops and 1,300 other cells, from 50,832 cells to about 53,250. No forwarding path into
-the register is needed, since rule 1 keeps forwarded merges from claiming. At 0.365 um2 per scan flop and
-about 0.08 um2 for each other cell, the slice's standard cells grow by about 510 um2.
+The hub adds the 65 flops of the table above, 16 five-bit compares, a 28-bit compare and an OR of 16,
+about 270 cells and 40 um2 (0.365 um2 per scan flop and about 0.08 um2 for each other cell). The top
+grows from 42,766 to about 43,040 cells. Each slice adds 25 flops, two 7-bit age counters with their
+promotion flags (16), the read-wait flag (1) and a second candidate flag on each of the 8 buffer entries
+(8), and about 110 other cells, about 18 um2. The slice grows from 50,832 to about 50,970 cells and from
+about 8,377 to 8,395 um2 of standard cells.
 
-Timing, from our own OpenSTA run on S8's final netlist with sign-off's slow extraction and the slice's
-functional SDC (5% OCV, SRAMs derated by 10%):
+Timing, all estimates until the changed levels are synthesized and timed with OpenSTA:
 
-- The read-data register, whose input gains the register's line, has 171.3 ps of slack.
-- The register's line is loaded from the bank read data that the merge write register already takes,
-  which has 41.4 ps. Its clock gate opens from a registered flag, because gates with late enables failed
-  before (Outline at RTL freeze).
-- The claim is decided on the buffer's push path from the held flop and the command fields, so the
-  candidate flags (26.9 ps) gain only the promotion and same-slot terms, both registered.
-- The pick of the oldest candidate feeds the SRAM inputs, whose worst path on S8 is already -4.7 ps (from
-  the read claim into ``u_bank7``). The new order must keep the pick at two gate levels, so each entry's
-  class (promoted merge, append, merge) is registered with its candidate flag.
+- **Outcome cycle (hub).** ``resolve_slot`` fans out to 16 five-bit compares, each ANDed with its live
+  flag, then an OR of 16 and the AND into absorb, which ends at the response and merge-command registers.
+  That is about seven gate levels and a fan-out buffer, between flops of two neighbouring hub modules.
+  Today absorb is the AND of four flops, so nearly the whole 909 ps period is free for it.
+- **Settle cycle (hub).** The 28-bit compare of ``decide_page`` with the page in lookup stage 4 ends at the
+  recent-match flop, about five levels from flops.
+- **Live flags (hub).** The set comes from the lookup's hit decision, which already moves the FIFO's write
+  pointer, through one more gate.
+- **Pick (slice).** On S8 (our OpenSTA run with sign-off's slow extraction, quoted in commit ac4cc8f's
+  version of this section) the candidate flags had 26.9 ps of slack and the worst SRAM input path −4.7 ps,
+  from the read claim into ``u_bank7``. Each entry's candidate flag is kept as two, for the class served
+  first and the other, computed a cycle ahead with the promotion flag folded in. The pick then takes the
+  oldest of the first class, else the oldest of the second, one AND-OR level more than today on a path
+  that already misses. Finding P9 stays open on this path.
+- **Write register and counters (slice).** The write register's go gains a term from flops (promotion,
+  any append candidate). The age counters and the read-wait flag feed only the registered class flags. No
+  clock-gate enable changes.
 
-These are estimates on old paths. Synthesis and OpenSTA of the changed slice must confirm them before the
-change is accepted.
-
-Scan and the clock tree change as well. The slice's flops grow from about 12,000 to about 13,100, so each
-of its 8 chains grows from about 1,500 to about 1,640 flops. Chains are balanced within 5% across both
-levels, so the top's chains must be stitched again to the new length. The top's tree is balanced to the
-slices' insertion delay, which 1,120 more sinks change, so the top's clock tree and its skew on the spine
-paths must be checked again.
+The slice's 8 chains grow by about 3 flops each (0.2%), and the top gains 65 flops. The chain balance
+check must pass again, and the top's clock tree skew on the spine paths must be checked again, but no
+restitch or rebalance is expected from changes this small.
 
 Area decision (open)
 ~~~~~~~~~~~~~~~~~~~~
 
-The outline was fixed at RTL freeze from a slice utilization of 54%: 217.728 x 145.260 um, with 15,519 um2
-of free area, and the locked outline goals hold the slice to 31,650 um2 and the top's bounding square to
-292,800 um2. The project's utilization check holds the slice's floorplan to 54% or less and read 53.98% on
-run S7, about 8,377 um2 of standard cells. With the register the slice needs about 8,890 um2, which is 57.3% of
-the same free area (the review's count for the first version was about 57.6%). We have not decided
-between these options:
+The outline was fixed at RTL freeze from a slice utilization of 54%, 217.728 x 145.260 um with 15,519 um2
+of free area. The project's utilization check holds the slice to 54% or less and read 53.98% on run S7,
+which leaves about 3 um2. With this change the slice reads about 8,395 / 15,519 = 54.1%. The hub's cells
+lie outside the slices and change no outline. We have not decided between these options:
+
+- Keep the outline and re-base the check to 54.1% with a written reason. Placement and global route of
+  the changed slice in the frozen outline must then show that it routes and times.
+- Find about 15 um2 in the slice. We have found no source. The merge's read mark stays, because
+  overwrites use it (rule 9).
+- Leave the slice as it is and take the refusal alone (build J), which measured 999 at the bench's seed.
+  It does not meet the goal.
+
+Requirements it touches
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 36 64
 
-   * - option
-     - figures
-     - what it needs
-   * - A. Keep the outline, re-base the check
-     - 57.3% in 217.728 x 145.260 um. Outline goals unchanged.
-     - The check's 54% changed with a written reason. Placement and global route of the changed slice in
-       the frozen outline to show that it routes and times, on a slice that already misses setup by
-       4.7 ps.
-   * - B. Re-derive the outline at 54%
-     - Free area of about 16,470 um2, so the slice grows by about 4.9 um to about 217.728 x 150.1 um
-       (32,680 um2 against 31,650). The L's height holds three slices, so S grows by about 14.6 um to
-       about 555 um (bounding square about 308,000 um2 against 292,800).
-     - Both locked outline goals changed by their keeper, and the top floorplan, pins and power grid
-       derived again.
-   * - C. Find the area in the slice
-     - About 510 um2 of the slice's 8,377 um2.
-     - A source. We found none: 3 write credits lose 193 to 310 stream cycles, ``ALLOC_ENTRIES`` is
-       already at its least value of 8, and the drain FIFO and the CRC set the drain rate.
-   * - D. One register per slice
-     - About 260 um2, 55.7%, still above 54%.
-     - As A or B, and more merges fall back to the long wait (P7).
-   * - E. No register
-     - The slice is unchanged (53.98%). The top gains a count of outstanding reads for each of the 32
-       slots and a compare against the lookups in flight, a few hundred cells.
-     - A different mechanism: the hub answers a write-through as not absorbed while a read of its page
-       accepted before it is outstanding, so no merge waits for older reads. Rule 5 and the Interface
-       document's outcome of a write-through change, and the DRAM-cache controller keeps more writes.
+   * - requirement
+     - why it still holds
+   * - the eviction stream carries byte-masked write-throughs, and a byte-merge path absorbs host writes
+       into a staged page
+     - The ports are unchanged, every write-through still gets exactly one response within 16 cycles,
+       and the merge path still absorbs every write-through to an open copy that no older lookup is
+       still reading. The DRAM-cache controller already keeps the data of a refused write-through. New is
+       a refusal for a copy in the open stripe, 0 to 4 of about 350 write-throughs per run, which a
+       controller that counts on absorption there would not expect.
+   * - until a page's program completes, later reads and refills are redirected to the staged copy
+     - Lookups and reads are unchanged. A refused write-through leaves the staged copy as it was, as for a
+       sealed copy today, and no read ever returns a write-through accepted after it.
+   * - one 64-byte beat appended per cycle while one redirected read beat returns
+     - This is the change's purpose. Build K measured 1000 at the bench's seed 1 and at seeds 2 to 4, and
+       999 at seed 5.
+   * - a lookup answers hit or miss within 8 cycles
+     - The refusal reads the lookup pipeline and the read order FIFO and adds no stage. The answer stays at
+       7 cycles.
+   * - a new miss is compared against every in-flight allocation and granted a slot in the same cycle
+     - The slot check and the in-flight table are untouched.
+   * - outline fixed at RTL freeze from a slice utilization of 54%
+     - It does not hold yet. The slice reads about 54.1% against the check's 54% (Area decision).
+   * - full scan with balanced chains, clocks at 1.1 GHz
+     - About 3 flops more per slice chain and 65 at the top. The new paths start and end at flops and are
+       estimated above.
+   * - where requests can meet on one address, the interface gives the outcome
+     - The write-through against an older lookup of its copy gets an exact outcome, given above for the
+       Interface document.
+   * - ordering rules model-checked before their RTL, and a change to the architecture reviewed like the
+       plan
+     - Both are still to be done for this change, before its RTL.
 
-Option E keeps rule 10 in the slice as it is and only narrows when a write-through is absorbed, so it
-cannot return stale data. Two probe builds of commit daad10a stand for it (record "Eviction throughput",
-section "Probes of refusing write-throughs behind older reads"). With the refusal alone the workload
-measures 999, 1000, 1000, 999 and 999 eviction beats per 1,000 cycles at seeds 1 to 5, and with a merge's
-bank accesses also behind the appends 1000 at seeds 1 to 4 and 999 at seed 5. The read rate is 1000, no
-seal waits behind a merge, every data check passes, and 0 to 4 of about 350 write-throughs per run are
-refused that rule 5 absorbs today. The hub's tracking was not designed or timed, and option E was not
-part of the review and would need one of its own.
+Findings of the earlier review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - finding
+     - applies
+     - answer in this proposal
+   * - P1, P2, P3, P13, P14
+     - no
+     - There is no old-line register, so no read takes a line from anywhere but the bank, nothing is
+       claimed, marked or tagged, and forwarding (rule 12) is unchanged.
+   * - P4
+     - yes
+     - The same-slot rule of the bank order. Directed test 11.
+   * - P5
+     - yes
+     - The group's age counter starts with its oldest merge and covers the bank read and the write
+       register. Promotion never makes an access ready. Limit 80, every merge written within 110 cycles.
+   * - P6
+     - no
+     - Drain and BIST take the bank as today, and the seal still waits for the slot's merges.
+   * - P7
+     - no
+     - Nothing falls back to the long wait. An absorbed merge never has an older read of its slot.
+   * - P8
+     - yes
+     - A read that waits for a merge promotes the merges of both groups, and the merge is written within
+       8 cycles when it is the only one held. Directed test 14.
+   * - P9
+     - yes
+     - The pick gains one level on a path at −4.7 ps. Open until the changed slice is timed.
+   * - P10
+     - yes
+     - About 54.1% against 54% (Area decision).
+   * - P11
+     - yes, smaller
+     - 0.2% per slice chain. The balance check and the top's tree skew are run again.
+   * - P12
+     - yes
+     - ``rst_n`` clears the live flags, the recent match, the age counters and the promotion and read-wait
+       flags. An idle core has none set. The four-state run covers them.
+   * - P15
+     - yes
+     - The models must be extended as described above before the RTL.
 
 Stripe IDs and the free-page FIFO
 ---------------------------------
@@ -1081,7 +1237,8 @@ Protocol models
 Two Murphi models check the ordering rules, each at the smallest size at which requests collide. They were
 written and run before the slice RTL. ``make model`` runs them with Rumur outside CI, and both finish without
 an error in under four minutes on three threads. The pipeline model is also run with the slice's read and
-bank timing and with the proposed old-line register (Merges behind older reads). How they are built and
+bank timing and with the old-line register that an earlier proposal added (commit ac4cc8f, replaced by
+Merges behind older reads). How they are built and
 run, what each leaves out and their counterexample traces are in the Protocol models document.
 
 .. list-table::

@@ -73,8 +73,9 @@ Probes at commit daad10a
 To find what holds the rate below 1000 at most seeds, we built the bench of commit daad10a privately with
 a counter probe bound into the testbench and ran the workload at seeds 1 to 5. Besides the build as
 committed, eight builds each changed one to three RTL lines to stand for a design choice. These are probes
-of daad10a's bench. None of them is the proposed change (Specification, "Merges behind older reads
-(proposed change)"), none has its old-line register, fallback wait or age limit, and none is committed.
+of daad10a's bench. None of them is the change that the specification proposed at the time, an old-line
+register per bank group (commit ac4cc8f), none has its register, fallback wait or age limit, and none is
+committed.
 Builds D to I skip the merge's wait for older reads, so a read accepted before a write-through can return
 the merged line and those runs fail read checks. Their rates only bound what a correct design could reach.
 
@@ -278,18 +279,18 @@ Not checked, or failed:
 - At seed 5, build I fails 31 read checks against 30 in H. Five reads differ between the two sets (two
   fail only in H, three only in I). This was not analysed.
 - No build has an age limit or a single old-line register with a fallback wait, so the cost of both is
-  unmeasured. A build of the proposal as specified, at seeds 1 to 5, is still to be made.
+  unmeasured. The register proposal was never built as specified, and it has since been replaced by the
+  refusal below (Specification, "Merges behind older reads (proposed change)").
 
 Probes of refusing write-throughs behind older reads
 ----------------------------------------------------
 
-Option E of the area decision (Specification, "Merges behind older reads (proposed change)") keeps the
-slice as it is and narrows absorption instead: the hub answers a write-through as not absorbed while a
-lookup of its page accepted at an earlier edge has not finished. Two more private builds of commit
-daad10a's bench stand for it, with the same counter probe and a second one bound into the testbench. The
-second probe follows every lookup from its acceptance to its miss answer or its last read beat, and the
-hub's absorb decision is ANDed with its answer. They are probes, not a design of the hub's tracking, and
-they are not committed.
+Option E of the area decision in the register proposal (commit ac4cc8f) keeps the slice as it is and
+narrows absorption instead: the hub answers a write-through as not absorbed while a lookup of its page
+accepted at an earlier edge has not finished. Two more private builds of commit daad10a's bench stand for
+it, with the same counter probe and a second one bound into the testbench. The second probe follows every
+lookup from its acceptance to its miss answer or its last read beat, and the hub's absorb decision is
+ANDed with its answer. They are probes, not a design of the hub's tracking, and they are not committed.
 
 - Build J: the refusal alone.
 - Build K: the refusal, with a merge's bank read and its write register behind the group's appends as in
@@ -347,3 +348,9 @@ open stripe``, which follows rule 5 as it stands::
 Not checked: the refusal at the hub itself (a count of outstanding reads per slot and a compare against
 the lookups in flight), its timing and area, and the age limit that K would need for the reasons of
 findings P5 and P8 of the review. The lost absorbs (0 to 4 in a run) were not valued at the DRAM cache.
+
+The specification now proposes build K's change (Specification, "Merges behind older reads (proposed
+change)"). It tracks hits per slot in the hub's read order FIFO, refuses a write-through accepted at edge
+w while an older hit of its copy presents its last beat after cycle w+5, and adds an age limit of 80
+cycles and a promotion for a waiting read to the slice's bank order. None of these is in builds J and K,
+and none has been built or run.

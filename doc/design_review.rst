@@ -480,3 +480,130 @@ covering test or run passes.
        overwrite after a merge.
      - ``make model`` (Protocol models document, "Results")
      - closed, except two claims in one cycle (P3), which the model cannot show
+
+Review of the second proposed throughput change
+-----------------------------------------------
+
+The second version of the change (a refusal at the hub while an older lookup of the copy is live, with a
+new bank order in the slice; the Specification, section "Merges behind older reads (proposed change)")
+was given with the requirements and the specification alone to a second reviewer who had no part in
+either version. The verdict again was that it cannot go to RTL as written: one finding blocks it and six
+must be answered in the text first. The cycles follow the Lookup pipeline table (a lookup accepted at
+edge c is answered at edge c+7). The specification keeps the change as proposed, not adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 16 22 16
+
+   * - id
+     - failing case
+     - severity
+     - rule broken
+     - fix, or the reason for none
+     - status
+   * - K1
+     - The slice placed at 53.98% of its free area in run S7 (8,377 um2 of 15,519). The change adds 25 flops
+       and 110 to 150 cells, 18 to 20 um2, to about 54.1%, over the 54% that fixed the outline.
+     - blocking
+     - Outline at RTL freeze, utilization target
+     - None found. Re-basing the check relaxes a target, no 15 to 20 um2 of slice cells have been found to
+       remove, and the refusal alone (probe build J) measured 999 at the bench's seed.
+     - open
+   * - K2
+     - The slice's bank pick gains an AND-OR level on the path that read -4.7 ps at SS in run S8.
+     - must-fix
+     - Core clock of 1.1 GHz at SS
+     - Choose the class a cycle ahead in one registered candidate vector, or time the changed slice first.
+     - open
+   * - K3
+     - Merge M1's bank read goes at t and M2's at t+2 while the write register is empty. A read stream starts
+       at t+3, M1 lands in the write register, an append wins t+4 and M2's merged line arrives with M1 still
+       held. Reads and appends then alternate and the register does not write for up to about 80 cycles.
+     - must-fix
+     - Ordering rules (rule 6), "No clock-gate enable changes"
+     - Issue a merge's bank read only while the merge pipe and the write register are empty, or add a hold
+       (more area, see K1). The age bound becomes about 120 cycles.
+     - open
+   * - K4
+     - The refusal is settled in cycle w+4 with the outcome at w+5, but the Slot check lets a decision slip
+       behind an earlier pending one. A slip of two cycles or more counts the lookup accepted at w, drops
+       lookups that finish in w+6 to w+5+k, and compares the wrong recent lookup.
+     - must-fix
+     - Rule 5 as proposed against the Slot check
+     - State that a write-through's outcome is always at w+5 and rule the pending case out, with a
+       testbench assertion. Both sections must use the same cycles.
+     - open
+   * - K5
+     - The hub's read order entry must live until the last beat, but nothing states that it outlives its go.
+       A refill's entry reused after its go lets a write-through ten cycles later find no live lookup and be
+       absorbed.
+     - must-fix
+     - Rule 5 as proposed, Read return
+     - State a retire pointer apart from the go pointer, 16 entries counted to retire, and ``lk_ready``'s
+       count of outstanding lookups to the same point. A push wins over a retire of the same entry.
+     - open
+   * - K6
+     - A write-through and a refill of the same page accepted at the same edge in a saturated slice: the
+       refill can take its go near w+10 while the merge is written near w+17, so the stream stops mid-read
+       or reads the line without the merge.
+     - must-fix
+     - Ordering rules (rules 11 and 14), Read return
+     - A slice reports a read ready only when no merge of any of its beats is outstanding.
+     - open
+   * - K7
+     - The compare in cycle w+4 is named as lookup stage 4, which then holds the lookup accepted at w, not
+       the one at w-1.
+     - minor
+     - Rule 5 as proposed
+     - Name the register by its edge (loaded at w+3, read in cycle w+4).
+     - open
+   * - K8
+     - A live flag or age counter behind a clock gate that misses its clear refuses every later
+       write-through to the slot, or promotes early.
+     - minor
+     - Rule 5 as proposed, Clocking
+     - State each new flop's clock, ungated or with its clear inside the enable.
+     - open
+   * - K9
+     - The age bound for five merges adds to 112 cycles, not 110 (about 120 with K3), and a 110-cycle seal
+       stall breaks the idle-drain bound if that is read over any window of 1,000 cycles.
+     - minor
+     - Drain rate and slot reserve
+     - Correct the figures and state the idle-drain bound as a long-run average.
+     - open
+   * - K10
+     - The age counter measures the group's busy time, so a run of write-throughs promotes with no merge 80
+       cycles old, and a 7-bit counter wraps at 128.
+     - minor
+     - Age limit as proposed
+     - The counter saturates, promotion holds until the group is empty, and a busy group promotes by design.
+     - open
+   * - K11
+     - A copy is not visible at the ports. A page start that races the seal lands in place (refused) or in a
+       new slot (absorbed), but the new Interface row says only refused.
+     - minor
+     - Interface, write-through outcome
+     - Define a copy in port terms and give the race as either outcome.
+     - open
+   * - K12
+     - A refusal for a copy in the open stripe is new to the DRAM cache controller (0 to 4 of about 350
+       write-throughs a run).
+     - must-fix
+     - Integration with the DRAM cache controller
+     - Update the integration notes and obtain the controller's acceptance before RTL.
+     - open
+   * - K13
+     - Rule 10 stays in the slice, so a wrong absorb still returns correct data and no data check fails.
+       Neither model covers the hub's edges w-2, w-1 and w+5.
+     - minor
+     - Protocol models
+     - A bench assertion and a pipeline-model check that an absorbed merge never finds a rule 10 wait
+       pending; the workload run prints the read waits.
+     - open
+   * - K14
+     - An overwrite behind a queued refill still waits about 1,000 cycles under rule 9, stalling the command
+       queue, ``ev_ready`` and the seal.
+     - minor
+     - Claim that nothing falls back to the long wait
+     - State that this wait remains, or bound it (a new slot while a lookup of the open copy is live).
+     - open

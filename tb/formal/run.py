@@ -86,6 +86,54 @@ PROOFS = [
                  "    if (!rst_n) begin\n      running <= 1'b0;\n      element <= '0;\n      address <= 8'h40;"),
         "expect": "PASS",
     },
+    {
+        "name": "write_gate_enable",
+        "level": "esu_slice",
+        "mutant": 10,
+        "top": "write_gate_enable",
+        "harness": "write_gate_enable.sv",
+        "engine": "smtbmc z3",
+        "depth": 6,
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/slice/esu_slice_write_group.sv"],
+        "edit": ("rtl/slice/esu_slice_write_group.sv", "esu_slice_write_group",
+                 "    .enable(merge_complete || merge_combine),", "    .enable(1'b1),"),
+        "expect": "PASS",
+    },
+    {
+        "name": "read_claim_spacing",
+        "level": "esu_slice",
+        "mutant": 10,
+        "top": "read_claim_spacing",
+        "harness": "read_claim_spacing.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/top/esu_lookup.sv",
+                "rtl/slice/esu_slice_read_queue.sv"],
+        "expect": "PASS",
+    },
+    {
+        "name": "read_claim_spacing_free_go",
+        "level": "esu_slice",
+        "mutant": 10,
+        "top": "read_claim_spacing",
+        "harness": "read_claim_spacing.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/top/esu_lookup.sv",
+                "rtl/slice/esu_slice_read_queue.sv"],
+        "defines": ["FREE_GO"],
+        "expect": "FAIL",
+    },
+    {
+        "name": "write_gate_enable_stuck_low",
+        "level": "esu_slice",
+        "mutant": 10,
+        "top": "write_gate_enable",
+        "harness": "write_gate_enable.sv",
+        "mode": "bmc",
+        "engine": "abc bmc3",
+        "depth": 12,
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/slice/esu_slice_write_group.sv"],
+        "edit": ("rtl/slice/esu_slice_write_group.sv", "esu_slice_write_group",
+                 "    .enable(merge_complete || merge_combine),", "    .enable(1'b0),"),
+        "expect": "FAIL",
+    },
 ]
 
 
@@ -127,7 +175,7 @@ def write_sby(proof, work, timeout):
     # Both copies start from zeros, so the logic that the edit does not reach merges into one
     script += ["opt_clean", "memory_map", "opt_clean", "setundef -undriven -anyseq", "setundef -zero -init", "simplemap",
                "opt -fast -purge", "opt_clean"]
-    options = ["mode prove", "multiclock on", f"timeout {timeout}"]
+    options = [f"mode {proof.get('mode', 'prove')}", "multiclock on", f"timeout {timeout}"]
     if "depth" in proof:
         options.append(f"depth {proof['depth']}")
     lines = ["[options]"] + options + ["", "[engines]", proof.get("engine", "abc pdr"), "", "[script]"] + script \
@@ -155,7 +203,8 @@ def run(proof, out_dir, timeout):
         status = f"ERROR ({error})"
     seconds = time.time() - start
     verdict = "PASS" if status == proof["expect"] else "FAIL"
-    print(f"{verdict} {proof['name']} (mutant {proof['mutant']}): SBY {status}, expected {proof['expect']}, "
+    print(f"{verdict} {proof['name']} ({proof.get('level', 'esu')} mutant {proof['mutant']}): SBY {status}, "
+          f"expected {proof['expect']}, "
           f"{seconds:.1f} s", flush=True)
     return verdict == "PASS"
 

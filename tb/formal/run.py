@@ -14,7 +14,22 @@ ICG_MODEL = "checks/models/ICGx1_ASAP7_75t_R.v"
 
 # PROOFS
 # Each mutant is rebuilt here as a copy of its module with one edit, named MODULE_mutant, so that the
-# design and the mutant stand side by side in one harness. The edit must match the RTL exactly once.
+# design and the mutant stand side by side in one harness. The edit must match the RTL exactly once; a
+# stuck register output that several lines read is given as lists of edits.
+# Bit 2 of entry 10's age reads 1 wherever the age is read
+QUEUE_AGE_EDIT = (
+    "rtl/top/esu_command_queue.sv", "esu_command_queue",
+    ["  logic [DEPTH-1:0][2:0] entry_age;\n",
+     "entry_valid[head] && entry_age[head] >= 3'(MIN_AGE)",
+     "if (entry_valid[i] && entry_age[i] != 3'd7) begin\n          entry_age[i] <= entry_age[i] + 3'd1;"],
+    ["  logic [DEPTH-1:0][2:0] entry_age;\n  logic [DEPTH-1:0][2:0] age_seen;\n\n"
+     "  always_comb begin\n    age_seen = entry_age;\n    age_seen[10][2] = 1'b1;\n  end\n",
+     "entry_valid[head] && age_seen[head] >= 3'(MIN_AGE)",
+     "if (entry_valid[i] && age_seen[i] != 3'd7) begin\n          entry_age[i] <= age_seen[i] + 3'd1;"])
+
+KILL_RECORD_EDIT = ("rtl/top/esu_decision.sv", "esu_decision",
+                    "      kill_delivered_next = 1'b0;", "      kill_delivered_next = 1'b1;")
+
 PROOFS = [
     {
         "name": "quiet_count",
@@ -87,6 +102,50 @@ PROOFS = [
         "expect": "PASS",
     },
     {
+        "name": "command_queue_age",
+        "mutant": 90,
+        "top": "command_queue_age",
+        "harness": "command_queue_age.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/top/esu_command_queue.sv"],
+        "edit": QUEUE_AGE_EDIT,
+        "expect": "PASS",
+    },
+    {
+        "name": "command_queue_age_mutant",
+        "mode": "bmc",
+        "engine": "abc bmc3",
+        "depth": 80,
+        "mutant": 90,
+        "top": "command_queue_age",
+        "harness": "command_queue_age.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/top/esu_command_queue.sv"],
+        "edit": QUEUE_AGE_EDIT,
+        "defines": ["CHECK_MUTANT"],
+        "expect": "FAIL",
+    },
+    {
+        "name": "kill_record",
+        "mutant": 91,
+        "top": "kill_record",
+        "harness": "kill_record.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/top/esu_decision.sv"],
+        "edit": KILL_RECORD_EDIT,
+        "expect": "PASS",
+    },
+    {
+        "name": "kill_record_mutant",
+        "mode": "bmc",
+        "engine": "abc bmc3",
+        "depth": 50,
+        "mutant": 91,
+        "top": "kill_record",
+        "harness": "kill_record.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/top/esu_decision.sv"],
+        "edit": KILL_RECORD_EDIT,
+        "defines": ["CHECK_MUTANT"],
+        "expect": "FAIL",
+    },
+    {
         "name": "write_gate_enable",
         "level": "esu_slice",
         "mutant": 10,
@@ -145,9 +204,11 @@ def design_files():
 def write_mutant(edit, work):
     path, module, old, new = edit
     text = open(os.path.join(ROOT, path)).read()
-    if text.count(old) != 1:
-        raise RuntimeError(f"the edit for {module} matches {text.count(old)} times in {path}")
-    text = text.replace(old, new)
+    pairs = zip(old, new) if isinstance(old, list) else [(old, new)]
+    for before, after in pairs:
+        if text.count(before) != 1:
+            raise RuntimeError(f"the edit for {module} matches {text.count(before)} times in {path}")
+        text = text.replace(before, after)
     text, renamed = re.subn(rf"\bmodule {module}\b", f"module {module}_mutant", text)
     if renamed != 1:
         raise RuntimeError(f"module {module} not found in {path}")

@@ -309,9 +309,14 @@ covering run passes.
      - Seven of the top's surviving mutants (8, 13, 22, 90, 91, 102 and 106) were judged unable to change
        any port behaviour that the specification defines by reading the RTL alone.
      - minor
-     - None yet.
-     - a test or a proof for each
-     - open
+     - Each mutant has a formal run (``tb/formal/run.py``). Top mutants 8, 13, 102 and 106 and slice mutant
+       10 (the merge write register's gate enabled in every cycle) are proved to change no port behaviour.
+       Top mutants 22, 90 and 91 change internal timing only and are caught by checks of the rules they
+       break: the two-flop reset release, an event reaching its slice at least 7 cycles after acceptance
+       (90 lets a seal or release leave 4 cycles early), and a superseded slot held dead until its
+       supersede is delivered (91). Sign-off's mutants check counts benches only, so it still lists them.
+     - the formal runs, each also seen to fail on a spoiled design
+     - closed
 
 Review of the proposed throughput change
 ----------------------------------------

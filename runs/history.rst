@@ -227,14 +227,17 @@ Known weaknesses
   (each group on a buffer of its own, and the mostly-port leaves one level higher), loaded the tree's upper
   nets and made port registers later (to 476 and 434 ps against a mean of 340). Neither was kept (record
   "Why the port registers are late").
-- Mutants that survive the benches. Slice mutant 10 (a write gate's enable stuck at 1) survives every
-  bench: by reading, it changes only a write that the waiting merge rewrites before any read may start, and
-  no proof was made. Top mutants 8, 13, 102 and 106 are proved by SBY (``tb/formal/run.py``, about four
-  minutes) to change nothing that the interface defines at the ports. Top mutant 22 releases the core reset
-  through one flop: the bench cannot see it, since ready still rises inside its window, and a formal check of
-  the two-flop release catches it. Top mutants 90 and 91 have no test or proof; by reading, 90 lets a
-  control-only queue entry leave up to four cycles early and 91 shortens a kill record that the start
-  record covers. Slice mutants 6, 107 and 108 are caught since commit 0025947.
+- Mutants that survive the benches. Slice mutant 10 (the merge write register's gate enabled in every
+  cycle) changes the register only when a merge waits on a count of 7, which needs seven read claims of one
+  bank group in a row. The hub's go spacing keeps the read stream to two, and SBY proves both steps
+  (``write_gate_enable``, ``read_claim_spacing``). Top mutants 8, 13, 102 and 106 are proved by SBY to change
+  nothing that the interface defines at the ports. Top mutants 22, 90 and 91 are caught by formal checks of
+  the specification's rules: 22 releases the core reset through one flop, 90 lets a seal or release queued
+  with no other event reach its slice up to four cycles early (``command_queue_age``), and 91 ends a
+  supersede record before its delivery, which the start record of the same page hides at the ports
+  (``kill_record``). None of the three has a port-equality proof, and sign-off still counts 90, 91 and 22
+  and slice 10 as survivors, since it counts only the benches. ``tb/formal/run.py`` runs every proof and
+  check in about 15 minutes; each is also run on a spoiled design and seen to fail.
 - The bench holds ``ev_ready`` and ``lk_ready`` to the interface's window (the same edge, 258 to 270 cycles
   after the first clk edge with ``rst_n`` high); every reset rises at 260. Flushes and idle closes that meet
   a completing page are exercised by ``+test=close_traffic``, whose model settles such a page from

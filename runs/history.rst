@@ -237,7 +237,8 @@ Known weaknesses
   supersede record before its delivery, which the start record of the same page hides at the ports
   (``kill_record``). None of the three has a port-equality proof, and sign-off still counts 90, 91 and 22
   and slice 10 as survivors, since it counts only the benches. ``tb/formal/run.py`` runs every proof and
-  check in about 15 minutes; each is also run on a spoiled design and seen to fail.
+  check (14 runs, all as expected, 12.3 minutes on one thread at commit c954b85); each is also run on a
+  spoiled design and seen to fail.
 - The bench holds ``ev_ready`` and ``lk_ready`` to the interface's window (the same edge, 258 to 270 cycles
   after the first clk edge with ``rst_n`` high); every reset rises at 260. Flushes and idle closes that meet
   a completing page are exercised by ``+test=close_traffic``, whose model settles such a page from

@@ -11,27 +11,6 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Over a placed block the top routes on M7 alone, and a vertical M7 wire cannot change track there,
-# since M6 below is the block's and M8 above is the grid's. The global router counts a gcell's tracks
-# as if a net could step between them, so each block's area gets a share of its M7 kept back for the
-# detailed router to find whole tracks in (run T18: one net of T1's read data stepped through M6 over
-# T0 five times, 10 of its 16 markers).
-if { [info exists block_route_adjustments] } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [lsearch -exact $block_views [[$inst getMaster] getName]] < 0 } {
-      continue
-    }
-    set box [$inst getBBox]
-    set region [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
-                     [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
-    dict for {layer adjustment} $block_route_adjustments {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-      puts "region adjustment $adjustment on $layer over [$inst getName] ($region)"
-    }
-  }
-}
-
 # CLOCK RULES
 # The tree's root nets carry a double-spacing rule. At the top the router spent its congestion
 # iterations taking it off one net at a time, so there the clock nets route with the default rule.

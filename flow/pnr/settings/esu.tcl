@@ -107,7 +107,6 @@ set hold_at_loads 1                       ;# a delay cell at the endpoint's own 
 set hold_load_setup_slack 120             ;# ps of setup slack an endpoint needs for such a cell, about two delay cells at SS
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.00 M6 0.00 M7 0.00}
-set block_route_adjustments {M7 0.30}     ;# over each slice, where M7 wires cannot change track (global_route.tcl); M7 over T0 ran at about 55% in T18
 set route_passes 19                        ;# last detailed-route pass, counted from 0 (twenty passes): the first four take 82 minutes on
                                            ;# thirteen threads and the fifth and sixth 2.1 and 1.1 (run T16), which stopped at 74 markers
                                            ;# (47 shorts: LVS read 8, one of them VDD to VSS through two signal nets' M6 jogs over T0)

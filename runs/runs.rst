@@ -342,6 +342,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers after the ECO's reroute, kit DRC passes
      - SIGNOFF PASS, 28 checks; 40 cells changed and 82 nets rerouted by the ECO stage; the project's port-register check 30.9 ps against 30 ("Slice ECO stage")
+   * - S9
+     - slice
+     - sign-off (``make views-slice`` on seven threads with the leaf split and 40 ps input budgets, ECO stage in the chain; whole ``signoff run -j 4 --record`` at commit 4978517)
+     - +3.1
+     - 0
+     - +8.9 func FF
+     - 0
+     - 0 router markers, kit DRC passes
+     - SIGNOFF PASS, 28 checks; clock-pin slew 41.2 ps, sign-off's port-register skew 44.3 ps against 45.5; the project's port-register check 34.6 ps against 30 (record "Run S9")
    * - T17
      - top
      - placement (main's flow and RTL, on S8's views, thirteen threads)

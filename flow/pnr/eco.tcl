@@ -191,6 +191,99 @@ dict for {name late} $late_pins {
   }
 }
 
+# PORT REGISTERS
+# The port budgets hold when every port register's clock arrives within a band of the port registers' mean
+# at SS. The late port registers hang at the far end of long upper tree nets (S9: a leaf's input at 340.7 ps
+# where its neighbours' read 305 to 320). Each late leaf buffer is sized up, and then the buffer that drives
+# it, a size at a time, and a size is kept only if the worst port register then lies at least 0.5 ps nearer
+# the mean.
+# Sizing leaves every wire as routed, so the extraction still holds.
+proc port_clock_pins { exempt } {
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $exempt {
+      if { [string match $pattern $name] } {
+        set skip 1
+      }
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if { $skip || ($bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}) } {
+      continue
+    }
+    if { [get_property $port direction] eq "input" } {
+      set pins [get_fanout -from $port -flat -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach pin $pins {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if { [dict exists $clock_pins $inst] } {
+        dict set found $inst [dict get $clock_pins $inst]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The latest arrival over the loaded corners, which is the slow corner's
+proc port_spread { pins } {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set worst 0.0
+  foreach arrival $arrivals {
+    set worst [expr { max($worst, abs($arrival - $mean)) }]
+  }
+  return [list $mean $worst $arrivals]
+}
+
+if { [info exists eco_port_band] } {
+  set port_pins [port_clock_pins $eco_port_exempt]
+  lassign [port_spread $port_pins] mean worst arrivals
+  puts [format "port registers: %d, mean clock arrival %.1f ps, worst %.1f ps from it" [llength $port_pins] $mean $worst]
+  set late_leaves {}
+  foreach pin $port_pins arrival $arrivals {
+    if { $arrival - $mean > $eco_port_band } {
+      set driver [net_driver $pin]
+      if { $driver ne "NULL" } {
+        dict set late_leaves [$driver getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $late_leaves] {
+    set leaf [$block findInst $name]
+    set upper_driver [net_driver [get_pins $name/A]]
+    foreach buffer [list $leaf $upper_driver] {
+      if { $buffer eq "NULL" || [[$buffer getMaster] getName] ni $eco_clock_buffers } {
+        continue
+      }
+      set kept [[$buffer getMaster] getName]
+      foreach larger [lrange $eco_clock_buffers [expr { [lsearch $eco_clock_buffers $kept] + 1 }] end] {
+        $buffer swapMaster [[ord::get_db] findMaster $larger]
+        lassign [port_spread $port_pins] sized_mean sized_worst
+        if { $sized_worst < $worst - 0.5 } {
+          puts [format "late port leaf %s: %s sized up to %s, worst %.1f -> %.1f ps from the mean (%.1f ps)" \
+            $name [$buffer getName] $larger $worst $sized_worst $sized_mean]
+          set worst $sized_worst
+          set kept $larger
+        } else {
+          $buffer swapMaster [[ord::get_db] findMaster $kept]
+          break
+        }
+      }
+    }
+  }
+  puts [format "port registers after sizing: worst %.1f ps from the mean" $worst]
+}
+
 # PARASITICS AFTER THE SPLIT
 # Edits made in the database leave the parasitic estimator in a state that no repair command accepts (EST-0104),
 # so every net is estimated and the extraction read again. The new nets keep their estimates. A split net keeps

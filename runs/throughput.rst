@@ -354,3 +354,21 @@ change)"). It tracks hits per slot in the hub's read order FIFO, refuses a write
 w while an older hit of its copy presents its last beat after cycle w+5, and adds an age limit of 80
 cycles and a promotion for a waiting read to the slice's bank order. None of these is in builds J and K,
 and none has been built or run.
+
+Review of the second proposal
+-----------------------------
+
+The proposal was given with the requirements and the specification alone to a reviewer who had no part
+in it, and failed: one blocking finding and six must-fix findings (Design review, "Review of the second
+proposed throughput change", K1 to K14). The blocking one is area. The slice placed at 53.98% of its
+free area in run S7 and the outline was fixed from 54%, so the 25 flops and 110 to 150 cells that the
+change adds to each slice (18 to 20 um2) put it at about 54.1%, and no cells have been found to remove.
+The refusal alone, which adds nothing to the slice, measured 999 at the bench's seed (build J). The
+must-fix findings are the slice's pick path at 1.1 GHz (K2), a merge lost behind the deferred write
+register (K3), a refusal window tied to a decision cycle that may slip (K4), the read order entry's life
+(K5), a running read that can wait on a deferred merge (K6) and the DRAM cache controller's contract
+(K12).
+
+With the first proposal's failed review, three attempts have now missed the goal: an old-line register
+per bank group, the refusal with a new bank order (build K), and the refusal alone (build J). No RTL
+was changed. The eviction rate stays at 981 beats per 1000 cycles at seed 1, listed as a miss.

@@ -34,7 +34,7 @@ the record "Run history" ([runs/history.rst](runs/history.rst)) and the records 
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
-| eviction beats per 1000 cycles | 1000 | 981 at seed 1 | bench `+test=workload`, commit a925fd5 | open |
+| eviction beats per 1000 cycles | 1000 | 981 at seed 1 (988, 1000, 989, 989 at seeds 2 to 5) | bench `+test=workload`; S9's sign-off | open: two proposed changes failed review |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 38.4 ps against 45.5 (passes), top 152.9 ps against 45.5 on `clk` (the drain port's registers early), `hclk` passes; the project's check from the mean, against 30 ps: slice 30.9 ps, top 157.2 ps (T16) | S8E, T18 | open |
@@ -47,7 +47,7 @@ the record "Run history" ([runs/history.rst](runs/history.rst)) and the records 
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,832 (`ALLOC_ENTRIES` 8), top 42,679 at the flow's synthesis (42,766 at commit e8df61f) | S8, T16 | size check passes (1.5 times, buffers aside); twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by its own bench (27 of 30 with the second stuck-bit run), survivors 8, 13, 102 and 106 proved harmless by SBY and 22 caught by a formal check (`tb/formal/run.py`), 90 and 91 without test or proof; slice 29 of 30 and 20 of 20 with the slice bench (27 and 17 by the top's), 10 without a test | `signoff run --only mutants`, commit 0025947's benches | met; the top's own draw is at its bar |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 16 of 20 with the second stuck-bit run, slice 29 of 30 and 20 of 20 with the slice bench; every survivor has a formal run (`tb/formal/run.py`, 14 runs): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break | `signoff run --only mutants` on S9 and at commit 1b12db4; formal runs at commit c954b85 | met |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f483ad0 and 4be9354 | met, in CI |
 | memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them | S7, T16 | met |
 
@@ -103,7 +103,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make check-floorplan` | holds the placed slice to its floorplan and scan targets |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
-| `make eco-slice` | the ECO stage on the slice's routed database, out of the chain while its detailed route fails |
+| `make eco-slice eco-top` | the ECO stage on a level's routed database, which the chain of `make route-slice route-top` also runs |
 | `make handoff` | the hand-off views of both levels (Integration notes, "Hand-off views") |
 | `make pin-order` | the pin tables of both levels in doc/, from their final databases |
 

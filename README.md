@@ -8,41 +8,41 @@ stripe's program completes. It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 
 per slice, two 256x64 at the top). The outline is a square of 541.08 um less its north-east quarter, which
 holds the DRAM-cache controller's tag arrays.
 
-![The routed top of run T16](runs/route_top.png)
+![The routed top of run T18](runs/route_top.png)
 
-*The routed top of run T16, drawn by `flow/py/route_picture.py` from the run's GDS. Only the top's own
+*The routed top of run T18, drawn by `flow/py/route_picture.py` from the run's GDS. Only the top's own
 wires on M3 to M7 are shown (M8 and M9 carry power only). B0 and B1 lie along the south edge and T0 and
 T1 in the west arm, with T1's M7 wires to the spine covering T0. The notch is hatched, and the two
 directory SRAMs hang from its south edge.*
 
 ## Targets and results
 
-The slice is signed off (SIGNOFF PASS, run S8E); the top is not. The figures come from these runs. S8E is slice run S8 on main's
-flow (commit f483ad0) with the ECO stage of commit 836e1f2 on its routed database (run E2), judged by
-main's sign-off configuration at commit b84da85 (SIGNOFF PASS, 28 checks passed, none open). T18 is the top on S8's views with the
-split supply pins (main's flow at commit 80e94a5), routed with twenty passes and judged by seven sign-off
-checks (power, IR, corners, parasitics, slack, clocks, electrical); its routing, LVS and kit DRC were not
-run in sign-off, and the figures marked T16 are the last whole top run's (`make signoff` on a clean
-checkout of commit a2faad3, on slice S7's views). Coverage is from `make ci`, mutants from commit
-0025947's benches. Timing is at SS in the `func` mode. Earlier figures and the detail behind these are in
-the record "Run history" ([runs/history.rst](runs/history.rst)) and the records of runs T18 and E2.
+The slice is signed off (SIGNOFF PASS, run S9); the top is not. S9 is the slice built by `make views-slice`
+with the leaf split and the 40 ps input budgets, the ECO stage in its chain, and judged whole by
+`signoff run --record` at commit 4978517 (28 checks passed, none open). T18 is the top on S8's views (main's
+flow at commit 80e94a5 with the split supply pins), judged by seven sign-off checks (power, IR, corners,
+parasitics, slack, clocks, electrical). T19 is the top with the port-branch tree and the ECO stage, on
+S8E's views; its figures are the flow's own until its sign-off is recorded (record "Run T19"). Figures
+marked T16 are the last whole top run's (`make signoff` on a clean checkout of commit a2faad3, on slice S7's
+views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier figures are in the record
+"Run history" ([runs/history.rst](runs/history.rst)).
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +3.1 ps; top -63.8 ps on 71 endpoints (the command queue's write data into slice T1), outputs -101.1 ps on 33 (`lk_rd_data`, an `INVx1` at 314 ps of slew); flat timing on T16 -172.3 ps | S8E, T18 | slice met; top open |
-| hold | met at every corner and mode | slice +4.5 ps at FF; top met in every mode at every corner (+2.2 ps at FF) | S8E, T18 | met (top in seven checks only) |
+| core clock | 909 ps | slice +3.1 ps; top -63.8 ps on 71 endpoints in sign-off (T18: the command queue's write data into slice T1), outputs -101.1 ps; T19 -196.2 ps routed and +3.0 ps after its ECO stage, on the flow's figures; flat timing on T16 -172.3 ps | S9, T18, T19 | slice met; top open |
+| hold | met at every corner and mode | slice +8.9 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 +3.2 ps at FF after its ECO stage, on the flow's figures | S9, T18, T19 | slice met; top open until a judged run |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 (988, 1000, 989, 989 at seeds 2 to 5) | bench `+test=workload`; S9's sign-off | open: two proposed changes failed review |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 38.4 ps against 45.5 (passes), top 152.9 ps against 45.5 on `clk` (the drain port's registers early), `hclk` passes; the project's check from the mean, against 30 ps: slice 30.9 ps, top 157.2 ps (T16) | S8E, T18 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: 16 router markers after twenty passes (one net stepping through M6 over T0's west edge, T0's south-east corner), sign-off's routing, LVS and DRC not run on T18 (T16: 85 markers, 8 LVS shorts, 6 DRC markers) | S8E, T18 | open |
-| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (281.1 ps at SS); top 380 pins over at SS (493.5 ps worst), no ECO stage run on the top | S8E, T18 | slice met; top open |
-| SLVT share | at most 25% of cells | slice 4.53%, top 4.67% | S7, T16 (`make checks`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.153% at peak; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with the slice's drop added (estimates, scaled linearly) | S8E, T18 | met (top in seven checks only) |
-| clock-pin slew | 60 ps at typical | slice 56.7 ps; top 178.8 ps on 164 of 12,323 pins (the drain port's gated subtree) | S8E, T18 | slice met; top open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 44.3 ps against 45.5 (passes), top 152.9 ps against 45.5 on `clk` (T18, the drain port's registers early), `hclk` passes; the project's check from the mean, against 30 ps: slice 34.6 ps (one late leaf), top 157.2 ps (T16) | S9, T18 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: T19's route left 54 markers after twenty passes (43 at T0's south-east corner, 12 of one net through M6 over T0's west edge), T18's 16; sign-off's routing, LVS and DRC last ran on T16 (85 markers, 8 LVS shorts, 6 DRC markers) | S9, T18, T19 | open |
+| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (286.1 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage); T19's ECO stage repaired 526 | S9, T18, T19 | slice met; top open |
+| SLVT share | at most 25% of cells | slice 3.71%, top 4.67% | S9, T16 (`make checks`) | met |
+| static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.190% at peak, 0.237% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S9, T18 | met (top in seven checks only) |
+| clock-pin slew | 60 ps at typical | slice 41.2 ps; top 178.8 ps on 164 of 12,323 pins (T18, the drain port's gated subtree); T19's tree split its leaves to the limit, and its ECO stage found no clock pin over 57 ps | S9, T18, T19 | slice met; top open |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | Specification, "Outline at RTL freeze" | met; RTL frozen |
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |

@@ -262,18 +262,22 @@ covering run passes.
        input delay cells, inserted because the slice's minimum input budget is 0 ps. Setup misses by 151.8
        ps on 548 endpoints in the top's sign-off and by 172.3 ps in flat timing (run T16).
      - serious
-     - None yet. The delay sits in the crossing's buffers and in T1's input delay cells (record "Run
-       T16").
+     - The slice's input min budgets are 40 ps in every mode, from the earliest arrival over the four
+       copies (46.5 ps on T16), so the slice adds no input delay cells that the top does not need (run S9).
+       T18 (on S8's views) read -63.8 ps into T1; T19's ECO stage repaired its 291 routed setup endpoints
+       on its own figures.
      - flat timing, the top's sign-off
-     - open
+     - open: no top run on S9's views, and T19 not yet judged
    * - C3
      - The top's detailed router stepped two of T1's input nets through M6 over T0, the slice's own layer,
        where they touch T0's M6 rails, and shorted VDD to VSS (8 LVS shorts, 85 router markers and 6 DRC
        markers in run T16, all where the router stopped after six passes).
      - serious
-     - The detailed route runs twenty passes since commit f483ad0, not yet on the top. T16's last two
-       passes cut the markers from 908 to 74 in about three minutes.
-     - sign-off's routing and LVS checks
+     - Twenty passes (T18: 16 markers, T19: 54), and the ECO stage routes every net of a last-pass marker
+       again. The project's check ``over_slices`` finds top wires on M6 and below over a slice. One net
+       still steps through M6 over T0's west edge in T18 and T19, and T19 crowds T0's south-east corner
+       (43 markers). Keeping 30% of M7 back over the slices in global route did not converge (run T19).
+     - sign-off's routing and LVS checks, ``over_slices``
      - open
    * - C4
      - The top's clock tree does not balance its port registers: they spread over 140.7 ps at SS against
@@ -281,11 +285,12 @@ covering run passes.
        the clock-pin slew limit of 60 ps at TT: the slice reads 70.2 ps on 6 pins (run S8) and the top
        108.9 ps on 111 pins.
      - serious
-     - The slice's port registers have a tree of their own since commit f483ad0 (38.9 ps in run S8's
-       sign-off). The top has no such step yet. Both trees aim 20% below the slew limit on estimated
-       wires, which the routed trees exceed.
+     - The slice's port registers have a tree of their own (44.3 ps in run S9's sign-off, 34.6 ps in the
+       project's check). Both trees split their leaves to the slew limit with a 25% margin (S9: 41.2 ps),
+       and the top hangs each interface's port registers on branches of their own at the mean (run T19,
+       not yet judged in sign-off). The ECO stage sizes late port leaves at the slice (not yet routed).
      - sign-off's clocks check, the project's port-skew check
-     - open
+     - open at the top; slice sign-off passes, the project's check does not
    * - C5
      - The drain has no rate above the append rate, since its port moves one beat per cycle, so a drain lag
        is never made up. Merges also share the bank groups' write credits with page beats, and four merges
@@ -294,9 +299,10 @@ covering run passes.
      - serious
      - None yet. Probes at seeds 1 to 5 found the stop behind four merges in no run, and late seals behind
        merges that wait for older reads in four of them, which more credits do not remove (record "Eviction
-       throughput", section "Probes at commit daad10a"). The change proposed for this is reviewed below.
+       throughput", section "Probes at commit daad10a"). Two changes were proposed and both failed their
+       reviews below; three attempts have now missed the goal.
      - the workload run at seeds 1 to 5
-     - open
+     - open, a listed miss
    * - C6
      - ``make signoff`` cannot end within one session: on a clean checkout it took 518.5 minutes of run time
        on thirteen threads, over two sittings.

@@ -360,6 +360,15 @@ global and detailed routing are run. Each row names its record in this folder.
      -
      -
      - global placement 14.7 minutes, detailed 7.2; HPWL 1.79 m; stopped there, its database kept for the tree and routing
+   * - T19
+     - top
+     - tree, global and detailed route, ECO and final (main's flow with the port-branch tree of commit d1d657f, on S8E's views written one corner a session; stages after the tree started by hand)
+     - -2,541.8 after the ECO stage (flow's figure), -196.2 before it
+     - -103.5 ns
+     - +2.1 ps (FF)
+     - 0
+     - 54, then 86 after the ECO
+     - global route -28.6 / -29.2 ps; 94.5 minutes of detailed route on fifteen threads; the markers at T0's south-east corner; the ECO's rerouted nets read up to 150 fF; record "Run T19"
    * - T18
      - top
      - detailed route, final and stream (main's flow at commit 80e94a5, with the split supply pins, on S8's views; the tree and routing stages started by hand); sign-off's power, IR, timing, clocks and electrical checks

@@ -55,28 +55,28 @@ views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier 
 
 Closed:
 - Specification, interface, integration notes, design review, the two protocol models, the reference
-  model, the self-checking bench (twelve runs), a slice-level bench and SBY proofs for four top mutants.
+  model, the self-checking bench (twelve runs), a slice-level bench, and a formal run for every surviving
+  mutant (`tb/formal/run.py`, 14 runs).
 - The RTL of both levels at full size, frozen at commit b190a00 with four later changes, each for a failing
   run (Specification, "Outline at RTL freeze").
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
-- The slice's last timing and slew misses, by the ECO stage on its routed database (runs E1 and E2,
-  record "Slice ECO stage"). The slice's sign-off gives SIGNOFF PASS on S8E (28 checks passed, none
-  open); only the project's port-register check, outside sign-off, still misses (30.9 ps against 30).
-- `make ci` passes on clean checkouts, most recently on commit 440730e (9 passed, 0 failed, 26 minutes on
-  four threads, empty HOME); the later commits change records and the `over_slices` check, which CI does
-  not run.
+- The slice: S9, built by `make views-slice` with the ECO stage in its chain, gives SIGNOFF PASS in a whole
+  `signoff run` (28 checks, none open; setup +3.1 ps, hold +8.9 ps, clock-pin slew 41.2 ps).
+- `make ci` passes on clean checkouts, most recently on commit 4155417 (9 passed, 0 failed, 24 minutes on
+  four threads, empty HOME); the later commits change records only.
 
 Open (each a row in [signoff/pending](signoff/pending)):
-- Slice: the project's port-register check (30.9 ps against 30).
-- Top (T18): 16 router markers, one net through M6 over T0's west edge and T0's south-east corner;
-  setup on the write data into T1 and on the lookup outputs, 380 slew pins (the ECO stage has not run on the
-  top); port-register skew (152.9 ps) and clock-pin slew (178.8 ps) of the top's tree; LVS, kit DRC and the
-  other checks not run on T18.
-- Eviction throughput: 981 beats per 1,000 cycles against 1000. A proposed change (an old-line register per
-  bank group) failed its review, and a simpler one is being measured (Specification, "Merges behind older
-  reads (proposed change)"; runs/throughput.rst).
+- Slice: the project's port-register check (34.6 ps against 30 on S9, one late leaf). The ECO stage now
+  sizes such leaves (28.1 ps to its sizing step on S9), not yet through a routed run.
+- Top: T19's tree hangs each interface's port registers at the mean and splits leaves to the slew limit,
+  but its route left 54 markers (43 at T0's south-east corner, one net through M6 over T0's west edge), and
+  the top's ECO stage made its timing worse (-196.2 to -2,541.8 ps on the flow's figures, rerouted nets of
+  up to 150 fF), so no judged top figure is newer than T18's (setup -63.8 ps into T1, outputs -101.1 ps, 380
+  slew pins, port-register skew 152.9 ps, clock-pin slew 178.8 ps). LVS and the kit's DRC last ran on T16.
+- Eviction throughput: 981 beats per 1,000 cycles against 1000. Two proposed changes failed their reviews
+  and a third probe reached 999 (record "Eviction throughput"); it stays a listed miss.
 - `make signoff` cannot end in one sitting: its schedule is planned at about 8 hours, since the sign-off
   command runs one job at a time on the top's 755 MB database (record "Schedule of make signoff").
 

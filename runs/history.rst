@@ -249,21 +249,25 @@ Known weaknesses
 - The ECO stage's margins are its own targets (setup +3.1 ps, hold +4.5 ps on S8E). The final stage's own
   timing report reads the slice's inputs 28 ps tighter than sign-off, since it picks the budgets' reference
   register on placement estimates with both corners loaded. Rerouting the nets of the routing stage's last
-  markers and the stage's retry on ``DRT-1231`` have never run, and the top's ECO stage has run only to its
-  incremental global route (on T16).
-- S8E was placed, routed and repaired with the slice's input min budgets at 0 ps (S8, and the ECO stage's
-  runs E1 and E2), and signed off with main's budgets of 40 ps. A ``make signoff`` from a clean checkout
-  rebuilds the slice with 40 ps, which no run has done yet, and the top's T18 used S8's views, not S8E's.
-- Run T18's tree, global route, detailed route and final stages were started by hand with the make rules'
-  environment, because ``make`` would first have rebuilt the slice after a change to a shared script; the
-  slice's views used were S8's, with the split supply pins. Its sign-off ran seven checks only.
+  markers ran on S9 (305 markers to none) and on T19; the retry on ``DRT-1231`` has never run. On the top
+  (T19) the stage made timing worse (-196.2 to -2,541.8 ps on the flow's figures): a net it made reads
+  150 fF, with routed segments far from its two pins (record "Run T19"). The slice's port-leaf sizing
+  (commit d051b33) has run only to its sizing step.
+- S8E was placed, routed and repaired with the slice's input min budgets at 0 ps and signed off with
+  40 ps; S9 is the first slice built with 40 ps. No top run has used S9's views: T18 used S8's, T19 S8E's.
+  S9's global route ran on a copy of ``global_route.tcl`` that held the top's region adjustment (a no-op at
+  the slice), since reverted, so a ``make`` of the slice starts again at its global route.
+- Runs T18's and T19's stages after placement (T19's after the tree) were started by hand with the make
+  rules' environment, because ``make`` would first have rebuilt the slice after a change to a shared script,
+  or, in T19, restarted the top after its settings changed. T18's sign-off ran seven checks only; T19's
+  placement logs were overwritten by the restarted make.
 - The top's sign-off runs one OpenROAD job at a time, because the sign-off command admits a job by an
   estimate of 60 bytes for each byte of the database and the top's final database holds 2.5 million filler
   cells (755 MB; 201 MB before fill). Filling with decap cells, which are up to eleven times wider, would
   shrink it; decaps bring M1 shapes, so they must go in before detailed routing, which has not been tried.
-- The throughput change proposed (an old-line register per bank group) failed its review with three
-  blocking findings; option E (the hub refuses to absorb while an older lookup of the page is outstanding)
-  reached 999 to 1000 in probe builds of the bench only, and has had no review.
+- Both throughput changes proposed failed their reviews: an old-line register per bank group (three
+  blocking findings) and the hub's refusal with a new bank order (one blocking finding, the slice's frozen
+  area, and six must-fix); the refusal alone reached 999 at seed 1 in a probe build only.
 - The tree stages search their taps three times in nearly the same lines (slices and gates in
   ``flow/pnr/cts_top.tcl``, SRAMs in ``flow/pnr/cts.tcl``), which ``duplicates`` flags. They are left as
   run, since runs T11 and T12 used them.

@@ -271,6 +271,10 @@ Known weaknesses
 - The tree stages search their taps three times in nearly the same lines (slices and gates in
   ``flow/pnr/cts_top.tcl``, SRAMs in ``flow/pnr/cts.tcl``), which ``duplicates`` flags. They are left as
   run, since runs T11 and T12 used them.
+- The search for port registers stands in four places: the tree stages (``cts.tcl``, ``cts_top.tcl``),
+  the ECO stage's port-leaf sizing (``eco.tcl``) and the project's check (``checks/port_skew.tcl``). The
+  check keeps its own copy on purpose, so that it shares no code with the flow it judges; the three flow
+  copies differ in which clocks they keep and are left as run.
 - ``insert_buffer -load_pins`` on an output port inserts nothing (``RSZ-3015``, a warning only). The ECO
   stage's port buffers never existed, and the placement stage now builds them in the database.
 - This global router closes every layer over a block, M7 included, whatever the block's abstract says. The

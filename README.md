@@ -22,27 +22,28 @@ with the leaf split and the 40 ps input budgets, the ECO stage in its chain, and
 `signoff run --record` at commit 4978517 (28 checks passed, none open). T18 is the top on S8's views (main's
 flow at commit 80e94a5 with the split supply pins), judged by seven sign-off checks (power, IR, corners,
 parasitics, slack, clocks, electrical). T19 is the top with the port-branch tree and the ECO stage, on
-S8E's views; its figures are the flow's own until its sign-off is recorded (record "Run T19"). Figures
+S8E's views, judged by sign-off's routing, LVS, timing, clocks, electrical and power checks in two runs of
+their own (record "Run T19"). Figures
 marked T16 are the last whole top run's (`make signoff` on a clean checkout of commit a2faad3, on slice S7's
 views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier figures are in the record
 "Run history" ([runs/history.rst](runs/history.rst)).
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +3.1 ps; top -63.8 ps on 71 endpoints in sign-off (T18: the command queue's write data into slice T1), outputs -101.1 ps; T19 -196.2 ps routed and +3.0 ps after its ECO stage, on the flow's figures; flat timing on T16 -172.3 ps | S9, T18, T19 | slice met; top open |
-| hold | met at every corner and mode | slice +8.9 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 +3.2 ps at FF after its ECO stage, on the flow's figures | S9, T18, T19 | slice met; top open until a judged run |
+| core clock | 909 ps | slice +3.1 ps; top -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S9, T18, T19 | slice met; top open |
+| hold | met at every corner and mode | slice +8.9 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S9, T18, T19 | slice met; top open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 (988, 1000, 989, 989 at seeds 2 to 5) | bench `+test=workload`; S9's sign-off | open: two proposed changes failed review |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 44.3 ps against 45.5 (passes), top 152.9 ps against 45.5 on `clk` (T18, the drain port's registers early), `hclk` passes; the project's check from the mean, against 30 ps: slice 34.6 ps (one late leaf), top 157.2 ps (T16) | S9, T18 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: T19's route left 54 markers after twenty passes (43 at T0's south-east corner, 12 of one net through M6 over T0's west edge), T18's 16; sign-off's routing, LVS and DRC last ran on T16 (85 markers, 8 LVS shorts, 6 DRC markers) | S9, T18, T19 | open |
-| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (286.1 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage); T19's ECO stage repaired 526 | S9, T18, T19 | slice met; top open |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 44.3 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 34.6 ps (one late leaf), top 157.2 ps (T16) | S9, T19 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S9, T19 | open |
+| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (286.1 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage), 295 in T19 after its ECO stage (on its long new nets) | S9, T18, T19 | slice met; top open |
 | SLVT share | at most 25% of cells | slice 3.71%, top 4.67% | S9, T16 (`make checks`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.190% at peak, 0.237% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S9, T18 | met (top in seven checks only) |
-| clock-pin slew | 60 ps at typical | slice 41.2 ps; top 178.8 ps on 164 of 12,323 pins (T18, the drain port's gated subtree); T19's tree split its leaves to the limit, and its ECO stage found no clock pin over 57 ps | S9, T18, T19 | slice met; top open |
+| clock-pin slew | 60 ps at typical | slice 41.2 ps; top passes in sign-off (T19, leaves split to the limit; T18: 178.8 ps on 164 pins) | S9, T19 | met at both levels |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | Specification, "Outline at RTL freeze" | met; RTL frozen |
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
@@ -70,11 +71,11 @@ Closed:
 Open (each a row in [signoff/pending](signoff/pending)):
 - Slice: the project's port-register check (34.6 ps against 30 on S9, one late leaf). The ECO stage now
   sizes such leaves (28.1 ps to its sizing step on S9), not yet through a routed run.
-- Top: T19's tree hangs each interface's port registers at the mean and splits leaves to the slew limit,
-  but its route left 54 markers (43 at T0's south-east corner, one net through M6 over T0's west edge), and
-  the top's ECO stage made its timing worse (-196.2 to -2,541.8 ps on the flow's figures, rerouted nets of
-  up to 150 fF), so no judged top figure is newer than T18's (setup -63.8 ps into T1, outputs -101.1 ps, 380
-  slew pins, port-register skew 152.9 ps, clock-pin slew 178.8 ps). LVS and the kit's DRC last ran on T16.
+- Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers
+  over the `clk` skew limit (115.9 ps). Its route left 54 markers (43 at T0's south-east corner, one net
+  through M6 over T0's west edge) and LVS reads 12 shorts. The top's ECO stage made its timing worse
+  (-196.2 ps routed to -2,541.8 ps in sign-off, 295 slew pins), since its new nets route far from their
+  pins, so the ECO stage is not yet fit for the top's chain. The kit's DRC last ran on T16.
 - Eviction throughput: 981 beats per 1,000 cycles against 1000. Two proposed changes failed their reviews
   and a third probe reached 999 (record "Eviction throughput"); it stays a listed miss.
 - `make signoff` cannot end in one sitting: its schedule is planned at about 8 hours, since the sign-off

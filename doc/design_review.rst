@@ -287,8 +287,9 @@ covering run passes.
      - serious
      - The slice's port registers have a tree of their own (44.3 ps in run S9's sign-off, 34.6 ps in the
        project's check). Both trees split their leaves to the slew limit with a 25% margin (S9: 41.2 ps),
-       and the top hangs each interface's port registers on branches of their own at the mean (run T19,
-       not yet judged in sign-off). The ECO stage sizes late port leaves at the slice (not yet routed).
+       and the top hangs each interface's port registers on branches of their own at the mean (run T19:
+       2 of 1,838 port registers over sign-off's 45.5 ps, at 115.9 ps; clock-pin slew and ``hclk`` pass).
+       The ECO stage sizes late port leaves at the slice (not yet routed).
      - sign-off's clocks check, the project's port-skew check
      - open at the top; slice sign-off passes, the project's check does not
    * - C5

@@ -368,7 +368,7 @@ global and detailed routing are run. Each row names its record in this folder.
      - +2.1 ps (FF)
      - 0
      - 54, then 86 after the ECO
-     - global route -28.6 / -29.2 ps; 94.5 minutes of detailed route on fifteen threads; the markers at T0's south-east corner; the ECO's rerouted nets read up to 150 fF; record "Run T19"
+     - global route -28.6 / -29.2 ps; 94.5 minutes of detailed route on fifteen threads; the markers at T0's south-east corner; the ECO's new nets read up to 150 fF; sign-off (two runs of its checks): 12 LVS shorts, 295 slew pins, port-register skew 115.9 ps with 2 of 1,838 over, clock-pin slew met; record "Run T19"
    * - T18
      - top
      - detailed route, final and stream (main's flow at commit 80e94a5, with the split supply pins, on S8's views; the tree and routing stages started by hand); sign-off's power, IR, timing, clocks and electrical checks

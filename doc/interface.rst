@@ -32,7 +32,8 @@ Clocks, resets and test
    * - ``hclk``
      - in
      - 1
-     - AHB fabric clock, 400 MHz, asynchronous to ``clk``. Must run while ``hresetn`` is low.
+     - AHB fabric clock, 400 MHz, asynchronous to ``clk``. Must run while ``hresetn`` is low. It may stop
+       between AHB transfers. The core goes on, and its events reach the registers when ``hclk`` runs again.
    * - ``hresetn``
      - in
      - 1
@@ -141,8 +142,8 @@ Outcome of an eviction
 The outcome is decided at the edge at which beat 0 is accepted, from the state of the newest copy of the
 page that is not superseded. A copy is *open* while it waits to join a stripe or its stripe is still taking
 pages, and also while its stripe is closed but the drain engine has not yet asked for its seal. A copy is *sealed* once the seal has
-been asked for. The drain engine asks for the seals of all pages of a stripe together, before any beat of
-that stripe leaves.
+been asked for. The drain engine asks for the seals of a stripe's pages one at a time, all before any beat
+of that stripe leaves, so the pages of one closed stripe can be sealed at different edges.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +254,8 @@ Transfers and latency
   The beats of one request are back to back. Requests return their data in acceptance order. A miss returns
   no data.
 - The first beat of a request is presented no earlier than its answer. With no earlier request still
-  returning data and the lines already written, it is presented no later than cycle c+32.
+  returning data and the lines already written (no page beat or write-through of the page accepted in the
+  16 cycles before the lookup, and no eviction of the page under way), it is presented no later than cycle c+32.
 - A lookup sees every page beat and write-through accepted at an earlier edge or at the same edge, and
   nothing accepted at a later edge, with one exception. A lookup that hits a page whose eviction is still
   arriving returns the remaining beats of that eviction as they are written. If the eviction stream pauses,
@@ -339,10 +341,11 @@ Beats and credits
 - The unit holds 16 credits after a core reset. A beat is presented only while a credit is held. A credit
   beyond 16 is a protocol error and is dropped.
 - A stripe is sent only after it has taken a flash page from the free-page FIFO. The flash page is taken
-  just before the stripe's first beat.
+  when the stripe's drain starts, which can be while the stripe ahead of it is still sending.
 - The beats of one page leave in beat order. The pages of a stripe interleave in any order, so the flash
   controller places each beat by ``dr_stripe`` and ``dr_beat``.
-- Stripes start in the order in which they were closed, and their ``dr_last`` beats come in that order.
+- Stripes take their flash pages in the order in which they were closed, and their ``dr_last`` beats come
+  in that order. Beats of the next stripe can come before the first beat of the stripe ahead of it.
   Beats of at most two stripes (the oldest stripe not yet fully sent and the next one) are interleaved.
 - Positions that a partial stripe padded as empty send no beats. A stripe of k pages sends 64·k beats.
 - ``dr_crc`` is the CRC-32 of the 4,096 bytes of the page as drained, including every absorbed
@@ -374,7 +377,8 @@ Stripes and the directory
   position.
 - A stripe closes when its fourth page joins, when CTRL.FLUSH is written while it holds at least one page,
   or when IDLE_TIME is not zero, it holds at least one page and no page beat has been accepted for
-  IDLE_TIME cycles. The idle close happens between IDLE_TIME and IDLE_TIME+8 cycles after the last accepted
+  IDLE_TIME cycles (at IDLE_TIME edges in a row, so a page beat accepted at the IDLE_TIME-th edge keeps
+  the stripe open). The idle close happens between IDLE_TIME and IDLE_TIME+8 cycles after the last accepted
   page beat. Write-throughs do not restart the idle count. A CTRL.FLUSH with no page in the open stripe has
   no effect.
 - The missing positions of a partial stripe are padded as empty.
@@ -388,7 +392,8 @@ Stripes and the directory
 
 Each stripe has a record of eight 64-bit words in the directory, indexed by stripe ID. Words 0 to 3 and 7
 are written when the stripe closes. Words 4 to 6 are written by the time ``dr_last`` of an attempt is
-presented, and word 6 again when the result arrives. Records are not cleared by reset and are rewritten
+presented, and word 6 again after the result arrives. The delay is free, so firmware polls the status.
+Records are not cleared by reset and are rewritten
 when their ID is next taken.
 
 .. list-table::
@@ -430,7 +435,8 @@ when their ID is next taken.
      - Stripe ID. Other bits 0.
 
 Unused bits of every word read 0. A record word is read over AHB in two halves (see DIR below). Firmware
-should read a record after its status reads programmed or failed. The superseded flag of a failed stripe
+should read a record after its status reads programmed or failed. A record whose status reads programmed
+does not change again until its ID is next taken. The superseded flag of a failed stripe
 can still change.
 
 AHB-Lite slave
@@ -621,6 +627,7 @@ Field notes:
 - STATUS.CORE_IDLE is 1 while all 32 slots are free, no stripe is open or resident, no lookup or
   write-through response is outstanding, the command queues are empty, and no eviction, lookup or drain
   beat has been transferred for 16 cycles. It is 0 while BIST runs and until the next core reset after it.
+  It is 0 until the map sweep after a core reset has ended.
 - STATUS.FIFO_FLUSHED is set whenever either reset clears the free-page FIFO. Firmware clears it by writing
   1 and then refills the FIFO.
 - STATUS.BIST_BUSY and BIST_STATUS.BUSY follow the core and are 1 while BIST runs. DONE, PASS, REFUSED
@@ -771,11 +778,13 @@ AHB reset alone (``hresetn``)
 - A crossing in progress is cut. A core-side write it carried takes effect once or not at all, so firmware
   repeats it after the reset.
 - The core keeps running: staged pages, stripes, IDLE_TIME, RELEASE and ALLOC_COUNT are kept, and the
-  eviction and lookup ports go on. A stripe that already holds its flash page keeps sending, and the next
-  one waits for the FIFO to be refilled.
+  eviction and lookup ports go on. Up to two stripes besides the one sending can still use pages pushed
+  before the reset, in FIFO order. The other pages are dropped, and the next stripe waits for the FIFO to
+  be refilled.
 - A BIST run continues, and BUSY still shows it. Its result is posted when it ends, unless the reset cut
   that transfer, in which case DONE stays 0.
-- ``hreadyout`` stays low for one cycle after the slave leaves reset, even with no transfer pending.
+- ``hreadyout`` rises at the third ``hclk`` edge after ``hresetn`` rises (the fourth when the release
+  falls close to an edge), even with no transfer pending.
 - A transfer seen in the first cycle after the reset is recorded and served. One seen while the reset is
   low is served or dropped as given in AHB transfers.
 
@@ -790,8 +799,9 @@ Memory BIST
 
 Firmware runs BIST as follows:
 
-#. Wait for STATUS.CORE_IDLE. A core that has just been reset and has seen no traffic is idle. A start is
-   also accepted after a finished run and before the next core reset.
+#. Wait for STATUS.CORE_IDLE. A core that has just been reset, has finished its map sweep and has seen no
+   traffic is idle. A start during the sweep is refused. A start is also accepted after a finished run
+   and before the next core reset.
 #. Write BIST_CTRL.START. The write ends once the core has decided. BIST_STATUS then reads BUSY if the
    start was accepted, or REFUSED if the core was busy or BIST was already running. An accepted start
    clears DONE, PASS, REFUSED, BIST_FAIL0 and BIST_FAIL1.

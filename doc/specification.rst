@@ -88,8 +88,9 @@ Top level
   port.
 - **Stripe allocator.** Appends completed pages to the open stripe, takes stripe IDs, closes stripes when
   full, on CTRL.FLUSH or after the idle time, and pads the positions of a partial stripe as empty.
-- **Drain engine.** Keeps the two oldest closed stripes sealed ahead of need. It asks for the seals of all
-  pages of a stripe together, before any beat of it leaves. It takes a flash page from the free-page FIFO,
+- **Drain engine.** Keeps the two oldest closed stripes sealed ahead of need. It asks for the seals of a
+  stripe's pages one at a time, all before any beat of that stripe leaves, so the pages of one closed
+  stripe can be sealed at different edges. It takes a flash page from the free-page FIFO,
   starts drain jobs in the slices, pops the slices' drain FIFOs at one beat per cycle under credit and
   interleaves pages (see Bank schedule and throughput). Its output stage and the drain port registers are
   a module of their own, placed at the spine's west end.
@@ -106,6 +107,19 @@ Slice
 -----
 
 All slice inputs are registered on entry and all outputs come from flops, so the spine is flop to flop.
+The ordered commands reach a slice with these codes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - code
+     - meaning
+   * - ``ctl_op``
+     - 0 seal, 1 supersede, 2 release
+   * - ``wr_op``
+     - 0 page beat, 1 beat 0 of a page in a new slot (inserts it in the map), 2 beat 0 of an overwrite,
+       3 merge
 
 - **Slot table.** Eight entries in flops: page number, state (free, filling, staged, closed, sealed,
   releasing), superseded and overflow flags, beats written per bank group, reads in flight and the count of
@@ -298,7 +312,8 @@ the same slice waits, and leaves a gap of 3 cycles at the port, because the read
 therefore return with no gap wherever their pages are placed, and a run of single-line reads from one slice
 returns one beat per 4 cycles.
 
-The workload run measures at least 20,000 cycles after warm-up with random page numbers, and prints
+The workload run measures at least 20,000 cycles after warm-up with random page numbers. It sends 0 to 2
+write-throughs between pages, one on average, 60% of them to staged pages. It prints
 ``FIGURE evict_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle`` (both must reach 1000), the drain
 rate and the table occupancies. Its flash model returns a credit per cycle and completes a program 512
 cycles after a stripe's last beat.
@@ -376,7 +391,8 @@ the pages started in the last 532 + T cycles plus one reserved:
     slots in use = (532 + T) / 64 + 1 ≤ 32, so T ≤ 1,452 cycles.
 
 We state the limit as **T = 1,400 core cycles (1.27 us)** from ``dr_last`` to ``dr_done_valid``. Within it
-the 32 slots hold the full rate. With slower completion ``ev_ready`` falls between pages, the rate drops
+the 32 slots hold the full rate. This holds while no merge waits for older reads of its slot; a merge that
+waits holds its stripe's seal and the rate falls. With slower completion ``ev_ready`` falls between pages, the rate drops
 and no data is lost. At the workload's T = 512 about 18 slots are in use at the peak and 15 on average.
 ``ALLOC_ENTRIES`` does not enter this, since the table holds map updates, not pages.
 
@@ -1076,8 +1092,8 @@ Clocking
 - Clock gates are ``ICGx1`` behind ``esu_clock_gate``, with the test enable tied to ``scan_en``.
 - Timing uses 5% OCV at every corner.
 - ``bist_mode`` selects the SRAM inputs. It is constant by case analysis, 0 in ``func`` and 1 in ``bist``,
-  because ``esu_mbist`` changes it 4 cycles before the first BIST access and 4 cycles after the last. The
-  testbench asserts that gap in every run.
+  because ``esu_mbist`` changes it at least 4 cycles before the first BIST access and at least 4 after the
+  last. The testbench asserts that gap in every run.
 - In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz).
 
 Power grid

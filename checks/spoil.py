@@ -1,5 +1,6 @@
 import argparse
 import json
+import os
 import re
 
 FLOP = re.compile(r"\bSDFHx\d_ASAP7_75t_\w+ ")
@@ -9,7 +10,7 @@ CHOSEN_FLOP = 5000
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["scan-tie", "scan-enable", "unknown-output", "slvt", "blockage",
-                                          "wide-channel", "late-clock", "ir-report", "wire-over-slice"])
+                                          "wide-channel", "late-clock", "ir-report", "wire-over-slice", "flat-reports"])
     parser.add_argument("source", nargs="?")
     parser.add_argument("target")
     parser.add_argument("--signal", default="irq")
@@ -171,6 +172,18 @@ def ir_report(target, drop):
     print(f"report with {drop}% of drop on both rails")
 
 
+# Six flat timing reports that all pass but one, whose setup slack is negative
+def flat_reports(target):
+    os.makedirs(target, exist_ok=True)
+    for mode in ("func", "shift", "bist"):
+        for corner in ("slow", "fast"):
+            setup = -12.5 if (mode, corner) == ("func", "slow") else 35.0
+            with open(os.path.join(target, f"{mode}_{corner}.rpt"), "w") as stream:
+                stream.write(f"FLAT {mode} {corner} setup WNS {setup:.1f} ps TNS {min(setup, 0.0) * 3:.1f} ps "
+                             f"hold WNS 4.0 ps TNS 0.0 ps\n")
+    print(f"six reports in {target}, setup -12.5 ps in func at slow")
+
+
 def main():
     options = arguments()
     if options.fault in ("scan-tie", "scan-enable"):
@@ -179,6 +192,8 @@ def main():
         unknown_output(options.source, options.target, options.signal)
     elif options.fault == "ir-report":
         ir_report(options.target, options.drop_pct)
+    elif options.fault == "flat-reports":
+        flat_reports(options.target)
     else:
         tech, design, block = open_database(options.source)
         if options.fault == "slvt":

@@ -119,7 +119,7 @@ checks-ir-levels:
 # Each check is fed a spoiled input and must fail on the fault that was planted.
 SELFTEST_OUT := $(CHECKS_OUT)/selftest
 SELFTEST_CASES := selftest-scan-tie selftest-scan-enable selftest-unknown-output selftest-slvt selftest-utilization \
-  selftest-channels selftest-over-slices selftest-skew-no-tree selftest-skew-late selftest-ir-high selftest-ir-missing
+  selftest-channels selftest-over-slices selftest-skew-no-tree selftest-skew-late selftest-ir-high selftest-ir-missing selftest-flat-negative
 
 .PHONY: $(SELFTEST_CASES)
 
@@ -200,3 +200,7 @@ selftest-ir-high:
 
 selftest-ir-missing:
 	$(call expect_failure,ir_missing,is missing,python3 checks/ir_125x.py --level esu_slice $(SELFTEST_OUT)/no_report.json)
+
+selftest-flat-negative:
+	python3 checks/spoil.py flat-reports $(SELFTEST_OUT)/flat_negative
+	$(call expect_failure,flat_negative,func slow setup -12.5,python3 checks/flat_timing.py $(SELFTEST_OUT)/flat_negative/*.rpt)

@@ -43,7 +43,7 @@ ci-floorplan: place-slice
 # placed in CI, so its checks run with `make checks`.
 CI_CHECKS := checks-scan-slice checks-four-state checks-slvt-slice checks-utilization
 CI_SELFTESTS := selftest-scan-tie selftest-scan-enable selftest-unknown-output selftest-slvt selftest-utilization \
-  selftest-skew-no-tree selftest-ir-high selftest-ir-missing
+  selftest-skew-no-tree selftest-ir-high selftest-ir-missing selftest-flat-negative
 
 ci-checks: place-slice
 	@mkdir -p $(BUILD)/checks/selftest

@@ -76,8 +76,9 @@ signoff-flat:
 signoff-checks-after:
 	mkdir -p $(VERDICTS); $(MAKE) --no-print-directory checks CHECK_STEPS="$(CHECKS_AFTER)"; echo $$? > $(VERDICTS)/checks-after
 
+# A report is kept whatever its slack; the check then fails on any negative setup or hold slack.
 flat-timing: $(FLAT_REPORTS)
-	@cat $^ | grep '^FLAT'
+	python3 checks/flat_timing.py $^
 
 $(BUILD)/flat/%.rpt: flow/sta/flat_timing.tcl $(wildcard constraints/esu_*.sdc) $(SIGNOFF_RUNS)/esu/report.json \
   $(SIGNOFF_RUNS)/esu_slice/report.json

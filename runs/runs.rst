@@ -351,6 +351,24 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers, kit DRC passes
      - SIGNOFF PASS, 28 checks; clock-pin slew 41.2 ps, sign-off's port-register skew 44.3 ps against 45.5; the project's port-register check 34.6 ps against 30 (record "Run S9")
+   * - S10
+     - slice
+     - sign-off (S9's routed database through the ECO stage with its port-leaf sizing; whole ``signoff run -j 4 --record``)
+     - +3.0
+     - 0
+     - +4.2 FF
+     - 0
+     - 0 router markers after the ECO's reroute of 19 nets
+     - SIGNOFF PASS, 28 checks; sign-off's port-register skew 41.6 ps; the project's port-register check 29.7 ps at SS, 34.8 TT, 36.7 FF against 30 (record "Run S10")
+   * - T20
+     - top
+     - global route, not finished (commit a703833's flow on S9's views; corner keep-out and the west strip closed)
+     - -23.1 after the tree; -121.8 at global route before its repair
+     -
+     - +3.7 FF after the tree; -19.0 FF before repair
+     -
+     -
+     - the first global route stopped with RSZ-3006 in the last slew repair (delay cells held, fixed at commit a703833); the second was ended with its machine before its repair finished, and no database after the tree was kept (record "Run T20")
    * - T17
      - top
      - placement (main's flow and RTL, on S8's views, thirteen threads)

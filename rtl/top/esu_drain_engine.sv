@@ -358,6 +358,9 @@ module esu_drain_engine
   logic                   tail_final;
   logic [4:0]             credits;
   logic                   credit_ok;
+  logic [2:0]             presented_delay;
+  logic [4:0]             credits_port;
+  logic                   credit_taken;
   logic [4:0]             credits_kept;
   logic [4:0]             credits_used;
   logic [SLICES-1:0]      last_one;
@@ -405,7 +408,8 @@ module esu_drain_engine
   assign pop_entry_one = pop_any ? (pop_entry ? 2'b10 : 2'b01) : 2'b00;
   assign tail_final = send_final[!send_head];
   assign send_read = (pop_one & head_current) != '0 && send_final[send_head];
-  assign credits_kept = credits + 5'(credit_return);
+  assign credit_taken = credit_return && credits_port != 5'(DRAIN_CREDITS);
+  assign credits_kept = credits + 5'(credit_taken);
   assign credits_used = credits_kept - 5'd1;
   assign send_write = start_now;
 
@@ -455,6 +459,21 @@ module esu_drain_engine
       if (send_read) begin
         send_head <= !send_head;
       end
+    end
+  end
+
+  // CREDITS HELD AT THE PORT
+  // A credit is dropped when 16 are already held as the flash controller counts them, where a beat
+  // takes its credit when it is presented. A beat leaves four cycles after its pop and a credit arrives
+  // here two cycles after the port, so credits_port takes each pop six cycles late. credits never
+  // exceeds credits_port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      presented_delay <= '0;
+      credits_port <= 5'(DRAIN_CREDITS);
+    end else begin
+      presented_delay <= {presented_delay[1:0], pop_delay3 != '0};
+      credits_port <= credits_port + 5'(credit_taken) - 5'(presented_delay[2]);
     end
   end
 

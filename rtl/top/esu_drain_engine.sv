@@ -677,8 +677,33 @@ module esu_drain_engine
   assign write_data = collect_state == COLLECT_LOW ? {crc_store[collect_entry][1], crc_store[collect_entry][0]}
                                                    : {crc_store[collect_entry][3], crc_store[collect_entry][2]};
 
+  // ATTEMPTS OUTSTANDING
+  // The slots of a stripe are marked from the cycle after its dr_last is presented until its result
+  // is accepted. dr_last comes back with the CRCs, and one more stage makes the mark start exactly
+  // when a result for it can first be seen here (two cycles behind the port). A slot loses its mark
+  // when it leaves its stripe.
+  logic                      last_seen;
+  logic [STRIPE_ID_BITS-1:0] last_stripe;
+  logic [31:0]               attempt_set;
+  logic [31:0]               attempt_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_seen <= 1'b0;
+    end else begin
+      last_seen <= crc_valid && crc_stripe_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_stripe <= sent_id[crc_entry];
+  end
+
+  assign attempt_set = last_seen ? stripe_members(member_mask, slot_stripe, last_stripe) : '0;
+
   // PROGRAM COMPLETIONS
-  // A completion marks every slot of its stripe. Slots are then handled one at a time: the
+  // A result for a stripe with no attempt outstanding is a protocol error and is dropped here. An
+  // accepted result marks every slot of its stripe. Slots are then handled one at a time: the
   // stripe's status word is rewritten for each (the same value), and a good slot is released.
   // The next slot is picked a cycle ahead, from the slots left waiting and those being marked, so
   // the pick is the lowest waiting slot in every cycle.
@@ -692,6 +717,9 @@ module esu_drain_engine
   logic [31:0]               done_good;
   logic [31:0]               done_bad;
   logic [31:0]               done_members;
+  logic [31:0]               done_accepted;
+  logic [31:0]               done_passed;
+  logic [31:0]               done_failed;
   logic [31:0]               done_waiting;
   logic [31:0]               done_pick;
   logic                      done_ready;
@@ -701,6 +729,9 @@ module esu_drain_engine
   logic                      active_fail;
 
   assign done_members = stripe_members(member_mask, slot_stripe, done_stripe);
+  assign done_accepted = done_valid ? (done_members & attempt_mask) : '0;
+  assign done_passed = done_fail ? '0 : done_accepted;
+  assign done_failed = done_fail ? done_accepted : '0;
   assign done_ready = done_state == DONE_IDLE && collect_state == COLLECT_IDLE && collect_pending == '0;
   assign done_take = done_ready && done_pick != '0;
   assign done_clear = done_ready ? done_pick : '0;
@@ -711,6 +742,7 @@ module esu_drain_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      attempt_mask <= '0;
       done_good <= '0;
       done_bad <= '0;
       done_pick <= '0;
@@ -720,11 +752,12 @@ module esu_drain_engine
       fail_valid <= 1'b0;
       fail_stripe <= '0;
     end else begin
-      fail_valid <= done_valid && done_fail;
+      attempt_mask <= (attempt_mask & member_mask & ~done_accepted) | attempt_set;
+      fail_valid <= done_failed != '0;
       fail_stripe <= done_stripe;
-      done_good <= (done_good & ~done_clear) | ((done_valid && !done_fail) ? done_members : '0);
-      done_bad <= (done_bad & ~done_clear) | ((done_valid && done_fail) ? done_members : '0);
-      done_pick <= lowest_one(done_waiting | (done_valid ? done_members : '0));
+      done_good <= (done_good & ~done_clear) | done_passed;
+      done_bad <= (done_bad & ~done_clear) | done_failed;
+      done_pick <= lowest_one(done_waiting | done_accepted);
       case (done_state)
         DONE_IDLE: begin
           if (done_take) begin
@@ -762,7 +795,7 @@ module esu_drain_engine
       completed_pending <= '0;
       completed_delay <= '0;
     end else begin
-      completed_pending <= (completed_pending & ~completed_granted) | ((done_valid && !done_fail) ? done_members : '0);
+      completed_pending <= (completed_pending & ~completed_granted) | done_passed;
       completed_delay <= {completed_delay[1:0], completed_pending};
     end
   end

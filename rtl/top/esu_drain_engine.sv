@@ -141,28 +141,28 @@ module esu_drain_engine
     end
   end
 
-  // RETRY SET
-  // Slots of a failed stripe wait for the firmware's retry. A retried stripe is sent before new ones.
-  logic [31:0] retry_wait;
-  logic [31:0] retry_ready;
-  logic [31:0] retry_one;
-  logic        retry_present;
-  logic [5:0]  retry_id;
-
-  assign retry_one = lowest_one(retry_ready);
+  // RETRY QUEUE
+  // Failed stripes wait in the order their failures were reported. Each CTRL.RETRY grants the oldest
+  // waiting stripe that has no grant yet, and a granted head is sent before any new stripe. A failed
+  // stripe holds at most one entry and every resident stripe holds a slot, so 32 entries never overflow.
+  logic [STRIPE_ID_BITS-1:0] retry_queue [32];
+  logic [4:0]                retry_write;
+  logic [4:0]                retry_read;
+  logic [5:0]                retry_waiting;  // failed stripes in the queue
+  logic [5:0]                retry_granted;  // waiting stripes asked for by a RETRY
+  logic                      retry_grant;
+  logic                      retry_pop;
+  logic                      retry_present;
+  logic [STRIPE_ID_BITS-1:0] retry_id;
+  logic [31:0]               status_pending; // failed slots whose status is not yet written
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_present <= 1'b0;
       retry_id <= '0;
     end else begin
-      retry_present <= retry_ready != '0;
-      retry_id <= '0;
-      for (int k = 0; k < 32; k++) begin
-        if (retry_one[k]) begin
-          retry_id <= slot_stripe[k];
-        end
-      end
+      retry_present <= retry_granted != '0;
+      retry_id <= retry_queue[retry_read];
     end
   end
 
@@ -214,9 +214,13 @@ module esu_drain_engine
     end
   end
   assign candidate_new = !candidate_retry && send_pointer != seal_pointer;
+
+  // A failed stripe is sent again only once the failed status of each of its slots is written.
+  // Otherwise a slow completion handler could meet the new attempt's result on a slot of the old one.
   assign candidate_ready = !start_busy && send_count != 2'd2 && !bist_hold
                            && (candidate_retry || candidate_new)
-                           && (candidate_members & ~sealed_mask) == '0 && candidate_members != '0;
+                           && (candidate_members & (~sealed_mask | status_pending)) == '0
+                           && candidate_members != '0;
   assign start_now = candidate_ready && fifo_valid;
   assign fifo_pop = start_now;
 
@@ -727,6 +731,7 @@ module esu_drain_engine
   logic [31:0]               done_clear;
   logic [4:0]                active_slot;
   logic                      active_fail;
+  logic [31:0]               status_written;
 
   assign done_members = stripe_members(member_mask, slot_stripe, done_stripe);
   assign done_accepted = done_valid ? (done_members & attempt_mask) : '0;
@@ -736,6 +741,7 @@ module esu_drain_engine
   assign done_take = done_ready && done_pick != '0;
   assign done_clear = done_ready ? done_pick : '0;
   assign done_waiting = (done_good | done_bad) & ~done_clear;
+  assign status_written = (done_state == DONE_STATUS && result_ack && active_fail) ? (32'd1 << active_slot) : '0;
 
   assign release_req = done_state == DONE_RELEASE;
   assign release_slot = active_slot;
@@ -746,6 +752,7 @@ module esu_drain_engine
       done_good <= '0;
       done_bad <= '0;
       done_pick <= '0;
+      status_pending <= '0;
       done_state <= DONE_IDLE;
       active_slot <= '0;
       active_fail <= 1'b0;
@@ -758,6 +765,7 @@ module esu_drain_engine
       done_good <= (done_good & ~done_clear) | done_passed;
       done_bad <= (done_bad & ~done_clear) | done_failed;
       done_pick <= lowest_one(done_waiting | done_accepted);
+      status_pending <= (status_pending & ~status_written) | done_failed;
       case (done_state)
         DONE_IDLE: begin
           if (done_take) begin
@@ -802,15 +810,33 @@ module esu_drain_engine
 
   assign completed_mask = completed_delay[2];
 
-  // RETRY UPDATES
+  // RETRY QUEUE UPDATES
+  // A failure enters the queue as it is reported (fail_valid), so a RETRY that follows the report
+  // always finds it. A RETRY with every waiting stripe already granted is ignored.
+  assign retry_grant = retry_pulse && retry_granted != retry_waiting;
+  assign retry_pop = start_now && candidate_retry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_wait <= '0;
-      retry_ready <= '0;
+      retry_write <= '0;
+      retry_read <= '0;
+      retry_waiting <= '0;
+      retry_granted <= '0;
     end else begin
-      retry_ready <= (retry_ready & ~((start_now && candidate_retry) ? candidate_members : '0))
-                     | (retry_pulse ? retry_wait : '0);
-      retry_wait <= (retry_pulse ? '0 : retry_wait) | (done_clear & done_bad);
+      if (fail_valid) begin
+        retry_write <= retry_write + 5'd1;
+      end
+      if (retry_pop) begin
+        retry_read <= retry_read + 5'd1;
+      end
+      retry_waiting <= retry_waiting + 6'(fail_valid) - 6'(retry_pop);
+      retry_granted <= retry_granted + 6'(retry_grant) - 6'(retry_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fail_valid) begin
+      retry_queue[retry_write] <= fail_stripe;
     end
   end
 

@@ -141,28 +141,28 @@ module esu_drain_engine
     end
   end
 
-  // RETRY SET
-  // Slots of a failed stripe wait for the firmware's retry. A retried stripe is sent before new ones.
-  logic [31:0] retry_wait;
-  logic [31:0] retry_ready;
-  logic [31:0] retry_one;
-  logic        retry_present;
-  logic [5:0]  retry_id;
-
-  assign retry_one = lowest_one(retry_ready);
+  // RETRY QUEUE
+  // Failed stripes wait in the order their failures were reported. Each CTRL.RETRY grants the oldest
+  // waiting stripe that has no grant yet, and a granted head is sent before any new stripe. A failed
+  // stripe holds at most one entry and every resident stripe holds a slot, so 32 entries never overflow.
+  logic [STRIPE_ID_BITS-1:0] retry_queue [32];
+  logic [4:0]                retry_write;
+  logic [4:0]                retry_read;
+  logic [5:0]                retry_waiting;  // failed stripes in the queue
+  logic [5:0]                retry_granted;  // waiting stripes asked for by a RETRY
+  logic                      retry_grant;
+  logic                      retry_pop;
+  logic                      retry_present;
+  logic [STRIPE_ID_BITS-1:0] retry_id;
+  logic [31:0]               status_pending; // failed slots whose status is not yet written
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_present <= 1'b0;
       retry_id <= '0;
     end else begin
-      retry_present <= retry_ready != '0;
-      retry_id <= '0;
-      for (int k = 0; k < 32; k++) begin
-        if (retry_one[k]) begin
-          retry_id <= slot_stripe[k];
-        end
-      end
+      retry_present <= retry_granted != '0;
+      retry_id <= retry_queue[retry_read];
     end
   end
 
@@ -214,9 +214,13 @@ module esu_drain_engine
     end
   end
   assign candidate_new = !candidate_retry && send_pointer != seal_pointer;
+
+  // A failed stripe is sent again only once the failed status of each of its slots is written.
+  // Otherwise a slow completion handler could meet the new attempt's result on a slot of the old one.
   assign candidate_ready = !start_busy && send_count != 2'd2 && !bist_hold
                            && (candidate_retry || candidate_new)
-                           && (candidate_members & ~sealed_mask) == '0 && candidate_members != '0;
+                           && (candidate_members & (~sealed_mask | status_pending)) == '0
+                           && candidate_members != '0;
   assign start_now = candidate_ready && fifo_valid;
   assign fifo_pop = start_now;
 
@@ -358,6 +362,9 @@ module esu_drain_engine
   logic                   tail_final;
   logic [4:0]             credits;
   logic                   credit_ok;
+  logic [2:0]             presented_delay;
+  logic [4:0]             credits_port;
+  logic                   credit_taken;
   logic [4:0]             credits_kept;
   logic [4:0]             credits_used;
   logic [SLICES-1:0]      last_one;
@@ -405,7 +412,8 @@ module esu_drain_engine
   assign pop_entry_one = pop_any ? (pop_entry ? 2'b10 : 2'b01) : 2'b00;
   assign tail_final = send_final[!send_head];
   assign send_read = (pop_one & head_current) != '0 && send_final[send_head];
-  assign credits_kept = credits + 5'(credit_return);
+  assign credit_taken = credit_return && credits_port != 5'(DRAIN_CREDITS);
+  assign credits_kept = credits + 5'(credit_taken);
   assign credits_used = credits_kept - 5'd1;
   assign send_write = start_now;
 
@@ -455,6 +463,21 @@ module esu_drain_engine
       if (send_read) begin
         send_head <= !send_head;
       end
+    end
+  end
+
+  // CREDITS HELD AT THE PORT
+  // A credit is dropped when 16 are already held as the flash controller counts them, where a beat
+  // takes its credit when it is presented. A beat leaves four cycles after its pop and a credit arrives
+  // here two cycles after the port, so credits_port takes each pop six cycles late. credits never
+  // exceeds credits_port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      presented_delay <= '0;
+      credits_port <= 5'(DRAIN_CREDITS);
+    end else begin
+      presented_delay <= {presented_delay[1:0], pop_delay3 != '0};
+      credits_port <= credits_port + 5'(credit_taken) - 5'(presented_delay[2]);
     end
   end
 
@@ -658,8 +681,33 @@ module esu_drain_engine
   assign write_data = collect_state == COLLECT_LOW ? {crc_store[collect_entry][1], crc_store[collect_entry][0]}
                                                    : {crc_store[collect_entry][3], crc_store[collect_entry][2]};
 
+  // ATTEMPTS OUTSTANDING
+  // The slots of a stripe are marked from the cycle after its dr_last is presented until its result
+  // is accepted. dr_last comes back with the CRCs, and one more stage makes the mark start exactly
+  // when a result for it can first be seen here (two cycles behind the port). A slot loses its mark
+  // when it leaves its stripe.
+  logic                      last_seen;
+  logic [STRIPE_ID_BITS-1:0] last_stripe;
+  logic [31:0]               attempt_set;
+  logic [31:0]               attempt_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_seen <= 1'b0;
+    end else begin
+      last_seen <= crc_valid && crc_stripe_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_stripe <= sent_id[crc_entry];
+  end
+
+  assign attempt_set = last_seen ? stripe_members(member_mask, slot_stripe, last_stripe) : '0;
+
   // PROGRAM COMPLETIONS
-  // A completion marks every slot of its stripe. Slots are then handled one at a time: the
+  // A result for a stripe with no attempt outstanding is a protocol error and is dropped here. An
+  // accepted result marks every slot of its stripe. Slots are then handled one at a time: the
   // stripe's status word is rewritten for each (the same value), and a good slot is released.
   // The next slot is picked a cycle ahead, from the slots left waiting and those being marked, so
   // the pick is the lowest waiting slot in every cycle.
@@ -673,6 +721,9 @@ module esu_drain_engine
   logic [31:0]               done_good;
   logic [31:0]               done_bad;
   logic [31:0]               done_members;
+  logic [31:0]               done_accepted;
+  logic [31:0]               done_passed;
+  logic [31:0]               done_failed;
   logic [31:0]               done_waiting;
   logic [31:0]               done_pick;
   logic                      done_ready;
@@ -680,32 +731,41 @@ module esu_drain_engine
   logic [31:0]               done_clear;
   logic [4:0]                active_slot;
   logic                      active_fail;
+  logic [31:0]               status_written;
 
   assign done_members = stripe_members(member_mask, slot_stripe, done_stripe);
+  assign done_accepted = done_valid ? (done_members & attempt_mask) : '0;
+  assign done_passed = done_fail ? '0 : done_accepted;
+  assign done_failed = done_fail ? done_accepted : '0;
   assign done_ready = done_state == DONE_IDLE && collect_state == COLLECT_IDLE && collect_pending == '0;
   assign done_take = done_ready && done_pick != '0;
   assign done_clear = done_ready ? done_pick : '0;
   assign done_waiting = (done_good | done_bad) & ~done_clear;
+  assign status_written = (done_state == DONE_STATUS && result_ack && active_fail) ? (32'd1 << active_slot) : '0;
 
   assign release_req = done_state == DONE_RELEASE;
   assign release_slot = active_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      attempt_mask <= '0;
       done_good <= '0;
       done_bad <= '0;
       done_pick <= '0;
+      status_pending <= '0;
       done_state <= DONE_IDLE;
       active_slot <= '0;
       active_fail <= 1'b0;
       fail_valid <= 1'b0;
       fail_stripe <= '0;
     end else begin
-      fail_valid <= done_valid && done_fail;
+      attempt_mask <= (attempt_mask & member_mask & ~done_accepted) | attempt_set;
+      fail_valid <= done_failed != '0;
       fail_stripe <= done_stripe;
-      done_good <= (done_good & ~done_clear) | ((done_valid && !done_fail) ? done_members : '0);
-      done_bad <= (done_bad & ~done_clear) | ((done_valid && done_fail) ? done_members : '0);
-      done_pick <= lowest_one(done_waiting | (done_valid ? done_members : '0));
+      done_good <= (done_good & ~done_clear) | done_passed;
+      done_bad <= (done_bad & ~done_clear) | done_failed;
+      done_pick <= lowest_one(done_waiting | done_accepted);
+      status_pending <= (status_pending & ~status_written) | done_failed;
       case (done_state)
         DONE_IDLE: begin
           if (done_take) begin
@@ -743,22 +803,40 @@ module esu_drain_engine
       completed_pending <= '0;
       completed_delay <= '0;
     end else begin
-      completed_pending <= (completed_pending & ~completed_granted) | ((done_valid && !done_fail) ? done_members : '0);
+      completed_pending <= (completed_pending & ~completed_granted) | done_passed;
       completed_delay <= {completed_delay[1:0], completed_pending};
     end
   end
 
   assign completed_mask = completed_delay[2];
 
-  // RETRY UPDATES
+  // RETRY QUEUE UPDATES
+  // A failure enters the queue as it is reported (fail_valid), so a RETRY that follows the report
+  // always finds it. A RETRY with every waiting stripe already granted is ignored.
+  assign retry_grant = retry_pulse && retry_granted != retry_waiting;
+  assign retry_pop = start_now && candidate_retry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_wait <= '0;
-      retry_ready <= '0;
+      retry_write <= '0;
+      retry_read <= '0;
+      retry_waiting <= '0;
+      retry_granted <= '0;
     end else begin
-      retry_ready <= (retry_ready & ~((start_now && candidate_retry) ? candidate_members : '0))
-                     | (retry_pulse ? retry_wait : '0);
-      retry_wait <= (retry_pulse ? '0 : retry_wait) | (done_clear & done_bad);
+      if (fail_valid) begin
+        retry_write <= retry_write + 5'd1;
+      end
+      if (retry_pop) begin
+        retry_read <= retry_read + 5'd1;
+      end
+      retry_waiting <= retry_waiting + 6'(fail_valid) - 6'(retry_pop);
+      retry_granted <= retry_granted + 6'(retry_grant) - 6'(retry_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fail_valid) begin
+      retry_queue[retry_write] <= fail_stripe;
     end
   end
 

@@ -517,7 +517,9 @@ module esu_regs (
         fifo_flushed <= 1'b0;
       end
 
-      if (fail_event) begin
+      if (core_reset) begin
+        fail_stripe_valid <= 1'b0;
+      end else if (fail_event) begin
         fail_stripe_valid <= 1'b1;
         fail_stripe_reg <= fail_event_stripe;
       end

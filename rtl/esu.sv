@@ -691,17 +691,25 @@ module esu
   );
 
   // CORE STATUS
-  // Levels read on hclk leave from flops with no logic behind them
+  // Levels read on hclk leave from flops with no logic behind them. STATUS.CORE_IDLE also stays low
+  // from an accepted BIST start until the next core reset. The BIST controller's own idle level leaves
+  // that term out, so that a start after a finished run is still accepted.
   logic [4:0] quiet_count;
+  logic       core_quiet;
   logic       core_ready_q;
   logic       core_idle_q;
+  logic       bist_idle_q;
   logic       id_stall_q;
+
+  assign core_quiet = core_ready && quiet_count == 5'd16 && all_free && queue_empty
+                      && alloc_idle && drain_idle && lookup_idle;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       quiet_count <= '0;
       core_ready_q <= 1'b0;
       core_idle_q <= 1'b0;
+      bist_idle_q <= 1'b0;
       id_stall_q <= 1'b0;
     end else begin
       if (ev_port_valid || lk_port_valid || done_valid) begin
@@ -710,8 +718,8 @@ module esu
         quiet_count <= quiet_count + 5'd1;
       end
       core_ready_q <= core_ready;
-      core_idle_q <= core_ready && quiet_count == 5'd16 && all_free && queue_empty
-                     && alloc_idle && drain_idle && lookup_idle;
+      core_idle_q <= core_quiet && !bist_hold;
+      bist_idle_q <= core_quiet;
       id_stall_q <= id_stall;
     end
   end
@@ -775,7 +783,7 @@ module esu
     .clk(clk),
     .core_rst_n(core_rst_n),
     .bist_request(bist_request),
-    .core_idle(core_idle_q),
+    .core_idle(bist_idle_q),
     .bist_hold(bist_hold),
     .bist_mode(bist_mode),
     .bist_start(bist_start),

@@ -90,7 +90,7 @@ reason = "the AHB reset, asserted asynchronously and released through two flops 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_*_cross.request_data*_reg", "u_regs.request_wdata[*]_reg", "u_regs.request_write_reg",
-        "u_regs.request_address[*]_reg", "u_regs.u_core.response_data[*]_reg"]
+        "u_regs.request_address[*]_reg", "u_regs.u_core.response_data[*]_reg", "u_regs.u_core.response_error_reg"]
 reason = "handshake data, held from the request until its acknowledge and taken on the synchronized request or acknowledge"
 
 [[crossing]]

@@ -127,6 +127,7 @@ module esu_regs (
   logic        acknowledge_sync;
   logic        acknowledge_seen;
   logic [31:0] response_data;
+  logic        response_error;
 
   logic [3:0]  level_inputs;
   logic [3:0]  level_hclk;
@@ -325,6 +326,10 @@ module esu_regs (
             request <= 1'b0;
             hresp <= 1'b1;
             state <= ERROR_FIRST;
+          end else if (acknowledge_seen && response_error) begin
+            request <= 1'b0;
+            hresp <= 1'b1;
+            state <= ERROR_FIRST;
           end else if (acknowledge_seen) begin
             request <= 1'b0;
             hrdata <= address_write ? 32'd0 : response_data;
@@ -385,12 +390,14 @@ module esu_regs (
     .request_wdata(request_wdata),
     .acknowledge(acknowledge),
     .response_data(response_data),
+    .response_error(response_error),
     .idle_time(idle_time),
     .release_count(release_count),
     .alloc_count(alloc_count),
     .flush_pulse(flush_pulse),
     .retry_pulse(retry_pulse),
     .bist_request(bist_request),
+    .bist_busy(bist_busy),
     .dir_req(dir_req),
     .dir_addr(dir_addr),
     .dir_ack(dir_ack),

@@ -11,6 +11,7 @@ module esu_regs_core (
   input  logic [15:0] request_wdata,
   output logic        acknowledge,
   output logic [31:0] response_data,
+  output logic        response_error,
 
   // REGISTERS
   output logic [15:0] idle_time,
@@ -19,6 +20,7 @@ module esu_regs_core (
   output logic        flush_pulse,
   output logic        retry_pulse,
   output logic        bist_request,
+  input  logic        bist_busy,
 
   // DIRECTORY READ
   output logic        dir_req,
@@ -44,6 +46,7 @@ module esu_regs_core (
   logic        sync_rst_n;
   logic        start;
   logic        directory;
+  logic        directory_refused;
   logic [3:0]  index;
   logic        high_half;
   logic [31:0] register_value;
@@ -63,6 +66,9 @@ module esu_regs_core (
   assign start = (state == IDLE) && request_clk && !ahb_reset;
   assign directory = request_address[10];
   assign index = request_address[3:0];
+
+  // The directory SRAMs are under test while BIST runs, so a DIR read then ends with ERROR at once
+  assign directory_refused = directory && bist_busy;
 
   always_comb begin
     register_value = '0;
@@ -84,7 +90,10 @@ module esu_regs_core (
       dir_req <= 1'b0;
       case (state)
         IDLE: begin
-          if (start && directory) begin
+          if (start && directory_refused) begin
+            acknowledge <= 1'b1;
+            state <= ACKED;
+          end else if (start && directory) begin
             dir_req <= 1'b1;
             state <= DIR_WAIT;
           end else if (start) begin
@@ -128,6 +137,10 @@ module esu_regs_core (
       response_data <= request_write ? 32'd0 : register_value;
     end else if (state == DIR_WAIT && dir_ack) begin
       response_data <= high_half ? dir_data[63:32] : dir_data[31:0];
+    end
+
+    if (start) begin
+      response_error <= directory_refused;
     end
   end
 

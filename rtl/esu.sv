@@ -726,10 +726,9 @@ module esu
 
   // CONTROL BLOCK
   logic        bist_request;
+  logic        bist_accept;
   logic        bist_busy;
-  logic        bist_done;
-  logic        bist_pass;
-  logic        bist_refused;
+  logic        bist_end;
   logic [37:0] bist_fail;
 
   esu_regs u_regs (
@@ -771,10 +770,9 @@ module esu
     .dir_ack(dir_ack),
     .dir_data(dir_data),
     .bist_request(bist_request),
+    .bist_accept(bist_accept),
     .bist_busy(bist_busy),
-    .bist_done(bist_done),
-    .bist_pass(bist_pass),
-    .bist_refused(bist_refused),
+    .bist_end(bist_end),
     .bist_fail(bist_fail)
   );
 
@@ -796,10 +794,9 @@ module esu
     .dir_bist_expect_bit(dir_bist_expect_bit),
     .dir_bist_check(dir_bist_check),
     .dir_bist_error(dir_bist_error),
+    .bist_accept(bist_accept),
     .bist_busy(bist_busy),
-    .bist_done(bist_done),
-    .bist_pass(bist_pass),
-    .bist_refused(bist_refused),
+    .bist_end(bist_end),
     .bist_fail(bist_fail)
   );
 

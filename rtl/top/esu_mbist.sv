@@ -24,10 +24,9 @@ module esu_mbist (
   input  logic [1:0]  dir_bist_error,
 
   // RESULT
+  output logic        bist_accept,      // the request in this cycle starts a run
   output logic        bist_busy,
-  output logic        bist_done,
-  output logic        bist_pass,
-  output logic        bist_refused,
+  output logic        bist_end,         // one cycle, with bist_fail valid
   output logic [37:0] bist_fail
 );
 
@@ -96,6 +95,7 @@ module esu_mbist (
 
   // SEQUENCE
   assign accept = bist_request && state == IDLE && core_idle;
+  assign bist_accept = accept;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -105,15 +105,11 @@ module esu_mbist (
       bist_mode <= 1'b0;
       bist_start <= 1'b0;
       bist_busy <= 1'b0;
-      bist_done <= 1'b0;
-      bist_pass <= 1'b0;
-      bist_refused <= 1'b0;
+      bist_end <= 1'b0;
       bist_fail <= '0;
     end else begin
       bist_start <= 1'b0;
-      if (bist_request && !accept) begin
-        bist_refused <= 1'b1;
-      end
+      bist_end <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -121,10 +117,6 @@ module esu_mbist (
             bist_hold <= 1'b1;
             bist_mode <= 1'b1;
             bist_busy <= 1'b1;
-            bist_done <= 1'b0;
-            bist_pass <= 1'b0;
-            bist_refused <= 1'b0;
-            bist_fail <= '0;
             count <= '0;
             state <= LEAD;
           end
@@ -148,8 +140,7 @@ module esu_mbist (
           if (count == 2'(MODE_GAP - 3)) begin
             bist_mode <= 1'b0;
             bist_busy <= 1'b0;
-            bist_done <= 1'b1;
-            bist_pass <= ~|bist_fail;
+            bist_end <= 1'b1;
             state <= IDLE;
           end else begin
             count <= count + 2'd1;

@@ -51,10 +51,9 @@ module esu_regs (
 
   // BIST CONTROLLER
   output logic        bist_request,
+  input  logic        bist_accept,
   input  logic        bist_busy,
-  input  logic        bist_done,
-  input  logic        bist_pass,
-  input  logic        bist_refused,
+  input  logic        bist_end,
   input  logic [37:0] bist_fail
 );
 
@@ -128,6 +127,7 @@ module esu_regs (
   logic        acknowledge_seen;
   logic [31:0] response_data;
   logic        response_error;
+  logic        core_answer;
 
   logic [3:0]  level_inputs;
   logic [3:0]  level_hclk;
@@ -145,11 +145,13 @@ module esu_regs (
   logic [5:0]  fail_event_stripe;
   logic        stall_event;
   logic        stall_event_data;
-  logic [40:0] bist_state;
-  logic [40:0] bist_state_sent;
-  logic        bist_changed;
   logic        bist_event;
-  logic [40:0] bist_event_data;
+  logic [37:0] bist_event_fail;
+  logic        bist_write;
+  logic        bist_accepted;
+  logic        bist_refused;
+  logic        bist_busy_seen;
+  logic        bist_running;
 
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
@@ -265,12 +267,12 @@ module esu_regs (
     if (register_page && !address_write) begin
       case (index)
         INDEX_ID: local_value = ID_VALUE;
-        INDEX_STATUS: local_value = {27'd0, id_stall_hclk, bist_busy_hclk, fifo_flushed, core_idle_hclk, core_reset || !core_ready_hclk};
+        INDEX_STATUS: local_value = {27'd0, id_stall_hclk, bist_running, fifo_flushed, core_idle_hclk, core_reset || !core_ready_hclk};
         INDEX_FREE_LEVEL: local_value = {28'd0, fifo_level};
         INDEX_IRQ_STATUS: local_value = {29'd0, irq_status};
         INDEX_IRQ_ENABLE: local_value = {29'd0, irq_enable};
         INDEX_FAIL_STRIPE: local_value = {23'd0, fail_stripe_valid, 2'd0, fail_stripe_reg};
-        INDEX_BIST_STATUS: local_value = {28'd0, bist_refused_reg, bist_pass_reg, bist_done_reg, bist_busy_hclk};
+        INDEX_BIST_STATUS: local_value = {28'd0, bist_refused_reg, bist_pass_reg, bist_done_reg, bist_running};
         INDEX_BIST_FAIL0: local_value = bist_fail_reg[31:0];
         INDEX_BIST_FAIL1: local_value = {26'd0, bist_fail_reg[37:32]};
         default: local_value = '0;
@@ -397,6 +399,7 @@ module esu_regs (
     .flush_pulse(flush_pulse),
     .retry_pulse(retry_pulse),
     .bist_request(bist_request),
+    .bist_accept(bist_accept),
     .bist_busy(bist_busy),
     .dir_req(dir_req),
     .dir_addr(dir_addr),
@@ -465,34 +468,47 @@ module esu_regs (
     .out_data(stall_event_data)
   );
 
-  // BIST results are sent whenever they change.
-  assign bist_state = {bist_fail, bist_refused, bist_pass, bist_done};
-  assign bist_changed = bist_state != bist_state_sent;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      bist_state_sent <= '0;
-    end else begin
-      bist_state_sent <= bist_state;
-    end
-  end
-
-  esu_event_cross #(.WIDTH(41)) u_bist_cross (
+  esu_event_cross #(.WIDTH(38)) u_bist_cross (
     .clk(clk),
     .rst_n(core_rst_n),
     .ahb_reset(ahb_reset),
-    .event_valid(bist_changed),
-    .event_data(bist_state),
+    .event_valid(bist_end),
+    .event_data(bist_fail),
     .hclk(hclk),
     .hrst_n(hrst_n),
     .core_reset(core_reset),
     .out_valid(bist_event),
-    .out_data(bist_event_data)
+    .out_data(bist_event_fail)
   );
+
+  // BIST DECISION
+  // The core answers a START write once esu_mbist has decided, so the decision lands with the
+  // acknowledge and is read back as soon as the write ends.
+  assign core_answer = state == WAIT && !core_reset && acknowledge_seen;
+  assign bist_write = register_page && index == INDEX_BIST_CTRL && address_write;
+  assign bist_accepted = core_answer && bist_write && response_data[0];
+  assign bist_refused = core_answer && bist_write && response_data[1];
+
+  // BIST BUSY
+  // Held from the accepted start until the run's results arrive, because the level falls at hclk
+  // before its event does. A rise of the level sets it again after an AHB reset in mid-run.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      bist_busy_seen <= 1'b0;
+      bist_running <= 1'b0;
+    end else begin
+      bist_busy_seen <= bist_busy_hclk;
+      if (core_reset || bist_event) begin
+        bist_running <= 1'b0;
+      end else if (bist_accepted || (bist_busy_hclk && !bist_busy_seen)) begin
+        bist_running <= 1'b1;
+      end
+    end
+  end
 
   // HCLK REGISTERS
   assign irq_set[0] = fail_event;
-  assign irq_set[1] = bist_event && bist_event_data[0] && !bist_done_reg;
+  assign irq_set[1] = bist_event;
   assign irq_set[2] = stall_event && stall_event_data;
 
   always_ff @(posedge hclk) begin
@@ -531,11 +547,20 @@ module esu_regs (
         fail_stripe_reg <= fail_event_stripe;
       end
 
-      if (bist_event) begin
-        bist_done_reg <= bist_event_data[0];
-        bist_pass_reg <= bist_event_data[1];
-        bist_refused_reg <= bist_event_data[2];
-        bist_fail_reg <= bist_event_data[40:3];
+      if (bist_accepted) begin
+        bist_done_reg <= 1'b0;
+        bist_pass_reg <= 1'b0;
+        bist_fail_reg <= '0;
+      end else if (bist_event) begin
+        bist_done_reg <= 1'b1;
+        bist_pass_reg <= ~|bist_event_fail;
+        bist_fail_reg <= bist_event_fail;
+      end
+
+      if (bist_accepted) begin
+        bist_refused_reg <= 1'b0;
+      end else if (bist_refused) begin
+        bist_refused_reg <= 1'b1;
       end
 
       irq <= |(irq_status & irq_enable);

@@ -20,6 +20,7 @@ module esu_regs_core (
   output logic        flush_pulse,
   output logic        retry_pulse,
   output logic        bist_request,
+  input  logic        bist_accept,
   input  logic        bist_busy,
 
   // DIRECTORY READ
@@ -38,6 +39,7 @@ module esu_regs_core (
   typedef enum logic [1:0] {
     IDLE,
     DIR_WAIT,
+    BIST_WAIT,
     ACKED
   } state_t;
 
@@ -47,6 +49,7 @@ module esu_regs_core (
   logic        start;
   logic        directory;
   logic        directory_refused;
+  logic        bist_start_write;
   logic [3:0]  index;
   logic        high_half;
   logic [31:0] register_value;
@@ -69,6 +72,7 @@ module esu_regs_core (
 
   // The directory SRAMs are under test while BIST runs, so a DIR read then ends with ERROR at once
   assign directory_refused = directory && bist_busy;
+  assign bist_start_write = !directory && request_write && index == INDEX_BIST_CTRL && request_wdata[0];
 
   always_comb begin
     register_value = '0;
@@ -96,6 +100,8 @@ module esu_regs_core (
           end else if (start && directory) begin
             dir_req <= 1'b1;
             state <= DIR_WAIT;
+          end else if (start && bist_start_write) begin
+            state <= BIST_WAIT;
           end else if (start) begin
             acknowledge <= 1'b1;
             state <= ACKED;
@@ -106,6 +112,14 @@ module esu_regs_core (
           if (dir_ack && ahb_reset) begin
             state <= IDLE;
           end else if (dir_ack) begin
+            acknowledge <= 1'b1;
+            state <= ACKED;
+          end
+        end
+        BIST_WAIT: begin
+          if (ahb_reset) begin
+            state <= IDLE;
+          end else begin
             acknowledge <= 1'b1;
             state <= ACKED;
           end
@@ -132,9 +146,12 @@ module esu_regs_core (
 
   // RESPONSE DATA
   // Not reset: it changes only when a response is formed, so hclk may sample it across a core reset.
+  // A BIST start is answered once esu_mbist has decided, with bit 0 for accepted and bit 1 for refused.
   always_ff @(posedge clk) begin
     if (start && !directory) begin
       response_data <= request_write ? 32'd0 : register_value;
+    end else if (state == BIST_WAIT) begin
+      response_data <= {30'd0, !bist_accept, bist_accept};
     end else if (state == DIR_WAIT && dir_ack) begin
       response_data <= high_half ? dir_data[63:32] : dir_data[31:0];
     end

@@ -11,6 +11,7 @@ module esu_regs_core (
   input  logic [15:0] request_wdata,
   output logic        acknowledge,
   output logic [31:0] response_data,
+  output logic        response_error,
 
   // REGISTERS
   output logic [15:0] idle_time,
@@ -19,6 +20,8 @@ module esu_regs_core (
   output logic        flush_pulse,
   output logic        retry_pulse,
   output logic        bist_request,
+  input  logic        bist_accept,
+  input  logic        bist_busy,
 
   // DIRECTORY READ
   output logic        dir_req,
@@ -36,6 +39,7 @@ module esu_regs_core (
   typedef enum logic [1:0] {
     IDLE,
     DIR_WAIT,
+    BIST_WAIT,
     ACKED
   } state_t;
 
@@ -44,6 +48,8 @@ module esu_regs_core (
   logic        sync_rst_n;
   logic        start;
   logic        directory;
+  logic        directory_refused;
+  logic        bist_start_write;
   logic [3:0]  index;
   logic        high_half;
   logic [31:0] register_value;
@@ -63,6 +69,10 @@ module esu_regs_core (
   assign start = (state == IDLE) && request_clk && !ahb_reset;
   assign directory = request_address[10];
   assign index = request_address[3:0];
+
+  // The directory SRAMs are under test while BIST runs, so a DIR read then ends with ERROR at once
+  assign directory_refused = directory && bist_busy;
+  assign bist_start_write = !directory && request_write && index == INDEX_BIST_CTRL && request_wdata[0];
 
   always_comb begin
     register_value = '0;
@@ -84,9 +94,14 @@ module esu_regs_core (
       dir_req <= 1'b0;
       case (state)
         IDLE: begin
-          if (start && directory) begin
+          if (start && directory_refused) begin
+            acknowledge <= 1'b1;
+            state <= ACKED;
+          end else if (start && directory) begin
             dir_req <= 1'b1;
             state <= DIR_WAIT;
+          end else if (start && bist_start_write) begin
+            state <= BIST_WAIT;
           end else if (start) begin
             acknowledge <= 1'b1;
             state <= ACKED;
@@ -97,6 +112,14 @@ module esu_regs_core (
           if (dir_ack && ahb_reset) begin
             state <= IDLE;
           end else if (dir_ack) begin
+            acknowledge <= 1'b1;
+            state <= ACKED;
+          end
+        end
+        BIST_WAIT: begin
+          if (ahb_reset) begin
+            state <= IDLE;
+          end else begin
             acknowledge <= 1'b1;
             state <= ACKED;
           end
@@ -123,11 +146,18 @@ module esu_regs_core (
 
   // RESPONSE DATA
   // Not reset: it changes only when a response is formed, so hclk may sample it across a core reset.
+  // A BIST start is answered once esu_mbist has decided, with bit 0 for accepted and bit 1 for refused.
   always_ff @(posedge clk) begin
     if (start && !directory) begin
       response_data <= request_write ? 32'd0 : register_value;
+    end else if (state == BIST_WAIT) begin
+      response_data <= {30'd0, !bist_accept, bist_accept};
     end else if (state == DIR_WAIT && dir_ack) begin
       response_data <= high_half ? dir_data[63:32] : dir_data[31:0];
+    end
+
+    if (start) begin
+      response_error <= directory_refused;
     end
   end
 

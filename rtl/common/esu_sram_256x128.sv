@@ -1,6 +1,7 @@
 // Wrapper of one 256x128 SRAM macro with its BIST input multiplexer and read check.
 module esu_sram_256x128 (
   input  logic           clk,
+  input  logic           rst_n,
   input  logic           ce,
   input  logic           we,
   input  logic [7:0]   addr,
@@ -54,5 +55,17 @@ module esu_sram_256x128 (
     expect_delayed <= bist_expect_bit;
     bist_error <= check_delayed && (expect_delayed ? !(&byte_ones) : !(&byte_zeros));
   end
+
+  // BIST SELECT GAP
+  // bist_mode reaches the macro inputs through paths that are timed only in shift, so every BIST
+  // access must have the select set for 4 cycles before it and kept for 4 cycles after it. A core
+  // reset stops a run at once and is left out.
+  select_before_access: assert property (@(posedge clk) disable iff (!rst_n)
+    !bist_ce || (bist_mode && $past(bist_mode, 1) && $past(bist_mode, 2) && $past(bist_mode, 3) && $past(bist_mode, 4)))
+    else $error("BIST access with bist_mode set for fewer than 4 cycles before it");
+
+  select_after_access: assert property (@(posedge clk) disable iff (!rst_n)
+    bist_mode || !$past(bist_mode, 1) || !($past(bist_ce, 1) || $past(bist_ce, 2) || $past(bist_ce, 3) || $past(bist_ce, 4)))
+    else $error("bist_mode cleared fewer than 4 cycles after a BIST access");
 
 endmodule

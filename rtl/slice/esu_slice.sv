@@ -476,7 +476,7 @@ module esu_slice
   // STRIPE BUFFER
   // Bank 4g+k holds bits 128k+127:128k of group g.
   esu_sram_256x128 u_bank0 (
-    .clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
     .wdata(group_data[0][0*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[0][0*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -484,7 +484,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank1 (
-    .clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
     .wdata(group_data[0][1*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[0][1*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -492,7 +492,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank2 (
-    .clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
     .wdata(group_data[0][2*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[0][2*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -500,7 +500,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank3 (
-    .clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]),
     .wdata(group_data[0][3*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[0][3*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -508,7 +508,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank4 (
-    .clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
     .wdata(group_data[1][0*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[1][0*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -516,7 +516,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank5 (
-    .clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
     .wdata(group_data[1][1*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[1][1*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -524,7 +524,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank6 (
-    .clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
     .wdata(group_data[1][2*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[1][2*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -532,7 +532,7 @@ module esu_slice
   );
 
   esu_sram_256x128 u_bank7 (
-    .clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
+    .clk(clk), .rst_n(slice_rst_n), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]),
     .wdata(group_data[1][3*BANK_BITS +: BANK_BITS]), .rdata(bank_rdata[1][3*BANK_BITS +: BANK_BITS]),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),
@@ -541,7 +541,7 @@ module esu_slice
 
   // MAP SRAM
   esu_sram_256x64 u_map (
-    .clk(clk), .ce(map_ce), .we(map_we), .addr(map_addr),
+    .clk(clk), .rst_n(slice_rst_n), .ce(map_ce), .we(map_we), .addr(map_addr),
     .wdata(map_wdata), .rdata(map_rdata),
     .bist_mode(bist_mode_r), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit), .bist_expect_bit(bist_expect_bit), .bist_check(bist_check),

@@ -243,6 +243,7 @@ module esu_directory
 
   esu_sram_256x64 u_dir0 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(access && !access_addr[2]),
     .we(write_now),
     .addr({access_addr[8:3], access_addr[1:0]}),
@@ -260,6 +261,7 @@ module esu_directory
 
   esu_sram_256x64 u_dir1 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(access && access_addr[2]),
     .we(write_now),
     .addr({access_addr[8:3], access_addr[1:0]}),

@@ -357,7 +357,7 @@ module esu_tb;
       "drain_faults": watchdog_cycles = 40000;
       "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
-      "bist": watchdog_cycles = 20000;
+      "bist": watchdog_cycles = 45000;
       "bist_stuck": watchdog_cycles = 10000;
       "release_race": watchdog_cycles = 50000;
       "close_traffic": watchdog_cycles = 60000;
@@ -2524,6 +2524,78 @@ module esu_tb;
     cycles(1500);
     stop_traffic();
     drain_everything();
+    bist_status_runs();
+  endtask
+
+  // BIST STATUS OVER RUNS AND CORE RESETS
+  // Each run is started after a finished one, the first, fourth and fifth also after a core reset. The
+  // status is polled back to back over the run's end. The polls start one hclk cycle later in each
+  // run, so the end meets them at every phase, and the first read with BUSY 0 must hold the result.
+  localparam int BIST_POLL_LIMIT = 2000;
+
+  task automatic bist_checked_run(string what, int poll_delay);
+    logic [31:0] data;
+    int outcome;
+    int polls = 0;
+    wr(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, {"BIST_STATUS after a start ", what});
+    bist_hold_check = 1'b1;
+    cycles(100);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, {"BIST_STATUS 100 cycles after a start ", what});
+    u_ahb.read(REG_DIR | 16'h48, data, outcome);
+    if (outcome != ERROR) check_fail($sformatf("directory read while BIST runs %s: outcome %0d, expected ERROR", what, outcome));
+    cycles(200);
+    reg_expect(REG_STATUS, 32'hA, 32'h8, {"STATUS.BIST_BUSY and CORE_IDLE while BIST runs ", what});
+
+    repeat (poll_delay) @(posedge hclk);
+    do begin
+      reg_read(REG_BIST_STATUS, data);
+      polls++;
+    end while (data[0] && polls < BIST_POLL_LIMIT);
+    if (data[0]) begin
+      check_fail($sformatf("BIST did not finish %s", what));
+    end else if (data[3:0] != 4'h6) begin
+      check_fail($sformatf("BIST_STATUS reads %08h at the first read with BUSY 0 %s, expected 00000006", data, what));
+    end
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h6, {"BIST_STATUS after a run ", what});
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, {"IRQ_STATUS.BIST_DONE after a run ", what});
+    wr(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'hA, 32'h0, {"STATUS.BIST_BUSY and CORE_IDLE after a run ", what});
+  endtask
+
+  task automatic bist_status_runs();
+    firmware_pause();
+    wait_core_idle();
+    for (int run = 0; run < 3; run++) begin
+      bist_checked_run((run == 0) ? "(after a core reset)" : $sformatf("(run %0d back to back)", run + 1), run);
+    end
+
+    // a core reset of 10 to 15 ns straight after a finished run
+    cycles(50);
+    reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS.CORE_IDLE after BIST, before the core reset");
+    bist_hold_check = 1'b0;
+    core_reset(10.0 + random_below(5001) * 0.001);
+    wait_ready();
+    wait_core_registers();
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h6, "BIST results kept through a core reset");
+    bist_checked_run("(straight after a core reset)", 0);
+
+    // a run started after a core reset and stopped by the next one leaves DONE at 0
+    bist_hold_check = 1'b0;
+    core_reset(10.0 + random_below(5001) * 0.001);
+    wait_ready();
+    wait_core_registers();
+    wr(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, "BIST_STATUS after a start that a core reset will stop");
+    bist_hold_check = 1'b1;
+    cycles(500);
+    bist_hold_check = 1'b0;
+    core_reset(10.0 + random_below(5001) * 0.001);
+    wait_ready();
+    wait_core_registers();
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h0, "BIST_STATUS after a core reset stopped a run");
+    wait_core_idle();
+    firmware_start(8'h41);
   endtask
 
   // Macro index of the instance named by +sram_stuck

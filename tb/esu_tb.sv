@@ -2045,6 +2045,39 @@ module esu_tb;
     reg_expect(REG_FREE_LEVEL, 32'hF, 32'h1, "FREE_LEVEL after a FIFO write in the first cycle after hresetn");
     firmware_start(8'h41);
     drain_everything();
+    fail_stripe_over_reset();
+  endtask
+
+  // FAIL_STRIPE OVER A CORE RESET
+  // A one-page stripe fails, then a core reset of at least 10 ns falls at a new phase of hclk in each
+  // round. The core period does not divide the hclk period, so the clk phase moves as well.
+  localparam int FAIL_RESET_ROUNDS = 6;
+
+  task automatic fail_stripe_over_reset();
+    logic [31:0] data;
+    int id;
+    int polls;
+    firmware_start(8'h41);
+    for (int round = 0; round < FAIL_RESET_ROUNDS; round++) begin
+      drain_everything();
+      id = model.stripe_count % STRIPE_IDS;
+      u_fail.arm(id);
+      one_page_stripe();
+      polls = 0;
+      do begin
+        reg_read(REG_FAIL_STRIPE, data);
+        polls++;
+      end while (!data[8] && polls < 1000);
+      if (data[8:0] != (9'h100 | id)) check_fail($sformatf("FAIL_STRIPE reads %08h after stripe %0d failed", data, id));
+      wr(REG_IRQ_STATUS, 32'h1);
+      @(posedge hclk);
+      #((1 + round * 2499 / FAIL_RESET_ROUNDS) * 1ps);
+      core_reset(10.0 + round * 0.9);
+      wait_ready();
+      wait_core_registers();
+      reg_expect(REG_FAIL_STRIPE, 32'h100, 32'h0, $sformatf("FAIL_STRIPE.valid after a core reset of %0.1f ns", 10.0 + round * 0.9));
+    end
+    drain_everything();
   endtask
 
   // DRAIN FAULTS

@@ -351,7 +351,7 @@ module esu_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "lookup_latency": watchdog_cycles = 8000;
-      "ordering": watchdog_cycles = 80000;
+      "ordering": watchdog_cycles = 110000;
       "collisions": watchdog_cycles = 80000;
       "reset": watchdog_cycles = 50000;
       "drain_faults": watchdog_cycles = 40000;
@@ -920,6 +920,110 @@ module esu_tb;
     drain_everything(10000);
 
     merge_seal_traffic(16);
+    ready_while_id_waits();
+  endtask
+
+  // READY WHILE A PAGE WAITS FOR A STRIPE ID
+  // Releases are withheld until ALLOC_COUNT - RELEASE is 64. The page completed then waits for an
+  // ID, and nothing offered behind it may be accepted after its beat 63 until one is released.
+  localparam int ID_WAIT_CYCLES = 200;
+  localparam int ID_CLOSE_ROUNDS = 12;
+
+  task automatic release_ids(int count);
+    fw_released += count;
+    fw_release_value = fw_released % 128;
+    wr(REG_RELEASE, fw_release_value);
+  endtask
+
+  task automatic expect_held(esu_ev_item waiting, esu_ev_item behind, string what);
+    if (behind.first_edge >= 0) begin
+      check_fail($sformatf("%s accepted at edge %0d, after beat 63 of page %0h at edge %0d, while that page waits for a stripe ID",
+                           what, behind.first_edge, waiting.page, waiting.last_edge));
+    end
+  endtask
+
+  task automatic ready_while_id_waits();
+    logic [31:0] alloc;
+    esu_ev_item waiting;
+    esu_ev_item write;
+    esu_ev_item behind;
+    esu_ev_item item;
+    esu_stripe closing_stripe;
+    int free_ids;
+    int waited_rounds = 0;
+    int limit;
+    drain_everything();
+    fw_release_on = 1'b0;
+    while (fw_busy) @(posedge hclk);
+    reg_read(REG_ALLOC_COUNT, alloc);
+    free_ids = 64 - ((alloc - fw_release_value) & 32'h7F);
+
+    // one-page stripes closed by the idle timer until every ID is taken
+    set_idle_time(4);
+    for (int i = 0; i < free_ids; i++) begin
+      item = u_ev.page_item(random_page());
+      wait_item(item);
+      cycles(20);
+    end
+    set_idle_time(0);
+
+    // a page offered right behind the waiting one
+    waiting = u_ev.page_item(random_page());
+    behind = u_ev.page_item(random_page());
+    wait_item(waiting);
+    cycles(ID_WAIT_CYCLES);
+    reg_expect(REG_STATUS, 32'h10, 32'h10, "STATUS.ID_STALL while a page waits for a stripe ID");
+    expect_held(waiting, behind, "beat 0 of the next page");
+    release_ids(1);
+    wait_item(behind);
+
+    // a write-through right behind the waiting one
+    flush();
+    cycles(100);
+    waiting = u_ev.page_item(random_page());
+    write = u_ev.write_item(random_page(), 5, '1);
+    wait_item(waiting);
+    cycles(ID_WAIT_CYCLES);
+    expect_held(waiting, write, "a write-through");
+    release_ids(1);
+    wait_item(write);
+    cycles(100);
+
+    // the open stripe's flush lands near beat 63 of the next page
+    // Where the page went is learned from the drain of the closing stripe. Only a page that missed
+    // it has to wait, and only then is the stream behind it judged.
+    for (int round = 0; round < ID_CLOSE_ROUNDS; round++) begin
+      closing_stripe = model.open;
+      waiting = u_ev.page_item(random_page());
+      write = u_ev.write_item(random_page(), 9, '1);
+      behind = u_ev.page_item(random_page());
+      while (waiting.first_edge < 0) @(negedge clk);
+      cycles(44 + round);
+      flush();
+      wait_item(waiting);
+      cycles(ID_WAIT_CYCLES);
+      limit = 0;
+      while (model.floating != null && limit < 2000) begin
+        @(negedge clk);
+        limit++;
+      end
+      if (model.floating != null) check_fail("testbench: the closing stripe never showed where the completed page went");
+      if (closing_stripe != null && model.newest.exists(waiting.page) && model.newest[waiting.page].stripe != closing_stripe) begin
+        waited_rounds++;
+        expect_held(waiting, write, $sformatf("a write-through (flush %0d cycles after beat 0)", 44 + round));
+        expect_held(waiting, behind, $sformatf("beat 0 of the next page (flush %0d cycles after beat 0)", 44 + round));
+      end
+      release_ids(1);
+      wait_item(behind);
+      cycles(20);
+    end
+    $display("esu_tb: %0d of %0d pages completed while the open stripe closed had to wait for a stripe ID",
+             waited_rounds, ID_CLOSE_ROUNDS);
+    if (waited_rounds == 0) check_fail("testbench: no flush landed ahead of beat 63");
+
+    flush();
+    fw_release_on = 1'b1;
+    drain_everything(12000);
   endtask
 
   // RELEASED PAGES

@@ -351,13 +351,13 @@ module esu_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "lookup_latency": watchdog_cycles = 8000;
-      "ordering": watchdog_cycles = 80000;
+      "ordering": watchdog_cycles = 110000;
       "collisions": watchdog_cycles = 80000;
       "reset": watchdog_cycles = 50000;
       "drain_faults": watchdog_cycles = 40000;
       "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
-      "bist": watchdog_cycles = 20000;
+      "bist": watchdog_cycles = 45000;
       "bist_stuck": watchdog_cycles = 10000;
       "release_race": watchdog_cycles = 50000;
       "close_traffic": watchdog_cycles = 60000;
@@ -920,6 +920,110 @@ module esu_tb;
     drain_everything(10000);
 
     merge_seal_traffic(16);
+    ready_while_id_waits();
+  endtask
+
+  // READY WHILE A PAGE WAITS FOR A STRIPE ID
+  // Releases are withheld until ALLOC_COUNT - RELEASE is 64. The page completed then waits for an
+  // ID, and nothing offered behind it may be accepted after its beat 63 until one is released.
+  localparam int ID_WAIT_CYCLES = 200;
+  localparam int ID_CLOSE_ROUNDS = 12;
+
+  task automatic release_ids(int count);
+    fw_released += count;
+    fw_release_value = fw_released % 128;
+    wr(REG_RELEASE, fw_release_value);
+  endtask
+
+  task automatic expect_held(esu_ev_item waiting, esu_ev_item behind, string what);
+    if (behind.first_edge >= 0) begin
+      check_fail($sformatf("%s accepted at edge %0d, after beat 63 of page %0h at edge %0d, while that page waits for a stripe ID",
+                           what, behind.first_edge, waiting.page, waiting.last_edge));
+    end
+  endtask
+
+  task automatic ready_while_id_waits();
+    logic [31:0] alloc;
+    esu_ev_item waiting;
+    esu_ev_item write;
+    esu_ev_item behind;
+    esu_ev_item item;
+    esu_stripe closing_stripe;
+    int free_ids;
+    int waited_rounds = 0;
+    int limit;
+    drain_everything();
+    fw_release_on = 1'b0;
+    while (fw_busy) @(posedge hclk);
+    reg_read(REG_ALLOC_COUNT, alloc);
+    free_ids = 64 - ((alloc - fw_release_value) & 32'h7F);
+
+    // one-page stripes closed by the idle timer until every ID is taken
+    set_idle_time(4);
+    for (int i = 0; i < free_ids; i++) begin
+      item = u_ev.page_item(random_page());
+      wait_item(item);
+      cycles(20);
+    end
+    set_idle_time(0);
+
+    // a page offered right behind the waiting one
+    waiting = u_ev.page_item(random_page());
+    behind = u_ev.page_item(random_page());
+    wait_item(waiting);
+    cycles(ID_WAIT_CYCLES);
+    reg_expect(REG_STATUS, 32'h10, 32'h10, "STATUS.ID_STALL while a page waits for a stripe ID");
+    expect_held(waiting, behind, "beat 0 of the next page");
+    release_ids(1);
+    wait_item(behind);
+
+    // a write-through right behind the waiting one
+    flush();
+    cycles(100);
+    waiting = u_ev.page_item(random_page());
+    write = u_ev.write_item(random_page(), 5, '1);
+    wait_item(waiting);
+    cycles(ID_WAIT_CYCLES);
+    expect_held(waiting, write, "a write-through");
+    release_ids(1);
+    wait_item(write);
+    cycles(100);
+
+    // the open stripe's flush lands near beat 63 of the next page
+    // Where the page went is learned from the drain of the closing stripe. Only a page that missed
+    // it has to wait, and only then is the stream behind it judged.
+    for (int round = 0; round < ID_CLOSE_ROUNDS; round++) begin
+      closing_stripe = model.open;
+      waiting = u_ev.page_item(random_page());
+      write = u_ev.write_item(random_page(), 9, '1);
+      behind = u_ev.page_item(random_page());
+      while (waiting.first_edge < 0) @(negedge clk);
+      cycles(44 + round);
+      flush();
+      wait_item(waiting);
+      cycles(ID_WAIT_CYCLES);
+      limit = 0;
+      while (model.floating != null && limit < 2000) begin
+        @(negedge clk);
+        limit++;
+      end
+      if (model.floating != null) check_fail("testbench: the closing stripe never showed where the completed page went");
+      if (closing_stripe != null && model.newest.exists(waiting.page) && model.newest[waiting.page].stripe != closing_stripe) begin
+        waited_rounds++;
+        expect_held(waiting, write, $sformatf("a write-through (flush %0d cycles after beat 0)", 44 + round));
+        expect_held(waiting, behind, $sformatf("beat 0 of the next page (flush %0d cycles after beat 0)", 44 + round));
+      end
+      release_ids(1);
+      wait_item(behind);
+      cycles(20);
+    end
+    $display("esu_tb: %0d of %0d pages completed while the open stripe closed had to wait for a stripe ID",
+             waited_rounds, ID_CLOSE_ROUNDS);
+    if (waited_rounds == 0) check_fail("testbench: no flush landed ahead of beat 63");
+
+    flush();
+    fw_release_on = 1'b1;
+    drain_everything(12000);
   endtask
 
   // RELEASED PAGES
@@ -2045,6 +2149,39 @@ module esu_tb;
     reg_expect(REG_FREE_LEVEL, 32'hF, 32'h1, "FREE_LEVEL after a FIFO write in the first cycle after hresetn");
     firmware_start(8'h41);
     drain_everything();
+    fail_stripe_over_reset();
+  endtask
+
+  // FAIL_STRIPE OVER A CORE RESET
+  // A one-page stripe fails, then a core reset of at least 10 ns falls at a new phase of hclk in each
+  // round. The core period does not divide the hclk period, so the clk phase moves as well.
+  localparam int FAIL_RESET_ROUNDS = 6;
+
+  task automatic fail_stripe_over_reset();
+    logic [31:0] data;
+    int id;
+    int polls;
+    firmware_start(8'h41);
+    for (int round = 0; round < FAIL_RESET_ROUNDS; round++) begin
+      drain_everything();
+      id = model.stripe_count % STRIPE_IDS;
+      u_fail.arm(id);
+      one_page_stripe();
+      polls = 0;
+      do begin
+        reg_read(REG_FAIL_STRIPE, data);
+        polls++;
+      end while (!data[8] && polls < 1000);
+      if (data[8:0] != (9'h100 | id)) check_fail($sformatf("FAIL_STRIPE reads %08h after stripe %0d failed", data, id));
+      wr(REG_IRQ_STATUS, 32'h1);
+      @(posedge hclk);
+      #((1 + round * 2499 / FAIL_RESET_ROUNDS) * 1ps);
+      core_reset(10.0 + round * 0.9);
+      wait_ready();
+      wait_core_registers();
+      reg_expect(REG_FAIL_STRIPE, 32'h100, 32'h0, $sformatf("FAIL_STRIPE.valid after a core reset of %0.1f ns", 10.0 + round * 0.9));
+    end
+    drain_everything();
   endtask
 
   // DRAIN FAULTS
@@ -2524,6 +2661,78 @@ module esu_tb;
     cycles(1500);
     stop_traffic();
     drain_everything();
+    bist_status_runs();
+  endtask
+
+  // BIST STATUS OVER RUNS AND CORE RESETS
+  // Each run is started after a finished one, the first, fourth and fifth also after a core reset. The
+  // status is polled back to back over the run's end. The polls start one hclk cycle later in each
+  // run, so the end meets them at every phase, and the first read with BUSY 0 must hold the result.
+  localparam int BIST_POLL_LIMIT = 2000;
+
+  task automatic bist_checked_run(string what, int poll_delay);
+    logic [31:0] data;
+    int outcome;
+    int polls = 0;
+    wr(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, {"BIST_STATUS after a start ", what});
+    bist_hold_check = 1'b1;
+    cycles(100);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, {"BIST_STATUS 100 cycles after a start ", what});
+    u_ahb.read(REG_DIR | 16'h48, data, outcome);
+    if (outcome != ERROR) check_fail($sformatf("directory read while BIST runs %s: outcome %0d, expected ERROR", what, outcome));
+    cycles(200);
+    reg_expect(REG_STATUS, 32'hA, 32'h8, {"STATUS.BIST_BUSY and CORE_IDLE while BIST runs ", what});
+
+    repeat (poll_delay) @(posedge hclk);
+    do begin
+      reg_read(REG_BIST_STATUS, data);
+      polls++;
+    end while (data[0] && polls < BIST_POLL_LIMIT);
+    if (data[0]) begin
+      check_fail($sformatf("BIST did not finish %s", what));
+    end else if (data[3:0] != 4'h6) begin
+      check_fail($sformatf("BIST_STATUS reads %08h at the first read with BUSY 0 %s, expected 00000006", data, what));
+    end
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h6, {"BIST_STATUS after a run ", what});
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, {"IRQ_STATUS.BIST_DONE after a run ", what});
+    wr(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'hA, 32'h0, {"STATUS.BIST_BUSY and CORE_IDLE after a run ", what});
+  endtask
+
+  task automatic bist_status_runs();
+    firmware_pause();
+    wait_core_idle();
+    for (int run = 0; run < 3; run++) begin
+      bist_checked_run((run == 0) ? "(after a core reset)" : $sformatf("(run %0d back to back)", run + 1), run);
+    end
+
+    // a core reset of 10 to 15 ns straight after a finished run
+    cycles(50);
+    reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS.CORE_IDLE after BIST, before the core reset");
+    bist_hold_check = 1'b0;
+    core_reset(10.0 + random_below(5001) * 0.001);
+    wait_ready();
+    wait_core_registers();
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h6, "BIST results kept through a core reset");
+    bist_checked_run("(straight after a core reset)", 0);
+
+    // a run started after a core reset and stopped by the next one leaves DONE at 0
+    bist_hold_check = 1'b0;
+    core_reset(10.0 + random_below(5001) * 0.001);
+    wait_ready();
+    wait_core_registers();
+    wr(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, "BIST_STATUS after a start that a core reset will stop");
+    bist_hold_check = 1'b1;
+    cycles(500);
+    bist_hold_check = 1'b0;
+    core_reset(10.0 + random_below(5001) * 0.001);
+    wait_ready();
+    wait_core_registers();
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h0, "BIST_STATUS after a core reset stopped a run");
+    wait_core_idle();
+    firmware_start(8'h41);
   endtask
 
   // Macro index of the instance named by +sram_stuck

@@ -321,9 +321,20 @@ package esu_ref_pkg;
     esu_lookup   reads [$];
     esu_deferred deferred [$];
 
-    // flash pages given to the free-page FIFO
-    bit          flash_written [bit [31:0]];
+    // flash pages given to the free-page FIFO, with the edge at which each write began
+    longint      flash_written [bit [31:0]];
     bit          flash_used [bit [31:0]];
+
+    // failed stripes in report order, and the CTRL.RETRY writes that found one waiting
+    esu_stripe   failed_waiting [$];
+    longint      retry_due_edge [$];
+    int          retries_free;      // a failure reported during the write: the retry may or may not come
+    bit          retry_open;
+    bit          retry_open_used;
+    int          retry_open_waiting;
+    int          failures_reported;
+    int          retries_sent;
+    int          ignored_results;
 
     // statistics
     int          max_resident;
@@ -365,6 +376,8 @@ package esu_ref_pkg;
       evict_beats = 0;
       read_beats = 0;
       drain_beats = 0;
+      retries_sent = 0;
+      ignored_results = 0;
       idle_time = 0;
       copy_count = 0;
       core_reset();
@@ -401,6 +414,13 @@ package esu_ref_pkg;
       reads.delete();
       deferred.delete();
       flash_used.delete();
+      failed_waiting.delete();
+      retry_due_edge.delete();
+      retries_free = 0;
+      retry_open = 1'b0;
+      retry_open_used = 1'b0;
+      retry_open_waiting = 0;
+      failures_reported = 0;
     endfunction
 
     // OCCUPANCY
@@ -1016,6 +1036,7 @@ package esu_ref_pkg;
         return;
       end
       if (!stripe.sending) begin
+        if (tracing) $display("TRACE clk edge %0d stripe %0d: attempt %0d on flash page %0h", cycle, id, stripe.attempts + 1, flash_page);
         stripe.sending = 1'b1;
         stripe.attempts++;
         stripe.status = STATUS_SENT;
@@ -1028,6 +1049,14 @@ package esu_ref_pkg;
             check_fail($sformatf("stripe %0d (number %0d) sent before stripe number %0d, which closed first", id, stripe.seq, first_unsent));
           end
           first_unsent = stripe.seq + 1;
+          if (retry_due_edge.size() > 0 && failed_waiting.size() > 0 && flash_written.exists(flash_page)) begin
+            if (flash_written[flash_page] > retry_due_edge[0]) begin
+              check_fail($sformatf("stripe %0d started ahead of the retry of stripe %0d, on flash page %0h given after CTRL.RETRY",
+                                   id, failed_waiting[0].id, flash_page));
+            end
+          end
+        end else begin
+          retry_start(stripe);
         end
         if (!flash_written.exists(flash_page)) begin
           check_fail($sformatf("stripe %0d sent to flash page %0h, never given to the free-page FIFO", id, flash_page));
@@ -1110,18 +1139,22 @@ package esu_ref_pkg;
 
     function void program_done(bit [5:0] id, bit failed);
       esu_stripe stripe = null;
+      if (tracing) $display("TRACE clk edge %0d stripe %0d: %s", cycle, id, failed ? "failed" : "programmed");
       foreach (live[i]) begin
         if (live[i].id == id && live[i].sent) begin
           stripe = live[i];
         end
       end
+      // a result for a stripe with no attempt outstanding is ignored
       if (stripe == null) begin
-        check_fail($sformatf("testbench: completion for stripe %0d, which was not sent", id));
+        ignored_results++;
         return;
       end
       stripe.sent = 1'b0;
       if (failed) begin
         stripe.status = STATUS_FAILED;
+        failed_waiting.push_back(stripe);
+        failures_reported++;
         return;
       end
       stripe.status = STATUS_PROGRAMMED;
@@ -1148,6 +1181,58 @@ package esu_ref_pkg;
           break;
         end
       end
+    endfunction
+
+    // RETRIES
+    // A RETRY write lands at an edge inside it, so a retry that starts during the write is its own,
+    // and one that finds a failed stripe waiting when it begins is due once it ends.
+    function void retry_begin();
+      retry_open = 1'b1;
+      retry_open_used = 1'b0;
+      retry_open_waiting = failed_waiting.size() - retry_due_edge.size() - retries_free;
+    endfunction
+
+    function void retry_end();
+      retry_open = 1'b0;
+      if (retry_open_used) return;
+      if (retry_open_waiting > 0) begin
+        retry_due_edge.push_back(cycle);
+      end else if (failed_waiting.size() > retry_due_edge.size() + retries_free) begin
+        retries_free++;
+      end
+    endfunction
+
+    function void retry_start(esu_stripe stripe);
+      int place = -1;
+      retries_sent++;
+      foreach (failed_waiting[i]) begin
+        if (failed_waiting[i] == stripe && place < 0) place = i;
+      end
+      if (place < 0) begin
+        check_fail($sformatf("stripe %0d sent again, but it is not waiting for a retry", stripe.id));
+        return;
+      end
+      if (place > 0) begin
+        check_fail($sformatf("stripe %0d sent again ahead of stripe %0d, whose failure was reported first",
+                             stripe.id, failed_waiting[0].id));
+      end
+      failed_waiting.delete(place);
+      if (retry_due_edge.size() > 0) begin
+        void'(retry_due_edge.pop_front());
+      end else if (retry_open && !retry_open_used) begin
+        retry_open_used = 1'b1;
+      end else if (retries_free > 0) begin
+        retries_free--;
+      end else begin
+        check_fail($sformatf("stripe %0d sent again with no CTRL.RETRY left for it", stripe.id));
+      end
+    endfunction
+
+    function bit retry_waiting(esu_stripe stripe);
+      foreach (failed_waiting[i]) begin
+        if (failed_waiting[i] == stripe) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     // DEFERRED DATA CHECKS

@@ -17,7 +17,11 @@ module esu_flash_model (
 
   // SETTINGS
   int      completion_delay = 512;   // cycles from a stripe's last beat to its completion
+  int      completion_spread = 0;    // extra random delay, 0 to this, so results come in any order
+  bit      completion_hold = 1'b0;   // withhold completions
+  int      fail_pct = 0;             // share of completions that fail
   bit      credit_hold = 1'b0;       // withhold credits
+  int      extra_credits = 0;        // credits to return with no beat taken (protocol error)
 
   // STATE
   int      available = DRAIN_CREDITS;
@@ -28,6 +32,24 @@ module esu_flash_model (
   longint  completions = 0;
   longint  failures = 0;
   int      stripe;
+  bit      fail_now;
+  longint  due_edge;
+  int      place;
+
+  // results for stripes with no attempt outstanding (protocol error)
+  int      injected_stripe [$];
+  bit      injected_fail [$];
+
+  // Results held back by completion_hold all fall due at once
+  function automatic void release_completions();
+    foreach (due[i]) due[i] = edge_count;
+    completion_hold = 1'b0;
+  endfunction
+
+  function automatic void inject_result(int id, bit fail);
+    injected_stripe.push_back(id);
+    injected_fail.push_back(fail);
+  endfunction
 
   // values for the next cycle, put on the pins at the falling edge
   logic    drive_credit = 1'b0;
@@ -58,6 +80,9 @@ module esu_flash_model (
       owed = 0;
       due.delete();
       due_stripe.delete();
+      injected_stripe.delete();
+      injected_fail.delete();
+      extra_credits = 0;
       drive_credit = 1'b0;
       drive_done_valid = 1'b0;
       fail_taken_valid <= 1'b0;
@@ -72,11 +97,17 @@ module esu_flash_model (
         end
         owed++;
         if (dr_last) begin
-          due.push_back(edge_count + completion_delay);
-          due_stripe.push_back(dr_stripe);
+          due_edge = edge_count + completion_delay;
+          if (completion_spread > 0) due_edge += random_below(completion_spread + 1);
+          place = due.size();
+          while (place > 0 && due[place - 1] > due_edge) place--;
+          due.insert(place, due_edge);
+          due_stripe.insert(place, dr_stripe);
         end
       end
-      if (dr_credit) begin
+
+      // the unit holds 16 credits at most and drops any beyond
+      if (dr_credit && available < DRAIN_CREDITS) begin
         available++;
       end
 
@@ -84,22 +115,31 @@ module esu_flash_model (
       if (owed > 0 && !credit_hold) begin
         drive_credit = 1'b1;
         owed--;
+      end else if (extra_credits > 0) begin
+        drive_credit = 1'b1;
+        extra_credits--;
       end else begin
         drive_credit = 1'b0;
       end
 
-      // completions in order, one per cycle
-      if (due.size() > 0 && due[0] <= edge_count) begin
+      // completions by due edge, one per cycle
+      if (due.size() > 0 && due[0] <= edge_count && !completion_hold) begin
         stripe = due_stripe[0];
         void'(due.pop_front());
         void'(due_stripe.pop_front());
+        fail_now = fail_request[stripe] || (fail_pct > 0 && random_below(100) < fail_pct);
         completions++;
         drive_done_valid = 1'b1;
         drive_done_stripe = stripe;
-        drive_done_fail = fail_request[stripe];
+        drive_done_fail = fail_now;
         fail_taken_valid <= fail_request[stripe];
         fail_taken_stripe <= stripe;
-        if (fail_request[stripe]) failures++;
+        if (fail_now) failures++;
+      end else if (injected_stripe.size() > 0) begin
+        drive_done_valid = 1'b1;
+        drive_done_stripe = injected_stripe.pop_front();
+        drive_done_fail = injected_fail.pop_front();
+        fail_taken_valid <= 1'b0;
       end else begin
         drive_done_valid = 1'b0;
         drive_done_fail = 1'b0;

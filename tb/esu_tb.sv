@@ -354,12 +354,12 @@ module esu_tb;
       "ordering": watchdog_cycles = 80000;
       "collisions": watchdog_cycles = 80000;
       "reset": watchdog_cycles = 50000;
-      "drain_faults": watchdog_cycles = 40000;
+      "drain_faults": watchdog_cycles = 100000;
       "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
       "bist": watchdog_cycles = 20000;
       "bist_stuck": watchdog_cycles = 10000;
-      "release_race": watchdog_cycles = 50000;
+      "release_race": watchdog_cycles = 65000;
       "close_traffic": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
@@ -553,6 +553,13 @@ module esu_tb;
     model.flush_end();
   endtask
 
+  // The retry lands at an edge inside the CTRL write, as the flush does
+  task automatic retry();
+    model.retry_begin();
+    wr(REG_CTRL, 32'h2);
+    model.retry_end();
+  endtask
+
   task automatic set_idle_time(int value);
     wr(REG_IDLE_TIME, value);
     model.idle_time = value;
@@ -628,17 +635,28 @@ module esu_tb;
   int          fw_period = 24;
   bit [31:0]   fw_next_flash = 32'h0;
   bit          fw_busy = 1'b0;
+  bit          fw_retry_on = 1'b0;
+  int          fw_retries = 0;
 
   task automatic firmware();
     fw_next_flash = {4'h5, random32()};
     forever begin
       repeat (fw_period) @(negedge hclk);
-      if (hresetn && rst_n && (fw_fifo_on || fw_release_on)) begin
+      if (hresetn && rst_n && (fw_fifo_on || fw_release_on || fw_retry_on)) begin
         fw_busy = 1'b1;
+        if (fw_retry_on) fw_retry();
         if (fw_fifo_on) fw_fill_fifo();
         if (fw_release_on) fw_release();
         fw_busy = 1'b0;
       end
+    end
+  endtask
+
+  // One RETRY for each failure reported
+  task automatic fw_retry();
+    while (fw_retry_on && fw_retries < model.failures_reported) begin
+      retry();
+      fw_retries++;
     end
   endtask
 
@@ -656,7 +674,7 @@ module esu_tb;
 
   function automatic bit [31:0] take_flash_page();
     fw_next_flash++;
-    model.flash_written[fw_next_flash] = 1'b1;
+    model.flash_written[fw_next_flash] = edge_count;
     return fw_next_flash;
   endfunction
 
@@ -711,6 +729,7 @@ module esu_tb;
 
   task automatic firmware_core_reset();
     fw_released = 0;
+    fw_retries = 0;
     fw_status_polls = 0;
     fw_release_value = '0;
   endtask
@@ -1018,7 +1037,7 @@ module esu_tb;
     wait_quiet(2000);
 
     // failed fillers retried
-    for (int i = 1; i < SLICE_COUNT; i++) wr(REG_CTRL, 32'h2);
+    for (int i = 1; i < SLICE_COUNT; i++) retry();
     wr(REG_IRQ_STATUS, 32'h1);
     drain_everything(8000);
     u_lk.refill_pct = 85;
@@ -1362,9 +1381,64 @@ module esu_tb;
     end
     drain_everything();
 
+    evicted_again_after_success();
+
     // Records are read again at the end, so a flag written after the firmware's own check is seen
     firmware_pause();
     foreach (old_ids[i]) check_record(old_ids[i], 8'h0F);
+  endtask
+
+  // EVICTED AGAIN JUST AFTER ITS SUCCESS
+  // Page P alone in stripe S takes slot 0 of slice 0, and three pages take slot 0 of slices 1 to 3,
+  // so P evicted again 2 to 4 cycles after S's success takes slot 1 of slice 0 while the old copy in
+  // slot 0 is still being released. Lookups of P are offered in every cycle around the new beat 0.
+  task automatic evicted_again_after_success();
+    bit [27:0] page;
+    bit [27:0] others [$];
+    esu_ev_item item;
+    esu_ev_item write;
+    longint completion;
+    for (int delay = 2; delay <= 4; delay++) begin
+      drain_everything();
+      wait_core_idle();
+      page = random_page();
+      item = u_ev.page_item(page);
+      wait_item(item);
+      flush();
+      others.delete();
+      evict_pages(3, others);
+      while (u_flash.due.size() == 0) @(negedge clk);
+      completion = u_flash.due[0] + 1;
+      item = u_ev.page_item(page, completion + delay);
+      for (int k = -2; k <= 16; k++) begin
+        void'(u_lk.lookup_item(page, 0, 1'b0, completion + delay + k));
+      end
+      wait_item(item);
+      check_timing($sformatf("beat 0 %0d cycles after the success", delay), item.first_edge, completion + delay);
+      wait_quiet(600);
+    end
+
+    // Refills of the old copy hold its slot past the new copy's beat 63, and a write-through then
+    // goes to the new copy, alone in the open stripe.
+    drain_everything();
+    wait_core_idle();
+    page = random_page();
+    item = u_ev.page_item(page);
+    wait_item(item);
+    flush();
+    others.delete();
+    evict_pages(3, others);
+    flush();
+    while (u_flash.due.size() == 0) @(negedge clk);
+    completion = u_flash.due[0] + 1;
+    for (int k = 0; k < 4; k++) void'(u_lk.lookup_item(page, 0, 1'b1, completion - 10 + k));
+    item = u_ev.page_item(page, completion + 2);
+    write = u_ev.write_item(page, 5, '1);
+    void'(u_lk.lookup_item(page, 5, 1'b0, completion + 2 + PAGE_BEATS + 1));
+    wait_item(write);
+    check_timing("write-through after the new copy", write.first_edge, item.last_edge + 1);
+    wait_quiet(1000);
+    drain_everything();
   endtask
 
   // MERGE FORWARDING
@@ -2148,7 +2222,7 @@ module esu_tb;
     wr(REG_IRQ_STATUS, 32'h1);
     cycles(10);
     if (irq) check_fail("irq still high after IRQ_STATUS.PROGRAM_FAIL was cleared");
-    wr(REG_CTRL, 32'h2);
+    retry();
     wait_programmed(failed, 3000);
     wait_record_status(1, STATUS_PROGRAMMED);
     check_record(1, 8'hFF);
@@ -2220,6 +2294,265 @@ module esu_tb;
     drain_everything(8000);
     set_idle_time(0);
     fw_record_words = 8'hFF;
+    drain_protocol_cases();
+  endtask
+
+  // RESULTS, CREDITS AND RETRIES
+  // From a core reset, so stripe ID 63 has not been taken and the unit holds its 16 credits
+  task automatic drain_protocol_cases();
+    core_reset(10.0);
+    wait_ready();
+    wait_core_registers();
+    results_without_attempt();
+    credits_beyond_limit();
+    retry_order();
+    retry_after_failure();
+    retry_traffic();
+  endtask
+
+  // A result that must be ignored changes nothing at the ports or in the registers
+  task automatic expect_result_ignored(string what, logic [31:0] fail_stripe);
+    cycles(60);
+    if (irq) check_fail($sformatf("irq raised by a result for %s", what));
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h0, $sformatf("IRQ_STATUS.PROGRAM_FAIL after a result for %s", what));
+    reg_expect(REG_FAIL_STRIPE, 32'h13F, fail_stripe, $sformatf("FAIL_STRIPE after a result for %s", what));
+    wr(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Line reads of the stripe's pages in the cycles after such a result
+  task automatic lookups_after_result(bit [27:0] pages [$]);
+    longint t = edge_count + 2;
+    for (int k = 0; k < 16; k++) begin
+      void'(u_lk.lookup_item(pages[k % pages.size()], random32(), 1'b0, t + k));
+    end
+  endtask
+
+  task automatic results_without_attempt();
+    bit [27:0] pages [$];
+    logic [31:0] fail_stripe;
+    esu_stripe stripe;
+    longint beats_before;
+    int waited = 0;
+    wr(REG_IRQ_STATUS, 32'h7);
+    wr(REG_IRQ_ENABLE, 32'h1);
+    reg_read(REG_FAIL_STRIPE, fail_stripe);
+
+    // failure for an ID not taken
+    u_flash.inject_result(63, 1'b1);
+    expect_result_ignored("stripe 63, not taken", fail_stripe);
+
+    // success for a failed stripe that waits for its retry
+    u_fail.arm(0);
+    evict_pages(4, pages);
+    stripe = model.by_id[0];
+    while (!model.retry_waiting(stripe) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 3000) check_fail("testbench: stripe 0 did not fail");
+    wait_record_status(0, STATUS_FAILED);
+    wr(REG_IRQ_STATUS, 32'h1);
+    fail_stripe = 32'h100;
+    reg_expect(REG_FAIL_STRIPE, 32'h13F, fail_stripe, "FAIL_STRIPE after the failure of stripe 0");
+    u_flash.inject_result(0, 1'b0);
+    lookups_after_result(pages);
+    expect_result_ignored("stripe 0, which waits for its retry", fail_stripe);
+    wait_quiet(600);
+    check_record(0, 8'h40);
+    retry();
+    wait_programmed(stripe, 3000);
+
+    // failure and success for a stripe still sending, its credits held
+    u_flash.credit_hold = 1'b1;
+    beats_before = u_flash.beats;
+    pages.delete();
+    evict_pages(4, pages);
+    stripe = model.by_id[1];
+    waited = 0;
+    while (u_flash.beats < beats_before + DRAIN_CREDITS && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000) check_fail("testbench: stripe 1 did not start");
+    u_flash.inject_result(1, 1'b1);
+    expect_result_ignored("stripe 1, still sending", fail_stripe);
+    u_flash.inject_result(1, 1'b0);
+    lookups_after_result(pages);
+    expect_result_ignored("stripe 1, still sending", fail_stripe);
+    wait_quiet(600);
+    u_flash.credit_hold = 1'b0;
+    wait_programmed(stripe, 3000);
+    wait_record_status(1, STATUS_PROGRAMMED);
+    check_record(1, 8'hFF);
+    drain_everything();
+  endtask
+
+  // CREDITS BEYOND 16
+  // dr_credit high with no beat sent, then a stripe of four pages with no credit returned
+  task automatic credits_beyond_limit();
+    int extra [3] = '{1, 3, 16};
+    bit [27:0] pages [$];
+    longint beats_before;
+    foreach (extra[i]) begin
+      drain_everything();
+      u_flash.extra_credits = extra[i];
+      cycles(extra[i] + 4);
+      u_flash.credit_hold = 1'b1;
+      beats_before = u_flash.beats;
+      pages.delete();
+      evict_pages(4, pages);
+      cycles(200);
+      if (u_flash.beats - beats_before != DRAIN_CREDITS) begin
+        check_fail($sformatf("%0d drain beats on the credits held after %0d returned beyond 16, expected %0d",
+                             u_flash.beats - beats_before, extra[i], DRAIN_CREDITS));
+      end
+      u_flash.credit_hold = 1'b0;
+    end
+    drain_everything();
+  endtask
+
+  task automatic wait_attempts(esu_stripe stripe, int attempts, int limit);
+    int waited = 0;
+    while (stripe.attempts < attempts && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // RETRY ORDER
+  // Stripe A takes slot 0 of each slice and B slot 1. A programs, so C takes slot 0 again. B then C
+  // fail. The first RETRY waits with a fresh stripe for a flash page, and must take it for B alone.
+  task automatic retry_order();
+    bit [27:0] pages [$];
+    logic [31:0] level;
+    esu_stripe older;
+    esu_stripe newer;
+    esu_stripe fresh;
+    int first_id;
+    int outcome;
+    int waited = 0;
+    drain_everything();
+    wait_core_idle();
+
+    // nothing waits: ignored, and not kept for the failures below
+    retry();
+    first_id = model.stripe_count % STRIPE_IDS;
+    u_fail.arm((first_id + 1) % STRIPE_IDS);
+    u_fail.arm((first_id + 2) % STRIPE_IDS);
+    evict_pages(8, pages);
+    wait_programmed(model.by_id[first_id], 3000);
+    cycles(100);
+    evict_pages(4, pages);
+    older = model.by_id[(first_id + 1) % STRIPE_IDS];
+    newer = model.by_id[(first_id + 2) % STRIPE_IDS];
+    while (!model.retry_waiting(newer) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 3000) check_fail("testbench: the second stripe did not fail");
+
+    // fresh stripes until one waits for a flash page
+    firmware_pause();
+    reg_read(REG_FREE_LEVEL, level);
+    for (int i = 0; i <= level[3:0]; i++) one_page_stripe();
+    fresh = model.by_id[(model.stripe_count - 1) % STRIPE_IDS];
+    cycles(400);
+    if (fresh.attempts != 0) check_fail("testbench: the last fresh stripe found a flash page");
+    if (older.attempts != 1 || newer.attempts != 1) check_fail("a failed stripe was sent again with no RETRY for it");
+
+    retry();
+    cycles(20);
+    add_flash_page(outcome);
+    wait_attempts(older, 2, 600);
+    if (older.attempts != 2) check_fail($sformatf("stripe %0d, the oldest failure, not sent on the first RETRY", older.id));
+    if (fresh.attempts != 0) check_fail($sformatf("stripe %0d started ahead of the retry", fresh.id));
+    if (newer.attempts != 1) check_fail($sformatf("stripe %0d sent on a RETRY for stripe %0d", newer.id, older.id));
+
+    // the fresh stripe, then the second RETRY
+    add_flash_page(outcome);
+    wait_attempts(fresh, 1, 600);
+    if (newer.attempts != 1) check_fail($sformatf("stripe %0d sent again with one RETRY written", newer.id));
+    firmware_start(8'hFF);
+    retry();
+    wait_attempts(newer, 2, 1000);
+    if (newer.attempts != 2) check_fail($sformatf("stripe %0d not sent on the second RETRY", newer.id));
+    drain_everything();
+  endtask
+
+  // RETRY SOON AFTER A FAILURE
+  // Two stripes succeed and a third fails in consecutive cycles, and the RETRY is written 0 to 30
+  // cycles later, while the unit may still be handling the three results. A second RETRY, with
+  // nothing waiting, must send nothing.
+  task automatic retry_after_failure();
+    bit [27:0] pages [$];
+    esu_stripe failed;
+    longint beats_before;
+    longint failures_before;
+    int first_id;
+    int waited;
+    for (int delay = 0; delay <= 30; delay += 6) begin
+      drain_everything();
+      first_id = model.stripe_count % STRIPE_IDS;
+      u_fail.arm((first_id + 2) % STRIPE_IDS);
+      u_flash.completion_hold = 1'b1;
+      pages.delete();
+      evict_pages(12, pages);
+      failed = model.by_id[(first_id + 2) % STRIPE_IDS];
+      waited = 0;
+      while (u_flash.due.size() < 3 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_flash.due.size() < 3) check_fail($sformatf("%0d of three stripes sent", u_flash.due.size()));
+      firmware_pause();
+      failures_before = u_flash.failures;
+      u_flash.release_completions();
+      waited = 0;
+      while (u_flash.failures == failures_before && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      cycles(1 + delay);
+      retry();
+      firmware_start(8'hFF);
+      wait_attempts(failed, 2, 1000);
+      if (failed.attempts != 2) begin
+        check_fail($sformatf("stripe %0d not sent again on a RETRY written %0d cycles after its failure", failed.id, delay));
+      end
+      wait_programmed(failed, 3000);
+      beats_before = u_flash.beats;
+      retry();
+      cycles(400);
+      if (u_flash.beats != beats_before) begin
+        check_fail($sformatf("%0d drain beats after a RETRY with no failed stripe waiting", u_flash.beats - beats_before));
+      end
+    end
+  endtask
+
+  // RETRIES IN TRAFFIC
+  // About a third of the attempts fail, results come 30 to 1,500 cycles after dr_last in any order,
+  // and the firmware writes one RETRY for each failure as soon as it sees it.
+  task automatic retry_traffic();
+    drain_everything();
+    u_flash.completion_delay = 30;
+    u_flash.completion_spread = 1470;
+    u_flash.fail_pct = 33;
+    fw_retries = model.failures_reported;
+    fw_retry_on = 1'b1;
+    fw_period = 4;
+    u_ev.writes_max = 1;
+    traffic(1'b1);
+    cycles(6000);
+    traffic(1'b0);
+    wait_quiet(3000);
+    u_flash.fail_pct = 0;
+    drain_everything(16000);
+    $display("esu_tb: %0d failures reported and %0d stripes sent again in traffic", model.failures_reported, model.retries_sent);
+    if (model.retries_sent == 0) check_fail("testbench: no stripe was sent again in traffic");
+    fw_retry_on = 1'b0;
+    fw_period = 24;
+    u_flash.completion_delay = 512;
+    u_flash.completion_spread = 0;
   endtask
 
   // PARTIAL STRIPES

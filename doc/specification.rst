@@ -1093,7 +1093,7 @@ Clocking
 - Timing uses 5% OCV at every corner.
 - ``bist_mode`` selects the SRAM inputs. It is constant by case analysis, 0 in ``func`` and 1 in ``bist``,
   because ``esu_mbist`` changes it at least 4 cycles before the first BIST access and at least 4 after the
-  last. The testbench asserts that gap in every run.
+  last. Each SRAM wrapper asserts that gap, so every bench run checks it at all 38 macros.
 - In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz).
 
 Power grid

@@ -96,13 +96,10 @@ module esu
   logic [SLICES-1:0]                 slice_init_done;
   logic                              chk_valid;
   logic [PAGE_BITS-1:0]              chk_page;
-  logic [SLICES-1:0]                 chk_hit;
-  logic [SLICES-1:0][2:0]            chk_slot;
-  logic [SLICES-1:0]                 chk_open;
+  logic [SLICES-1:0][SLOTS-1:0]      chk_match;
   logic                              lku_valid;
   logic [PAGE_BITS-1:0]              lku_page;
-  logic [SLICES-1:0]                 lku_hit;
-  logic [SLICES-1:0][2:0]            lku_slot;
+  logic [SLICES-1:0][SLOTS-1:0]      lku_match;
   logic [SLICES-1:0]                 ctl_valid;
   logic [1:0]                        ctl_op;
   logic [2:0]                        ctl_slot;
@@ -295,9 +292,7 @@ module esu
     .alloc_index(alloc_index),
     .chk_valid(chk_valid),
     .chk_page(chk_page),
-    .chk_hit(chk_hit),
-    .chk_slot(chk_slot),
-    .chk_open(chk_open),
+    .chk_match(chk_match),
     .free_valid(free_valid),
     .free_slot(free_slot),
     .seal_done_valid(seal_done_valid),
@@ -373,8 +368,7 @@ module esu
     .ready_next(lk_ready_next),
     .lku_valid(lku_valid),
     .lku_page(lku_page),
-    .lku_hit(lku_hit),
-    .lku_slot(lku_slot),
+    .lku_match(lku_match),
     .map_starved(map_starved),
     .dead_lookup(dead_lookup),
     .start_apply(start_apply),
@@ -811,13 +805,10 @@ module esu
     .init_done(slice_init_done[0]),
     .chk_valid(chk_valid),
     .chk_page(chk_page),
-    .chk_hit(chk_hit[0]),
-    .chk_slot(chk_slot[0]),
-    .chk_open(chk_open[0]),
+    .chk_match(chk_match[0]),
     .lku_valid(lku_valid),
     .lku_page(lku_page),
-    .lku_hit(lku_hit[0]),
-    .lku_slot(lku_slot[0]),
+    .lku_match(lku_match[0]),
     .ctl_valid(ctl_valid[0]),
     .ctl_op(ctl_op),
     .ctl_slot(ctl_slot),
@@ -869,13 +860,10 @@ module esu
     .init_done(slice_init_done[1]),
     .chk_valid(chk_valid),
     .chk_page(chk_page),
-    .chk_hit(chk_hit[1]),
-    .chk_slot(chk_slot[1]),
-    .chk_open(chk_open[1]),
+    .chk_match(chk_match[1]),
     .lku_valid(lku_valid),
     .lku_page(lku_page),
-    .lku_hit(lku_hit[1]),
-    .lku_slot(lku_slot[1]),
+    .lku_match(lku_match[1]),
     .ctl_valid(ctl_valid[1]),
     .ctl_op(ctl_op),
     .ctl_slot(ctl_slot),
@@ -927,13 +915,10 @@ module esu
     .init_done(slice_init_done[2]),
     .chk_valid(chk_valid),
     .chk_page(chk_page),
-    .chk_hit(chk_hit[2]),
-    .chk_slot(chk_slot[2]),
-    .chk_open(chk_open[2]),
+    .chk_match(chk_match[2]),
     .lku_valid(lku_valid),
     .lku_page(lku_page),
-    .lku_hit(lku_hit[2]),
-    .lku_slot(lku_slot[2]),
+    .lku_match(lku_match[2]),
     .ctl_valid(ctl_valid[2]),
     .ctl_op(ctl_op),
     .ctl_slot(ctl_slot),
@@ -985,13 +970,10 @@ module esu
     .init_done(slice_init_done[3]),
     .chk_valid(chk_valid),
     .chk_page(chk_page),
-    .chk_hit(chk_hit[3]),
-    .chk_slot(chk_slot[3]),
-    .chk_open(chk_open[3]),
+    .chk_match(chk_match[3]),
     .lku_valid(lku_valid),
     .lku_page(lku_page),
-    .lku_hit(lku_hit[3]),
-    .lku_slot(lku_slot[3]),
+    .lku_match(lku_match[3]),
     .ctl_valid(ctl_valid[3]),
     .ctl_op(ctl_op),
     .ctl_slot(ctl_slot),

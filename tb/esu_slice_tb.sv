@@ -36,13 +36,10 @@ module esu_slice_tb;
   logic                          init_done;
   logic                          chk_valid = 1'b0;
   logic [PAGE_BITS-1:0]          chk_page = '0;
-  logic                          chk_hit;
-  logic [SLOT_BITS-1:0]          chk_slot;
-  logic                          chk_open;
+  logic [SLOTS-1:0]              chk_match;
   logic                          lku_valid = 1'b0;
   logic [PAGE_BITS-1:0]          lku_page = '0;
-  logic                          lku_hit;
-  logic [SLOT_BITS-1:0]          lku_slot;
+  logic [SLOTS-1:0]              lku_match;
   logic                          ctl_valid = 1'b0;
   logic [1:0]                    ctl_op = '0;
   logic [SLOT_BITS-1:0]          ctl_slot = '0;
@@ -93,13 +90,10 @@ module esu_slice_tb;
     .init_done(init_done),
     .chk_valid(chk_valid),
     .chk_page(chk_page),
-    .chk_hit(chk_hit),
-    .chk_slot(chk_slot),
-    .chk_open(chk_open),
+    .chk_match(chk_match),
     .lku_valid(lku_valid),
     .lku_page(lku_page),
-    .lku_hit(lku_hit),
-    .lku_slot(lku_slot),
+    .lku_match(lku_match),
     .ctl_valid(ctl_valid),
     .ctl_op(ctl_op),
     .ctl_slot(ctl_slot),
@@ -505,7 +499,8 @@ module esu_slice_tb;
   endtask
 
   // Slot check answers in c+2 and lookup in c+4, both reflecting every command presented up to c
-  task automatic expect_lookup(logic [PAGE_BITS-1:0] page, bit hit, int slot, bit open);
+  task automatic expect_lookup(logic [PAGE_BITS-1:0] page, bit hit, int slot);
+    logic [SLOTS-1:0] expected = hit ? SLOTS'(1) << slot : '0;
     chk_valid = 1'b1;
     chk_page = page;
     lku_valid = 1'b1;
@@ -513,14 +508,12 @@ module esu_slice_tb;
     @(negedge clk);
     clear_commands();
     @(negedge clk);
-    if (chk_hit != hit || (hit && (chk_slot != SLOT_BITS'(slot) || chk_open != open))) begin
-      check_fail($sformatf("slot check of page %07h: hit %0b slot %0d open %0b, expected hit %0b slot %0d open %0b",
-                           page, chk_hit, chk_slot, chk_open, hit, slot, open));
+    if (chk_match != expected) begin
+      check_fail($sformatf("slot check of page %07h: match %08b, expected %08b", page, chk_match, expected));
     end
     cycles(2);
-    if (lku_hit != hit || (hit && lku_slot != SLOT_BITS'(slot))) begin
-      check_fail($sformatf("lookup of page %07h: hit %0b slot %0d, expected hit %0b slot %0d",
-                           page, lku_hit, lku_slot, hit, slot));
+    if (lku_match != expected) begin
+      check_fail($sformatf("lookup of page %07h: match %08b, expected %08b", page, lku_match, expected));
     end
   endtask
 
@@ -639,8 +632,8 @@ module esu_slice_tb;
     end
 
     // lookups
-    foreach (slots[i]) expect_lookup(slot_page[slots[i]], 1'b1, slots[i], 1'b1);
-    expect_lookup(slot_page[slots[0]] ^ PAGE_BITS'(1 << 20), 1'b0, 0, 1'b0);
+    foreach (slots[i]) expect_lookup(slot_page[slots[i]], 1'b1, slots[i]);
+    expect_lookup(slot_page[slots[0]] ^ PAGE_BITS'(1 << 20), 1'b0, 0);
 
     // merges and reads
     for (int i = 0; i < 3; i++) begin
@@ -663,7 +656,7 @@ module esu_slice_tb;
       send_control(CTL_SEAL, slots[i]);
     end
     wait_seals(sealing);
-    expect_lookup(slot_page[slots[0]], 1'b1, slots[0], 1'b0);
+    expect_lookup(slot_page[slots[0]], 1'b1, slots[0]);
     foreach (slots[i]) start_drain(slots[i]);
   endtask
 
@@ -684,7 +677,7 @@ module esu_slice_tb;
     if ((free_seen & releasing) != releasing) check_fail($sformatf("slots %08b not freed", releasing & ~free_seen));
     foreach (slots[i]) begin
       slot_busy[slots[i]] = 1'b0;
-      expect_lookup(slot_page[slots[i]], 1'b0, 0, 1'b0);
+      expect_lookup(slot_page[slots[i]], 1'b0, 0);
     end
   endtask
 

@@ -50,8 +50,8 @@ drain_command = ["drn_start", *bus("drn_slot", 3), *bus("drn_count", 3), "drn_po
 slot_control = ["ctl_valid", *bus("ctl_op", 2), *bus("ctl_slot", 3), *bus("wr_credit", 2), "hold",
                 "map_starved", "seal_done_valid", *bus("seal_done_slot", 3), "free_valid",
                 *bus("free_slot", 3), "init_done"]
-slot_check = ["chk_valid", *bus("chk_page", 28), "chk_hit", *bus("chk_slot", 3), "chk_open"]
-lookup = ["lku_valid", *bus("lku_page", 28), "lku_hit", *bus("lku_slot", 3)]
+slot_check = ["chk_valid", *bus("chk_page", 28), *bus("chk_match", 8)]
+lookup = ["lku_valid", *bus("lku_page", 28), *bus("lku_match", 8)]
 test = ["bist_mode", "bist_start", "bist_done", *bus("bist_fail", 9), *bus("scan_in", 8), *bus("scan_out", 8)]
 
 edge = EdgePins(stage, "north")

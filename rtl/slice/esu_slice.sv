@@ -21,15 +21,12 @@ module esu_slice
   // SLOT CHECK
   input  logic                          chk_valid,
   input  logic [PAGE_BITS-1:0]          chk_page,
-  output logic                          chk_hit,
-  output logic [SLOT_BITS-1:0]          chk_slot,
-  output logic                          chk_open,
+  output logic [SLOTS-1:0]              chk_match,
 
   // LOOKUP
   input  logic                          lku_valid,
   input  logic [PAGE_BITS-1:0]          lku_page,
-  output logic                          lku_hit,
-  output logic [SLOT_BITS-1:0]          lku_slot,
+  output logic [SLOTS-1:0]              lku_match,
 
   // ORDERED COMMANDS
   input  logic                          ctl_valid,
@@ -212,9 +209,7 @@ module esu_slice
     .rd_slot(rd_slot_r),
     .chk_valid(chk_valid_r),
     .chk_page(chk_page_r),
-    .chk_hit(chk_hit),
-    .chk_slot(chk_slot),
-    .chk_open(chk_open),
+    .chk_match(chk_match),
     .append_done(append_done),
     .append_slot(append_slot),
     .append_first(append_first),
@@ -261,8 +256,7 @@ module esu_slice
     .rst_n(slice_rst_n),
     .lku_valid(lku_valid_r),
     .lku_page(lku_page_r),
-    .lku_hit(lku_hit),
-    .lku_slot(lku_slot),
+    .lku_match(lku_match),
     .ctl_valid(ctl_valid_r),
     .ctl_op(ctl_op_r),
     .ctl_slot(ctl_slot_r),

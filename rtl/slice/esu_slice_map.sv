@@ -10,8 +10,7 @@ module esu_slice_map
   // LOOKUP
   input  logic                            lku_valid,
   input  logic [PAGE_BITS-1:0]            lku_page,
-  output logic                            lku_hit,
-  output logic [SLOT_BITS-1:0]            lku_slot,
+  output logic [SLOTS-1:0]                lku_match,
 
   // ORDERED COMMANDS
   input  logic                            ctl_valid,
@@ -343,22 +342,17 @@ module esu_slice_map
     hits = stage3_valid ? (row_candidates | stage3_candidates) & slot_live : '0;
   end
 
+  // Every live match is reported, because an older copy stays live here until its release arrives
+  // and only the hub knows that it is dead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      lku_hit <= 1'b0;
-      lku_slot <= '0;
+      lku_match <= '0;
     end else begin
       stage2_valid <= lookup_read;
       stage3_valid <= stage2_valid;
-      lku_hit <= |hits;
-      lku_slot <= '0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (hits[s]) begin
-          lku_slot <= SLOT_BITS'(s);
-        end
-      end
+      lku_match <= hits;
     end
   end
 

@@ -19,9 +19,7 @@ module esu_slice_slot_table
   // SLOT CHECK
   input  logic                                chk_valid,
   input  logic [PAGE_BITS-1:0]                chk_page,
-  output logic                                chk_hit,
-  output logic [SLOT_BITS-1:0]                chk_slot,
-  output logic                                chk_open,
+  output logic [SLOTS-1:0]                    chk_match,
 
   // COMPLETIONS
   input  logic [1:0]                          append_done,
@@ -63,7 +61,6 @@ module esu_slice_slot_table
   localparam logic [5:0] GROUP_BEATS = 6'd32;
 
   logic [SLOTS-1:0] busy;
-  logic [SLOTS-1:0] closed;
   logic [SLOTS-1:0] releasing;
   logic [SLOTS-1:0] seal_wait;
 
@@ -119,7 +116,6 @@ module esu_slice_slot_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
-      closed <= '0;
       superseded <= '0;
       releasing <= '0;
       seal_wait <= '0;
@@ -138,7 +134,6 @@ module esu_slice_slot_table
         if (ctl_hit[s]) begin
           case (ctl_op)
             CTL_SEAL: begin
-              closed[s] <= 1'b1;
               seal_wait[s] <= 1'b1;
             end
             CTL_SUPERSEDE: begin
@@ -155,7 +150,6 @@ module esu_slice_slot_table
         // fills
         if (wr_hit[s] && wr_op == WR_NEW) begin
           busy[s] <= 1'b1;
-          closed[s] <= 1'b0;
           superseded[s] <= 1'b0;
           releasing[s] <= 1'b0;
           seal_wait[s] <= 1'b0;
@@ -204,7 +198,6 @@ module esu_slice_slot_table
           busy[s] <= 1'b0;
           releasing[s] <= 1'b0;
           superseded[s] <= 1'b0;
-          closed[s] <= 1'b0;
           overflow[s] <= 1'b0;
         end
       end
@@ -243,38 +236,27 @@ module esu_slice_slot_table
 
   // SLOT CHECK
   // The commands registered in this cycle are folded in, so the answer covers every command
-  // presented up to the cycle of the check.
-  logic [SLOTS-1:0] check_live;
-  logic [SLOTS-1:0] check_open;
+  // presented up to the cycle of the check. Every live match is reported, because an older copy
+  // stays live here until its release or supersede arrives and only the hub knows that it is dead.
   logic [SLOTS-1:0] check_match;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic                 fresh;
+      logic                 check_live;
       logic [PAGE_BITS-1:0] compare_page;
       fresh = wr_hit[s] && wr_op == WR_NEW;
       compare_page = fresh ? wr_page : page[s];
-      check_live[s] = fresh || (live[s] && !(ctl_hit[s] && (ctl_op == CTL_SUPERSEDE || ctl_op == CTL_RELEASE)));
-      check_open[s] = fresh || (!closed[s] && !(ctl_hit[s] && ctl_op == CTL_SEAL));
-      check_match[s] = chk_valid && check_live[s] && (compare_page == chk_page);
+      check_live = fresh || (live[s] && !(ctl_hit[s] && (ctl_op == CTL_SUPERSEDE || ctl_op == CTL_RELEASE)));
+      check_match[s] = chk_valid && check_live && (compare_page == chk_page);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chk_hit <= 1'b0;
-      chk_slot <= '0;
-      chk_open <= 1'b0;
+      chk_match <= '0;
     end else begin
-      chk_hit <= |check_match;
-      chk_slot <= '0;
-      chk_open <= 1'b0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (check_match[s]) begin
-          chk_slot <= SLOT_BITS'(s);
-          chk_open <= check_open[s];
-        end
-      end
+      chk_match <= check_match;
     end
   end
 

@@ -19,9 +19,7 @@ module esu_decision
   // SLOT CHECK
   output logic                         chk_valid,
   output logic [PAGE_BITS-1:0]         chk_page,
-  input  logic [SLICES-1:0]            chk_hit,
-  input  logic [SLICES-1:0][2:0]       chk_slot,
-  input  logic [SLICES-1:0]            chk_open,
+  input  logic [SLICES-1:0][SLOTS-1:0] chk_match,
 
   // SLICE NOTICES
   input  logic [SLICES-1:0]            free_valid,
@@ -91,9 +89,7 @@ module esu_decision
   localparam int SLOT_COUNT = SLICES * SLOTS;
 
   // SLICE INPUT REGISTERS
-  logic [SLICES-1:0]      chk_hit_q;
-  logic [SLICES-1:0][2:0] chk_slot_q;
-  logic [SLICES-1:0]      chk_open_q;
+  logic [SLOT_COUNT-1:0]  chk_match_q;
   logic [SLICES-1:0]      free_valid_q;
   logic [SLICES-1:0][2:0] free_slot_q;
   logic [2:1][SLICES-1:0]      free_valid_delay;
@@ -104,9 +100,7 @@ module esu_decision
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chk_hit_q <= '0;
-      chk_slot_q <= '0;
-      chk_open_q <= '0;
+      chk_match_q <= '0;
       free_valid_q <= '0;
       free_slot_q <= '0;
       free_valid_delay <= '0;
@@ -115,9 +109,7 @@ module esu_decision
       seal_done_slot_q <= '0;
       init_done_q <= '0;
     end else begin
-      chk_hit_q <= chk_hit;
-      chk_slot_q <= chk_slot;
-      chk_open_q <= chk_open;
+      chk_match_q <= chk_match;
       free_valid_q <= free_valid;
       free_slot_q <= free_slot;
       free_valid_delay <= {free_valid_delay[1], free_valid_q};
@@ -254,38 +246,37 @@ module esu_decision
   end
 
   // DECISION
-  logic [SLICES-1:0] candidate;
-  logic              have_candidate;
-  logic [1:0]        candidate_slice;
-  logic [4:0]        newest_slot;
-  logic              have_newest;
-  logic              newest_open;
-  logic              overwrite;
-  logic              absorb;
-  logic              supersede;
+  // Slots that are releasing, completed or being superseded are masked before the pick, so a newer
+  // copy in the same slice as one of them is found. Whether the copy is open comes from the hub's own
+  // closed flags, which are set when the seal is queued, before any slice can see it.
+  logic [SLOT_COUNT-1:0] candidate;
+  logic [4:0]            candidate_slot;
+  logic [4:0]            newest_slot;
+  logic                  have_newest;
+  logic                  newest_open;
+  logic                  overwrite;
+  logic                  absorb;
+  logic                  supersede;
 
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      candidate[s] = chk_hit_q[s] && !releasing_q[{s[1:0], chk_slot_q[s]}]
-                     && !completed_mask[{s[1:0], chk_slot_q[s]}]
-                     && !(kill_alive && kill_slot == {s[1:0], chk_slot_q[s]});
+    candidate = chk_match_q & ~releasing_q & ~completed_mask;
+    if (kill_alive) begin
+      candidate[kill_slot] = 1'b0;
     end
-    have_candidate = |candidate;
-    candidate_slice = '0;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (candidate[s]) begin
-        candidate_slice = s[1:0];
+    candidate_slot = '0;
+    for (int k = SLOT_COUNT - 1; k >= 0; k--) begin
+      if (candidate[k]) begin
+        candidate_slot = 5'(k);
       end
     end
     if (decide_start_match) begin
       have_newest = 1'b1;
       newest_slot = start_slot_q;
-      newest_open = !closed_delay2[start_slot_q];
     end else begin
-      have_newest = have_candidate;
-      newest_slot = {candidate_slice, chk_slot_q[candidate_slice]};
-      newest_open = chk_open_q[candidate_slice] && !closed_delay2[newest_slot];
+      have_newest = |candidate;
+      newest_slot = candidate_slot;
     end
+    newest_open = !closed_delay2[newest_slot];
   end
 
   // The newest copy is settled in one cycle and the outcome in the next

@@ -21,8 +21,7 @@ module esu_lookup
   // BROADCAST AND ANSWERS
   output logic                         lku_valid,
   output logic [PAGE_BITS-1:0]         lku_page,
-  input  logic [SLICES-1:0]            lku_hit,
-  input  logic [SLICES-1:0][2:0]       lku_slot,
+  input  logic [SLICES-1:0][SLOTS-1:0] lku_match,
   input  logic [SLICES-1:0]            map_starved,
 
   // OVERRIDES FROM THE SLOT TABLE
@@ -103,22 +102,19 @@ module esu_lookup
   end
 
   // HUB BOUNDARY REGISTERS
-  logic [SLICES-1:0]      lku_hit_q;
-  logic [SLICES-1:0][2:0] lku_slot_q;
+  logic [31:0]            lku_match_q;
   logic [SLICES-1:0]      starved_q;
   logic [SLICES-1:0]      starved_prev;
   logic [SLICES-1:0]      head_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lku_hit_q <= '0;
-      lku_slot_q <= '0;
+      lku_match_q <= '0;
       starved_q <= '0;
       starved_prev <= '0;
       head_ready_q <= '0;
     end else begin
-      lku_hit_q <= lku_hit;
-      lku_slot_q <= lku_slot;
+      lku_match_q <= lku_match;
       starved_q <= map_starved;
       starved_prev <= starved_q;
       head_ready_q <= rd_head_ready;
@@ -126,19 +122,18 @@ module esu_lookup
   end
 
   // MERGE
-  logic [SLICES-1:0] candidate;
-  logic [1:0]        candidate_slice;
-  logic              merge_hit;
-  logic [4:0]        merge_slot;
+  // Dead slots are masked before the pick, so a newer copy in the same slice as a completed one is found
+  logic [31:0] candidate;
+  logic [4:0]  candidate_slot;
+  logic        merge_hit;
+  logic [4:0]  merge_slot;
 
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      candidate[s] = lku_hit_q[s] && !dead_lookup[{s[1:0], lku_slot_q[s]}];
-    end
-    candidate_slice = '0;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (candidate[s]) begin
-        candidate_slice = s[1:0];
+    candidate = lku_match_q & ~dead_lookup;
+    candidate_slot = '0;
+    for (int k = 31; k >= 0; k--) begin
+      if (candidate[k]) begin
+        candidate_slot = 5'(k);
       end
     end
     if (start_apply && start_match) begin
@@ -146,7 +141,7 @@ module esu_lookup
       merge_slot = start_slot;
     end else begin
       merge_hit = |candidate;
-      merge_slot = {candidate_slice, lku_slot_q[candidate_slice]};
+      merge_slot = candidate_slot;
     end
   end
 

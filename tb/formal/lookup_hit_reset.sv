@@ -10,8 +10,7 @@ module lookup_hit_reset
   input logic [ID_BITS-1:0]                 port_id,
   input logic [3:0]                         alloc_index,
   input logic                               ready_q,
-  input logic [SLICES-1:0]                  lku_hit,
-  input logic [SLICES-1:0][2:0]             lku_slot,
+  input logic [SLICES-1:0][SLOTS-1:0]       lku_match,
   input logic [SLICES-1:0]                  map_starved,
   input logic [31:0]                        dead_lookup,
   input logic                               start_apply,
@@ -59,7 +58,7 @@ module lookup_hit_reset
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .port_valid(port_valid), .port_page(port_page),
     .port_line(port_line), .port_refill(port_refill), .port_id(port_id), .alloc_index(alloc_index),
     .ready_q(ready_q), .ready_next(ready_next[0]), .lku_valid(lku_valid[0]), .lku_page(lku_page[0]),
-    .lku_hit(lku_hit), .lku_slot(lku_slot), .map_starved(map_starved), .dead_lookup(dead_lookup),
+    .lku_match(lku_match), .map_starved(map_starved), .dead_lookup(dead_lookup),
     .start_apply(start_apply), .start_page(start_page), .start_slot(start_slot),
     .rd_set_valid(rd_set_valid[0]), .rd_set_index(rd_set_index[0]), .rd_set_hit(rd_set_hit[0]),
     .rd_set_slot(rd_set_slot[0]), .rd_set_line(rd_set_line[0]), .rd_set_refill(rd_set_refill[0]),
@@ -74,7 +73,7 @@ module lookup_hit_reset
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .port_valid(port_valid), .port_page(port_page),
     .port_line(port_line), .port_refill(port_refill), .port_id(port_id), .alloc_index(alloc_index),
     .ready_q(ready_q), .ready_next(ready_next[1]), .lku_valid(lku_valid[1]), .lku_page(lku_page[1]),
-    .lku_hit(lku_hit), .lku_slot(lku_slot), .map_starved(map_starved), .dead_lookup(dead_lookup),
+    .lku_match(lku_match), .map_starved(map_starved), .dead_lookup(dead_lookup),
     .start_apply(start_apply), .start_page(start_page), .start_slot(start_slot),
     .rd_set_valid(rd_set_valid[1]), .rd_set_index(rd_set_index[1]), .rd_set_hit(rd_set_hit[1]),
     .rd_set_slot(rd_set_slot[1]), .rd_set_line(rd_set_line[1]), .rd_set_refill(rd_set_refill[1]),
@@ -110,7 +109,7 @@ module lookup_hit_reset
   end
 
   // INTERNAL STATE
-  // The copies' state is compared too, so that the comparison is inductive. The hit flags may differ
+  // The copies' state is compared too, so that the comparison is inductive. The match flags may differ
   // only after an edge at which rst_n was low.
   logic reset_edge = 1'b0;
 
@@ -119,9 +118,8 @@ module lookup_hit_reset
   end
 
   always_comb begin
-    assert (reset_edge || u_design.lku_hit_q == u_mutant.lku_hit_q);
+    assert (reset_edge || u_design.lku_match_q == u_mutant.lku_match_q);
     assert (!reset_edge || u_design.stage_valid == '0);
-    assert (u_design.lku_slot_q == u_mutant.lku_slot_q);
     assert (u_design.stage_valid == u_mutant.stage_valid);
     assert (u_design.order_write == u_mutant.order_write);
     assert (u_design.order_go == u_mutant.order_go);

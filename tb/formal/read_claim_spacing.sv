@@ -12,8 +12,7 @@ module read_claim_spacing
   input logic [ID_BITS-1:0]                 port_id,
   input logic [3:0]                         alloc_index,
   input logic                               ready_q,
-  input logic [SLICES-1:0]                  lku_hit,
-  input logic [SLICES-1:0][2:0]             lku_slot,
+  input logic [SLICES-1:0][SLOTS-1:0]       lku_match,
   input logic [SLICES-1:0]                  map_starved,
   input logic [31:0]                        dead_lookup,
   input logic                               start_apply,
@@ -55,7 +54,7 @@ module read_claim_spacing
   esu_lookup #(.QUEUE_INDEX_BITS(4)) u_lookup (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .port_valid(port_valid), .port_page(port_page),
     .port_line(port_line), .port_refill(port_refill), .port_id(port_id), .alloc_index(alloc_index),
-    .ready_q(ready_q), .ready_next(), .lku_valid(), .lku_page(), .lku_hit(lku_hit), .lku_slot(lku_slot),
+    .ready_q(ready_q), .ready_next(), .lku_valid(), .lku_page(), .lku_match(lku_match),
     .map_starved(map_starved), .dead_lookup(dead_lookup), .start_apply(start_apply), .start_page(start_page),
     .start_slot(start_slot), .rd_set_valid(), .rd_set_index(), .rd_set_hit(), .rd_set_slot(), .rd_set_line(),
     .rd_set_refill(), .rsp_valid_next(), .rsp_hit_next(), .rsp_id_next(), .rd_head_ready(rd_head_ready),

@@ -49,8 +49,8 @@ PROOFS = [
         "depth": 12,
         "rtl": ["rtl/esu_pkg.sv", "rtl/common/esu_clock_gate.sv", "rtl/top/esu_lookup.sv"],
         "edit": ("rtl/top/esu_lookup.sv", "esu_lookup",
-                 "    if (!rst_n) begin\n      lku_hit_q <= '0;",
-                 "    if (!rst_n) begin\n      lku_hit_q <= 4'b1000;"),
+                 "    if (!rst_n) begin\n      lku_match_q <= '0;",
+                 "    if (!rst_n) begin\n      lku_match_q <= 32'h01000000;"),
         "expect": "PASS",
     },
     {

@@ -351,7 +351,7 @@ module esu_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "lookup_latency": watchdog_cycles = 8000;
-      "ordering": watchdog_cycles = 110000;
+      "ordering": watchdog_cycles = 125000;
       "collisions": watchdog_cycles = 80000;
       "reset": watchdog_cycles = 50000;
       "drain_faults": watchdog_cycles = 100000;
@@ -947,6 +947,9 @@ module esu_tb;
   // ID, and nothing offered behind it may be accepted after its beat 63 until one is released.
   localparam int ID_WAIT_CYCLES = 200;
   localparam int ID_CLOSE_ROUNDS = 12;
+  // A page that joined the closing stripe does not wait, so the page behind it starts at once. It
+  // pauses after its beat 0 until the closing stripe's drain has shown the model where the first went.
+  localparam int ID_SETTLE_PAUSE = 1000;
 
   task automatic release_ids(int count);
     fw_released += count;
@@ -1016,6 +1019,8 @@ module esu_tb;
       waiting = u_ev.page_item(random_page());
       write = u_ev.write_item(random_page(), 9, '1);
       behind = u_ev.page_item(random_page());
+      behind.pause_beat = 1;
+      behind.pause_cycles = ID_SETTLE_PAUSE;
       while (waiting.first_edge < 0) @(negedge clk);
       cycles(44 + round);
       flush();

@@ -236,6 +236,7 @@ module esu
 
   // SLOT DECISION
   logic                        id_stall;
+  logic                        next_page_waits;
   logic [QUEUE_INDEX_BITS-1:0] alloc_index;
   logic                        ctl_alloc_valid;
   logic [1:0]                  ctl_alloc_op;
@@ -324,6 +325,7 @@ module esu
     .join_stripe(join_stripe),
     .join_pos(join_pos),
     .join_blocked(id_stall),
+    .join_waits_next(next_page_waits),
     .supersede_valid(supersede_valid),
     .supersede_stripe(supersede_stripe),
     .supersede_pos(supersede_pos),
@@ -498,6 +500,7 @@ module esu
     .flush_pulse(flush_pulse),
     .alloc_count(alloc_count),
     .id_stall(id_stall),
+    .next_page_waits(next_page_waits),
     .write_req(alloc_write_req),
     .write_addr(alloc_write_addr),
     .write_data(alloc_write_data),

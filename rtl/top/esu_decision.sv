@@ -61,6 +61,7 @@ module esu_decision
   input  logic [STRIPE_ID_BITS-1:0]    join_stripe,
   input  logic [1:0]                   join_pos,
   input  logic                         join_blocked,
+  input  logic                         join_waits_next,
 
   // DIRECTORY UPDATE OF A SUPERSEDED COPY
   output logic                         supersede_valid,
@@ -589,7 +590,15 @@ module esu_decision
                          || (stage_valid[2] && !stage_wt[2]) || (stage_valid[3] && !stage_wt[3])
                          || (decide_valid && !decide_wt) || (resolve_valid && !resolve_wt) || start_alive;
 
+  // The page under way joins at its beat 63, and if it must then wait for a stripe ID nothing may
+  // follow it, so the stall is taken from its last two beats on.
+  logic page_arriving;
+  logic join_stop;
+
+  assign page_arriving = !target_overwrite && (in_page_now || (page_beat && port_beat == 6'd63));
+  assign join_stop = join_blocked || (page_arriving && join_waits_next);
+
   assign ready_next = core_ready && !bist_hold && queue_room
-                      && (mid_page || (best_valid && !start_pending && !join_blocked));
+                      && (mid_page || (best_valid && !start_pending && !join_stop));
 
 endmodule

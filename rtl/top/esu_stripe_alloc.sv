@@ -23,6 +23,7 @@ module esu_stripe_alloc
   input  logic                       flush_pulse,
   output logic [6:0]                 alloc_count,
   output logic                       id_stall,
+  output logic                       next_page_waits,
 
   // DIRECTORY
   output logic                       write_req,
@@ -88,7 +89,6 @@ module esu_stripe_alloc
 
   assign ids_in_use = alloc_count - release_count;
   assign id_available = ids_in_use < 7'd64;
-  assign id_stall = join_present && !open_valid && !id_available;
   assign join_slot = join_slot_mem[join_read[1:0]];
   assign join_page = join_page_mem[join_read[1:0]];
 
@@ -156,6 +156,26 @@ module esu_stripe_alloc
       endcase
     end
   end
+
+  // ROOM FOR WAITING PAGES
+  // A queued page waits when the open stripe has no position left for it and no ID can be taken.
+  // A page not yet queued also loses the open stripe to a close that starts while the queue is
+  // empty, so a flush or an idle close that is due counts against it. The eviction port stops at
+  // a page's last beats from that prediction, because its ready comes from a flop.
+  logic [2:0] queued;
+  logic       accepting;
+  logic       close_due;
+  logic [2:0] room;
+  logic [2:0] room_next;
+
+  assign queued = join_write - join_read;
+  assign accepting = open_valid && (state == ALLOC_IDLE || state == ALLOC_JOIN);
+  assign close_due = flush_pending || flush_pulse || quiet_expired
+                     || (idle_time != '0 && quiet_cycles + 16'd1 >= idle_time);
+  assign room = accepting ? 3'd4 - open_pos : 3'd0;
+  assign room_next = (queued == '0 && close_due) ? 3'd0 : room;
+  assign id_stall = !id_available && queued > room;
+  assign next_page_waits = !id_available && queued >= room_next;
 
   assign join_valid = state == ALLOC_JOIN && write_ack;
   assign join_stripe = open_id;

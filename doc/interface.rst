@@ -364,8 +364,11 @@ Completion, failure and retry
   IRQ_STATUS.PROGRAM_FAIL is set and FAIL_STRIPE shows the stripe. Failed stripes wait in the order their
   failures were reported. Each write of CTRL.RETRY sends the oldest waiting one again, with a new flash page
   from the FIFO, ahead of any stripe not yet started. The same data and CRC values are sent.
-- A ``dr_done_valid`` for a stripe with no attempt outstanding is a protocol error and is ignored. A
-  CTRL.RETRY with no failed stripe waiting is ignored.
+- An attempt is outstanding from the cycle after its ``dr_last`` beat until its result is accepted. A
+  ``dr_done_valid`` for a stripe with no attempt outstanding is a protocol error and is ignored. A
+  failed stripe waits from the edge after its failure is accepted, so a CTRL.RETRY written after firmware
+  has seen the failure always finds it. A CTRL.RETRY with no failed stripe waiting is ignored. A stripe
+  counts as started once it has taken its flash page.
 - The completion time (from ``dr_last`` to ``dr_done_valid``) needed for the full rate is stated in the
   Specification, section Slot lifetime and completion time.
 

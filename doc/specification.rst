@@ -66,18 +66,21 @@ Top level
   so each I/O budget sees one flop and one buffer. The ready outputs are ANDed after their flop with the
   domain's raw reset.
 - **Slot check and placement.** Beat 0 of a page and every write-through are broadcast from the port
-  register to the four slices (``chk_*``). The answers come back two cycles later, and the hub decides,
-  one at a time in acceptance order: new slot, overwrite, supersede, absorb or not. A 32-bit free-slot mask
+  register to the four slices (``chk_*``). Each slice answers two cycles later with a mask of its live
+  slots that hold the page. The hub clears the slots that it knows to be releasing or completed, and
+  decides, one at a time in acceptance order: new slot, overwrite, supersede, absorb or not. A 32-bit free-slot mask
   at the top picks the slot of a new page.
 - **Ordered command queue.** Every event that changes a slice's state or reads its data goes to that
   slice through one ordered stream, in acceptance order. The queue is indexed by acceptance cycle and
   presents each event at least 7 cycles after its acceptance edge. Its head stalls while the target slice
   has no write credit or raises ``hold``, and ``ev_ready`` and ``lk_ready`` fall before it can overflow.
-- **Lookup.** Lookups go straight from the port register to the four slices (``lku_*``). The hub combines
-  the four answers and corrects them for events accepted earlier but not yet delivered: the last page start
-  and slots whose release or supersede is still in the queue. The correction covers one page start only,
-  so a page start is not accepted until the previous one has been delivered (Ordering rules). Hits become
-  read commands in the queue.
+- **Lookup.** Lookups go straight from the port register to the four slices (``lku_*``). Each slice
+  answers with a mask of its live slots that hold the page, since a completed copy stays live in its slice
+  until its release arrives there and a newer copy can sit beside it. The hub clears the slots that it knows
+  to be dead, takes the lowest slot left, and corrects the answer for events accepted earlier but not yet
+  delivered: the last page start and slots whose release or supersede is still in the queue. The
+  correction covers one page start only, so a page start is not accepted until the previous one has been
+  delivered (Ordering rules). Hits become read commands in the queue.
 - **Read return.** A global order FIFO of (slice, length) starts the slice at its head (``rd_go``) when
   that slice reports its oldest read not yet started as ready. After a go in cycle c for a request of
   length n, the next go can follow in c+n, so its beats follow with no gap. This holds for the same slice

@@ -7,7 +7,7 @@ protocol models found, and directed tests 1 to 7 are the tests made from their c
 in the Protocol models document. Testbench runs are named by their plusarg. A check marked passes is part
 of a run that passes at commit 30baefd (all ten bench runs pass there), or of the implementation run named
 with it. A check marked planned has no passing run yet. The two models pass at the sizes given in the
-Specification. Rows C1 to C9, after the table, are faults that the implementation runs found.
+Specification. Rows C1 to C18, after the table, are faults that the implementation runs and port-level simulation found.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,82 @@ covering run passes.
        MBIST registers', so the fix lies in the tree, not in delay cells.
      - sign-off's hold in ``shift`` and ``bist`` at FF
      - open
+   * - C10
+     - A CTRL.RETRY that came while the completion handler was still entering a failed stripe's slots found
+       none or part of it: the stripe was not sent, or sent again later with no RETRY for it, on a new flash
+       page, and its later beats carried data of no staged page. One RETRY released every waiting stripe,
+       and the lowest slot's stripe went first, not the oldest failure.
+     - serious
+     - Failed stripes wait as a queue of stripe IDs in report order. Each RETRY grants the head once, and
+       it starts when all its slots are entered.
+     - ``+test=drain_faults`` (retry order, a RETRY right after a failure, random failures with a RETRY
+       for each; the reference model holds the rule in every run)
+     - closed in RTL
+   * - C11
+     - A page evicted again into the slice of its completed copy was missed by lookups for 2 or 3 cycles:
+       the slice named its lowest live match, the old slot whose release was still queued, and the hub
+       dropped it as completed.
+     - serious
+     - Each slice reports every live match as a mask, and the hub clears dead slots before it picks. The
+       slot check is mended the same way.
+     - ``+test=release_race`` (lookups of the page in every cycle after its new beat 0, at D+2 to D+4).
+       The slot check's case is not reached at the ports, since a write-through to the new copy follows its
+       beat 63 and the old release is delivered well before that.
+     - closed in RTL
+   * - C12
+     - After a core reset a BIST start changed nothing on the core side, so no result was posted: the old
+       DONE and PASS stayed and IRQ_STATUS.BIST_DONE never rose. BUSY also read 0 two ``hclk`` cycles
+       before DONE and PASS.
+     - serious
+     - Results post on events (start decided, run ended), not on differences. BUSY is held at ``hclk``
+       until the end-of-run event arrives.
+     - ``+test=bist`` (a start after a core reset, a run stopped by a core reset, BIST_STATUS polled back
+       to back)
+     - closed in RTL
+   * - C13
+     - A program result for a stripe with no attempt outstanding (never taken, waiting for its RETRY, still
+       sending) set PROGRAM_FAIL and FAIL_STRIPE, or released the stripe.
+     - serious
+     - The drain engine marks a stripe's slots from the cycle after its ``dr_last`` until its result, and
+       acts only on marked slots.
+     - ``+test=drain_faults``
+     - closed in RTL
+   * - C14
+     - Credits returned beyond 16 were added, and the 5-bit count wrapped at 32 (17, 20, then 4 beats sent).
+     - serious
+     - The count of credits held at the port saturates at 16.
+     - ``+test=drain_faults``
+     - closed in RTL
+   * - C15
+     - A beat 0 or a write-through was accepted at the edge after beat 63 of a page that must wait for a
+       stripe ID, and with a stripe closing at the same time up to three edges later.
+     - minor
+     - The allocator predicts the wait from the room left for queued pages, and ready falls from the page's
+       last two beats.
+     - ``+test=ordering`` (two direct cases and twelve rounds with a flush near beat 63)
+     - closed in RTL
+   * - C16
+     - FAIL_STRIPE.valid survived a core reset, and STATUS.CORE_IDLE read 1 during and after BIST. A DIR
+       read during BIST ended OKAY with data from the SRAM under test.
+     - minor
+     - A core reset clears FAIL_STRIPE.valid. CORE_IDLE is held low from an accepted start to the next
+       core reset, and a DIR read during BIST ends with ERROR.
+     - ``+test=reset``, ``+test=bist``
+     - closed in RTL
+   * - C17
+     - Flat timing passed ``make signoff`` with negative slack, since its rule failed only on a crash.
+     - minor
+     - ``checks/flat_timing.py`` fails on negative setup or hold slack in any mode and corner.
+     - ``make selftest-flat-negative`` (in CI)
+     - closed
+   * - C18
+     - The BIST select's gap around BIST accesses, which lets ``func`` and ``bist`` hold the select by case
+       analysis, was checked nowhere.
+     - minor
+     - Each SRAM wrapper asserts at least 4 cycles with the select set before every BIST access and after
+       the last.
+     - every bench run (seen to fail with the gap cut to 1 cycle)
+     - closed
 
 Review of the proposed throughput change
 ----------------------------------------

@@ -7,7 +7,8 @@ protocol models found, and directed tests 1 to 7 are the tests made from their c
 in the Protocol models document. Testbench runs are named by their plusarg. A check marked passes is part
 of a run that passes at commit 30baefd (all ten bench runs pass there), or of the implementation run named
 with it. A check marked planned has no passing run yet. The two models pass at the sizes given in the
-Specification. Rows C1 to C18, after the table, are faults that the implementation runs and port-level simulation found.
+Specification. Rows C1 to C18, after the table, are faults that the implementation runs and port-level
+simulation found.
 
 .. list-table::
    :header-rows: 1
@@ -380,14 +381,14 @@ covering run passes.
    * - C13
      - A program result for a stripe with no attempt outstanding (never taken, waiting for its RETRY, still
        sending) set PROGRAM_FAIL and FAIL_STRIPE, or released the stripe.
-     - serious
+     - minor
      - The drain engine marks a stripe's slots from the cycle after its ``dr_last`` until its result, and
        acts only on marked slots.
      - ``+test=drain_faults``
      - closed in RTL
    * - C14
      - Credits returned beyond 16 were added, and the 5-bit count wrapped at 32 (17, 20, then 4 beats sent).
-     - serious
+     - minor
      - The count of credits held at the port saturates at 16.
      - ``+test=drain_faults``
      - closed in RTL

@@ -244,14 +244,25 @@ proc port_clock_pins { exempt } {
   return [dict values $found]
 }
 
-# The project's check judges each corner. The latest arrival over the loaded corners is the slow corner's
-# and the earliest the fast corner's, so both are read: S10, sized on the slow corner alone, met the band
-# there (29.7 ps) and missed it at FF (36.7 ps, u_pending/init_done_reg).
+# The project's check judges each corner in a session of its own, from the late arrival at that corner.
+# A pin's arrival property is the worst over the loaded corners, the slow corner's late one and the fast
+# corner's early one, which S10 met (29.7 ps) while the check read 36.7 ps at FF from the fast corner's late
+# arrivals (u_pending/init_done_reg). Each corner's late arrival is read from its own report instead.
+proc corner_arrival { pin corner } {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\^\) r [^:\s]+:(\S+)} $text -> late] || ![string is double -strict $late] } {
+    error "no rising arrival at [get_full_name $pin] in corner $corner: $text"
+  }
+  return $late
+}
+
 proc port_spread { pins } {
   set worst 0.0
   set late {}
-  foreach property {arrival_max_rise arrival_min_rise} {
-    set arrivals [lmap pin $pins { get_property $pin $property }]
+  foreach corner [dict keys $::repair_corners] {
+    set arrivals [lmap pin $pins { corner_arrival $pin $corner }]
     set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
     foreach pin $pins arrival $arrivals {
       set worst [expr { max($worst, abs($arrival - $mean)) }]
@@ -266,7 +277,7 @@ proc port_spread { pins } {
 if { [info exists eco_port_band] } {
   set port_pins [port_clock_pins $eco_port_exempt]
   lassign [port_spread $port_pins] worst late_pins
-  puts [format "port registers: %d, worst %.1f ps from the mean at SS or FF" [llength $port_pins] $worst]
+  puts [format "port registers: %d, worst %.1f ps from the mean at any corner" [llength $port_pins] $worst]
   set late_leaves {}
   foreach pin $late_pins {
     set driver [net_driver $pin]

@@ -26,6 +26,7 @@ module kill_record
   input logic [STRIPE_ID_BITS-1:0] join_stripe,
   input logic [1:0] join_pos,
   input logic join_blocked,
+  input logic join_waits_next,
   input logic bist_hold,
   input logic [31:0] completed_mask
 );

@@ -948,9 +948,14 @@ engine raises exactly one ``drn_pop`` bit in the cycle that it raises ``meta_val
 beat a fixed two cycles later, so the two are equal outside reset. The slice's drain output gate takes the
 reset from a register of its own, because the slice's reset tree missed that enable by 13.5 ps (run record
 "Slice clock tree, routing and first sign-off", "Run S6"). The slice synthesizes to 50,832 cells and the top
-to 42,766, which moves no size below. The outline
-below is derived from the frozen netlists and replaces the estimates of the die
-outline that follows.
+to 42,766, which moves no size below. A fifth set of changes repairs faults that port-level runs found
+after both levels had been laid out (Design review, rows C10 to C16): retries from a queue of failed
+stripes, program results only for attempts outstanding, credits held at 16, the slices' lookup and slot
+check answers as masks of live matches (seven more slice outputs), the eviction port's stall at the last
+beats of a page that will wait for an ID, and the BIST status, CORE_IDLE, DIR and FAIL_STRIPE fixes in
+the registers. Each has a bench run that failed before it. The slice synthesizes to 50,584 cells and the
+top to 44,035, so both levels are laid out again. The outline below is derived from the frozen netlists of
+the fourth change and replaces the estimates of the die outline that follows.
 
 .. list-table::
    :header-rows: 1

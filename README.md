@@ -17,7 +17,14 @@ directory SRAMs hang from its south edge.*
 
 ## Targets and results
 
-The slice is signed off (SIGNOFF PASS, run S9); the top is not. S9 is the slice built by `make views-slice`
+The RTL was repaired at commit c7867cc for faults that port-level runs found after both levels had been
+laid out (Design review, rows C10 to C16): retries, lookups just after a success, BIST status, program
+results, credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST and FAIL_STRIPE. Every
+layout figure below comes from the RTL before that commit, so neither level is signed off on the RTL as it
+stands. The slice is being laid out again (run S12); the top is not yet. Function, coverage and mutants
+are of the repaired RTL.
+
+Before the repair, the slice was signed off (SIGNOFF PASS, run S9) and the top was not. S9 is the slice built by `make views-slice`
 with the leaf split and the 40 ps input budgets, the ECO stage in its chain, and judged whole by
 `signoff run --record` at commit 4978517 (28 checks passed, none open). T18 is the top on S8's views (main's
 flow at commit 80e94a5 with the split supply pins), judged by seven sign-off checks (power, IR, corners,
@@ -35,7 +42,7 @@ views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier 
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
-| eviction beats per 1000 cycles | 1000 | 981 at seed 1 (988, 1000, 989, 989 at seeds 2 to 5) | bench `+test=workload`; S9's sign-off | open: two proposed changes failed review |
+| eviction beats per 1000 cycles | 1000 | 981 at seed 1 (988, 1000, 989, 989 at seeds 2 to 5 before the repair) | bench `+test=workload` at commit c7867cc | open: two proposed changes failed review |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 44.3 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 34.6 ps (one late leaf), top 157.2 ps (T16) | S9, T19 | open |
@@ -48,34 +55,37 @@ views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier 
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,832 (`ALLOC_ENTRIES` 8), top 42,679 at the flow's synthesis (42,766 at commit e8df61f) | S8, T16 | size check passes (1.5 times, buffers aside); twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 16 of 20 with the second stuck-bit run, slice 29 of 30 and 20 of 20 with the slice bench; every survivor has a formal run (`tb/formal/run.py`, 14 runs): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break | `signoff run --only mutants` on S9 and at commit 1b12db4; formal runs at commit c954b85 | met |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 99.3% and 99.3% | `make ci`, commits f483ad0 and 4be9354 | met, in CI |
-| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs pass on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them | S7, T16 | met |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 15 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; two new top survivors, 17 (a flush in the cycle a waiting page takes its ID) and 107 (the retry queue's read pointer, bit 3), have no test yet | `signoff run --only mutants,coverage` on the RTL of commit c7867cc | met; 17 and 107 open |
+| coverage | 90% of lines and branches | top 99.5% and 99.0%, slice 99.3% and 99.3% | the same run | met, in CI |
+| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs passed on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them (RTL before the repair) | S7, T16 | open until the new layouts |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes, design review, the two protocol models, the reference
-  model, the self-checking bench (twelve runs), a slice-level bench, and a formal run for every surviving
-  mutant (`tb/formal/run.py`, 14 runs).
-- The RTL of both levels at full size, frozen at commit b190a00 with four later changes, each for a failing
-  run (Specification, "Outline at RTL freeze").
+  model, the self-checking bench (eleven runs), a slice-level bench, and a formal run for every surviving
+  mutant of the RTL before the repair (`tb/formal/run.py`, 14 runs).
+- The RTL of both levels at full size, frozen at commit b190a00 with four later changes and the repair of
+  commit c7867cc, each for a failing run (Specification, "Outline at RTL freeze"). The repair's faults each
+  have a bench run that failed on the RTL before it and passes now (Design review, rows C10 to C16).
+- Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
+  corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
-- The slice: S9, built by `make views-slice` with the ECO stage in its chain, gives SIGNOFF PASS in a whole
-  `signoff run` (28 checks, none open; setup +3.1 ps, hold +8.9 ps, clock-pin slew 41.2 ps).
-- `make ci` passes on clean checkouts, most recently on commit 4155417 (9 passed, 0 failed, 24 minutes on
-  four threads, empty HOME); the later commits change records only.
 
 Open (each a row in [signoff/pending](signoff/pending)):
-- Slice: the project's port-register check (34.6 ps against 30 on S9, one late leaf). The ECO stage now
-  sizes such leaves (28.1 ps to its sizing step on S9), not yet through a routed run.
+- Both levels must be laid out again from the repaired RTL and signed off. S9 (slice, SIGNOFF PASS) and
+  T18/T19 (top) predate it.
+- Mutants 17 and 107 of the top survive the bench (the bars are met).
+- Slice: the project's port-register check (34.6 ps against 30 on S9, 36.7 ps at FF on S10). The ECO
+  stage now reads each corner's late arrivals as the check does.
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers
   over the `clk` skew limit (115.9 ps). Its route left 54 markers (43 at T0's south-east corner, one net
   through M6 over T0's west edge) and LVS reads 12 shorts. The top's ECO stage made its timing worse
-  (-196.2 ps routed to -2,541.8 ps in sign-off, 295 slew pins), since its new nets route far from their
-  pins, so the ECO stage is not yet fit for the top's chain. The kit's DRC last ran on T16.
+  (-196.2 ps routed to -2,541.8 ps in sign-off, 295 slew pins); it now adds no buffer and sizes drivers
+  instead, which has not yet run through a routed top. Run T20, with the corner keep-out and the closed
+  west strip, ended at global route with its machine. The kit's DRC last ran on T16.
 - Eviction throughput: 981 beats per 1,000 cycles against 1000. Two proposed changes failed their reviews
   and a third probe reached 999 (record "Eviction throughput"); it stays a listed miss.
 - `make signoff` cannot end in one sitting: its schedule is planned at about 8 hours, since the sign-off

@@ -30,6 +30,12 @@ QUEUE_AGE_EDIT = (
 KILL_RECORD_EDIT = ("rtl/top/esu_decision.sv", "esu_decision",
                     "      kill_delivered_next = 1'b0;", "      kill_delivered_next = 1'b1;")
 
+# A page that opens a stripe clears a pending flush
+FLUSH_JOIN_EDIT = ("rtl/top/esu_stripe_alloc.sv", "esu_stripe_alloc",
+                   "            alloc_count <= alloc_count + 7'd1;\n            state <= ALLOC_JOIN;",
+                   "            alloc_count <= alloc_count + 7'd1;\n            flush_pending <= 1'b0;\n"
+                   "            state <= ALLOC_JOIN;")
+
 PROOFS = [
     {
         "name": "quiet_count",
@@ -142,6 +148,28 @@ PROOFS = [
         "harness": "kill_record.sv",
         "rtl": ["rtl/esu_pkg.sv", "rtl/top/esu_decision.sv"],
         "edit": KILL_RECORD_EDIT,
+        "defines": ["CHECK_MUTANT"],
+        "expect": "FAIL",
+    },
+    {
+        "name": "flush_join",
+        "mutant": 17,
+        "top": "flush_join",
+        "harness": "flush_join.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/top/esu_stripe_alloc.sv"],
+        "edit": FLUSH_JOIN_EDIT,
+        "expect": "PASS",
+    },
+    {
+        "name": "flush_join_mutant",
+        "mode": "bmc",
+        "engine": "abc bmc3",
+        "depth": 40,
+        "mutant": 17,
+        "top": "flush_join",
+        "harness": "flush_join.sv",
+        "rtl": ["rtl/esu_pkg.sv", "rtl/top/esu_stripe_alloc.sv"],
+        "edit": FLUSH_JOIN_EDIT,
         "defines": ["CHECK_MUTANT"],
         "expect": "FAIL",
     },

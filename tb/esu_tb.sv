@@ -354,7 +354,7 @@ module esu_tb;
       "ordering": watchdog_cycles = 125000;
       "collisions": watchdog_cycles = 80000;
       "reset": watchdog_cycles = 50000;
-      "drain_faults": watchdog_cycles = 100000;
+      "drain_faults": watchdog_cycles = 120000;
       "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
       "bist": watchdog_cycles = 45000;
@@ -2447,6 +2447,7 @@ module esu_tb;
     wait_core_registers();
     results_without_attempt();
     credits_beyond_limit();
+    retry_queue();
     retry_order();
     retry_after_failure();
     retry_traffic();
@@ -2559,6 +2560,43 @@ module esu_tb;
       @(negedge clk);
       waited++;
     end
+  endtask
+
+  // RETRY QUEUE
+  // Sixteen one-page stripes fail one after another and all wait. Each RETRY must send the oldest
+  // of them and nothing else. The RETRYs are spread over a few cycles, so each lands at a different
+  // phase of the drain engine.
+  task automatic retry_queue();
+    esu_stripe failed [$];
+    int first_id;
+    int waited = 0;
+    drain_everything();
+    first_id = model.stripe_count % STRIPE_IDS;
+    for (int i = 0; i < 16; i++) begin
+      u_fail.arm((first_id + i) % STRIPE_IDS);
+    end
+    for (int i = 0; i < 16; i++) begin
+      one_page_stripe();
+      failed.push_back(model.by_id[(first_id + i) % STRIPE_IDS]);
+    end
+    while (!model.retry_waiting(failed[15]) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 4000) check_fail("testbench: the sixteenth stripe did not fail");
+
+    foreach (failed[i]) begin
+      cycles(random_below(4));
+      retry();
+      wait_attempts(failed[i], 2, 600);
+      if (failed[i].attempts != 2) begin
+        check_fail($sformatf("stripe %0d, the oldest of %0d failed stripes waiting, not sent on a RETRY", failed[i].id, 16 - i));
+      end
+      for (int k = i + 1; k < 16; k++) begin
+        if (failed[k].attempts != 1) check_fail($sformatf("stripe %0d sent on the RETRY for stripe %0d", failed[k].id, failed[i].id));
+      end
+    end
+    drain_everything();
   endtask
 
   // RETRY ORDER

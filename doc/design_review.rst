@@ -7,7 +7,7 @@ protocol models found, and directed tests 1 to 7 are the tests made from their c
 in the Protocol models document. Testbench runs are named by their plusarg. A check marked passes is part
 of a run that passes at commit 30baefd (all ten bench runs pass there), or of the implementation run named
 with it. A check marked planned has no passing run yet. The two models pass at the sizes given in the
-Specification. Rows C1 to C18, after the table, are faults that the implementation runs and port-level
+Specification. Rows C1 to C19, after the table, are faults that the implementation runs and port-level
 simulation found.
 
 .. list-table::
@@ -421,6 +421,17 @@ covering run passes.
      - Each SRAM wrapper asserts at least 4 cycles with the select set before every BIST access and after
        the last.
      - every bench run (seen to fail with the gap cut to 1 cycle)
+     - closed
+   * - C19
+     - Two new top mutants survived the bench on the repaired RTL: 107 (the retry queue's read pointer,
+       bit 3) shows only with more than eight failed stripes waiting, and 17 (a flush lost in the cycle a
+       queued page takes a new stripe ID) needs the flush to reach the allocator in that one cycle, which a
+       write over AHB cannot aim at.
+     - minor
+     - A bench case in which sixteen failed stripes wait and are retried one at a time (it catches 107 on
+       sign-off's mutated build; each RETRY has about an even chance to show it, so a miss is about 1 in
+       128), and a formal run of the allocator for the rule that 17 breaks.
+     - ``+test=drain_faults``, ``tb/formal/run.py`` runs ``flush_join`` and ``flush_join_mutant``
      - closed
 
 Review of the proposed throughput change

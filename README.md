@@ -55,7 +55,7 @@ views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier 
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,832 (`ALLOC_ENTRIES` 8), top 42,679 at the flow's synthesis (42,766 at commit e8df61f) | S8, T16 | size check passes (1.5 times, buffers aside); twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 15 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; two new top survivors, 17 (a flush in the cycle a waiting page takes its ID) and 107 (the retry queue's read pointer, bit 3), have no test yet | `signoff run --only mutants,coverage` on the RTL of commit c7867cc | met; 17 and 107 open |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 15 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; of the two new top survivors, 17 (a flush in the cycle a queued page takes its ID, which the ports cannot aim at) is caught by the formal run `flush_join`, and 107 (the retry queue's read pointer, bit 3) by a bench case with sixteen failed stripes waiting at once, added after that run | `signoff run --only mutants,coverage` on the RTL of commit c7867cc; the new case's catch of 107 on sign-off's mutated build | met |
 | coverage | 90% of lines and branches | top 99.5% and 99.0%, slice 99.3% and 99.3% | the same run | met, in CI |
 | memory BIST | passes in simulation on the final netlist | all 22 gate-level runs passed on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them (RTL before the repair) | S7, T16 | open until the new layouts |
 
@@ -77,7 +77,6 @@ Closed:
 Open (each a row in [signoff/pending](signoff/pending)):
 - Both levels must be laid out again from the repaired RTL and signed off. S9 (slice, SIGNOFF PASS) and
   T18/T19 (top) predate it.
-- Mutants 17 and 107 of the top survive the bench (the bars are met).
 - Slice: the project's port-register check (34.6 ps against 30 on S9, 36.7 ps at FF on S10). The ECO
   stage now reads each corner's late arrivals as the check does.
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers

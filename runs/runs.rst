@@ -360,6 +360,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers after the ECO's reroute of 19 nets
      - SIGNOFF PASS, 28 checks; sign-off's port-register skew 41.6 ps; the project's port-register check 29.7 ps at SS, 34.8 TT, 36.7 FF against 30 (record "Run S10")
+   * - S12
+     - slice
+     - detailed route, in progress (the repaired RTL of commit c7867cc, ``make views-slice`` on ten threads; the ECO stage reads each corner's port-register arrivals)
+     - -4.6 at global route; -2.1 after the tree
+     - -4.6 at global route
+     - +16.7 FF at global route
+     - 0
+     - 26,420 after the first pass, 2 in the ninth
+     - 50,584 cells at synthesis, 56.3% after placement; the ECO stage, views and sign-off not yet run (record "Run S12")
    * - T20
      - top
      - global route, not finished (commit a703833's flow on S9's views; corner keep-out and the west strip closed)

@@ -21,7 +21,8 @@ The RTL was repaired at commit c7867cc for faults that port-level runs found aft
 laid out (Design review, rows C10 to C16): retries, lookups just after a success, BIST status, program
 results, credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST and FAIL_STRIPE. Every
 layout figure below comes from the RTL before that commit, so neither level is signed off on the RTL as it
-stands. The slice is being laid out again (run S12); the top is not yet. Function, coverage and mutants
+stands. The slice is being laid out again (run S12, routed to 2 router markers in its detailed route's
+ninth pass when these figures were written; record "Run S12"); the top is not yet. Function, coverage and mutants
 are of the repaired RTL.
 
 Before the repair, the slice was signed off (SIGNOFF PASS, run S9) and the top was not. S9 is the slice built by `make views-slice`
@@ -55,7 +56,7 @@ views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier 
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
 | cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,832 (`ALLOC_ENTRIES` 8), top 42,679 at the flow's synthesis (42,766 at commit e8df61f) | S8, T16 | size check passes (1.5 times, buffers aside); twice the estimates |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 15 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; of the two new top survivors, 17 (a flush in the cycle a queued page takes its ID, which the ports cannot aim at) is caught by the formal run `flush_join`, and 107 (the retry queue's read pointer, bit 3) by a bench case with sixteen failed stripes waiting at once, added after that run | `signoff run --only mutants,coverage` on the RTL of commit c7867cc; the new case's catch of 107 on sign-off's mutated build | met |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; of the two new top survivors, 17 (a flush in the cycle a queued page takes its ID, which the ports cannot aim at) is caught by the formal run `flush_join`, and 107 (the retry queue's read pointer, bit 3) by a bench case with sixteen failed stripes waiting at once | `make ci` on a clean checkout of commit 109aa2a | met, in CI |
 | coverage | 90% of lines and branches | top 99.5% and 99.0%, slice 99.3% and 99.3% | the same run | met, in CI |
 | memory BIST | passes in simulation on the final netlist | all 22 gate-level runs passed on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them (RTL before the repair) | S7, T16 | open until the new layouts |
 
@@ -70,6 +71,8 @@ Closed:
   have a bench run that failed on the RTL before it and passes now (Design review, rows C10 to C16).
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
+- `make ci` passes on clean checkouts, most recently on commit 109aa2a (9 passed, 0 failed, 48 minutes on
+  four threads beside a slice route on ten, empty HOME); the later commits change records only.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").

@@ -54,6 +54,55 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_place $inst]
 }
 
+# A master with the same outline, pin shapes and obstructions on routing and cut layers as another (in this kit,
+# the same cell in another Vt) can take its place with no cell moved and no wire changed. Such a swap keeps its nets' routed wires, and so
+# their extracted parasitics: in run S12 every Vt swap had its nets routed again, a 27-load net among them, and the
+# stage's estimate of those nets read 25 ps better than the routed result.
+set footprints {}
+proc master_footprint { master } {
+  global footprints
+  set name [$master getName]
+  if { [dict exists $footprints $name] } {
+    return [dict get $footprints $name]
+  }
+  set shapes [list size [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend boxes [list [expr { $layer eq "NULL" ? "via" : [$layer getName] }] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [$mterm getSigType] [lsort $boxes]]
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getType] ni {ROUTING CUT} } {
+      continue   ;# implant layers, which mark the Vt and which no router reads
+    }
+    lappend boxes [list [expr { $layer eq "NULL" ? "via" : [$layer getName] }] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [list obstructions [lsort $boxes]]
+  dict set footprints $name $shapes
+  return $shapes
+}
+
+# 1 if the cell has only changed its master for one of the same footprint, in its old place.
+proc swapped_in_place { inst } {
+  global cells_before
+  set before [dict get $cells_before [$inst getName]]
+  set now [cell_place $inst]
+  if { [lrange $before 1 end] ne [lrange $now 1 end] || [lindex $before 0] eq [lindex $now 0] } {
+    return 0
+  }
+  set old [[ord::get_db] findMaster [lindex $before 0]]
+  return [expr { [master_footprint $old] eq [master_footprint [$inst getMaster]] }]
+}
+
 # GLOBAL ROUTER
 # The nets that this stage changes are routed globally as in the routing stage: with its layer adjustments,
 # and at the top with the slices open to the router.
@@ -430,10 +479,28 @@ if { $eco_buffers } {
 # SETUP
 # Hold cells stay, since the paths that miss setup by a few ps are the same inputs whose hold they mend.
 # Without eco_buffers, setup is repaired by sizing and Vt alone.
-if { $eco_buffers } {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-} else {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning
+# The repair judges each net it touches on estimated wires. A Vt swap keeps its nets' wires (see above), so after
+# each round the extraction is read again and the repair runs once more on what those nets will be when routed.
+proc read_parasitics_again { } {
+  estimate_parasitics -placement
+  foreach corner [dict keys $::repair_corners] {
+    read_spef -corner $corner $::spef
+  }
+  read_constraints 1
+  set_propagated_clock [all_clocks]
+}
+for { set round 1 } { $round <= $eco_setup_rounds } { incr round } {
+  if { $eco_buffers } {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  } else {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  }
+  read_parasitics_again
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "setup repair, round %d: worst setup slack %.1f ps with the extraction read again" $round $worst]
+  if { $worst >= $eco_setup_margin } {
+    break
+  }
 }
 
 # HOLD AT THE ENDPOINT'S PIN
@@ -484,6 +551,7 @@ for { set round 1 } { $round <= $eco_hold_rounds } { incr round } {
     break
   }
 }
+read_parasitics_again
 hold_held_ports
 set_dont_use $dont_use
 report_corners 5_4_eco_edits
@@ -491,10 +559,16 @@ report_corners 5_4_eco_edits
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move.
 set changed {}
+set swapped {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_place $inst] } {
+  if { [dict exists $cells_before $name] && [dict get $cells_before $name] ne [cell_place $inst] \
+         && [swapped_in_place $inst] } {
+    lappend swapped $inst
+  }
+  if { ![dict exists $cells_before $name] || ([dict get $cells_before $name] ne [cell_place $inst] \
+                                                && $inst ni $swapped) } {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
@@ -527,6 +601,9 @@ foreach inst $changed {
   }
 }
 set report [open $build_dir/reports/5_4_eco_changes.rpt w]
+foreach inst $swapped {
+  puts $report "cell [$inst getName]: [dict get $cells_before [$inst getName]] -> [cell_place $inst], same footprint, wires kept"
+}
 foreach inst $changed {
   set name [$inst getName]
   if { [dict exists $cells_before $name] } {
@@ -543,7 +620,7 @@ dict for {name net} $reroute {
   }
 }
 close $report
-puts "[llength $changed] cells new, resized or moved; [dict size $reroute] nets routed again"
+puts "[llength $changed] cells new, resized or moved; [llength $swapped] swapped in place with their wires kept; [dict size $reroute] nets routed again"
 global_route -end_incremental
 connect_supplies
 check_supplies

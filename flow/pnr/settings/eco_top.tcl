@@ -4,6 +4,7 @@ set eco_clock_corner typical
 set eco_clock_slew 57                          ;# ps on a clock pin at typical, 5% under the kit's 60
 set eco_clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}   ;# a clock driver that cannot be split is sized up this list
 set eco_setup_margin 3                         ;# ps at SS
+set eco_setup_rounds 2                         ;# setup repairs, the extraction read again after each
 set eco_buffers 0                              ;# no new buffers for slew or setup: their nets found no room in the full spine (run T19)
 set eco_slew_limit 320                         ;# ps, the kit's max_transition, less eco_slew_margin, for sizing drivers
 set eco_slew_rounds 3

@@ -476,11 +476,8 @@ if { $eco_buffers } {
   set_propagated_clock [all_clocks]
 }
 
-# SETUP
-# Hold cells stay, since the paths that miss setup by a few ps are the same inputs whose hold they mend.
-# Without eco_buffers, setup is repaired by sizing and Vt alone.
-# The repair judges each net it touches on estimated wires. A Vt swap keeps its nets' wires (see above), so after
-# each round the extraction is read again and the repair runs once more on what those nets will be when routed.
+# Edits leave the estimator in a state that no repair command accepts (EST-0104): every net is estimated and the
+# extraction read again, so that nets with their wires kept read as extracted.
 proc read_parasitics_again { } {
   estimate_parasitics -placement
   foreach corner [dict keys $::repair_corners] {
@@ -489,6 +486,63 @@ proc read_parasitics_again { } {
   read_constraints 1
   set_propagated_clock [all_clocks]
 }
+
+# HOLD CELLS THAT SETUP NEEDS BACK
+# The routing stages put hold cells in front of endpoints on estimated wires. On the routed extraction some of
+# them cost setup that hold does not need: in run S12 the worst setup endpoint, u_drain/drn_data[49], missed by
+# 19.2 ps at SS behind an HB4xp67 of 81.5 ps while its hold at FF had 49.9 ps to spare. Where an endpoint
+# misses the setup margin behind such a cell, the cell takes the fastest of the hold cells that keeps the
+# endpoint's hold margin at every corner, and keeps its own where none does.
+set hold_cells_eased 0
+unset_dont_use [get_lib_cells $eco_hold_cells]
+set names {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $eco_setup_margin] {
+  set pin [get_property $path endpoint]
+  if { ![get_property $pin is_port] } {
+    lappend names [get_full_name $pin]
+  }
+}
+free_held_ports   ;# hold is judged with the test ports free, as in the hold repair below
+foreach name [lsort -unique $names] {
+  set pin [get_pins $name]
+  set cell [net_driver $pin]
+  if { $cell eq "NULL" || ![regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$cell getName]] } {
+    continue
+  }
+  set kept [[$cell getMaster] getName]
+  set position [lsearch -exact $eco_hold_cells $kept]
+  if { $position <= 0 } {
+    continue
+  }
+  set setup_before [get_property $pin slack_max]
+  set hold_before [get_property $pin slack_min]
+  set chosen $kept
+  foreach master [lrange $eco_hold_cells 0 [expr { $position - 1 }]] {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    if { [get_property $pin slack_min] >= $eco_hold_margin } {
+      set chosen $master
+      break
+    }
+  }
+  if { $chosen eq $kept } {
+    $cell swapMaster [[ord::get_db] findMaster $kept]
+    continue
+  }
+  incr hold_cells_eased
+  puts [format "hold cell %s at %s: %s -> %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [$cell getName] $name \
+    $kept $chosen $setup_before [get_property $pin slack_max] $hold_before [get_property $pin slack_min]]
+}
+hold_held_ports
+set_dont_use $dont_use
+puts "$hold_cells_eased hold cells in front of setup misses made faster"
+read_parasitics_again
+
+# SETUP
+# Hold cells stay, since the paths that miss setup by a few ps are the same inputs whose hold they mend.
+# Without eco_buffers, setup is repaired by sizing and Vt alone.
+# The repair judges each net it touches on estimated wires. A Vt swap keeps its nets' wires (see above), so after
+# each round the extraction is read again and the repair runs once more on what those nets will be when routed.
 for { set round 1 } { $round <= $eco_setup_rounds } { incr round } {
   if { $eco_buffers } {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal

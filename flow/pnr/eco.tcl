@@ -490,9 +490,10 @@ proc read_parasitics_again { } {
 # HOLD CELLS THAT SETUP NEEDS BACK
 # The routing stages put hold cells in front of endpoints on estimated wires. On the routed extraction some of
 # them cost setup that hold does not need: in run S12 the worst setup endpoint, u_drain/drn_data[49], missed by
-# 19.2 ps at SS behind an HB4xp67 of 81.5 ps while its hold at FF had 49.9 ps to spare. Where an endpoint
-# misses the setup margin behind such a cell, the cell takes the fastest of the hold cells that keeps the
-# endpoint's hold margin at every corner, and keeps its own where none does.
+# 19.2 ps at SS behind an HB4xp67 of 81.5 ps while its hold at FF had 49.9 ps to spare, and drn_data[3], [35]
+# and [44] had such a cell two gates before the register. Each hold cell within eco_hold_cell_levels of an
+# endpoint that misses the setup margin takes the fastest of the hold cells that keeps the hold margin of every
+# path through it, and keeps its own where none does.
 set hold_cells_eased 0
 unset_dont_use [get_lib_cells $eco_hold_cells]
 set names {}
@@ -504,23 +505,54 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
   }
 }
 free_held_ports   ;# hold is judged with the test ports free, as in the hold repair below
-foreach name [lsort -unique $names] {
-  set pin [get_pins $name]
-  set cell [net_driver $pin]
-  if { $cell eq "NULL" || ![regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$cell getName]] } {
-    continue
+set hold_cells {}
+# The cells up to a number of gates before a pin, walked back through the drivers of each cell's inputs.
+proc fanin_cells { pin levels } {
+  set cells {}
+  set front [list [net_driver $pin]]
+  for { set level 0 } { $level < $levels } { incr level } {
+    set next {}
+    foreach inst $front {
+      if { $inst eq "NULL" || [dict exists $cells [$inst getName]] } {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+          foreach other [[$iterm getNet] getITerms] {
+            if { [$other isOutputSignal] } {
+              lappend next [$other getInst]
+            }
+          }
+        }
+      }
+    }
+    set front $next
   }
+  return [dict values $cells]
+}
+foreach name [lsort -unique $names] {
+  foreach inst [fanin_cells [get_pins $name] $eco_hold_cell_levels] {
+    if { [regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$inst getName]] \
+           && [lsearch -exact $eco_hold_cells [[$inst getMaster] getName]] > 0 } {
+      dict set hold_cells [$inst getName] [list $inst [get_cells [$inst getName]]]
+    }
+  }
+}
+dict for {name entry} $hold_cells {
+  lassign $entry cell sta_cell
   set kept [[$cell getMaster] getName]
   set position [lsearch -exact $eco_hold_cells $kept]
-  if { $position <= 0 } {
-    continue
+  set output [get_pins -of_objects $sta_cell -filter "direction == output"]
+  set setup_before [get_property $output slack_max]
+  set hold_before [get_property $output slack_min]
+  if { $setup_before >= $eco_setup_margin } {
+    continue   ;# on a branch of the cone off the missing paths
   }
-  set setup_before [get_property $pin slack_max]
-  set hold_before [get_property $pin slack_min]
   set chosen $kept
   foreach master [lrange $eco_hold_cells 0 [expr { $position - 1 }]] {
     $cell swapMaster [[ord::get_db] findMaster $master]
-    if { [get_property $pin slack_min] >= $eco_hold_margin } {
+    if { [get_property $output slack_min] >= $eco_hold_margin } {
       set chosen $master
       break
     }
@@ -530,13 +562,14 @@ foreach name [lsort -unique $names] {
     continue
   }
   incr hold_cells_eased
-  puts [format "hold cell %s at %s: %s -> %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [$cell getName] $name \
-    $kept $chosen $setup_before [get_property $pin slack_max] $hold_before [get_property $pin slack_min]]
+  puts [format "hold cell %s: %s -> %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps through it" $name \
+    $kept $chosen $setup_before [get_property $output slack_max] $hold_before [get_property $output slack_min]]
 }
 hold_held_ports
 set_dont_use $dont_use
-puts "$hold_cells_eased hold cells in front of setup misses made faster"
+puts "$hold_cells_eased of [dict size $hold_cells] hold cells in front of setup misses made faster"
 read_parasitics_again
+puts [format "worst setup slack %.1f ps with the extraction read again" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # SETUP
 # Hold cells stay, since the paths that miss setup by a few ps are the same inputs whose hold they mend.

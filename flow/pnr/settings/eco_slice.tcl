@@ -9,6 +9,7 @@ set eco_buffers 1                              ;# slew and setup repaired with n
 set eco_hold_margin 10                         ;# ps at FF: run S12 read one SI pin 11 ps worse routed, behind a leaf that a split's new wire slowed
 set eco_hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}   ;# tried in turn at an endpoint's pin
 set eco_hold_rounds 3
+set eco_hold_cell_levels 4                      ;# gates before a setup miss searched for hold cells that cost it
 set eco_hold_setup_slack 30                    ;# ps of setup slack an endpoint needs before it gets a cell for hold
 set eco_displacement {10 10}                   ;# um, legalization of new and resized cells
 set eco_route_attempts 3                       ;# detailed routes, each after DRT-1231 names a pin without access

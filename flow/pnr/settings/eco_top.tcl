@@ -11,6 +11,7 @@ set eco_slew_rounds 3
 set eco_hold_margin 3                          ;# ps at FF
 set eco_hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}   ;# tried in turn at an endpoint's pin
 set eco_hold_rounds 3
+set eco_hold_cell_levels 4                      ;# gates before a setup miss searched for hold cells that cost it
 set eco_hold_setup_slack 30                    ;# ps of setup slack an endpoint needs before it gets a cell for hold
 set eco_displacement {20 20}                   ;# um, legalization of new and resized cells over the wider top rows
 set eco_route_attempts 3                       ;# detailed routes, each after DRT-1231 names a pin without access

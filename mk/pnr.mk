@@ -51,7 +51,7 @@ floorplan-slice: $(SLICE_DIR)/3_pdn.odb
 place-slice: $(SLICE_DIR)/4_place.odb
 route-slice: $(SLICE_DIR)/6_final.gds
 views-slice: $(SLICE_DIR)/views/esu_slice.lef
-eco-slice: $(SLICE_DIR)/5_4_eco.odb
+eco-slice: $(SLICE_DIR)/5_5_eco.odb
 
 $(eval $(call signature,slice-init,$(PNR_COMMON) flow/pnr/settings/esu_slice.tcl flow/pnr/init.tcl $(SLICE_CONSTRAINTS)))
 $(eval $(call signature,slice-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pins.py))
@@ -117,8 +117,16 @@ $(SLICE_DIR)/5_3_droute.spef: $(SLICE_DIR)/5_3_droute.odb $(BUILD)/sig/slice-ext
 $(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/5_3_droute.odb $(SLICE_DIR)/5_3_droute.spef $(BUILD)/sig/slice-eco.sha
 	$(call stage,esu_slice,5_4_eco,$(OPENROAD) flow/pnr/eco.tcl)
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_4_eco.odb $(BUILD)/sig/slice-final.sha
-	$(call stage,esu_slice,6_final,$(OPENROAD) flow/pnr/final.tcl)
+# A second ECO pass on the extraction of the first pass's routed result, since the first judged its own
+# changes on estimates. It routes nothing when it changes nothing.
+$(SLICE_DIR)/5_4_eco.spef: $(SLICE_DIR)/5_4_eco.odb $(BUILD)/sig/slice-extract.sha
+	$(call stage,esu_slice,5_4_extract,EXTRACT_IN=5_4_eco $(OPENROAD) flow/pnr/extract.tcl)
+
+$(SLICE_DIR)/5_5_eco.odb: $(SLICE_DIR)/5_4_eco.odb $(SLICE_DIR)/5_4_eco.spef $(BUILD)/sig/slice-eco.sha
+	$(call stage,esu_slice,5_5_eco,ECO_IN=5_4_eco ECO_OUT=5_5_eco $(OPENROAD) flow/pnr/eco.tcl)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_5_eco.odb $(BUILD)/sig/slice-final.sha
+	$(call stage,esu_slice,6_final,FINAL_IN=5_5_eco $(OPENROAD) flow/pnr/final.tcl)
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb $(BUILD)/sig/gds.sha
 	$(call gds,esu_slice,$(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef),,fakeram_256x128 fakeram_256x64)

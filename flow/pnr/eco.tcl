@@ -8,11 +8,22 @@ set repair_corners $eco_corners
 # session of its own, sign-off's (ECO_SPEF) or the extraction stage's. ASAP7 has one set of extraction rules, so
 # one file serves every corner. The wires are estimated first, so that the nets this stage changes are estimated
 # again while the others keep their extracted values.
-read_db $build_dir/5_3_droute.odb
+# The stage reads the routed database named by ECO_IN and writes ECO_OUT: the routing stage's, or at the slice a
+# first pass's, whose own changes were judged on estimates (run S13: a clock leaf read 48.6 ps there and 73.0 ps
+# on the extraction of the rerouted result, and one scan-in pin missed hold by 4.8 ps).
+set eco_in 5_3_droute
+set eco_out 5_4_eco
+if { [info exists ::env(ECO_IN)] } {
+  set eco_in $::env(ECO_IN)
+}
+if { [info exists ::env(ECO_OUT)] } {
+  set eco_out $::env(ECO_OUT)
+}
+read_db $build_dir/$eco_in.odb
 read_corner_timing
 set_parasitic_estimate
 estimate_parasitics -placement
-set spef $build_dir/5_3_droute.spef
+set spef $build_dir/$eco_in.spef
 if { [info exists ::env(ECO_SPEF)] } {
   set spef $::env(ECO_SPEF)
 }
@@ -24,7 +35,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
-report_corners 5_4_eco_before
+report_corners ${eco_out}_before
 
 # DATABASE BEFORE THE EDITS
 # Every net is recorded with the pins it connects and every cell with its master and place, so that the nets
@@ -116,11 +127,11 @@ global_route -start_incremental
 
 # MARKERS LEFT BY THE ROUTER
 # The routing stage bounds its passes, so the nets that meet in a marker of its last pass are routed again here.
-set drc_report $build_dir/reports/5_3_droute_drc.rpt
-if { ![file exists $drc_report] } {
-  error "$drc_report is missing"
+set input_drc_report $build_dir/reports/${eco_in}_drc.rpt
+if { ![file exists $input_drc_report] } {
+  error "$input_drc_report is missing"
 }
-set report [open $drc_report]
+set report [open $input_drc_report]
 set text [read $report]
 close $report
 set marker_nets {}
@@ -641,7 +652,7 @@ for { set round 1 } { $round <= $eco_hold_rounds } { incr round } {
 read_parasitics_again
 hold_held_ports
 set_dont_use $dont_use
-report_corners 5_4_eco_edits
+report_corners ${eco_out}_edits
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move.
@@ -687,7 +698,7 @@ foreach inst $changed {
     }
   }
 }
-set report [open $build_dir/reports/5_4_eco_changes.rpt w]
+set report [open $build_dir/reports/${eco_out}_changes.rpt w]
 foreach inst $swapped {
   puts $report "cell [$inst getName]: [dict get $cells_before [$inst getName]] -> [cell_place $inst], same footprint, wires kept"
 }
@@ -738,10 +749,13 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $detoured] 0 9] {
 # The router keeps every net that still has its wire and routes the others. On a routed database it can stop with
 # DRT-1231 on a pin of a net that was not touched: that net loses its wire too and the route starts again.
 # With nothing changed the route is skipped, since its first passes walk the whole die (16 minutes each on the
-# slice).
-set drc_report $build_dir/reports/5_4_eco_drc.rpt
+# slice), and the input's markers stand as the stage's.
+set drc_report $build_dir/reports/${eco_out}_drc.rpt
 file delete $drc_report
-set route_log $build_dir/logs/5_4_eco_route.log
+if { [dict size $reroute] == 0 } {
+  file copy $input_drc_report $drc_report
+}
+set route_log $build_dir/logs/${eco_out}_route.log
 for { set attempt 1 } { [dict size $reroute] > 0 } { incr attempt } {
   if { ![catch { tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 \
                                         -droute_end_iter $repair_passes] } message] } {
@@ -765,6 +779,10 @@ for { set attempt 1 } { [dict size $reroute] > 0 } { incr attempt } {
 }
 
 # ROUTER CHECKS
+# A route that ends clean may write no report: an empty one stands for it, for a later pass to read.
+if { ![file exists $drc_report] } {
+  close [open $drc_report w]
+}
 set markers 0
 if { [file exists $drc_report] } {
   set report [open $drc_report]
@@ -773,4 +791,4 @@ if { [file exists $drc_report] } {
 }
 puts "router DRC markers: $markers"
 check_antennas
-save_stage 5_4_eco
+save_stage $eco_out

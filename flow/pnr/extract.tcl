@@ -1,5 +1,10 @@
 source flow/pnr/common.tcl
-read_db $build_dir/5_3_droute.odb
+# The routed database named by EXTRACT_IN: the routing stage's, or a first ECO pass's.
+set extract_in 5_3_droute
+if { [info exists ::env(EXTRACT_IN)] } {
+  set extract_in $::env(EXTRACT_IN)
+}
+read_db $build_dir/$extract_in.odb
 
 # VIA RESISTANCE
 # The technology LEF gives the cuts no resistance. Sign-off extracts with the kit's, so the same values are set
@@ -16,5 +21,5 @@ close $table
 # A session of its own, since extraction rewrites every wire of the database, which is not written back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_3_droute.spef.new
-file rename -force $build_dir/5_3_droute.spef.new $build_dir/5_3_droute.spef
+write_spef $build_dir/$extract_in.spef.new
+file rename -force $build_dir/$extract_in.spef.new $build_dir/$extract_in.spef

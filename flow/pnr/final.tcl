@@ -1,5 +1,10 @@
 source flow/pnr/common.tcl
-load_routed_stage $build_dir/5_4_eco.odb
+# The last ECO pass's database: FINAL_IN, or the one pass's.
+set final_in 5_4_eco
+if { [info exists ::env(FINAL_IN)] } {
+  set final_in $::env(FINAL_IN)
+}
+load_routed_stage $build_dir/$final_in.odb
 set block [ord::get_db_block]
 
 # FILL

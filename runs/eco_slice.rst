@@ -2,14 +2,21 @@ Slice ECO stage
 ===============
 
 The ECO stage mends the last sign-off misses of a routed slice at their own pins, on the routed database,
-and the final stage fills and streams its result. ``make eco-slice`` runs two sessions:
+and the final stage fills and streams its result. ``make eco-slice`` runs four sessions, the stage twice:
 
 =============  ====================  ==============================================================
 stage          script                what it does
 =============  ====================  ==============================================================
 5_3_extract    ``extract.tcl``       extraction of ``5_3_droute.odb`` with the kit's via resistances
 5_4_eco        ``eco.tcl``           the edits, legalization and the route of the changed nets
+5_4_extract    ``extract.tcl``       extraction of ``5_4_eco.odb`` (``EXTRACT_IN``)
+5_5_eco        ``eco.tcl``           the same stage again on that extraction (``ECO_IN``,
+                                     ``ECO_OUT``); the final stage reads its result (``FINAL_IN``)
 =============  ====================  ==============================================================
+
+The first pass judges its own changes on estimated wires; the second reads them routed and extracted. In
+run S13 the first pass missed a hold of -4.8 ps at FF that the second pass of run S14 found and mended
+(records "Run S13" and "Run S14"). A pass that changes nothing routes nothing. The top runs one pass.
 
 Its settings are in ``flow/pnr/settings/eco_slice.tcl`` (``eco_top.tcl`` at the top). ``ECO_SPEF`` names
 sign-off's SPEF of the same database in place of the extraction stage's.
@@ -49,8 +56,12 @@ The stage
 - Clock pins over 57 ps at typical (sign-off's limit is 60) are found by their driver. Where the far pins
   are late because the wire is long, the driver gets a copy at the same level, fed from its input net and
   placed among the registers nearer the late pins. Buffers below the driver stay on it.
-- ``repair_design`` at the stage's 10% slew margin, ``repair_timing -setup`` to 3 ps at SS with the hold cells
-  kept, and a cell in front of the pin of each endpoint under 3 ps of hold (``BUFx2`` first, then the delay
+- Hold cells within four gates before an endpoint under the setup margin take the fastest hold cell that keeps
+  the hold margin on every path through them (run S12's worst setup paths passed an 80 ps hold cell with
+  50 ps of hold to spare). A cell swapped to a master of the same footprint (another Vt) keeps its nets'
+  wires and their extraction, and the extraction is read again after each round of setup repair.
+- ``repair_design`` at the stage's 10% slew margin, ``repair_timing -setup`` to the stage's setup margin at SS (8 ps at the slice)
+  with the hold cells kept, and a cell in front of the pin of each endpoint under the hold margin at FF, 10 ps at the slice (``BUFx2`` first, then the delay
   cells, the smallest that mends hold while setup keeps its margin; three rounds).
 - Unchanged cells are locked around ``detailed_placement``. The nets whose pins or cells changed, and those of
   the routing stage's last markers, lose their wires, ``global_route -end_incremental`` routes them, and

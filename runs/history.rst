@@ -262,6 +262,11 @@ Known weaknesses
   (T19) the stage made timing worse (-196.2 to -2,541.8 ps on the flow's figures): a net it made reads
   150 fF, with routed segments far from its two pins (record "Run T19"). The slice's port-leaf sizing
   (commit d051b33) has run only to its sizing step.
+- The ECO stage judges its own changes on estimated wires, and a clock leaf on a resistive net read 24 ps
+  slower once the net feeding it was routed (run S13). The slice now runs the stage a second time on the
+  extraction of the first pass's result (run S14); the top runs it once. Each pass's route walks the whole
+  slice whatever it changed: S14's second pass routed 8 nets in 54.2 minutes (peak 32.8 GB), which does not
+  fit beside a detailed route of the top in the machine's 47 GB.
 - S8E was placed, routed and repaired with the slice's input min budgets at 0 ps and signed off with
   40 ps; S9 is the first slice built with 40 ps. No top run has used S9's views: T18 used S8's, T19 S8E's.
   S9's global route ran on a copy of ``global_route.tcl`` that held the top's region adjustment (a no-op at
@@ -294,9 +299,6 @@ Known weaknesses
 - S8's tree and global-route databases were kept, with their files' dates moved forward, across a change
   to a comment in ``flow/pnr/cts.tcl`` (commit f483ad0) that would have rebuilt them. The stage's commands
   are the same, and a clean checkout rebuilds them.
-- The Specification (section Clocking) says that the testbench asserts the gap of 4 cycles between the
-  BIST select and the first and last BIST access in every run. The bench holds no such assertion, and the
-  Design review lists it as planned (R11).
 - A run of single-line reads from one slice returns one beat per four cycles.
 - Four write-throughs behind a refill of their page in one bank group can take all its credits and stop the
   command stream for up to about 1,000 cycles (record "Eviction throughput").

@@ -360,15 +360,42 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers after the ECO's reroute of 19 nets
      - SIGNOFF PASS, 28 checks; sign-off's port-register skew 41.6 ps; the project's port-register check 29.7 ps at SS, 34.8 TT, 36.7 FF against 30 (record "Run S10")
+   * - S14
+     - slice
+     - sign-off (S13's first ECO pass, then the second pass of commit a5c41c6 on its extraction; whole ``signoff run -j 6 --record``)
+     - +9.6
+     - 0
+     - +9.4 FF
+     - 0
+     - 0 router markers after the second pass's reroute of 8 nets
+     - SIGNOFF PASS, 28 checks; the project's port-register check 32.6 ps at FF against 30 (record "Run S14")
+   * - S13
+     - slice
+     - sign-off (S12's routed database through the ECO stage of commit cf1144b; whole ``signoff run -j 4 --record``)
+     - +1.5
+     - 0
+     - -4.8 FF (one scan-in pin)
+     - 0
+     - 0 router markers after the ECO's reroute of 145 nets
+     - SIGNOFF FAIL: 27 checks pass, slack fails on hold at ``g_entry[3].data_q[434]``'s scan-in pin, whose capture leaf read 24 ps slower after the ECO's reroute of its input net than the stage estimated (record "Run S13")
    * - S12
      - slice
-     - detailed route, in progress (the repaired RTL of commit c7867cc, ``make views-slice`` on ten threads; the ECO stage reads each corner's port-register arrivals)
-     - -4.6 at global route; -2.1 after the tree
-     - -4.6 at global route
-     - +16.7 FF at global route
+     - final stage and sign-off's timing checks (the repaired RTL of commit c7867cc, ``make views-slice`` on ten threads, flow of commit 6d5c661)
+     - -19.2
+     - not read
+     - -8.1 FF
      - 0
-     - 26,420 after the first pass, 2 in the ninth
-     - 50,584 cells at synthesis, 56.3% after placement; the ECO stage, views and sign-off not yet run (record "Run S12")
+     - 0 after the detailed route (198.7 min, peak 24.7 GB)
+     - 50,584 cells at synthesis, 56.3% after placement; sign-off ``--only parasitics,slack,corners,clocks,electrical``: slack fails, the rest pass; the ECO stage's estimate read +5.4 ps (record "Run S12")
+   * - T21
+     - top
+     - global route (the repaired RTL, flow of commit 6d5c661, on S12's views); a detailed route was started from it and stopped after an hour, for the slice's memory
+     - +1.9 at global route; +10.9 after the tree
+     -
+     - +0.8 FF at global route
+     - 0
+     -
+     - 44,035 cells at synthesis; 9,458.5 um2 of cells (11.6%) after placement, 11,807 um2 (14.4%) after global route's repair (record "Run T21")
    * - T20
      - top
      - global route, not finished (commit a703833's flow on S9's views; corner keep-out and the west strip closed)

@@ -28,15 +28,15 @@ esu_slice,bench_max_resident_stripes,8
 esu_slice,bench_max_staged_pages,30
 esu_slice,bench_max_write_throughs_outstanding,2
 esu_slice,bench_read_beats_per_kcycle,1000
-esu_slice,cell_area_um2,10206.9
+esu_slice,cell_area_um2,10168.2
 esu_slice,core_area_um2,31267.5
 esu_slice,die_area_um2,31627.2
 esu_slice,excepted_endpoints,0
 esu_slice,exceptions,8
-esu_slice,hold_slack_ns,0.008896
+esu_slice,hold_slack_ns,0.009394
 esu_slice,period_ns,0.909
-esu_slice,power_mw,78.3299
-esu_slice,setup_slack_ns,0.003126
-esu_slice,synth_cells,50823
-esu_slice,timed_endpoints,80690
-esu_slice,wire_length_um,639656
+esu_slice,power_mw,78.3485
+esu_slice,setup_slack_ns,0.009562
+esu_slice,synth_cells,50584
+esu_slice,timed_endpoints,80705
+esu_slice,wire_length_um,641230

@@ -19,46 +19,42 @@ directory SRAMs hang from its south edge.*
 
 The RTL was repaired at commit c7867cc for faults that port-level runs found after both levels had been
 laid out (Design review, rows C10 to C16): retries, lookups just after a success, BIST status, program
-results, credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST and FAIL_STRIPE. Every
-layout figure below comes from the RTL before that commit, so neither level is signed off on the RTL as it
-stands. The slice is being laid out again (run S12, routed to 2 router markers in its detailed route's
-ninth pass when these figures were written; record "Run S12"); the top is not yet. Function, coverage and mutants
-are of the repaired RTL.
-
-Before the repair, the slice was signed off (SIGNOFF PASS, run S9) and the top was not. S9 is the slice built by `make views-slice`
-with the leaf split and the 40 ps input budgets, the ECO stage in its chain, and judged whole by
-`signoff run --record` at commit 4978517 (28 checks passed, none open). T18 is the top on S8's views (main's
-flow at commit 80e94a5 with the split supply pins), judged by seven sign-off checks (power, IR, corners,
-parasitics, slack, clocks, electrical). T19 is the top with the port-branch tree and the ECO stage, on
-S8E's views, judged by sign-off's routing, LVS, timing, clocks, electrical and power checks in two runs of
-their own (record "Run T19"). Figures
-marked T16 are the last whole top run's (`make signoff` on a clean checkout of commit a2faad3, on slice S7's
-views). Coverage is from `make ci`. Timing is at SS in the `func` mode. Earlier figures are in the record
-"Run history" ([runs/history.rst](runs/history.rst)).
+results, credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST and FAIL_STRIPE. The slice of
+that RTL is signed off: run S14, the slice built by `make views-slice` and `make route-slice` with two
+passes of the ECO stage, judged whole by `signoff run signoff/esu_slice.toml --record` at commit a5c41c6
+(SIGNOFF PASS, 28 checks passed, none open; record "Run S14"). The top of that RTL is not yet signed off:
+run T21 reached its global route on slice S12's views (record "Run T21"), and its detailed route has not
+finished. Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
+judged by seven sign-off checks (power, IR, corners, parasitics, slack, clocks, electrical); T19 is the top
+with the port-branch tree and the ECO stage, on S8E's views, judged by sign-off's routing, LVS, timing,
+clocks, electrical and power checks in two runs of their own (record "Run T19"); figures marked T16 are the
+last whole top run's (`make signoff` on a clean checkout of commit a2faad3, on slice S7's views). Function,
+coverage and mutants are of the repaired RTL. Coverage is from `make ci`. Timing is at SS in the `func`
+mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/history.rst)).
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +3.1 ps; top -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S9, T18, T19 | slice met; top open |
-| hold | met at every corner and mode | slice +8.9 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S9, T18, T19 | slice met; top open |
+| core clock | 909 ps | slice +9.6 ps; top -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, T18, T19 | slice met; top open |
+| hold | met at every corner and mode | slice +9.4 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, T18, T19 | slice met; top open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
 | eviction beats per 1000 cycles | 1000 | 981 at seed 1 (988, 1000, 989, 989 at seeds 2 to 5 before the repair) | bench `+test=workload` at commit c7867cc | open: two proposed changes failed review |
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
-| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 44.3 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 34.6 ps (one late leaf), top 157.2 ps (T16) | S9, T19 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass; top on M2 to M7: T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S9, T19 | open |
-| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (286.1 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage), 295 in T19 after its ECO stage (on its long new nets) | S9, T18, T19 | slice met; top open |
-| SLVT share | at most 25% of cells | slice 3.71%, top 4.67% | S9, T16 (`make checks`) | met |
-| static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.190% at peak, 0.237% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S9, T18 | met (top in seven checks only) |
-| clock-pin slew | 60 ps at typical | slice 41.2 ps; top passes in sign-off (T19, leaves split to the limit; T18: 178.8 ps on 164 pins) | S9, T19 | met at both levels |
+| I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 37.1 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 32.6 ps at FF, top 157.2 ps (T16) | S14, T19 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T19 | open |
+| slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (287.9 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage), 295 in T19 after its ECO stage (on its long new nets) | S14, T18, T19 | slice met; top open |
+| SLVT share | at most 25% of cells | slice 3.70%, top 4.67% | S14, T16 (`make checks`) | met |
+| static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.197% at peak, 0.246% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S14, T18 | met (top in seven checks only) |
+| clock-pin slew | 60 ps at typical | slice 39.2 ps; top passes in sign-off (T19, leaves split to the limit; T18: 178.8 ps on 164 pins) | S14, T19 | met at both levels |
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | Specification, "Outline at RTL freeze" | met; RTL frozen |
-| die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S8 | within; locked after these runs, so not yet judged |
+| die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S14 | slice within (sign-off's size check, S14); the top not yet judged against the lock |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
-| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,832 (`ALLOC_ENTRIES` 8), top 42,679 at the flow's synthesis (42,766 at commit e8df61f) | S8, T16 | size check passes (1.5 times, buffers aside); twice the estimates |
+| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,584 (`ALLOC_ENTRIES` 8), top 44,035 at the flow's synthesis (repaired RTL) | S14, T21 | slice's size check passes in S14 (1.5 times, buffers aside); the top's not yet judged on the repaired RTL; about twice the estimates |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; of the two new top survivors, 17 (a flush in the cycle a queued page takes its ID, which the ports cannot aim at) is caught by the formal run `flush_join`, and 107 (the retry queue's read pointer, bit 3) by a bench case with sixteen failed stripes waiting at once | `make ci` on a clean checkout of commit 109aa2a | met, in CI |
 | coverage | 90% of lines and branches | top 99.5% and 99.0%, slice 99.3% and 99.3% | the same run | met, in CI |
-| memory BIST | passes in simulation on the final netlist | all 22 gate-level runs passed on the synthesized and final netlists at both levels, BIST pass and stuck-bit among them (RTL before the repair) | S7, T16 | open until the new layouts |
+| memory BIST | passes in simulation on the final netlist | slice: all 22 of sign-off's gate-level runs passed on its synthesized and final netlists, BIST pass and stuck-bit among them; top: passed on T16 (RTL before the repair) | S14, T16 | slice met; top open until its new layout |
 
 ## What is closed and what is open
 
@@ -69,25 +65,31 @@ Closed:
 - The RTL of both levels at full size, frozen at commit b190a00 with four later changes and the repair of
   commit c7867cc, each for a failing run (Specification, "Outline at RTL freeze"). The repair's faults each
   have a bench run that failed on the RTL before it and passes now (Design review, rows C10 to C16).
+- The slice of the repaired RTL is signed off: run S14, SIGNOFF PASS with 28 checks at commit a5c41c6
+  (setup +9.6 ps at SS, hold +9.4 ps at FF, 0 router markers, LVS and the kit's DRC clean; record "Run S14").
+  Its ECO stage runs twice, the second pass on the extraction of the first pass's routed result, since the
+  first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit 109aa2a (9 passed, 0 failed, 48 minutes on
-  four threads beside a slice route on ten, empty HOME); the later commits change records only.
+- `make ci` passes on clean checkouts, most recently on commit cf1144b (9 passed, 0 failed, 40.6 minutes on
+  four threads beside a slice ECO run, empty HOME).
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
 
 Open (each a row in [signoff/pending](signoff/pending)):
-- Both levels must be laid out again from the repaired RTL and signed off. S9 (slice, SIGNOFF PASS) and
-  T18/T19 (top) predate it.
-- Slice: the project's port-register check (34.6 ps against 30 on S9, 36.7 ps at FF on S10). The ECO
-  stage now reads each corner's late arrivals as the check does.
+- The top must be laid out again from the repaired RTL, on S14's views, and signed off. T21 reached its
+  global route on S12's views with no overflow (+1.9 ps at SS, +0.8 ps at FF on estimates); a detailed
+  route of it was started on S14's abstract and had not finished when these figures were written. T18/T19
+  (top) predate the repair.
+- Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own
+  port-register skew passes at 37.1 ps against 45.5).
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers
   over the `clk` skew limit (115.9 ps). Its route left 54 markers (43 at T0's south-east corner, one net
   through M6 over T0's west edge) and LVS reads 12 shorts. The top's ECO stage made its timing worse
   (-196.2 ps routed to -2,541.8 ps in sign-off, 295 slew pins); it now adds no buffer and sizes drivers
-  instead, which has not yet run through a routed top. Run T20, with the corner keep-out and the closed
-  west strip, ended at global route with its machine. The kit's DRC last ran on T16.
+  instead, which has not yet run through a routed top. T20 and T21 carry the corner keep-out and the closed
+  west strip; neither has been judged at detailed route. The kit's DRC last ran on T16.
 - Eviction throughput: 981 beats per 1,000 cycles against 1000. Two proposed changes failed their reviews
   and a third probe reached 999 (record "Eviction throughput"); it stays a listed miss.
 - `make signoff` cannot end in one sitting: its schedule is planned at about 8 hours, since the sign-off
@@ -116,7 +118,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make check-floorplan` | holds the placed slice to its floorplan and scan targets |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
-| `make eco-slice eco-top` | the ECO stage on a level's routed database, which the chain of `make route-slice route-top` also runs |
+| `make eco-slice eco-top` | the ECO stage on a level's routed database (at the slice twice, the second pass on the extraction of the first pass's result), which the chain of `make route-slice route-top` also runs |
 | `make handoff` | the hand-off views of both levels (Integration notes, "Hand-off views") |
 | `make pin-order` | the pin tables of both levels in doc/, from their final databases |
 

@@ -71,8 +71,8 @@ Closed:
   first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit cf1144b (9 passed, 0 failed, 40.6 minutes on
-  four threads beside a slice ECO run, empty HOME).
+- `make ci` passes on clean checkouts, most recently on commit ad8942c (9 passed, 0 failed, 47 minutes on
+  four threads beside a top detailed route on nine, empty HOME); the later commits change records only.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").

@@ -389,13 +389,13 @@ global and detailed routing are run. Each row names its record in this folder.
      - 50,584 cells at synthesis, 56.3% after placement; sign-off ``--only parasitics,slack,corners,clocks,electrical``: slack fails, the rest pass; the ECO stage's estimate read +5.4 ps (record "Run S12")
    * - T21
      - top
-     - global route (the repaired RTL, flow of commit 6d5c661, on S12's views); a detailed route was started from it and stopped after an hour, for the slice's memory
-     - +1.9 at global route; +10.9 after the tree
-     -
-     - +0.8 FF at global route
+     - ECO stage (the repaired RTL, flow of commit 6d5c661 to global route on S12's views; detailed route from it at commit d55cb70 on S14's abstract, twenty passes, 192.7 min on fourteen threads)
+     - -102.9 routed, before the ECO stage; +1.9 at global route
+     - -8,896.1 routed
+     - -6.2 FF routed; +0.8 FF at global route
      - 0
-     -
-     - 44,035 cells at synthesis; 9,458.5 um2 of cells (11.6%) after placement, 11,807 um2 (14.4%) after global route's repair (record "Run T21")
+     - 1 router marker after the detailed route (M2 at the notch's west edge)
+     - 44,035 cells at synthesis; 9,458.5 um2 of cells (11.6%) after placement, 11,807 um2 (14.4%) after global route's repair; the ECO stage's estimate -4.2 ps SS, +3.2 ps FF hold, 1,807 nets routed again (record "Run T21, routed")
    * - T20
      - top
      - global route, not finished (commit a703833's flow on S9's views; corner keep-out and the west strip closed)

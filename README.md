@@ -23,8 +23,9 @@ results, credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST an
 that RTL is signed off: run S14, the slice built by `make views-slice` and `make route-slice` with two
 passes of the ECO stage, judged whole by `signoff run signoff/esu_slice.toml --record` at commit a5c41c6
 (SIGNOFF PASS, 28 checks passed, none open; record "Run S14"). The top of that RTL is not yet signed off:
-run T21 reached its global route on slice S12's views (record "Run T21"), and its detailed route has not
-finished. Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
+run T21, placed and globally routed on slice S12's views and routed on S14's abstract, ended its detailed
+route with one router marker and read -102.9 ps at SS and -6.2 ps hold at FF on its extraction before its
+ECO stage; no sign-off check has run on it yet (record "Run T21, routed"). Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
 judged by seven sign-off checks (power, IR, corners, parasitics, slack, clocks, electrical); T19 is the top
 with the port-branch tree and the ECO stage, on S8E's views, judged by sign-off's routing, LVS, timing,
 clocks, electrical and power checks in two runs of their own (record "Run T19"); figures marked T16 are the
@@ -78,18 +79,19 @@ Closed:
   top's IR drop read 4.0%").
 
 Open (each a row in [signoff/pending](signoff/pending)):
-- The top must be laid out again from the repaired RTL, on S14's views, and signed off. T21 reached its
-  global route on S12's views with no overflow (+1.9 ps at SS, +0.8 ps at FF on estimates); a detailed
-  route of it was started on S14's abstract and had not finished when these figures were written. T18/T19
-  (top) predate the repair.
+- The top of the repaired RTL must be signed off. T21 (placed on S12's views) routed in twenty passes to
+  one router marker (an M2 spacing at the notch's west edge; none left at T0's south-east corner), and read
+  -102.9 ps setup at SS and -6.2 ps hold at FF on its extraction; its ECO stage estimated -4.2 ps and
+  +3.2 ps and routed 1,807 nets again. No sign-off check has run on T21. T18/T19 (top) predate the repair.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own
   port-register skew passes at 37.1 ps against 45.5).
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers
   over the `clk` skew limit (115.9 ps). Its route left 54 markers (43 at T0's south-east corner, one net
   through M6 over T0's west edge) and LVS reads 12 shorts. The top's ECO stage made its timing worse
   (-196.2 ps routed to -2,541.8 ps in sign-off, 295 slew pins); it now adds no buffer and sizes drivers
-  instead, which has not yet run through a routed top. T20 and T21 carry the corner keep-out and the closed
-  west strip; neither has been judged at detailed route. The kit's DRC last ran on T16.
+  instead, which runs for the first time on T21's routed database. T21 carries T20's corner keep-out and
+  closed west strip, and its detailed route left no marker at T0's south-east corner. The kit's DRC last
+  ran on T16.
 - Eviction throughput: 981 beats per 1,000 cycles against 1000. Two proposed changes failed their reviews
   and a third probe reached 999 (record "Eviction throughput"); it stays a listed miss.
 - `make signoff` cannot end in one sitting: its schedule is planned at about 8 hours, since the sign-off

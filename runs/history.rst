@@ -258,7 +258,11 @@ Known weaknesses
 - The ECO stage's margins are its own targets (setup +3.1 ps, hold +4.5 ps on S8E). The final stage's own
   timing report reads the slice's inputs 28 ps tighter than sign-off, since it picks the budgets' reference
   register on placement estimates with both corners loaded. Rerouting the nets of the routing stage's last
-  markers ran on S9 (305 markers to none) and on T19; the retry on ``DRT-1231`` has never run. On the top
+  markers ran on S9 (305 markers to none) and on T19. The retry on ``DRT-1231`` first ran on T21's routed
+  top: each attempt that stops on a pin without access starts the whole route again with that pin's net
+  destroyed, and T21's first two attempts stopped on two scan-enable pins that the stage had not touched
+  (``u_command_queue/wr_data[107]_reg/SE`` after 5 minutes, ``u_lookup/join_data[291]_reg/SE`` after 31),
+  which leaves the stage's last attempt (of three) to route all 1,807 nets (record "Run T21, routed"). On the top
   (T19) the stage made timing worse (-196.2 to -2,541.8 ps on the flow's figures): a net it made reads
   150 fF, with routed segments far from its two pins (record "Run T19"). The slice's port-leaf sizing
   (commit d051b33) has run only to its sizing step.

@@ -25,7 +25,8 @@ passes of the ECO stage, judged whole by `signoff run signoff/esu_slice.toml --r
 (SIGNOFF PASS, 28 checks passed, none open; record "Run S14"). The top of that RTL is not yet signed off:
 run T21, placed and globally routed on slice S12's views and routed on S14's abstract, ended its detailed
 route with one router marker and read -102.9 ps at SS and -6.2 ps hold at FF on its extraction before its
-ECO stage; no sign-off check has run on it yet (record "Run T21, routed"). Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
+ECO stage. Its ECO stage's route of 1,807 changed nets had not ended when these figures were written, and
+no sign-off check has run on it yet (record "Run T21, routed"). Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
 judged by seven sign-off checks (power, IR, corners, parasitics, slack, clocks, electrical); T19 is the top
 with the port-branch tree and the ECO stage, on S8E's views, judged by sign-off's routing, LVS, timing,
 clocks, electrical and power checks in two runs of their own (record "Run T19"); figures marked T16 are the
@@ -35,7 +36,7 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +9.6 ps; top -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, T18, T19 | slice met; top open |
+| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -102.9 ps routed before its ECO stage (T21, the flow's figure on its extraction); top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, T21, T18, T19 | slice met; top open |
 | hold | met at every corner and mode | slice +9.4 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, T18, T19 | slice met; top open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
@@ -44,7 +45,7 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 37.1 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 32.6 ps at FF, top 157.2 ps (T16) | S14, T19 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T19 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T21 (repaired RTL) left one router marker after twenty passes (an M2 spacing at the notch's west edge), not yet judged by sign-off; T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T21, T19 | open |
 | slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (287.9 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage), 295 in T19 after its ECO stage (on its long new nets) | S14, T18, T19 | slice met; top open |
 | SLVT share | at most 25% of cells | slice 3.70%, top 4.67% | S14, T16 (`make checks`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.197% at peak, 0.246% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S14, T18 | met (top in seven checks only) |
@@ -72,8 +73,8 @@ Closed:
   first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit ad8942c (9 passed, 0 failed, 47 minutes on
-  four threads beside a top detailed route on nine, empty HOME); the later commits change records only.
+- `make ci` passes on clean checkouts, most recently on commit 99d1ba9 (9 passed, 0 failed, 57 minutes on
+  four threads beside the top's ECO stage on fourteen, empty HOME); the later commits change records only.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
@@ -82,7 +83,8 @@ Open (each a row in [signoff/pending](signoff/pending)):
 - The top of the repaired RTL must be signed off. T21 (placed on S12's views) routed in twenty passes to
   one router marker (an M2 spacing at the notch's west edge; none left at T0's south-east corner), and read
   -102.9 ps setup at SS and -6.2 ps hold at FF on its extraction; its ECO stage estimated -4.2 ps and
-  +3.2 ps and routed 1,807 nets again. No sign-off check has run on T21. T18/T19 (top) predate the repair.
+  +3.2 ps; its route of the 1,807 nets it changed stopped twice on a pin without access and had not ended
+  when these figures were written. No sign-off check has run on T21. T18/T19 (top) predate the repair.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own
   port-register skew passes at 37.1 ps against 45.5).
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers

@@ -357,7 +357,7 @@ module esu_tb;
       "drain_faults": watchdog_cycles = 120000;
       "partial": watchdog_cycles = 50000;
       "ahb": watchdog_cycles = 15000;
-      "bist": watchdog_cycles = 45000;
+      "bist": watchdog_cycles = 140000;
       "bist_stuck": watchdog_cycles = 10000;
       "release_race": watchdog_cycles = 65000;
       "close_traffic": watchdog_cycles = 60000;
@@ -3039,6 +3039,7 @@ module esu_tb;
     drain_everything();
     bist_status_runs();
     bist_ahb_resets();
+    bist_starts_over_run_end();
   endtask
 
   // BIST STATUS OVER RUNS AND CORE RESETS
@@ -3227,6 +3228,239 @@ module esu_tb;
     for (int trial = 0; trial < 6; trial++) begin
       bist_over_ahb_reset(phases[trial], trial % 2 == 1);
     end
+    bist_hold_check = 1'b0;
+    core_reset(10.0);
+    wait_ready();
+    wait_core_registers();
+    firmware_start(8'h41);
+  endtask
+
+  // START OVER THE END OF A RUN
+  // A START that reaches the core before a run has ended is refused, and one that reaches it after the
+  // end starts a new run. The sweep moves a START over the end of a run in steps shorter than a clk
+  // period. Its address phase is placed at a chosen hclk edge by stretching the hclk low phase before
+  // it, so every offset is hit whatever the ratio of the two clocks.
+  // Offset 0 would end the START's response at the hclk edge that raises the run's irq. Each of those
+  // edges follows its clk event by a set number of hclk edges, so offset 0 falls within a few clk
+  // cycles of the run's end.
+  localparam int START_PHASE_PS = 300;      // address phase of a run's START after a clk rising edge
+  localparam int START_OFFSETS = 24;
+  localparam int START_FIRST_PS = -3000;
+  localparam int START_STEP_PS = 250;
+  localparam int BIST_POLL_HCLK = 100;
+  localparam longint NO_STOP = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  longint irq_rise_ps = 0;
+
+  always @(posedge irq) begin
+    irq_rise_ps = now_ps();
+  end
+
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // First hclk edge that can be placed at START_PHASE_PS after a clk rising edge
+  function automatic longint aligned_edge_ps();
+    longint period = clk_high_ps + clk_low_ps;
+    longint earliest = now_ps() + 2 * HCLK_PERIOD_PS;
+    longint count = (earliest - clk_low_ps - START_PHASE_PS + period - 1) / period;
+    return clk_low_ps + START_PHASE_PS + count * period;
+  endfunction
+
+  // BIST_CTRL.START with its address phase taken at the hclk edge at edge_ps. Gives the time of the
+  // hclk edge that ends the write.
+  task automatic bist_start_at(longint edge_ps, output int outcome, output longint end_ps);
+    logic [31:0] unused;
+    @(negedge hclk);
+    while (now_ps() + HCLK_PERIOD_PS / 2 + HCLK_PERIOD_PS <= edge_ps) @(negedge hclk);
+    if (now_ps() + HCLK_PERIOD_PS / 2 > edge_ps) begin
+      check_fail($sformatf("testbench: START for %0d ps placed %0d ps late", edge_ps, now_ps() + HCLK_PERIOD_PS / 2 - edge_ps));
+    end
+    hclk_delay_ps = edge_ps - (now_ps() + HCLK_PERIOD_PS / 2);
+    u_ahb.transfer(1'b1, REG_BIST_CTRL, 32'h1, 3'd2, unused, outcome, 1'b1);
+    end_ps = now_ps() - HCLK_PERIOD_PS / 2;
+  endtask
+
+  // Reads BIST_STATUS and STATUS in turn, BIST_POLL_HCLK hclk cycles apart, until the results post or
+  // the next read could end after stop_ps. Until the results, BIST_STATUS must read running and
+  // STATUS.BIST_BUSY 1. A STATUS read with BIST_BUSY 0 is judged by a BIST_STATUS read straight after
+  // it, because the run may have ended in between. A START written at refuse_ps must be refused.
+  task automatic bist_watch(string what, longint stop_ps, longint refuse_ps, inout logic [31:0] running,
+                            output logic [31:0] results, output longint posted_ps);
+    logic [31:0] data;
+    int reads = 0;
+    int wrong = 0;
+    int wrong_read = 0;
+    string wrong_text = "";
+    logic [31:0] wrong_expected = '0;
+    bit status_next = 1'b0;
+    bit refuse_due = refuse_ps != 0;
+    bit finished = 1'b0;
+    string read_text;
+
+    results = '0;
+    posted_ps = 0;
+    while (!finished && reads < BIST_POLL_LIMIT) begin
+      reads++;
+      if (refuse_due && now_ps() >= refuse_ps) begin
+        wr(REG_BIST_CTRL, 32'h1);
+        refuse_due = 1'b0;
+        running |= 32'h8;
+        reg_read(REG_BIST_STATUS, results);
+        read_text = $sformatf("BIST_STATUS reads %08h after a START in mid-run", results);
+      end else if (status_next) begin
+        reg_read(REG_STATUS, data);
+        results = running;
+        read_text = $sformatf("STATUS reads %08h", data);
+        if (!data[3]) begin
+          reg_read(REG_BIST_STATUS, results);
+          read_text = $sformatf("STATUS reads %08h, BIST_STATUS %08h after it", data, results);
+        end
+      end else begin
+        reg_read(REG_BIST_STATUS, results);
+        read_text = $sformatf("BIST_STATUS reads %08h", results);
+      end
+      status_next = !status_next;
+
+      finished = results[1];
+      if (finished) begin
+        posted_ps = now_ps();
+      end else if (results[3:0] != running[3:0]) begin
+        if (wrong == 0) begin
+          wrong_read = reads;
+          wrong_text = read_text;
+          wrong_expected = running;
+        end
+        wrong++;
+      end
+
+      if (!finished) begin
+        if (now_ps() + (BIST_POLL_HCLK + 8) * HCLK_PERIOD_PS > stop_ps) break;
+        repeat (BIST_POLL_HCLK) @(posedge hclk);
+      end
+    end
+
+    if (wrong > 0) begin
+      check_fail($sformatf("%s at read %0d of a run %s, expected BIST_STATUS %08h and BIST_BUSY 1 until the results post; %0d of %0d reads wrong",
+                           wrong_text, wrong_read, what, wrong_expected, wrong, reads));
+    end
+    if (!finished && stop_ps == NO_STOP) begin
+      check_fail($sformatf("BIST did not finish %s", what));
+    end
+  endtask
+
+  // One trial: a run, and a START whose address phase is offset_ps after the edge at which its
+  // response would end together with the run's irq
+  task automatic bist_start_over_end(int trial, int offset_ps, longint run_ps, output bit accepted, output bit failed);
+    string what = $sformatf("(trial %0d, offset %0d ps)", trial, offset_ps);
+    int errors_before = errors;
+    logic [31:0] data;
+    logic [31:0] running = 32'h1;
+    logic [31:0] results;
+    longint start_ps;
+    longint end_ps;
+    longint target_ps;
+    longint posted_ps;
+    int outcome;
+
+    accepted = 1'b0;
+
+    // a run from a finished one
+    start_ps = aligned_edge_ps();
+    bist_start_at(start_ps, outcome, end_ps);
+    reg_read(REG_BIST_STATUS, data);
+    if (outcome != OKAY || data[3:0] != 4'h1) begin
+      check_fail($sformatf("START after a finished run %s: outcome %0d, BIST_STATUS %08h, expected OKAY and 00000001", what, outcome, data));
+      failed = 1'b1;
+      return;
+    end
+    target_ps = start_ps + run_ps + offset_ps;
+    bist_watch({"before the START over its end ", what}, target_ps - 4 * HCLK_PERIOD_PS, 0, running, results, posted_ps);
+    if (posted_ps != 0) begin
+      if (results[3:0] != 4'h6) check_fail($sformatf("BIST_STATUS reads %08h at the end of a run %s, expected 00000006", results, what));
+      reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, {"IRQ_STATUS.BIST_DONE at the end of a run ", what});
+      wr(REG_IRQ_STATUS, 32'h2);
+    end
+
+    // START over the end
+    bist_start_at(target_ps, outcome, end_ps);
+    reg_read(REG_BIST_STATUS, data);
+    if (outcome != OKAY) begin
+      check_fail($sformatf("START over the end of a run %s: outcome %0d, expected OKAY", what, outcome));
+    end
+    accepted = !data[3];
+    if (accepted) begin
+      if (data[3:0] != 4'h1) begin
+        check_fail($sformatf("BIST_STATUS reads %08h right after an accepted START %s, expected 00000001", data, what));
+      end
+      if (posted_ps == 0) begin
+        reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, {"IRQ_STATUS.BIST_DONE from the run before an accepted START ", what});
+        wr(REG_IRQ_STATUS, 32'h2);
+      end
+      bist_watch({"started over the end of a run ", what}, NO_STOP, end_ps + run_ps / 2, running, results, posted_ps);
+      if (posted_ps != 0 && posted_ps < end_ps + run_ps - 50_000) begin
+        check_fail($sformatf("results posted %0d ps after an accepted START %s, a whole run takes %0d ps", posted_ps - end_ps, what, run_ps));
+      end
+    end else begin
+      if (data[3:0] != 4'h9 && data[3:0] != 4'hE) begin
+        check_fail($sformatf("BIST_STATUS reads %08h right after a refused START %s, expected 00000009 or 0000000E", data, what));
+      end
+      running = 32'h9;
+      results = data;
+      if (!data[1]) bist_watch({"after a refused START ", what}, NO_STOP, 0, running, results, posted_ps);
+    end
+
+    // results, then the state every trial starts from
+    if (results[1] && results[3:0] != 4'hE) begin
+      check_fail($sformatf("BIST_STATUS reads %08h at the end of a run %s, expected 0000000E", results, what));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, {"IRQ_STATUS.BIST_DONE at the end of a run ", what});
+    wr(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h8, 32'h0, {"STATUS.BIST_BUSY at the end of a run ", what});
+    failed = errors != errors_before;
+  endtask
+
+  task automatic bist_starts_over_run_end();
+    logic [31:0] running = 32'h1;
+    logic [31:0] results;
+    longint start_ps;
+    longint end_ps;
+    longint posted_ps;
+    longint run_ps;
+    int outcome;
+    int offset_ps;
+    bit accepted;
+    bit failed;
+    int accepted_count = 0;
+    int failed_count = 0;
+
+    firmware_pause();
+    wait_core_idle();
+    wr(REG_IRQ_ENABLE, 32'h2);
+    wr(REG_IRQ_STATUS, 32'h2);
+
+    // first run, which gives the span from a START's response to the run's irq
+    start_ps = aligned_edge_ps();
+    bist_start_at(start_ps, outcome, end_ps);
+    reg_expect(REG_BIST_STATUS, 32'hF, 32'h1, "BIST_STATUS after the first START of the sweep");
+    bist_hold_check = 1'b1;
+    bist_watch("(first of the sweep)", NO_STOP, 0, running, results, posted_ps);
+    if (results[3:0] != 4'h6) check_fail($sformatf("BIST_STATUS reads %08h at the end of the first run of the sweep, expected 00000006", results));
+    if (!irq || irq_rise_ps <= end_ps) check_fail("irq not raised at the end of the first run of the sweep");
+    run_ps = irq_rise_ps - end_ps;
+    wr(REG_IRQ_STATUS, 32'h2);
+
+    for (int trial = 0; trial < START_OFFSETS; trial++) begin
+      offset_ps = START_FIRST_PS + trial * START_STEP_PS;
+      bist_start_over_end(trial, offset_ps, run_ps, accepted, failed);
+      accepted_count += accepted;
+      failed_count += failed;
+    end
+    $display("esu_tb: START over the end of a run: %0d trials, %0d accepted, %0d refused, %0d failed; %0d ps from response to irq",
+             START_OFFSETS, accepted_count, START_OFFSETS - accepted_count, failed_count, run_ps);
+
     bist_hold_check = 1'b0;
     core_reset(10.0);
     wait_ready();

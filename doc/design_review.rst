@@ -443,6 +443,18 @@ covering run passes.
      - ``+test=bist`` (six runs through an AHB reset, released at set phases of ``hclk``, with BIST_STATUS
        or STATUS read first)
      - closed in RTL
+   * - C21
+     - A START accepted in the ``clk`` cycle after a run ends reaches ``hclk`` in the same cycle as that
+       run's end event, or before or after it, since the two cross by paths of different delay. Where they
+       met, the end cleared the BUSY flag and the start kept DONE at 0, so BUSY read 0 through the whole new
+       run and a START written in it was refused.
+     - serious
+     - Every accepted start toggles a run tag in the core. The start's answer and the run's end event
+       carry it, and only the end of the run that BUSY shows clears BUSY and posts results. Any end sets
+       IRQ_STATUS.BIST_DONE.
+     - ``+test=bist`` (24 STARTs stepped over a run's end in 250 ps steps, each run read until its
+       results post)
+     - closed in RTL
 
 Review of the proposed throughput change
 ----------------------------------------

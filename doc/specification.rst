@@ -955,7 +955,10 @@ check answers as masks of live matches (seven more slice outputs), the eviction 
 beats of a page that will wait for an ID, and the BIST status, CORE_IDLE, DIR and FAIL_STRIPE fixes in
 the registers. Each has a bench run that failed before it. The slice synthesizes to 50,584 cells and the
 top to 44,035, so both levels are laid out again. A sixth change, in the top's register block alone, shows
-BIST BUSY in the first read after an AHB reset that falls within a run (Design review, row C20). The outline below is derived from the frozen netlists of
+BIST BUSY in the first read after an AHB reset that falls within a run (Design review, row C20). A seventh,
+there too, tags each BIST run so that a start accepted just after a run ends keeps BUSY and its results
+whichever way that end and the start reach ``hclk`` (row C21). The top synthesizes to 44,037 cells with
+both. The outline below is derived from the frozen netlists of
 the fourth change and replaces the estimates of the die outline that follows.
 
 .. list-table::

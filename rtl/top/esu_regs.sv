@@ -145,13 +145,19 @@ module esu_regs (
   logic [5:0]  fail_event_stripe;
   logic        stall_event;
   logic        stall_event_data;
+  logic        bist_run_tag;
   logic        bist_event;
+  logic [38:0] bist_event_data;
   logic [37:0] bist_event_fail;
+  logic        bist_event_tag;
+  logic        bist_event_current;
   logic        bist_write;
   logic        bist_accepted;
   logic        bist_refused;
   logic        bist_busy_seen;
   logic        bist_running;
+  logic        bist_tag_known;
+  logic        bist_tag;             // run that BUSY shows
   logic        bist_busy_shown;
 
   logic [2:0]  irq_status;
@@ -402,6 +408,7 @@ module esu_regs (
     .bist_request(bist_request),
     .bist_accept(bist_accept),
     .bist_busy(bist_busy),
+    .bist_run_tag(bist_run_tag),
     .dir_req(dir_req),
     .dir_addr(dir_addr),
     .dir_ack(dir_ack),
@@ -469,18 +476,21 @@ module esu_regs (
     .out_data(stall_event_data)
   );
 
-  esu_event_cross #(.WIDTH(38)) u_bist_cross (
+  esu_event_cross #(.WIDTH(39)) u_bist_cross (
     .clk(clk),
     .rst_n(core_rst_n),
     .ahb_reset(ahb_reset),
     .event_valid(bist_end),
-    .event_data(bist_fail),
+    .event_data({bist_run_tag, bist_fail}),
     .hclk(hclk),
     .hrst_n(hrst_n),
     .core_reset(core_reset),
     .out_valid(bist_event),
-    .out_data(bist_event_fail)
+    .out_data(bist_event_data)
   );
+
+  assign bist_event_fail = bist_event_data[37:0];
+  assign bist_event_tag = bist_event_data[38];
 
   // BIST DECISION
   // The core answers a START write once esu_mbist has decided, so the decision lands with the
@@ -495,18 +505,32 @@ module esu_regs (
   // before its event does. A rise of the level sets it again after an AHB reset in mid-run. The rise
   // is also read as BUSY in the cycle before the flag follows, since the first read that hreadyout
   // allows after the reset forms its data in that cycle.
+  // A start accepted just after a run ends reaches hclk before, with or after that run's end event,
+  // so each end carries the tag of its run. An end in the cycle of an accepted start, or with the tag
+  // of an earlier run, sets IRQ_STATUS.BIST_DONE but leaves BUSY and the results of the new run.
   assign bist_busy_shown = bist_running || (bist_busy_hclk && !bist_busy_seen && !core_reset);
+  assign bist_event_current = bist_event && !bist_accepted && (!bist_tag_known || bist_event_tag == bist_tag);
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       bist_busy_seen <= 1'b0;
       bist_running <= 1'b0;
+      bist_tag_known <= 1'b0;
+      bist_tag <= 1'b0;
     end else begin
       bist_busy_seen <= bist_busy_hclk;
-      if (core_reset || bist_event) begin
+      if (core_reset) begin
         bist_running <= 1'b0;
-      end else if (bist_accepted || (bist_busy_hclk && !bist_busy_seen)) begin
+        bist_tag_known <= 1'b0;
+      end else if (bist_accepted) begin
         bist_running <= 1'b1;
+        bist_tag_known <= 1'b1;
+        bist_tag <= response_data[2];
+      end else if (bist_event_current) begin
+        bist_running <= 1'b0;
+      end else if (bist_busy_hclk && !bist_busy_seen && !bist_running) begin
+        bist_running <= 1'b1;
+        bist_tag_known <= 1'b0;
       end
     end
   end
@@ -556,7 +580,7 @@ module esu_regs (
         bist_done_reg <= 1'b0;
         bist_pass_reg <= 1'b0;
         bist_fail_reg <= '0;
-      end else if (bist_event) begin
+      end else if (bist_event_current) begin
         bist_done_reg <= 1'b1;
         bist_pass_reg <= ~|bist_event_fail;
         bist_fail_reg <= bist_event_fail;

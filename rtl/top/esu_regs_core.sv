@@ -22,6 +22,7 @@ module esu_regs_core (
   output logic        bist_request,
   input  logic        bist_accept,
   input  logic        bist_busy,
+  output logic        bist_run_tag,     // toggles with every accepted start
 
   // DIRECTORY READ
   output logic        dir_req,
@@ -146,18 +147,28 @@ module esu_regs_core (
 
   // RESPONSE DATA
   // Not reset: it changes only when a response is formed, so hclk may sample it across a core reset.
-  // A BIST start is answered once esu_mbist has decided, with bit 0 for accepted and bit 1 for refused.
+  // A BIST start is answered once esu_mbist has decided, with bit 0 for accepted, bit 1 for refused
+  // and bit 2 for the tag that the accepted run's end will carry.
   always_ff @(posedge clk) begin
     if (start && !directory) begin
       response_data <= request_write ? 32'd0 : register_value;
     end else if (state == BIST_WAIT) begin
-      response_data <= {30'd0, !bist_accept, bist_accept};
+      response_data <= {29'd0, !bist_run_tag, !bist_accept, bist_accept};
     end else if (state == DIR_WAIT && dir_ack) begin
       response_data <= high_half ? dir_data[63:32] : dir_data[31:0];
     end
 
     if (start) begin
       response_error <= directory_refused;
+    end
+  end
+
+  // BIST RUN TAG
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_run_tag <= 1'b0;
+    end else if (bist_accept) begin
+      bist_run_tag <= !bist_run_tag;
     end
   end
 

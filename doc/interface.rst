@@ -780,6 +780,9 @@ AHB reset alone (``hresetn``)
 - The free-page FIFO is emptied (both pointers) and STATUS.FIFO_FLUSHED is set after the reset.
 - A crossing in progress is cut. A core-side write it carried takes effect once or not at all, so firmware
   repeats it after the reset.
+- After the reset, IRQ_STATUS.PROGRAM_FAIL and FAIL_STRIPE show no program failure accepted before
+  ``hresetn`` rises or at the first ``clk`` edge after it (the first two when the release falls close to an
+  edge). Its stripe is still marked failed in the directory and waits for CTRL.RETRY.
 - The core keeps running: staged pages, stripes, IDLE_TIME, RELEASE and ALLOC_COUNT are kept, and the
   eviction and lookup ports go on. Up to two stripes besides the one sending can still use pages pushed
   before the reset, in FIFO order. The other pages are dropped, and the next stripe waits for the FIFO to

@@ -438,6 +438,27 @@ proc next_size { master } {
   return ""
 }
 
+# The same cell in the fastest Vt with the same footprint, or "" where there is none.
+proc faster_vt { master } {
+  global dont_use
+  if { ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem vt] || $vt eq "SL" } {
+    return ""
+  }
+  set name ${stem}SL
+  foreach pattern $dont_use {
+    if { [string match $pattern $name] } {
+      return ""
+    }
+  }
+  set faster [[ord::get_db] findMaster $name]
+  if { $faster eq "NULL" || [master_footprint $faster] ne [master_footprint $master] } {
+    return ""
+  }
+  return $name
+}
+
+# With eco_slew_vt_first, a driver is first swapped to its fastest Vt in place, which keeps its nets' wires, and
+# sized up only in a later round if its pins are still over.
 set slew_margin $eco_slew_margin
 if { $eco_buffers } {
   repair_design_with_held_ports
@@ -466,15 +487,22 @@ if { $eco_buffers } {
       }
     }
     set sized 0
+    set swapped_vt 0
     dict for {name driver} $drivers {
+      set faster [faster_vt [$driver getMaster]]
+      if { [info exists eco_slew_vt_first] && $eco_slew_vt_first && $faster ne "" } {
+        $driver swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped_vt
+        continue
+      }
       set larger [next_size [$driver getMaster]]
       if { $larger ne "" } {
         $driver swapMaster [[ord::get_db] findMaster $larger]
         incr sized
       }
     }
-    puts "slew repair by sizing, round $round: [dict size $drivers] drivers of pins over the limit less $eco_slew_margin%, $sized sized up"
-    if { $sized == 0 } {
+    puts "slew repair by sizing, round $round: [dict size $drivers] drivers of pins over the limit less $eco_slew_margin%, $swapped_vt swapped to a faster Vt, $sized sized up"
+    if { $sized + $swapped_vt == 0 } {
       break
     }
   }
@@ -496,6 +524,21 @@ proc read_parasitics_again { } {
   }
   read_constraints 1
   set_propagated_clock [all_clocks]
+}
+
+# SETUP BY VT ALONE
+# At the top a resized cell sends its nets back through the full spine, so eco_setup_vt_rounds rounds of Vt
+# swaps, which keep every wire, come first. The hold cells and the sizing below then see only what is left.
+if { [info exists eco_setup_vt_rounds] } {
+  for { set round 1 } { $round <= $eco_setup_vt_rounds } { incr round } {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_buffer_removal
+    read_parasitics_again
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "setup repair by Vt, round %d: worst setup slack %.1f ps with the extraction read again" $round $worst]
+    if { $worst >= $eco_setup_margin } {
+      break
+    }
+  }
 }
 
 # HOLD CELLS THAT SETUP NEEDS BACK

@@ -369,6 +369,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 router markers after the second pass's reroute of 8 nets
      - SIGNOFF PASS, 28 checks; the project's port-register check 32.6 ps at FF against 30 (record "Run S14")
+   * - S15
+     - slice
+     - sign-off (S14's chain again from an empty build, ``make views-slice route-slice`` on twelve threads at commit 6ccc98c; whole ``signoff run -j 4 --record`` at commit 71f15a1)
+     - +9.6
+     - 0
+     - +9.4 FF
+     - 0
+     - 0 router markers after the second pass's reroute of 8 nets
+     - SIGNOFF PASS with 28 checks; every stage's figures as in S14 (record "Run S15")
    * - S13
      - slice
      - sign-off (S12's routed database through the ECO stage of commit cf1144b; whole ``signoff run -j 4 --record``)
@@ -387,6 +396,15 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 after the detailed route (198.7 min, peak 24.7 GB)
      - 50,584 cells at synthesis, 56.3% after placement; sign-off ``--only parasitics,slack,corners,clocks,electrical``: slack fails, the rest pass; the ECO stage's estimate read +5.4 ps (record "Run S12")
+   * - T22
+     - top
+     - global route, detailed route running (the RTL of commit fec8ec4 with main's flow, on preliminary views of S15's clock-tree database, eight threads; detailed route on fourteen with S15's final abstract)
+     - -18.9 at global route
+     - -53.2 at global route
+     - -17.5 FF at global route
+     - 0
+     - detailed route not ended (60 router markers after 12 of 20 passes)
+     - 44,037 cells at synthesis; 9,457.7 um2 of cells (11.6%) after placement, 12,037.5 um2 (14.7%) after global route's repair (record "Run T22")
    * - T21
      - top
      - ECO stage (the repaired RTL, flow of commit 6d5c661 to global route on S12's views; detailed route from it at commit d55cb70 on S14's abstract, twenty passes, 192.7 min on fourteen threads)

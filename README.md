@@ -17,16 +17,21 @@ directory SRAMs hang from its south edge.*
 
 ## Targets and results
 
-The RTL was repaired at commit c7867cc for faults that port-level runs found after both levels had been
-laid out (Design review, rows C10 to C16): retries, lookups just after a success, BIST status, program
-results, credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST and FAIL_STRIPE. The slice of
-that RTL is signed off: run S14, the slice built by `make views-slice` and `make route-slice` with two
-passes of the ECO stage, judged whole by `signoff run signoff/esu_slice.toml --record` at commit a5c41c6
-(SIGNOFF PASS, 28 checks passed, none open; record "Run S14"). The top of that RTL is not yet signed off:
-run T21, placed and globally routed on slice S12's views and routed on S14's abstract, ended its detailed
-route with one router marker and read -102.9 ps at SS and -6.2 ps hold at FF on its extraction before its
-ECO stage. Its ECO stage's route of 1,807 changed nets had not ended when these figures were written, and
-no sign-off check has run on it yet (record "Run T21, routed"). Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
+The RTL was repaired for faults that port-level runs found after both levels had been laid out (Design
+review, rows C10 to C16, C20 and C21): retries, lookups just after a success, BIST status, program results,
+credits, `ev_ready` at an ID stall, CORE_IDLE, DIR reads during BIST and FAIL_STRIPE at commit c7867cc, and
+BIST BUSY after an AHB reset in mid-run and for a start accepted just after a run ends at commits 6ccc98c
+and fec8ec4, which change the top's register block alone. The slice of that RTL is signed off: run S14, the
+slice built by `make views-slice` and `make route-slice` with two passes of the ECO stage, judged whole by
+`signoff run signoff/esu_slice.toml --record` at commit a5c41c6 (SIGNOFF PASS, 28 checks passed, none open;
+record "Run S14"), and run S15, the same chain again from an empty build on twelve threads with the same
+figures, SIGNOFF PASS with 28 checks at commit 71f15a1 (record "Run S15").
+**The top of the repaired RTL is not signed off and has no finished layout.** Run T22, the top of commit fec8ec4 placed on preliminary views of S15, ended its
+global route at -18.9 ps setup at SS and -17.5 ps hold at FF on the flow's estimates, and its detailed route
+was still running when these figures were written (record "Run T22"). T21, the top of commit c7867cc, was
+routed but never finished its ECO stage (record "Run T21, routed"). The last finished top layouts, T18 and
+T19, are of the RTL before commit c7867cc and still hold every fault of rows C10 to C16, C20 and C21.
+Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
 judged by seven sign-off checks (power, IR, corners, parasitics, slack, clocks, electrical); T19 is the top
 with the port-branch tree and the ECO stage, on S8E's views, judged by sign-off's routing, LVS, timing,
 clocks, electrical and power checks in two runs of their own (record "Run T19"); figures marked T16 are the
@@ -36,8 +41,8 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -102.9 ps routed before its ECO stage (T21, the flow's figure on its extraction); top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, T21, T18, T19 | slice met; top open |
-| hold | met at every corner and mode | slice +9.4 ps at FF; top met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, T18, T19 | slice met; top open |
+| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -18.9 ps at global route (T22, the flow's estimate; the directory SRAM's address), -102.9 ps routed before its ECO stage (T21 of commit c7867cc, the flow's figure on its extraction); top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, S15, T22, T21, T18, T19 | slice met; top open |
+| hold | met at every corner and mode | slice +9.4 ps at FF; top of the repaired RTL -17.5 ps at FF at global route (T22, the flow's estimate, at a directory SRAM); top before the repair met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, S15, T22, T18, T19 | slice met; top open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
@@ -45,7 +50,7 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 37.1 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 32.6 ps at FF, top 157.2 ps (T16) | S14, T19 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T21 (repaired RTL) left one router marker after twenty passes (an M2 spacing at the notch's west edge), not yet judged by sign-off; T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T21, T19 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T22 (repaired RTL) global route without overflow, detailed route not finished; T21 (RTL of c7867cc) left one router marker after twenty passes (an M2 spacing at the notch's west edge), not yet judged by sign-off; T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T21, T19 | open |
 | slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (287.9 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage), 295 in T19 after its ECO stage (on its long new nets) | S14, T18, T19 | slice met; top open |
 | SLVT share | at most 25% of cells | slice 3.70%, top 4.67% | S14, T16 (`make checks`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.197% at peak, 0.246% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S14, T18 | met (top in seven checks only) |
@@ -53,10 +58,10 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 | outline | square less one quarter, from a slice at 54% | slice 217.7 x 145.3 um at 53.9%; S = 541.08 um, 219,576 um2 for the L | Specification, "Outline at RTL freeze" | met; RTL frozen |
 | die area | top 292,800 um2, slice 31,650 um2 (locked at RTL freeze) | top 292,768 um2, slice 31,627 um2 in sign-off's figures | T16, S14 | slice within (sign-off's size check, S14); the top not yet judged against the lock |
 | channels between slices | at most 12 um | 10.37 and 10.26 um | `make checks` (channels) | met |
-| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,584 (`ALLOC_ENTRIES` 8), top 44,035 at the flow's synthesis (repaired RTL) | S14, T21 | slice's size check passes in S14 (1.5 times, buffers aside); the top's not yet judged on the repaired RTL; about twice the estimates |
+| cells | 24,000 per slice, 16,000 top (estimates); locked 48,000 and 32,000 | slice 50,584 (`ALLOC_ENTRIES` 8), top 44,037 at the flow's synthesis (repaired RTL) | S14, T22 | slice's size check passes in S14 (1.5 times, buffers aside); the top's not yet judged on the repaired RTL; about twice the estimates |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20 by the design's own bench, slice 27 of 30 and 17 of 20; old survivors have formal runs (`tb/formal/run.py`): top 8, 13, 102, 106 and slice 10 proved equal at the ports, top 22, 90 and 91 caught by checks of the rules they break; of the two new top survivors, 17 (a flush in the cycle a queued page takes its ID, which the ports cannot aim at) is caught by the formal run `flush_join`, and 107 (the retry queue's read pointer, bit 3) by a bench case with sixteen failed stripes waiting at once | `make ci` on a clean checkout of commit 109aa2a | met, in CI |
 | coverage | 90% of lines and branches | top 99.5% and 99.0%, slice 99.3% and 99.3% | the same run | met, in CI |
-| memory BIST | passes in simulation on the final netlist | slice: all 22 of sign-off's gate-level runs passed on its synthesized and final netlists, BIST pass and stuck-bit among them; top: passed on T16 (RTL before the repair) | S14, T16 | slice met; top open until its new layout |
+| memory BIST | passes in simulation on the final netlist | slice: all 22 of sign-off's gate-level runs passed on its synthesized and final netlists, BIST pass and stuck-bit among them; top: passed on T16 (RTL before the repair); the repaired top has no final netlist yet | S14, T16 | slice met; top open |
 
 ## What is closed and what is open
 
@@ -64,27 +69,32 @@ Closed:
 - Specification, interface, integration notes, design review, the two protocol models, the reference
   model, the self-checking bench (eleven runs), a slice-level bench, and a formal run for every surviving
   mutant of the RTL before the repair (`tb/formal/run.py`, 14 runs).
-- The RTL of both levels at full size, frozen at commit b190a00 with four later changes and the repair of
-  commit c7867cc, each for a failing run (Specification, "Outline at RTL freeze"). The repair's faults each
-  have a bench run that failed on the RTL before it and passes now (Design review, rows C10 to C16).
+- The RTL of both levels at full size, frozen at commit b190a00 with four later changes, the repair of
+  commit c7867cc and the BIST BUSY changes of commits 6ccc98c and fec8ec4, each for a failing run
+  (Specification, "Outline at RTL freeze"). The repair's faults each have a bench run that failed on the RTL
+  before it and passes now (Design review, rows C10 to C16, C20 and C21).
 - The slice of the repaired RTL is signed off: run S14, SIGNOFF PASS with 28 checks at commit a5c41c6
   (setup +9.6 ps at SS, hold +9.4 ps at FF, 0 router markers, LVS and the kit's DRC clean; record "Run S14").
+  S15 repeats it from an empty build with the same figures, SIGNOFF PASS with 28 checks at commit 71f15a1
+  (record "Run S15").
   Its ECO stage runs twice, the second pass on the extraction of the first pass's routed result, since the
   first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit 99d1ba9 (9 passed, 0 failed, 57 minutes on
-  four threads beside the top's ECO stage on fourteen, empty HOME); the later commits change records only.
+- `make ci` passes on clean checkouts, most recently on commit 71f15a1 (9 passed, 0 failed, 28 minutes on
+  four threads beside the top's global route and the slice's ECO stage, empty HOME); the later commits change records and the top's
+  ECO stage, which CI does not run.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
 
 Open (each a row in [signoff/pending](signoff/pending)):
-- The top of the repaired RTL must be signed off. T21 (placed on S12's views) routed in twenty passes to
-  one router marker (an M2 spacing at the notch's west edge; none left at T0's south-east corner), and read
-  -102.9 ps setup at SS and -6.2 ps hold at FF on its extraction; its ECO stage estimated -4.2 ps and
-  +3.2 ps; its route of the 1,807 nets it changed stopped twice on a pin without access and had not ended
-  when these figures were written. No sign-off check has run on T21. T18/T19 (top) predate the repair.
+- The top of the repaired RTL must be laid out to its final database and GDS and signed off, with flat
+  timing and memory BIST on its final netlist. T22 (commit fec8ec4, on preliminary views of S15) reached
+  its global route with no overflow at -18.9 ps setup at SS and -17.5 ps hold at FF, both at the directory
+  SRAMs; its detailed route had not ended when these figures were written. Its ECO stage will be the first
+  to swap Vt in place before it sizes or adds cells (commit 07194b6). No sign-off check has run on a top of
+  the repaired RTL; T18/T19 (top) predate the repair and hold its faults.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own
   port-register skew passes at 37.1 ps against 45.5).
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers

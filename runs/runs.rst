@@ -398,12 +398,12 @@ global and detailed routing are run. Each row names its record in this folder.
      - 50,584 cells at synthesis, 56.3% after placement; sign-off ``--only parasitics,slack,corners,clocks,electrical``: slack fails, the rest pass; the ECO stage's estimate read +5.4 ps (record "Run S12")
    * - T22
      - top
-     - global route, detailed route running (the RTL of commit fec8ec4 with main's flow, on preliminary views of S15's clock-tree database, eight threads; detailed route on fourteen with S15's final abstract)
-     - -18.9 at global route
-     - -53.2 at global route
-     - -17.5 FF at global route
+     - ECO stage running (the RTL of commit fec8ec4 with main's flow, on preliminary views of S15's clock-tree database, eight threads; detailed route on fourteen with S15's final abstract, twenty passes, 101.9 min)
+     - -113.7 routed, before the ECO stage; -18.9 at global route
+     - -9,136.9 routed
+     - -28.1 FF routed; -17.5 FF at global route
      - 0
-     - detailed route not ended (60 router markers after 12 of 20 passes)
+     - 8 router markers after the detailed route (6 at T0's east edge)
      - 44,037 cells at synthesis; 9,457.7 um2 of cells (11.6%) after placement, 12,037.5 um2 (14.7%) after global route's repair (record "Run T22")
    * - T21
      - top

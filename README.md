@@ -27,8 +27,8 @@ slice built by `make views-slice` and `make route-slice` with two passes of the 
 record "Run S14"), and run S15, the same chain again from an empty build on twelve threads with the same
 figures, SIGNOFF PASS with 28 checks at commit 71f15a1 (record "Run S15").
 **The top of the repaired RTL is not signed off and has no finished layout.** Run T22, the top of commit fec8ec4 placed on preliminary views of S15, ended its
-global route at -18.9 ps setup at SS and -17.5 ps hold at FF on the flow's estimates, and its detailed route
-was still running when these figures were written (record "Run T22"). T21, the top of commit c7867cc, was
+detailed route with 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
+extraction; its ECO stage was still running when these figures were written (record "Run T22"). T21, the top of commit c7867cc, was
 routed but never finished its ECO stage (record "Run T21, routed"). The last finished top layouts, T18 and
 T19, are of the RTL before commit c7867cc and still hold every fault of rows C10 to C16, C20 and C21.
 Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
@@ -41,8 +41,8 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -18.9 ps at global route (T22, the flow's estimate; the directory SRAM's address), -102.9 ps routed before its ECO stage (T21 of commit c7867cc, the flow's figure on its extraction); top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, S15, T22, T21, T18, T19 | slice met; top open |
-| hold | met at every corner and mode | slice +9.4 ps at FF; top of the repaired RTL -17.5 ps at FF at global route (T22, the flow's estimate, at a directory SRAM); top before the repair met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, S15, T22, T18, T19 | slice met; top open |
+| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -113.7 ps routed before its ECO stage (T22, the flow's figure on its extraction; -18.9 ps at global route), -102.9 ps in T21 of commit c7867cc; top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, S15, T22, T21, T18, T19 | slice met; top open |
+| hold | met at every corner and mode | slice +9.4 ps at FF; top of the repaired RTL -28.1 ps at FF routed before its ECO stage (T22, the flow's figure on its extraction); top before the repair met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, S15, T22, T18, T19 | slice met; top open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
@@ -50,7 +50,7 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 | read beats per 1000 cycles | 1000 | 1000 | bench `+test=workload` | met |
 | lookup answer | within 8 cycles | 7 cycles | bench `+test=lookup_latency` | met |
 | I/O budgets | ev/lk in 360 ps, out 410 ps; dr out 500 ps, in 450 ps; AHB 1.1 ns | port-register skew in sign-off: slice 37.1 ps against 45.5 (passes); top 115.9 ps against 45.5 on `clk` with only 2 of 1,838 port registers over (T19; T18: 152.9 ps, 1,791 over), `hclk` passes; the project's check from the mean, against 30 ps: slice 32.6 ps at FF, top 157.2 ps (T16) | S14, T19 | open |
-| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T22 (repaired RTL) global route without overflow, detailed route not finished; T21 (RTL of c7867cc) left one router marker after twenty passes (an M2 spacing at the notch's west edge), not yet judged by sign-off; T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T21, T19 | open |
+| layers | slices to M6, top to M7, M8/M9 power | slice on M2 to M6, routing, LVS and kit DRC pass (S14); top on M2 to M7: T22 (repaired RTL) left 8 router markers after twenty passes (6 at T0's east edge), its ECO stage not finished; T21 (RTL of c7867cc) left one router marker after twenty passes (an M2 spacing at the notch's west edge), not yet judged by sign-off; T19 left 54 router markers after twenty passes and 86 after its ECO stage (80 at T0's south-east corner, 6 M6 steps over T0's west edge), 12 LVS shorts in sign-off (T16: 8); the kit's DRC last ran on T16 (6 markers) | S14, T21, T19 | open |
 | slew and capacitance | the kit's limits (320 ps signal slew at SS) | slice none over (287.9 ps at SS); top 380 pins over at SS in T18 (493.5 ps worst, no ECO stage), 295 in T19 after its ECO stage (on its long new nets) | S14, T18, T19 | slice met; top open |
 | SLVT share | at most 25% of cells | slice 3.70%, top 4.67% | S14, T16 (`make checks`) | met |
 | static IR drop at 1.25 times peak | 3% per rail, both levels; top 1.8% and slice 0.6% at peak in sign-off | slice 0.197% at peak, 0.246% at 1.25 times; top 1.27% (VDD) and 1.44% (VSS) at 391.5 mW; at 1.25 times 1.806% for the top and 1.984% with S8's drop added (estimates, scaled linearly) | S14, T18 | met (top in seven checks only) |
@@ -81,18 +81,18 @@ Closed:
   first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit 71f15a1 (9 passed, 0 failed, 28 minutes on
-  four threads beside the top's global route and the slice's ECO stage, empty HOME); the later commits change records and the top's
-  ECO stage, which CI does not run.
+- `make ci` passes on clean checkouts, most recently on commit 9855056 (9 passed, 0 failed, 29 minutes on
+  four threads beside the top's detailed route and ECO stage, empty HOME); the later commits change records
+  only.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
 
 Open (each a row in [signoff/pending](signoff/pending)):
 - The top of the repaired RTL must be laid out to its final database and GDS and signed off, with flat
-  timing and memory BIST on its final netlist. T22 (commit fec8ec4, on preliminary views of S15) reached
-  its global route with no overflow at -18.9 ps setup at SS and -17.5 ps hold at FF, both at the directory
-  SRAMs; its detailed route had not ended when these figures were written. Its ECO stage will be the first
+  timing and memory BIST on its final netlist. T22 (commit fec8ec4, on preliminary views of S15) routed
+  in twenty passes to 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
+  extraction; its ECO stage had not ended when these figures were written. Its ECO stage will be the first
   to swap Vt in place before it sizes or adds cells (commit 07194b6). No sign-off check has run on a top of
   the repaired RTL; T18/T19 (top) predate the repair and hold its faults.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own

@@ -398,7 +398,7 @@ global and detailed routing are run. Each row names its record in this folder.
      - 50,584 cells at synthesis, 56.3% after placement; sign-off ``--only parasitics,slack,corners,clocks,electrical``: slack fails, the rest pass; the ECO stage's estimate read +5.4 ps (record "Run S12")
    * - T22
      - top
-     - ECO stage running (the RTL of commit fec8ec4 with main's flow, on preliminary views of S15's clock-tree database, eight threads; detailed route on fourteen with S15's final abstract, twenty passes, 101.9 min)
+     - ECO stage, stopped at its placement check (the RTL of commit fec8ec4 with main's flow, on preliminary views of S15's clock-tree database, eight threads; detailed route on fourteen with S15's final abstract, twenty passes, 101.9 min)
      - -113.7 routed, before the ECO stage; -18.9 at global route
      - -9,136.9 routed
      - -28.1 FF routed; -17.5 FF at global route

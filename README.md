@@ -28,7 +28,8 @@ record "Run S14"), and run S15, the same chain again from an empty build on twel
 figures, SIGNOFF PASS with 28 checks at commit 71f15a1 (record "Run S15").
 **The top of the repaired RTL is not signed off and has no finished layout.** Run T22, the top of commit fec8ec4 placed on preliminary views of S15, ended its
 detailed route with 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
-extraction; its ECO stage was still running when these figures were written (record "Run T22"). T21, the top of commit c7867cc, was
+extraction; its ECO stage stopped at its placement check, a resized buffer overlapping a fixed repeater
+(record "Run T22"). T21, the top of commit c7867cc, was
 routed but never finished its ECO stage (record "Run T21, routed"). The last finished top layouts, T18 and
 T19, are of the RTL before commit c7867cc and still hold every fault of rows C10 to C16, C20 and C21.
 Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
@@ -92,7 +93,8 @@ Open (each a row in [signoff/pending](signoff/pending)):
 - The top of the repaired RTL must be laid out to its final database and GDS and signed off, with flat
   timing and memory BIST on its final netlist. T22 (commit fec8ec4, on preliminary views of S15) routed
   in twenty passes to 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
-  extraction; its ECO stage had not ended when these figures were written. Its ECO stage will be the first
+  extraction; its ECO stage stopped at its placement check (a resized buffer on a fixed
+  repeater), at an estimate of -78.7 ps at SS. Its ECO stage will be the first
   to swap Vt in place before it sizes or adds cells (commit 07194b6). No sign-off check has run on a top of
   the repaired RTL; T18/T19 (top) predate the repair and hold its faults.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own

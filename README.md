@@ -94,8 +94,8 @@ Open (each a row in [signoff/pending](signoff/pending)):
   timing and memory BIST on its final netlist. T22 (commit fec8ec4, on preliminary views of S15) routed
   in twenty passes to 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
   extraction; its ECO stage stopped at its placement check (a resized buffer on a fixed
-  repeater), at an estimate of -78.7 ps at SS. Its ECO stage will be the first
-  to swap Vt in place before it sizes or adds cells (commit 07194b6). No sign-off check has run on a top of
+  repeater), at an estimate of -78.7 ps at SS. Its ECO stage, the first to
+  swap Vt in place before it sizes or adds cells (commit 07194b6), gained nothing from the Vt rounds. No sign-off check has run on a top of
   the repaired RTL; T18/T19 (top) predate the repair and hold its faults.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own
   port-register skew passes at 37.1 ps against 45.5).

@@ -455,6 +455,18 @@ covering run passes.
      - ``+test=bist`` (24 STARTs stepped over a run's end in 250 ps steps, each run read until its
        results post)
      - closed in RTL
+   * - C22
+     - No bench run held an IRQ_STATUS bit across an access other than the write of 1 that clears it. A
+       fault that let a write of 1s to IRQ_ENABLE or STATUS clear IRQ_STATUS bits, or let any access whose
+       address bits [5:2] are 8 (IRQ_STATUS itself or a directory word) clear them with the write data
+       that the slave registers from ``hwdata`` in every cycle, passed all eleven bench runs.
+     - minor
+     - No RTL change: the RTL clears IRQ_STATUS bits only on a write of 1 to IRQ_STATUS. A bench case
+       holds FIFO_EMPTY_STALL set across a write of all 1s to an unmapped offset and two reads of
+       IRQ_STATUS after it, a directory read at offset 0x20, a write of 7 to IRQ_ENABLE and a write of 7 to
+       STATUS, and checks IRQ_STATUS after each, and ``irq`` after the write to IRQ_ENABLE and at the end.
+     - ``+test=ahb`` (fails on the fault and on each of its halves)
+     - closed
 
 Review of the proposed throughput change
 ----------------------------------------

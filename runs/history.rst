@@ -310,3 +310,11 @@ Known weaknesses
 - The slice is twice its cell estimate and the top two and a half times. Nothing was padded or cut.
 - The write data of each slice (576 registers) is clocked every cycle since commit 9690793, which raises
   idle clock power. Peak power is about the same, since writes arrive in most cycles at full rate.
+- The bench's IRQ_STATUS case in ``+test=ahb`` (Design review, C22) has one FIFO_EMPTY_STALL event to
+  watch, since the bit is set once per stall, so after the first access that clears it every later check
+  of the case fails too, and only the first failing check names the access at fault. Each of its checks
+  but the first read was seen to fail first on a build whose fault clears the bit at that access alone
+  (a write to IRQ_ENABLE, a write to STATUS, a second read of IRQ_STATUS with 1s left on ``hwdata``, a
+  directory read at offset 0x20); those builds are not kept. The first read forms its data before any
+  clear can land, so it cannot show one. Only bit 2 is watched: a fault that clears PROGRAM_FAIL or
+  BIST_DONE alone at such an access is not aimed at.

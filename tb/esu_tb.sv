@@ -2923,6 +2923,30 @@ module esu_tb;
     wr(REG_IRQ_ENABLE, 32'h4);
     evict_pages(4, pages);
     wait_irq("on an empty free-page FIFO", 2000);
+
+    // IRQ_STATUS is cleared only by a write of 1 to IRQ_STATUS (Interface, "Registers"). None of the
+    // accesses below may clear FIFO_EMPTY_STALL. The slave registers hwdata at every hclk edge, and the
+    // master leaves the last write's data on hwdata until its next data phase, so reads are checked both
+    // right after a write of all 1s and after a write of 0 to an unmapped offset, which leaves hwdata at 0
+    // and tests the access before it alone.
+    wr(16'h03C, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS read after a write of all 1s to an unmapped offset");
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS read again");
+    wr(16'h03C, 32'hFFFF_FFFF);
+    reg_read(REG_DIR | 16'h20, data);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after a directory read at offset 0x20 of its stripe");
+    wr(REG_IRQ_ENABLE, 32'h7);
+    cycles(10);
+    if (!irq) check_fail("irq dropped by a write of 7 to IRQ_ENABLE");
+    wr(16'h03C, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after a write of 7 to IRQ_ENABLE");
+    wr(REG_STATUS, 32'h7);
+    wr(16'h03C, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after a write of 7 to STATUS");
+    reg_expect(REG_STATUS, 32'h4, 32'h0, "FIFO_FLUSHED after a write of 1 with the flag clear");
+    cycles(10);
+    if (!irq) check_fail("irq dropped by accesses that do not write IRQ_STATUS");
+
     wr(REG_IRQ_ENABLE, 32'h0);
     cycles(10);
     if (irq) check_fail("irq high with IRQ_ENABLE clear");

@@ -1,9 +1,11 @@
 Run history
 ===========
 
-Nothing is signed off. The slice's latest whole sign-off run is S8 (``make signoff-slice`` on main's flow at
-commit f483ad0 with the RTL of commit e8df61f), and the top's is T16 (``make signoff`` on a clean checkout of
-commit a2faad3, on the views of slice run S7). This record keeps how closure got there, the figures that
+The slice of the repaired RTL is signed off (runs S14 and S15, each judged whole by ``signoff run
+signoff/esu_slice.toml --record``, SIGNOFF PASS with 28 checks; records "Run S14" and "Run S15"). The top is
+not: its latest whole sign-off run is T16 (``make signoff`` on a clean checkout of commit a2faad3, on the
+views of slice run S7, RTL before the repair). The section "Where closure stands" tells of that run and of
+S8; the README gives the latest figures. This record keeps how closure got there, the figures that
 came before, every miss that is still open and the weaknesses we know of. The run table is the record
 "Runs", and each run has its own record, named below in quotes.
 

@@ -74,6 +74,9 @@ Closed:
   commit c7867cc and the BIST BUSY changes of commits 6ccc98c and fec8ec4, each for a failing run
   (Specification, "Outline at RTL freeze"). The repair's faults each have a bench run that failed on the RTL
   before it and passes now (Design review, rows C10 to C16, C20 and C21).
+- IRQ_STATUS.FIFO_EMPTY_STALL is checked to stay set across writes of 1s to IRQ_ENABLE, STATUS and an
+  unmapped offset and across reads of IRQ_STATUS and of a directory word at offset 0x20: `+test=ahb` fails
+  on a fault that lets any of these clear it (Design review, row C22; commit da52f0e). No RTL changed.
 - The slice of the repaired RTL is signed off: run S14, SIGNOFF PASS with 28 checks at commit a5c41c6
   (setup +9.6 ps at SS, hold +9.4 ps at FF, 0 router markers, LVS and the kit's DRC clean; record "Run S14").
   S15 repeats it from an empty build with the same figures, SIGNOFF PASS with 28 checks at commit 71f15a1

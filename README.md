@@ -85,9 +85,9 @@ Closed:
   first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit 9855056 (9 passed, 0 failed, 29 minutes on
-  four threads beside the top's detailed route and ECO stage, empty HOME); the later commits change records
-  only.
+- `make ci` passes on clean checkouts, most recently on commit 21a5cc7 (9 passed, 0 failed, 46 minutes on
+  four threads, empty HOME; top coverage 99.5% of lines and 99.1% of branches); the later commits change
+  documents only.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").

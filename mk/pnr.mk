@@ -138,14 +138,25 @@ $(SLICE_DIR)/views/esu_slice.lef: $(SLICE_DIR)/6_final.odb $(BUILD)/sig/slice-vi
 	$(call stage,esu_slice,views_typical,CORNER=TT $(OPENROAD) flow/pnr/views.tcl)
 	$(call stage,esu_slice,views_fast,CORNER=FF $(OPENROAD) flow/pnr/views.tcl)
 
+# Early views of the slice's clock-tree database, which the top is placed and globally routed on while the
+# slice is routed (make -j 2 runs the two side by side).
+$(SLICE_DIR)/views_cts/esu_slice.lef: $(SLICE_DIR)/5_1_cts.odb $(BUILD)/sig/slice-views.sha
+	$(call stage,esu_slice,views_cts_slow,VIEWS_STAGE=5_1_cts CORNER=SS $(OPENROAD) flow/pnr/views.tcl)
+	$(call stage,esu_slice,views_cts_typical,VIEWS_STAGE=5_1_cts CORNER=TT $(OPENROAD) flow/pnr/views.tcl)
+	$(call stage,esu_slice,views_cts_fast,VIEWS_STAGE=5_1_cts CORNER=FF $(OPENROAD) flow/pnr/views.tcl)
+
 # TOP
-# The top places the slice as a block, from the abstract and timing views of the placed slice.
+# The top places the slice as a block. Its stages up to global route read the early views of the slice's
+# clock-tree database (BLOCK_VIEWS_DIR=views_cts); the blocks stage then gives the slice master the final
+# abstract's obstructions, and the detailed route and every later stage read the final views.
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb
 route-top: $(TOP_DIR)/6_final.gds
 eco-top: $(TOP_DIR)/5_4_eco.odb
 
 TOP_VIEWS := $(SLICE_DIR)/views/esu_slice.lef
+TOP_EARLY_VIEWS := $(SLICE_DIR)/views_cts/esu_slice.lef
+EARLY := BLOCK_VIEWS_DIR=views_cts
 
 $(eval $(call signature,top-init,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/init.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-scan-enable,$(PNR_COMMON) flow/py/scan.py flow/py/pins.py))
@@ -160,50 +171,54 @@ $(eval $(call signature,top-detail,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/
 $(eval $(call signature,top-cts,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/cts_top.tcl flow/pnr/cts.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-groute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/global_route_top.tcl flow/pnr/global_route_blocks.tcl \
   flow/pnr/global_route.tcl $(TOP_CONSTRAINTS)))
+$(eval $(call signature,top-blocks,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/py/block_views.py))
 $(eval $(call signature,top-droute,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/detail_route.tcl))
 $(eval $(call signature,top-extract,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/extract.tcl))
 $(eval $(call signature,top-eco,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/settings/eco_top.tcl flow/pnr/eco.tcl \
   flow/pnr/global_route_blocks.tcl $(TOP_CONSTRAINTS)))
 $(eval $(call signature,top-final,$(PNR_COMMON) flow/pnr/settings/esu.tcl flow/pnr/final.tcl $(TOP_CONSTRAINTS)))
 
-$(TOP_DIR)/2_1_init.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(BUILD)/sig/top-init.sha
-	$(call stage,esu,2_1_init,$(OPENROAD) flow/pnr/init.tcl)
+$(TOP_DIR)/2_1_init.odb: $(TOP_NETLIST) $(TOP_EARLY_VIEWS) $(BUILD)/sig/top-init.sha
+	$(call stage,esu,2_1_init,$(EARLY) $(OPENROAD) flow/pnr/init.tcl)
 
 $(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_init.odb $(BUILD)/sig/top-scan-enable.sha
-	$(call stage,esu,2_1_scan,$(OPENROAD_PYTHON) flow/py/scan.py enable)
+	$(call stage,esu,2_1_scan,$(EARLY) $(OPENROAD_PYTHON) flow/py/scan.py enable)
 
 $(TOP_DIR)/2_2_macros.odb: $(TOP_DIR)/2_1_scan.odb $(BUILD)/sig/top-macros.sha
-	$(call stage,esu,2_2_macros,$(OPENROAD_PYTHON) flow/py/floorplan_top.py)
+	$(call stage,esu,2_2_macros,$(EARLY) $(OPENROAD_PYTHON) flow/py/floorplan_top.py)
 
 $(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_macros.odb $(BUILD)/sig/top-pins.sha
-	$(call stage,esu,2_3_pins,$(OPENROAD_PYTHON) flow/py/pins_top.py)
+	$(call stage,esu,2_3_pins,$(EARLY) $(OPENROAD_PYTHON) flow/py/pins_top.py)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_3_pins.odb $(BUILD)/sig/top-floorplan.sha
-	$(call stage,esu,2_floorplan,$(OPENROAD) flow/pnr/floorplan.tcl)
+	$(call stage,esu,2_floorplan,$(EARLY) $(OPENROAD) flow/pnr/floorplan.tcl)
 
 $(TOP_DIR)/2_4_repeaters.odb: $(TOP_DIR)/2_floorplan.odb $(BUILD)/sig/top-repeaters.sha
-	$(call stage,esu,2_4_repeaters,$(OPENROAD_PYTHON) flow/py/repeaters_top.py)
+	$(call stage,esu,2_4_repeaters,$(EARLY) $(OPENROAD_PYTHON) flow/py/repeaters_top.py)
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_4_repeaters.odb $(BUILD)/sig/top-pdn.sha
-	$(call stage,esu,3_pdn,$(OPENROAD) flow/pnr/pdn_top.tcl)
+	$(call stage,esu,3_pdn,$(EARLY) $(OPENROAD) flow/pnr/pdn_top.tcl)
 
 $(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/3_pdn.odb $(BUILD)/sig/top-global.sha
-	$(call stage,esu,4_1_global,$(OPENROAD) flow/pnr/place_global.tcl)
+	$(call stage,esu,4_1_global,$(EARLY) $(OPENROAD) flow/pnr/place_global.tcl)
 
 $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_global.odb $(BUILD)/sig/top-stitch.sha
-	$(call stage,esu,4_2_scan,$(OPENROAD_PYTHON) flow/py/scan.py stitch)
+	$(call stage,esu,4_2_scan,$(EARLY) $(OPENROAD_PYTHON) flow/py/scan.py stitch)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_scan.odb $(BUILD)/sig/top-detail.sha
-	$(call stage,esu,4_place,$(OPENROAD) flow/pnr/place_detail.tcl)
+	$(call stage,esu,4_place,$(EARLY) $(OPENROAD) flow/pnr/place_detail.tcl)
 
 $(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(BUILD)/sig/top-cts.sha
-	$(call stage,esu,5_1_cts,$(OPENROAD) flow/pnr/cts_top.tcl)
+	$(call stage,esu,5_1_cts,$(EARLY) $(OPENROAD) flow/pnr/cts_top.tcl)
 
 $(TOP_DIR)/5_2_groute.odb: $(TOP_DIR)/5_1_cts.odb $(BUILD)/sig/top-groute.sha
-	$(call stage,esu,5_2_groute,$(OPENROAD) flow/pnr/global_route_top.tcl)
+	$(call stage,esu,5_2_groute,$(EARLY) $(OPENROAD) flow/pnr/global_route_top.tcl)
 
-$(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_2_groute.odb $(BUILD)/sig/top-droute.sha
-	$(call stage,esu,5_3_droute,$(OPENROAD) flow/pnr/detail_route.tcl)
+$(TOP_DIR)/5_2_blocks.odb: $(TOP_DIR)/5_2_groute.odb $(TOP_VIEWS) $(BUILD)/sig/top-blocks.sha
+	$(call stage,esu,5_2_blocks,$(OPENROAD_PYTHON) flow/py/block_views.py)
+
+$(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_2_blocks.odb $(BUILD)/sig/top-droute.sha
+	$(call stage,esu,5_3_droute,DROUTE_IN=5_2_blocks $(OPENROAD) flow/pnr/detail_route.tcl)
 
 $(TOP_DIR)/5_3_droute.spef: $(TOP_DIR)/5_3_droute.odb $(BUILD)/sig/top-extract.sha
 	$(call stage,esu,5_3_extract,$(OPENROAD) flow/pnr/extract.tcl)

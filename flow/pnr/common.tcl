@@ -10,8 +10,16 @@ set_thread_count $::env(THREADS)
 set stage_start [clock milliseconds]
 file mkdir $build_dir/reports
 
+# A block's views are read from its views folder: those of its final database, or at the top's stages up to
+# global route, those of its clock-tree database (BLOCK_VIEWS_DIR=views_cts), so that the top can be placed
+# while the block is routed.
+set block_views_dir views
+if { [info exists ::env(BLOCK_VIEWS_DIR)] } {
+  set block_views_dir $::env(BLOCK_VIEWS_DIR)
+}
+
 proc read_physical {} {
-  global platform macro_lefs block_views
+  global platform macro_lefs block_views block_views_dir
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -20,7 +28,7 @@ proc read_physical {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach block $block_views {
-    read_lef $::env(BUILD)/$block/views/$block.lef
+    read_lef $::env(BUILD)/$block/$block_views_dir/$block.lef
   }
 }
 
@@ -36,7 +44,7 @@ proc liberty_files { corner } {
 }
 
 proc read_timing {} {
-  global platform macro_lefs block_views corner
+  global platform macro_lefs block_views block_views_dir corner
   foreach lib [liberty_files $corner] {
     read_liberty $lib
   }
@@ -47,13 +55,13 @@ proc read_timing {} {
   }
   set corner_name [dict get {SS slow TT typical FF fast} $corner]
   foreach block $block_views {
-    read_liberty $::env(BUILD)/$block/views/${block}_${corner_name}.lib
+    read_liberty $::env(BUILD)/$block/$block_views_dir/${block}_${corner_name}.lib
   }
 }
 
 # From the clock tree on, the slow and the fast corner are repaired together.
 proc read_corner_timing {} {
-  global platform macro_lefs block_views repair_corners
+  global platform macro_lefs block_views block_views_dir repair_corners
   define_corners {*}[dict keys $repair_corners]
   dict for {name corner} $repair_corners {
     foreach lib [liberty_files $corner] {
@@ -63,7 +71,7 @@ proc read_corner_timing {} {
       read_liberty -corner $name $platform/lib/NLDM/$macro.lib
     }
     foreach block $block_views {
-      read_liberty -corner $name $::env(BUILD)/$block/views/${block}_$name.lib
+      read_liberty -corner $name $::env(BUILD)/$block/$block_views_dir/${block}_$name.lib
     }
   }
 }

@@ -1,7 +1,13 @@
 source flow/pnr/common.tcl
-read_db $build_dir/5_2_groute.odb
+# The global route's database, or at the top the blocks stage's (DROUTE_IN=5_2_blocks), whose slice master has
+# the final abstract's obstructions.
+set droute_in 5_2_groute
+if { [info exists ::env(DROUTE_IN)] } {
+  set droute_in $::env(DROUTE_IN)
+}
+read_db $build_dir/$droute_in.odb
 if { ![grt::have_routes] } {
-  error "5_2_groute.odb holds no global routes"
+  error "$droute_in.odb holds no global routes"
 }
 
 # DETAILED ROUTE

@@ -698,29 +698,211 @@ set_dont_use $dont_use
 report_corners ${eco_out}_edits
 
 # LEGALIZATION
-# Unchanged cells are locked, so only new and resized cells move.
-set changed {}
-set swapped {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] ne [cell_place $inst] \
-         && [swapped_in_place $inst] } {
-    lappend swapped $inst
+# Unchanged cells are locked, so only new and resized cells move. The legalizer can still leave a changed
+# cell on another: in run T22, after it, u_lookup/wire18222, sized up to BUFx10_ASAP7_75t_L, lay on the
+# fixed repeater t1_repeater_913, and the placement check stopped the stage (DPL-0033). After each
+# legalization every changed cell is therefore checked against the cells around it. One that overlaps
+# another is put back as it was, which was legal: a resized or moved cell takes its old master and place,
+# and a hold cell of this stage is taken out and its load joined to the net in front of it. The cells are
+# then legalized again, for up to eco_legal_rounds rounds.
+proc classify_cells {} {
+  global block cells_before
+  set changed {}
+  set swapped {}
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] } {
+      lappend changed $inst
+    } elseif { [dict get $cells_before $name] eq [cell_place $inst] } {
+      lappend unchanged $inst
+    } elseif { [swapped_in_place $inst] } {
+      lappend swapped $inst
+    } else {
+      lappend changed $inst
+    }
   }
-  if { ![dict exists $cells_before $name] || ([dict get $cells_before $name] ne [cell_place $inst] \
-                                                && $inst ni $swapped) } {
-    lappend changed $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  return [list $changed $swapped $unchanged]
 }
-detailed_placement -max_displacement $eco_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# The cells of a list that overlap any other placed cell. Cells one row high are found in their row's
+# bucket, and taller ones (blocks, SRAMs) are checked against every cell.
+proc overlapping_cells { insts } {
+  global block
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows {}
+  set tall {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
+      continue
+    }
+    set box [$inst getBBox]
+    set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { [$box getDY] > $row_height } {
+      lappend tall $entry
+    } else {
+      dict lappend rows [$box yMin] $entry
+    }
+  }
+  set found {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set near $tall
+    if { [dict exists $rows $y0] } {
+      lappend near {*}[dict get $rows $y0]
+    }
+    foreach entry $near {
+      lassign $entry other ox0 oy0 ox1 oy1
+      if { $other ne $inst && $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+        lappend found [list $inst $other]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc remove_hold_cell { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength [$output getBTerms]] > 0 } {
+    error "hold cell [$inst getName] drives a port"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc restore_cell { inst } {
+  global cells_before
+  lassign [dict get $cells_before [$inst getName]] master x y orient
+  if { [[$inst getMaster] getName] ne $master } {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
+
+proc legalize {} {
+  global cells_before eco_displacement eco_legal_rounds
+  for { set round 1 } { $round <= $eco_legal_rounds } { incr round } {
+    lassign [classify_cells] changed swapped unchanged
+    set locked {}
+    foreach inst [concat $swapped $unchanged] {
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement $eco_displacement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set overlaps [overlapping_cells $changed]
+    puts "legalization, round $round: [llength $changed] cells new, resized or moved, [llength $overlaps] of them on another cell"
+    if { [llength $overlaps] == 0 } {
+      return
+    }
+    foreach pair $overlaps {
+      lassign $pair inst other
+      set name [$inst getName]
+      set before [expr { [dict exists $cells_before $name] ? "put back as [dict get $cells_before $name]" : "taken out" }]
+      puts "  $name ([[$inst getMaster] getName] at [$inst getLocation]) on [$other getName]\
+        ([[$other getMaster] getName], [$other getPlacementStatus]): $before"
+      if { [dict exists $cells_before $name] } {
+        restore_cell $inst
+      } elseif { [regexp {(^|/)eco_hold_[0-9]+$} $name] } {
+        remove_hold_cell $inst
+      } else {
+        error "new cell $name overlaps [$other getName] after legalization and cannot be put back"
+      }
+    }
+  }
+  error "changed cells still overlap others after $eco_legal_rounds legalizations"
+}
+
+legalize
+
+# HOLD CELLS ON THEIR LEGAL PLACES
+# The hold cells above were judged where insert_buffer put them, at the endpoint's pin, before the legalizer
+# moved them. In run T22 the 20 hold cells at the directory SRAMs' pins, each judged to keep setup, left the
+# stage's estimate at -78.7 ps at SS against -15.4 ps before them: a cell at an SRAM pin is moved out of the
+# SRAM and its halo, and drives the wire back to the pin. With eco_hold_recheck each new hold cell is judged
+# again on its legal place: where the worst setup through it misses the margin, it takes the slowest of the
+# faster hold cells that keeps the margin, and is taken out where none does, so that its endpoint is left
+# short of hold rather than setup.
+if { [info exists eco_hold_recheck] && $eco_hold_recheck } {
+  read_parasitics_again
+  free_held_ports
+  unset_dont_use [get_lib_cells $eco_hold_cells]
+  set rechecked 0
+  set faster 0
+  set removed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] || ![regexp {(^|/)eco_hold_[0-9]+$} $name] } {
+      continue
+    }
+    incr rechecked
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set setup_before [get_property $output slack_max]
+    set hold_before [get_property $output slack_min]
+    if { $setup_before >= $eco_setup_margin } {
+      continue
+    }
+    set kept [[$inst getMaster] getName]
+    set position [lsearch -exact $eco_hold_cells $kept]
+    set chosen ""
+    for { set index [expr { $position - 1 }] } { $index >= 0 } { incr index -1 } {
+      set master [lindex $eco_hold_cells $index]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if { [get_property $output slack_max] >= $eco_setup_margin } {
+        set chosen $master
+        break
+      }
+    }
+    if { $chosen ne "" } {
+      incr faster
+      puts [format "hold cell %s on its legal place: %s -> %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $name \
+        $kept $chosen $setup_before [get_property $output slack_max] $hold_before [get_property $output slack_min]]
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $kept]
+      lappend removed [list $inst $setup_before $hold_before]
+    }
+  }
+  foreach entry $removed {
+    lassign $entry inst setup_before hold_before
+    set name [$inst getName]
+    set load ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    remove_hold_cell $inst
+    puts [format "hold cell %s on its legal place: taken out, setup %.1f ps through it, hold %.1f ps; %s is left to\
+      the later checks" $name $setup_before $hold_before $load]
+  }
+  puts "$rechecked hold cells of this stage judged on their legal places: $faster made faster, [llength $removed] taken out"
+  read_parasitics_again
+  hold_held_ports
+  set_dont_use $dont_use
+  legalize
+  read_parasitics_again
+  report_corners ${eco_out}_legal
 }
 check_placement -verbose
+lassign [classify_cells] changed swapped
 
 # NETS ROUTED AGAIN
 set reroute $marker_nets

@@ -1,7 +1,25 @@
 source flow/pnr/common.tcl
-read_db $build_dir/6_final.odb
-read_timing
-read_spef $build_dir/6_final.spef
+# The views of the final database, from its extraction, or with VIEWS_STAGE=5_1_cts the early views of the
+# clock-tree database, on wires estimated from placement, which the top is placed and globally routed on
+# while the block is routed. The top's detailed route and every later stage read the final views.
+set views_stage 6_final
+if { [info exists ::env(VIEWS_STAGE)] } {
+  set views_stage $::env(VIEWS_STAGE)
+}
+if { $views_stage eq "6_final" } {
+  set views_dir $build_dir/views
+  read_db $build_dir/6_final.odb
+  read_timing
+  read_spef $build_dir/6_final.spef
+} elseif { $views_stage eq "5_1_cts" } {
+  set views_dir $build_dir/views_cts
+  read_db $build_dir/5_1_cts.odb
+  read_timing
+  set_parasitic_estimate
+  estimate_parasitics -placement
+} else {
+  error "VIEWS_STAGE $views_stage: views are written from 6_final or 5_1_cts"
+}
 
 # The model would count the port driver into every arc, the clock's too, so the SDC is read
 # here without its driving cells.
@@ -50,11 +68,11 @@ proc split_supply_pins { lef piece } {
 
 # VIEWS
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
-file mkdir $build_dir/views
-write_timing_model -library_name ${design}_$corner_name -cell_name $design $build_dir/views/${design}_$corner_name.lib
+file mkdir $views_dir
+write_timing_model -library_name ${design}_$corner_name -cell_name $design $views_dir/${design}_$corner_name.lib
 if { $corner eq "SS" } {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
-  split_supply_pins $build_dir/views/$design.lef $supply_pin_piece
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  split_supply_pins $views_dir/$design.lef $supply_pin_piece
 }
 report_clock_latency
 report_worst_slack -max

@@ -12,6 +12,7 @@ set eco_hold_rounds 3
 set eco_hold_cell_levels 4                      ;# gates before a setup miss searched for hold cells that cost it
 set eco_hold_setup_slack 30                    ;# ps of setup slack an endpoint needs before it gets a cell for hold
 set eco_displacement {10 10}                   ;# um, legalization of new and resized cells
+set eco_legal_rounds 3                         ;# legalizations, each after changed cells that lay on others were put back
 set eco_route_attempts 3                       ;# detailed routes, each after DRT-1231 names a pin without access
 set eco_port_band 24                           ;# ps from the port registers' mean at SS, inside the project's 30
 set eco_port_exempt {clk scan_* test_mode bist_mode}   ;# ports whose registers the port budgets leave out

@@ -16,4 +16,6 @@ set eco_hold_rounds 3
 set eco_hold_cell_levels 4                      ;# gates before a setup miss searched for hold cells that cost it
 set eco_hold_setup_slack 30                    ;# ps of setup slack an endpoint needs before it gets a cell for hold
 set eco_displacement {20 20}                   ;# um, legalization of new and resized cells over the wider top rows
+set eco_legal_rounds 3                         ;# legalizations, each after changed cells that lay on others were put back
+set eco_hold_recheck 1                         ;# new hold cells judged again for setup on their legal places (run T22)
 set eco_route_attempts 5                       ;# detailed routes, each after DRT-1231 names a pin without access (T21 met two)

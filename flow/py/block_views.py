@@ -29,7 +29,8 @@ def pins(master):
         boxes = []
         for mpin in mterm.getMPins():
             boxes.extend(box_key(box) for box in mpin.getGeometry())
-        found[mterm.getName()] = (mterm.getSigType(), mterm.getIoType(), sorted(boxes))
+        # The signal type is left out: the top's flow marks the block's clock pin CLOCK after reading it.
+        found[mterm.getName()] = (mterm.getIoType(), sorted(boxes))
     return found
 
 
@@ -60,7 +61,7 @@ for name in stage.words("block_views"):
         raise SystemExit(f"{name}: pins differ between the abstracts: {' '.join(missing[:10])}")
     moved = [pin for pin in placed_pins if placed_pins[pin] != final_pins[pin]]
     if moved:
-        raise SystemExit(f"{name}: {len(moved)} pins differ in type or shape, first {' '.join(sorted(moved)[:10])}")
+        raise SystemExit(f"{name}: {len(moved)} pins differ in direction or shape, first {' '.join(sorted(moved)[:10])}")
     have = {box_key(box) for box in master.getObstructions()}
     added = 0
     for box in final.getObstructions():

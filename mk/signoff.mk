@@ -10,10 +10,11 @@ FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 VERDICTS := $(BUILD)/verdicts
 
 # SCHEDULE
-# Three phases on the machine's 15 cores and 47 GB (record "Schedule of make signoff"). The slice's
-# flow runs first, since the top is placed on its views. The top's flow then runs beside the slice's
-# sign-off, the top's sign-off beside the hand-off views and the checks that read no sign-off of the
-# top, and flat timing beside the remaining checks. The top's detailed route and its sign-off never
+# Three phases on the machine's 15 cores and 47 GB (record "Schedule of make signoff"). The top is placed
+# and globally routed on the early views of the slice's clock-tree database, beside the slice's route, and
+# routed on the slice's final views beside the slice's sign-off. The top's sign-off then runs beside the
+# hand-off views and the checks that read no sign-off of the top, and flat timing beside the remaining
+# checks. The top's detailed route and its sign-off never
 # run together, since the route takes 28 GB and the sign-off about 24.
 SIGNOFF_FLOW_THREADS ?= 15
 SIGNOFF_SLICE_CORES ?= 10

@@ -2,8 +2,10 @@ Run history
 ===========
 
 The slice of the repaired RTL is signed off (runs S14 and S15, each judged whole by ``signoff run
-signoff/esu_slice.toml --record``, SIGNOFF PASS with 28 checks; records "Run S14" and "Run S15"). The top is
-not: its latest whole sign-off run is T16 (``make signoff`` on a clean checkout of commit a2faad3, on the
+signoff/esu_slice.toml --record``, SIGNOFF PASS with 28 checks; records "Run S14" and "Run S15"). S16, the
+same chain again from an empty build, is a layout of its own from its detailed route on and has not been
+judged (record "Run S16"); the top's run T23 stands on it and ended at its global route (record "Run
+T23"). The top is not signed off: its latest whole sign-off run is T16 (``make signoff`` on a clean checkout of commit a2faad3, on the
 views of slice run S7, RTL before the repair). The section "Where closure stands" tells of that run and of
 S8; the README gives the latest figures. This record keeps how closure got there, the figures that
 came before, every miss that is still open and the weaknesses we know of. The run table is the record
@@ -205,6 +207,15 @@ Each of these is also a row in signoff/pending.
 Known weaknesses
 ----------------
 
+- A layout chain from an empty build does not repeat on another machine: S16 repeated S15 up to the tree
+  (the top placed on its early views repeats T22 to the digit), but its router's first pass read 26,750
+  markers against 26,420, and from there on it is a layout of its own. A slice built again is therefore
+  judged again by sign-off before the top relies on it; S14's and S15's verdicts are for their own builds.
+- S16's first ECO pass stopped once on ``DRT-1231`` and its second route attempt ended at 124 markers,
+  unchanged over its last seven passes; the second ECO pass routes those nets again (record "Run S16").
+- The ECO stage's overlap check puts a resized cell back as it was, so the repair that sized it is lost,
+  and its hold recheck takes out hold cells that cost setup, which leaves their endpoints short of hold.
+  Both are reported in the stage's log and show in its last timing report; neither has yet run at the top.
 - The slice's detailed route converges slowly in its last passes and is bounded at 15 passes. S3 took 130
   minutes on twelve threads and left 87 markers, in two places (the middle lane channel's mouth above the
   SRAMs and the control strip beside the map). With the A1 adjustments S4 took 112 minutes on ten threads

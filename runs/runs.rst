@@ -396,6 +396,24 @@ global and detailed routing are run. Each row names its record in this folder.
      - 0
      - 0 after the detailed route (198.7 min, peak 24.7 GB)
      - 50,584 cells at synthesis, 56.3% after placement; sign-off ``--only parasitics,slack,corners,clocks,electrical``: slack fails, the rest pass; the ECO stage's estimate read +5.4 ps (record "Run S12")
+   * - T23
+     - top
+     - global route (the RTL of commit fec8ec4, make from an empty build with the flow of commit 687ec59, on the early views of S16's clock-tree database, eight threads)
+     - -21.4 at global route
+     - -42.9
+     - -12.8 FF at global route
+     - 0
+     -
+     - every figure through the tree equal to T22's; 12,035.4 um2 of cells (14.7%) after global route's repair; detailed route not started (record "Run T23")
+   * - S16
+     - slice
+     - second ECO pass, not ended
+     - +7.5 on the first ECO pass's extraction, +8.6 estimated after the second pass's repair
+     - 0
+     - +10.3 FF
+     - 0
+     - 124 router markers after the first ECO pass
+     - S15's chain from an empty build on a new machine (``make route-slice views-slice`` on twelve threads from a checkout of commit 089027b); equal to S15 through its tree, a layout of its own from its detailed route on; not judged by sign-off (record "Run S16")
    * - T22
      - top
      - ECO stage, stopped at its placement check (the RTL of commit fec8ec4 with main's flow, on preliminary views of S15's clock-tree database, eight threads; detailed route on fourteen with S15's final abstract, twenty passes, 101.9 min)

@@ -26,10 +26,15 @@ slice built by `make views-slice` and `make route-slice` with two passes of the 
 `signoff run signoff/esu_slice.toml --record` at commit a5c41c6 (SIGNOFF PASS, 28 checks passed, none open;
 record "Run S14"), and run S15, the same chain again from an empty build on twelve threads with the same
 figures, SIGNOFF PASS with 28 checks at commit 71f15a1 (record "Run S15").
-**The top of the repaired RTL is not signed off and has no finished layout.** Run T22, the top of commit fec8ec4 placed on preliminary views of S15, ended its
-detailed route with 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
-extraction; its ECO stage stopped at its placement check, a resized buffer overlapping a fixed repeater
-(record "Run T22"). T21, the top of commit c7867cc, was
+**The top of the repaired RTL is not signed off and has no finished layout.** Run T23, the top of commit
+fec8ec4 built by make from an empty build on the early views of slice S16's clock-tree database (flow of
+commit 687ec59), ended at its global route with -21.4 ps setup at SS and -12.8 ps hold at FF (the flow's estimates; T22: -18.9 ps and -17.5 ps); its detailed route, ECO stage, final database,
+GDS and sign-off have not run (record "Run T23"). T22, the same RTL by the same steps done by hand, routed
+to 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its extraction, and its ECO
+stage stopped at its placement check; both causes are mended in the ECO stage (commit 687ec59; record
+"What stopped T22's ECO stage"), which has not yet run at the top. S16, the slice under T23, is S15's
+chain again from an empty build on a new machine; it repeats S15 up to its tree but not from its detailed
+route on: its first ECO pass stopped once on a pin without access and ended at 124 router markers, and its second pass, which routes those nets again, was still routing at the end of this sitting (83 markers after its third pass), so S16 has no final database, views or sign-off yet (record "Run S16"). T21, the top of commit c7867cc, was
 routed but never finished its ECO stage (record "Run T21, routed"). The last finished top layouts, T18 and
 T19, are of the RTL before commit c7867cc and still hold every fault of rows C10 to C16, C20 and C21.
 Top figures below therefore come from the RTL before the repair: T18 is the top on S8's views,
@@ -42,8 +47,8 @@ mode. Earlier figures are in the record "Run history" ([runs/history.rst](runs/h
 
 | target (specification) | limit | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -113.7 ps routed before its ECO stage (T22, the flow's figure on its extraction; -18.9 ps at global route), -102.9 ps in T21 of commit c7867cc; top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, S15, T22, T21, T18, T19 | slice met; top open |
-| hold | met at every corner and mode | slice +9.4 ps at FF; top of the repaired RTL -28.1 ps at FF routed before its ECO stage (T22, the flow's figure on its extraction); top before the repair met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, S15, T22, T18, T19 | slice met; top open |
+| core clock | 909 ps | slice +9.6 ps; top of the repaired RTL -113.7 ps routed before its ECO stage (T22, the flow's figure on its extraction; -18.9 ps at global route; T23 -21.4 ps at global route), -102.9 ps in T21 of commit c7867cc; top before the repair -63.8 ps on 71 endpoints in sign-off (T18, no ECO stage: the command queue's write data into slice T1), outputs -101.1 ps; T19 -2,541.8 ps in sign-off after its ECO stage, whose new nets route far from their pins (-196.2 ps routed before it); flat timing on T16 -172.3 ps | S14, S15, T23, T22, T21, T18, T19 | slice met; top open |
+| hold | met at every corner and mode | slice +9.4 ps at FF; top of the repaired RTL -28.1 ps at FF routed before its ECO stage (T22, the flow's figure on its extraction; T23 -12.8 ps at global route); top before the repair met in every mode at every corner in T18 (+2.2 ps at FF); T19 met in `func`, -36.4 ps at FF in `shift` and `bist` (MBIST address into a directory SRAM) | S14, S15, T23, T22, T18, T19 | slice met; top open |
 | AHB fabric clock | 2.5 ns, asynchronous | constrained in every mode; crossings pass at both levels | S7, T16 | met |
 | scan shift | 10 ns | shifted through all 8 chains of the slice's final netlist and all 41 of the top's | S7, T16 (`make checks`) | met |
 | scan chain balance | 5% across levels | 4.4% (top `clk` chains 1,470 flops, slice chains 1,536 to 1,537) | T10, S5 | met |
@@ -83,23 +88,43 @@ Closed:
   (record "Run S15").
   Its ECO stage runs twice, the second pass on the extraction of the first pass's routed result, since the
   first pass's own estimate missed a hold of -4.8 ps in S13 (record "Run S13").
+- The top's layout is built by make from an empty build while the slice routes: the slice's early views
+  from its clock-tree database (`build/esu_slice/views_cts/`), the top's stages to global route on them,
+  the final abstract's obstructions added to the slice master before the top's detailed route (stage
+  `5_2_blocks`, `flow/py/block_views.py`, which stops if a pin or the outline differs), and every later
+  stage on the final views (commit 687ec59). These were T22's steps by hand; T23 repeats T22's figures
+  through its tree. No script or patch of an earlier layout is left outside the flow: the obstruction
+  patch and the early views that T22 ran by hand are these stages now.
+- The ECO stage keeps every changed cell off the others: after each legalization a cell that lies on
+  another is put back as it was before the stage, or taken out if it is a hold cell of the stage, and the
+  cells are legalized again. With `eco_hold_recheck` (the top) it judges its new hold cells for setup on
+  their legal places and makes faster or takes out those that cost the setup margin. These mend what
+  stopped T22's ECO stage (record "What stopped T22's ECO stage"); probes on the slice's placed database
+  showed each at work, and the top's ECO stage has not yet run with them.
 - Flat timing is judged: `checks/flat_timing.py` fails on negative setup or hold slack in any mode and
   corner, and its self-test runs in CI. The SRAM wrappers assert the BIST select's gap in every run.
-- `make ci` passes on clean checkouts, most recently on commit 21a5cc7 (9 passed, 0 failed, 46 minutes on
-  four threads, empty HOME; top coverage 99.5% of lines and 99.1% of branches); the later commits change
-  documents only.
+- `make ci` passes on clean checkouts, most recently on commit d29844a with an empty HOME on four threads:
+  eight steps passed in one run beside the layout runs, and `ci-bench`, which that run's memory cap (7 GB,
+  set to keep the layout runs safe) killed in its mutant runs, passed alone on the same clone under a
+  12 GB cap (mutants 2 of 2, survivors unchanged). The later commits change documents only.
 - The top's static IR drop: the 4.0% of T16 came from the slice abstract's supply pins, which loaded each
   slice at one point; the abstract now gives them in pieces, and T18 reads 1.27% and 1.44% (record "Why the
   top's IR drop read 4.0%").
 
 Open (each a row in [signoff/pending](signoff/pending)):
 - The top of the repaired RTL must be laid out to its final database and GDS and signed off, with flat
-  timing and memory BIST on its final netlist. T22 (commit fec8ec4, on preliminary views of S15) routed
-  in twenty passes to 8 router markers and read -113.7 ps setup at SS and -28.1 ps hold at FF on its
-  extraction; its ECO stage stopped at its placement check (a resized buffer on a fixed
-  repeater), at an estimate of -78.7 ps at SS. Its ECO stage, the first to
-  swap Vt in place before it sizes or adds cells (commit 07194b6), gained nothing from the Vt rounds. No sign-off check has run on a top of
-  the repaired RTL; T18/T19 (top) predate the repair and hold its faults.
+  timing and memory BIST on its final netlist. T23 (commit fec8ec4, make from an empty build, flow of
+  commit 687ec59) ended at its global route with -21.4 ps setup at SS and -12.8 ps hold at FF (the flow's estimates; T22: -18.9 ps and -17.5 ps); its detailed route and every later stage are
+  still to run, on S16's final views. T22 (the same RTL) read -113.7 ps setup at SS and -28.1 ps hold at
+  FF on its routed extraction, and its ECO stage stopped at its placement check (a resized buffer on a
+  fixed repeater) at an estimate of -78.7 ps at SS, 63 ps of it from its hold cells at the directory
+  SRAMs. No sign-off check has run on a top of the repaired RTL. The last finished top layouts, T18 and
+  T19, are of the RTL before commit c7867cc and hold every fault of Design review rows C10 to C16, C20
+  and C21.
+- Slice S16, the build that T23 stands on, has no final database: its second ECO pass, on the 124
+  router markers of its first, had not ended at the end of this sitting (record "Run S16"). Built again from
+  an empty build, the slice does not repeat S15, so S16 needs its own sign-off before the top can rely
+  on it.
 - Slice: the project's port-register check, 32.6 ps from the mean at FF against 30 on S14 (sign-off's own
   port-register skew passes at 37.1 ps against 45.5).
 - Top: T19's tree passes sign-off's clock-pin slew and `hclk` skew and leaves 2 of 1,838 port registers
@@ -133,7 +158,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two protocol models (Rumur), outside CI |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make place-slice place-top` | floorplan, power grid and placement of each level |
-| `make route-slice route-top` | clock tree, global and detailed route, fill, netlist and GDS of each level |
+| `make route-slice route-top` | clock tree, global and detailed route, fill, netlist and GDS of each level; the top is placed and globally routed on the slice's early views (`make -j 2` runs it beside the slice's route) and routed on its final views |
 | `make check-floorplan` | holds the placed slice to its floorplan and scan targets |
 | `make checks` | the project's own checks on the final databases and netlists (`CHECK_STAGE=4_place` for the placed ones); `make checks-selftest` feeds each a spoiled input |
 | `make bench-seeds` | every bench run at seeds 11 to 20 |
